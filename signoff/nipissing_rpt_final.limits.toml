@@ -1,0 +1,1 @@
+include = "signoff/nipissing_rpt.limits.toml"
