@@ -174,7 +174,9 @@ straight from the realigner.
 A word never holds lanes of two packets. A lane reaches ``lv_data`` at most
 seven ``rx_clk`` cycles after its word entered the input register, with
 ``lv_ready`` high. When the FIFO is full, a word that cannot be stored is
-lost and counted.
+lost and counted, and the packet reaches the port without it. With the link
+full the panel can therefore hold ``lv_ready`` low for at most eight cycles
+in a row without loss.
 
 Line buffers
 ------------
@@ -194,6 +196,10 @@ stream, so the FIFO drains.
 At a header the writer checks that the packet fits into the free rows. A
 packet that does not fit is dropped whole and counted. A packet whose CRC
 fails is rewound, so the write pointer returns to the packet's first row.
+A packet is committed only once its last row is in the SRAMs, so the reader
+never reads a row that is still being written. A row that finds the staging
+FIFO full (the sender broke the spacing rule) rewinds its packet, which is
+counted as a drop.
 
 Crossings of each buffer:
 
@@ -231,7 +237,7 @@ buffer's committed packets in order while the next one belongs to ``s`` and
 still fits into what is left of the slot. A packet of ``LEN`` payload lanes
 takes ``ceil((LEN+2)/4)`` words. A slot with nothing to send is idle and is
 counted as underflow. The local stream's slot is idle because no buffer holds
-it. The buffer for a slot is chosen from the stored headers, never from the
+it, and it is not counted. The buffer for a slot is chosen from the stored headers, never from the
 routing settings, so a routing change reaches tx in order with its data.
 
 A next packet longer than its stream's whole configured slot can never be
@@ -267,14 +273,15 @@ Register ring
 
 The ring carries frames of seven bytes on consecutive ``ring_clk`` cycles
 with ``ring_in_valid`` high: hop count, command, address and four data bytes,
-most significant first. The node passes every byte on with one cycle of
-delay. A request frame (command bit 7 clear) with hop count zero is for this
+most significant first. The node registers every input byte and passes it
+on from its output register, two cycles after it arrived. A request frame (command bit 7 clear) with hop count zero is for this
 node: the node executes it and passes on a response frame with command bit 7
 set, hop count zero, the same address and the register's value (for a write,
 the value after the write). A request with a non-zero hop count is passed on
 with the hop count less one. Responses are passed on unchanged. A frame cut
 short by ``ring_in_valid`` falling is passed on as far as it came and does
-nothing.
+nothing. After its reset the node waits for ``ring_in_valid`` low before it
+takes the next frame, so it never starts in the middle of one.
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +383,8 @@ Resets
 asynchronously and released through a two-stage synchronizer in their own
 domain. ``test_mode`` bypasses the synchronizers.
 
-A reset of one domain clears that domain's logic. Each shared FIFO (the three
-line buffers and the back-channel FIFO) is reset as a whole: either side's
+A reset of one domain clears that domain's logic. Each FIFO between two
+domains (the three line buffers and the back-channel FIFO) is reset as a whole: either side's
 reset asserts into the reset synchronizers of both sides, and each side is
 released by its own clock. Each side stays closed after its release until it
 sees the other side released through a synchronizer.
@@ -414,6 +421,10 @@ shift, holds the SRAM enables off and opens every clock gate through its test
 enable. ``test_mode`` bypasses the reset synchronizers. In functional mode
 both are 0. The scan ports are declared in the RTL with ``scan_out`` tied low,
 and the flow stitches the chains by placement.
+
+In shift mode ``scan_in`` and ``scan_en`` have an input delay of 8 ns and
+``scan_out`` an output delay of 8 ns, a fifth of the 40 ns shift period, against
+the clock of the chain's domain. ``test_mode`` is static in every mode.
 
 Clock gates are instantiated through ``rpt_clock_gate`` on register banks
 with a common enable: FIFO entries, the merge queue, ring registers, buffer

@@ -199,10 +199,10 @@ tx datapath
      - out
      - 128, 1
      - top ports
-   * - ``cfg_h_total``, ``cfg_slot_len``, ``cfg_lat_lo``, ``cfg_lat_hi``, ``cfg_valid``
+   * - ``cfg_local_stream``, ``cfg_h_total``, ``cfg_slot_len``, ``cfg_lat_lo``, ``cfg_lat_hi``, ``cfg_valid``
      - in
-     - 12, 4x12, 12, 12, 1
-     - settings
+     - 2, 12, 4x12, 12, 12, 1
+     - settings; the local stream only stops its idle slot from counting as underflow
    * - ``stat_underflows``, ``stat_skips``, ``stat_lines_long``, ``stat_lines_short``
      - out
      - 16 each

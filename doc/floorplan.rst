@@ -1,0 +1,275 @@
+Floorplan and clocking
+======================
+
+The twelve SRAMs stand in two columns in the middle of the die, with the rx
+logic in a west region and the tx logic and ring node in an east region. The
+macros pair up across three horizontal channels, one per line buffer, and the
+data runs along each channel in the direction of the link, from the write pins
+fed from the west to the read data leaving to the east.
+
+Figures marked (est.) rest on the first estimate and will be replaced by
+measured ones after the first synthesis and placement. SRAM timing is taken
+from the kit's slow Liberty view of ``RM_IHPSG13_2P_512x32_c2_bm_bist``.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - area (mm2)
+   * - scan flops (est.)
+     - 5,500 x 63.5 um2 (``sg13g2_sdfrbpq_1``)
+     - 0.349
+   * - other cells (est.)
+     - 24,500 x 11.8 um2 average (a NAND2 is 7.3, a MUX2 18.1)
+     - 0.289
+   * - placed cells
+     - 0.349 + 0.289
+     - 0.638
+   * - after tree and repair (est.)
+     - 0.638 x 1.15 to 1.20, planned at
+     - 0.75
+   * - placement rows at 49%
+     - 0.75 / 0.49
+     - 1.531
+   * - macros
+     - 12 x 685.49 um x 219.77 um
+     - 1.808
+   * - keep-outs
+     - 2 x 12 um x 1510 um + 6 x 5.5 um x 1371 um
+     - 0.081
+   * - core
+     - 1.531 + 1.808 + 0.081
+     - 3.420
+
+The keep-outs are 12 um along the two short sides of the macro block and
+5.5 um along each of the six pin edges, for pin access. The outline is 1.5
+times as wide as tall, so H = sqrt(3.420 / 1.5) = 1.510 mm
+and W = 1.5 x 1.510 = 2.265 mm, about 2.27 by 1.51 mm. The 49% counts standard
+cells (fill and decap excluded) in the rows left after the macros and
+keep-outs. It grows with logic alone, so the final revision's 8% gives
+0.75 x 1.08 / 1.531 = 53% in the same outline.
+
+``MERGE_DEPTH`` moves the outline most. An entry is 40 flops, about
+40 x 63.5 = 2,540 um2. Eight entries fewer take
+8 x 2,540 x 1.175 / 0.49 = 0.049 mm2 of rows off, and since the core area is
+1.5 H^2, H falls by 0.049 mm2 / (3 x 1.510 mm) = 11 um to about 1,499 um
+(est.). The review put the smallest outline at 1,486 to 1,498 um. We take
+1,486 um, the narrower figure, for the channel routing trial.
+
+Macros and channels
+-------------------
+
+Each macro is 685.49 by 219.77 um, with every signal pin on one long edge in
+Metal2 and its supply pins on Metal4. The data pins spread from 2.2 to 683.3 um
+along that edge. ``B_CLK`` is at 328.1 um and ``A_CLK`` at 357.4 um from the
+macro's west end.
+
+The macros stay unrotated. Counted from the south, each column holds an MX
+macro (pins up), a channel, an R0 macro (pins down), and that pair twice more.
+The outer macros sit on the core's north and south edges and the pairs abut
+back to back, so the stack is 6 x 219.77 = 1318.6 um high, and the two columns
+abut for a width of 2 x 685.49 = 1371.0 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline height H (um)
+     - channel width (H - 1318.6)/3 (um)
+     - channel centre lines (um from south)
+   * - 1510 (first estimate)
+     - 63.8
+     - 251.7, 755.0, 1258.3
+   * - 1486 (smallest ``MERGE_DEPTH``)
+     - 55.8
+     - 247.7, 743.0, 1238.3
+
+Buffer ``b`` owns channel ``b``. Lanes 0 and 1 are the west column's pair and
+lanes 2 and 3 the east column's. The channel holds the buffer's write drivers
+and its 128 capture registers, 128 x 63.5 = 8,130 um2, beside the read pins. A
+5.5 um keep-out along each pin edge leaves 63.8 - 11 = 52.8 um of rows per
+channel at the first estimate.
+
+Across the middle of a channel, where the columns meet, run about 160 wires
+(est.): 64 write-data bits for lanes 2 and 3 and 12 write address and enable
+bits going east, 64 captured read-data bits of lanes 0 and 1 and 12 read
+address and enable bits, both clock trunks and a few scan and gate enables. At
+55.8 um, Metal3 and Metal5 give 55.8 / 0.42 = 132 horizontal tracks each, 264
+in all, before the Metal5 straps take their share. That margin is the reason
+for the global route trial at 1,486 um before the outline is frozen.
+
+Other west-to-east traffic crosses on Metal5 over the macros: settings (94
+bits and the handshake), the rx status word (64 bits and its toggle), the Gray
+counts (3 x 14 bits east, 3 x 10 bits west) and the back-channel FIFO, about
+290 wires (est.) against 1318.6 / 0.42 = 3,139 tracks less the macro grid.
+
+Regions
+-------
+
+The regions share W - 1371 - 2 x 12 = 870 um. We expect the base logic to
+split as follows (est.):
+
+- West (parser, CRC check, filter, local output and its FIFO, buffer writers,
+  merge queue): about 0.43 mm2.
+- East (re-framer back end, CRC generation, back-channel in, ring node): about
+  0.26 mm2.
+- Channels (capture registers, 3 x 128 x 63.5 um2 = 0.024 mm2, plus write
+  drivers and clock buffers): about 0.06 mm2.
+
+The final revision's frame signature is rx logic and adds 8% x 0.75 = 0.06 mm2
+to the west alone. Sizing the regions for the base would leave the west short
+in the final revision (DR-12), so we size them for equal density in the final:
+west : east = (0.43 + 0.06) : 0.26 = 1.88, and 870 / 2.88 = 302 um. The east
+region is therefore about 300 um wide and the west about 570 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (mm2)
+     - base density
+     - final density
+   * - west, 570 um
+     - 0.570 x 1.510 = 0.861
+     - 0.43 / 0.861 = 50%
+     - 0.49 / 0.861 = 57%
+   * - east, 300 um
+     - 0.300 x 1.510 = 0.453
+     - 0.26 / 0.453 = 57%
+     - 57%
+   * - channels
+     - 3 x 52.8 um x 1371 um = 0.217
+     - 0.06 / 0.217 = 28%
+     - 28%
+   * - block
+     - 1.531
+     - 49%
+     - 53%
+
+Pins
+----
+
+The macro columns reach the north and south edges and block Metal1 to Metal4,
+so no pin is placed above or below them. Pins on the west and east edges are
+on Metal3, and pins on the north and south edges on Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - average pitch (um)
+   * - west
+     - forward link input, back-channel out, ``rx_clk``, ``rx_rst_n``
+     - 129 + 42 + 2 = 173
+     - 1510 / 173 = 8.7
+   * - east
+     - downstream output, back-channel in, ``tx_clk``, ``tx_rst_n``
+     - 129 + 42 + 2 = 173
+     - 8.7
+   * - north, above the west region
+     - local video out, local control in
+     - 137 + 42 = 179
+     - 570 / 179 = 3.2
+   * - north, above the east region
+     - register ring, ``ring_clk``, ``ring_rst_n``
+     - 18 + 2 = 20
+     - 300 / 20 = 15
+   * - south-west corner
+     - ``scan_in[4:0]``, ``scan_out[4:0]`` (rx chains), ``scan_en``, ``test_mode``
+     - 12
+     -
+   * - south-east corner
+     - ``scan_in[7:5]``, ``scan_out[7:5]`` (tx and ring chains)
+     - 6
+     -
+
+``rx_clk`` and ``tx_clk`` are placed at mid-height, level with the middle
+channel, and the ready pins next to their output stages.
+
+Routing layers
+--------------
+
+Signals use Metal1 to Metal5, with Metal1 mostly taken by the rails and cell
+pins. Over the macros only Metal5 is free, and it runs horizontally, so no
+signal crosses the macro block from north to south. North-edge pins reach the
+channels through the regions. TopMetal1 carries only our grid. TopMetal2
+belongs to the chip and holds nothing of ours.
+
+Power grid
+----------
+
+- Metal1 rails along the standard-cell rows.
+- Metal5 horizontal straps and TopMetal1 vertical straps over the core.
+- A macro grid of Metal5 straps across each SRAM, tied down to its
+  ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, which run vertically on Metal4.
+  ``VDDARRAY!`` is connected to ``VDD``.
+- Block supply pins ``VDD`` and ``VSS`` on TopMetal1 only.
+
+The strap widths and pitches are set in the power grid script and checked by
+the IR run.
+
+Static IR drop is held to 3% per rail for this block, 36 mV at the typical
+corner's 1.20 V. Our figure is judged with feeds only where the chip's
+TopMetal2 straps will cross our TopMetal1 straps, at the pitch stated in the
+integration notes, and not on every strap. In the chip the drops of the two
+levels add, so the chip's own grid, from its supply down to those crossings,
+must fit in the chip's total budget less our 3%.
+
+Clock trees
+-----------
+
+``rx_clk`` enters at mid-height on the west edge. A spine in the west region
+reaches the three channel centre lines, 503 um above and below the middle one,
+and a trunk runs east along each channel to the ``A_CLK`` pins of its four
+macros. The furthest is 570 + 12 + 685.5 + 357.4 = 1625 um from the west edge,
+so the longest rx path is about 0.50 + 1.63 = 2.13 mm. The west-region flops
+hang off the spine, much nearer the root.
+
+``tx_clk`` enters at mid-height on the east edge, and its trunks run west along
+the channels to the ``B_CLK`` pins and the capture registers beside each
+macro. The furthest ``B_CLK`` is 300 + 12 + (685.5 - 328.1) + 685.5 = 1355 um
+from the east edge, so the longest tx path is about 0.50 + 1.36 = 1.86 mm.
+
+Each tree reaches twelve macro clock pins and its domain's flops with an
+insertion delay of at most 3.0 ns and a skew within 0.7 ns, macro pins
+included. The channel trunks set the insertion, and the short branches in the
+regions are padded to match. The kit's fanout limit of 8 binds the tree too.
+``ring_clk`` enters on the north edge above the east region and has a small
+tree of its own. Measured insertion and skew will replace these lengths as the
+figures of record.
+
+Timing budgets
+--------------
+
+The period of ``rx_clk`` and ``tx_clk`` is 8.695 ns, with 0.26 ns of setup
+uncertainty and 5% OCV at the slow corner.
+
+SRAM read path
+   ``B_CLK`` to ``B_DOUT`` takes 6.56 to 6.86 ns at the slow corner over the
+   view's range of clock slew (8 to 595 ps) and load (0.8 to 64 fF). With OCV
+   the worst case is 6.86 x 1.05 = 7.20 ns, which leaves
+   8.695 - 7.20 - 0.26 = 1.23 ns for the wire, the capture setup and any
+   earlier clock arrival at the capture register than at the macro. No gate
+   fits before the capture, so ``B_DOUT`` goes straight into a capture
+   register beside each macro, on the same tree branch as its ``B_CLK``. The
+   3:1 gather follows a cycle later.
+
+Ready paths
+   ``lv_ready`` has 8.695 - 4.3 - 0.26 = 4.13 ns, about 4.1 ns, from the pin
+   to the enable of its output stage's clock gate, setup included.
+   ``bco_ready`` has 8.695 - 3.5 - 0.26 = 4.93 ns, about 4.9 ns. The clock
+   gate sits above its leaves, so its clock arrives ahead of the mean arrival
+   by the leaf stage, and that difference comes off these budgets. The local
+   output stage is therefore placed under the north-edge ``lv`` pins and the
+   merger output beside the west-edge ``bco`` pins.
+
+Other port paths
+   The same arithmetic gives the inside budget of every other port: 4.93 ns
+   for the 3.5 ns ports (forward, back-channel, downstream), 4.13 ns for the
+   local video outputs, 8.695 - 4.7 - 0.26 = 3.73 ns for local control, and
+   40 - 18 - 0.26 = 21.74 ns for the ring.

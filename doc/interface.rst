@@ -1,0 +1,780 @@
+nipissing_rpt interfaces
+========================
+
+``nipissing_rpt`` takes the forward link on the west edge on ``rx_clk`` and
+drives the regenerated link on the east edge on ``tx_clk``. The back-channel
+runs the other way on the same two edges. Local video, local control and the
+register ring are on the north edge, and scan is at the south corners. The
+lane, header and CRC encoding is defined in the specification, section Link
+format, and is not repeated here.
+
+Port timing
+-----------
+
+Every output is driven straight from a flop. Every input goes straight into a
+flop, except ``lv_ready`` and ``bco_ready``. These two drive the load enable of
+their output stage (through its clock gate) in the same cycle, because a
+registered ready would halve the rate of the port.
+
+Delays count from the mean clock arrival at our registers. The minimum delay is
+0 ns on all ports, for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - forward link input
+     - west
+     - ``rx_clk``
+     - 3.5
+     -
+   * - back-channel out
+     - west
+     - ``rx_clk``
+     - 3.5
+     - 3.5
+   * - local video out
+     - north
+     - ``rx_clk``
+     - 4.3
+     - 4.3
+   * - local control in
+     - north
+     - ``rx_clk``
+     - 4.7
+     - 4.7
+   * - downstream output
+     - east
+     - ``tx_clk``
+     -
+     - 3.5
+   * - back-channel in
+     - east
+     - ``tx_clk``
+     - 3.5
+     - 3.5
+   * - register ring
+     - north
+     - ``ring_clk``
+     - 18
+     - 18
+
+Forward link input
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``fwd_data``
+     - in
+     - 128
+     - ``rx_clk``
+     - link word, lane ``i`` in bits ``[32*i+31:32*i]``, lane 0 first
+   * - ``fwd_valid``
+     - in
+     - 1
+     - ``rx_clk``
+     - the word carries link lanes
+
+The PHY presents one word at each ``rx_clk`` rising edge with ``fwd_valid``
+high, and the block takes it. There is no ready, and the link cannot be
+stalled. A word with ``fwd_valid`` low carries nothing and does not advance the
+packet tracker. At one word per cycle the port carries 128 x 115 MHz =
+14.72 Gb/s.
+
+The sender must keep three rules:
+
+- After a CRC lane the next lane is a header or idle.
+- A header follows the CRC lane of the previous packet of the same stream by at
+  least four lanes.
+- A stream starts a frame with a video packet whose ``SOF`` is set.
+
+A packet goes to the destination of its stream (see Stream routing). Packets to
+the local port leave on ``lv_*`` whatever their CRC. Packets to a line buffer
+are committed when their CRC is good. A packet with a bad CRC is rewound, a
+packet that does not fit into the free rows is dropped whole, and a packet of a
+stream whose destination is none is dropped.
+
+The tracker hunts after reset, after a header error and after a bad CRC.
+While hunting, the first valid header whose lane value is not in the four-entry
+reject list starts a packet, which is handled as usual. A packet started from a
+false header can therefore reach the local port, and it ends with
+``lv_crc_err`` set. The counters see these events:
+
+- A header error counts when, while locked, the lane after a CRC lane is
+  neither a valid header nor idle.
+- A CRC error counts for each bad CRC while locked, whatever the packet's
+  destination. A rewound buffer packet counts here and nowhere else.
+- A buffer drop counts a packet that did not fit.
+
+Reset
+   While rx is in reset the port takes nothing and the words are lost. The
+   logic is in reset from the fall of ``rx_rst_n`` until the second ``rx_clk``
+   edge after its rise (two-stage synchronizer). The word of the first cycle
+   after that is taken by a hunting parser. All packets are dropped until the
+   settings have arrived from the ring, and each stream then opens at its own
+   next start of frame.
+
+Stream routing
+~~~~~~~~~~~~~~
+
+Each stream goes to the local port, to one of the three line buffers, or
+nowhere. ``CTRL.LOCAL_STREAM`` names the local stream, and ``BUF_MAP`` gives a
+buffer, or 3 for none, to each stream. The ``BUF_MAP`` field of the local
+stream is not used. A stream takes its destination from the settings in force
+at each of its own start-of-frame headers (a video header with ``SOF`` set) and
+keeps it until its next one. A packet is not split between destinations.
+
+Two streams may name the same buffer. The buffer then holds both, and each
+packet still leaves in its own stream's slot, in order within its stream.
+
+Local video output
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``lv_valid``
+     - out
+     - 1
+     - ``rx_clk``
+     - a word is offered
+   * - ``lv_ready``
+     - in
+     - 1
+     - ``rx_clk``
+     - the display block takes the word at this edge
+   * - ``lv_data``
+     - out
+     - 128
+     - ``rx_clk``
+     - lanes of one packet, first lane in lane 0
+   * - ``lv_keep``
+     - out
+     - 4
+     - ``rx_clk``
+     - valid lanes, contiguous from lane 0
+   * - ``lv_sop``
+     - out
+     - 1
+     - ``rx_clk``
+     - the word holds the packet's header, in lane 0
+   * - ``lv_eop``
+     - out
+     - 1
+     - ``rx_clk``
+     - the word holds the packet's CRC lane, as the last kept lane
+   * - ``lv_crc_err``
+     - out
+     - 1
+     - ``rx_clk``
+     - with ``lv_eop``, the CRC check failed; low on other words
+
+A word moves at each ``rx_clk`` rising edge where ``lv_valid`` and ``lv_ready``
+are both high. ``lv_ready`` acts in the cycle in which it is seen, so the port
+moves one word per cycle while it is held high. An offered word stays on
+``lv_*`` with ``lv_valid`` high until it moves. Lanes outside ``lv_keep`` carry
+no meaning and are not checked.
+
+The port carries whole packets of the local stream, header and CRC lane
+included, realigned so that the header is in lane 0. No word holds lanes of
+two packets. A packet is at least five lanes long, so ``lv_sop`` and ``lv_eop``
+are not high in the same word. A word in the middle of a packet can be
+partial, with fewer than four kept lanes and ``lv_eop`` low, when the held
+lanes are flushed because ``fwd_valid`` dropped.
+
+With ``lv_ready`` high, a lane that enters the input register at edge ``n`` is
+on ``lv_data`` after edge ``n + 7`` at the latest, for every start and end lane
+and with or without gaps in ``fwd_valid``.
+
+Backpressure
+   The forward link cannot be held, so words wait in the eight-word local FIFO
+   behind the output register. A word that finds the FIFO full is lost and
+   counted in ``RX_DROPS[31:16]``. The rest of its packet is still passed on,
+   so a lost header or CRC lane leaves a packet without ``lv_sop`` or
+   ``lv_eop`` on the port.
+
+Reset
+   ``lv_valid`` falls at once when ``rx_rst_n`` asserts. A packet cut by the
+   reset ends without ``lv_eop``. After release ``lv_valid`` stays low until
+   the local stream opens at its first start of frame after the settings
+   arrive, so the first word after a reset carries ``lv_sop``.
+
+Local control input
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``lc_valid``
+     - in
+     - 1
+     - ``rx_clk``
+     - a control packet is offered
+   * - ``lc_data``
+     - in
+     - 40
+     - ``rx_clk``
+     - one control packet
+   * - ``lc_ready``
+     - out
+     - 1
+     - ``rx_clk``
+     - the word is taken at this edge
+
+A word moves at each ``rx_clk`` rising edge where ``lc_valid`` and ``lc_ready``
+are both high. A taken word is not lost or changed outside a reset. It leaves
+on ``bco_data`` unchanged. The merge queue holds ``MERGE_DEPTH`` words (16), so
+from an empty queue ``lc_ready`` stays high for at least 16 words while
+``bco_ready`` is low.
+
+Reset
+   ``lc_ready`` falls at once when ``rx_rst_n`` asserts, and the words in the
+   queue are lost. ``lc_ready`` rises within four ``rx_clk`` cycles after
+   ``rx_rst_n`` rises. A word held on the port across the reset is taken once,
+   at the first edge with ``lc_ready`` high.
+
+Back-channel input
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``bci_valid``
+     - in
+     - 1
+     - ``tx_clk``
+     - a control packet from the downstream link is offered
+   * - ``bci_data``
+     - in
+     - 40
+     - ``tx_clk``
+     - one control packet
+   * - ``bci_ready``
+     - out
+     - 1
+     - ``tx_clk``
+     - the word is taken at this edge
+
+A word moves at each ``tx_clk`` rising edge where ``bci_valid`` and
+``bci_ready`` are both high. Words enter an eight-entry asynchronous FIFO to
+``rx_clk`` and leave on ``bco_data`` unchanged.
+
+Reset
+   The FIFO is reset as a whole by either ``rx_rst_n`` or ``tx_rst_n``, and
+   the words in it are lost. ``bci_ready`` falls at once when either reset
+   asserts. After both are released, each side of the FIFO waits until it sees
+   the other released, and ``bci_ready`` rises within eight ``tx_clk`` cycles
+   after the later of the two resets rises.
+
+   When ``rx_rst_n`` asserts, ``bci_ready`` falls at a time unrelated to
+   ``tx_clk``. A sender that samples it inside its setup window can count a
+   word as taken that the FIFO, already in reset, did not store. This is an
+   open risk of the present revision (design review, SR-2).
+
+Back-channel output
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``bco_valid``
+     - out
+     - 1
+     - ``rx_clk``
+     - a control packet is offered
+   * - ``bco_data``
+     - out
+     - 40
+     - ``rx_clk``
+     - one control packet, from ``lc_data`` or ``bci_data``
+   * - ``bco_ready``
+     - in
+     - 1
+     - ``rx_clk``
+     - the upstream side takes the word at this edge
+
+A word moves at each ``rx_clk`` rising edge where ``bco_valid`` and
+``bco_ready`` are both high. ``bco_ready`` acts in the cycle in which it is
+seen, so the port moves one word per cycle while it is held high. An offered
+word stays on ``bco_*`` until it moves.
+
+The output stage loads a new word when it is empty or when its word moves at
+that edge. It takes the word from the merge queue (local) or from the
+back-channel FIFO (upstream) as given under Where requests meet.
+
+Reset
+   ``bco_valid`` falls at once when ``rx_rst_n`` asserts, and the output
+   stage, the merge queue and the FIFO are emptied. A tx reset empties only the
+   FIFO, and the port goes on serving local words, including the one already
+   in the output stage.
+
+Downstream output
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``ds_valid``
+     - out
+     - 1
+     - ``tx_clk``
+     - the word carries link lanes
+   * - ``ds_data``
+     - out
+     - 128
+     - ``tx_clk``
+     - link word, lane 0 first
+
+There is no ready. Once the line timing runs, ``ds_valid`` is high in every
+``tx_clk`` cycle and ``ds_data`` carries packets and idle lanes (all zero).
+
+Line timing
+   A line period is ``H_TOTAL`` cycles, or one cycle shorter or longer when
+   the line-length control acts. It holds one slot per stream, in stream order
+   from the line start, of ``SLOT_LEN0`` to ``SLOT_LEN3`` words. Cycles after
+   the last slot are idle. A slot of length 0 is passed over. A slot that
+   would run past the end of the line is cut there, and a packet still starts
+   only if it fits into what is left of its slot.
+
+Slot content
+   In the slot of stream ``s`` the re-framer takes the lowest numbered buffer
+   whose next committed packet belongs to ``s``. It sends that buffer's
+   packets in order while the next one belongs to ``s`` and still fits into
+   what is left of the slot. A packet of ``LEN`` payload lanes takes
+   ``ceil((LEN+2)/4)`` words, for example 361 for a video line.
+
+Packet form
+   An outgoing packet starts in lane 0 of a word. Its header is rebuilt from
+   the stored fields with a fresh ``HCS``, and its CRC lane is computed afresh.
+   Lanes after the CRC lane in its last word are idle. A forwarded packet
+   therefore carries the same lane values as the packet received, moved to
+   start in lane 0.
+
+Empty slot
+   A slot that sends nothing is idle and counts in ``TX_STATUS[15:0]``. tx
+   does not use the routing, so the local stream's slot counts as well. With
+   the reset settings the count grows by one a line and saturates after
+   65,535 lines (65,535 x 1500 x 8.695 ns = 0.85 s). A local slot length of 0
+   avoids this, and the idle words then follow the last slot.
+
+Skipped packet
+   A next packet that needs more words than its stream's whole slot
+   (``ceil((LEN+2)/4) > SLOT_LEN[s]``) cannot be sent. The reader skips
+   it, counts it in ``TX_STATUS[31:16]`` and goes on with the following one.
+
+Line length
+   Each buffer times, in ``tx_clk`` cycles, the wait from the arrival of a
+   video packet's commit at tx to the start of that packet's transmission. At
+   each line start the generator takes the last wait measured in the previous
+   line period by the lowest numbered buffer that measured one. Above
+   ``LAT_HI`` the new line is ``H_TOTAL - 1`` cycles, below ``LAT_LO`` it is
+   ``H_TOTAL + 1``, and with no measurement it is ``H_TOTAL``. Control packets
+   take no part. ``TX_LINES`` counts the lengthened and shortened lines.
+
+Reset
+   ``ds_valid`` falls at once when ``tx_rst_n`` asserts, and a packet being
+   sent is cut without its CRC lane. After release, tx starts a line period
+   once the settings have arrived, and ``ds_valid`` rises with its first word.
+
+   An rx reset does not stop the port. The packet being sent is finished with
+   idle payload lanes up to the length in its header, followed by a CRC lane
+   that is the inverse of the correct CRC. No other packet starts before that.
+   The slots are then idle until the buffers fill again.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - a frame byte is present
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - frame byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - a frame byte is present
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - frame byte
+
+A frame is seven bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high: hop count, command, address and four data bytes, most
+significant first. A new frame may follow the previous one directly, since the
+byte count restarts after seven bytes and whenever ``ring_in_valid`` falls.
+There is no backpressure.
+
+The node passes each byte on with one cycle of delay. A byte sampled at
+``ring_clk`` edge ``n`` is driven on ``ring_out_*`` from that edge, so the next
+node samples it at edge ``n + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame seen
+     - passed on as
+     - action
+   * - request (command bit 7 clear), hop count 0
+     - response: command with bit 7 set, hop count 0, same address, the register's value (after the write, for a write)
+     - 0x01 writes, any other request reads
+   * - request, hop count not 0
+     - same frame with the hop count less one
+     - none
+   * - response (command bit 7 set)
+     - unchanged
+     - none
+   * - frame cut short by ``ring_in_valid`` falling
+     - as far as it came
+     - none
+
+A write takes effect when its seventh byte arrives. Bits that are not listed in
+the register map read as zero and ignore writes.
+
+Reset
+   ``ring_out_valid`` falls at once when ``ring_rst_n`` asserts, and the
+   registers return to their reset values. A frame whose first byte arrived
+   while the node was in reset (up to the second ``ring_clk`` edge after
+   ``ring_rst_n`` rises) is dropped whole, so it is neither passed on nor
+   executed. The next frame is handled as usual.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - field
+     - reset
+   * - 0x00
+     - ``ID``
+     - read
+     - 31:0
+     - block identifier
+     - 0x4E525054
+   * - 0x01
+     - ``CTRL``
+     - read, write
+     - 1:0
+     - ``LOCAL_STREAM``
+     - 0
+   * - 0x02
+     - ``BUF_MAP``
+     - read, write
+     - 7:0
+     - ``[2s+1:2s]`` buffer of stream ``s``, 3 for none
+     - 0x93 (stream 0 none, streams 1, 2, 3 to buffers 0, 1, 2)
+   * - 0x03
+     - ``H_TOTAL``
+     - read, write
+     - 11:0
+     - line period in ``tx_clk`` cycles
+     - 1500
+   * - 0x04 to 0x07
+     - ``SLOT_LEN0`` to ``SLOT_LEN3``
+     - read, write
+     - 11:0
+     - slot length in words
+     - 370
+   * - 0x08
+     - ``LAT_WINDOW``
+     - read, write
+     - 11:0
+     - ``LAT_LO``
+     - 100
+   * -
+     -
+     -
+     - 27:16
+     - ``LAT_HI``
+     - 1400
+   * - 0x10
+     - ``RX_STATUS``
+     - read
+     - 15:0
+     - CRC errors
+     - 0
+   * -
+     -
+     -
+     - 31:16
+     - header errors
+     - 0
+   * - 0x11
+     - ``RX_DROPS``
+     - read
+     - 15:0
+     - buffer drops
+     - 0
+   * -
+     -
+     -
+     - 31:16
+     - local FIFO losses
+     - 0
+   * - 0x12
+     - ``TX_STATUS``
+     - read
+     - 15:0
+     - underflow slots
+     - 0
+   * -
+     -
+     -
+     - 31:16
+     - skipped packets
+     - 0
+   * - 0x13
+     - ``TX_LINES``
+     - read
+     - 15:0
+     - lengthened lines
+     - 0
+   * -
+     -
+     -
+     - 31:16
+     - shortened lines
+     - 0
+   * - 0x20 to 0x2F
+     - reserved
+     - read
+     - 31:0
+     - frame signature of the final revision
+     - 0
+   * - other
+     -
+     - read
+     - 31:0
+     - none
+     - 0
+
+Writes to read-only and unused addresses are ignored. The status counters
+saturate at 0xFFFF and are cleared only by the reset of their own domain.
+
+Settings and status transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring holds the settings (0x01 to 0x08) and copies all of them to rx and tx
+in one transfer. A transfer starts after every settings write and after rx, tx
+or the ring leaves reset. A write is loaded by rx and tx within 32
+``ring_clk`` cycles after its seventh byte. rx applies the routing at each
+stream's start of frame, and tx applies its settings at its next line start. A
+ring read returns the ring's copy, which can therefore be ahead of the value in
+use.
+
+rx and tx capture their counters every 64 cycles, and the ring keeps the latest
+capture. A counted event can be read on the ring within 2 us. After a ring
+reset the status registers read zero until the next capture arrives.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``rx_clk``
+     - in
+     - 1
+     - west
+     - 115 MHz from the deserializer PHY
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - west
+     - rx reset, active low
+   * - ``tx_clk``
+     - in
+     - 1
+     - east
+     - 115 MHz from the local reference
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - east
+     - tx reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     - 25 MHz ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - ring reset, active low
+
+The three clocks are mutually asynchronous. Each reset is asserted
+asynchronously and released by a two-stage synchronizer in its own domain. Any
+one reset may be asserted alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ports while in reset
+     - after release
+   * - ``rx_rst_n``
+     - ``lv_valid``, ``bco_valid``, ``lc_ready`` and ``bci_ready`` low; line buffers and back-channel FIFO emptied; the packet on ``ds_*`` is finished with an inverted CRC
+     - packets dropped until the settings arrive, then each stream opens at its own start of frame
+   * - ``tx_rst_n``
+     - ``ds_valid`` and ``bci_ready`` low; line buffers and back-channel FIFO emptied, so rx drops the packet that it is writing
+     - line timing restarts at a line start once the settings arrive
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` low
+     - settings return to their reset values and are sent to rx and tx
+
+The settings in use after any reset are the ring's registers at that time. They
+do not depend on how many writes came before the reset.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift; holds the SRAM enables off and opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - chain's clock
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - chain's clock
+     - chain outputs, tied low in the RTL until the chains are stitched
+
+Chains 0 to 4 are on ``rx_clk``, chains 5 and 6 on ``tx_clk`` and chain 7 on
+``ring_clk``. No chain crosses a clock domain. In shift mode each clock pin
+runs at 25 MHz. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
+
+Where requests meet
+-------------------
+
+Local and upstream words at the back-channel output
+   When only one source has a word, the output stage takes it. When both have
+   one, the source that did not give the previous word wins, so with both
+   backed up ``bco`` alternates strictly between them. The order within each
+   source is kept, and no word is lost, repeated or changed. Otherwise the
+   interleave is free, because the FIFO crossing adds two or three ``rx_clk``
+   cycles. The first contested choice after a reset is free.
+
+Ring write during a settings transfer
+   The register is updated at once and is sent by the next transfer, which
+   starts when the current one has ended. Of several writes to one register,
+   the last one is in force at the end.
+
+Ring write to a read-only register
+   The write is ignored and starts no transfer. The response carries the
+   register's current value, zero for a reserved or unused address.
+
+Two packets of one stream in one word
+   The spacing rule keeps a packet's CRC lane and the next header of its
+   stream at least four lanes apart, so they cannot share a word. A packet is
+   stored from lane 0 of a new row, and each buffer's staging FIFO writes one
+   row a cycle. Inside a packet a word completes at most one row. The word
+   that holds a packet's last payload lane can complete two, and the spacing
+   rule then leaves the next word without a completed row of that stream, so
+   the two-row FIFO drains and no lane is lost. If a sender breaks the rule
+   and a row finds the staging FIFO full, the packet is rewound and counted as
+   a buffer drop.
+
+Read and write of one buffer row
+   This cannot happen. rx writes at or beyond the first row after the last
+   committed packet, and takes the free rows from the read pointer as
+   synchronized from tx. That copy lags the real pointer, and as a Gray code
+   that steps by one it always holds a value the pointer had. The writer
+   therefore sees at most the true free space, and does not write a row that is
+   committed and unread. tx reads only the rows of packets whose commit it has
+   counted, and a commit is counted after the packet's last row is written. A
+   rewind moves the write pointer back only over rows that were not
+   committed, so the reader does not read an uncommitted row.
+
+Routing change during a frame
+   Each stream takes its new destination at its own next start of frame, and
+   the packets in flight keep the old one. Between the start of frame of the
+   stream that leaves the local port and that of the stream that joins it,
+   the local port carries both or neither. A buffer can likewise hold two
+   streams for a while. tx picks each slot's buffer from the stored headers,
+   so each forwarded packet leaves in its stream's slot and in order. A
+   buffer that fills meanwhile drops whole packets and counts them.
+
+Settings transfer and a reset
+   rx and tx load the held settings on the request level, not on an edge. A
+   side that was reset during a transfer loads the settings when it leaves
+   reset, and the ring sends them all again.
