@@ -243,6 +243,16 @@ routing settings, so a routing change reaches tx in order with its data.
 A next packet longer than its stream's whole configured slot can never be
 sent. The reader skips it, counts it and goes on with the following packet.
 
+A slot is bound to a buffer in its first cycle in which some buffer's next
+packet belongs to the slot's stream, so a packet committed during its own
+slot can still leave in it. Whether a packet fits is judged in the cycle it
+starts. Each reader fetches the next header after a packet starts and holds
+it four cycles later, so a packet of ``w`` words (``w`` below 5) is followed
+by ``5 - w`` idle words before the next packet of the same buffer. Longer
+packets follow each other without a gap. Slots are cut at the line end, and
+slot lengths that add up to more than the line period are a configuration
+error: a packet that fits its configured slot but not the cut slot waits.
+
 An outgoing packet starts in lane 0 of a word. Its header is rebuilt from the
 stored fields with a fresh ``HCS``, its CRC lane is computed afresh, and the
 lanes after the CRC lane in its last word are idle.

@@ -1,0 +1,88 @@
+// Ring side of the four-phase settings transfer to rx and tx.
+module rpt_cfg_source #(
+  parameter int WIDTH = 94
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [WIDTH-1:0] settings,
+  input  logic             settings_written,
+  input  logic             rx_alive,
+  input  logic             tx_alive,
+
+  output logic [WIDTH-1:0] cfg_hold,
+  output logic             cfg_req,
+  input  logic             cfg_ack_rx,
+  input  logic             cfg_ack_tx
+);
+
+  logic armed;           // held bus loaded, request rises next
+  logic ack_rx_seen;
+  logic ack_tx_seen;
+  logic rx_alive_seen;
+  logic tx_alive_seen;
+  logic rx_alive_last;
+  logic tx_alive_last;
+  logic domain_up;       // rx or tx has just left reset
+  logic pending;         // settings not yet sent
+  logic start;
+  logic hold_clk;
+
+  // SYNCHRONIZERS
+  rpt_sync #(.WIDTH(4)) u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({cfg_ack_rx, cfg_ack_tx, rx_alive, tx_alive}),
+    .q     ({ack_rx_seen, ack_tx_seen, rx_alive_seen, tx_alive_seen})
+  );
+
+  assign domain_up = (rx_alive_seen & ~rx_alive_last) | (tx_alive_seen & ~tx_alive_last);
+
+  // A transfer starts only once both acknowledges of the previous one have fallen.
+  assign start = !armed && !cfg_req && pending && !ack_rx_seen && !ack_tx_seen;
+
+  // TRANSFER SEQUENCE
+  // The held bus is loaded one ring cycle before the request rises, so it is stable when rx or tx samples it.
+  // Pending comes out of reset set, which sends the reset values after a ring reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      cfg_req <= 1'b0;
+      pending <= 1'b1;
+      rx_alive_last <= 1'b0;
+      tx_alive_last <= 1'b0;
+    end else begin
+      rx_alive_last <= rx_alive_seen;
+      tx_alive_last <= tx_alive_seen;
+
+      if (settings_written || domain_up) begin
+        pending <= 1'b1;
+      end else if (start) begin
+        pending <= 1'b0;
+      end
+
+      armed <= start;
+
+      if (armed) begin
+        cfg_req <= 1'b1;
+      end else if (ack_rx_seen && ack_tx_seen) begin
+        cfg_req <= 1'b0;
+      end
+    end
+  end
+
+  // HELD SETTINGS
+  // No reset here, to avoid changing the bus under a sink that is loading it while the ring resets.
+  rpt_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    cfg_hold <= settings;
+  end
+
+endmodule

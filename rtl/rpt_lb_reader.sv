@@ -1,0 +1,261 @@
+// Read side of one line buffer: commit tracking, header fetch, port B and capture registers.
+module rpt_lb_reader (
+  input  logic         clk,
+  input  logic         rst_n,          // port B and capture control
+  input  logic         lb_rst_n,       // reader state
+  input  logic         lb_open,
+  input  logic         scan_en,
+
+  input  logic [47:0]  cfg_slot_len,
+
+  // crossings with the writer
+  input  logic [9:0]   commit_gray,
+  input  logic [3:0]   video_gray,
+  output logic [9:0]   rdptr_gray,
+
+  // port B
+  output logic         rd_en,
+  output logic [8:0]   rd_addr,
+  input  logic [127:0] rd_data,
+
+  // next packet, held for the scheduler
+  output logic         held_valid,
+  output logic         held_too_long,
+  output logic [127:0] held_data,      // whole header row, header in lane 0
+  output logic [10:0]  held_words,
+  output logic [10:0]  held_rows,
+  output logic [9:0]   held_row,
+  output logic [127:0] capture_data,
+
+  // requests from the scheduler, registered there
+  input  logic         take,
+  input  logic         data_read,
+  input  logic [8:0]   data_addr,
+
+  output logic         skip,
+  output logic         wait_valid,
+  output logic [11:0]  wait_cycles
+);
+
+  // COMMIT COUNTS
+  logic [9:0] commit_gray_sync;
+  logic [3:0] video_gray_sync;
+  logic [9:0] commit_count;
+  logic [3:0] video_count;
+  logic [9:0] commit_binary;
+  logic [3:0] video_binary;
+
+  rpt_sync #(.WIDTH(10)) u_commit_sync (
+    .clk   (clk),
+    .rst_n (lb_rst_n),
+    .d     (commit_gray),
+    .q     (commit_gray_sync)
+  );
+
+  rpt_sync #(.WIDTH(4)) u_video_sync (
+    .clk   (clk),
+    .rst_n (lb_rst_n),
+    .d     (video_gray),
+    .q     (video_gray_sync)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      commit_binary[i] = ^(commit_gray_sync >> i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      video_binary[i] = ^(video_gray_sync >> i);
+    end
+  end
+
+  always_ff @(posedge clk or negedge lb_rst_n) begin
+    if (!lb_rst_n) begin
+      commit_count <= '0;
+      video_count <= '0;
+    end else begin
+      commit_count <= commit_binary;
+      video_count <= video_binary;
+    end
+  end
+
+  // HEADER FETCH
+  logic [9:0]  fetched;         // packets whose header read was issued
+  logic [9:0]  next_row;        // header row of the first packet not yet fetched
+  logic        fetch_busy;
+  logic        fetch_land;
+  logic        fetch_request;
+  logic        fetch_issue;
+  logic        consume;
+  logic [11:0] land_len;
+  logic [1:0]  held_stream;
+  logic        held_ctrl;
+  logic [11:0] stream_slot_len;
+
+  assign held_stream = held_data[13:12];
+  assign held_ctrl = held_data[14];
+  assign stream_slot_len = cfg_slot_len[12*held_stream +: 12];
+
+  // A packet longer than its stream's whole slot can never leave, so it is dropped here.
+  assign held_too_long = held_valid & ({1'b0, held_words} > stream_slot_len);
+  assign skip = held_too_long & ~take;
+  assign consume = take | skip;
+
+  assign fetch_request = lb_open & (fetched != commit_count) & ~fetch_busy & (~held_valid | consume);
+  assign fetch_issue = fetch_request & ~data_read;
+
+  // The capture register holds a fetched header row for one cycle only.
+  assign land_len = capture_data[11:0];
+
+  always_ff @(posedge clk or negedge lb_rst_n) begin
+    if (!lb_rst_n) begin
+      fetched <= '0;
+      next_row <= '0;
+      fetch_busy <= 1'b0;
+      held_valid <= 1'b0;
+      held_words <= '0;
+      held_rows <= '0;
+      held_row <= '0;
+    end else begin
+      if (fetch_issue) begin
+        fetched <= fetched + 10'd1;
+        fetch_busy <= 1'b1;
+      end else if (fetch_land) begin
+        fetch_busy <= 1'b0;
+      end
+
+      if (fetch_land & fetch_busy) begin
+        held_valid <= 1'b1;
+        held_words <= 11'((13'(land_len) + 13'd5) >> 2);
+        held_rows <= 11'((13'(land_len) + 13'd4) >> 2);
+        held_row <= next_row;
+        next_row <= next_row + 10'((13'(land_len) + 13'd4) >> 2);
+      end else if (consume) begin
+        held_valid <= 1'b0;
+      end
+    end
+  end
+
+  // PORT B
+  // These registers run on the tx reset, so that the rows of a packet already
+  // started are still read after a writer reset.
+  logic       fetch_pending;
+  logic       fetch_read;
+  logic       read_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
+      rd_addr <= '0;
+      fetch_pending <= 1'b0;
+      fetch_read <= 1'b0;
+      read_pending <= 1'b0;
+      fetch_land <= 1'b0;
+    end else begin
+      rd_en <= data_read | fetch_issue;
+      if (data_read) begin
+        rd_addr <= data_addr;
+      end else if (fetch_issue) begin
+        rd_addr <= next_row[8:0];
+      end
+      fetch_pending <= fetch_issue;
+      fetch_read <= fetch_pending;
+      fetch_land <= fetch_read;
+      read_pending <= rd_en;
+    end
+  end
+
+  // CAPTURE
+  // B_DOUT goes straight into these flops, which leaves the rest of the cycle to the wires.
+  logic capture_clk;
+  logic held_clk;
+
+  rpt_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_data <= rd_data;
+  end
+
+  rpt_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (fetch_land),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= capture_data;
+  end
+
+  // READ POINTER
+  // The pointer walks one row a cycle towards the end of the last packet sent or
+  // skipped. The end is taken two cycles late, so a row is freed only after its read.
+  logic [9:0] release_next;
+  logic [9:0] release_row;
+  logic [9:0] read_pointer;
+  logic [9:0] pointer_step;
+
+  assign pointer_step = read_pointer + 10'd1;
+
+  always_ff @(posedge clk or negedge lb_rst_n) begin
+    if (!lb_rst_n) begin
+      release_next <= '0;
+      release_row <= '0;
+      read_pointer <= '0;
+      rdptr_gray <= '0;
+    end else begin
+      if (consume) begin
+        release_next <= next_row;
+      end
+      release_row <= release_next;
+      if (read_pointer != release_row) begin
+        read_pointer <= pointer_step;
+        rdptr_gray <= pointer_step ^ (pointer_step >> 1);
+      end
+    end
+  end
+
+  // VIDEO WAIT
+  // Two arrival ages cover the one line that waits while the next is written.
+  // With more video packets outstanding no wait is reported.
+  logic [3:0]  video_seen;
+  logic [3:0]  video_done;
+  logic [3:0]  video_waiting;
+  logic [11:0] arrival_age [2];
+
+  assign video_waiting = video_seen - video_done;
+
+  always_ff @(posedge clk or negedge lb_rst_n) begin
+    if (!lb_rst_n) begin
+      video_seen <= '0;
+      video_done <= '0;
+      arrival_age[0] <= '0;
+      arrival_age[1] <= '0;
+      wait_valid <= 1'b0;
+      wait_cycles <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (video_seen != video_count && video_seen[0] == 1'(i)) begin
+          arrival_age[i] <= '0;
+        end else if (arrival_age[i] != 12'hFFF) begin
+          arrival_age[i] <= arrival_age[i] + 12'd1;
+        end
+      end
+      if (video_seen != video_count) begin
+        video_seen <= video_seen + 4'd1;
+      end
+
+      wait_valid <= 1'b0;
+      if (consume & ~held_ctrl) begin
+        video_done <= video_done + 4'd1;
+        wait_valid <= take && video_waiting != 4'd0 && video_waiting <= 4'd2;
+        wait_cycles <= arrival_age[video_done[0]];
+      end
+    end
+  end
+
+endmodule

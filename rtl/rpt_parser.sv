@@ -1,0 +1,248 @@
+// Forward link parser: input register, packet tracking, CRC check and lock state.
+module rpt_parser (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [127:0] fwd_data,
+  input  logic         fwd_valid,
+
+  // header of the word leaving the tracker, for the stream filter
+  output logic         header_valid,
+  output logic [15:0]  header_fields,
+  output logic         tracked_valid,
+
+  // word with its packet marks, one cycle later
+  output logic         word_valid,
+  output logic [127:0] word_data,
+  output logic         a_open,       // a packet is open at the word start
+  output logic         a_end,
+  output logic [1:0]   crc_lane,
+  output logic         b_start,
+  output logic [1:0]   b_lane,
+  output logic         b_video,
+  output logic         crc_ok,       // with a_end
+
+  output logic         crc_error,
+  output logic         header_error
+);
+
+  // INPUT REGISTER
+  // fwd_data goes straight into this bank, so it is clocked every cycle.
+  logic         input_valid;
+  logic [127:0] input_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= fwd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= fwd_data;
+  end
+
+  // LANE DECODE
+  logic [67:0]  reject_value;
+  logic [3:0]   reject_valid;
+  logic         decoded_valid;
+  logic [127:0] decoded_data;
+  logic [3:0]   decoded_idle;
+  logic [3:0]   decoded_start;
+  logic [3:0]   decoded_end_next;
+  logic [43:0]  decoded_end_word;
+  logic [7:0]   decoded_end_lane;
+
+  rpt_lane_decode u_decode (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (input_valid),
+    .in_data      (input_data),
+    .reject_value (reject_value),
+    .reject_valid (reject_valid),
+    .out_valid    (decoded_valid),
+    .out_data     (decoded_data),
+    .idle         (decoded_idle),
+    .start        (decoded_start),
+    .end_next     (decoded_end_next),
+    .end_word     (decoded_end_word),
+    .end_lane     (decoded_end_lane)
+  );
+
+  // PACKET TRACKER
+  logic [127:0] tracked_data;
+  logic [3:0]   tracked_a_mask;
+  logic         tracked_a_end;
+  logic [1:0]   tracked_crc_lane;
+  logic         tracked_b_start;
+  logic [1:0]   tracked_b_lane;
+  logic         tracked_junk;
+
+  rpt_packet_tracker u_tracker (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (decoded_valid),
+    .in_data   (decoded_data),
+    .idle      (decoded_idle),
+    .start     (decoded_start),
+    .end_next  (decoded_end_next),
+    .end_word  (decoded_end_word),
+    .end_lane  (decoded_end_lane),
+    .out_valid (tracked_valid),
+    .out_data  (tracked_data),
+    .a_mask    (tracked_a_mask),
+    .a_end     (tracked_a_end),
+    .crc_lane  (tracked_crc_lane),
+    .b_start   (tracked_b_start),
+    .b_lane    (tracked_b_lane),
+    .junk      (tracked_junk)
+  );
+
+  logic [31:0] header_value;
+
+  assign header_valid = tracked_valid & tracked_b_start;
+  assign header_value = tracked_data[32*tracked_b_lane +: 32];
+  assign header_fields = header_value[15:0];
+
+  // MARKED WORD REGISTER
+  logic        junk;
+  logic [16:0] b_header;              // header bits that fix a valid header
+  logic        word_clk;
+
+  rpt_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (tracked_valid),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= tracked_valid;
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_open <= 1'b0;
+      a_end <= 1'b0;
+      crc_lane <= '0;
+      b_start <= 1'b0;
+      b_lane <= '0;
+      junk <= 1'b0;
+    end else begin
+      a_open <= tracked_a_mask[0];
+      a_end <= tracked_a_end;
+      crc_lane <= tracked_crc_lane;
+      b_start <= tracked_b_start;
+      b_lane <= tracked_b_lane;
+      junk <= tracked_junk;
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    word_data <= tracked_data;
+    b_header <= header_value[16:0];
+  end
+
+  // CRC CHECK
+  rpt_crc_check u_crc (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .term_valid   (tracked_valid),
+    .term_data    (tracked_data),
+    .term_a_mask  (tracked_a_mask),
+    .term_b_lane  (tracked_b_lane),
+    .loop_valid   (word_valid),
+    .loop_b_start (b_start),
+    .crc_ok       (crc_ok)
+  );
+
+  // LOCK STATE AND REJECT LIST
+  // In a word the CRC lane always comes before any junk lane, so the verdict
+  // is applied first. The reject list reaches the lane decode three words
+  // after the verdict, which only shifts where hunting resumes.
+  logic        locked;
+  logic [16:0] open_header;        // header of the packet open at the word start
+  logic        verdict;
+  logic        locked_after_crc;
+  logic        listed;
+  logic        reject_push;
+  logic        reject_clear;
+
+  assign b_video = ~b_header[14];
+  assign verdict = word_valid & a_end;
+  assign locked_after_crc = verdict ? crc_ok : locked;
+
+  always_comb begin
+    listed = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      listed = listed | (reject_valid[e] & (open_header == reject_value[17*e +: 17]));
+    end
+  end
+
+  assign reject_push = verdict & ~crc_ok & ~locked & ~listed;
+  assign reject_clear = verdict & crc_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      crc_error <= 1'b0;
+      header_error <= 1'b0;
+      reject_valid <= '0;
+    end else begin
+      crc_error <= verdict & ~crc_ok & locked;
+      header_error <= word_valid & junk & locked_after_crc;
+      if (word_valid) begin
+        locked <= locked_after_crc & ~junk;
+      end
+      if (reject_clear) begin
+        reject_valid <= '0;
+      end else if (reject_push) begin
+        reject_valid <= {reject_valid[2:0], 1'b1};
+      end
+    end
+  end
+
+  logic reject_clk;
+
+  rpt_clock_gate u_reject_gate (
+    .clk     (clk),
+    .enable  (reject_push),
+    .scan_en (scan_en),
+    .gclk    (reject_clk)
+  );
+
+  always_ff @(posedge reject_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reject_value <= '0;
+    end else begin
+      reject_value <= {reject_value[50:0], open_header};
+    end
+  end
+
+  logic header_clk;
+
+  rpt_clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (word_valid & b_start),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_header <= '0;
+    end else begin
+      open_header <= b_header;
+    end
+  end
+
+endmodule

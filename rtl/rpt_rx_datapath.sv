@@ -1,0 +1,208 @@
+// Receive datapath: parser, stream filter, local output and line-buffer writers.
+module rpt_rx_datapath (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         lb_rst_n,
+  input  logic         lb_open,
+  input  logic         scan_en,
+
+  input  logic [127:0] fwd_data,
+  input  logic         fwd_valid,
+
+  output logic [127:0] lv_data,
+  output logic [3:0]   lv_keep,
+  output logic         lv_sop,
+  output logic         lv_eop,
+  output logic         lv_crc_err,
+  output logic         lv_valid,
+  input  logic         lv_ready,
+
+  input  logic [1:0]   cfg_local_stream,
+  input  logic [7:0]   cfg_buf_map,
+  input  logic         cfg_valid,
+
+  output logic [15:0]  stat_crc_errors,
+  output logic [15:0]  stat_hdr_errors,
+  output logic [15:0]  stat_buf_drops,
+  output logic [15:0]  stat_lv_losses,
+
+  output logic [2:0]   buf_wr_en,
+  output logic [26:0]  buf_wr_addr,
+  output logic [383:0] buf_wr_data,
+  output logic [29:0]  buf_commit_gray,
+  output logic [11:0]  buf_video_gray,
+  input  logic [29:0]  buf_rdptr_gray
+);
+
+  // PARSER
+  logic         header_valid;
+  logic [15:0]  header_fields;
+  logic         tracked_valid;
+  logic         word_valid;
+  logic [127:0] word_data;
+  logic         a_open;
+  logic         a_end;
+  logic [1:0]   crc_lane;
+  logic         b_start;
+  logic [1:0]   b_lane;
+  logic         b_video;
+  logic         crc_ok;
+  logic         crc_error;
+  logic         header_error;
+
+  rpt_parser u_parser (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .fwd_data      (fwd_data),
+    .fwd_valid     (fwd_valid),
+    .header_valid  (header_valid),
+    .header_fields (header_fields),
+    .tracked_valid (tracked_valid),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .a_open        (a_open),
+    .a_end         (a_end),
+    .crc_lane      (crc_lane),
+    .b_start       (b_start),
+    .b_lane        (b_lane),
+    .b_video       (b_video),
+    .crc_ok        (crc_ok),
+    .crc_error     (crc_error),
+    .header_error  (header_error)
+  );
+
+  // STREAM FILTER
+  logic [2:0]   a_buffer;
+  logic [2:0]   b_buffer;
+  logic [10:0]  b_rows;
+  logic [3:0]   out_dest;
+  logic         first_valid;
+  logic         first_new;
+  logic [127:0] first_data;
+  logic [2:0]   first_lanes;
+  logic         first_sop;
+  logic         first_eop;
+  logic         second_valid;
+  logic [127:0] second_data;
+  logic [2:0]   second_lanes;
+
+  rpt_stream_filter u_filter (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .tracked_valid    (tracked_valid),
+    .header_valid     (header_valid),
+    .header_fields    (header_fields),
+    .cfg_local_stream (cfg_local_stream),
+    .cfg_buf_map      (cfg_buf_map),
+    .cfg_valid        (cfg_valid),
+    .word_valid       (word_valid),
+    .word_data        (word_data),
+    .a_open           (a_open),
+    .a_end            (a_end),
+    .crc_lane         (crc_lane),
+    .b_start          (b_start),
+    .b_lane           (b_lane),
+    .a_buffer         (a_buffer),
+    .b_buffer         (b_buffer),
+    .b_rows           (b_rows),
+    .out_dest         (out_dest),
+    .first_valid      (first_valid),
+    .first_new        (first_new),
+    .first_data       (first_data),
+    .first_lanes      (first_lanes),
+    .first_sop        (first_sop),
+    .first_eop        (first_eop),
+    .second_valid     (second_valid),
+    .second_data      (second_data),
+    .second_lanes     (second_lanes)
+  );
+
+  // LOCAL OUTPUT
+  logic [1:0] lv_lost;
+
+  rpt_local_output u_local (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .first_valid  (first_valid & out_dest[3]),
+    .first_data   (first_data),
+    .first_lanes  (first_lanes),
+    .first_sop    (first_sop),
+    .first_eop    (first_eop),
+    .second_valid (second_valid & out_dest[3]),
+    .second_data  (second_data),
+    .second_lanes (second_lanes),
+    .crc_ok       (crc_ok),
+    .lv_data      (lv_data),
+    .lv_keep      (lv_keep),
+    .lv_sop       (lv_sop),
+    .lv_eop       (lv_eop),
+    .lv_crc_err   (lv_crc_err),
+    .lv_valid     (lv_valid),
+    .lv_ready     (lv_ready),
+    .lost         (lv_lost)
+  );
+
+  // LINE-BUFFER WRITERS
+  // a_buffer keeps the last packet's buffer after its CRC lane.
+  logic [2:0] buf_drop;
+
+  for (genvar b = 0; b < 3; b++) begin : g_writer
+    rpt_lb_writer u_writer (
+      .clk          (clk),
+      .rst_n        (lb_rst_n),
+      .scan_en      (scan_en),
+      .open         (lb_open),
+      .word_valid   (word_valid),
+      .a_here       (a_buffer[b] & a_open),
+      .a_end        (a_end),
+      .crc_ok       (crc_ok),
+      .b_here       (b_buffer[b] & b_start),
+      .b_rows       (b_rows),
+      .b_video      (b_video),
+      .first_valid  (first_valid & out_dest[b]),
+      .first_new    (first_new),
+      .first_data   (first_data),
+      .first_lanes  (first_lanes),
+      .first_eop    (first_eop),
+      .second_valid (second_valid & out_dest[b]),
+      .second_data  (second_data),
+      .second_lanes (second_lanes),
+      .rdptr_gray   (buf_rdptr_gray[10*b +: 10]),
+      .wr_en        (buf_wr_en[b]),
+      .wr_addr      (buf_wr_addr[9*b +: 9]),
+      .wr_data      (buf_wr_data[128*b +: 128]),
+      .commit_gray  (buf_commit_gray[10*b +: 10]),
+      .video_gray   (buf_video_gray[4*b +: 4]),
+      .drop         (buf_drop[b])
+    );
+  end
+
+  // STATUS COUNTERS
+  function automatic logic [15:0] saturate(input logic [15:0] count, input logic [1:0] step);
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'(step);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  logic [1:0] drop_step;
+
+  assign drop_step = 2'(buf_drop[0]) + 2'(buf_drop[1]) + 2'(buf_drop[2]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_crc_errors <= '0;
+      stat_hdr_errors <= '0;
+      stat_buf_drops <= '0;
+      stat_lv_losses <= '0;
+    end else begin
+      stat_crc_errors <= saturate(stat_crc_errors, {1'b0, crc_error});
+      stat_hdr_errors <= saturate(stat_hdr_errors, {1'b0, header_error});
+      stat_buf_drops <= saturate(stat_buf_drops, drop_step);
+      stat_lv_losses <= saturate(stat_lv_losses, lv_lost);
+    end
+  end
+
+endmodule
