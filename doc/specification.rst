@@ -119,7 +119,10 @@ flat colour repeats at most three lane values, so a false header made from
 pixel data is tried at most three times before the true boundary is found.
 
 The tracker hunts after reset, after a header error and after every bad CRC.
-A bad CRC while locked counts a CRC error.
+A bad CRC while locked counts a CRC error. The CRC verdict comes three words after the
+tracker has placed a packet's boundaries, so a change of the reject list takes
+effect from the fourth word after the CRC lane. In that window a header that
+was just rejected can be tried once more.
 
 Stream routing
 --------------
@@ -193,9 +196,12 @@ The end of one packet can complete two rows in one word, and the sender's
 four-lane spacing rule then leaves a word with no completed row of that
 stream, so the FIFO drains.
 
-At a header the writer checks that the packet fits into the free rows. A
-packet that does not fit is dropped whole and counted. A packet whose CRC
-fails is rewound, so the write pointer returns to the packet's first row.
+At a header the writer checks that the packet fits into the free rows less
+three, a margin that keeps the check off the long path. A packet that does not
+fit is dropped whole and counted as a drop, so a packet with ``LEN`` above 2035
+never enters a buffer. A packet whose CRC
+fails is rewound, so the write pointer returns to the packet's first row,
+and is counted as a CRC error only.
 A packet is committed only once its last row is in the SRAMs, so the reader
 never reads a row that is still being written. A row that finds the staging
 FIFO full (the sender broke the spacing rule) rewinds its packet, which is
@@ -232,13 +238,17 @@ idle.
 
 Each buffer's reader fetches the header of its next committed packet as soon
 as there is one. In the slot of stream ``s`` the re-framer takes the lowest
-numbered buffer whose next packet belongs to stream ``s``. It sends that
+numbered buffer whose next packet belongs to stream ``s``, preferring a
+buffer whose next packet does not start a frame. A stream that moved to
+another buffer at its start of frame therefore leaves its old buffer first. It sends that
 buffer's committed packets in order while the next one belongs to ``s`` and
 still fits into what is left of the slot. A packet of ``LEN`` payload lanes
 takes ``ceil((LEN+2)/4)`` words. A slot with nothing to send is idle and is
 counted as underflow. The local stream's slot is idle because no buffer holds
 it, and it is not counted. The buffer for a slot is chosen from the stored headers, never from the
-routing settings, so a routing change reaches tx in order with its data.
+routing settings, so a routing change reaches tx in order with its data. A
+buffer that is given to a new stream while it still holds packets of its old
+stream holds the new stream back until those packets have left.
 
 A next packet longer than its stream's whole configured slot can never be
 sent. The reader skips it, counts it and goes on with the following packet.

@@ -1,4 +1,4 @@
-// Write side of one line buffer: row assembly, staging FIFO, commit and rewind.
+// Write side of one line buffer: staging FIFO, fit check, commit and rewind.
 module rpt_lb_writer (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,6 +39,7 @@ module rpt_lb_writer (
   logic [9:0]  write_ptr;             // next row, with wrap bit
   logic [9:0]  start_ptr;             // first row of the open packet
   logic        fresh;                 // the open packet has no row yet
+
   // verdict of the last packet, applied one cycle after its CRC lane
   logic        pending;
   logic        pending_ok;
@@ -48,6 +49,7 @@ module rpt_lb_writer (
   logic        rewind;
   logic [9:0]  base_ptr;
   logic [9:0]  base_start;
+  logic [9:0]  pushed_ptr;            // base_ptr plus the rows pushed this cycle
 
   assign rewind = pending & ~pending_ok;
   assign base_ptr = rewind ? pending_start : write_ptr;
@@ -115,10 +117,21 @@ module rpt_lb_writer (
   assign overflow = row_first & row_second & (stage_count == 2'd2);
   assign pushes = overflow ? 2'd0 : 2'(row_first) + 2'(row_second);
 
+  // the row count arrives late, so it only selects between ready sums
+  always_comb begin
+    case (pushes)
+      2'd1: pushed_ptr = base_ptr + 10'd1;
+      2'd2: pushed_ptr = base_ptr + 10'd2;
+      default: pushed_ptr = base_ptr;
+    endcase
+  end
+
   for (genvar i = 0; i < 2; i++) begin : g_stage
-    logic first_here;
-    logic second_here;
-    logic entry_clk;
+    logic         first_here;
+    logic         second_here;
+    logic         entry_clk;
+    logic [8:0]   addr;
+    logic [127:0] data;
 
     assign first_here = pushes != 2'd0 && stage_write == 1'(i);
     assign second_here = pushes == 2'd2 && stage_write != 1'(i);
@@ -129,9 +142,6 @@ module rpt_lb_writer (
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
-
-    logic [8:0]   addr;
-    logic [127:0] data;
 
     always_ff @(posedge entry_clk) begin
       addr <= first_here ? base_ptr[8:0] : base_ptr[8:0] + 9'd1;
@@ -172,7 +182,7 @@ module rpt_lb_writer (
       pending_start <= '0;
       drop <= 1'b0;
     end else begin
-      write_ptr <= overflow ? base_start : base_ptr + 10'(pushes);
+      write_ptr <= overflow ? base_start : pushed_ptr;
       fresh <= b_take & ~new_row;
       pending <= a_active & a_end & ~overflow;
       pending_ok <= crc_ok;
@@ -193,7 +203,7 @@ module rpt_lb_writer (
         end else if (new_row) begin
           start_ptr <= base_ptr;
         end else begin
-          start_ptr <= base_ptr + 10'(pushes);
+          start_ptr <= pushed_ptr;
         end
       end else begin
         start_ptr <= base_start;

@@ -39,64 +39,80 @@ module rpt_local_output (
   assign second_word = {second_data, keep(second_lanes), 1'b0, 1'b1, ~crc_ok};
 
   // FIFO AND OUTPUT REGISTER
-  // lv_ready reaches only the load enables and the bypass select, so it
-  // needs no register and the port runs at one word per cycle.
+  // lv_ready only picks between enables worked out for both of its values,
+  // so it needs no register and the port runs at one word per cycle. A word
+  // that bypasses the empty FIFO is still written to its entry and popped in
+  // the same cycle, which keeps lv_ready out of the entry data.
   logic [WORD_BITS-1:0] entry [8];
   logic [2:0]           write_index;
-  logic [2:0]           read_index;
+  logic [7:0]           read_select;   // one-hot head entry
   logic [3:0]           count;
   logic                 empty;
   logic                 output_load;
-  logic                 bypass;
   logic                 pop;
   logic [1:0]           offered;
+  logic [1:0]           stored_held;   // lv register keeps its word
+  logic [1:0]           stored_taken;  // lv register loads
   logic [1:0]           stored;
-  logic [3:0]           space;
-  logic [WORD_BITS-1:0] store_first;
+  logic [WORD_BITS-1:0] head;
   logic [WORD_BITS-1:0] output_next;
 
+  function automatic logic [1:0] fit(input logic [1:0] words, input logic [3:0] space);
+    return {2'b00, words} > space ? space[1:0] : words;
+  endfunction
+
   assign empty = count == 4'd0;
+  assign offered = 2'(first_valid) + 2'(second_valid);
+  assign stored_held = fit(offered, 4'd8 - count);
+  assign stored_taken = fit(offered, empty ? 4'd8 : 4'd9 - count);
+
   assign output_load = ~lv_valid | lv_ready;
-  assign bypass = empty & output_load & first_valid;
-  assign pop = output_load & ~empty;
-  assign offered = 2'(first_valid) + 2'(second_valid) - 2'(bypass);
-  assign space = 4'd8 - count + 4'(pop);
-  assign stored = {2'b00, offered} > space ? space[1:0] : offered;
-  assign store_first = bypass ? second_word : first_word;
-  assign output_next = empty ? first_word : entry[read_index];
+  assign pop = output_load & (~empty | first_valid);
+  assign stored = output_load ? stored_taken : stored_held;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 8; i++) begin
+      head = head | (entry[i] & {WORD_BITS{read_select[i]}});
+    end
+  end
+
+  assign output_next = empty ? first_word : head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index <= '0;
+      read_select <= 8'b0000_0001;
       count <= '0;
       lost <= '0;
     end else begin
       write_index <= write_index + 3'(stored);
-      read_index <= read_index + 3'(pop);
+      if (pop) begin
+        read_select <= {read_select[6:0], read_select[7]};
+      end
       count <= count + 4'(stored) - 4'(pop);
       lost <= offered - stored;
     end
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic                 store_here;
+    logic                 first_here;
     logic                 second_here;
     logic                 entry_clk;
     logic [WORD_BITS-1:0] value;
 
-    assign store_here = stored != 2'd0 && write_index == 3'(i);
-    assign second_here = stored == 2'd2 && write_index + 3'd1 == 3'(i);
+    assign first_here = write_index == 3'(i);
+    assign second_here = write_index + 3'd1 == 3'(i);
 
     rpt_clock_gate u_gate (
       .clk     (clk),
-      .enable  (store_here | second_here),
+      .enable  ((stored != 2'd0 && first_here) || (stored == 2'd2 && second_here)),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= store_here ? store_first : second_word;
+      value <= first_here ? first_word : second_word;
     end
 
     assign entry[i] = value;

@@ -102,10 +102,10 @@ module rpt_parser (
     .junk      (tracked_junk)
   );
 
-  logic [31:0] header_value;
+  logic [16:0] header_value;
 
   assign header_valid = tracked_valid & tracked_b_start;
-  assign header_value = tracked_data[32*tracked_b_lane +: 32];
+  assign header_value = tracked_data[32*tracked_b_lane +: 17];
   assign header_fields = header_value[15:0];
 
   // MARKED WORD REGISTER
@@ -148,7 +148,7 @@ module rpt_parser (
 
   always_ff @(posedge word_clk) begin
     word_data <= tracked_data;
-    b_header <= header_value[16:0];
+    b_header <= header_value;
   end
 
   // CRC CHECK
@@ -167,8 +167,9 @@ module rpt_parser (
 
   // LOCK STATE AND REJECT LIST
   // In a word the CRC lane always comes before any junk lane, so the verdict
-  // is applied first. The reject list reaches the lane decode three words
-  // after the verdict, which only shifts where hunting resumes.
+  // is applied first. A change of the reject list reaches the lane decode
+  // three words late, so inside that window a header just rejected can be
+  // tried once more and one just cleared is still skipped.
   logic        locked;
   logic [16:0] open_header;        // header of the packet open at the word start
   logic        verdict;

@@ -1,4 +1,4 @@
-// Link format constants and check functions shared by the rx and tx units.
+// Link format constants and check functions for the rx and tx units.
 package rpt_pkg;
 
   localparam logic [6:0] HDR_MARKER = 7'b1011010;

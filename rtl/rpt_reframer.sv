@@ -43,9 +43,12 @@ module rpt_reframer (
   logic        busy;
   logic        start;
 
+  logic [2:0]  continuing;        // next packet does not start a frame
+
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       candidate[b] = held_valid[b] & ~held_too_long[b] & (held_data[128*b + 12 +: 2] == slot_stream);
+      continuing[b] = candidate[b] & ~(held_data[128*b + 15] & ~held_data[128*b + 14]);
     end
   end
 
@@ -59,8 +62,13 @@ module rpt_reframer (
       chosen = lock_buf;
       chosen_ok = candidate[lock_buf];
     end else begin
+      // A stream that moved to another buffer at its start of frame leaves the old buffer first.
       for (int b = 2; b >= 0; b--) begin
-        if (candidate[b]) begin
+        if (candidate[b] && !(|continuing)) begin
+          chosen = 2'(b);
+          chosen_ok = 1'b1;
+        end
+        if (continuing[b]) begin
           chosen = 2'(b);
           chosen_ok = 1'b1;
         end

@@ -54,7 +54,7 @@ module rpt_ring_node (
   logic [1:0]  local_stream;
   logic [7:0]  buf_map;
   logic [11:0] h_total;
-  logic [11:0] slot_len [4];
+  logic [3:0][11:0] slot_len;
   logic [11:0] lat_lo;
   logic [11:0] lat_hi;
   logic [63:0] status_rx;

@@ -1,7 +1,7 @@
 // Four-state check that no control output of the receive datapath is unknown after reset.
 `timescale 1ns/1ps
 
-module rx_xcheck_tb;
+module rpt_rx_xcheck_tb;
   import rpt_pkg::*;
 
   logic         clk = 1'b0;

@@ -1,7 +1,7 @@
 // Unit testbench of the receive datapath against a lane-level model of the parser and filter.
 `timescale 1ns/1ps
 
-module rx_datapath_tb;
+module rpt_rx_datapath_tb;
   import rpt_pkg::*;
 
   // DUT
@@ -100,6 +100,7 @@ module rx_datapath_tb;
   int          model_rows[3];          // rows of accepted good packets
   int          read_ptr[3];
   bit          reader_run = 1'b1;
+  bit          buffers_closed;          // buffer packets are neither expected nor counted
 
   function automatic bit listed(input logic [31:0] lane);
     foreach (model_reject[i]) begin
@@ -177,6 +178,8 @@ module rx_datapath_tb;
       model_dest_of_packet = model_dest[stream];
       if (model_dest_of_packet == 4) begin
         expect_local.push_back(model_packet);
+      end else if (model_dest_of_packet < 3 && buffers_closed) begin
+        model_dest_of_packet = 3;
       end else if (model_dest_of_packet < 3) begin
         int b;
         int used;
@@ -203,6 +206,7 @@ module rx_datapath_tb;
   int          last_crc[4];
   int          gap_percent;
   int          seq;
+  bit          link_pause;
 
   task automatic put(input logic [31:0] lane);
     link.push_back(lane);
@@ -265,14 +269,24 @@ module rx_datapath_tb;
     end
   endtask
 
+  // local packets from every start lane to every end lane
+  task automatic put_lane_pairs();
+    for (int first = 0; first < 4; first++) begin
+      for (int last = 0; last < 4; last++) begin
+        while (link_position - last_crc[0] < 4 || link_position % 4 != first) put(32'h0);
+        put_packet(0, 1'b0, 1'b0, 4 + (last - first + 7) % 4, 1'b0);
+      end
+    end
+  endtask
+
   // LINK DRIVER
   always @(negedge clk) begin
-    if (link.size() != 0 && !(gap_percent != 0 && $urandom_range(99) < gap_percent)) begin
+    if (link.size() != 0 && !link_pause && !(gap_percent != 0 && $urandom_range(99) < gap_percent)) begin
       for (int i = 0; i < 4; i++) begin
         logic [31:0] lane;
         lane = link.size() != 0 ? link.pop_front() : 32'h0;
         fwd_data[32*i +: 32] = lane;
-        model_lane(lane, seq);
+        if (rst_n) model_lane(lane, seq);
         lane_cycle[seq] = cycle + 1;
         seq++;
       end
@@ -285,6 +299,8 @@ module rx_datapath_tb;
 
   // LOCAL PORT MONITOR
   int    ready_percent = 100;
+  int    ready_after = -1;              // lv_ready rises once lv_valid was high this many cycles
+  int    valid_cycles;
   bit    check_local = 1'b1;
   bit    check_latency = 1'b1;
   bit    local_open;
@@ -295,7 +311,10 @@ module rx_datapath_tb;
   bit    lane_pairs[16];                // start lane x 4 + end lane of delivered packets
 
   always @(negedge clk) begin
-    lv_ready = $urandom_range(99) < ready_percent;
+    if (lv_valid) valid_cycles++;
+    if (ready_after >= 0) lv_ready = valid_cycles > ready_after;
+    else lv_ready = $urandom_range(99) < ready_percent;
+    if (!rst_n) local_open = 1'b0;
     if (check_local && lv_valid && lv_ready) begin
       int lanes;
       lanes = 0;
@@ -400,6 +419,51 @@ module rx_datapath_tb;
   end
 
   // SEQUENCING
+  task automatic clear_buffers();
+    expect_buffer[0].delete();
+    expect_buffer[1].delete();
+    expect_buffer[2].delete();
+    for (int b = 0; b < 3; b++) begin
+      committed[b] = 0;
+      video_committed[b] = 0;
+      expect_ptr[b] = 0;
+      model_rows[b] = 0;
+      read_ptr[b] = 0;
+    end
+  endtask
+
+  // Resets change a cycle after a rising edge, so the model and the DUT agree
+  // on the first and last words that count.
+  task automatic reset_in_traffic(input bit whole);
+    @(posedge clk);
+    #1;
+    lb_rst_n = 1'b0;
+    lb_open = 1'b0;
+    if (whole) begin
+      rst_n = 1'b0;
+      model_reset();
+    end else begin
+      buffers_closed = 1'b1;
+    end
+    clear_buffers();
+    repeat (3) @(posedge clk);
+    #1;
+    if (whole) begin
+      rst_n = 1'b1;
+      lb_rst_n = 1'b1;
+      lb_open = 1'b1;
+    end else begin
+      // reopen while the link pauses, then send in the next cycle
+      link_pause = 1'b1;
+      lb_rst_n = 1'b1;
+      repeat (8) @(posedge clk);
+      #1;
+      lb_open = 1'b1;
+      buffers_closed = 1'b0;
+      link_pause = 1'b0;
+    end
+  endtask
+
   task automatic restart();
     rst_n = 1'b0;
     lb_rst_n = 1'b0;
@@ -411,6 +475,7 @@ module rx_datapath_tb;
       expect_ptr[b] = 0;
     end
     for (int s = 0; s < 4; s++) last_crc[s] = -100;
+    link_position = 0;
     local_open = 1'b0;
     rst_n = 1'b1;
     lb_rst_n = 1'b1;
@@ -418,6 +483,8 @@ module rx_datapath_tb;
     cfg_valid = 1'b1;
     reader_run = 1'b1;
     ready_percent = 100;
+    ready_after = -1;
+    valid_cycles = 0;
     gap_percent = 0;
     check_local = 1'b1;
     check_latency = 1'b1;
@@ -436,7 +503,7 @@ module rx_datapath_tb;
     end
   endtask
 
-  task automatic check_phase(input string name, input int losses = 0);
+  task automatic check_phase(input string name, input int losses = 0, input bit drops = 1'b1);
     if (check_local && (expect_local.size() != 0 || local_open)) begin
       fail($sformatf("%s: %0d local packets not delivered", name, expect_local.size()));
     end
@@ -450,7 +517,7 @@ module rx_datapath_tb;
     end
     if (stat_crc_errors != 16'(model_crc_errors)) fail($sformatf("%s: CRC errors %0d, expected %0d", name, stat_crc_errors, model_crc_errors));
     if (stat_hdr_errors != 16'(model_hdr_errors)) fail($sformatf("%s: header errors %0d, expected %0d", name, stat_hdr_errors, model_hdr_errors));
-    if (stat_buf_drops != 16'(model_drops)) fail($sformatf("%s: buffer drops %0d, expected %0d", name, stat_buf_drops, model_drops));
+    if (drops && stat_buf_drops != 16'(model_drops)) fail($sformatf("%s: buffer drops %0d, expected %0d", name, stat_buf_drops, model_drops));
     if (losses >= 0 && stat_lv_losses != 16'(losses)) fail($sformatf("%s: local losses %0d", name, stat_lv_losses));
     $display("%-8s local packets %0d, committed %0d, CRC errors %0d, header errors %0d, drops %0d, losses %0d, worst latency %0d",
              name, local_packets, buffer_packets, stat_crc_errors, stat_hdr_errors, stat_buf_drops,
@@ -461,6 +528,8 @@ module rx_datapath_tb;
   endtask
 
   initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     fork
       begin
         repeat (200000) @(posedge clk);
@@ -472,6 +541,7 @@ module rx_datapath_tb;
     // every start and end lane, one word per cycle
     restart();
     put_traffic(400, 0, 0, 5);
+    put_lane_pairs();
     drain();
     check_lane_pairs("basic");
     if (worst_latency != 5) fail($sformatf("basic: worst local latency %0d, design gives 5", worst_latency));
@@ -481,17 +551,19 @@ module rx_datapath_tb;
     restart();
     gap_percent = 30;
     put_traffic(400, 0, 0, 5);
+    put_lane_pairs();
     drain();
     check_lane_pairs("gaps");
     if (worst_latency != 5) fail($sformatf("gaps: worst local latency %0d, design gives 5", worst_latency));
     check_phase("gaps");
 
-    // CRC errors, junk between packets, backpressure
+    // CRC errors, junk between packets, backpressure; short packets only, so
+    // that the FIFO covers the lv_ready gaps
     restart();
     gap_percent = 20;
     ready_percent = 85;
     check_latency = 1'b0;
-    put_traffic(400, 10, 8, 5);
+    put_traffic(400, 10, 8, 0);
     drain();
     check_phase("errors");
 
@@ -521,8 +593,12 @@ module rx_datapath_tb;
     check_phase("hunt");
     if (model_hdr_errors != 1 || model_crc_errors != 1) fail("hunt: model counts");
 
-    // routing: nothing before the settings, then each stream at its own frame start
+    // routing: nothing before the settings, then each stream at its own frame
+    // start. While two streams are local, packets of both can follow each
+    // other closer than the sender rule allows one stream, so two words may
+    // wait in the FIFO and the latency bound is not checked.
     restart();
+    check_latency = 1'b0;
     cfg_valid = 1'b0;
     put_packet(0, 1'b1, 1'b0, 8, 1'b0);
     put_packet(1, 1'b1, 1'b0, 8, 1'b0);
@@ -550,6 +626,22 @@ module rx_datapath_tb;
     check_phase("fit");
     if (model_drops != 1) fail("fit: model drops");
 
+    // two streams share buffer 0: a packet starts in the end word of a bad
+    // one, fails as well, and the next good packet must land where the first
+    // bad one started
+    restart();
+    cfg_buf_map = 8'b11_00_00_11;
+    put_packet(1, 1'b1, 1'b0, 5, 1'b0);
+    put_packet(2, 1'b1, 1'b0, 5, 1'b0);
+    while (link_position - last_crc[1] < 4 || link_position % 4 != 0) put(32'h0);
+    put_packet(1, 1'b0, 1'b0, 8, 1'b1);
+    put_packet(2, 1'b0, 1'b0, 5, 1'b1);
+    put_packet(1, 1'b0, 1'b0, 6, 1'b0);
+    put_packet(2, 1'b0, 1'b0, 9, 1'b0);
+    drain();
+    check_phase("shared");
+    cfg_buf_map = 8'h93;
+
     // a full local FIFO loses words
     restart();
     ready_percent = 0;
@@ -558,6 +650,41 @@ module rx_datapath_tb;
     drain();
     if (stat_lv_losses == 16'd0) fail("loss: no local words counted lost");
     check_phase("loss", -1);
+
+    // FIFO full while lv_ready rises: one word a cycle arrives, one leaves
+    restart();
+    ready_after = 8;
+    check_latency = 1'b0;
+    put_packet(0, 1'b1, 1'b0, 102, 1'b0);
+    drain();
+    check_phase("full");
+
+    // one word more than the lv register and eight entries hold
+    restart();
+    ready_after = 9;
+    check_local = 1'b0;
+    put_packet(0, 1'b1, 1'b0, 102, 1'b0);
+    drain();
+    check_phase("overfull", 1);
+
+    // rx reset in mid-traffic, traffic again in the first cycle after it
+    restart();
+    gap_percent = 10;
+    put_traffic(300, 0, 0, 5);
+    repeat (1500) @(negedge clk);
+    reset_in_traffic(1'b1);
+    drain();
+    check_phase("rxreset");
+
+    // line buffers alone reset in mid-traffic, as for a tx reset
+    restart();
+    put_traffic(300, 0, 0, 5);
+    repeat (1500) @(negedge clk);
+    reset_in_traffic(1'b0);
+    repeat (2000) @(negedge clk);
+    reset_in_traffic(1'b0);
+    drain();
+    check_phase("lbreset", 0, 1'b0);
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
