@@ -86,8 +86,10 @@ module rpt_crc_gen (
 
   always_comb begin
     word = in_word;
-    if (in_valid && in_last) begin
-      word[32*in_crc_lane +: 32] = crc;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (in_valid && in_last && 2'(lane) == in_crc_lane) begin
+        word[32*lane +: 32] = crc;
+      end
     end
   end
 

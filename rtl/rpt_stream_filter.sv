@@ -61,8 +61,10 @@ module rpt_stream_filter (
     if (cfg_valid) begin
       if (stream == cfg_local_stream) begin
         configured = 4'b1000;
-      end else if (buffer != 2'd3) begin
-        configured[buffer] = 1'b1;
+      end else begin
+        for (int b = 0; b < 3; b++) begin
+          configured[b] = buffer == 2'(b);
+        end
       end
     end
   end
@@ -76,7 +78,11 @@ module rpt_stream_filter (
       destination <= '0;
       open_dest <= '0;
     end else if (header_valid) begin
-      destination[4*stream +: 4] <= header_dest;
+      for (int s = 0; s < 4; s++) begin
+        if (2'(s) == stream) begin
+          destination[4*s +: 4] <= header_dest;
+        end
+      end
       open_dest <= header_dest;
     end
   end
