@@ -40,6 +40,39 @@ Clocks and throughput
 The three clocks are mutually asynchronous. One 128-bit word per cycle on
 each side gives 128 x 115 MHz = 14.72 Gb/s.
 
+Boundary conditions
+-------------------
+
+The port budgets count from the mean clock arrival at our registers. Every
+input, the clocks included, is assumed to be driven by a ``sg13g2_buf_4``, and
+every output drives 10 fF. The input and output delays are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget (ns)
+   * - ``fwd_*``, ``bco_*``
+     - ``rx_clk``
+     - 3.5
+   * - ``ds_*``, ``bci_*``
+     - ``tx_clk``
+     - 3.5
+   * - ``lv_*``
+     - ``rx_clk``
+     - 4.3
+   * - ``lc_*``
+     - ``rx_clk``
+     - 4.7
+   * - ``ring_*``
+     - ``ring_clk``
+     - 18.0
+
+``lv_ready`` and ``bco_ready`` reach their output stage's load enable without
+a register, so they keep 8.695 - 0.26 - 4.3 = 4.1 ns and
+8.695 - 0.26 - 3.5 = 4.9 ns of the cycle.
+
 Link format
 -----------
 
@@ -442,9 +475,11 @@ enable. ``test_mode`` bypasses the reset synchronizers. In functional mode
 both are 0. The scan ports are declared in the RTL with ``scan_out`` tied low,
 and the flow stitches the chains by placement.
 
-In shift mode ``scan_in`` and ``scan_en`` have an input delay of 8 ns and
-``scan_out`` an output delay of 8 ns, a fifth of the 40 ns shift period, against
-the clock of the chain's domain. ``test_mode`` is static in every mode.
+Chains 0 to 4 are clocked by ``rx_clk``, 5 and 6 by ``tx_clk`` and 7 by
+``ring_clk``. ``scan_in`` and ``scan_out`` of each chain have a 3.5 ns budget
+against its clock in both modes, and in shift mode every other port has
+3.5 ns against the clock of its interface. ``scan_en`` is timed in shift mode
+only, and ``test_mode`` is static in every mode.
 
 Clock gates are instantiated through ``rpt_clock_gate`` on register banks
 with a common enable: FIFO entries, the merge queue, ring registers, buffer

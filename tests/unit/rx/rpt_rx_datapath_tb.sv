@@ -639,7 +639,7 @@ module rpt_rx_datapath_tb;
     put_packet(1, 1'b0, 1'b0, 6, 1'b0);
     put_packet(2, 1'b0, 1'b0, 9, 1'b0);
     drain();
-    check_phase("shared");
+    check_phase("two streams in one buffer");
     cfg_buf_map = 8'h93;
 
     // a full local FIFO loses words

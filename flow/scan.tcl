@@ -1,0 +1,190 @@
+source flow/setup.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Plain flop and its scan twin; both have the same D, CLK, RESET_B, Q and Q_N pins
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc pin_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+if {$::env(SCAN_STEP) eq "replace"} {
+  # SCAN FLOPS
+  # Each flop is rebuilt as its scan twin under the same name, with the
+  # shift enable on SCE. SCD stays open until the chains are stitched.
+  set scan_en [port_net scan_en]
+  set replaced 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $scan_twin $master]} continue
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend nets [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master]] $name]
+    dict for {pin net} $nets {
+      [$twin findITerm $pin] connect $net
+    }
+    [$twin findITerm SCE] connect $scan_en
+    incr replaced
+  }
+  puts "replaced $replaced flops with scan flops"
+  write_db $out/4_scan.odb
+  exit
+}
+
+# CLOCK DOMAINS
+# A flop's domain is the clock port found by walking back from its clock pin
+# through clock gates, buffers and inverters.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    set clock [$driver findITerm CLK]
+    if {$clock ne "NULL"} {
+      set net [$clock getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [lindex $inputs 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# First stage of a synchronizer: its D comes straight from a flop of another
+# domain, or from a tie cell as in a reset synchronizer.
+proc first_stage {inst domain} {
+  global domain_of
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return 1 }
+    if {[dict exists $domain_of [$driver getName]] && [dict get $domain_of [$driver getName]] ne $domain} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set scan_masters [dict values $scan_twin]
+set domain_of {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  set clock [clock_port $inst]
+  if {![dict exists $scan_chains $clock]} {
+    error "flop [$inst getName] is clocked from '$clock', which has no scan chain"
+  }
+  dict set domain_of [$inst getName] $clock
+  lassign [$inst getLocation] x y
+  dict lappend flops $clock [list $inst $x $y]
+}
+
+# CHAINS
+# Flops of one domain are ordered along serpentine strips across the core and
+# cut into chains of equal length, so that each chain stays compact.
+set strip [ord::microns_to_dbu $scan_strip]
+set report [open $out/reports/scan_chains.txt w]
+dict for {clock chains} $scan_chains {
+  set ordered {}
+  foreach entry [dict get $flops $clock] {
+    lassign $entry inst x y
+    set band [expr {$y / $strip}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend ordered [list $band $key $inst]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  set ordered [lmap entry $ordered {lindex $entry 2}]
+
+  set count [llength $ordered]
+  set number [llength $chains]
+  for {set k 0} {$k < $number} {incr k} {
+    set chain [lindex $chains $k]
+    set members [lrange $ordered [expr {$k * $count / $number}] [expr {($k + 1) * $count / $number - 1}]]
+
+    # A chain must not end on a synchronizer's first stage, which would then
+    # drive scan_out beside its second stage.
+    set last [expr {[llength $members] - 1}]
+    for {set i $last} {$i > 0 && [first_stage [lindex $members $i] $clock]} {incr i -1} {}
+    if {$i != $last} {
+      set tail [lindex $members $i]
+      set members [lreplace $members $i $i]
+      lappend members $tail
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $members {
+      set scd [$inst findITerm SCD]
+      if {[$scd getNet] ne "NULL"} { $scd disconnect }
+      $scd connect $previous
+      set previous [pin_net $inst Q]
+    }
+
+    # scan_out is tied low in the RTL: drop the tie and drive it from the chain.
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$out_port getNet]
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        set driver [$iterm getInst]
+        if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+          error "scan_out\[$chain\] is driven by [$driver getName], not by a tie cell"
+        }
+        odb::dbInst_destroy $driver
+      }
+      $out_port disconnect
+      odb::dbNet_destroy $old
+    }
+    $out_port connect $previous
+
+    puts $report [format "%d %s %d %s %s" $chain $clock [llength $members] \
+      [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+}
+close $report
+
+write_db $out/7_scan.odb

@@ -1,0 +1,29 @@
+source flow/config.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $::env(NUM_THREADS)
+
+# LIBRARIES
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+# DATABASE
+if {[info exists ::env(FLOW_DB)]} {
+  read_db $::env(FLOW_DB)
+}
+
+# CONSTRAINTS
+# Reads one mode's SDC and stops on any object that it names and the design lacks.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} { error $message }
+  set missing [regexp -all -inline -line {^\[WARNING STA-\d+\].*not found.*$} $log]
+  if {[llength $missing]} {
+    error "$sdc names objects that the design lacks:\n[join $missing \n]"
+  }
+}
