@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with 5%
+derates and 0.26 ns setup uncertainty; before the clock tree the clocks are
+ideal and parasitics are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - mutants-01
+     - 77218b0, 39a9d30
+     - mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants-01.rst
+   * - place-01
+     - f9ccf7e
+     - placement, scan stitched
+     - -0.636 (tx_clk)
+     - -12.887
+     - -0.521
+     - not run
+     - not run
+     - 780,174
+     - place-01.rst
