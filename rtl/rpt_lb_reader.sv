@@ -6,7 +6,8 @@ module rpt_lb_reader (
   input  logic         lb_open,
   input  logic         scan_en,
 
-  input  logic [47:0]  cfg_slot_len,
+  input  logic [55:0]  slot_limit,     // per stream, the shortest LEN that its slot cannot take
+  input  logic [11:0]  rest_ahead,     // slot cycles after the scheduler's next cycle
 
   // crossings with the writer
   input  logic [9:0]   commit_gray,
@@ -21,10 +22,11 @@ module rpt_lb_reader (
   // next packet, held for the scheduler
   output logic         held_valid,
   output logic         held_too_long,
-  output logic [127:0] held_data,      // whole header row, header in lane 0
-  output logic [10:0]  held_words,
-  output logic [10:0]  held_rows,
-  output logic [9:0]   held_row,
+  output logic         held_fits,      // fits what is left of the slot
+  output logic         held_single,    // one word long
+  output logic [127:0] held_data,      // whole header row, rebuilt header in lane 0
+  output logic [10:0]  held_words_left, // words after the first
+  output logic [9:0]   held_data_row,  // first row after the header row
   output logic [127:0] capture_data,
 
   // requests from the scheduler, registered there
@@ -85,18 +87,18 @@ module rpt_lb_reader (
   logic        fetch_land;
   logic        fetch_request;
   logic        fetch_issue;
+  logic        land;
   logic        consume;
   logic [11:0] land_len;
-  logic [1:0]  held_stream;
+  logic [10:0] land_words_left;
   logic        held_ctrl;
-  logic [11:0] stream_slot_len;
 
-  assign held_stream = held_data[13:12];
   assign held_ctrl = held_data[14];
-  assign stream_slot_len = cfg_slot_len[12*held_stream +: 12];
 
   // A packet longer than its stream's whole slot can never leave, so it is dropped here.
-  assign held_too_long = held_valid & ({1'b0, held_words} > stream_slot_len);
+  logic too_long;
+
+  assign held_too_long = held_valid & too_long;
   assign skip = held_too_long & ~take;
   assign consume = take | skip;
 
@@ -104,7 +106,9 @@ module rpt_lb_reader (
   assign fetch_issue = fetch_request & ~data_read;
 
   // The capture register holds a fetched header row for one cycle only.
+  assign land = fetch_land & fetch_busy;
   assign land_len = capture_data[11:0];
+  assign land_words_left = 11'((13'(land_len) + 13'd1) >> 2);
 
   always_ff @(posedge clk or negedge lb_rst_n) begin
     if (!lb_rst_n) begin
@@ -112,9 +116,9 @@ module rpt_lb_reader (
       next_row <= '0;
       fetch_busy <= 1'b0;
       held_valid <= 1'b0;
-      held_words <= '0;
-      held_rows <= '0;
-      held_row <= '0;
+      held_single <= 1'b0;
+      held_words_left <= '0;
+      held_data_row <= '0;
     end else begin
       if (fetch_issue) begin
         fetched <= fetched + 10'd1;
@@ -123,15 +127,41 @@ module rpt_lb_reader (
         fetch_busy <= 1'b0;
       end
 
-      if (fetch_land & fetch_busy) begin
+      if (land) begin
         held_valid <= 1'b1;
-        held_words <= 11'((13'(land_len) + 13'd5) >> 2);
-        held_rows <= 11'((13'(land_len) + 13'd4) >> 2);
-        held_row <= next_row;
-        next_row <= next_row + 10'((13'(land_len) + 13'd4) >> 2);
+        held_single <= land_words_left == 11'd0;
+        held_words_left <= land_words_left;
+        held_data_row <= next_row + 10'd1;
+        next_row <= next_row + 10'(land_len >> 2) + 10'd1;
       end else if (consume) begin
         held_valid <= 1'b0;
       end
+    end
+  end
+
+  // SLOT CHECKS
+  // Both flags are registered for the packet held in the next cycle, so that
+  // the scheduler gets them straight from flops. A packet of LEN lanes fits A
+  // words when LEN <= 4A-2, and the line timing gives A-1. The landing header
+  // and the held one are checked side by side, which keeps the land select
+  // off the compares.
+  logic land_too_long;
+  logic land_fits;
+  logic stay_too_long;
+  logic stay_fits;
+
+  assign land_too_long = {2'b0, land_len} >= slot_limit[14*capture_data[13:12] +: 14];
+  assign land_fits = {2'b0, land_len} <= {rest_ahead, 2'b10};
+  assign stay_too_long = {2'b0, held_data[11:0]} >= slot_limit[14*held_data[13:12] +: 14];
+  assign stay_fits = {2'b0, held_data[11:0]} <= {rest_ahead, 2'b10};
+
+  always_ff @(posedge clk or negedge lb_rst_n) begin
+    if (!lb_rst_n) begin
+      too_long <= 1'b0;
+      held_fits <= 1'b0;
+    end else begin
+      too_long <= land ? land_too_long : stay_too_long;
+      held_fits <= land ? land_fits : stay_fits;
     end
   end
 
@@ -187,8 +217,14 @@ module rpt_lb_reader (
     .gclk    (held_clk)
   );
 
+  // The header is rebuilt here, where it does not lengthen the gather.
+  logic [31:0] rebuilt_header;
+
+  assign rebuilt_header = rpt_pkg::make_header(capture_data[16], capture_data[15], capture_data[14],
+                                               capture_data[13:12], capture_data[11:0]);
+
   always_ff @(posedge held_clk) begin
-    held_data <= capture_data;
+    held_data <= {capture_data[127:32], rebuilt_header};
   end
 
   // READ POINTER

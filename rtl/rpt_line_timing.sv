@@ -13,12 +13,14 @@ module rpt_line_timing (
   input  logic [2:0]  wait_valid,
   input  logic [35:0] wait_cycles,
 
+  // scheduler view, registered a cycle after the counters
   output logic        running,
   output logic        slot_active,
   output logic [1:0]  slot_stream,
-  output logic [11:0] slot_avail,     // cycles left in the slot, this one included
   output logic        slot_first,
   output logic        slot_last,
+  output logic [11:0] rest_ahead,     // slot cycles after the scheduler's next cycle
+  output logic [55:0] slot_limit,     // per stream, the shortest LEN that its slot cannot take
 
   output logic        line_long,
   output logic        line_short
@@ -26,10 +28,38 @@ module rpt_line_timing (
 
   localparam logic [11:0] H_MIN = 12'd8;
 
+  // SLOT LIMITS
+  // A packet of LEN lanes is longer than a slot of L words when LEN >= 4L-1,
+  // and bits 13:2 of that limit (L-1) are what is left of the slot after its
+  // first cycle. The limits are registered from the settings, so the first line
+  // starts a cycle after the settings arrive. Their reset value skips nothing.
+  logic       settings_seen;
+  logic [3:0] slot_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_seen <= 1'b0;
+      slot_on <= '0;
+      slot_limit <= '1;
+    end else begin
+      settings_seen <= cfg_valid;
+      for (int s = 0; s < 4; s++) begin
+        slot_on[s] <= cfg_slot_len[12*s +: 12] != 12'd0;
+        slot_limit[14*s +: 14] <= (cfg_slot_len[12*s +: 12] == 12'd0) ? 14'd0 : {cfg_slot_len[12*s +: 12] - 12'd1, 2'b11};
+      end
+    end
+  end
+
   // NEXT SLOT
   // Slots of length zero are passed over. A slot is cut at the end of the line.
+  // The counters run one cycle ahead of the scheduler, which gets their state
+  // through registers, so the readers can register their fit checks against
+  // the slot. The slot counter holds the cycles after the current one, which
+  // spares the readers an adder.
+  logic        counting;
+  logic        first;
   logic [12:0] line_left;       // cycles left in the line, this one included
-  logic [12:0] avail;
+  logic [11:0] rest;            // cycles left in the slot after this one
   logic [2:0]  slot;            // 4 after the last slot
   logic [12:0] next_length;
   logic [12:0] new_length;
@@ -38,14 +68,16 @@ module rpt_line_timing (
   logic        h_longer;
   logic [2:0]  first_slot;
   logic [2:0]  following_slot;
-  logic [12:0] first_len;
-  logic [12:0] following_len;
+  logic [11:0] first_rest;
+  logic [11:0] following_rest;
+  logic [12:0] length_rest;
+  logic [12:0] line_rest;
 
-  function automatic logic [2:0] next_nonzero(input logic [47:0] lengths, input logic [2:0] from);
+  function automatic logic [2:0] next_nonzero(input logic [3:0] used, input logic [2:0] from);
     logic [2:0] found;
     found = 3'd4;
     for (int s = 3; s >= 0; s--) begin
-      if (3'(s) >= from && lengths[12*s +: 12] != 12'd0) begin
+      if (3'(s) >= from && used[s]) begin
         found = 3'(s);
       end
     end
@@ -54,59 +86,75 @@ module rpt_line_timing (
 
   assign h_base = (cfg_h_total < H_MIN) ? H_MIN : cfg_h_total;
 
-  assign first_slot = next_nonzero(cfg_slot_len, 3'd0);
-  assign following_slot = next_nonzero(cfg_slot_len, slot + 3'd1);
-  assign first_len = first_slot[2] ? 13'd0 : 13'(cfg_slot_len[12*first_slot[1:0] +: 12]);
-  assign following_len = following_slot[2] ? 13'd0 : 13'(cfg_slot_len[12*following_slot[1:0] +: 12]);
+  assign first_slot = next_nonzero(slot_on, 3'd0);
+  assign following_slot = next_nonzero(slot_on, slot + 3'd1);
+  assign first_rest = first_slot[2] ? 12'd0 : slot_limit[14*first_slot[1:0] + 2 +: 12];
+  assign following_rest = following_slot[2] ? 12'd0 : slot_limit[14*following_slot[1:0] + 2 +: 12];
 
   // LINE AND SLOT COUNTERS
   logic line_end;
   logic start_line;
 
-  assign line_end = running & (line_left == 13'd1);
-  assign start_line = (~running & cfg_valid) | line_end;
-  assign new_length = running ? next_length : 13'(h_base);
+  assign line_end = counting & (line_left == 13'd1);
+  assign start_line = (~counting & settings_seen) | line_end;
+  assign new_length = counting ? next_length : 13'(h_base);
+  assign length_rest = new_length - 13'd1;
+  assign line_rest = line_left - 13'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
+      counting <= 1'b0;
       line_left <= '0;
       slot <= 3'd4;
-      avail <= '0;
-      slot_first <= 1'b0;
+      rest <= '0;
+      first <= 1'b0;
       line_long <= 1'b0;
       line_short <= 1'b0;
     end else begin
       line_long <= 1'b0;
       line_short <= 1'b0;
-      slot_first <= 1'b0;
+      first <= 1'b0;
       if (start_line) begin
-        running <= 1'b1;
+        counting <= 1'b1;
         line_left <= new_length;
         slot <= first_slot;
-        avail <= (first_len < new_length) ? first_len : new_length;
-        slot_first <= ~first_slot[2];
-        line_long <= running & h_longer;
-        line_short <= running & h_shorter;
-      end else if (running) begin
+        rest <= (13'(first_rest) < length_rest) ? first_rest : length_rest[11:0];
+        first <= ~first_slot[2];
+        line_long <= counting & h_longer;
+        line_short <= counting & h_shorter;
+      end else if (counting) begin
         line_left <= line_left - 13'd1;
         if (!slot[2]) begin
-          if (avail == 13'd1) begin
+          if (rest == 12'd0) begin
             slot <= following_slot;
-            avail <= (following_len < line_left - 13'd1) ? following_len : line_left - 13'd1;
-            slot_first <= ~following_slot[2];
+            rest <= (13'(following_rest) < line_rest) ? following_rest : line_rest[11:0];
+            first <= ~following_slot[2];
           end else begin
-            avail <= avail - 13'd1;
+            rest <= rest - 12'd1;
           end
         end
       end
     end
   end
 
-  assign slot_active = running & ~slot[2];
-  assign slot_stream = slot[1:0];
-  assign slot_avail = (avail > 13'd4095) ? 12'hFFF : avail[11:0];
-  assign slot_last = slot_active & (avail == 13'd1);
+  assign rest_ahead = rest;
+
+  // SCHEDULER VIEW
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      slot_active <= 1'b0;
+      slot_stream <= '0;
+      slot_first <= 1'b0;
+      slot_last <= 1'b0;
+    end else begin
+      running <= counting;
+      slot_active <= counting & ~slot[2];
+      slot_stream <= slot[1:0];
+      slot_first <= first;
+      slot_last <= counting & ~slot[2] & (rest == 12'd0);
+    end
+  end
 
   // LINE LENGTH CONTROL
   // The waits are sampled one cycle before the last of the line, and a wait
@@ -119,7 +167,7 @@ module rpt_line_timing (
   logic        wait_high;
   logic        wait_low;
 
-  assign sample = running & (line_left == 13'd2);
+  assign sample = counting & (line_left == 13'd2);
 
   always_comb begin
     chosen_valid = 1'b0;

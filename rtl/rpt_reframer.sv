@@ -8,17 +8,17 @@ module rpt_reframer (
   input  logic         running,
   input  logic         slot_active,
   input  logic [1:0]   slot_stream,
-  input  logic [11:0]  slot_avail,
   input  logic         slot_first,
   input  logic         slot_last,
 
   // readers
   input  logic [2:0]   held_valid,
   input  logic [2:0]   held_too_long,
+  input  logic [2:0]   held_fits,
+  input  logic [2:0]   held_single,
   input  logic [383:0] held_data,
-  input  logic [32:0]  held_words,
-  input  logic [32:0]  held_rows,
-  input  logic [29:0]  held_row,
+  input  logic [32:0]  held_words_left,
+  input  logic [29:0]  held_data_row,
   input  logic [383:0] capture_data,
   output logic [2:0]   take,
   output logic [2:0]   data_read,
@@ -32,18 +32,18 @@ module rpt_reframer (
 );
 
   // CANDIDATES
-  logic [2:0]  candidate;
-  logic        lock_valid;
-  logic [1:0]  lock_buf;
-  logic        locked;
-  logic        chosen_ok;
-  logic [1:0]  chosen;
-  logic [10:0] chosen_words;
-  logic        fits;
-  logic        busy;
-  logic        start;
-
-  logic [2:0]  continuing;        // next packet does not start a frame
+  // The readers register the length checks, so that this cycle holds only the
+  // choice among the three buffers and the load of the sequencer.
+  logic [2:0] candidate;
+  logic [2:0] continuing;         // next packet does not start a frame
+  logic [2:0] first_candidate;
+  logic [2:0] first_continuing;
+  logic [2:0] pick;               // one-hot buffer choice
+  logic [2:0] lock_pick;
+  logic       lock_valid;
+  logic       locked;
+  logic       busy;
+  logic       start;
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
@@ -52,66 +52,80 @@ module rpt_reframer (
     end
   end
 
-  // The first buffer found in a slot keeps the slot to its end.
+  assign first_candidate = candidate & ~{candidate[1] | candidate[0], candidate[0], 1'b0};
+  assign first_continuing = continuing & ~{continuing[1] | continuing[0], continuing[0], 1'b0};
+
+  // The first buffer found in a slot keeps the slot to its end. Otherwise a
+  // stream that moved to another buffer at its start of frame leaves the old buffer first.
   assign locked = lock_valid & ~slot_first;
 
   always_comb begin
-    chosen = 2'd0;
-    chosen_ok = 1'b0;
     if (locked) begin
-      chosen = lock_buf;
-      chosen_ok = candidate[lock_buf];
+      pick = lock_pick & candidate;
+    end else if (|continuing) begin
+      pick = first_continuing;
     end else begin
-      // A stream that moved to another buffer at its start of frame leaves the old buffer first.
-      for (int b = 2; b >= 0; b--) begin
-        if (candidate[b] && !(|continuing)) begin
-          chosen = 2'(b);
-          chosen_ok = 1'b1;
-        end
-        if (continuing[b]) begin
-          chosen = 2'(b);
-          chosen_ok = 1'b1;
-        end
-      end
+      pick = first_candidate;
     end
   end
 
-  assign chosen_words = held_words[11*chosen +: 11];
-  assign fits = {1'b0, chosen_words} <= slot_avail;
-
   // A take reaches the reader a cycle later, so no decision is made in that cycle.
-  assign start = slot_active & ~busy & ~(|take) & chosen_ok & fits;
+  assign start = slot_active & ~busy & ~(|take) & (|(pick & held_fits));
 
   logic sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_valid <= 1'b0;
-      lock_buf <= '0;
+      lock_pick <= '0;
       sent <= 1'b0;
       underflow <= 1'b0;
     end else begin
       if (!slot_active) begin
         lock_valid <= 1'b0;
       end else if (!locked) begin
-        lock_valid <= chosen_ok;
-        lock_buf <= chosen;
+        lock_valid <= |pick;
+        lock_pick <= pick;
       end
       sent <= slot_active & ((sent & ~slot_first) | start);
       underflow <= slot_last & (slot_stream != local_stream) & ~((sent & ~slot_first) | start);
     end
   end
 
+  // CHOSEN PACKET
+  logic [1:0]  chosen;
+  logic        chosen_single;
+  logic [10:0] chosen_words_left;
+  logic [9:0]  chosen_rows_left;
+  logic [9:0]  chosen_data_row;
+  logic [1:0]  chosen_crc_lane;
+
+  always_comb begin
+    chosen = 2'd0;
+    chosen_single = 1'b0;
+    chosen_words_left = '0;
+    chosen_rows_left = '0;
+    chosen_data_row = '0;
+    chosen_crc_lane = '0;
+    for (int b = 0; b < 3; b++) begin
+      if (pick[b]) begin
+        chosen = chosen | 2'(b);
+        chosen_single = chosen_single | held_single[b];
+        chosen_words_left = chosen_words_left | held_words_left[11*b +: 11];
+        chosen_rows_left = chosen_rows_left | held_data[128*b + 2 +: 10];
+        chosen_data_row = chosen_data_row | held_data_row[10*b +: 10];
+        chosen_crc_lane = chosen_crc_lane | (held_data[128*b +: 2] + 2'd1);
+      end
+    end
+  end
+
   // SEQUENCER
   // Word 0 comes from the held header row, later words from rows read one a cycle.
   logic [10:0] words_left;
-  logic [10:0] rows_left;
+  logic [9:0]  rows_left;
   logic [9:0]  row;
   logic [1:0]  current_buf;
   logic [1:0]  current_crc_lane;
-  logic [1:0]  chosen_crc_lane;
-
-  assign chosen_crc_lane = held_data[128*chosen +: 2] + 2'd1;
 
   typedef struct packed {
     logic       run;
@@ -129,10 +143,10 @@ module rpt_reframer (
     emit.run = running;
     emit.valid = start | busy;
     emit.first = start;
-    emit.last = start ? (chosen_words == 11'd1) : (words_left == 11'd1);
+    emit.last = start ? chosen_single : (words_left == 11'd1);
     emit.buffer = start ? chosen : current_buf;
     emit.crc_lane = start ? chosen_crc_lane : current_crc_lane;
-    emit_read = busy & (rows_left != 11'd0);
+    emit_read = busy & (rows_left != 10'd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,17 +159,17 @@ module rpt_reframer (
       current_crc_lane <= '0;
     end else begin
       if (start) begin
-        busy <= chosen_words > 11'd1;
-        words_left <= chosen_words - 11'd1;
-        rows_left <= held_rows[11*chosen +: 11] - 11'd1;
-        row <= held_row[10*chosen +: 10] + 10'd1;
+        busy <= ~chosen_single;
+        words_left <= chosen_words_left;
+        rows_left <= chosen_rows_left;
+        row <= chosen_data_row;
         current_buf <= chosen;
         current_crc_lane <= chosen_crc_lane;
       end else if (busy) begin
         busy <= words_left > 11'd1;
         words_left <= words_left - 11'd1;
-        if (rows_left != 11'd0) begin
-          rows_left <= rows_left - 11'd1;
+        if (rows_left != 10'd0) begin
+          rows_left <= rows_left - 10'd1;
           row <= row + 10'd1;
         end
       end
@@ -184,7 +198,7 @@ module rpt_reframer (
       stage_3 <= stage_2;
       stage_4 <= stage_3;
       for (int b = 0; b < 3; b++) begin
-        take[b] <= start & (chosen == 2'(b));
+        take[b] <= start & pick[b];
         data_read[b] <= emit_read & (current_buf == 2'(b));
       end
       if (emit_read) begin

@@ -32,10 +32,11 @@ module rpt_tx_datapath (
   // READERS
   logic [2:0]   held_valid;
   logic [2:0]   held_too_long;
+  logic [2:0]   held_fits;
+  logic [2:0]   held_single;
   logic [383:0] held_data;
-  logic [32:0]  held_words;
-  logic [32:0]  held_rows;
-  logic [29:0]  held_row;
+  logic [32:0]  held_words_left;
+  logic [29:0]  held_data_row;
   logic [383:0] capture_data;
   logic [2:0]   take;
   logic [2:0]   data_read;
@@ -43,34 +44,38 @@ module rpt_tx_datapath (
   logic [2:0]   skip;
   logic [2:0]   wait_valid;
   logic [35:0]  wait_cycles;
+  logic [11:0]  rest_ahead;
+  logic [55:0]  slot_limit;
 
   for (genvar b = 0; b < 3; b++) begin : g_reader
     rpt_lb_reader u_reader (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .lb_rst_n      (lb_rst_n),
-      .lb_open       (lb_open),
-      .scan_en       (scan_en),
-      .cfg_slot_len  (cfg_slot_len),
-      .commit_gray   (buf_commit_gray[10*b +: 10]),
-      .video_gray    (buf_video_gray[4*b +: 4]),
-      .rdptr_gray    (buf_rdptr_gray[10*b +: 10]),
-      .rd_en         (buf_rd_en[b]),
-      .rd_addr       (buf_rd_addr[9*b +: 9]),
-      .rd_data       (buf_rd_data[128*b +: 128]),
-      .held_valid    (held_valid[b]),
-      .held_too_long (held_too_long[b]),
-      .held_data     (held_data[128*b +: 128]),
-      .held_words    (held_words[11*b +: 11]),
-      .held_rows     (held_rows[11*b +: 11]),
-      .held_row      (held_row[10*b +: 10]),
-      .capture_data  (capture_data[128*b +: 128]),
-      .take          (take[b]),
-      .data_read     (data_read[b]),
-      .data_addr     (data_addr),
-      .skip          (skip[b]),
-      .wait_valid    (wait_valid[b]),
-      .wait_cycles   (wait_cycles[12*b +: 12])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .lb_rst_n        (lb_rst_n),
+      .lb_open         (lb_open),
+      .scan_en         (scan_en),
+      .slot_limit      (slot_limit),
+      .rest_ahead      (rest_ahead),
+      .commit_gray     (buf_commit_gray[10*b +: 10]),
+      .video_gray      (buf_video_gray[4*b +: 4]),
+      .rdptr_gray      (buf_rdptr_gray[10*b +: 10]),
+      .rd_en           (buf_rd_en[b]),
+      .rd_addr         (buf_rd_addr[9*b +: 9]),
+      .rd_data         (buf_rd_data[128*b +: 128]),
+      .held_valid      (held_valid[b]),
+      .held_too_long   (held_too_long[b]),
+      .held_fits       (held_fits[b]),
+      .held_single     (held_single[b]),
+      .held_data       (held_data[128*b +: 128]),
+      .held_words_left (held_words_left[11*b +: 11]),
+      .held_data_row   (held_data_row[10*b +: 10]),
+      .capture_data    (capture_data[128*b +: 128]),
+      .take            (take[b]),
+      .data_read       (data_read[b]),
+      .data_addr       (data_addr),
+      .skip            (skip[b]),
+      .wait_valid      (wait_valid[b]),
+      .wait_cycles     (wait_cycles[12*b +: 12])
     );
   end
 
@@ -78,7 +83,6 @@ module rpt_tx_datapath (
   logic        running;
   logic        slot_active;
   logic [1:0]  slot_stream;
-  logic [11:0] slot_avail;
   logic        slot_first;
   logic        slot_last;
   logic        line_long;
@@ -97,9 +101,10 @@ module rpt_tx_datapath (
     .running      (running),
     .slot_active  (slot_active),
     .slot_stream  (slot_stream),
-    .slot_avail   (slot_avail),
     .slot_first   (slot_first),
     .slot_last    (slot_last),
+    .rest_ahead   (rest_ahead),
+    .slot_limit   (slot_limit),
     .line_long    (line_long),
     .line_short   (line_short)
   );
@@ -108,45 +113,48 @@ module rpt_tx_datapath (
   logic underflow;
 
   rpt_reframer u_reframer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .lb_open       (lb_open),
-    .running       (running),
-    .slot_active   (slot_active),
-    .slot_stream   (slot_stream),
-    .slot_avail    (slot_avail),
-    .slot_first    (slot_first),
-    .slot_last     (slot_last),
-    .held_valid    (held_valid),
-    .held_too_long (held_too_long),
-    .held_data     (held_data),
-    .held_words    (held_words),
-    .held_rows     (held_rows),
-    .held_row      (held_row),
-    .capture_data  (capture_data),
-    .take          (take),
-    .data_read     (data_read),
-    .data_addr     (data_addr),
-    .local_stream  (cfg_local_stream),
-    .underflow     (underflow),
-    .ds_data       (ds_data),
-    .ds_valid      (ds_valid)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lb_open         (lb_open),
+    .running         (running),
+    .slot_active     (slot_active),
+    .slot_stream     (slot_stream),
+    .slot_first      (slot_first),
+    .slot_last       (slot_last),
+    .held_valid      (held_valid),
+    .held_too_long   (held_too_long),
+    .held_fits       (held_fits),
+    .held_single     (held_single),
+    .held_data       (held_data),
+    .held_words_left (held_words_left),
+    .held_data_row   (held_data_row),
+    .capture_data    (capture_data),
+    .take            (take),
+    .data_read       (data_read),
+    .data_addr       (data_addr),
+    .local_stream    (cfg_local_stream),
+    .underflow       (underflow),
+    .ds_data         (ds_data),
+    .ds_valid        (ds_valid)
   );
 
   // STATUS COUNTERS
+  logic [2:0]  skip_seen;
   logic [1:0]  skip_count;
   logic [16:0] skips_sum;
 
-  assign skip_count = 2'(skip[0]) + 2'(skip[1]) + 2'(skip[2]);
+  assign skip_count = 2'(skip_seen[0]) + 2'(skip_seen[1]) + 2'(skip_seen[2]);
   assign skips_sum = 17'(stat_skips) + 17'(skip_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      skip_seen <= '0;
       stat_underflows <= '0;
       stat_skips <= '0;
       stat_lines_long <= '0;
       stat_lines_short <= '0;
     end else begin
+      skip_seen <= skip;
       if (underflow && stat_underflows != 16'hFFFF) begin
         stat_underflows <= stat_underflows + 16'd1;
       end

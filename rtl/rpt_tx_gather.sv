@@ -40,8 +40,9 @@ module rpt_tx_gather (
     end
   end
 
+  // The reader has already rebuilt the header in lane 0 of the held row.
   assign source = in_first ? held_row : capture_row;
-  assign header = rpt_pkg::make_header(held_row[16], held_row[15], held_row[14], held_row[13:12], held_row[11:0]);
+  assign header = held_row[31:0];
 
   // LANES
   // After a writer reset the rest of the packet goes out as idle lanes, and its

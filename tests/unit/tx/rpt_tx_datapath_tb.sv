@@ -175,6 +175,12 @@ module rpt_tx_datapath_tb;
   int          packets_out = 0;
   bit          slot_used [4];
   int          observed_underflows = 0;
+  // Gap rule, checked while every packet is committed well ahead of its slot:
+  // a slot's first packet starts at the slot start, and the next one max(w, 5)
+  // words after a packet of w words.
+  bit          check_gaps = 1'b0;
+  int          last_start [4];
+  int          last_words [4];
 
   function automatic int slot_begin(input int stream);
     int sum;
@@ -263,6 +269,16 @@ module rpt_tx_datapath_tb;
     end
     in_packet = 1'b1;
     lanes_seen = 0;
+    if (check_gaps) begin
+      int expected_start;
+      expected_start = slot_used[stream] ? last_start[stream] + ((last_words[stream] > 5) ? last_words[stream] : 5)
+                                         : slot_begin(stream);
+      if (current_start != expected_start) begin
+        fail($sformatf("packet of stream %0d starts at %0d, expected %0d", stream, current_start, expected_start));
+      end
+      last_start[stream] = current_start;
+      last_words[stream] = (current_len + 5) / 4;
+    end
     if (check_slots) begin
       if (current_start < slot_begin(stream)
           || current_start + (current_len + 5) / 4 > slot_begin(stream) + slot_length(stream)) begin
@@ -448,8 +464,10 @@ module rpt_tx_datapath_tb;
     write_packet(2, 3, 1'b1, 9);
     wait_cycles(20);
     cfg_valid = 1'b1;
+    check_gaps = 1'b1;
     wait_cycles(200 * 8);
     wait_idle_position();
+    check_gaps = 1'b0;
     check_drained("slots");
     if (int'(stat_skips) != expected_skips) begin
       fail($sformatf("skips %0d, expected %0d", stat_skips, expected_skips));
