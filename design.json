@@ -87,7 +87,8 @@
    "+test=routing_change",
    "+test=latency",
    "+test=buffers",
-   "+test=ring"
+   "+test=ring",
+   "+test=line_length"
   ]
  },
  "spec": "doc/specification.rst",

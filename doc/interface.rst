@@ -386,11 +386,9 @@ Packet form
    start in lane 0.
 
 Empty slot
-   A slot that sends nothing is idle and counts in ``TX_STATUS[15:0]``. tx
-   does not use the routing, so the local stream's slot counts as well. With
-   the reset settings the count grows by one a line and saturates after
-   65,535 lines (65,535 x 1500 x 8.695 ns = 0.85 s). A local slot length of 0
-   avoids this, and the idle words then follow the last slot.
+   A slot that sends nothing is idle and counts in ``TX_STATUS[15:0]``,
+   except the local stream's slot, which is idle by design and never counts.
+   A slot of length 0 is no slot and never counts either.
 
 Skipped packet
    A next packet that needs more words than its stream's whole slot

@@ -234,7 +234,7 @@ three, a margin that keeps the check off the long path. A packet that does not
 fit is dropped whole and counted as a drop, so a packet with ``LEN`` above 2035
 never enters a buffer. A packet whose CRC
 fails is rewound, so the write pointer returns to the packet's first row,
-and is counted as a CRC error only.
+and is counted as a CRC error only. A packet cut by a reset of its buffer is counted as a drop.
 A packet is committed only once its last row is in the SRAMs, so the reader
 never reads a row that is still being written. A row that finds the staging
 FIFO full (the sender broke the spacing rule) rewinds its packet, which is
@@ -307,7 +307,10 @@ The nominal line period is ``H_TOTAL``. Each buffer times, in ``tx_clk``
 cycles, the wait from the arrival of a video packet's commit at tx to the
 start of that packet's transmission. At each line start the generator takes
 the last wait measured in the previous line period by the lowest numbered
-buffer that measured one. If it exceeds ``LAT_HI`` the new line is one cycle
+buffer that measured one. A reader keeps the arrival times of two
+outstanding video packets, one line waiting and the next being written. With
+three or more video packets outstanding in one buffer, only the last two to
+leave are timed, and the earlier ones take no part. If it exceeds ``LAT_HI`` the new line is one cycle
 shorter than ``H_TOTAL``; if it is below ``LAT_LO`` the line is one cycle
 longer. When no buffer measured a wait, for example with one forwarded stream
 absent, the line keeps ``H_TOTAL``. Control packets take no part.

@@ -413,6 +413,7 @@ module nipissing_rpt_tb;
   int rx_after_release = 100;
   longint rx_edge = 0;
   int expected_drops = 0;
+  int cut_writes = 0;                      // tx resets, each may cut a buffer write that then counts as a drop
   int expected_skips = 0;
   real ds_optional_until = 0.0;
 
@@ -440,6 +441,7 @@ module nipissing_rpt_tb;
   endclass
 
   ds_expect ds_q [$];                      // committed packets, in commit order
+  bit ds_in_order = 0;                     // order of each stream across buffers
   bit verbose = 0;
 
   // figures
@@ -571,6 +573,7 @@ module nipissing_rpt_tb;
         default: ;
       endcase
     end
+    parser.word_done();
   endfunction
 
   // LOCAL VIDEO MONITOR
@@ -968,6 +971,18 @@ module nipissing_rpt_tb;
                stream, found_buffer, ds_lanes.size(), ds_start_edge, truncated ? " truncated" : "");
     if (truncated)
       ds_truncated++;
+    if (waits_on && !ds_lanes[0][14]) begin
+      wait_edge.push_back(ds_start_edge);
+      wait_buffer.push_back(found_buffer);
+      wait_delta.push_back((ds_start_time - ds_q[found].commit_time) / tx_period);
+    end
+    if (ds_in_order)
+      for (int i = 0; i < found; i++)
+        if (ds_q[i].stream == stream && ds_q[i].required) begin
+          error($sformatf("ds packet id %0d of stream %0d left before id %0d of buffer %0d, committed earlier",
+                          ds_q[found].id, stream, ds_q[i].id, ds_q[i].buffer));
+          break;
+        end
     for (int i = found; i >= 0; i--) begin
       if (ds_q[i].stream == stream && ds_q[i].buffer == found_buffer) begin
         if (i < found && ds_q[i].required)
@@ -977,6 +992,88 @@ module nipissing_rpt_tb;
       end
     end
   endfunction
+
+  // EXACT SLOT GRID
+  // While no video is forwarded every line has exactly H_TOTAL cycles, and the
+  // first line after a tx reset starts with the first ds word. Each packet
+  // must then start inside its own slot and end before the slot's cut end,
+  // and every empty slot other than the local stream's is an underflow.
+  bit grid_on = 0;
+  bit first_wanted = 0;
+  longint first_edge = 0;
+  int grid_h = 1500;
+  int grid_offset [4];
+  int grid_end [4];
+  int grid_local = 0;
+  longint grid_sent_line [4];
+  int grid_packets = 0;
+  real empty_start [$];
+  real empty_end [$];
+
+  function automatic void grid_setup();
+    int offset;
+    grid_h = int'(regs[3][11:0]);
+    grid_local = int'(regs[1][1:0]);
+    offset = 0;
+    for (int s = 0; s < 4; s++) begin
+      grid_offset[s] = offset;
+      offset += int'(regs[4 + s][11:0]);
+      grid_end[s] = offset < grid_h ? offset : grid_h;
+      grid_sent_line[s] = -1;
+    end
+    empty_start.delete();
+    empty_end.delete();
+    grid_packets = 0;
+  endfunction
+
+  function automatic void grid_packet(input int stream, input int words);
+    longint relative;
+    longint line;
+    int position;
+    int slot;
+    relative = tx_edge - first_edge;
+    line = relative / grid_h;
+    position = int'(relative % grid_h);
+    slot = -1;
+    for (int s = 0; s < 4; s++)
+      if (grid_offset[s] <= position && position < grid_end[s])
+        slot = s;
+    grid_packets++;
+    if (slot != stream) begin
+      error($sformatf("ds packet of stream %0d starts at cycle %0d of line %0d, outside its slot %0d..%0d", stream,
+                      position, line, grid_offset[stream], grid_end[stream] - 1));
+      return;
+    end
+    if (position + words > grid_end[slot])
+      error($sformatf("ds packet of stream %0d (%0d words) starts at cycle %0d of line %0d and runs past its slot end %0d",
+                      stream, words, position, line, grid_end[slot]));
+    grid_sent_line[slot] = line;
+  endfunction
+
+  function automatic void grid_step();
+    longint relative;
+    longint line;
+    int position;
+    relative = tx_edge - first_edge;
+    line = relative / grid_h;
+    position = int'(relative % grid_h);
+    for (int s = 0; s < 4; s++)
+      if (grid_end[s] > grid_offset[s] && position == grid_end[s] - 1 && s != grid_local
+          && grid_sent_line[s] != line) begin
+        empty_start.push_back($realtime - (grid_end[s] - 1 - grid_offset[s]) * tx_period);
+        empty_end.push_back($realtime);
+      end
+  endfunction
+
+  // VIDEO WAITS
+  // The wait runs from the commit's arrival at tx to the packet's start. The
+  // bench knows when the CRC lane entered rx and when the header left on ds,
+  // and allows 40 tx_clk cycles of crossing and pipeline in between.
+  bit waits_on = 0;
+  longint wait_edge [$];
+  int wait_buffer [$];
+  real wait_delta [$];
+  localparam int WAIT_SLACK = 40;
 
   function automatic void ds_word();
     logic [31:0] lane;
@@ -988,6 +1085,8 @@ module nipissing_rpt_tb;
         error($sformatf("ds word %h is neither idle nor a packet start", ds_data));
         return;
       end
+      if (grid_on && !first_wanted)
+        grid_packet(int'(lane[13:12]), words_of(int'(lane[11:0])));
       ds_open = 1;
       ds_lanes.delete();
       ds_need = int'(lane[11:0]) + 2;
@@ -1022,6 +1121,10 @@ module nipissing_rpt_tb;
         error("bci_ready high while the merger is in reset");
     end
     if (tx_seen_reset && tx_rst_n) begin
+      if (first_wanted && ds_valid === 1'b1) begin
+        first_wanted = 0;
+        first_edge = tx_edge;
+      end
       if (ds_valid === 1'b1) begin
         ds_valid_cycles++;
         if (window_on)
@@ -1034,6 +1137,8 @@ module nipissing_rpt_tb;
           ds_gaps++;
       end
     end
+    if (grid_on && !first_wanted && tx_rst_n)
+      grid_step();
     bci_taken = bci_valid && bci_ready === 1'b1 && tx_rst_n;
     if (bci_taken) begin
       bc_word_t word;
@@ -1087,6 +1192,9 @@ module nipissing_rpt_tb;
   logic [7:0] ring_out_bytes [$];
   logic [7:0] ring_last_out [7];
   int ring_out_frames = 0;
+  bit ring_log_on = 0;
+  logic [31:0] ring_log_data [$];         // read responses, with their arrival times
+  real ring_log_time [$];
 
   always @(negedge ring_clk) begin
     if (!ring_sending && ring_gap == 0 && ring_q.size() > 0) begin
@@ -1178,6 +1286,10 @@ module nipissing_rpt_tb;
       if (ring_out_bytes.size() == 7) begin
         for (int i = 0; i < 7; i++)
           ring_last_out[i] = ring_out_bytes[i];
+        if (ring_log_on && ring_last_out[1] == 8'h82) begin
+          ring_log_data.push_back({ring_last_out[3], ring_last_out[4], ring_last_out[5], ring_last_out[6]});
+          ring_log_time.push_back($realtime);
+        end
         ring_out_frames++;
         ring_out_bytes.delete();
       end
@@ -1277,6 +1389,7 @@ module nipissing_rpt_tb;
     lc_q.delete();
     bco_last_source = -1;
     expected_drops = 0;
+    cut_writes = 0;
     lv_lost = 0;
     repeat (cycles) @(posedge rx_clk);
     #(rx_period * 0.61);
@@ -1292,6 +1405,7 @@ module nipissing_rpt_tb;
     #(tx_period * 0.41);
     tx_rst_n = 0;
     tx_seen_reset = 1;
+    cut_writes++;
     foreach (ds_q[i])
       ds_q[i].required = 0;
     ds_optional_until = NEVER;
@@ -1303,6 +1417,7 @@ module nipissing_rpt_tb;
     slot_valid = 0;
     slot_pending = 1;
     slot_resume = NEVER;
+    first_wanted = 1;
     repeat (cycles) @(posedge tx_clk);
     #(tx_period * 0.55);
     tx_rst_n = 1;
@@ -1431,8 +1546,9 @@ module nipissing_rpt_tb;
       error($sformatf("RX_STATUS counts %0d CRC errors, expected %0d", status[0][15:0], parser.crc_errors));
     if (status[0][31:16] != 16'(parser.header_errors))
       error($sformatf("RX_STATUS counts %0d header errors, expected %0d", status[0][31:16], parser.header_errors));
-    if (status[1][15:0] != 16'(expected_drops))
-      error($sformatf("RX_DROPS counts %0d buffer drops, expected %0d", status[1][15:0], expected_drops));
+    if (status[1][15:0] < 16'(expected_drops) || status[1][15:0] > 16'(expected_drops + cut_writes))
+      error($sformatf("RX_DROPS counts %0d buffer drops, expected %0d to %0d", status[1][15:0], expected_drops,
+                      expected_drops + cut_writes));
     if (status[1][31:16] != 16'(lv_lost))
       error($sformatf("RX_DROPS counts %0d local losses, bench saw %0d", status[1][31:16], lv_lost));
   endtask
@@ -1644,6 +1760,207 @@ module nipissing_rpt_tb;
       error($sformatf("TX_STATUS counts %0d skipped packets, expected %0d", status[2][31:16], expected_skips));
   endtask
 
+  // Underflows counted so far: every empty slot that ended 2 us before the
+  // request must be in, none that started after the response.
+  task automatic check_underflows();
+    real request;
+    logic [31:0] value;
+    int low;
+    int high;
+    request = $realtime;
+    ring_send(8'h00, 8'h02, 8'h12, 32'h0);
+    value = {ring_last_out[3], ring_last_out[4], ring_last_out[5], ring_last_out[6]};
+    low = 0;
+    high = 0;
+    foreach (empty_end[i]) begin
+      if (empty_end[i] <= request - 2000.0)
+        low++;
+      if (empty_start[i] <= $realtime)
+        high++;
+    end
+    $display("underflow slots: TX_STATUS %0d, empty slots seen %0d..%0d", value[15:0], low, high);
+    if (value[15:0] < low || value[15:0] > high)
+      error($sformatf("TX_STATUS counts %0d underflow slots, the bench saw %0d to %0d empty slots (local excluded)",
+                      value[15:0], low, high));
+  endtask
+
+  // Expected line-length decisions from the waits of the video packets sent
+  // since the last call. Packets within 750 cycles of a line's first packet
+  // belong to that line; the lowest buffer's last packet decides the next line.
+  int long_min;
+  int long_max;
+  int short_min;
+  int short_max;
+
+  task automatic predict_lines(input int lat_lo, input int lat_hi);
+    int first;
+    long_min = 0;
+    long_max = 0;
+    short_min = 0;
+    short_max = 0;
+    first = 0;
+    while (first < wait_edge.size()) begin
+      int last;
+      int chosen;
+      real high;
+      real low;
+      last = first;
+      while (last + 1 < wait_edge.size() && wait_edge[last + 1] - wait_edge[first] < 750)
+        last++;
+      chosen = first;
+      for (int i = first; i <= last; i++)
+        if (wait_buffer[i] < wait_buffer[chosen] || wait_buffer[i] == wait_buffer[chosen])
+          chosen = i;
+      high = wait_delta[chosen] > 4095.0 ? 4095.0 : wait_delta[chosen];
+      low = wait_delta[chosen] - WAIT_SLACK > 4095.0 ? 4095.0 : wait_delta[chosen] - WAIT_SLACK;
+      if (verbose)
+        $display("line at tx cycle %0d: buffer %0d decides, wait %.0f..%.0f", wait_edge[first],
+                 wait_buffer[chosen], low, high);
+      if (low < lat_lo)
+        long_max++;
+      if (high < lat_lo)
+        long_min++;
+      if (high > lat_hi)
+        short_max++;
+      if (low > lat_hi)
+        short_min++;
+      first = last + 1;
+    end
+    wait_edge.delete();
+    wait_buffer.delete();
+    wait_delta.delete();
+  endtask
+
+  task automatic check_lines(input string name, inout logic [31:0] previous, input int lat_lo, input int lat_hi);
+    logic [31:0] current;
+    int longer;
+    int shorter;
+    wait_generator();
+    drain(20000);
+    repeat (3 * 1500) @(posedge tx_clk);
+    predict_lines(lat_lo, lat_hi);
+    ring_read(8'h13, current);
+    longer = int'(current[15:0]) - int'(previous[15:0]);
+    shorter = int'(current[31:16]) - int'(previous[31:16]);
+    $display("%s: %0d lines lengthened (expected %0d..%0d), %0d shortened (expected %0d..%0d)", name, longer,
+             long_min, long_max, shorter, short_min, short_max);
+    if (longer < long_min || longer > long_max || shorter < short_min || shorter > short_max)
+      error($sformatf("%s: TX_LINES moved by %0d lengthened and %0d shortened lines, expected %0d..%0d and %0d..%0d",
+                      name, longer, shorter, long_min, long_max, short_min, short_max));
+    previous = current;
+  endtask
+
+  task automatic test_line_length();
+    logic [31:0] lines;
+    lc_permille = 50;
+    bci_permille = 50;
+
+    // slots that add up to more than the line: slot 3 is cut to 210 words
+    configure(0, 8'h93, 1200, 330, 330, 330, 330, 100, 1400);
+    wait_rx(300);
+    open_streams(10);
+    wait_generator();
+    drain(6000);
+    grid_on = 1;
+    tx_reset(25);
+    wait (first_wanted == 0);
+    grid_setup();
+    $display("first ds word after the tx reset at tx cycle %0d", first_edge);
+
+    // control packets only, so no wait is measured; one packet per stream is
+    // exactly as long as its slot and can only start at the slot start
+    mixed_sof = 0;
+    wait_rx(200);
+    push_packet(1, 4 * 330 - 2, 0, 1);
+    push_packet(2, 4 * 330 - 2, 0, 1);
+    push_packet(3, 4 * 210 - 2, 0, 1);
+    wait_generator();
+    drain(8000);
+    for (int n = 0; n < 30; n++) begin
+      int stream;
+      stream = 1 + $urandom_range(2);
+      push_packet(stream, 3 + $urandom_range(400), 0, 1);
+      if (n % 6 == 0)
+        push_packet(3, 3 + $urandom_range(n == 12 ? 10 : 400), 0, 1);
+      push_idle(400 + $urandom_range(1200));
+    end
+    push_packet(0, 30);
+    wait_generator();
+    drain(8000);
+    check_underflows();
+    repeat (2 * 1200) @(posedge tx_clk);
+    check_underflows();
+
+    // a packet that fits its slot but not the cut slot waits
+    push_packet(3, 4 * 250 - 2, 0, 1);
+    push_packet(3, 20, 0, 1);
+    wait_generator();
+    repeat (4 * 1200) @(posedge tx_clk);
+    if (grid_packets == 0)
+      error("no packet checked against the slot grid");
+    $display("slot grid: %0d packets placed", grid_packets);
+    grid_on = 0;
+
+    // line-length control, one video packet per slot
+    ring_write(8'h03, 1500);
+    ring_write(8'h04, 100);
+    ring_write(8'h05, 200);
+    ring_write(8'h06, 200);
+    ring_write(8'h07, 260);
+    ring_write(8'h08, {4'h0, 12'd1400, 4'h0, 12'd500});
+    drain(8000);
+    repeat (3 * 1500) @(posedge tx_clk);
+    ring_read(8'h13, lines);
+    waits_on = 1;
+    wait_edge.delete();
+    wait_buffer.delete();
+    wait_delta.delete();
+
+    // at most two video packets queued in a buffer at a time
+    for (int step = 0; step < 8; step++) begin
+      int stream;
+      stream = step < 3 ? 1 + step : step < 6 ? 2 : 1 + step % 2;
+      push_packet(stream, 6, 0, 1);
+      push_packet(stream, 402);
+      if (step >= 6)
+        push_packet(step == 6 ? 3 : 1, 402);
+      push_packet(1 + step % 3, 30, 0, 1);
+      push_packet(stream, 402);
+      check_lines($sformatf("line length, step %0d", step), lines, 500, 1400);
+    end
+    waits_on = 0;
+
+    // every wait below LAT_LO, then every wait above LAT_HI
+    ring_write(8'h08, {4'h0, 12'd4000, 4'h0, 12'd4000});
+    repeat (3 * 1500) @(posedge tx_clk);
+    ring_read(8'h13, lines);
+    waits_on = 1;
+    for (int n = 0; n < 3; n++) begin
+      push_packet(1 + n, 402);
+      push_idle(1500 * 4);
+    end
+    check_lines("line length, short waits", lines, 4000, 4000);
+    ring_write(8'h08, {4'h0, 12'd20, 4'h0, 12'd0});
+    repeat (3 * 1500) @(posedge tx_clk);
+    ring_read(8'h13, lines);
+    for (int n = 0; n < 3; n++) begin
+      push_packet(1 + n, 402);
+      push_packet(1 + n, 402);
+      check_lines("line length, long waits", lines, 0, 20);
+    end
+    waits_on = 0;
+
+    // a packet is judged against its own stream's slot, not another's
+    ring_write(8'h07, 50);
+    repeat (2 * 1500) @(posedge tx_clk);
+    for (int stream = 1; stream < 3; stream++)
+      push_packet(stream, 4 * 150 - 2);
+    drain(8000);
+    mixed_sof = 1;
+    read_status();
+    check_rx_status();
+  endtask
+
   task automatic test_latency();
     latency_on = 1;
     configure(0, 8'h93, 1500, 370, 370, 370, 370, 100, 1400);
@@ -1714,6 +2031,15 @@ module nipissing_rpt_tb;
     if (lv_crc_flags < 2)
       error($sformatf("only %0d local packets flagged lv_crc_err", lv_crc_flags));
 
+    push_hunting();
+    drain();
+    read_status();
+    check_rx_status();
+    status_cadence();
+    drain();
+    read_status();
+    check_rx_status();
+
     // rx reset inside a flat-colour line: the parser hunts through pixel lanes
     push_mixed(4, 200, 2);
     push_packet(1, 1440, 0, 0, PAY_FLAT);
@@ -1730,6 +2056,120 @@ module nipissing_rpt_tb;
       error("the parser did not regain the packet boundary after the flat-colour reset");
     read_status();
     check_rx_status();
+  endtask
+
+  // HUNTING WITH OPEN STREAMS
+  // A damaged header right after a CRC lane sends the tracker hunting.
+  task automatic push_header_error(input int good_stream, input int bad_stream, input int payload = PAY_RANDOM);
+    push_idle(16);
+    push_packet(good_stream, 12);
+    push_packet(bad_stream, payload == PAY_FLAT ? 1440 : 16, 0, 0, payload, FAULT_HCS, 5);
+  endtask
+
+  task automatic push_hunting();
+    int errors_before;
+    int good_before;
+    errors_before = parser.header_errors;
+    good_before = parser.packets_good;
+
+    // flat colour: the pixel lanes form a header of stream 1 whose packet fails
+    push_header_error(2, 3, PAY_FLAT);
+    for (int n = 0; n < 12; n++)
+      push_packet(n % 4, 20 + 3 * n);
+    wait_generator();
+    drain(3000);
+
+    // the list fills, the oldest entry leaves, a value in the list is passed over
+    push_header_error(1, 2);
+    push_idle(16);
+    push_packet(1, 6, 0, 0, PAY_RANDOM, FAULT_CRC);
+    push_idle(16);
+    push_packet(2, 8, 0, 0, PAY_RANDOM, FAULT_CRC);
+    push_idle(16);
+    push_packet(3, 10, 0, 0, PAY_RANDOM, FAULT_CRC);
+    push_idle(4);
+    push_packet(3, 10, 0, 0, PAY_RANDOM, FAULT_CRC);
+    push_idle(16);
+    push_packet(3, 10);
+    push_idle(16);
+    push_packet(1, 12, 0, 0, PAY_RANDOM, FAULT_CRC);
+    push_idle(16);
+    push_packet(2, 14, 0, 0, PAY_RANDOM, FAULT_CRC);
+    push_idle(16);
+    push_packet(2, 8);
+    push_idle(16);
+    push_packet(1, 6);
+    push_idle(16);
+    for (int n = 0; n < 8; n++)
+      push_packet(n % 4, 10 + n);
+
+    // the list is empty again after the lock
+    for (int n = 0; n < 4; n++) begin
+      push_header_error(1 + n % 2, 3 - n % 2);
+      push_idle(16);
+      push_packet(1 + (n + 2) % 3, 8 + 2 * ((n + 2) % 4));
+      push_idle(16);
+      push_packet(0, 10);
+    end
+
+    // edge of the verdict window: a repeat in the third word after the CRC
+    // lane is still tried, one in the fourth word is passed over
+    for (int late = 0; late < 2; late++) begin
+      push_header_error(2, 3);
+      push_idle(24);
+      push_align();
+      push_packet(1, late ? 14 : 10, 0, 0, PAY_RANDOM, FAULT_CRC);
+      push_idle(late ? 12 : 8);
+      push_packet(1, late ? 14 : 10);
+      push_idle(16);
+      push_packet(2, 18);
+      push_idle(16);
+      push_packet(0, 10);
+    end
+    wait_generator();
+    drain(3000);
+    if (parser.header_errors - errors_before != 8)
+      error($sformatf("%0d header errors planned in the hunting cases, the model saw %0d", 8,
+                      parser.header_errors - errors_before));
+    $display("hunting cases: %0d good packets", parser.packets_good - good_before);
+  endtask
+
+  // RX status is captured every 64 rx_clk cycles, so back-to-back reads of a
+  // counter that moves all the time see at most one new value per 64 cycles.
+  task automatic status_cadence();
+    int changes;
+    int allowed;
+    real span;
+    for (int n = 0; n < 150; n++) begin
+      push_packet(1, 3, 0, 0, PAY_RANDOM, FAULT_CRC);
+      push_packet(2, 3);
+      push_idle(24);
+    end
+    wait_rx(300);
+    ring_log_data.delete();
+    ring_log_time.delete();
+    ring_log_on = 1;
+    span = $realtime;
+    for (int n = 0; n < 40; n++)
+      ring_send(8'h00, 8'h02, 8'h10, 32'h0, 7, 0, n == 39);
+    ring_log_on = 0;
+    span = ring_log_time[ring_log_time.size() - 1] - span;
+    changes = 0;
+    for (int i = 1; i < ring_log_data.size(); i++)
+      if (ring_log_data[i] != ring_log_data[i - 1])
+        changes++;
+    allowed = int'(span / (64.0 * rx_period)) + 2;
+    $display("status cadence: %0d reads, %0d changes in %.0f ns (at most %0d), %0d CRC errors counted",
+             ring_log_data.size(), changes, span, allowed,
+             ring_log_data[ring_log_data.size() - 1][15:0] - ring_log_data[0][15:0]);
+    if (ring_log_data.size() != 40)
+      error($sformatf("%0d of 40 status reads answered", ring_log_data.size()));
+    else if (ring_log_data[39][15:0] - ring_log_data[0][15:0] < 40)
+      error("the CRC error count hardly moved during the status reads");
+    if (changes > allowed)
+      error($sformatf("RX_STATUS took %0d new values in %.0f ns, captures are 64 rx_clk cycles apart", changes,
+                      span));
+    wait_generator();
   endtask
 
   task automatic test_backpressure();
@@ -1867,8 +2307,31 @@ module nipissing_rpt_tb;
     ring_write(8'h01, 3);
     reopen(3, 2, 1, 0);
     push_mixed(60, 300, 250);
-    mixed_sof = 1;
     drain();
+
+    // stream 1 from buffer 2 down to buffer 0 while buffer 2 still holds its
+    // packets: they leave first, then the new frame; stream 3 joins buffer 2
+    // behind them
+    ring_write(8'h01, 0);
+    ring_write(8'h02, 8'b11_01_10_11);
+    reopen(0, 3, 2, 1);
+    drain();
+    ds_in_order = 1;
+    for (int round = 0; round < 2; round++) begin
+      ring_write(8'h02, round == 0 ? 8'b10_01_00_11 : 8'b11_01_10_11);
+      wait_settled();
+      for (int n = 0; n < 3; n++)
+        push_packet(1, 398);
+      push_packet(1, 398, 1);
+      push_packet(3, 40, 1);
+      for (int n = 0; n < 3; n++) begin
+        push_packet(1, 200 + 50 * n);
+        push_packet(3, 100 + 30 * n);
+        push_packet(2, 60);
+      end
+      drain();
+    end
+    mixed_sof = 1;
     read_status();
     check_rx_status();
   endtask
@@ -1887,6 +2350,16 @@ module nipissing_rpt_tb;
     ring_write(8'h09, 32'hFFFF_FFFF);
     ring_write(8'h2A, 32'hFFFF_FFFF);
     for (int address = 0; address < 8'h30; address++)
+      ring_read(address, value);
+
+    // upper address bits: unused, never an alias of a register below 0x40
+    for (int high = 1; high < 4; high++) begin
+      for (int address = 0; address <= 8; address++)
+        ring_write(64 * high + address, 32'hFFFF_FFFF);
+      ring_write(64 * high + 8'h10, 32'hFFFF_FFFF);
+      ring_write(64 * high + 8'h22, 32'hFFFF_FFFF);
+    end
+    for (int address = 0; address < 256; address++)
       ring_read(address, value);
     configure(0, 8'h93, 1500, 370, 370, 370, 370, 100, 1400);
 
@@ -1949,8 +2422,10 @@ module nipissing_rpt_tb;
   endtask
 
   // A reset falls inside a long forwarded packet, while ds is busy if it can be.
+  // The idle after it keeps the stream's next packet from finding a full buffer.
   task automatic wait_mid_packet();
     push_packet(0, 1001);
+    push_idle(6000);
     push_long_traffic(4);
     while (!(gen_busy && gen_item.length == 1001 && gen_pos > 100 && (ds_open || gen_pos > 700)))
       @(posedge rx_clk);
@@ -2038,7 +2513,7 @@ module nipissing_rpt_tb;
     regs_reset();
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
-    limit = 1.0e6;
+    limit = test_name == "line_length" ? 1.6e6 : 1.0e6;
 
     // reference values of the two CRC definitions
     begin
@@ -2086,6 +2561,7 @@ module nipissing_rpt_tb;
       "latency": test_latency();
       "buffers": test_buffers();
       "ring": test_ring();
+      "line_length": test_line_length();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     lc_permille = 0;

@@ -92,6 +92,8 @@ package rpt_tb_pkg;
     int remaining;
     logic [31:0] crc;
     logic [31:0] reject [$];
+    logic [31:0] pending_value [$];        // rejections still inside the verdict window
+    int pending_words [$];
     int crc_errors;
     int header_errors;
     int packets_good;
@@ -110,6 +112,8 @@ package rpt_tb_pkg;
       hunt_start = 0;
       remaining = 0;
       reject.delete();
+      pending_value.delete();
+      pending_words.delete();
       packets_good = 0;
       packets_bad = 0;
     endfunction
@@ -133,6 +137,8 @@ package rpt_tb_pkg;
         if (crc == value) begin
           locked = 1;
           reject.delete();
+          pending_value.delete();
+          pending_words.delete();
           packets_good++;
           return 3;
         end
@@ -140,9 +146,8 @@ package rpt_tb_pkg;
         if (locked)
           crc_errors++;
         else if (hunt_start) begin
-          reject.push_back(value_of_header);
-          if (reject.size() > 4)
-            void'(reject.pop_front());
+          pending_value.push_back(value_of_header);
+          pending_words.push_back(4);
         end
         locked = 0;
         return 4;
@@ -163,6 +168,22 @@ package rpt_tb_pkg;
         return 1;
       end
       return 0;
+    endfunction
+
+    // A rejection takes effect from the fourth word after the word of its CRC
+    // lane. A value already in the list takes no second entry.
+    function void word_done();
+      foreach (pending_words[i])
+        pending_words[i]--;
+      while (pending_words.size() > 0 && pending_words[0] == 0) begin
+        if (!rejected(pending_value[0])) begin
+          reject.push_back(pending_value[0]);
+          if (reject.size() > 4)
+            void'(reject.pop_front());
+        end
+        void'(pending_value.pop_front());
+        void'(pending_words.pop_front());
+      end
     endfunction
 
     function void start(input logic [31:0] value, input bit hunting);
