@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before design work started.
 Each finding is a case that fails under the plan as it stood, and the plan was
-changed as listed. DR-1 to DR-12 come from the review of the plan, and SR-1 to
-SR-6 from a second review of the specification. Every row names the testbench
-run or flow run that covers it. None of them has run yet, so every status is
-planned, and the results will be entered after the runs.
+changed as listed. DR-1 to DR-12 come from the review of the plan, SR-1 to
+SR-6 from a second review of the specification, and NF-1 to NF-4 were found
+later by the benches and by reasoning. Every row names the testbench run or
+flow run that covers it. Statuses are those of commit e8e04de: the twelve
+bench runs and the unit benches pass there, and the layout stops at
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -22,107 +24,131 @@ planned, and the results will be entered after the runs.
      - A 361-row line commits and the committed row pointer goes from 0 to 361, seven Gray bits at once. tx samples it half updated (511) and forwards stale rows under a good CRC.
      - serious
      - Commits cross as a Gray count of packets, one step per commit. The reader takes each length from the stored header and steps its pointer one row a cycle.
-     - assertion of one Gray bit per source cycle in test=workload and test=buffers (back-to-back commits)
-     - planned
+     - unit benches: rx commit counts, tx read pointer and back-channel FIFO pointers each step one Gray bit per cycle
+     - pass
    * - DR-2
      - With ``lv_ready`` registered, the output register cannot load word 1 at the edge that takes word 0. The port runs at half rate and a 361-word line overflows the local FIFO. ``bco`` fails alike.
      - serious
      - ``lv_ready`` and ``bco_ready`` drive their output stage's load enable directly (budgets 4.1 and 4.9 ns). All other inputs stay registered.
      - test=workload (one word a cycle on both ports), test=backpressure, timing reports on both ready paths
-     - planned
+     - pass in the bench; ready-path timing at sign-off not run
    * - DR-3
      - A five-lane control packet committed just before a line takes the stream's whole slot. The line waits a line period, and the next line finds 151 free rows of the 361 it needs.
      - serious
      - A slot carries committed packets in order while the next one fits. Slot lengths include a control allowance (370 words for a 361-word line).
      - test=buffers (control packets between lines, no overflow)
-     - planned
+     - pass
    * - DR-4
      - A line ends in lane 0 with the same stream's next header in lane 2. Macro 0 is needed at rows r+360 and r+361 in one cycle, and a lane is lost.
      - serious
      - Two-row staging FIFO per buffer, one row written a cycle. A header follows the previous CRC lane of its stream by at least four lanes.
      - test=buffers (every start lane, next packet at the smallest spacing)
-     - planned
+     - pass
    * - DR-5
      - A packet with its header in lane 2 waits for the next word and reaches the ``lv`` register at cycle 7. A spilled CRC lane and a gap in ``fwd_valid`` push it to cycle 8.
      - serious
      - Local FIFO bypassed while empty, CRC lane carried on the port with the verdict beside it, held lanes flushed as a partial word when ``fwd_valid`` drops. Worst case is cycle 6.
      - test=latency (every start and end lane, with and without gaps, fails above seven cycles)
-     - planned
+     - pass, 5 cycles
    * - DR-6
      - tx leaves reset with its read pointer at 0 while its synchronized commit count still says 300, and sends old rows again with a good CRC.
      - serious
      - Each FIFO between two domains is reset as a whole, asserted into both sides and released per side. A side stays closed until it sees the other released. A reader that was not reset ends its packet with a bad CRC.
      - test=reset_rx, test=reset_tx, test=reset_ring (mid-traffic, and an access in the first cycle after the reset)
-     - planned
+     - pass
    * - DR-7
      - ``rx_rst_n`` asserts while a ``bci`` word arrives every tx cycle. The synchronized flag takes two or three cycles, and words are taken into logic in reset and lost.
      - serious
      - The back-channel FIFO's tx side takes the rx reset asynchronously, so ``bci_ready`` falls at once.
      - test=reset_rx (no ``bci`` transfer completes while the merger is in reset)
-     - planned
+     - pass
    * - DR-8
      - After an even number of writes the settings toggle is 0. A tx reset restarts its synchronizer at 0, tx sees no edge and runs on defaults. A ring reset alone fails the other way.
      - serious
      - Settings move by a four-phase handshake that rx and tx read as a level. The ring sends all settings again after any reset.
      - test=reset_rx, test=reset_tx, test=reset_ring (each after an even and an odd number of writes), test=ring
-     - planned
+     - pass
    * - DR-9
      - The local stream changes from 1 to 3. tx moves its slots at once while a buffer still holds up to 1.42 lines of the old stream, which leave in the wrong slot with a good CRC.
      - serious
      - rx changes a stream's destination only at that stream's start of frame. tx picks each slot's buffer from the stream number in the buffer's next stored header.
-     - test=routing_change (checked packet by packet)
-     - planned
+     - test=routing_change (checked packet by packet, moves to a higher and to a lower buffer)
+     - pass
    * - DR-10
      - With the reference stream absent the fill level reads 0, and every line is lengthened until a buffer overflows.
      - minor
      - Line length follows the last wait measured in the previous line period, and is held when no buffer measured one (see SR-4).
      - test=buffers (one forwarded stream absent)
-     - planned
+     - pass
    * - DR-11
      - Six macro rows and three 60 um channels stand 1498.6 um. At ``MERGE_DEPTH`` = 8 the 49% outline is 1486 to 1498 um tall, shorter than the stack.
      - serious
      - Outer rows flush with the core edges, pairs back to back, channels (H - 1318.6 um)/3 wide. Channel routing is tried at the narrowest outline before the outline is frozen.
      - floorplan check in CI, global route trial at the narrowest outline
-     - planned
+     - floorplan check passes at the first outline (64.18 um channels); the trial at the narrowest outline is not run
    * - DR-12
      - The frame signature is rx logic, so the final revision's 8% lands in the west region, which rises from 55% to 62% while the block reads 53%.
      - minor
      - The columns are placed at freeze for the final revision's split (west about 570 um, east about 300 um).
      - floorplan check in CI, region densities for both revisions
-     - planned
+     - not run
    * - SR-1
      - After a reset or a damaged length the parser cannot find the packet boundary again.
      - serious
      - Header check byte (``HCS``), hunting with a four-entry reject list, lock confirmed by a good CRC.
      - test=crc_errors (damaged lengths, false headers in flat-colour payload), test=reset_rx
-     - planned
+     - pass
    * - SR-2
      - A reset of one domain changes live flops of the other asynchronously. ``bci_ready`` can fall inside the sender's setup window, and the re-framer's pointer-sampling flops are cleared mid-cycle.
      - serious
      - Open in this revision. The asynchronous assertion into both sides of each FIFO between domains stays, because DR-7 needs it for ``bci_ready``. The risk is listed, and the handshake suggested by the review is the candidate fix.
      - test=reset_rx and test=reset_tx check the port rules only; RTL simulation cannot show the metastable case
-     - planned
+     - open
    * - SR-3
      - A committed packet longer than its stream's slot can never be sent and blocks its buffer.
      - serious
      - The reader skips a packet longer than its stream's whole slot and counts it.
      - test=buffers (short slot, skip count read on the ring)
-     - planned
+     - pass
    * - SR-4
      - Line-length control needs a buffer fill level that tx cannot know.
      - serious
      - tx times the wait from each video commit's arrival to its transmission start, from a separate Gray count of video commits, and keeps it inside ``LAT_LO`` to ``LAT_HI``.
-     - test=workload (rx and tx clocks apart), test=buffers
-     - planned
+     - test=line_length, test=buffers
+     - pass with at most two video packets queued in a buffer (see NF-3)
    * - SR-5
      - Ending an outgoing packet early does not end it for the next repeater, which reads on by the header's length.
      - serious
      - The reader pads with idle payload to the header's length, sends an inverted CRC and starts nothing else first.
      - test=reset_rx (length and CRC of the cut packet checked on ``ds``)
-     - planned
+     - pass
    * - SR-6
      - After an rx reset the panel receives the wrong stream.
      - serious
      - rx drops all packets until the settings arrive, then each stream opens at its own start of frame.
      - test=reset_rx, test=routing_change
-     - planned
+     - pass
+   * - NF-1
+     - A packet of fewer than five words is followed by idle words while the reader fetches the next header, so two control packets and a 361-word line need 371 words and miss a 368-word slot by a whole line period.
+     - minor
+     - The gap (``5 - w`` words) is part of the specification, and slot lengths must allow five words for each short packet.
+     - test=buffers (slots of 371 words)
+     - pass
+   * - NF-2
+     - A stream moved to a lower-numbered buffer at its start of frame leaves from the new buffer first, ahead of its own older packets in the old one.
+     - serious
+     - The re-framer prefers a buffer whose next packet does not start a frame.
+     - test=routing_change
+     - pass
+   * - NF-3
+     - With three or more video packets queued in one buffer, only the last two to leave are timed, so the line is not shortened for the first.
+     - minor
+     - Open. A line of 361 rows leaves room for one more in a 512-row buffer, so this needs short video packets. The specification states the limit.
+     - test=line_length queues at most two
+     - open
+   * - NF-4
+     - A line-buffer reader's state is cleared asynchronously by the buffer reset, which an rx reset asserts, while tx flops keep sampling it.
+     - serious
+     - Open, with SR-2. The candidate fix clears the reader state synchronously from the open flag.
+     - not testable in RTL simulation
+     - open
