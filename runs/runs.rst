@@ -38,3 +38,13 @@ ideal and parasitics are estimated from placement.
      - not run
      - 780,174
      - place-01.rst
+   * - mutants-02
+     - e8e04de
+     - mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants-02.rst
