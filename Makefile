@@ -24,8 +24,9 @@ endef
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pins scan pdn place chains flow checks check-constraints \
-        check-constraints-bad check-floorplan check-floorplan-bad signoff-early signoff-ci ci clean FORCE
+.PHONY: all synth floorplan pins scan pdn place chains flow cts grt route fill final layout checks \
+        check-constraints check-constraints-bad check-floorplan check-floorplan-bad clock-report \
+        clock-report-bad signoff-early signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -61,6 +62,21 @@ $(OUT)/stamps/place: $(OUT)/5_pdn.odb FORCE
 $(OUT)/stamps/chains: $(OUT)/6_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
+$(OUT)/stamps/cts: $(OUT)/7_scan.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+
+$(OUT)/stamps/grt: $(OUT)/8_cts.odb FORCE
+	$(call stamp,$< flow/grt.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+
+$(OUT)/stamps/route: $(OUT)/9_grt.odb FORCE
+	$(call stamp,$< flow/route.tcl $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+
+$(OUT)/stamps/fill: $(OUT)/10_route.odb FORCE
+	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
+
+$(OUT)/stamps/final: $(OUT)/11_fill.odb FORCE
+	$(call stamp,$< flow/final.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version) $$(klayout -v)")
+
 # STAGES
 $(OUT)/1_synth.v: $(OUT)/stamps/synth
 	$(YOSYS) -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
@@ -85,6 +101,21 @@ $(OUT)/7_scan.odb: $(OUT)/stamps/chains
 	FLOW_DB=$@ $(call openroad,7_report,flow/report.tcl)
 	@cat $(OUT)/reports/place_summary.txt
 
+$(OUT)/8_cts.odb: $(OUT)/stamps/cts
+	FLOW_DB=$(OUT)/7_scan.odb $(call openroad,8_cts,flow/cts.tcl)
+
+$(OUT)/9_grt.odb: $(OUT)/stamps/grt
+	FLOW_DB=$(OUT)/8_cts.odb $(call openroad,9_grt,flow/grt.tcl)
+
+$(OUT)/10_route.odb: $(OUT)/stamps/route
+	FLOW_DB=$(OUT)/9_grt.odb $(call openroad,10_route,flow/route.tcl)
+
+$(OUT)/11_fill.odb: $(OUT)/stamps/fill
+	FLOW_DB=$(OUT)/10_route.odb $(call openroad,11_fill,flow/fill.tcl)
+
+$(OUT)/final.odb: $(OUT)/stamps/final
+	FLOW_DB=$(OUT)/11_fill.odb $(call openroad,12_final,flow/final.tcl)
+
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pins: $(OUT)/3_pins.odb
@@ -93,6 +124,12 @@ pdn: $(OUT)/5_pdn.odb
 place: $(OUT)/6_place.odb
 chains: $(OUT)/7_scan.odb
 flow: chains
+cts: $(OUT)/8_cts.odb
+grt: $(OUT)/9_grt.odb
+route: $(OUT)/10_route.odb
+fill: $(OUT)/11_fill.odb
+final: $(OUT)/final.odb
+layout: final
 
 # CHECKS
 check-constraints: $(OUT)/7_scan.odb
@@ -130,16 +167,65 @@ check-constraints-bad: $(OUT)/7_scan.odb
 	done
 	@echo "check-constraints-bad: both damaged SDC files were rejected"
 
+# Insertion and skew over every flop and SRAM clock pin, at both corners,
+# on the clock tree stage unless another database is named. The database
+# is taken as it is and not rebuilt.
+CLOCK_DB ?= $(OUT)/8_cts.odb
+clock-report:
+	@test -f $(CLOCK_DB) || { echo "clock-report: no $(CLOCK_DB)"; exit 1; }
+	@mkdir -p $(OUT)/logs
+	@status=0; for corner in slow fast; do \
+	  FLOW_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) \
+	    -log $(OUT)/logs/clock_$$corner.log scripts/clock_report.tcl >/dev/null || status=1; \
+	  grep -h "^clock \|^  \|^CLOCK" $(OUT)/logs/clock_$$corner.log; \
+	done; exit $$status
+
+# The clock report must reject a tree against a skew limit of 0.01 ns.
+clock-report-bad:
+	@test -f $(CLOCK_DB) || { echo "clock-report-bad: no $(CLOCK_DB)"; exit 1; }
+	@if FLOW_DB=$(CLOCK_DB) CLOCK_CORNER=slow CLOCK_SKEW_LIMIT=0.01 $(OPENROAD) -no_init -no_splash -exit \
+	    -log $(OUT)/logs/clock_bad.log scripts/clock_report.tcl >/dev/null 2>&1; then \
+	  echo "clock-report-bad: a skew limit of 0.01 ns passed"; exit 1; \
+	fi
+	@grep -q "CLOCK FAIL" $(OUT)/logs/clock_bad.log && grep -q "skew .* over 0.010 ns" $(OUT)/logs/clock_bad.log \
+	  || { echo "clock-report-bad: no skew failure in the report"; exit 1; }
+	@echo "clock-report-bad: the 0.01 ns skew limit was rejected"
+
 checks: check-constraints check-constraints-bad check-floorplan check-floorplan-bad
 
 # SIGN-OFF
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 signoff-early: $(OUT)/7_scan.odb
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $< --out $(SIGNOFF_OUT)/early
 
-ci: signoff-ci flow check-constraints check-constraints-bad signoff-early check-floorplan check-floorplan-bad
+ci: signoff-ci xcheck xcheck-bad flow check-constraints check-constraints-bad signoff-early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(OUT)
+
+# FOUR-STATE CHECK
+# Icarus with the kit's SRAM model and our clock-gate model: no control output
+# may be unknown once the resets have acted, and leaving one reset out must fail.
+XCHECK_OUT := $(BUILD)/xcheck
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+XCHECK_SOURCES := tests/xcheck/sg13g2_slgcp_1.v $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(RTL_FILES) tests/xcheck/nipissing_rpt_xcheck_tb.sv
+
+.PHONY: xcheck xcheck-bad
+$(XCHECK_OUT)/sim: $(XCHECK_SOURCES)
+	@mkdir -p $(XCHECK_OUT)
+	iverilog -g2012 -DFUNCTIONAL -o $@ -s nipissing_rpt_xcheck_tb $(XCHECK_SOURCES) 2> $(XCHECK_OUT)/compile.log \
+	  || { cat $(XCHECK_OUT)/compile.log; exit 1; }
+
+xcheck: $(XCHECK_OUT)/sim
+	vvp -n $< > $(XCHECK_OUT)/run.log
+	@tail -n 3 $(XCHECK_OUT)/run.log
+	@grep -q "^XCHECK PASS" $(XCHECK_OUT)/run.log
+
+xcheck-bad: $(XCHECK_OUT)/sim
+	vvp -n $< +skip_reset=tx > $(XCHECK_OUT)/run_bad.log
+	@grep -q "^XCHECK FAIL" $(XCHECK_OUT)/run_bad.log \
+	  || { echo "xcheck-bad: a missing tx reset was not reported"; exit 1; }
+	@echo "xcheck-bad: the missing tx reset was reported"

@@ -9,7 +9,13 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $sram_dir/lef/$sram_cell.lef
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
+set layer_map $platform_dir/sg13g2.map
+set klayout_tech $platform_dir/sg13g2.lyt
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set sram_gds $sram_dir/gds/$sram_cell.gds
 
 set site CoreSite
 set row_height 3.78
@@ -24,11 +30,16 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # OUTLINE
-# The first estimate of 0.75 mm2 of cells at 49% of the rows left by the macros
-# gives a core near 3.4 mm2. 400 rows at an aspect ratio of 1.5 give 1512 x 2268 um.
-set core_rows 400
+# Sized so that standard cells, fill and decap excluded, fill 49% of the rows
+# left by the macros and their halos. After the clock tree and repair the
+# cells take 943,483 um2 (48,093 cells), so the rows must give 1.926 mm2. The
+# rows of a core H tall and 1.5 H wide are 1.5 H^2 less the macro columns,
+# the gap between them and the halos over the 360 rows that the macros
+# cross. 424 rows (H = 1602.72 um, W = 2403.84 um) give 1,937,547 um2 of rows,
+# 48.7%, and 423 rows would give 49.2%.
+set core_rows 424
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {1.5 * $core_height}]
+set core_width [expr {floor(1.5 * $core_height / $site_width) * $site_width}]  ;# whole sites
 
 # Margins of two rows and of 24 sites hold the pins. Rows and sites then
 # start on the routing tracks.
@@ -47,10 +58,13 @@ set macro_rows 6
 set macro_back_gap 0.42
 set channel_height [expr {($core_height - $macro_rows * $macro_height - 2 * $macro_back_gap) / 3.0}]
 
-# West region for the rx logic, east region for the tx back end and the ring node.
-# The columns are placed from these, and the gap between them takes what is left.
-set west_region 570.0
-set east_region 300.0
+# The west region holds the rx logic, the east one the tx back end and the
+# ring node. They share what the columns and the gap between them leave,
+# west to east as 1.88 to 1, the split of the final revision's logic.
+set column_gap 26.4
+set region_share [expr {$core_width - $macro_columns * $macro_width - $column_gap}]
+set east_region [expr {$region_share / 2.88}]
+set west_region [expr {$region_share - $east_region}]
 
 set macro_halo 5.0              ;# keep-out on every free macro edge
 set row_min_width 40.0
@@ -80,9 +94,31 @@ set place_density 0.62
 set min_route_layer Metal2
 set max_route_layer Metal5
 
-# The outline is sized to 49% at RTL freeze. Until then the floorplan check
-# holds the utilization inside this band.
-set utilization_range {40 60}
+# Placed cells before the clock tree and repair, which add about a fifth.
+set utilization_range {35 55}
+
+# CLOCK TREE
+# Leaves are clustered by eight, the kit's fanout limit, which binds clock
+# nets too. Every sink, macro clock pins included, must be reached within
+# the insertion limit and within the skew limit of the others of its clock.
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 250.0
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_insertion_limit 3.0
+set clock_skew_limit 0.7
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.05
+
+# GLOBAL ROUTE
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_iterations 5
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 set scan_chains {

@@ -3,11 +3,21 @@ set out $::env(FLOW_OUT)
 set_thread_count $::env(NUM_THREADS)
 
 # LIBRARIES
+# Stages that set corners time the slow and the fast corner in one session.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-foreach lib $slow_libs {
-  read_liberty $lib
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }
 
 # DATABASE

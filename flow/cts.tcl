@@ -1,0 +1,46 @@
+set corners {slow fast}
+source flow/setup.tcl
+source $rc_script
+read_constraints constraints/flow.sdc
+set_routing_layers -signal $min_route_layer-$max_route_layer
+set_dont_use $synth_dont_use
+
+# CLOCK TREES
+# One tree for each of rx_clk, tx_clk and ring_clk. The SRAM clock pins are
+# balanced against the flops of their clock.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+# The port delays count from the mean clock arrival once the tree is built,
+# so the constraints are read again. The flow mode leaves scan_en and
+# test_mode free, as in placement.
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+write_db $out/8_cts.odb

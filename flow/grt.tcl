@@ -1,0 +1,37 @@
+set corners {slow fast}
+source flow/setup.tcl
+source $rc_script
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $synth_dont_use
+
+# ROUTING LAYERS
+# Signals route on Metal2 to Metal5. FastRoute blocks the top layer of its
+# range over a macro whose obstructions reach the layer below it, so with
+# Metal5 on top it saw no Metal5 track over the SRAMs. The range therefore
+# ends at TopMetal1, which is given no capacity, and Metal5 keeps its tracks.
+set_routing_layers -signal $min_route_layer-TopMetal1
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_global_routing_layer_adjustment TopMetal1 1.0
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out/reports/grt_congestion.rpt
+
+# ANTENNAS
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin 10
+check_antennas -report_file $out/reports/grt_antennas.rpt
+global_connect
+
+# TIMING
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/reports/grt_hold.rpt
+report_design_area
+write_db $out/9_grt.odb
