@@ -48,3 +48,13 @@ ideal and parasitics are estimated from placement.
      - 
      - 
      - mutants-02.rst
+   * - cts-01
+     - f9ccf7e
+     - clock tree, global route trials
+     - -1.974 (tx_clk)
+     - -66.8
+     - +0.043
+     - 26,448 (0 iterations)
+     - not run
+     - 943,483
+     - cts-01.rst
