@@ -58,3 +58,13 @@ ideal and parasitics are estimated from placement.
      - not run
      - 943,483
      - cts-01.rst
+   * - synth-01
+     - f9ccf7e, 144bfef
+     - synthesis at depths 8, 16 and 32
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - synth-01.rst
