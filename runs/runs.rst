@@ -68,3 +68,13 @@ ideal and parasitics are estimated from placement.
      - 
      - 
      - synth-01.rst
+   * - place-02
+     - 144bfef
+     - placement, scan stitched
+     - +0.652 (rx_clk)
+     - 0
+     - -0.534
+     - not run
+     - not run
+     - 781,698
+     - place-02.rst
