@@ -10,36 +10,41 @@ merged with the panel's own and sent back upstream, and a register ring node
 holds the settings. The block is one flat level, `nipissing_rpt`, in IHP
 SG13G2 at 115 MHz on `rx_clk` and `tx_clk`.
 
-![placed base revision, run place-01](runs/place-01.png)
+![placed base revision, run place-02](runs/place-02.png)
 
-This is the base revision. **It is not signed off**: the design is placed,
-not yet routed, and the open items stand in `signoff/pending`.
+This is the base revision. **It is not signed off**: the design is placed
+and has been through a trial clock tree, but it is not routed, and no whole
+`signoff run` has been made.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `rx_clk` setup, slow corner | 115 MHz (8.695 ns), slack >= 0 | +0.924 ns at placement, ideal clocks | place-01, f9ccf7e |
-| `tx_clk` setup, slow corner | 115 MHz (8.695 ns), slack >= 0 | -0.636 ns at placement, ideal clocks | place-01, f9ccf7e |
-| hold, fast corner | slack >= 0 | not run (-0.521 ns at the slow corner before any repair) | place-01, f9ccf7e |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | bench workload, f9ccf7e |
-| local latency | at most 7 `rx_clk` cycles | 5 cycles | bench latency, f9ccf7e |
-| cells | about 30,000 | 29,356 logic cells (35,811 with buffers, ties and macros) | place-01, f9ccf7e |
-| utilization | 49% at freeze | 51.6% in the first outline (2291 x 1527 um die) | place-01, f9ccf7e |
-| clock insertion, skew | at most 3.0 ns, within 0.7 ns | not run (no clock tree yet) | |
+| `rx_clk` setup, slow corner | 115 MHz (8.695 ns), slack >= 0 | +0.652 ns at placement, ideal clocks | place-02, 144bfef |
+| `tx_clk` setup, slow corner | 115 MHz (8.695 ns), slack >= 0 | +0.861 ns at placement, ideal clocks | place-02, 144bfef |
+| hold, fast corner | slack >= 0 | not run on the current RTL (+0.043 ns after repair in cts-01) | cts-01, f9ccf7e |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | bench workload, 144bfef |
+| local latency | at most 7 `rx_clk` cycles | 5 cycles | bench latency, 144bfef |
+| cells | about 30,000 | 29,956 logic cells at `MERGE_DEPTH` 16 (36,345 with buffers, ties and macros) | synth-01, 144bfef |
+| utilization | 49% at freeze | 40.3% at placement, sized so that the cells after tree and repair fill 48.7% (core 2403.84 x 1602.72 um) | place-02, cts-01 |
+| clock insertion, skew | at most 3.0 ns, within 0.7 ns | rx 3.44 / 0.90 ns, tx 3.75 / 1.29 ns at the slow corner: missed | cts-01, f9ccf7e |
+| global route | no overflow | 26,448 after the tree (0 congestion iterations): missed | cts-01, f9ccf7e |
 | static IR drop | at most 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
-| mutants | 26 of 30, 14 of 20 | 20 of 30, 13 of 20 | sign-off mutants, f9ccf7e |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | place-02 (CI), 144bfef |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | mutants-02, e8e04de |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the full-size RTL of
-every unit, the self-checking testbench (eleven runs, all pass), the
-constraints for the `func` and `shift` modes, and the flow through placement
-with eight stitched scan chains. Open: the re-framer's long path on `tx_clk`,
-the surviving mutants, the clock tree, routing, GDS and the whole sign-off run,
-the outline at freeze, and the cases listed as open in `doc/design_review.rst`.
-RTL freeze has not been declared.
+every unit, the self-checking testbench (twelve runs, all pass, with the
+coverage and mutant bars met), the constraints for the `func` and `shift`
+modes, and the flow through placement with eight stitched scan chains, which
+meets setup at placement. Open: global routing, which still overflows where the
+tx read data crosses the SRAMs; the clock tree's insertion and skew; detailed
+routing, GDS and the whole sign-off run; and the cases listed as open in
+`doc/design_review.rst` (SR-2, NF-3, NF-4). RTL freeze has not been declared,
+and the outline is sized provisionally from cts-01.
 
 ## Tools
 
@@ -52,13 +57,17 @@ counts as signed off.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-lock, design, bench and mutant checks, the flow through placement and scan
-stitching, the constraint and floorplan checks (each with a case that must
-fail), and `signoff run --early` on the placed database.
+lock, design, bench, coverage and mutant checks, the four-state reset check
+in Icarus, the flow through placement and scan stitching, the constraint and
+floorplan checks (each with a case that must fail), and `signoff run --early`
+on the placed database. It takes about 18 minutes.
 
 | command | what it does |
 |---|---|
 | `make flow` | synthesis to scan stitching, a database after each stage in `build/nipissing_rpt/` |
+| `make cts grt route fill final` | the later stages, each from the database of the one before |
+| `make clock-report` | clock insertion and skew over flops and SRAM clock pins, at both corners |
+| `make xcheck` | the four-state check that no control output is unknown after reset |
 | `make ci` | the CI checks above |
 | `make synth MERGE_DEPTH=8` | another merge-queue depth (8 to 32, 16 by default) |
 
@@ -71,9 +80,9 @@ to a cache folder.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | the top-level testbench and the reference model |
-| `tests/unit/` | unit benches; `tests/cases/` inputs that checks must reject |
+| `tests/unit/` | unit benches; `tests/xcheck/` the four-state check; `tests/cases/` inputs that checks must reject |
 | `constraints/` | SDC by mode and interface |
-| `flow/` | synthesis, floorplan, pins, scan, power grid and placement scripts |
+| `flow/` | one script per stage: synthesis, floorplan, pins, scan, power grid, placement, clock tree, routing, fill, final |
 | `scripts/` | the constraint, floorplan and picture scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, units, floorplan and design review |
