@@ -53,6 +53,43 @@ cells (fill and decap excluded) in the rows left after the macros and
 keep-outs. It grows with logic alone, so the final revision's 8% gives
 0.75 x 1.08 / 1.531 = 53% in the same outline.
 
+Measured outline
+~~~~~~~~~~~~~~~~
+
+The first runs replaced the estimate. After the clock tree and repair of run
+cts-01, the standard cells (fill and decap excluded) covered 943,483 um2, a
+quarter more than the 0.75 mm2 planned: the tree took 121,293 um2 in 2,674
+buffers, the SRAMs' write inputs 2,201 hold buffers, and 7,767 tie cells hold
+the SRAMs' unused inputs. At 49% that needs 1.926 mm2 of rows. The flow
+therefore uses 424 rows of 3.78 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core height H
+     - 424 x 3.78 = 1602.72 um
+   * - core width W
+     - 1.5 x H, rounded down to whole 0.48 um sites: 2403.84 um
+   * - die
+     - 2426.88 x 1617.84 um = 3.926 mm2
+   * - rows left after macros and keep-outs
+     - 1,937,547 um2, so the cells of cts-01 fill 48.7%
+   * - channel width
+     - (H - 1318.62 - 2 x 0.42) / 3 = 94.42 um
+   * - west and east regions
+     - 656.99 um and 349.47 um (the 1.88 : 1 split of the first estimate)
+
+The back-to-back pairs stand 0.42 um apart rather than abutting, because the
+macros keep Metal2 0.03 um inside their back edge. The outline is
+provisional: it rests on the tree of cts-01, which misses its own targets,
+and on the re-framer before it was pipelined. It is measured again on the
+first routed run before it is frozen.
+
+Sizing the merge queue
+~~~~~~~~~~~~~~~~~~~~~~
+
 ``MERGE_DEPTH`` moves the outline most. An entry is 40 flops, about
 40 x 63.5 = 2,540 um2. Eight entries fewer take
 8 x 2,540 x 1.175 / 0.49 = 0.049 mm2 of rows off, and since the core area is
