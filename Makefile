@@ -4,13 +4,15 @@ OUT := $(BUILD)/$(DESIGN)
 SIGNOFF_OUT ?= $(BUILD)/signoff-runs
 
 MERGE_DEPTH ?= 16
+CORE_ROWS ?=
+CHANNEL_GUIDES ?= 0
 NUM_THREADS ?= 4
 DESIGN_JSON ?= design.json
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 export FLOW_OUT := $(OUT)
-export MERGE_DEPTH NUM_THREADS RTL_FILES
+export MERGE_DEPTH CORE_ROWS CHANNEL_GUIDES NUM_THREADS RTL_FILES
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -24,7 +26,7 @@ endef
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pins scan pdn place chains flow cts grt route fill final layout checks \
+.PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route fill final layout checks \
         check-constraints check-constraints-bad check-floorplan check-floorplan-bad clock-report \
         clock-report-bad signoff-early signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
@@ -45,7 +47,7 @@ $(OUT)/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(DESIGN_JSON),"MERGE_DEPTH=$(MERGE_DEPTH) $$($(YOSYS) -V)")
 
 $(OUT)/stamps/floorplan: $(OUT)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),"CORE_ROWS=$(CORE_ROWS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/pins: $(OUT)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/pins.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
@@ -57,7 +59,7 @@ $(OUT)/stamps/pdn: $(OUT)/4_scan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/place: $(OUT)/5_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/place.tcl flow/guides.tcl $(SDC_FILES) $(FLOW_COMMON),"CHANNEL_GUIDES=$(CHANNEL_GUIDES) NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/chains: $(OUT)/6_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON),"$$($(OPENROAD) -version)")
@@ -66,7 +68,7 @@ $(OUT)/stamps/cts: $(OUT)/7_scan.odb FORCE
 	$(call stamp,$< flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/grt: $(OUT)/8_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/grt.tcl scripts/congestion_summary.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/route: $(OUT)/9_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
@@ -130,6 +132,15 @@ route: $(OUT)/10_route.odb
 fill: $(OUT)/11_fill.odb
 final: $(OUT)/final.odb
 layout: final
+
+# Global route of a placed or clock-tree database with few congestion
+# iterations, kept with its overflow: reports and log only, no database.
+GRT_ITERATIONS ?= 0
+TRIAL_DB ?= $(OUT)/8_cts.odb
+grt-trial:
+	@test -f $(TRIAL_DB) || { echo "grt-trial: no $(TRIAL_DB)"; exit 1; }
+	FLOW_DB=$(TRIAL_DB) GRT_ITERATIONS=$(GRT_ITERATIONS) $(call openroad,grt_trial,flow/grt.tcl)
+	@grep -A5 "^overflow " $(OUT)/logs/grt_trial.log
 
 # CHECKS
 check-constraints: $(OUT)/7_scan.odb

@@ -38,6 +38,9 @@ set tie_low {sg13g2_tielo L_LO}
 # cross. 424 rows (H = 1602.72 um, W = 2403.84 um) give 1,937,547 um2 of rows,
 # 48.7%, and 423 rows would give 49.2%.
 set core_rows 424
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set core_rows $::env(CORE_ROWS)   ;# outline trials
+}
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {floor(1.5 * $core_height / $site_width) * $site_width}]  ;# whole sites
 
@@ -91,6 +94,14 @@ set macro_strap_pitch 60.0       ;# same-net pitch of the Metal5 straps over a m
 
 # PLACEMENT
 set place_density 0.62
+# Fences for the SRAM-facing registers (flow/guides.tcl) are off unless
+# CHANNEL_GUIDES is 1. They halve the overflow over the macros, but placement
+# inside them cannot be timing driven and setup suffers.
+set channel_guides [expr {[info exists ::env(CHANNEL_GUIDES)] ? $::env(CHANNEL_GUIDES) : 0}]
+set channel_band_rows 6         ;# rows of a read band along an SRAM's pin edge
+set write_mouth_width 150.0     ;# staging entries west of the columns
+set write_mouth_reach 60.0      ;# beyond the channel, over the macro rows
+set gather_strip_width 100.0    ;# gather inputs east of the columns
 set min_route_layer Metal2
 set max_route_layer Metal5
 
@@ -108,12 +119,19 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_insertion_limit 3.0
 set clock_skew_limit 0.7
 
+# Macro clock pins are clustered in pairs, the two SRAMs that face each
+# other across a channel. Clusters of eight joined both columns and left the
+# latest B_CLK 0.8 ns behind the earliest tx flop.
+set cts_macro_cluster_size 2
+set cts_macro_cluster_diameter 100.0
+
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
 
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
 

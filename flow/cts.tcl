@@ -12,7 +12,8 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -macro_clustering_size $cts_cluster_size \
+  -macro_clustering_size $cts_macro_cluster_size \
+  -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers \
   -repair_clock_nets

@@ -17,9 +17,31 @@ dict for {layer adjustment} $layer_adjustments {
 }
 set_global_routing_layer_adjustment TopMetal1 1.0
 
+# CLOCK NET RULES
+# The tree puts its upper nets under non-default rules. With overflow left
+# after the iterations, FastRoute drops the rule of one such net and starts
+# again, about 25 s a net, so the rules are removed before the route.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -verbose \
+# A trial (GRT_ITERATIONS set) keeps its overflow and stops after the reports.
+if {[info exists ::env(GRT_ITERATIONS)]} {
+  global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
+    -congestion_report_file $out/reports/grt_trial_congestion.rpt
+  source scripts/congestion_summary.tcl
+  estimate_parasitics -global_routing
+  report_tns -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  exit
+}
+global_route -congestion_iterations $congestion_iterations -verbose \
   -congestion_report_file $out/reports/grt_congestion.rpt
+source scripts/congestion_summary.tcl
 
 # ANTENNAS
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin 10

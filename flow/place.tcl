@@ -6,8 +6,17 @@ set_dont_use $synth_dont_use
 
 # GLOBAL PLACEMENT
 # The timing-driven passes buffer long and high-fanout nets, and the placer
-# keeps those buffers.
-global_placement -timing_driven -density $place_density
+# keeps those buffers. Inside the guides' fences that buffering stops with
+# RSZ-2008, so a guided placement is not timing driven and its long wires
+# are buffered afterwards.
+if {$channel_guides} {
+  source flow/guides.tcl
+  global_placement -density $place_density
+  estimate_parasitics -placement
+  repair_design
+} else {
+  global_placement -timing_driven -density $place_density
+}
 
 # LEGALIZATION
 detailed_placement

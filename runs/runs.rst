@@ -78,3 +78,53 @@ ideal and parasitics are estimated from placement.
      - not run
      - 781,698
      - place-02.rst
+   * - grt-01
+     - fe00b2b + channel bands
+     - clock tree, global route trial
+     - -0.311 (global route estimate)
+     - -1.059
+     - -0.153
+     - 54,186 (0 iterations; 21,357 without bands)
+     - not run
+     - 911,359
+     - grt-01.rst
+   * - grt-02
+     - fe00b2b + read bands
+     - placement, global route trial
+     - -16.925
+     - -14,269
+     - -0.477
+     - 30,594 (0 iterations, placement; 12,130 without bands)
+     - not run
+     - 777,557
+     - grt-02.rst
+   * - dr11-01
+     - fe00b2b, depth 8, 416 rows
+     - clock tree, global route trial
+     - -0.170
+     - -0.638
+     - +0.037
+     - 22,791 (0 iterations)
+     - not run
+     - 876,773
+     - dr11-01.rst
+   * - grt-03
+     - fe00b2b + guides (``CHANNEL_GUIDES=1``)
+     - clock tree, global route trial
+     - -1.525
+     - -13.539
+     - +0.049
+     - 14,053 (0 iterations; 21,357 without guides)
+     - not run
+     - 908,901
+     - grt-03.rst
+   * - grt-04
+     - fe00b2b, macro clusters of 2
+     - clock tree, global route trial
+     - -0.255
+     - -1.611
+     - +0.050
+     - 21,702 (0 iterations)
+     - not run
+     - 908,568
+     - grt-04.rst
