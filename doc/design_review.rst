@@ -6,9 +6,9 @@ Each finding is a case that fails under the plan as it stood, and the plan was
 changed as listed. DR-1 to DR-12 come from the review of the plan, SR-1 to
 SR-6 from a second review of the specification, and NF-1 to NF-4 were found
 later by the benches and by reasoning. Every row names the testbench run or
-flow run that covers it. Statuses are those of commit e8e04de: the twelve
-bench runs and the unit benches pass there, and the layout stops at
-placement.
+flow run that covers it. Bench statuses are those of commit e8e04de, where
+the twelve bench runs and the unit benches pass; layout statuses are those of
+the runs in ``runs/``, which stop at global route.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ placement.
      - serious
      - Outer rows flush with the core edges, pairs back to back, channels (H - 1318.6 um)/3 wide. Channel routing is tried at the narrowest outline before the outline is frozen.
      - floorplan check in CI, global route trial at the narrowest outline
-     - floorplan check passes at the first outline (64.18 um channels); the trial at the narrowest outline is not run
+     - run dr11-01: the narrowest outline at ``MERGE_DEPTH`` = 8 is 416 rows (1572.48 um, 84.3 um channels), not 1486 um; its channels hold about 1,800 of 20,510 overflow units, so the channels are not what limits the outline. Routing over the macros is open
    * - DR-12
      - The frame signature is rx logic, so the final revision's 8% lands in the west region, which rises from 55% to 62% while the block reads 53%.
      - minor

@@ -22,13 +22,14 @@ and has been through a trial clock tree, but it is not routed, and no whole
 |---|---|---|---|
 | `rx_clk` setup, slow corner | 115 MHz (8.695 ns), slack >= 0 | +0.652 ns at placement, ideal clocks | place-02, 144bfef |
 | `tx_clk` setup, slow corner | 115 MHz (8.695 ns), slack >= 0 | +0.861 ns at placement, ideal clocks | place-02, 144bfef |
-| hold, fast corner | slack >= 0 | not run on the current RTL (+0.043 ns after repair in cts-01) | cts-01, f9ccf7e |
+| setup after the tree | slack >= 0 | -0.199 ns (TNS -1.04 ns) after repair; +0.022 ns at the global-route estimate | grt-03 reference, fe00b2b |
+| hold, both corners | slack >= 0 | +0.050 ns after the tree and repair, -0.61 ns at the global-route estimate (not yet understood) | grt-03 reference, fe00b2b |
 | throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | bench workload, 144bfef |
 | local latency | at most 7 `rx_clk` cycles | 5 cycles | bench latency, 144bfef |
 | cells | about 30,000 | 29,956 logic cells at `MERGE_DEPTH` 16 (36,345 with buffers, ties and macros) | synth-01, 144bfef |
 | utilization | 49% at freeze | 40.3% at placement, sized so that the cells after tree and repair fill 48.7% (core 2403.84 x 1602.72 um) | place-02, cts-01 |
-| clock insertion, skew | at most 3.0 ns, within 0.7 ns | rx 3.44 / 0.90 ns, tx 3.75 / 1.29 ns at the slow corner: missed | cts-01, f9ccf7e |
-| global route | no overflow | 26,448 after the tree (0 congestion iterations): missed | cts-01, f9ccf7e |
+| clock insertion, skew | at most 3.0 ns, within 0.7 ns | tx 2.438 / 0.660 ns: met; rx 3.281 / 1.099 ns: missed (slow corner) | grt-04, fe00b2b |
+| global route | no overflow | 8,708 after the tree with three congestion iterations, most of it vertical over the SRAMs: missed | grt-03 reference, fe00b2b |
 | static IR drop | at most 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | place-02 (CI), 144bfef |
