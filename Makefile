@@ -5,14 +5,13 @@ SIGNOFF_OUT ?= $(BUILD)/signoff-runs
 
 MERGE_DEPTH ?= 16
 CORE_ROWS ?=
-CHANNEL_GUIDES ?= 0
 NUM_THREADS ?= 4
 DESIGN_JSON ?= design.json
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 export FLOW_OUT := $(OUT)
-export MERGE_DEPTH CORE_ROWS CHANNEL_GUIDES NUM_THREADS RTL_FILES
+export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -27,8 +26,8 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route fill final layout checks \
-        check-constraints check-constraints-bad check-floorplan check-floorplan-bad clock-report \
-        clock-report-bad signoff-early signoff-ci ci clean FORCE
+        check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-final clock-report signoff \
+        clock-report-bad signoff-early signoff-ci ci clean views power-sources compare-frozen compare-frozen-bad FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -59,7 +58,7 @@ $(OUT)/stamps/pdn: $(OUT)/4_scan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/place: $(OUT)/5_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/guides.tcl $(SDC_FILES) $(FLOW_COMMON),"CHANNEL_GUIDES=$(CHANNEL_GUIDES) NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/place.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/chains: $(OUT)/6_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON),"$$($(OPENROAD) -version)")
@@ -142,6 +141,49 @@ grt-trial:
 	FLOW_DB=$(TRIAL_DB) GRT_ITERATIONS=$(GRT_ITERATIONS) $(call openroad,grt_trial,flow/grt.tcl)
 	@grep -A5 "^overflow " $(OUT)/logs/grt_trial.log
 
+# HAND-OFF VIEWS
+# Abstract, netlist, parasitics, constraints and timing models under views/.
+# Each corner's timing model is written in a session of its own.
+views: $(OUT)/final.odb
+	rm -rf $(OUT)/views
+	FLOW_DB=$< VIEWS_STEP=layout $(call openroad,views_layout,flow/views.tcl)
+	FLOW_DB=$< VIEWS_STEP=sdc VIEWS_MODE=func $(call openroad,views_func,flow/views.tcl)
+	FLOW_DB=$< VIEWS_STEP=sdc VIEWS_MODE=shift $(call openroad,views_shift,flow/views.tcl)
+	FLOW_DB=$< VIEWS_STEP=model VIEWS_CORNER=slow $(call openroad,views_slow,flow/views.tcl)
+	FLOW_DB=$< VIEWS_STEP=model VIEWS_CORNER=typ $(call openroad,views_typ,flow/views.tcl)
+	FLOW_DB=$< VIEWS_STEP=model VIEWS_CORNER=fast $(call openroad,views_fast,flow/views.tcl)
+	cp $(OUT)/final.gds $(OUT)/views/$(DESIGN).gds
+	@ls -l $(OUT)/views
+
+# IR FEED POINTS
+# The grid is complete from the power grid stage on.
+power-sources: $(OUT)/5_pdn.odb
+	FLOW_DB=$< $(call openroad,power_sources,scripts/power_sources.tcl)
+	@grep -h "feed points" $(OUT)/logs/power_sources.log
+
+# FROZEN OUTLINE
+# Die, core, rows, pins, macros and supply wires of OTHER_DB against BASE_DB.
+OTHER_DB ?= $(OUT)/final.odb
+compare-frozen:
+	@test -f "$(BASE_DB)" || { echo "compare-frozen: no BASE_DB '$(BASE_DB)'"; exit 1; }
+	@test -f "$(OTHER_DB)" || { echo "compare-frozen: no OTHER_DB '$(OTHER_DB)'"; exit 1; }
+	@mkdir -p $(OUT)/logs
+	BASE_DB=$(BASE_DB) OTHER_DB=$(OTHER_DB) $(call openroad,compare_frozen,scripts/compare_frozen.tcl)
+	@tail -n 2 $(OUT)/logs/compare_frozen.log
+
+# The comparison must reject a copy with one pin and one macro moved.
+compare-frozen-bad: $(OUT)/5_pdn.odb
+	FLOW_DB=$< $(call openroad,moved_pin,tests/cases/moved_pin.tcl)
+	@if BASE_DB=$< OTHER_DB=$(OUT)/moved_pin.odb $(OPENROAD) -no_init -no_splash -exit \
+	    -log $(OUT)/logs/compare_frozen_bad.log scripts/compare_frozen.tcl >/dev/null 2>&1; then \
+	  echo "compare-frozen-bad: the moved pin and macro passed"; exit 1; \
+	fi
+	@for expected in "FROZEN FAIL" "pin fwd_valid" "macro u_lb0_ram0.u_macro"; do \
+	  grep -q "$$expected" $(OUT)/logs/compare_frozen_bad.log \
+	    || { echo "compare-frozen-bad: no '$$expected' in the report"; exit 1; }; \
+	done
+	@echo "compare-frozen-bad: the moved pin and macro were rejected"
+
 # CHECKS
 check-constraints: $(OUT)/7_scan.odb
 	FLOW_DB=$< CHECK_MODE=func $(call openroad,check_func,scripts/check_constraints.tcl)
@@ -151,6 +193,11 @@ check-constraints: $(OUT)/7_scan.odb
 check-floorplan: $(OUT)/7_scan.odb
 	FLOW_DB=$< $(call openroad,check_floorplan,scripts/check_floorplan.tcl)
 	@grep -h "FLOORPLAN" $(OUT)/logs/check_floorplan.log
+
+# The same targets on the routed layout, with utilization as sized at freeze.
+check-final: $(OUT)/final.odb
+	FLOW_DB=$< FLOORPLAN_STAGE=routed $(call openroad,check_final,scripts/check_floorplan.tcl)
+	@grep -h "FLOORPLAN" $(OUT)/logs/check_final.log
 
 # The floorplan check must reject a database that breaks the targets.
 check-floorplan-bad: $(OUT)/7_scan.odb
@@ -211,6 +258,20 @@ signoff-ci:
 signoff-early: $(OUT)/7_scan.odb
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $< --out $(SIGNOFF_OUT)/early
 
+# WHOLE SIGN-OFF
+# The layout to GDS and the hand-off views, every signoff check in both modes
+# and at every corner, then the project's own checks on the final layout. Each
+# check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
+  check-final check-floorplan-bad compare-frozen-bad
+signoff: final views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CLOCK_DB=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 ci: signoff-ci xcheck xcheck-bad flow check-constraints check-constraints-bad signoff-early check-floorplan check-floorplan-bad
 
 clean:
@@ -240,3 +301,29 @@ xcheck-bad: $(XCHECK_OUT)/sim
 	@grep -q "^XCHECK FAIL" $(XCHECK_OUT)/run_bad.log \
 	  || { echo "xcheck-bad: a missing tx reset was not reported"; exit 1; }
 	@echo "xcheck-bad: the missing tx reset was reported"
+
+# SCAN SHIFT
+# Icarus with cell models built from the Liberty file: a pseudo-random pattern
+# through every chain of a stitched netlist, which must come out after exactly
+# the length in the chain report. The netlist is taken as it is and not rebuilt.
+SCAN_NETLIST ?= $(OUT)/final.v
+SCAN_CHAINS ?= $(OUT)/reports/scan_chains.txt
+SCAN_OUT := $(BUILD)/scan
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	python3 tests/scan/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_OUT)/pass
+
+# Chain 6 made one flop short, with every flop still in the netlist, must fail.
+scan-shift-bad:
+	@mkdir -p $(SCAN_OUT)/bad
+	python3 tests/cases/skip_scan_link.py $(SCAN_NETLIST) $(SCAN_CHAINS) 6 $(SCAN_OUT)/bad/netlist.v
+	@if python3 tests/scan/scan_shift.py $(SCAN_OUT)/bad/netlist.v $(SCAN_CHAINS) $(SCAN_OUT)/bad \
+	    > $(SCAN_OUT)/bad/run.log; then \
+	  echo "scan-shift-bad: a chain one flop short passed"; exit 1; \
+	fi
+	@cat $(SCAN_OUT)/bad/run.log
+	@grep -q "^chain 6 .*FAIL, pattern out after" $(SCAN_OUT)/bad/run.log \
+	  && grep -q "^SCAN FAIL: chain 6 (" $(SCAN_OUT)/bad/run.log \
+	  || { echo "scan-shift-bad: the short chain 6 was not reported"; exit 1; }
+	@echo "scan-shift-bad: the short chain 6 was reported"

@@ -11,6 +11,8 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib]
 set rc_script $platform_dir/setRC.tcl
 set layer_map $platform_dir/sg13g2.map
 set klayout_tech $platform_dir/sg13g2.lyt
@@ -94,19 +96,13 @@ set macro_strap_pitch 60.0       ;# same-net pitch of the Metal5 straps over a m
 
 # PLACEMENT
 set place_density 0.62
-# Fences for the SRAM-facing registers (flow/guides.tcl) are off unless
-# CHANNEL_GUIDES is 1. They halve the overflow over the macros, but placement
-# inside them cannot be timing driven and setup suffers.
-set channel_guides [expr {[info exists ::env(CHANNEL_GUIDES)] ? $::env(CHANNEL_GUIDES) : 0}]
-set channel_band_rows 6         ;# rows of a read band along an SRAM's pin edge
-set write_mouth_width 150.0     ;# staging entries west of the columns
-set write_mouth_reach 60.0      ;# beyond the channel, over the macro rows
-set gather_strip_width 100.0    ;# gather inputs east of the columns
+set status_block_width 200.0    ;# rx status and settings flops, north-east of the west region
 set min_route_layer Metal2
 set max_route_layer Metal5
 
 # Placed cells before the clock tree and repair, which add about a fifth.
 set utilization_range {35 55}
+set routed_utilization_range {48 50}   ;# the outline is sized for 49% once routed
 
 # CLOCK TREE
 # Leaves are clustered by eight, the kit's fanout limit, which binds clock
@@ -114,7 +110,7 @@ set utilization_range {35 55}
 # the insertion limit and within the skew limit of the others of its clock.
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
-set cts_buffer_distance 250.0
+set cts_buffer_distance 400.0
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_insertion_limit 3.0
 set clock_skew_limit 0.7

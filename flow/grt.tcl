@@ -43,6 +43,21 @@ global_route -congestion_iterations $congestion_iterations -verbose \
   -congestion_report_file $out/reports/grt_congestion.rpt
 source scripts/congestion_summary.tcl
 
+# REPAIR ON ROUTED WIRES
+# The routes are longer than the placement's estimate, so setup and hold are
+# repaired again on their parasitics. Only the nets that change are rerouted.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_iterations $congestion_iterations \
+  -congestion_report_file $out/reports/grt_incremental_congestion.rpt
+
 # ANTENNAS
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin 10
 check_antennas -report_file $out/reports/grt_antennas.rpt

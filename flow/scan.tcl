@@ -62,36 +62,6 @@ if {$::env(SCAN_STEP) eq "replace"} {
   exit
 }
 
-# CLOCK DOMAINS
-# A flop's domain is the clock port found by walking back from its clock pin
-# through clock gates, buffers and inverters.
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-    }
-    set clock [$driver findITerm CLK]
-    if {$clock ne "NULL"} {
-      set net [$clock getNet]
-    } elseif {[llength $inputs] == 1} {
-      set net [lindex $inputs 0]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # First stage of a synchronizer: its D comes straight from a flop of another
 # domain, or from a tie cell as in a reset synchronizer.
 proc first_stage {inst domain} {

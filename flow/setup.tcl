@@ -37,3 +37,33 @@ proc read_constraints {sdc} {
     error "$sdc names objects that the design lacks:\n[join $missing \n]"
   }
 }
+
+# CLOCK DOMAINS
+# A flop's domain is the clock port found by walking back from its clock pin
+# through clock gates, buffers and inverters.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    set clock [$driver findITerm CLK]
+    if {$clock ne "NULL"} {
+      set net [$clock getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [lindex $inputs 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}

@@ -102,7 +102,9 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
-lassign $utilization_range low high
+# Placed cells are held to the placement range, routed ones to the outline's sizing.
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
+lassign [expr {$stage eq "routed" ? $routed_utilization_range : $utilization_range}] low high
 if {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.1f%% outside %s to %s%%" $utilization $low $high]
 }

@@ -1,4 +1,4 @@
-include = "signoff/nipissing_rpt.limits.toml"
+include = ["signoff/nipissing_rpt.limits.toml", "signoff/nipissing_rpt.power.toml"]
 design = "design.json"
 
 [files]

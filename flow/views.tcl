@@ -1,0 +1,86 @@
+source flow/config.tcl
+
+# LIBRARIES
+# Each timing model is written in a session that holds its own corner only.
+# With other corners loaded, the model takes arrivals across all of them, and
+# the fast model would carry the slow clock-to-output.
+set step $::env(VIEWS_STEP)
+switch $step {
+  layout  {}
+  sdc     { set corners {slow typ fast} }
+  model   { set corners [list $::env(VIEWS_CORNER)] }
+  default { error "VIEWS_STEP is $step, not layout, sdc or model" }
+}
+source flow/setup.tcl
+set views $out/views
+file mkdir $views
+
+if {$step eq "layout"} {
+  # ABSTRACT AND NETLIST
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog -remove_cells $fill_cells $views/$design.v
+
+  # VIA RESISTANCE
+  # The placement and clock tree stages leave setRC.tcl's via resistances in
+  # the database, a tenth of the kit's. The rules hold wires only, so the
+  # vias are set back to the technology LEF's values before extraction.
+  set kit [odb::dbDatabase_create]
+  odb::read_lef $kit $tech_lef
+  foreach layer [[$kit getTech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
+    }
+  }
+
+  # PARASITICS
+  # The kit's rules are nominal only. The slow and fast files scale all
+  # capacitance by 1.12 and 0.88, the spread of the kit's max and min rule
+  # sets that signoff applies to the same rules. adjust_rc scales the
+  # extracted values, not the last adjusted ones.
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    set spef $views/${design}_$corner.spef
+    file delete $spef
+    write_spef $spef
+    # write_spef only warns when nothing was extracted, and writes no file.
+    if {![file exists $spef]} {
+      error "no parasitics in $::env(FLOW_DB): the views need a routed database"
+    }
+  }
+}
+
+if {$step eq "sdc"} {
+  # MODE CONSTRAINTS
+  # The port budgets name the register nearest the mean clock arrival, so the
+  # constraints are read over the three corners' extracted parasitics.
+  foreach corner $corners {
+    read_spef -corner $corner $views/${design}_$corner.spef
+  }
+  set mode $::env(VIEWS_MODE)
+  set ::clock_tree_built 1
+  read_constraints constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+
+  # MODEL CONSTRAINTS
+  # A driving cell on the inputs would be counted into every input arc of
+  # the models, and the chip adds its own, so the models' copy has none.
+  if {$mode eq "func"} {
+    set file [open $views/${design}_func.sdc]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    set file [open $out/views_model.sdc w]
+    puts $file [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] \n]
+    close $file
+  }
+}
+
+if {$step eq "model"} {
+  # TIMING MODEL
+  set corner $::env(VIEWS_CORNER)
+  read_spef -corner $corner $views/${design}_$corner.spef
+  read_constraints $out/views_model.sdc
+  write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+}
