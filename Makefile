@@ -64,7 +64,7 @@ $(OUT)/stamps/chains: $(OUT)/6_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/cts: $(OUT)/7_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/cts.tcl flow/clock_groups.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/grt: $(OUT)/8_cts.odb FORCE
 	$(call stamp,$< flow/grt.tcl scripts/congestion_summary.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")

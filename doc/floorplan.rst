@@ -186,6 +186,39 @@ region is therefore about 300 um wide and the west about 570 um.
      - 49%
      - 53%
 
+Placement
+---------
+
+Over the columns, Metal1 to Metal4 are taken by the SRAMs and Metal5 runs
+horizontally, so a net can cross a macro row only beside the columns or in
+the 26 um gap between them. A cell in a channel that joins two channels
+forces such a crossing, and the first trials left up to 8,708 units of
+vertical overflow over the macros (runs grt-01 to grt-04). Placement
+therefore keeps every cell out of the channels except those that serve one
+SRAM pin:
+
+- Each capture register stands beside its ``B_DOUT`` pin, one row out from
+  the macro, because the read data is valid only 6.6 ns after ``B_CLK``.
+- The tie cells of the SRAMs' unused inputs stand beside their pins, in the
+  row next to the macro, with the capture registers' own ties.
+- Every SRAM input that logic drives gets an antenna diode beside its pin,
+  the clock pins excepted. The SRAM abstract carries no antenna data, so the
+  router cannot see the gate behind the pin.
+- The rx status counters, their snapshot and the rx settings registers (143
+  flops) stand in a block 200 um wide in the north-east corner of the west
+  region. Left free, they were placed beside the ring node in the east
+  region, 2.2 mm from the ``rx_clk`` pin, and set the latest arrival of the
+  rx tree.
+
+These cells are fixed while the rest is placed with hard blockages over the
+three channels, across both columns. The placer only discourages cells from a
+blockage, so afterwards its buffers that stand in a channel are removed, and
+each other cell in a channel is moved to the edge of its clock domain's region
+(west for ``rx_clk``, east for ``tx_clk`` and ``ring_clk``), found from the
+first flop or SRAM port in its fanout. The first legalization runs with the
+blockages in place. They are then removed, and the long nets along the
+channels get their buffers, which may stand in the channels.
+
 Pins
 ----
 

@@ -121,6 +121,14 @@ set clock_skew_limit 0.7
 set cts_macro_cluster_size 2
 set cts_macro_cluster_diameter 100.0
 
+# Registers behind one clock gate, or on no gate, are split into parts that
+# span at most this half perimeter (um), each with its own gate or buffer.
+# Such a part takes 0.5 to 0.7 ns below its gate at the slow corner. The
+# gates and buffers are then grouped under region buffers of the wider span.
+set cts_gate_cell sg13g2_slgcp_1
+set cts_group_span 600.0
+set cts_region_span 1000.0
+
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.05

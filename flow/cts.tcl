@@ -9,6 +9,19 @@ set_dont_use $synth_dont_use
 # One tree for each of rx_clk, tx_clk and ring_clk. The SRAM clock pins are
 # balanced against the flops of their clock.
 repair_clock_inverters
+
+# GATED AND FREE GROUPS
+# A gate whose registers span a channel, and a register tree that spans the
+# die, put a long subtree below a late root branch. Such groups are split
+# first: gates are cloned and free registers hang on buffers, one for each
+# part, so that every subtree is short and only the root crosses the die.
+source flow/clock_groups.tcl
+clone_clock_gates $cts_gate_cell $cts_group_span
+hang_register_groups [lindex $cts_buffers end] $cts_gate_cell $cts_group_span
+group_root_sinks [lindex $cts_buffers end] $cts_region_span
+global_connect
+detailed_placement
+
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -17,6 +30,7 @@ clock_tree_synthesis -sink_clustering_enable \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers \
   -repair_clock_nets
+split_clock_fanout $cts_buffers $cts_cluster_size
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -33,6 +47,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # TIMING REPAIR
+# A cloned gate's enable runs to parts up to a channel away, unbuffered.
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

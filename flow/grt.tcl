@@ -39,9 +39,15 @@ if {[info exists ::env(GRT_ITERATIONS)]} {
   report_worst_slack -min -digits 3
   exit
 }
-global_route -congestion_iterations $congestion_iterations -verbose \
+# A few units can remain where a route enters an SRAM pin on the macro's
+# edge, which the detailed router resolves. Anything more stops the stage.
+set overflow_limit 10
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $out/reports/grt_congestion.rpt
 source scripts/congestion_summary.tcl
+if {$total > $overflow_limit} {
+  error "global route left $total units of overflow, more than $overflow_limit"
+}
 
 # REPAIR ON ROUTED WIRES
 # The routes are longer than the placement's estimate, so setup and hold are
@@ -55,8 +61,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_iterations $congestion_iterations \
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $out/reports/grt_incremental_congestion.rpt
+source scripts/congestion_summary.tcl
+if {$total > $overflow_limit} {
+  error "global route after repair left $total units of overflow, more than $overflow_limit"
+}
 
 # ANTENNAS
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin 10

@@ -1,5 +1,6 @@
 include = ["signoff/nipissing_rpt.limits.toml", "signoff/nipissing_rpt.power.toml"]
 design = "design.json"
+patience = 4                   # 50,000 cells and twelve SRAMs on 3.9 mm2: every tool gets four times its time-out
 
 [files]
 synth = "build/nipissing_rpt/1_synth.v"
