@@ -27,7 +27,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# GLOBAL ROUTE
+# TRIAL
 # A trial (GRT_ITERATIONS set) keeps its overflow and stops after the reports.
 if {[info exists ::env(GRT_ITERATIONS)]} {
   global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
@@ -39,6 +39,26 @@ if {[info exists ::env(GRT_ITERATIONS)]} {
   report_worst_slack -min -digits 3
   exit
 }
+
+# REPAIR ON ROUTED WIRES
+# The routed clock branches to the SRAMs come out later than the placement
+# estimate, and an SRAM input wants 1.07 ns of hold at the slow corner, so
+# hold is repaired again on a first route's parasitics, setup with it. The
+# router's incremental mode stops on the first congested net (GRT-0232), so
+# the repaired design is routed again in full.
+set repair_route_iterations 10
+global_route -congestion_iterations $repair_route_iterations -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# GLOBAL ROUTE
 # A few units can remain where a route enters an SRAM pin on the macro's
 # edge, which the detailed router resolves. Anything more stops the stage.
 set overflow_limit 10
@@ -47,25 +67,6 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion -ve
 source scripts/congestion_summary.tcl
 if {$total > $overflow_limit} {
   error "global route left $total units of overflow, more than $overflow_limit"
-}
-
-# REPAIR ON ROUTED WIRES
-# The routes are longer than the placement's estimate, so setup and hold are
-# repaired again on their parasitics. Only the nets that change are rerouted.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $out/reports/grt_incremental_congestion.rpt
-source scripts/congestion_summary.tcl
-if {$total > $overflow_limit} {
-  error "global route after repair left $total units of overflow, more than $overflow_limit"
 }
 
 # ANTENNAS
