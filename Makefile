@@ -25,8 +25,8 @@ endef
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route fill final layout checks \
-        check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-final clock-report signoff \
+.PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route eco fill final layout checks \
+        check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-final check-final-bad clock-report signoff \
         clock-report-bad signoff-early signoff-ci ci clean views power-sources compare-frozen compare-frozen-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -72,7 +72,10 @@ $(OUT)/stamps/grt: $(OUT)/8_cts.odb FORCE
 $(OUT)/stamps/route: $(OUT)/9_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
-$(OUT)/stamps/fill: $(OUT)/10_route.odb FORCE
+$(OUT)/stamps/eco: $(OUT)/10_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+
+$(OUT)/stamps/fill: $(OUT)/10_eco.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/final: $(OUT)/11_fill.odb FORCE
@@ -111,8 +114,11 @@ $(OUT)/9_grt.odb: $(OUT)/stamps/grt
 $(OUT)/10_route.odb: $(OUT)/stamps/route
 	FLOW_DB=$(OUT)/9_grt.odb $(call openroad,10_route,flow/route.tcl)
 
+$(OUT)/10_eco.odb: $(OUT)/stamps/eco
+	FLOW_DB=$(OUT)/10_route.odb $(call openroad,10_eco,flow/eco.tcl)
+
 $(OUT)/11_fill.odb: $(OUT)/stamps/fill
-	FLOW_DB=$(OUT)/10_route.odb $(call openroad,11_fill,flow/fill.tcl)
+	FLOW_DB=$(OUT)/10_eco.odb $(call openroad,11_fill,flow/fill.tcl)
 
 $(OUT)/final.odb: $(OUT)/stamps/final
 	FLOW_DB=$(OUT)/11_fill.odb $(call openroad,12_final,flow/final.tcl)
@@ -128,6 +134,7 @@ flow: chains
 cts: $(OUT)/8_cts.odb
 grt: $(OUT)/9_grt.odb
 route: $(OUT)/10_route.odb
+eco: $(OUT)/10_eco.odb
 fill: $(OUT)/11_fill.odb
 final: $(OUT)/final.odb
 layout: final
@@ -199,6 +206,16 @@ check-final: $(OUT)/final.odb
 	FLOW_DB=$< FLOORPLAN_STAGE=routed $(call openroad,check_final,scripts/check_floorplan.tcl)
 	@grep -h "FLOORPLAN" $(OUT)/logs/check_final.log
 
+# A routed layout with a fifth of its rows removed must fail on utilization.
+check-final-bad: $(OUT)/final.odb
+	@if FLOW_DB=$< FLOORPLAN_STAGE=routed FLOORPLAN_DAMAGE=tests/cases/cut_rows.tcl $(OPENROAD) -no_init -no_splash \
+	    -exit -log $(OUT)/logs/check_final_bad.log scripts/check_floorplan.tcl >/dev/null 2>&1; then \
+	  echo "check-final-bad: the layout with rows removed passed"; exit 1; \
+	fi
+	@grep -q "utilization .* outside" $(OUT)/logs/check_final_bad.log \
+	  || { echo "check-final-bad: no utilization failure in the report"; exit 1; }
+	@echo "check-final-bad: the layout with rows removed was rejected"
+
 # The floorplan check must reject a database that breaks the targets.
 check-floorplan-bad: $(OUT)/7_scan.odb
 	@if FLOW_DB=$< FLOORPLAN_DAMAGE=tests/cases/bad_floorplan.tcl $(OPENROAD) -no_init -no_splash -exit \
@@ -263,7 +280,7 @@ signoff-early: $(OUT)/7_scan.odb
 # and at every corner, then the project's own checks on the final layout. Each
 # check runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-  check-final check-floorplan-bad compare-frozen-bad
+  check-final check-final-bad check-floorplan-bad compare-frozen-bad
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \

@@ -67,3 +67,19 @@ proc clock_port {inst} {
   }
   return ""
 }
+
+# VIA RESISTANCE
+# The placement and clock tree stages leave setRC.tcl's via resistances in
+# the database, a tenth of the kit's. The extraction rules hold wires only, so
+# the vias are set back to the technology LEF's values before extraction.
+proc kit_via_resistance {} {
+  global tech_lef
+  set kit [odb::dbDatabase_create]
+  odb::read_lef $kit $tech_lef
+  foreach layer [[$kit getTech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
+    }
+  }
+  odb::dbDatabase_destroy $kit
+}

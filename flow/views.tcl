@@ -20,17 +20,7 @@ if {$step eq "layout"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog -remove_cells $fill_cells $views/$design.v
 
-  # VIA RESISTANCE
-  # The placement and clock tree stages leave setRC.tcl's via resistances in
-  # the database, a tenth of the kit's. The rules hold wires only, so the
-  # vias are set back to the technology LEF's values before extraction.
-  set kit [odb::dbDatabase_create]
-  odb::read_lef $kit $tech_lef
-  foreach layer [[$kit getTech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-      [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
-    }
-  }
+  kit_via_resistance
 
   # PARASITICS
   # The kit's rules are nominal only. The slow and fast files scale all
