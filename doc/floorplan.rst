@@ -307,11 +307,27 @@ from the east edge, so the longest tx path is about 0.50 + 1.36 = 1.86 mm.
 
 Each tree reaches twelve macro clock pins and its domain's flops with an
 insertion delay of at most 3.0 ns and a skew within 0.7 ns, macro pins
-included. The channel trunks set the insertion, and the short branches in the
-regions are padded to match. The kit's fanout limit of 8 binds the tree too.
-``ring_clk`` enters on the north edge above the east region and has a small
-tree of its own. Measured insertion and skew will replace these lengths as the
-figures of record.
+included. The kit's fanout limit of 8 binds the tree too. ``ring_clk`` enters
+on the north edge above the east region and has a small tree of its own.
+
+The stock tree builder did not follow this plan (runs cts-02 and cts-03).
+Nearly every rx flop sits behind a clock gate, the gates are leaves of one
+root tree over the whole die, and the ungated flops were padded by a chain of
+twelve delay buffers to match the latest gated branch: 3.3 ns of insertion.
+The tree is therefore built from groups, before the tool balances them:
+
+- A gate whose flops span more than 600 um (half perimeter) is cloned, one
+  clone for each part, at the part's centroid. The capture, held and
+  writer staging groups, which run along a channel, are split this way.
+- The ungated flops of each clock are split the same way, and each part
+  hangs on its own ``sg13g2_buf_16``.
+- The root's sinks other than SRAM pins are grouped within 1,000 um under one
+  buffer each, so that no east gate is fed from a west leaf.
+- After the tree, a clock net with more than eight loads has its loads split
+  behind buffers of the driver's kind.
+
+Each group then takes 0.5 to 0.7 ns below its gate or buffer at the slow
+corner, and the root sets the rest.
 
 Timing budgets
 --------------

@@ -58,6 +58,15 @@ global_route -end_incremental -congestion_iterations $congestion_iterations
 # DETAILED ROUTE
 set_routing_layers -signal $min_route_layer-$max_route_layer
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# The detailed routes can break antenna rules that the global routes kept,
+# so diodes are added and the router runs again, up to three times.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $diode_cell -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
 # TIMING
