@@ -25,7 +25,7 @@ endef
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route eco fill final layout checks \
+.PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route fill final layout checks \
         check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-final check-final-bad clock-report signoff \
         clock-report-bad signoff-early signoff-ci ci clean views power-sources compare-frozen compare-frozen-bad FORCE
 .DELETE_ON_ERROR:
@@ -72,10 +72,7 @@ $(OUT)/stamps/grt: $(OUT)/8_cts.odb FORCE
 $(OUT)/stamps/route: $(OUT)/9_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
-$(OUT)/stamps/eco: $(OUT)/10_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
-
-$(OUT)/stamps/fill: $(OUT)/10_eco.odb FORCE
+$(OUT)/stamps/fill: $(OUT)/10_route.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/final: $(OUT)/11_fill.odb FORCE
@@ -114,11 +111,8 @@ $(OUT)/9_grt.odb: $(OUT)/stamps/grt
 $(OUT)/10_route.odb: $(OUT)/stamps/route
 	FLOW_DB=$(OUT)/9_grt.odb $(call openroad,10_route,flow/route.tcl)
 
-$(OUT)/10_eco.odb: $(OUT)/stamps/eco
-	FLOW_DB=$(OUT)/10_route.odb $(call openroad,10_eco,flow/eco.tcl)
-
 $(OUT)/11_fill.odb: $(OUT)/stamps/fill
-	FLOW_DB=$(OUT)/10_eco.odb $(call openroad,11_fill,flow/fill.tcl)
+	FLOW_DB=$(OUT)/10_route.odb $(call openroad,11_fill,flow/fill.tcl)
 
 $(OUT)/final.odb: $(OUT)/stamps/final
 	FLOW_DB=$(OUT)/11_fill.odb $(call openroad,12_final,flow/final.tcl)
@@ -134,7 +128,6 @@ flow: chains
 cts: $(OUT)/8_cts.odb
 grt: $(OUT)/9_grt.odb
 route: $(OUT)/10_route.odb
-eco: $(OUT)/10_eco.odb
 fill: $(OUT)/11_fill.odb
 final: $(OUT)/final.odb
 layout: final

@@ -4,11 +4,12 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding is a case that fails under the plan as it stood, and the plan was
 changed as listed. DR-1 to DR-12 come from the review of the plan, SR-1 to
-SR-6 from a second review of the specification, and NF-1 to NF-4 were found
-later by the benches and by reasoning. Every row names the testbench run or
-flow run that covers it. Bench statuses are those of commit e8e04de, where
-the twelve bench runs and the unit benches pass; layout statuses are those of
-the runs in ``runs/``, which stop at global route.
+SR-6 from a second review of the specification, and NF-1 to NF-5 were found
+later by the benches, by reasoning and by the first sign-off run. Every row
+names the testbench run or flow run that covers it. Bench statuses are those
+of commit e8e04de, where the twelve bench runs and the unit benches pass, and
+which signoff-01 ran again; layout statuses are those of the runs in
+``runs/``, of which route-01 reached GDS.
 
 .. list-table::
    :header-rows: 1
@@ -85,13 +86,13 @@ the runs in ``runs/``, which stop at global route.
      - serious
      - Outer rows flush with the core edges, pairs back to back, channels (H - 1318.6 um)/3 wide. Channel routing is tried at the narrowest outline before the outline is frozen.
      - floorplan check in CI, global route trial at the narrowest outline
-     - run dr11-01: the narrowest outline at ``MERGE_DEPTH`` = 8 is 416 rows (1572.48 um, 84.3 um channels), not 1486 um; its channels hold about 1,800 of 20,510 overflow units, so the channels are not what limits the outline. Routing over the macros is open
+     - run dr11-01: the narrowest outline at ``MERGE_DEPTH`` = 8 is 416 rows (1572.48 um, 84.3 um channels). Run route-01 (424 rows, 94.42 um channels) routes with no overflow once the channels hold only their SRAM pin cells (place-03). The frozen outline has 88.33 um channels and is not routed yet
    * - DR-12
      - The frame signature is rx logic, so the final revision's 8% lands in the west region, which rises from 55% to 62% while the block reads 53%.
      - minor
-     - The columns are placed at freeze for the final revision's split (west about 570 um, east about 300 um).
-     - floorplan check in CI, region densities for both revisions
-     - not run
+     - The columns are placed at freeze for the final revision's split. Measured in route-01, with the signature's 73,000 um2 added to the west, equal density needs west : east = 3.58 : 1 (769.44 um and 214.99 um), about 59% in each in the final revision.
+     - floorplan check in CI, ``scripts/region_report.tcl`` for both revisions
+     - base measured (route-01: west 61.2%, east 36.0% at 424 rows); frozen outline and final revision not run
    * - SR-1
      - After a reset or a damaged length the parser cannot find the packet boundary again.
      - serious
@@ -152,3 +153,9 @@ the runs in ``runs/``, which stop at global route.
      - Open, with SR-2. The candidate fix clears the reader state synchronously from the open flag.
      - not testable in RTL simulation
      - open
+   * - NF-5
+     - Back-to-back SRAMs 0.42 um apart leave 0.42 um of PWell between their NWells, which reach the macros' back edges; the kit wants 1.8 um (NW.b1).
+     - serious
+     - Pairs stand 2.0 um apart in the frozen outline.
+     - DRC in the whole sign-off run
+     - found in signoff-01 (528 markers); frozen outline not routed yet

@@ -53,15 +53,41 @@ cells (fill and decap excluded) in the rows left after the macros and
 keep-outs. It grows with logic alone, so the final revision's 8% gives
 0.75 x 1.08 / 1.531 = 53% in the same outline.
 
-Measured outline
-~~~~~~~~~~~~~~~~
+Outline at freeze
+~~~~~~~~~~~~~~~~~
 
-The first runs replaced the estimate. After the clock tree and repair of run
-cts-01, the standard cells (fill and decap excluded) covered 943,483 um2, a
-quarter more than the 0.75 mm2 planned: the tree took 121,293 um2 in 2,674
-buffers, the SRAMs' write inputs 2,201 hold buffers, and 7,767 tie cells hold
-the SRAMs' unused inputs. At 49% that needs 1.926 mm2 of rows. The flow
-therefore uses 424 rows of 3.78 um:
+The first runs used 424 rows, sized from the provisional tree of cts-01. The
+first routed pass (route-01, 424 rows, before its ECO) then held 912,211 um2 of
+standard cells, fill and decap excluded, 47.1% of its 1,937,547 um2 of rows.
+The tree took about 90,000 um2 in clock buffers and gate clones, the hold
+repair for the SRAM inputs about 2,000 cells, and 7,791 tie cells hold the
+SRAMs' unused inputs and the reset pins of flops without a reset.
+
+At 49% the cells need 912,211 / 0.49 = 1,861,655 um2 of rows. We measured the
+row area of the floorplan stage at 419 to 421 rows (``CORE_ROWS``), since
+the cut around the macros and halos is not a simple function of H:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - core (um)
+     - rows left (um2)
+     - cells of route-01
+   * - 419
+     - 2375.52 x 1583.82
+     - 1,847,261
+     - 49.4%
+   * - 420
+     - 2381.28 x 1587.60
+     - 1,865,385
+     - 48.9%
+   * - 421
+     - 2387.04 x 1591.38
+     - 1,883,552
+     - 48.4%
+
+The outline is frozen at 420 rows:
 
 .. list-table::
    :header-rows: 1
@@ -69,23 +95,33 @@ therefore uses 424 rows of 3.78 um:
    * - item
      - value
    * - core height H
-     - 424 x 3.78 = 1602.72 um
+     - 420 x 3.78 = 1587.60 um
    * - core width W
-     - 1.5 x H, rounded down to whole 0.48 um sites: 2403.84 um
+     - 1.5 x H, rounded down to whole 0.48 um sites: 2381.28 um
    * - die
-     - 2426.88 x 1617.84 um = 3.926 mm2
-   * - rows left after macros and keep-outs
-     - 1,937,547 um2, so the cells of cts-01 fill 48.7%
-   * - channel width
-     - (H - 1318.62 - 2 x 0.42) / 3 = 94.42 um
-   * - west and east regions
-     - 656.99 um and 349.47 um (the 1.88 : 1 split of the first estimate)
+     - W + 2 x 11.52 um by H + 2 x 7.56 um: 2404.32 x 1602.72 um = 3.853 mm2
+   * - channel width (DR-11)
+     - (H - 6 x 219.77 - 2 x 2.0) / 3 = 88.33 um
+   * - west and east regions (DR-12)
+     - 769.44 um and 214.99 um, split 3.58 : 1 (rounded to sites)
+   * - final revision
+     - (912,211 + 73,000) / 1,865,385 = 52.8%
 
-The back-to-back pairs stand 0.42 um apart rather than abutting, because the
-macros keep Metal2 0.03 um inside their back edge. The outline is
-provisional: it rests on the tree of cts-01, which misses its own targets,
-and on the re-framer before it was pipelined. It is measured again on the
-first routed run before it is frozen.
+The back-to-back pairs stand 2.0 um apart. The macros' NWell reaches their
+back edge, and the kit wants 1.8 um of PWell between NWells of different nets
+(NW.b1). The first routed pass had the pairs 0.42 um apart, for Metal2
+spacing alone, and its DRC found 528 NW.b1 markers along both gaps (run
+signoff-01).
+
+The regions are split for the final revision (DR-12). In route-01 the west
+region held 639,728 um2 of cells, the east one 199,268 um2 and the columns'
+span 73,215 um2 (``scripts/region_report.tcl``). The frame signature adds
+about 8% of the base's cells, 73,000 um2, all rx logic in the west. Equal
+density in both regions in the final revision needs
+west : east = (639,728 + 73,000) : 199,268 = 3.58 : 1, which gives both
+regions about 59% in the final revision. The channels keep their measured
+22%, which holds the capture registers, the SRAM tie cells and diodes, and the
+long nets' buffers.
 
 Sizing the merge queue
 ~~~~~~~~~~~~~~~~~~~~~~

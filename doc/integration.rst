@@ -54,7 +54,29 @@ wrappers.
 Hand-off views
 --------------
 
-``make`` builds the netlist, the database and the GDS under
-``build/nipissing_rpt/``. The LEF abstract, the Liberty timing views of each
-corner, the SPEF and the SDC for chip timing are built by the hand-off stage,
-which is not written yet.
+``make views`` builds the hand-off views from the final database under
+``build/nipissing_rpt/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - abstract
+     - ``nipissing_rpt.lef``: signal pins on Metal2 and Metal3, supply pins on TopMetal1, every layer up to TopMetal1 blocked
+   * - netlist
+     - ``nipissing_rpt.v``, without fill cells
+   * - parasitics
+     - ``nipissing_rpt_slow.spef``, ``_typ``, ``_fast``: the kit's nominal rules, with capacitance times 1.12 and 0.88 at the slow and fast corners
+   * - constraints
+     - ``nipissing_rpt_func.sdc``, ``nipissing_rpt_shift.sdc``, with propagated clocks and the port budgets counted from the tree's mean arrival
+   * - timing models
+     - ``nipissing_rpt_slow.lib``, ``_typ``, ``_fast``, each written in a session with only its own corner loaded, from the ``func`` constraints without driving cells
+   * - layout
+     - ``nipissing_rpt.gds``
+
+The views of route-01 (424 rows) were built in 3.5 minutes. Their
+``ds_valid`` clock-to-output is 2.27 ns in the slow model and 1.02 ns in the
+fast one. That layout misses sign-off (``signoff/pending``), so its views are
+not handed over; the views of a signed-off layout at the frozen outline will
+be.

@@ -32,14 +32,12 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # OUTLINE
-# Sized so that standard cells, fill and decap excluded, fill 49% of the rows
-# left by the macros and their halos. After the clock tree and repair the
-# cells take 943,483 um2 (48,093 cells), so the rows must give 1.926 mm2. The
-# rows of a core H tall and 1.5 H wide are 1.5 H^2 less the macro columns,
-# the gap between them and the halos over the 360 rows that the macros
-# cross. 424 rows (H = 1602.72 um, W = 2403.84 um) give 1,937,547 um2 of rows,
-# 48.7%, and 423 rows would give 49.2%.
-set core_rows 424
+# Sized at RTL freeze so that standard cells, fill and decap excluded, fill
+# 49% of the rows left by the macros and their halos. The first routed pass
+# (424 rows) holds 912,211 um2 of cells, so the rows must give 1.862 mm2.
+# 420 rows (H = 1587.60 um, W = 2381.28 um) give 1,865,385 um2, 48.9%, and
+# 419 rows would give 49.4%. doc/floorplan.rst has the derivation.
+set core_rows 420
 if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
   set core_rows $::env(CORE_ROWS)   ;# outline trials
 }
@@ -57,18 +55,22 @@ set macro_height 219.77
 set macro_columns 2
 set macro_rows 6
 
-# The macros keep Metal2 0.03 um inside their back edge, so the pairs that
-# stand back to back are 0.42 um apart to keep Metal2 spacing. Six macro rows
-# and two such gaps stand 1319.46 um, and the three channels share the rest.
-set macro_back_gap 0.42
+# The macros' NWell reaches their back edge, and two NWells of different
+# nets need 1.8 um of PWell between them (NW.b1), so the pairs that stand back
+# to back are 2 um apart. At 0.42 um the first routed pass broke NW.b1 along
+# both gaps. Six macro rows and two such gaps stand 1322.62 um, and the three
+# channels share the rest.
+set macro_back_gap 2.0
 set channel_height [expr {($core_height - $macro_rows * $macro_height - 2 * $macro_back_gap) / 3.0}]
 
 # The west region holds the rx logic, the east one the tx back end and the
 # ring node. They share what the columns and the gap between them leave,
-# west to east as 1.88 to 1, the split of the final revision's logic.
+# west to east as 3.58 to 1, the measured split of the first routed pass
+# with the final revision's frame signature added to the west.
 set column_gap 26.4
+set region_ratio 3.58
 set region_share [expr {$core_width - $macro_columns * $macro_width - $column_gap}]
-set east_region [expr {$region_share / 2.88}]
+set east_region [expr {$region_share / ($region_ratio + 1)}]
 set west_region [expr {$region_share - $east_region}]
 
 set macro_halo 5.0              ;# keep-out on every free macro edge

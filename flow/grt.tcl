@@ -51,9 +51,15 @@ global_route -congestion_iterations $repair_route_iterations -allow_congestion -
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+
+# The extracted wires of the first routed pass (signoff-01) loaded long nets
+# up to half as much again as this estimate, and cost setup 0.25 ns and hold
+# at the fast corner 0.09 ns, so the repair here keeps margins for both.
+set route_setup_margin 0.3
+set route_hold_margin 0.15
+repair_design -slew_margin 20 -cap_margin 40
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
@@ -70,7 +76,9 @@ if {$total > $overflow_limit} {
 }
 
 # ANTENNAS
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin 10
+# The detailed route of the first pass made Metal4 runs up to 55% over the
+# ratio where the global route had none, so the repair keeps 40% in hand.
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin 40
 check_antennas -report_file $out/reports/grt_antennas.rpt
 global_connect
 

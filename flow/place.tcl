@@ -231,6 +231,11 @@ foreach cell $pin_cells {
   $cell setPlacementStatus PLACED
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer between it and the logic, so that
+# its load and drive are the buffer's and not a flop's.
+buffer_ports
+
 # ELECTRICAL REPAIR
 # Long nets along the channels get their buffers here, where the channels are free again.
 estimate_parasitics -placement

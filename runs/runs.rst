@@ -128,3 +128,63 @@ ideal and parasitics are estimated from placement.
      - not run
      - 908,568
      - grt-04.rst
+   * - place-03
+     - 83a5fbf to 93bd930
+     - placement variants, global route trials
+     - -0.737 (93bd930, ideal clocks)
+     - -10.8
+     - -0.378
+     - 1,654 (0 iterations); 6 after 20 iterations (variant 5)
+     - not run
+     - 792,720
+     - place-03.rst
+   * - cts-02
+     - 93bd930
+     - clock tree trials
+     - -0.455 (stock tree, after repair)
+     - -0.455
+     - +0.048
+     -
+     -
+     -
+     - cts-02.rst
+   * - cts-03
+     - f756355
+     - clock tree, grouped
+     - +0.092
+     - 0
+     - +0.050
+     -
+     -
+     - 905,253
+     - cts-03.rst
+   * - route-01
+     - 8dee674, d05b5f7, c679e68
+     - GDS (424 rows)
+     - +0.106 (global route estimate)
+     - 0
+     - -0.025
+     - 0
+     - 0 (router)
+     - 912,211
+     - route-01.rst
+   * - signoff-01
+     - c679e68
+     - whole sign-off of route-01
+     - -0.141
+     - -0.407
+     - -0.112
+     - 0
+     - 528 (NW.b1)
+     - 912,211
+     - signoff-01.rst
+   * - place-04
+     - this record's commit
+     - placement at the frozen outline (420 rows)
+     - -2.246 (ideal clocks)
+     - -41.5
+     - -0.311
+     - not run
+     - not run
+     - 796,690
+     - place-04.rst

@@ -191,10 +191,13 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] ni $signal_layers} {
-      fail "signal net [$net getName] routed on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set step [$decoder next]} {$step != $odb::dbWireDecoder_END_DECODE} {set step [$decoder next]} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] ni $signal_layers} {
+      fail "signal net [$net getName] routed on [$layer getName]"
+      break
     }
   }
 }
@@ -226,6 +229,29 @@ proc clock_port {inst} {
   return ""
 }
 
+# Hold and repair buffers may stand between one flop's Q and the next SCD,
+# and repair may have split Q's net into a buffer tree. The tree is searched
+# for the net that holds an SCD pin or a scan_out port.
+proc through_buffers {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set next {}
+    foreach candidate $front {
+      foreach bterm [$candidate getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return $candidate }
+      }
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return $candidate }
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $net
+}
+
 set in_chain {}
 set lengths {}
 dict for {clock chains} $scan_chains {
@@ -234,6 +260,7 @@ dict for {clock chains} $scan_chains {
     set length 0
     set last ""
     while {$net ne "NULL"} {
+      set net [through_buffers $net]
       set next ""
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
@@ -247,7 +274,7 @@ dict for {clock chains} $scan_chains {
       set net [[$next findITerm Q] getNet]
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    if {$last eq "" || [$out getNet] ne [[$last findITerm Q] getNet]} {
+    if {$last eq "" || [$out getNet] ne [through_buffers [[$last findITerm Q] getNet]]} {
       fail "chain $chain does not reach scan_out\[$chain\]"
       continue
     }

@@ -14,13 +14,22 @@ if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} { set insertion_limit $::env(CLO
 if {[info exists ::env(CLOCK_SKEW_LIMIT)]} { set skew_limit $::env(CLOCK_SKEW_LIMIT) }
 
 # PARASITICS
-# Routed wires are extracted, otherwise the placement estimate is used.
+# Routed wires are extracted with the kit's via resistances and the
+# capacitance spread of sign-off's corners, otherwise the placement estimate
+# is used.
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  kit_via_resistance
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  set factor [dict get {slow 1.12 fast 0.88} $::env(CLOCK_CORNER)]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  # The timer sees extracted values only through a SPEF file.
+  set spef $::env(FLOW_OUT)/clock_$::env(CLOCK_CORNER).spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
