@@ -188,3 +188,13 @@ ideal and parasitics are estimated from placement.
      - not run
      - 796,690
      - place-04.rst
+   * - route-02
+     - 1735599
+     - clock tree, global route repair (not finished)
+     - -0.364 (after the tree)
+     - -0.455
+     - +0.050
+     - not finished
+     - not run
+     -
+     - route-02.rst

@@ -59,8 +59,9 @@ change needs a reason from a report, a review or a failing test.
   ports; neither has been routed yet. An ECO stage on the routed database
   was tried and did not route (route-01), so no ECO stage is in the flow.
 - The frozen outline (420 rows, 2.0 um between back-to-back SRAMs, regions
-  split 3.58 : 1) is placed (setup -2.25 ns before the tree's repair) but not
-  routed.
+  split 3.58 : 1) is placed (setup -2.25 ns before the tree's repair,
+  place-04) and through the clock tree (-0.364 ns after repair, tx_clk skew
+  0.746 ns on the estimate, route-02), but not routed.
 - `runs/signoff.csv` holds no recorded figures yet (the `record` check).
 - The cases open in `doc/design_review.rst` (SR-2, NF-3, NF-4).
 
