@@ -2,9 +2,8 @@ route-02: the frozen outline after placement
 =============================================
 
 Run: commit 1735599, 420 rows, ``make final NUM_THREADS=8`` in a build
-folder that already held the synthesis to the power grid of place-04. It was
-still in the global-route stage's repair when the session's work was landed,
-so this record has the clock tree stage and the first route only.
+folder that already held the synthesis to the power grid of place-04. The
+global-route stage stopped on its overflow limit after 50 min of the run.
 
 Clock tree stage
 ----------------
@@ -58,14 +57,27 @@ The first route of 10 iterations took 2 min 35 s. On its parasitics setup
 was at -0.200 ns and hold at -0.558 ns. The repair with the margins from
 signoff-01 (0.3 ns setup, 0.15 ns hold, 20% slew, 40% capacitance) inserted
 151 buffers in 158 nets for slew and capacitance, could not repair all setup
-(``RSZ-0062``), and found 1,887 hold endpoints, for which it had inserted at
-least 900 buffers when the work was landed.
+(``RSZ-0062``), and found 1,887 hold endpoints, for which it inserted 900 hold
+buffers. The second route then ran its 50 iterations in 20 min 16 s and left
+123 units, over the stage's limit of 10::
+
+    overflow        macro    channel       west       east        all
+    Metal3              2          2          0          0          4
+    Metal4             91          0          0          1         92
+    Metal5              7         20          0          0         27
+    overflow total 123
+    make: *** [Makefile:109: build/nipissing_rpt/9_grt.odb] Error 1
 
 Diagnosis so far
 ----------------
 
 The narrower east region (215 um, from 350) costs the gather and the tx
 tree: setup after the tree is 0.46 ns worse, and tx_clk skew rises from
-0.654 to 0.746 ns on the estimate. The hold margin of 0.15 ns more than
-triples the hold endpoints against route-01's 0.05 ns (244). Both are for
-the next pass to settle, at this outline, which is frozen.
+0.654 to 0.746 ns on the estimate. The hold margin of 0.15 ns turned 244
+hold endpoints (route-01, 0.05 ns) into 1,887 and 900 hold buffers, most of
+them on the SRAMs' write inputs, and the route over and beside the macros
+overflowed. The hold misses come from SRAM clock branches that arrive late
+against the writer flops (signoff-01); padding the data at this margin costs
+more routing than the channels have. The next pass should balance the SRAM
+clock pins against their writer flops and keep the hold margin near 0.05 ns,
+at this outline, which is frozen.

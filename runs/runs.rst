@@ -190,11 +190,11 @@ ideal and parasitics are estimated from placement.
      - place-04.rst
    * - route-02
      - 1735599
-     - clock tree, global route repair (not finished)
+     - clock tree, global route stopped on overflow
      - -0.364 (after the tree)
      - -0.455
      - +0.050
-     - not finished
+     - 123 (50 iterations, after hold repair)
      - not run
      -
      - route-02.rst

@@ -61,7 +61,9 @@ change needs a reason from a report, a review or a failing test.
 - The frozen outline (420 rows, 2.0 um between back-to-back SRAMs, regions
   split 3.58 : 1) is placed (setup -2.25 ns before the tree's repair,
   place-04) and through the clock tree (-0.364 ns after repair, tx_clk skew
-  0.746 ns on the estimate, route-02), but not routed.
+  0.746 ns on the estimate, route-02). Its global route stopped at 123 units
+  of overflow after the hold repair added 900 buffers at the SRAM write
+  inputs (route-02), so it is not routed.
 - `runs/signoff.csv` holds no recorded figures yet (the `record` check).
 - The cases open in `doc/design_review.rst` (SR-2, NF-3, NF-4).
 
