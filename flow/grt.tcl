@@ -53,13 +53,14 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # The extracted wires of the first routed pass (signoff-01) loaded long nets
-# up to half as much again as this estimate, and cost setup 0.25 ns and hold
-# at the fast corner 0.09 ns, so the repair here keeps margins for both.
+# up to half as much again as this estimate and cost setup 0.25 ns, so the
+# repair here keeps margins for slew, capacitance and setup. A hold margin of
+# 0.15 ns put 900 buffers at the SRAM write inputs and overflowed the route
+# (route-02), so hold keeps the flow's margin.
 set route_setup_margin 0.3
-set route_hold_margin 0.15
 repair_design -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -97,6 +97,7 @@ to follow did not work:
   iteration and 470,000 in its second. The run was stopped.
 
 Neither cause was found in the time of this pass. The stage is not in the
-flow; the global-route stage instead repairs with the margins that
-signoff-01 showed (0.3 ns setup, 0.15 ns hold, 20% slew, 40% capacitance, 40%
-antenna ratio), and the placement stage buffers every port.
+flow; the global-route stage instead repairs with margins from signoff-01
+(0.3 ns setup, 20% slew, 40% capacitance, 40% antenna ratio; a 0.15 ns hold
+margin overflowed the route in route-02 and was taken back), and the
+placement stage buffers every port.
