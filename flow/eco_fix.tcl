@@ -52,6 +52,90 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# SRAM CLOCK BRANCHES
+# The SRAM clock branches are tapped from the tree at the clock tree stage,
+# on the placement estimate, to arrive with the clock's earliest flop. Where
+# no tap within reach was late enough, a branch came out early: in route-06
+# the tx branch of channel mouth 1 was built to 1.609 ns against a 1.777 ns
+# target, and on the extracted tree at slow its SRAM clock pins arrived at
+# 1.598 ns, 0.716 ns before the latest tx flop, over the 0.7 ns skew limit
+# (rx: 0.702 ns at mouth 1). Here, on the extracted wires, a branch whose
+# earliest SRAM clock pin is more than balance_skew before the clock's
+# latest flop at slow gets a buffer ahead of its mouth buffer, up to
+# balance_limit buffers, so that its pins come later. Its SRAM inputs lose
+# the same hold, which the repair below restores if it must; its read paths
+# lose the same setup (over 1.3 ns in hand in route-06).
+proc net_driver {iterm} {
+  if {[$iterm isOutputSignal]} { return $iterm }
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return $other }
+  }
+  return ""
+}
+set balance_skew 0.65
+set balance_limit 3
+set balance_cell sg13g2_buf_4
+proc branch_sram_pins {mouth} {
+  global sram_cell
+  set pins {}
+  set nets [list [[$mouth findITerm X] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $sram_cell} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $pins
+}
+proc pin_arrival {name} {
+  return [get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise]
+}
+proc latest_flop_arrival {clock} {
+  global sram_cell
+  set latest -1e9
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_cell} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+set balance_count 0
+foreach mouth [$block getInsts] {
+  if {![regexp {^sram_clk_mouth\d+_(\S+)$} [$mouth getName] -> clock]} continue
+  set pins [branch_sram_pins $mouth]
+  if {[llength $pins] == 0} { error "SRAM branch [$mouth getName] reaches no SRAM clock pin" }
+  set latest [latest_flop_arrival $clock]
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins {pin_arrival $pin}]]
+  set start $earliest
+  set added 0
+  while {$latest - $earliest > $balance_skew && $added < $balance_limit} {
+    # The new buffer's delay is read between its input and the mouth's:
+    # the tap's extracted net loses its parasitics once its load changes.
+    lassign [$mouth getLocation] x y
+    set name "[string map {10_ {}} $fix_out]_clock_delay_[incr balance_count]"
+    insert_buffer -buffer_cell $balance_cell -load_pins [get_pins [$mouth getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer appends a number to the names that it is given.
+    set buffer [[net_driver [$mouth findITerm A]] getInst]
+    set delay [expr {[pin_arrival [$mouth getName]/A] - [pin_arrival [$buffer getName]/A]}]
+    puts [format "SRAM branch %s: %s ahead of its mouth, %.3f ns" [$mouth getName] [$buffer getName] $delay]
+    set earliest [expr {$earliest + $delay}]
+    incr added
+  }
+  puts [format "SRAM branch %-24s %2d SRAM pins  earliest %.3f ns  latest flop %.3f ns  skew %.3f ns  %d buffers  skew after %.3f ns" \
+    [$mouth getName] [llength $pins] $start $latest [expr {$latest - $start}] $added [expr {$latest - $earliest}]]
+}
+
 # DIRECT FIXES
 # The repair below estimates every net that it changes without its wire
 # (EST-0027), so a resized driver or a new buffer reads far better than it
@@ -71,14 +155,6 @@ proc pin_by_name {name} {
   if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
   if {$pin eq ""} { error "direct fix: no pin $name" }
   return [sta::sta_to_db_pin $pin]
-}
-proc net_driver {iterm} {
-  if {[$iterm isOutputSignal]} { return $iterm }
-  set net [$iterm getNet]
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { return $other }
-  }
-  return ""
 }
 proc stronger_buffer {master} {
   if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} { return "" }
