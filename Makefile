@@ -294,24 +294,32 @@ signoff-early: $(OUT)/7_scan.odb
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $< --out $(SIGNOFF_OUT)/early
 
 # WHOLE SIGN-OFF
-# For the base and then the final revision: the layout to GDS and the hand-off
-# views, every signoff check in both modes and at every corner, then the
-# project's own checks on the final layout, and the frozen-outline comparison
-# of the two. Each check runs even when an earlier one fails, and the target
-# fails if any did.
+# Both revisions side by side (two jobs): for each, the layout to GDS and the
+# hand-off views, every signoff check in both modes and at every corner, then
+# the project's own checks on its final layout; then the frozen-outline
+# comparison of the two. The final revision's layout starts from the base's
+# power-grid database, so the two layouts run together. Each check runs even
+# when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
   check-final check-final-bad check-floorplan-bad compare-frozen-bad
-signoff: final views
+.PHONY: base-signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 -k base-signoff final-signoff || status=1; \
+	$(MAKE) --no-print-directory compare-frozen BASE_DB=$(OUT)/final.odb OTHER_DB=$(FINAL_OUT)/final.odb \
+	  || { echo "signoff: compare-frozen failed"; status=1; }; \
+	exit $$status
+
+base-signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	mkdir -p $(OUT)/views/reports; \
 	cp -r $(SIGNOFF_OUT)/full/timing $(SIGNOFF_OUT)/full/ir $(SIGNOFF_OUT)/full/report.json $(OUT)/views/reports/ || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CLOCK_DB=$(OUT)/final.odb || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check CLOCK_DB=$(OUT)/final.odb || { echo "base-signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory final-signoff || status=1; \
 	exit $$status
 
 ci: signoff-ci final-signoff-ci unit final-unit xcheck xcheck-bad flow check-constraints check-constraints-bad signoff-early check-floorplan check-floorplan-bad

@@ -52,9 +52,11 @@ $(FINAL_STAGES): final-src $(OUT)/5_pdn.odb
 final-compare-frozen: $(OUT)/final.odb final-layout
 	$(MAKE) --no-print-directory compare-frozen BASE_DB=$(OUT)/final.odb OTHER_DB=$(FINAL_OUT)/final.odb
 
-# The final revision's layout, views, whole signoff run and own checks.
+# The final revision's layout, views, whole signoff run and own checks. Its
+# layout needs only the base's power-grid database; the comparison with the
+# base's final database is make signoff's last step (or final-compare-frozen).
 FINAL_OWN_CHECKS := xcheck scan-shift clock-report check-final
-final-signoff: final-src $(OUT)/final.odb
+final-signoff: final-src $(OUT)/5_pdn.odb
 	@status=0; \
 	$(FINAL_MAKE) final views || exit 1; \
 	signoff run signoff/$(DESIGN)_final.toml -j $(NUM_THREADS) -D build_dir=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/final \
@@ -65,6 +67,4 @@ final-signoff: final-src $(OUT)/final.odb
 	for check in $(FINAL_OWN_CHECKS); do \
 	  $(FINAL_MAKE) $$check CLOCK_DB=$(FINAL_OUT)/final.odb || { echo "final-signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory compare-frozen BASE_DB=$(OUT)/final.odb OTHER_DB=$(FINAL_OUT)/final.odb \
-	  || { echo "final-signoff: compare-frozen failed"; status=1; }; \
 	exit $$status
