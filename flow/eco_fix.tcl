@@ -61,21 +61,17 @@ foreach inst [$block getInsts] {
 # 1.598 ns, 0.716 ns before the latest tx flop, over the 0.7 ns skew limit
 # (rx: 0.702 ns at mouth 1). Here, on the extracted wires, a branch whose
 # earliest SRAM clock pin is more than balance_skew before the clock's
-# latest flop at slow gets a buffer ahead of its mouth buffer, up to
-# balance_limit buffers, so that its pins come later. Its SRAM inputs lose
-# the same hold, which the repair below restores if it must; its read paths
-# lose the same setup (over 1.3 ns in hand in route-06).
-proc net_driver {iterm} {
-  if {[$iterm isOutputSignal]} { return $iterm }
-  set net [$iterm getNet]
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { return $other }
-  }
-  return ""
-}
+# latest flop at slow gets a weaker mouth buffer, one size at a time down to
+# the last of balance_cells, so that its pins come later. The mouth keeps
+# its nets, so the branch is timed on its extracted wires throughout; on
+# route-06's ECO database one size down (sg13g2_buf_16 to sg13g2_buf_8)
+# gave 66 to 71 ps. A buffer inserted ahead of the mouth instead made a new
+# net that the incremental route left without a wire (the route-07 trial).
+# The branch's SRAM inputs lose the same hold, which the repair below
+# restores if it must; its read paths lose the same setup (over 1.3 ns in
+# hand in route-06).
 set balance_skew 0.65
-set balance_limit 3
-set balance_cell sg13g2_buf_4
+set balance_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 proc branch_sram_pins {mouth} {
   global sram_cell
   set pins {}
@@ -108,32 +104,23 @@ proc latest_flop_arrival {clock} {
   }
   return $latest
 }
-set balance_count 0
 foreach mouth [$block getInsts] {
   if {![regexp {^sram_clk_mouth\d+_(\S+)$} [$mouth getName] -> clock]} continue
   set pins [branch_sram_pins $mouth]
   if {[llength $pins] == 0} { error "SRAM branch [$mouth getName] reaches no SRAM clock pin" }
   set latest [latest_flop_arrival $clock]
-  set earliest [tcl::mathfunc::min {*}[lmap pin $pins {pin_arrival $pin}]]
-  set start $earliest
-  set added 0
-  while {$latest - $earliest > $balance_skew && $added < $balance_limit} {
-    # The new buffer's delay is read between its input and the mouth's:
-    # the tap's extracted net loses its parasitics once its load changes.
-    lassign [$mouth getLocation] x y
-    set name "[string map {10_ {}} $fix_out]_clock_delay_[incr balance_count]"
-    insert_buffer -buffer_cell $balance_cell -load_pins [get_pins [$mouth getName]/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $name -net_name ${name}_net
-    # insert_buffer appends a number to the names that it is given.
-    set buffer [[net_driver [$mouth findITerm A]] getInst]
-    set delay [expr {[pin_arrival [$mouth getName]/A] - [pin_arrival [$buffer getName]/A]}]
-    puts [format "SRAM branch %s: %s ahead of its mouth, %.3f ns" [$mouth getName] [$buffer getName] $delay]
-    set earliest [expr {$earliest + $delay}]
-    incr added
+  set start [tcl::mathfunc::min {*}[lmap pin $pins {pin_arrival $pin}]]
+  set start_cell [[$mouth getMaster] getName]
+  set earliest $start
+  while {$latest - $earliest > $balance_skew} {
+    set index [lsearch -exact $balance_cells [[$mouth getMaster] getName]]
+    if {$index < 0 || $index == [llength $balance_cells] - 1} break
+    replace_cell [$mouth getName] [lindex $balance_cells [expr {$index + 1}]]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $pins {pin_arrival $pin}]]
   }
-  puts [format "SRAM branch %-24s %2d SRAM pins  earliest %.3f ns  latest flop %.3f ns  skew %.3f ns  %d buffers  skew after %.3f ns" \
-    [$mouth getName] [llength $pins] $start $latest [expr {$latest - $start}] $added [expr {$latest - $earliest}]]
+  puts [format "SRAM branch %-24s %2d SRAM pins  latest flop %.3f ns  earliest pin %.3f ns (skew %.3f ns, %s)  now %.3f ns (skew %.3f ns, %s)" \
+    [$mouth getName] [llength $pins] $latest $start [expr {$latest - $start}] $start_cell \
+    $earliest [expr {$latest - $earliest}] [[$mouth getMaster] getName]]
 }
 
 # DIRECT FIXES
@@ -164,6 +151,14 @@ proc stronger_buffer {master} {
   return ""
 }
 set direct_count 0
+proc net_driver {iterm} {
+  if {[$iterm isOutputSignal]} { return $iterm }
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return $other }
+  }
+  return ""
+}
 proc buffer_output {driver cell} {
   global direct_count
   set inst [$driver getInst]
@@ -268,6 +263,25 @@ while {[check_antennas] > 0 && $antenna_rounds < $antenna_route_rounds} {
 }
 check_antennas -report_file $out/reports/${fix_out}_antennas.rpt
 global_connect
+
+# UNROUTED NETS
+# A signal net with two or more pins and no wire stops the stage: in the
+# route-07 trial a net that this stage made was left without a wire, and
+# only sign-off's open check found it.
+proc unrouted_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+set unrouted [unrouted_nets $block]
+if {[llength $unrouted]} {
+  error "fix: [llength $unrouted] nets without a wire after the detailed route: [join [lrange $unrouted 0 9] {, }]"
+}
+puts "fix: every signal net with two or more pins has a wire"
 write_db $out/$fix_out.odb
 
 # CHECKS
