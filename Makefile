@@ -286,6 +286,28 @@ clock-report-bad:
 
 checks: check-constraints check-constraints-bad check-floorplan check-floorplan-bad
 
+# STRICTER ANTENNA REPORT
+# The kit's antenna deck takes a gate as protected when a diode is anywhere
+# on its net, also where only a higher metal joins the two, which is not
+# yet built when the lower metal is etched. This copy, made at run time with
+# the edits that the sign-off command's help gives, counts a diode only
+# where the layers so far join it. A report, not part of sign-off: it fails
+# only when the deck does not run or its database cannot be read.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(OUT)/final.gds
+.PHONY: antenna-strict
+antenna-strict:
+	@test -f $(ANTENNA_GDS) || { echo "antenna-strict: no $(ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(OUT)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(OUT)/antenna/strict.drc
+	@cmp -s $(KIT_DECKS)/antenna.drc $(OUT)/antenna/strict.drc && { echo "antenna-strict: the deck was not changed"; exit 1; } || true
+	rm -f $(OUT)/antenna/strict.lyrdb
+	klayout -b -r $(OUT)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(DESIGN) \
+	  -rd report=$(abspath $(OUT)/antenna/strict.lyrdb) > $(OUT)/antenna/run.log 2>&1 \
+	  || { tail -n 20 $(OUT)/antenna/run.log; exit 1; }
+	python3 scripts/antenna_report.py $(OUT)/antenna/strict.lyrdb
+
 # SIGN-OFF
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci

@@ -41,7 +41,7 @@ FINAL_OUT := $(BUILD)/final/$(DESIGN)
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json \
   FROZEN_DB=$(OUT)/5_pdn.odb PLACE_OVERFLOW=0.19
 
-FINAL_STAGES := final-flow final-cts final-grt final-route final-layout final-views final-clock-report \
+FINAL_STAGES := final-flow final-cts final-grt final-route final-layout final-views final-clock-report final-antenna-strict \
   final-scan-shift final-xcheck final-check-final
 .PHONY: $(FINAL_STAGES) final-compare-frozen final-signoff
 
