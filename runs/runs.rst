@@ -337,3 +337,63 @@ records.
      - 0
      - 1,016,944
      - signoff-06.rst
+   * - route-07
+     - d36d2c4 (fix stage) on route-06's ECO database
+     - base: SRAM clock branches delayed by a buffer ahead of the mouth; own clock report passes at every corner
+     - +0.244 (own extraction after the fix stage)
+     - 0
+     - +0.032
+     - 0
+     - 0 (router)
+     - 
+     - route-07.rst
+   * - signoff-07
+     - d36d2c4, on route-07
+     - whole sign-off run of the base, SIGNOFF FAIL on one open net (the new net ahead of a mouth buffer, no wire)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - route-07.rst
+   * - route-08
+     - b7fd225, clean clone by ``make signoff``
+     - base to GDS from an empty build folder; the fix stage slows three SRAM branches by a weaker mouth buffer
+     - +0.173 (own extraction after the fix stage)
+     - 0
+     - +0.032
+     - 0
+     - 0 (router)
+     - 928,853
+     - route-08.rst
+   * - final-04
+     - b7fd225 with eco/final/*.patch, clean clone by ``make signoff``
+     - final revision to GDS; its databases are byte for byte final-03's
+     - +0.079 (own extraction after the fix stage)
+     - 0
+     - +0.030
+     - 0
+     - 0 (router)
+     - 1,016,944
+     - route-08.rst
+   * - signoff-08
+     - b7fd225, on route-08, in ``make signoff``
+     - whole sign-off run of the base, SIGNOFF PASS; own checks pass
+     - +0.173
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 928,853
+     - signoff-08.rst
+   * - signoff-09
+     - b7fd225, on final-04, in ``make signoff``
+     - whole sign-off run of the final revision, SIGNOFF PASS; own checks and the frozen-outline comparison pass
+     - +0.079
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 1,016,944
+     - signoff-08.rst

@@ -3,20 +3,20 @@ nipissing_rpt,bench_lv_latency_cycles,5
 nipissing_rpt,bench_rx_gbps,14.745
 nipissing_rpt,bench_tx_gbps,14.723
 nipissing_rpt,bench_tx_packet_gbps,11.053
-nipissing_rpt,cell_area_um2,928918
+nipissing_rpt,cell_area_um2,928853
 nipissing_rpt,core_area_um2,3.78052e+06
 nipissing_rpt,die_area_um2,3.85345e+06
 nipissing_rpt,die_aspect,1.50015
 nipissing_rpt,excepted_endpoints,1508
 nipissing_rpt,exceptions,42
-nipissing_rpt,hold_slack_ns,0.042292
+nipissing_rpt,hold_slack_ns,0.032245
 nipissing_rpt,max_delays_ns,48.695
 nipissing_rpt,period_ns,8.695
-nipissing_rpt,power_mw,63.9228
-nipissing_rpt,setup_slack_ns,0.176692
+nipissing_rpt,power_mw,63.9176
+nipissing_rpt,setup_slack_ns,0.173304
 nipissing_rpt,synth_cells,37275
 nipissing_rpt,timed_endpoints,35610
-nipissing_rpt,wire_length_um,4.10491e+06
+nipissing_rpt,wire_length_um,4.10489e+06
 nipissing_rpt_final,bench_lv_latency_cycles,5
 nipissing_rpt_final,bench_rx_gbps,14.745
 nipissing_rpt_final,bench_tx_gbps,14.723
