@@ -12,8 +12,11 @@ specification and the patched RTL. Every row
 names the testbench run or flow run that covers it. Bench statuses are those
 of commit e8e04de, where the twelve bench runs and the unit benches pass, and
 which signoff-01 ran again; layout statuses are those of the runs in
-``runs/``: route-06 and its whole sign-off runs signoff-04 and signoff-05 for the
-base revision, final-03 and signoff-06 for the final revision.
+``runs/``: route-08 and its whole sign-off run signoff-08 for the base
+revision, final-04 and signoff-09 for the final revision, both built and
+signed off by ``make signoff`` in a clean clone at b7fd225. route-08
+repeats route-06 up to its fix stage, and final-04 is final-03's layout
+byte for byte, so the rows that name route-06 or final-03 hold for them.
 
 .. list-table::
    :header-rows: 1

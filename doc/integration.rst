@@ -50,15 +50,18 @@ Clocks and resets
 Measured clock insertion
 ------------------------
 
-Routed and extracted, base revision from route-06 (signoff-05) and final
-revision from final-03 (signoff-06). Earliest and latest are over every flop
-and SRAM clock pin of the clock, from the project's clock report
-(``make clock-report CLOCK_DB=.../final.odb``); the mean is the arrival that
-the port budgets count from, from the sign-off run (``clock_arrival_*``).
-In the base revision the earliest ``rx_clk`` and ``tx_clk`` pins are SRAM
-clock pins (``u_lb1_ram0`` ``A_CLK``, ``u_lb1_ram2`` ``B_CLK``) and the latest
-are flops, so at the slow corner the spread is 0.702 ns and 0.716 ns, over
-the 0.7 ns of the specification (an open item).
+Routed and extracted, base revision from route-08 (signoff-08) and final
+revision from final-04 (signoff-09), both built by ``make signoff`` in a
+clean clone at b7fd225. Earliest and latest are over every flop and SRAM
+clock pin of the clock, from the project's clock report (``make
+clock-report CLOCK_DB=.../final.odb``); the mean is the arrival that the
+port budgets count from, from the sign-off run (``clock_arrival_*``). The
+spread is within the specification's 0.7 ns at every corner in both
+revisions (largest: base ``tx_clk`` 0.619 ns at slow). In the base revision
+the SRAM clock branches of channel mouths 0 and 1 of ``rx_clk`` and mouth 1
+of ``tx_clk`` have an ``sg13g2_buf_8`` mouth buffer in place of
+``sg13g2_buf_16``, which the fix stage chose to bring their pins within
+0.65 ns of the latest flop (route-08.rst).
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +76,7 @@ the 0.7 ns of the specification (an open item).
      - final latest (ns)
    * - ``rx_clk``
      - slow
-     - 2.040
+     - 2.140
      - 2.297
      - 2.742
      - 2.146
@@ -81,7 +84,7 @@ the 0.7 ns of the specification (an open item).
      - 2.739
    * - ``rx_clk``
      - typical
-     - 1.319
+     - 1.366
      - 1.469
      - 1.735
      - 1.370
@@ -89,7 +92,7 @@ the 0.7 ns of the specification (an open item).
      - 1.730
    * - ``rx_clk``
      - fast
-     - 0.911
+     - 0.924
      - 1.000
      - 1.180
      - 0.938
@@ -97,15 +100,15 @@ the 0.7 ns of the specification (an open item).
      - 1.172
    * - ``tx_clk``
      - slow
-     - 1.598
+     - 1.696
      - 2.010
-     - 2.314
+     - 2.315
      - 1.963
      - 2.118
      - 2.408
    * - ``tx_clk``
      - typical
-     - 1.029
+     - 1.076
      - 1.286
      - 1.479
      - 1.255
@@ -113,7 +116,7 @@ the 0.7 ns of the specification (an open item).
      - 1.562
    * - ``tx_clk``
      - fast
-     - 0.706
+     - 0.730
      - 0.877
      - 1.008
      - 0.860
@@ -144,7 +147,7 @@ the 0.7 ns of the specification (an open item).
      - 0.758
      - 0.890
 
-The registers on port paths lie within 0.314 ns (base) and 0.246 ns
+The registers on port paths lie within 0.315 ns (base) and 0.246 ns
 (final) of the mean at every corner, against sign-off's limit of 0.5 ns.
 
 Power
@@ -161,8 +164,8 @@ Power
   keep at least this density over the block.
 - Of the 3% static drop per rail, the block's share is what our run reports:
   0.243% (2.911 mV) for the base revision at 63.9 mW (typical corner, the
-  bench's sustained workload, signoff-05), and 0.151% (1.817 mV) at 65.6 mW for the final
-  revision (signoff-06). The chip's own grid drop down to these feed points
+  bench's sustained workload, signoff-08), and 0.151% (1.817 mV) at 65.6 mW for the final
+  revision (signoff-09). The chip's own grid drop down to these feed points
   must fit in the rest.
 
 Scan
@@ -189,7 +192,7 @@ Hand-off views
    * - view
      - file
    * - abstract
-     - ``nipissing_rpt.lef``: signal pins on Metal2 and Metal3, supply pins on TopMetal1, every layer up to TopMetal1 blocked
+     - ``nipissing_rpt.lef``: signal pins on Metal2 and Metal3, supply pins on TopMetal1, every layer up to TopMetal1 blocked. Each signal pin carries the gate area of the cell and SRAM inputs on its net (``ANTENNAGATEAREA``, 238 input pins) and the diffusion area of its drivers and diodes (``ANTENNADIFFAREA``), summed from the kit's LEF views, so that the chip's antenna check sees them; the metal inside the block is not given (no ``ANTENNAPARTIALMETALAREA``)
    * - netlist
      - ``nipissing_rpt.v``, without fill cells
    * - parasitics
@@ -207,10 +210,9 @@ The same folder also holds the database (``nipissing_rpt.odb``) and, after
 ``build/final/nipissing_rpt/views/``. The SDC files are written by the timer
 and stand alone.
 
-The views of both revisions were built by ``make views`` and ``make
-final-views`` from route-06's and final-03's final databases at 267e1ea, in
-about 6 minutes each; the reports under ``reports/`` are those of
-signoff-05 and signoff-06.
+The views of both revisions were built by ``make signoff`` in the clean
+clone at b7fd225 (route-08, final-04), in about 2 minutes each; the reports
+under ``reports/`` are those of signoff-08 and signoff-09.
 
 Differences between the revisions
 ---------------------------------
@@ -227,10 +229,16 @@ Differences between the revisions
 Open items
 ----------
 
-Every miss of the latest sign-off runs stands in ``signoff/pending`` with
-its figure and cause, and the README lists what is open. For integration
-the one that matters is the clock spread at the slow corner in the base
-revision: SRAM clock pins arrive up to 0.716 ns before the latest flop of
-the same clock, against the specification's 0.7 ns. Balance against the
-mean arrivals in the table above; the earliest and latest figures are
-there for the margin.
+``signoff/pending`` is empty: the latest sign-off runs (signoff-08,
+signoff-09) miss nothing, and the own checks pass on both layouts. The
+README lists what is open. For integration:
+
+- Balance against the mean arrivals in the clock table above; the earliest
+  and latest figures are there for the margin.
+- Antennas by the kit's deck made stricter (a diode counted only where the
+  layers built so far join it to the gate): SRAM inputs of ``u_lb1_ram2``
+  at a ratio of 261.0 and of ``u_lb2_ram0`` at 211.9 in the final
+  revision, and one SRAM input (205.5) and one cell input (200.3) in the
+  base, against 200. Sign-off's antenna check passes both; the final
+  revision's 261.0 is not fixed.
+- The LEF's antenna areas leave out the metal inside the block.
