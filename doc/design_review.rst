@@ -11,7 +11,9 @@ revision's drop (the frame signature), which worked its cases through the
 specification and the patched RTL. Every row
 names the testbench run or flow run that covers it. Bench statuses are those
 of commit e8e04de, where the twelve bench runs and the unit benches pass, and
-which signoff-01 ran again; layout statuses are those of the runs in
+which signoff-01 ran again; signoff-08 and signoff-09 ran the twelve bench
+runs again at b7fd225, on each revision's RTL, and all passed (17 of 17
+bench items in each). Layout statuses are those of the runs in
 ``runs/``: route-08 and its whole sign-off run signoff-08 for the base
 revision, final-04 and signoff-09 for the final revision, both built and
 signed off by ``make signoff`` in a clean clone at b7fd225. route-08
