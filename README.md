@@ -98,7 +98,7 @@ top of this RTL; the base's sources stay as they are.
   b7fd225's files (route-08.rst), but a clone made at b7fd225 was not
   run from the start. The lock check could not compare in that clone
   (no locked copy beside it) and was run on its own at b7fd225.
-- `make ci` takes 88 to 125 minutes on a shared machine, most of it the
+- `make ci` takes 85 to 125 minutes on a shared machine, most of it the
   final revision's Verilator builds inside `signoff run`.
 
 ## Release
@@ -135,7 +135,7 @@ placed database. Most of its time is the final revision's bench, coverage
 and mutant builds in Verilator (about 20 minutes of C++ compilation each on
 a loaded machine). On a clean clone of 51ef399 with an empty HOME,
 `make -j 3 ci` took 102 minutes on a machine shared with layout and
-sign-off runs, 90 minutes on 465b6d6 and 88 on ba4d0bf beside sign-off runs (on 97ff07e,
+sign-off runs, 90 minutes on 465b6d6 and 88 on ba4d0bf beside sign-off runs, 85 on 081dbd7 (on 97ff07e,
 one check at a time, 125 minutes). Every run exited 0.
 
 The layouts and sign-off runs recorded here used `NUM_THREADS=6`:
