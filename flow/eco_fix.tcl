@@ -222,6 +222,55 @@ global_route -start_incremental
 repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
 repair_timing -setup -setup_margin $fix_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $fix_hold_margin
+
+# SRAM INPUT DIODES
+# The placement stage gives each SRAM input that logic drives a diode beside
+# its pin, on the net of that time. A buffer that a later repair puts ahead
+# of the pin drives a new net without one: in route-08 and final-04 such
+# nets (A_DIN and A_ADDR inputs driven by the global-route stage's and the
+# ECO's wire buffers over 200 to 260 um) gave the SRAM gates behind them
+# cumulative antenna ratios of 205.5 and 261.0 by the kit's deck with a
+# diode counted only where the layers so far join it. check_antennas cannot
+# see them, since the SRAM abstract has no gate area. Each such net gets a
+# diode in the row beside its pin, as at placement, legalized below with the
+# repair's cells and routed with their nets.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set core [$block getCoreArea]
+set row_dbu [ord::microns_to_dbu $row_height]
+set halo_dbu [ord::microns_to_dbu $macro_halo]
+set sram_diodes 0
+set new_diodes {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MX"} {
+    set first_row [expr {[$core yMin] + int(ceil(([$box yMax] + $halo_dbu - [$core yMin]) / double($row_dbu))) * $row_dbu}]
+  } else {
+    set first_row [expr {[$core yMin] + int(floor(([$box yMin] - $halo_dbu - [$core yMin]) / double($row_dbu))) * $row_dbu - $row_dbu}]
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} continue
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    set covered 0
+    foreach other [$net getITerms] {
+      set master [[[$other getInst] getMaster] getName]
+      if {$master eq $diode_cell || [string match sg13g2_tie* $master]} { set covered 1 }
+    }
+    if {$covered} continue
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    set name "[string map {10_ {}} $fix_out]_sram_diode_[incr sram_diodes]"
+    set diode [odb::dbInst_create $block $diode_master $name]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {$pin_x - [$diode_master getWidth] / 2}] $first_row
+    $diode setOrient [expr {(($first_row - [$core yMin]) / $row_dbu) % 2 ? "MX" : "R0"}]
+    $diode setPlacementStatus PLACED
+    lappend new_diodes [list $diode [$iterm getAvgXY]]
+    puts "fix: diode $name on [$net getName] at [$macro getName]/[[$iterm getMTerm] getName]"
+  }
+}
+puts "fix: $sram_diodes SRAM inputs without a diode given one"
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -233,6 +282,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach entry $new_diodes {
+  lassign $entry diode pin
+  lassign [$diode getLocation] x y
+  puts [format "fix: diode %s legalized %.2f um from its pin" [$diode getName] \
+    [ord::dbu_to_microns [expr {abs($x + [$diode_master getWidth] / 2 - [lindex $pin 1]) + abs($y - [lindex $pin 2])}]]]
 }
 global_connect
 
