@@ -112,7 +112,7 @@ byte for byte, so the rows that name route-06 or final-03 hold for them.
      - A reset of one domain changes live flops of the other asynchronously. ``bci_ready`` can fall inside the sender's setup window, and the re-framer's pointer-sampling flops are cleared mid-cycle.
      - serious
      - Every flop is reset by its own domain only. The FIFOs between rx and tx are emptied through a four-phase handshake (``rpt_link_reset``): each side's ``down`` flag is set by its own reset and cleared once the other side has acknowledged it, and each side clears its halves on its own clock. The crossing Gray registers have no reset and are zeroed only while the receiver is known to be closed. ``bci_ready`` is a tx register, and the words taken before tx learns of an rx reset are dropped and counted in ``TX_DROPS`` (0x14).
-     - unit benches ``rpt_link_reset_tb`` (random resets and pulses shorter than a cycle on either side, clock ratios up to 20%, a clear only while the other side is closed), ``rpt_async_fifo_tb`` (resets with words held, exact lost-word count, an assertion that no pointer jumps while its receiver is open), ``rpt_backchannel_tb`` (``bci_ready`` only at ``tx_clk`` edges, delivered plus dropped against taken); test=reset_rx and test=reset_tx (16 rx resets at 8 phases against ``tx_clk``, tx resets in a read and a write, an access in the first cycle after each), and the extra bench test=reset_cross with clock-domain checkers bound to the readers, writers, FIFO sides and handshake
+     - unit benches ``rpt_link_reset_tb`` (random resets and pulses shorter than a cycle on either side, clock ratios up to 20%, a clear only while the other side is closed), ``rpt_async_fifo_tb`` (resets with words held, exact lost-word count, an assertion that no pointer jumps while its receiver is open), ``rpt_backchannel_tb`` (``bci_ready`` only at ``tx_clk`` edges, delivered plus dropped against taken); test=reset_rx and test=reset_tx (16 rx resets at 8 phases against ``tx_clk``, tx resets in a read and a write, an access in the first cycle after each, the ``rx_clk`` edge at which rx reopens after a tx reset), and the extra bench test=reset_cross with clock-domain checkers bound to the readers, writers, FIFO sides and handshake
      - pass
    * - SR-3
      - A committed packet longer than its stream's slot can never be sent and blocks its buffer.

@@ -3213,6 +3213,75 @@ module nipissing_rpt_tb;
       error($sformatf("TX_DROPS reads %0d after a tx reset", tx_drops));
   endtask
 
+  // Exact rx reopening edge after a tx reset. tx leaves reset at its second
+  // edge after the release, sees the acknowledge at the fourth, raises clear
+  // at the fifth and lowers down at the sixth. rx sees down fall at its second
+  // edge after that, lowers clear at the third and opens eight edges later,
+  // so it is first open at the twelfth. tx runs at twice the rx rate here, so
+  // that a word taken on bci once tx reopens is through the FIFO crossing a
+  // cycle ahead, and bco must load it at that edge and no sooner.
+  task automatic rx_reopen_edge();
+    real nominal;
+    real phase;
+    real released;
+    real lowered;
+    real taken;
+    nominal = tx_period;
+    bci_permille = 0;
+    lc_permille = 0;
+    drain(3000);
+    while (bci_valid === 1'b1 || lc_valid === 1'b1 || bco_valid === 1'b1)
+      @(posedge rx_clk);
+    tx_period = 0.5 * rx_period;
+    repeat (4) @(posedge tx_clk);
+
+    // reset with bci offered throughout
+    @(posedge tx_clk);
+    #(0.41 * tx_period);
+    tx_reset_assert();
+    bci_permille = 1000;
+    repeat (40) @(posedge tx_clk);
+
+    // release so that down falls at least a fifth of a period from an rx_clk edge
+    do begin
+      @(posedge tx_clk);
+      phase = ($realtime + 6.0 * tx_period - domain_rx_edge) / rx_period;
+      phase = phase - $floor(phase);
+    end while (phase < 0.2 || phase > 0.8);
+    #(0.45 * tx_period);
+    tx_reset_release();
+    released = $realtime;
+    repeat (6) @(posedge tx_clk);
+    lowered = $realtime;
+
+    // bco idle through the eleventh rx_clk edge, loaded at the twelfth
+    for (int count = 1; count <= 12; count++) begin
+      @(posedge rx_clk);
+      if (count == 11) begin
+        taken = NEVER;
+        foreach (bci_q[i])
+          if (bci_q[i].accepted > released && bci_q[i].accepted < taken)
+            taken = bci_q[i].accepted;
+        $display("rx reopening after a tx reset: first bci word taken %.2f rx_clk cycles after tx lowered down",
+                 (taken - lowered) / rx_period);
+        if (taken + 4.0 * rx_period > $realtime)
+          error("bench timing: no back-channel word through the FIFO by the eleventh rx_clk edge after the tx reset");
+      end
+      #(0.5 * rx_period);
+      if (count < 12 && bco_valid !== 1'b0) begin
+        error($sformatf("bco_valid high after rx_clk edge %0d after tx lowered down, rx opens at edge 12", count));
+        break;
+      end
+      if (count == 12 && bco_valid !== 1'b1)
+        error("bco_valid low after rx_clk edge 12 after tx lowered down, with a back-channel word waiting");
+    end
+
+    bci_permille = 0;
+    drain(3000);
+    tx_period = nominal;
+    repeat (4) @(posedge tx_clk);
+  endtask
+
   task automatic test_cross_tx();
     bci_permille = 0;
     lc_permille = 0;
@@ -3223,6 +3292,7 @@ module nipissing_rpt_tb;
     drain(6000);
     for (int round = 0; round < 2; round++)
       cross_tx_reset(round);
+    rx_reopen_edge();
     if (grid_packets == 0)
       error("no packet checked against the slot grid after the tx reset");
     read_status();
