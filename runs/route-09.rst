@@ -1,5 +1,5 @@
 route-09 and final-05: a diode beside every SRAM input that repair left without one
-==================================================================================
+===================================================================================
 
 Run: ``make signoff NUM_THREADS=6 SIGNOFF_FLAGS=--record`` at 733ffc2 in
 the main checkout, whose build folder held route-08's and final-04's

@@ -298,7 +298,7 @@ records.
      - 928,918
      - route-06.rst
    * - final-03
-     - 97ff07e with eco/final/*.patch, fix stage 267e1ea
+     - 97ff07e with ``eco/final/*.patch``, fix stage 267e1ea
      - final revision to GDS in the frozen outline, same flow
      - +0.079 (own extraction after the fix stage)
      - 0
@@ -368,7 +368,7 @@ records.
      - 928,853
      - route-08.rst
    * - final-04
-     - b7fd225 with eco/final/*.patch, clean clone by ``make signoff``
+     - b7fd225 with ``eco/final/*.patch``, clean clone by ``make signoff``
      - final revision to GDS; its databases are byte for byte final-03's
      - +0.079 (own extraction after the fix stage)
      - 0
@@ -397,3 +397,103 @@ records.
      - 0
      - 1,016,944
      - signoff-08.rst
+   * - route-09
+     - 733ffc2 (fix stage) on route-08's ECO database, in place
+     - base to GDS again from the fix stage, which gives 261 SRAM inputs a diode beside the pin
+     - +0.029 (own extraction after the fix stage)
+     - 0
+     - +0.041
+     - 0
+     - 0 (router)
+     - 930,277
+     - route-09.rst
+   * - final-05
+     - 733ffc2 with ``eco/final/*.patch``, on final-04's ECO database, in place
+     - final revision to GDS again from the fix stage, 179 SRAM input diodes
+     - +0.084 (own extraction after the fix stage)
+     - 0
+     - +0.025
+     - 0
+     - 0 (router)
+     - 1,017,953
+     - route-09.rst
+   * - signoff-10
+     - 733ffc2, on route-09, in ``make signoff``
+     - whole sign-off run of the base, SIGNOFF PASS with the lock compared; own checks pass
+     - +0.029
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 930,277
+     - signoff-10.rst
+   * - signoff-11
+     - 733ffc2, on final-05, in ``make signoff``
+     - whole sign-off run of the final revision, SIGNOFF PASS with the lock compared; own checks and the frozen-outline comparison pass
+     - +0.084
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 1,017,953
+     - signoff-10.rst
+   * - route-10
+     - 733ffc2, clean clone by ``make signoff``
+     - base to GDS from an empty build folder; the same fix-stage lines and sign-off figures as route-09
+     - +0.029 (own extraction after the fix stage)
+     - 0
+     - +0.041
+     - 0
+     - 0 (router)
+     - 930,277
+     - route-09.rst
+   * - final-06
+     - 733ffc2 with ``eco/final/*.patch``, clean clone by ``make signoff``
+     - final revision to GDS from the base's power grid; the same figures as final-05
+     - +0.084 (own extraction after the fix stage)
+     - 0
+     - +0.025
+     - 0
+     - 0 (router)
+     - 1,017,953
+     - route-09.rst
+   * - signoff-12
+     - 733ffc2, on route-10, in ``make signoff``
+     - whole sign-off run of the base, SIGNOFF PASS (lock not applicable in the clone); own checks pass
+     - +0.029
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 930,277
+     - signoff-10.rst
+   * - signoff-13
+     - 733ffc2, on final-06, in ``make signoff``
+     - whole sign-off run of the final revision, SIGNOFF PASS (lock not applicable in the clone); own checks and the frozen-outline comparison pass
+     - +0.084
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 1,017,953
+     - signoff-10.rst
+   * - signoff-14
+     - d3f6e5f, on route-10
+     - bench, coverage, gate-level simulation and mutants of the base again with the reopening-edge check; mutants 29 of 30, 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff-10.rst
+   * - signoff-15
+     - d3f6e5f, on final-06
+     - the same for the final revision; mutants 30 of 30, 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff-10.rst
