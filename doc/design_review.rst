@@ -11,14 +11,16 @@ revision's drop (the frame signature), which worked its cases through the
 specification and the patched RTL. Every row
 names the testbench run or flow run that covers it. Bench statuses are those
 of commit e8e04de, where the twelve bench runs and the unit benches pass, and
-which signoff-01 ran again; signoff-08 and signoff-09 ran the twelve bench
-runs again at b7fd225, on each revision's RTL, and all passed (17 of 17
+which signoff-01 ran again; signoff-14 and signoff-15 ran the twelve bench
+runs again at d3f6e5f, on each revision's RTL, and all passed (17 of 17
 bench items in each). Layout statuses are those of the runs in
-``runs/``: route-08 and its whole sign-off run signoff-08 for the base
-revision, final-04 and signoff-09 for the final revision, both built and
-signed off by ``make signoff`` in a clean clone at b7fd225. route-08
-repeats route-06 up to its fix stage, and final-04 is final-03's layout
-byte for byte, so the rows that name route-06 or final-03 hold for them.
+``runs/``: route-10 and its whole sign-off run signoff-12 for the base
+revision, final-06 and signoff-13 for the final revision, both built and
+signed off by ``make signoff`` in a clean clone at 733ffc2. route-10 is
+built by the same stages as route-06 up to its ECO, whose figures it gives
+again (the fix stage's first lines, route-09.rst), and then by the fix
+stage with its SRAM input diodes. The rows that name route-06 or final-03
+hold for the stages before the fix stage.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +103,7 @@ byte for byte, so the rows that name route-06 or final-03 hold for them.
      - minor
      - The columns are placed at freeze for the final revision's split. Measured in route-01, with the signature's 73,000 um2 added to the west, equal density needs west : east = 3.58 : 1 (769.44 um and 214.99 um), about 59% in each in the final revision.
      - floorplan check in CI, ``scripts/region_report.tcl`` for both revisions
-     - measured, not equal: routed in the frozen outline (``scripts/region_report.tcl`` on each final database), the base has west 58.8%, east 43.1%, 49.8% in all (route-06), and the final revision west 64.6%, east 48.1%, 54.5% in all (final-03). Both route with no overflow, so the split stands
+     - measured, not equal: routed in the frozen outline (``scripts/region_report.tcl`` on each final database), the base has west 58.8%, east 43.1%, 49.9% in all (route-10), and the final revision west 64.6%, east 48.1%, 54.6% in all (final-06). Both route with no overflow, so the split stands
    * - SR-1
      - After a reset or a damaged length the parser cannot find the packet boundary again.
      - serious

@@ -50,14 +50,14 @@ Clocks and resets
 Measured clock insertion
 ------------------------
 
-Routed and extracted, base revision from route-08 (signoff-08) and final
-revision from final-04 (signoff-09), both built by ``make signoff`` in a
-clean clone at b7fd225. Earliest and latest are over every flop and SRAM
+Routed and extracted, base revision from route-10 (signoff-12) and final
+revision from final-06 (signoff-13), both built by ``make signoff`` in a
+clean clone at 733ffc2. Earliest and latest are over every flop and SRAM
 clock pin of the clock, from the project's clock report (``make
 clock-report CLOCK_DB=.../final.odb``); the mean is the arrival that the
 port budgets count from, from the sign-off run (``clock_arrival_*``). The
 spread is within the specification's 0.7 ns at every corner in both
-revisions (largest: base ``tx_clk`` 0.619 ns at slow). In the base revision
+revisions (largest: base ``tx_clk`` 0.635 ns at slow). In the base revision
 the SRAM clock branches of channel mouths 0 and 1 of ``rx_clk`` and mouth 1
 of ``tx_clk`` have an ``sg13g2_buf_8`` mouth buffer in place of
 ``sg13g2_buf_16``, which the fix stage chose to bring their pins within
@@ -76,52 +76,52 @@ of ``tx_clk`` have an ``sg13g2_buf_8`` mouth buffer in place of
      - final latest (ns)
    * - ``rx_clk``
      - slow
-     - 2.140
-     - 2.297
-     - 2.742
-     - 2.146
-     - 2.291
-     - 2.739
+     - 2.142
+     - 2.300
+     - 2.744
+     - 2.147
+     - 2.290
+     - 2.728
    * - ``rx_clk``
      - typical
-     - 1.366
-     - 1.469
-     - 1.735
-     - 1.370
-     - 1.472
-     - 1.730
+     - 1.367
+     - 1.471
+     - 1.736
+     - 1.371
+     - 1.470
+     - 1.719
    * - ``rx_clk``
      - fast
-     - 0.924
-     - 1.000
+     - 0.925
+     - 1.001
      - 1.180
-     - 0.938
-     - 1.008
-     - 1.172
+     - 0.939
+     - 1.006
+     - 1.166
    * - ``tx_clk``
      - slow
-     - 1.696
-     - 2.010
-     - 2.315
-     - 1.963
-     - 2.118
-     - 2.408
+     - 1.687
+     - 2.017
+     - 2.322
+     - 1.964
+     - 2.116
+     - 2.404
    * - ``tx_clk``
      - typical
-     - 1.076
-     - 1.286
-     - 1.479
-     - 1.255
-     - 1.354
-     - 1.562
+     - 1.070
+     - 1.290
+     - 1.484
+     - 1.256
+     - 1.352
+     - 1.554
    * - ``tx_clk``
      - fast
-     - 0.730
-     - 0.877
-     - 1.008
+     - 0.725
+     - 0.880
+     - 1.011
      - 0.860
-     - 0.924
-     - 1.083
+     - 0.923
+     - 1.077
    * - ``ring_clk``
      - slow
      - 1.626
@@ -132,7 +132,7 @@ of ``tx_clk`` have an ``sg13g2_buf_8`` mouth buffer in place of
      - 2.059
    * - ``ring_clk``
      - typical
-     - 1.047
+     - 1.046
      - 1.074
      - 1.188
      - 1.101
@@ -147,7 +147,7 @@ of ``tx_clk`` have an ``sg13g2_buf_8`` mouth buffer in place of
      - 0.758
      - 0.890
 
-The registers on port paths lie within 0.315 ns (base) and 0.246 ns
+The registers on port paths lie within 0.313 ns (base) and 0.246 ns
 (final) of the mean at every corner, against sign-off's limit of 0.5 ns.
 
 Power
@@ -164,8 +164,8 @@ Power
   keep at least this density over the block.
 - Of the 3% static drop per rail, the block's share is what our run reports:
   0.243% (2.911 mV) for the base revision at 63.9 mW (typical corner, the
-  bench's sustained workload, signoff-08), and 0.151% (1.817 mV) at 65.6 mW for the final
-  revision (signoff-09). The chip's own grid drop down to these feed points
+  bench's sustained workload, signoff-12), and 0.151% (1.817 mV) at 65.6 mW for the final
+  revision (signoff-13). The chip's own grid drop down to these feed points
   must fit in the rest.
 
 Scan
@@ -211,16 +211,16 @@ The same folder also holds the database (``nipissing_rpt.odb``) and, after
 and stand alone.
 
 The views of both revisions were built by ``make signoff`` in the clean
-clone at b7fd225 (route-08, final-04), in about 2 minutes each; the reports
-under ``reports/`` are those of signoff-08 and signoff-09.
+clone at 733ffc2 (route-10, final-06); the reports under ``reports/`` are
+those of signoff-12 and signoff-13.
 
 Differences between the revisions
 ---------------------------------
 
 - Registers 0x20 to 0x24 (frame signature control, flags and repeat
   counts) exist in the final revision only; in the base they read zero.
-- The final revision has 5,101 more placed cells and 54.5%
-  utilization against 49.8%, all of the added logic on ``rx_clk`` in the
+- The final revision has 5,028 more placed cells and 54.6%
+  utilization against 49.9%, all of the added logic on ``rx_clk`` in the
   west region; its ``rx_clk`` tree has 4,741 sinks against 4,276.
 - Pins, pin order, outline, macro placement and the power grid are
   identical (``make final-compare-frozen``), so one chip floorplan serves
@@ -229,16 +229,15 @@ Differences between the revisions
 Open items
 ----------
 
-``signoff/pending`` is empty: the latest sign-off runs (signoff-08,
-signoff-09) miss nothing, and the own checks pass on both layouts. The
+``signoff/pending`` is empty: the latest sign-off runs (signoff-12,
+signoff-13) miss nothing, and the own checks pass on both layouts. The
 README lists what is open. For integration:
 
 - Balance against the mean arrivals in the clock table above; the earliest
   and latest figures are there for the margin.
 - Antennas by the kit's deck made stricter (a diode counted only where the
-  layers built so far join it to the gate): SRAM inputs of ``u_lb1_ram2``
-  at a ratio of 261.0 and of ``u_lb2_ram0`` at 211.9 in the final
-  revision, and one SRAM input (205.5) and one cell input (200.3) in the
-  base, against 200. Sign-off's antenna check passes both; the final
-  revision's 261.0 is not fixed.
+  layers built so far join it to the gate): one cell input at a ratio of
+  200.3 in the base and four at 200.2 to 200.6 in the final revision, all
+  on Metal4, against 200. Sign-off's antenna check passes both. Every SRAM
+  signal input has a diode beside its pin.
 - The LEF's antenna areas leave out the metal inside the block.

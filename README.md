@@ -10,48 +10,49 @@ merged with the panel's own and sent back upstream, and a register ring node
 holds the settings. The block is one flat level, `nipissing_rpt`, in IHP
 SG13G2 at 115 MHz on `rx_clk` and `tx_clk`.
 
-![routed base revision at the frozen outline, run route-08](runs/route-08.png)
+![routed base revision at the frozen outline, run route-09](runs/route-09.png)
 
 Two revisions are delivered in one outline: the base revision and the final
 revision, which adds frozen-frame detection (a frame signature) as a patch in
 `eco/final/`. Both were built and signed off by `make signoff` in a clean
-clone of the repository with an empty build folder (route-08 and final-04,
-at b7fd225) and judged by whole `signoff run`s in both modes at every
-corner. **Both revisions have `SIGNOFF PASS`:** signoff-08 for
-`nipissing_rpt` and signoff-09 for `nipissing_rpt_final`, whose outline,
+clone of the repository with an empty build folder (route-10 and final-06,
+at 733ffc2) and judged by whole `signoff run`s in both modes at every
+corner. **Both revisions have `SIGNOFF PASS`:** signoff-12 for
+`nipissing_rpt` and signoff-13 for `nipissing_rpt_final`, whose outline,
 pins, macro placement and power grid are identical to the base's. The
 project's own checks pass on both layouts. Release 1.0 is declared below.
 
 ## Targets and results
 
-The figures are from signoff-08 (base) and signoff-09 (final revision), the
+The figures are from signoff-12 (base) and signoff-13 (final revision), the
 two `signoff run`s of `make signoff NUM_THREADS=6 SIGNOFF_FLAGS=--record` in
-a clean clone at b7fd225 (route-08, final-04). In that clone the lock check
-had no locked copy to compare with and was not applicable; it was run on
-its own at b7fd225 in a checkout beside the locked limits and passed for
-both revisions. Own-check figures are from the project's scripts in the
-same `make signoff`. `runs/signoff.csv` holds the recorded figures of both.
+a clean clone at 733ffc2 (route-10, final-06). They equal, figure for
+figure, those of signoff-10 and signoff-11, the same commit's runs in the
+main checkout, where the lock check passed for both revisions; in the clean
+clone it had no locked copy to compare with and was not applicable.
+Own-check figures are from the project's scripts in the same `make
+signoff`. `runs/signoff.csv` holds the recorded figures of both.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| setup, slow corner | 115 MHz (8.695 ns), slack >= 0 | +0.173 ns; typical +1.943 ns; shift +6.346 ns | +0.079 ns; typical +1.715 ns; shift +6.216 ns | signoff-08, signoff-09 |
-| hold, every corner | slack >= 0 | functional +0.174 / +0.088 / +0.032 ns at slow / typical / fast; shift +0.080 ns at fast | functional +0.156 / +0.128 / +0.030 ns; shift +0.046 ns at fast | signoff-08, signoff-09 |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-08, signoff-09 |
+| setup, slow corner | 115 MHz (8.695 ns), slack >= 0 | +0.029 ns; typical +1.944 ns; shift +6.346 ns | +0.084 ns; typical +1.718 ns; shift +6.216 ns | signoff-12, signoff-13 |
+| hold, every corner | slack >= 0 | functional +0.191 / +0.099 / +0.041 ns at slow / typical / fast; shift +0.079 ns at fast | functional +0.153 / +0.114 / +0.025 ns; shift +0.044 ns at fast | signoff-12, signoff-13 |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-12, signoff-13 |
 | local latency | at most 7 `rx_clk` cycles | 5 cycles | 5 cycles | bench |
-| cells | about 30,000 (final: about 32,500) | 30,716 logic cells at synthesis; 50,067 placed cells, 928,853 um2 | 34,672 logic cells at synthesis; 55,168 placed cells, 1,016,944 um2 | signoff-08, signoff-09 |
-| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.742 / 0.603 ns, tx 2.315 / 0.619 ns, ring 1.840 / 0.214 ns; typical rx 1.735 / 0.370, tx 1.479 / 0.403 ns; fast rx 1.180 / 0.256, tx 1.008 / 0.278 ns | slow: rx 2.739 / 0.593 ns, tx 2.408 / 0.446 ns, ring 2.059 / 0.348 ns; typical and fast pass | own clock report in `make signoff` (route-08, final-04) |
-| register skew, clock-pin slew | sign-off's clock checks; at most 150 ps at typical | register skew 0.574 ns, latency 2.297 ns; pin slew 53.3 ps | register skew 0.499 ns, latency 2.291 ns; pin slew 44.1 ps | signoff-08, signoff-09 |
-| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.315 ns (`rx_clk`, slow) | 0.246 ns (largest) | signoff-08, signoff-09 |
-| global route | no overflow | 0 | 0 | route-08, final-04 |
-| DRC, routing rules | clean | 0 markers; router 0 | 0 markers; router 0 | signoff-08, signoff-09 |
-| LVS | clean | pass (SRAMs as the kit's black boxes) | pass | signoff-08, signoff-09 |
-| antennas | none | 0 (sign-off's check); the kit's deck made stricter: a cell input at 200.3 and an SRAM input at 205.5, against 200 | 0 (sign-off's check); the stricter deck: 2 SRAM inputs at 211.9 and 261.0, 4 cell inputs at 200.2 to 200.6 | signoff-08, signoff-09; stricter deck on each GDS (route-08.rst) |
-| static IR drop | at most 3% per rail | 0.243% (2.911 mV) | 0.151% (1.817 mV) | signoff-08, signoff-09 |
-| power | | 63.9 mW at typical, bench workload | 65.6 mW at typical, bench workload | signoff-08, signoff-09 |
-| utilization | 49% (final: near 53%) | 49.8% of the rows | 54.5% of the rows | `scripts/region_report.tcl`, own `check-final` |
-| outline | 1.5 : 1 rectangle, locked die area and aspect | die 2404.32 x 1602.72 um = 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base (`make final-compare-frozen`) | signoff-08, signoff-09, own comparison in `make signoff` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | 99.84% of lines, 98.42% of branches | signoff-08, signoff-09 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | signoff-08, signoff-09 |
+| cells | about 30,000 (final: about 32,500) | 30,716 logic cells at synthesis; 50,324 placed cells, 930,277 um2 | 34,672 logic cells at synthesis; 55,352 placed cells, 1,017,953 um2 | signoff-12, signoff-13 |
+| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.744 / 0.601 ns, tx 2.322 / 0.635 ns, ring 1.840 / 0.214 ns; typical rx 1.736 / 0.369, tx 1.484 / 0.414 ns; fast rx 1.180 / 0.255, tx 1.011 / 0.286 ns | slow: rx 2.728 / 0.581 ns, tx 2.404 / 0.440 ns, ring 2.059 / 0.348 ns; typical rx 1.719 / 0.348, tx 1.554 / 0.298 ns; fast rx 1.166 / 0.227, tx 1.077 / 0.218 ns | own clock report in `make signoff` (route-10, final-06) |
+| register skew, clock-pin slew | sign-off's clock checks; at most 150 ps at typical | register skew 0.573 ns, latency 2.300 ns; pin slew 52.5 ps | register skew 0.488 ns, latency 2.290 ns; pin slew 44.1 ps | signoff-12, signoff-13 |
+| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.313 ns (`rx_clk`, slow) | 0.246 ns (largest) | signoff-12, signoff-13 |
+| global route | no overflow | 0 | 0 | route-10, final-06 |
+| DRC, routing rules | clean | 0 markers; router 0 | 0 markers; router 0 | signoff-12, signoff-13 |
+| LVS | clean | pass (SRAMs as the kit's black boxes) | pass | signoff-12, signoff-13 |
+| antennas | none | 0 (sign-off's check); the kit's deck made stricter: one cell input at 200.3, against 200 | 0 (sign-off's check); the stricter deck: four cell inputs at 200.2 to 200.6 | signoff-12, signoff-13; stricter deck on each GDS (route-09.rst) |
+| static IR drop | at most 3% per rail | 0.243% (2.911 mV) | 0.151% (1.817 mV) | signoff-12, signoff-13 |
+| power | | 63.9 mW at typical, bench workload | 65.6 mW at typical, bench workload | signoff-12, signoff-13 |
+| utilization | 49% (final: near 53%) | 49.9% of the rows | 54.6% of the rows | `scripts/region_report.tcl` and own `check-final` on route-10, final-06 |
+| outline | 1.5 : 1 rectangle, locked die area and aspect | die 2404.32 x 1602.72 um = 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base (`make final-compare-frozen`) | signoff-12, signoff-13, own comparison in `make signoff` |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | 99.84% of lines, 98.42% of branches | signoff-12, signoff-13, again in signoff-14, signoff-15 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (signoff-12 before d3f6e5f: 29 of 30, 19 of 20) | 30 of 30, 20 of 20 (signoff-13: 30 of 30, 19 of 20) | signoff-14, signoff-15 |
 | scan shift | every chain shifts | 8 chains, 7,312 flops, pass | 8 chains, 7,883 flops, pass | own scan shift on each final netlist |
 | four-state reset check | no control output unknown after reset | pass | pass | own xcheck |
 
@@ -73,48 +74,58 @@ top of this RTL; the base's sources stay as they are.
 - Antennas by a stricter reading than sign-off's: the kit's antenna deck
   with a diode counted only where it joins the gate by the layers built so
   far (`make antenna-strict`, after the sign-off command's help) finds, in
-  the base's GDS, an `sg13g2_o21ai_1` input at a ratio of 200.3 and an
-  SRAM input of `u_lb1_ram0` at 205.5, and in the final revision's, SRAM
-  inputs of `u_lb1_ram2` at 261.0 and `u_lb2_ram0` at 211.9 and four cell
-  inputs at 200.2 to 200.6, against 200. Sign-off's antenna check passes
-  both layouts, and the kit's own deck is not part of sign-off. The final
-  revision's 261.0 is over the 220 that the help lets stand; its fix
-  (a diode beside that SRAM pin, joined on the lowest layer) was not run.
-- Mutant survivors (base; the final revision's draw leaves only the
-  second): `~tx_alive_last` stuck at 1 (settings transfers repeat
-  with the same values, invisible at the ports by the specification) and the
-  reset handshake's settle count starting at 1 (rx opens one cycle early,
-  not fixed to the cycle by the specification).
+  the base's GDS, an `sg13g2_o21ai_1` input at a ratio of 200.3, and in the
+  final revision's four cell inputs at 200.2 to 200.6, all on Metal4,
+  against 200. They are within the 220 that the help lets stand and are not
+  fixed. Sign-off's antenna check passes both layouts, and the kit's own
+  deck is not part of sign-off. The SRAM inputs that this deck marked in
+  route-08 and final-04 (up to 261.0) have diodes since 733ffc2
+  (route-09.rst).
+- The base's setup slack at slow is +0.029 ns (signoff-12), down from
+  +0.173 ns before the SRAM input diodes; the path is a chain of
+  `sg13g2_buf_1` fanout buffers in the tx gather and was not repaired
+  further.
+- Mutant survivor of the base (signoff-14): `~tx_alive_last` stuck at 1. Settings
+  transfers then repeat with the same values, which the specification lets
+  no port show (a ring write may reach rx up to 32 `ring_clk` cycles after
+  its last byte). The other survivor of signoff-12 and signoff-13, the reset
+  handshake's settle count starting at 1, is caught since d3f6e5f by
+  test=reset_tx, which checks the `rx_clk` edge at which rx reopens after a
+  tx reset (signoff-14, signoff-15).
 - NF-3 (only two outstanding video packets per buffer are timed for line
   length) stays a listed limit.
 - Sign-off's own notes on what it leaves out: equivalence with `scan_en` at
-  0 only, SRAMs as black boxes in LVS and in the crossing search, no
+  0 only, SRAMs as black boxes in LVS, DRC and the crossing search, no
   crossing search in shift mode, `rx_rst_n`'s crossing listed with a reason
-  and not verified, no density check in DRC, no glitch power.
+  and not verified, the crossings' Gray coding left to the bench, no density
+  check in DRC, some `LEF58_ENCLOSURE` rules skipped by the router's checker,
+  no glitch power.
+- The lock check cannot compare in a clean clone (no locked copy beside
+  it); it passed for both revisions in signoff-10 and signoff-11 at the
+  same commit.
 - The hand-off LEF gives each pin's gate and diffusion area but not the
-  metal inside the block (`ANTENNAPARTIALMETALAREA`).
-- The clean clone was made at 235a3e1 and advanced to b7fd225 during its
-  run, before either revision's fix stage; every stage stamp matches
-  b7fd225's files (route-08.rst), but a clone made at b7fd225 was not
-  run from the start. The lock check could not compare in that clone
-  (no locked copy beside it) and was run on its own at b7fd225.
+  metal inside the block (`ANTENNAPARTIALMETALAREA`). The figure at hand,
+  the whole net's metal, would overstate it: input port nets such as
+  `bci_data[0]` run about 1,600 um on Metal3 along the south edge to their
+  buffer, partly on Metal5 jumpers.
 - `make ci` takes 85 to 125 minutes on a shared machine, most of it the
   final revision's Verilator builds inside `signoff run`.
 
 ## Release
 
-**Release 1.0: the design and flow of commit b7fd225.** At that commit
-`make signoff NUM_THREADS=6` in a clean clone gave `SIGNOFF PASS
-nipissing_rpt` (signoff-08) and `SIGNOFF PASS nipissing_rpt_final`
-(signoff-09), every own check passed on both layouts, and the
-frozen-outline comparison of the two passed. The commits after it change
-only the records, the documents, the stricter antenna report (`make
-antenna-strict`, `scripts/antenna_report.py`) and `signoff/pending`, whose
-one row (the base's clock-report miss, under an own key and not a sign-off
-check's) was removed because the miss is closed; no layout stage reads any
-of them. The
-open items above stand with the release. The released design stays
-buildable: `make signoff` rebuilds both revisions from the committed files.
+**Release 1.0: the design and flow of commit 733ffc2, with the bench of
+d3f6e5f.** At 733ffc2 `make signoff NUM_THREADS=6` in a clean clone gave
+`SIGNOFF PASS nipissing_rpt` (signoff-12) and `SIGNOFF PASS
+nipissing_rpt_final` (signoff-13), every own check passed on both layouts,
+and the frozen-outline comparison of the two passed. The lock check passed
+for both revisions in the main checkout (signoff-10, signoff-11, and again
+on its own at the release's last commit). d3f6e5f adds one check to the
+bench, which no layout stage reads; the bench, coverage, gate-level
+simulation and mutant checks ran again on it against the same layouts
+(signoff-14, signoff-15). The commits after it change only the records and
+the documents. The open items above stand with the release. The released
+design stays buildable: `make signoff` rebuilds both revisions from the
+committed files.
 
 ## Tools
 
@@ -144,9 +155,10 @@ from the committed files and signs them off. It runs the two revisions side
 by side, as two jobs of NUM_THREADS threads each (12 threads in all at 6),
 since the final revision's layout needs only the base's power-grid
 database, and last compares the two final databases' frozen outline. In the
-clean clone of route-08 it took 3 hours 20 minutes on a 15-core machine:
-1 hour 44 minutes of layout and 26 minutes of sign-off for the base, 2
-hours of layout and 75 minutes of sign-off for the final revision. A stage
+clean clone of route-10 it took 3 hours 19 minutes on a 15-core machine:
+1 hour 33 minutes of layout and 29 minutes of sign-off for the base, 1
+hour 40 minutes of layout and 93 minutes of sign-off for the final
+revision. A stage
 reruns only when the content of its inputs changes, so the thread count
 must stay the same from start to end.
 
