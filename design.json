@@ -68,10 +68,11 @@
   }
  ],
  "bench": {
-  "top": "nipissing_rpt_tb",
+  "top": "nipissing_rpt_bench",
   "files": [
    "tb/rpt_tb_pkg.sv",
-   "tb/nipissing_rpt_tb.sv"
+   "tb/nipissing_rpt_tb.sv",
+   "tb/rpt_settings_idle_check.sv"
   ],
   "inc": [],
   "data": [],

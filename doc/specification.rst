@@ -430,7 +430,11 @@ A ring write during a transfer updates the register at once and is sent by
 the next transfer, so the last write always arrives.
 
 The ring starts a transfer after every settings write and whenever rx, tx or
-the ring itself has just left reset. After a ring reset the settings return to
+the ring itself has just left reset, and at no other time. With no transfer
+in flight, the request therefore stays low through a reset of rx or tx, and
+that domain takes its settings from the transfer that the ring starts once
+its synchronizer has seen the release. The ring loads the held bus and
+raises the request at two later ``ring_clk`` edges. After a ring reset the settings return to
 their reset values and are sent to rx and tx. rx and tx see a request level,
 not an edge, so the settings in use never depend on how many writes came
 before a reset.
