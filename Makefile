@@ -309,8 +309,9 @@ antenna-strict:
 	python3 scripts/antenna_report.py $(OUT)/antenna/strict.lyrdb
 
 # SIGN-OFF
+SIGNOFF_JOBS ?= $(NUM_THREADS)
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 signoff-early: $(OUT)/7_scan.odb
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $< --out $(SIGNOFF_OUT)/early
@@ -344,7 +345,19 @@ base-signoff: final views
 	done; \
 	exit $$status
 
-ci: signoff-ci final-signoff-ci unit final-unit xcheck xcheck-bad flow check-constraints check-constraints-bad signoff-early check-floorplan check-floorplan-bad
+# CONTINUOUS INTEGRATION
+# The checks run side by side with a fixed split of the 15 cores: the base's
+# sign-off checks (mostly mutant runs) take 8, the flow 4, and the final
+# revision's lock, design and bench checks 2; the benches and the four-state
+# check take one each. The final revision's coverage and mutants run in its
+# whole sign-off run (make signoff).
+CI_CHECKS := signoff-ci final-signoff-ci unit final-unit xcheck xcheck-bad flow check-constraints check-constraints-bad \
+  signoff-early check-floorplan check-floorplan-bad
+.PHONY: ci-checks
+ci:
+	$(MAKE) --no-print-directory -j 6 ci-checks NUM_THREADS=4 SIGNOFF_JOBS=8 FINAL_CI_JOBS=2
+
+ci-checks: $(CI_CHECKS)
 
 clean:
 	rm -rf $(OUT)
@@ -452,6 +465,21 @@ scan-shift-bad:
 	  && grep -q "^SCAN FAIL: chain 6 (" $(SCAN_OUT)/bad/run.log \
 	  || { echo "scan-shift-bad: the short chain 6 was not reported"; exit 1; }
 	@echo "scan-shift-bad: the short chain 6 was reported"
+
+# SHORT RESET PULSES
+# A listed miss, not part of CI: a tx_rst_n pulse shorter than a ring_clk
+# period can pass the ring's synchronizer unseen, so no settings transfer
+# starts while tx's own copy was reset. The target fails until that is fixed.
+SHORT_OUT := $(BUILD)/short_reset
+.PHONY: short-reset
+short-reset:
+	@mkdir -p $(SHORT_OUT)
+	verilator $(VERILATOR_FLAGS) --top-module short_reset_tb -Mdir $(SHORT_OUT)/obj -o sim \
+	  $(UNIT_MODELS) $(RTL_FILES) tests/cases/short_reset_tb.sv > $(SHORT_OUT)/compile.log 2>&1 \
+	  || { tail -n 20 $(SHORT_OUT)/compile.log; exit 1; }
+	$(SHORT_OUT)/obj/sim > $(SHORT_OUT)/run.log
+	@grep "^pulse\|^SHORT" $(SHORT_OUT)/run.log
+	@grep -q "^SHORT RESET PASS" $(SHORT_OUT)/run.log
 
 # FINAL REVISION
 include eco/final.mk

@@ -29,8 +29,12 @@ final-unit: final-src
 	  UNIT_BENCHES="$(sort $(wildcard $(FINAL_SRC)/tests/unit/*/*_tb.sv))" \
 	  UNIT_VERILATOR="$(UNIT_VERILATOR) rpt_frame_signature_tb"
 
+# CI keeps the checks that catch a patch that no longer applies or breaks the
+# bench. Coverage and mutants of the final revision take about 40 minutes of
+# Verilator builds, and run in its whole sign-off run instead.
+FINAL_CI_JOBS ?= $(NUM_THREADS)
 final-signoff-ci: final-src
-	signoff run signoff/$(DESIGN)_final.toml -j $(NUM_THREADS) -D build_dir=$(BUILD) --only lock,design,bench,mutants,coverage \
+	signoff run signoff/$(DESIGN)_final.toml -j $(FINAL_CI_JOBS) -D build_dir=$(BUILD) --only lock,design,bench \
 	  --out $(SIGNOFF_OUT)/final-ci
 
 # LAYOUT
