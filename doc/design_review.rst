@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding is a case that fails under the plan as it stood, and the plan was
 changed as listed. DR-1 to DR-12 come from the review of the plan, SR-1 to
-SR-6 from a second review of the specification, and NF-1 to NF-7 were found
+SR-6 from a second review of the specification, and NF-1 to NF-9 were found
 later by the benches, by reasoning, by the first sign-off run and by the
 review of the final revision. FR-1 to FR-6 come from that review of the final
 revision's drop (the frame signature), which worked its cases through the
@@ -97,7 +97,7 @@ hold for the stages before the fix stage.
      - serious
      - Outer rows flush with the core edges, pairs back to back, channels (H - 1318.6 um)/3 wide. Channel routing is tried at the narrowest outline before the outline is frozen.
      - floorplan check in CI, global route trial at the narrowest outline
-     - run dr11-01: the narrowest outline at ``MERGE_DEPTH`` = 8 is 416 rows (1572.48 um, 84.3 um channels). Run route-01 (424 rows, 94.42 um channels) routes with no overflow once the channels hold only their SRAM pin cells (place-03). The frozen outline's 88.33 um channels route with no overflow and no detailed-route violation in both revisions (route-06, final-03)
+     - run dr11-01: the narrowest outline at ``MERGE_DEPTH`` = 8 is 416 rows (1572.48 um, 84.3 um channels). Run route-01 (424 rows, 94.42 um channels) routes with no overflow once the channels hold only their SRAM pin cells (place-03). The frozen outline's 88.33 um channels route with no overflow and no detailed-route violation in both revisions (route-10, final-06)
    * - DR-12
      - The frame signature is rx logic, so the final revision's 8% lands in the west region, which rises from 55% to 62% while the block reads 53%.
      - minor
@@ -169,7 +169,7 @@ hold for the stages before the fix stage.
      - serious
      - Pairs stand 2.0 um apart in the frozen outline.
      - DRC in the whole sign-off run
-     - pass (signoff-02 and signoff-04: no NW.b1 marker)
+     - pass (signoff-12 and signoff-13: DRC clean, so no NW.b1 marker)
    * - NF-6
      - A ring read of ``RX_STATUS`` or ``RX_DROPS`` (and of 0x21 to 0x24 in the final revision) during an rx reset, or in the first cycle after it, returns the last capture when that capture's toggle was 0 and zero when it was 1, since the reset returns rx's toggle to 0 and the ring copies only on a change.
      - moderate
@@ -182,6 +182,18 @@ hold for the stages before the fix stage.
      - ``stat_hold`` has no reset, as ``cfg_hold`` has none for the same reason, so a reset never changes it under a copy.
      - reasoning; not testable in RTL simulation
      - fixed in the RTL
+   * - NF-8
+     - The ring repeats the settings transfer without end while tx is up (``~tx_alive_last`` stuck at 1). Equal settings arrive again, so no port shows the repeat, and the mutant survived every run.
+     - minor
+     - The specification states that a transfer starts only after a write or a release, so with no transfer in flight tx cannot have its settings before the ring has seen its release. The bench top ``nipissing_rpt_bench`` adds a check of that at the ports (``tb/rpt_settings_idle_check.sv``): after a tx reset that begins with no transfer in flight, the first ``ds`` word comes at least three ``ring_clk`` and three ``tx_clk`` periods after the release.
+     - test=reset_tx and test=line_length (nine tx resets judged, first word 282 to 318 ns after the release against a bound of 146 ns); the mutant's first word comes 126 ns after it
+     - pass; the mutant fails test=reset_tx and test=line_length
+   * - NF-9
+     - A ``tx_rst_n`` pulse shorter than a ``ring_clk`` period clears tx's settings, but the ring's two-stage synchronizer can miss the release of tx's reset synchronizer, which is low for only one or two ``tx_clk`` cycles. No transfer starts, and tx stays without settings until the next write or reset, although ``interface.rst`` allows a reset of any length.
+     - serious
+     - None yet. The ring would have to see a level that tx holds until it has its settings, which is an RTL change to both revisions.
+     - ``make short-reset`` (``tests/cases/short_reset_tb.sv``: 0.5 ns pulses at 16 phases of ``ring_clk``, 9 of which leave tx without settings); rx is expected to behave alike and was not tried
+     - open, listed miss
    * - FR-1
      - A fault in the frame signature or its wiring passes every run of CI and of the whole sign-off: the top-level bench never writes ``FS_CTRL``, 31 of the 32 uncovered branches of the final revision are in the new unit, a mutant of its lane rotation survives, and its unit bench builds in Verilator only.
      - serious
@@ -198,8 +210,8 @@ hold for the stages before the fix stage.
      - The drop was planned as about 8% more logic (32,500 cells). Synthesis gives 34,238 logic cells against 30,344 (+12.8%): the unit alone is 3,134 cells, 1,655 of them XOR or XNOR and 363 flip-flops, and the wider status crossing adds about 700. Utilization of the frozen outline rises above the planned 53%.
      - moderate
      - Recorded and carried into the layout. Savings that were found (a status crossing raised only at a comparison, the shared-word lane in the unused position of the update vector) are not taken, so that the reviewed unit stays as it is.
-     - first synthesis of the final revision; final-03: 35,320 logic cells at placement against the base's 31,364 (+12.6%), and 54.5% of the rows routed (``scripts/region_report.tcl``), with no overflow and no detailed-route violation
-     - closed by final-03: 54.5% against the planned 53%, routed clean
+     - first synthesis of the final revision; final-06: 35,320 logic cells at placement against the base's 31,364 in route-10 (+12.6%), and 54.6% of the rows routed (``scripts/region_report.tcl``), with no overflow and no detailed-route violation
+     - closed by final-06: 54.6% against the planned 53%, routed clean, DRC clean in signoff-13
    * - FR-4
      - ``doc/interface.rst`` gave 0x22 as one field, and the shared-word case said a packet "ends in lane 0" where its last payload lane is lane 0 and its CRC lane lane 1.
      - minor

@@ -14,9 +14,9 @@ macro placement and power grid (``make final-compare-frozen``):
 - The base revision, which first samples ship.
 - The final revision, which adds the frame signature (frozen-frame
   detection, registers 0x20 to 0x24). It has no new pins. Its logic is
-  34,238 cells against the base's 30,344 at first synthesis, all of the
-  difference in the rx (west) region, the ring's read map and the status
-  crossing. With both channels disabled, as after every reset, it behaves
+  34,672 cells against the base's 30,716 at synthesis in the released runs
+  (signoff-13 and signoff-12), all of the difference in the rx (west)
+  region, the ring's read map and the status crossing. With both channels disabled, as after every reset, it behaves
   as the base at every port, and 0x21 to 0x2F read zero.
 
 Clocks and resets

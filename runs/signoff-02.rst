@@ -3,8 +3,8 @@ signoff-02: the whole sign-off run of the base revision at the frozen outline
 
 Run: ``signoff run signoff/nipissing_rpt.toml -j 6 --record`` on route-04's
 layout (fill and GDS at 24fa689), with the project's own checks after it, in
-the clone that built the layout. The clone has no ``../shared``, so the lock
-check was not applicable there; it runs in CI and passes. Started 07:15,
+the clone that built the layout. The clone has no locked copy beside it, so
+the lock check was not applicable there; it runs in CI and passes. Started 07:15,
 functional checks and timing done by 07:43, DRC last.
 
 Verdict and items

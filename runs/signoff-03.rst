@@ -4,8 +4,8 @@ signoff-03: the whole sign-off run of the base revision on route-05's layout
 Run: ``signoff run signoff/nipissing_rpt.toml -j 4`` in a clone at 940504d
 holding a copy of route-05's build folder (layout, GDS and views at
 df2f1dc), while the next layout runs went on in the main build folder. The
-clone has no ``../shared``, so the lock check was not applicable there. It
-took about 50 minutes on a machine shared with two 6-thread layout runs.
+clone has no locked copy beside it, so the lock check was not applicable
+there. It took about 50 minutes on a machine shared with two 6-thread layout runs.
 
 Verdict and items
 -----------------
