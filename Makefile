@@ -33,7 +33,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route eco fix fill final layout checks \
         check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-final check-final-bad clock-report signoff \
-        clock-report-bad signoff-early signoff-ci ci clean views power-sources compare-frozen compare-frozen-bad unit FORCE
+        clock-report-bad signoff-early signoff-ci ci clean views power-sources power-report power-report-bad compare-frozen \
+        compare-frozen-bad unit FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -283,6 +284,38 @@ clock-report-bad:
 	@grep -q "CLOCK FAIL" $(OUT)/logs/clock_bad.log && grep -q "skew .* over 0.010 ns" $(OUT)/logs/clock_bad.log \
 	  || { echo "clock-report-bad: no skew failure in the report"; exit 1; }
 	@echo "clock-report-bad: the 0.01 ns skew limit was rejected"
+
+# POWER BREAKDOWN
+# Power by class, clock tree, unit, clock gate and buffer origin, on the
+# workload activity of a whole sign-off run. The routed layout is read with
+# that run's extracted parasitics; a database of an earlier stage, or one
+# named without POWER_SPEF, gets the placement estimate. The database is
+# taken as it is and not rebuilt.
+POWER_DB ?= $(OUT)/final.odb
+POWER_RUN ?= $(SIGNOFF_OUT)/full
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_SPEF ?= $(if $(filter $(OUT)/final.odb,$(POWER_DB)),$(POWER_RUN)/parasitics/typ_1p20V_25C.spef)
+POWER_LOG = power_$(basename $(notdir $(POWER_DB)))
+power-report:
+	@test -f $(POWER_DB) || { echo "power-report: no $(POWER_DB)"; exit 1; }
+	@mkdir -p $(OUT)/logs
+	POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) \
+	  $(call openroad,$(POWER_LOG),scripts/power_report.tcl)
+	@grep -h "^POWER" $(OUT)/logs/$(POWER_LOG).log
+
+# The report must stop on a workload that annotates no pin.
+power-report-bad:
+	@test -f $(POWER_DB) || { echo "power-report-bad: no $(POWER_DB)"; exit 1; }
+	@mkdir -p $(OUT)/logs $(OUT)/power
+	@: > $(OUT)/power/no_activity.tcl
+	@if POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(OUT)/power/no_activity.tcl POWER_SPEF= $(OPENROAD) -no_init -no_splash \
+	    -exit -threads $(NUM_THREADS) -log $(OUT)/logs/power_bad.log scripts/power_report.tcl >/dev/null 2>&1; then \
+	  echo "power-report-bad: a workload without activity passed"; exit 1; \
+	fi
+	@grep "^POWER FAIL" $(OUT)/logs/power_bad.log
+	@grep -q "^POWER FAIL: annotated activity on 0.0%" $(OUT)/logs/power_bad.log \
+	  || { echo "power-report-bad: no annotation failure in the report"; exit 1; }
+	@echo "power-report-bad: the workload without activity was rejected"
 
 checks: check-constraints check-constraints-bad check-floorplan check-floorplan-bad
 
