@@ -13,7 +13,9 @@ names the testbench run or flow run that covers it. Bench statuses are those
 of commit e8e04de, where the twelve bench runs and the unit benches pass, and
 which signoff-01 ran again; signoff-14 and signoff-15 ran the twelve bench
 runs again at d3f6e5f, on each revision's RTL, and all passed (17 of 17
-bench items in each). Layout statuses are those of the runs in
+bench items in each). signoff-16 and signoff-17 ran them once more at
+805c8fc, under the bench top ``nipissing_rpt_bench`` with the settings check
+of NF-8, in whole sign-off runs of both revisions. Layout statuses are those of the runs in
 ``runs/``: route-10 and its whole sign-off run signoff-12 for the base
 revision, final-06 and signoff-13 for the final revision, both built and
 signed off by ``make signoff`` in a clean clone at 733ffc2. route-10 is
@@ -42,8 +44,8 @@ hold for the stages before the fix stage.
      - With ``lv_ready`` registered, the output register cannot load word 1 at the edge that takes word 0. The port runs at half rate and a 361-word line overflows the local FIFO. ``bco`` fails alike.
      - serious
      - ``lv_ready`` and ``bco_ready`` drive their output stage's load enable directly (budgets 4.1 and 4.9 ns). All other inputs stay registered.
-     - test=workload (one word a cycle on both ports), test=backpressure, timing reports on both ready paths
-     - pass in the bench; ready-path timing at sign-off not run
+     - test=workload (one word a cycle on both ports), test=backpressure, paths from both ready ports in the sign-off run's timing at slow and fast
+     - pass in the bench and at sign-off: signoff-16 (route-11, the same layout as route-10 and signoff-12) gives ``lv_ready`` +0.507 ns of setup slack at slow against its 4.3 ns budget and ``bco_ready`` +1.046 ns against 3.5 ns, hold +0.312 and +0.356 ns at fast; signoff-17 (final-07, as final-06 and signoff-13) +0.131 and +1.433 ns, hold +0.211 and +0.183 ns
    * - DR-3
      - A five-lane control packet committed just before a line takes the stream's whole slot. The line waits a line period, and the next line finds 151 free rows of the 361 it needs.
      - serious

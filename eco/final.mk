@@ -30,8 +30,8 @@ final-unit: final-src
 	  UNIT_VERILATOR="$(UNIT_VERILATOR) rpt_frame_signature_tb"
 
 # CI keeps the checks that catch a patch that no longer applies or breaks the
-# bench. Coverage and mutants of the final revision take about 40 minutes of
-# Verilator builds, and run in its whole sign-off run instead.
+# bench. Coverage and mutants of the final revision, the longest Verilator
+# builds of CI before, run in its whole sign-off run instead.
 FINAL_CI_JOBS ?= $(NUM_THREADS)
 final-signoff-ci: final-src
 	signoff run signoff/$(DESIGN)_final.toml -j $(FINAL_CI_JOBS) -D build_dir=$(BUILD) --only lock,design,bench \

@@ -497,3 +497,43 @@ records.
      - 
      - 
      - signoff-10.rst
+   * - route-11
+     - 733ffc2's stages, main checkout at 805c8fc
+     - base to GDS again on a new machine; figures equal to route-10
+     - +0.029
+     - 0
+     - +0.041
+     - 0
+     - 0 (router)
+     - 930,277
+     - signoff-16.rst
+   * - final-07
+     - 733ffc2's stages, main checkout at 805c8fc
+     - final revision to GDS again; figures equal to final-06
+     - +0.084
+     - 0
+     - +0.025
+     - 0
+     - 0 (router)
+     - 1,017,953
+     - signoff-16.rst
+   * - signoff-16
+     - 805c8fc, on route-11
+     - whole sign-off of the base with the bench top and its settings check; SIGNOFF PASS, 30 passed; mutants 30 of 30, 20 of 20
+     - +0.029
+     - 0
+     - +0.041
+     - 
+     - 0
+     - 930,277
+     - signoff-16.rst
+   * - signoff-17
+     - 805c8fc, on final-07
+     - whole sign-off of the final revision; SIGNOFF PASS, 31 passed; mutants 30 of 30, 20 of 20
+     - +0.084
+     - 0
+     - +0.025
+     - 
+     - 0
+     - 1,017,953
+     - signoff-16.rst
