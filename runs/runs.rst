@@ -537,3 +537,33 @@ records.
      - 0
      - 1,017,953
      - signoff-16.rst
+   * - a1 base
+     - 7baf29c, 79ace40 and 0b14fdb
+     - shared ties and clock leaves on sg13g2_buf_4; tree stage 54.1 mW against 64.0; clean global route; the ECO's incremental global route stopped on congestion (GRT-0232)
+     - +0.292 (global route)
+     - 0
+     - -0.029
+     - 0
+     - 
+     - 845,601 (global route)
+     - power-01.rst
+   * - a1 final
+     - the same
+     - the same on the final revision; clean global route and ECO; the first fix round exited with status 1
+     - +0.140 (ECO, extracted)
+     - 0
+     - -0.012
+     - 0
+     - 
+     - 931,280 (global route)
+     - power-01.rst
+   * - ci-01
+     - b20482f
+     - CI targets one at a time and the whole .ci/run from clean clones with an empty HOME: 879 s, exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-01.rst

@@ -20,7 +20,8 @@ at 733ffc2) and judged by whole `signoff run`s in both modes at every
 corner. **Both revisions have `SIGNOFF PASS`:** signoff-12 for
 `nipissing_rpt` and signoff-13 for `nipissing_rpt_final`, whose outline,
 pins, macro placement and power grid are identical to the base's. The
-project's own checks pass on both layouts. Release 1.0 is declared below.
+project's own checks pass on both layouts. Releases 1.0 and 1.0.1 are
+declared below.
 
 ## Targets and results
 
@@ -31,7 +32,11 @@ figure, those of signoff-10 and signoff-11, the same commit's runs in the
 main checkout, where the lock check passed for both revisions; in the clean
 clone it had no locked copy to compare with and was not applicable.
 Own-check figures are from the project's scripts in the same `make
-signoff`. `runs/signoff.csv` holds the recorded figures of both.
+signoff`. `runs/signoff.csv` holds the recorded figures of both. The same
+layouts, built again on a new machine (route-11, final-07), passed whole
+sign-off runs beside the locked limits with the bench of 17ab76d
+(signoff-16, signoff-17), whose record check found every main figure
+unchanged.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
@@ -51,8 +56,8 @@ signoff`. `runs/signoff.csv` holds the recorded figures of both.
 | power | | 63.9 mW at typical, bench workload | 65.6 mW at typical, bench workload | signoff-12, signoff-13 |
 | utilization | 49% (final: near 53%) | 49.9% of the rows | 54.6% of the rows | `scripts/region_report.tcl` and own `check-final` on route-10, final-06 |
 | outline | 1.5 : 1 rectangle, locked die area and aspect | die 2404.32 x 1602.72 um = 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base (`make final-compare-frozen`) | signoff-12, signoff-13, own comparison in `make signoff` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | 99.84% of lines, 98.42% of branches | signoff-12, signoff-13, again in signoff-14, signoff-15 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (signoff-12 before d3f6e5f: 29 of 30, 19 of 20) | 30 of 30, 20 of 20 (signoff-13: 30 of 30, 19 of 20) | signoff-14, signoff-15 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | 99.84% of lines, 98.42% of branches | signoff-12, signoff-13, again in signoff-16, signoff-17 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (signoff-14 before 17ab76d: 29 of 30) | 30 of 30, 20 of 20 | signoff-16, signoff-17 |
 | scan shift | every chain shifts | 8 chains, 7,312 flops, pass | 8 chains, 7,883 flops, pass | own scan shift on each final netlist |
 | four-state reset check | no control output unknown after reset | pass | pass | own xcheck |
 
@@ -85,13 +90,14 @@ top of this RTL; the base's sources stay as they are.
   +0.173 ns before the SRAM input diodes; the path is a chain of
   `sg13g2_buf_1` fanout buffers in the tx gather and was not repaired
   further.
-- Mutant survivor of the base (signoff-14): `~tx_alive_last` stuck at 1. Settings
-  transfers then repeat with the same values, which the specification lets
-  no port show (a ring write may reach rx up to 32 `ring_clk` cycles after
-  its last byte). The other survivor of signoff-12 and signoff-13, the reset
-  handshake's settle count starting at 1, is caught since d3f6e5f by
-  test=reset_tx, which checks the `rx_clk` edge at which rx reopens after a
-  tx reset (signoff-14, signoff-15).
+- A `tx_rst_n` pulse shorter than a `ring_clk` period can leave tx without
+  settings (NF-9): tx's own settings are cleared, but the ring's
+  synchronizer can miss the one or two `tx_clk` cycles for which tx's
+  reset synchronizer is low, so no transfer starts. `make short-reset`
+  gives 0.5 ns pulses at 16 phases of `ring_clk`, and 9 of them leave tx
+  without settings until the next write or reset. It is a listed miss,
+  not part of CI, and needs an RTL change to both revisions; rx is
+  expected to behave alike and was not tried.
 - NF-3 (only two outstanding video packets per buffer are timed for line
   length) stays a listed limit.
 - Sign-off's own notes on what it leaves out: equivalence with `scan_en` at
@@ -101,15 +107,24 @@ top of this RTL; the base's sources stay as they are.
   check in DRC, some `LEF58_ENCLOSURE` rules skipped by the router's checker,
   no glitch power.
 - The lock check cannot compare in a clean clone (no locked copy beside
-  it); it passed for both revisions in signoff-10 and signoff-11 at the
-  same commit.
+  it); it passed for both revisions in signoff-16 and signoff-17 and on its
+  own at b20482f in the main checkout.
 - The hand-off LEF gives each pin's gate and diffusion area but not the
   metal inside the block (`ANTENNAPARTIALMETALAREA`). The figure at hand,
   the whole net's metal, would overstate it: input port nets such as
   `bci_data[0]` run about 1,600 um on Metal3 along the south edge to their
   buffer, partly on Metal5 jumpers.
-- `make ci` takes 85 to 125 minutes on a shared machine, most of it the
-  final revision's Verilator builds inside `signoff run`.
+- Power and area recovery (release 1.1) is not done. `make power-report`
+  gives the breakdown of route-11 (runs/power-01.rst): 25.2 of the 63.9 mW
+  is the clock tree, 24.5 mW of it in 2,096 `sg13g2_buf_16`, and 8,013 ties
+  hold 6.3% of the cell area. Attempt a1 (ties shared among up to eight
+  neighbours, clock leaves on `sg13g2_buf_4`, setup margin 0.15 ns) gave
+  54.1 mW at the tree stage and about 8% less cell area at global route on
+  both revisions, but neither reached GDS: the base's ECO stopped on
+  routing congestion and the final revision's fix stage exited with an
+  error. main carries release 1.0.1's flow; the attempt is in 7baf29c,
+  79ace40 and 0b14fdb, and its goals (57.5 and 59.0 mW, 884,000 and
+  967,000 um2, +0.10 ns) are not in the sign-off configurations.
 
 ## Release
 
@@ -127,6 +142,20 @@ the documents. The open items above stand with the release. The released
 design stays buildable: `make signoff` rebuilds both revisions from the
 committed files.
 
+**Release 1.0.1: commit b20482f, the design and flow of 733ffc2 with the
+bench of 17ab76d.** The bench top `nipissing_rpt_bench` adds the settings
+check that kills mutant 18, and CI keeps the final revision's lock, design
+and bench checks only. The layouts of 733ffc2, built again (route-11,
+final-07), passed whole sign-off runs at 805c8fc beside the locked limits:
+`SIGNOFF PASS nipissing_rpt` (signoff-16, 30 passed) and `SIGNOFF PASS
+nipissing_rpt_final` (signoff-17, 31 passed), with every recorded figure
+unchanged. The commits between 805c8fc and b20482f add the power report,
+records and documents, and an attempt at power recovery that b20482f takes
+off again. b20482f changes no RTL, constraint or flow script of 733ffc2;
+design.json differs in its bench entries only, and synthesis, which reads
+it, gives the same netlist again. The commits
+after b20482f change only the records and the documents.
+
 ## Tools
 
 The project needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Icarus
@@ -137,17 +166,18 @@ which is the project's sign-off. Only `SIGNOFF PASS` from
 
 ## Use
 
-The test command is `make -j 3 ci`, which `.ci/run` calls. It runs the
-sign-off lock, design, bench, coverage and mutant checks of both revisions,
-the unit benches of both, the four-state reset check in Icarus, the base's
-flow through placement and scan stitching, the constraint and floorplan
-checks (each with a case that must fail), and `signoff run --early` on the
-placed database. Most of its time is the final revision's bench, coverage
-and mutant builds in Verilator (about 20 minutes of C++ compilation each on
-a loaded machine). On a clean clone of 51ef399 with an empty HOME,
-`make -j 3 ci` took 102 minutes on a machine shared with layout and
-sign-off runs, 90 minutes on 465b6d6 and 88 on ba4d0bf beside sign-off runs, 85 on 081dbd7 (on 97ff07e,
-one check at a time, 125 minutes). Every run exited 0.
+The test command is `make ci`, which `.ci/run` calls. It runs, six at a
+time with a fixed thread split, the base's sign-off lock, design, bench,
+coverage and mutant checks, the final revision's lock, design and bench
+checks, the unit benches of both, the four-state reset check in Icarus,
+the base's flow through placement and scan stitching, the constraint and
+floorplan checks (each with a case that must fail), and `signoff run
+--early` on the placed database. The final revision's coverage and mutants
+moved to `make signoff`, whose whole sign-off run covers them, because
+their Verilator builds made CI take 85 to 125 minutes. On a clean clone of
+b20482f with an empty HOME on an idle 15-core machine, `.ci/run` took 14.7
+minutes and exited 0; its critical path is the final revision's bench
+build, one large C++ unit compiled by a single process (runs/ci-01.rst).
 
 The layouts and sign-off runs recorded here used `NUM_THREADS=6`:
 `make signoff NUM_THREADS=6 SIGNOFF_FLAGS=--record` builds both revisions
@@ -179,6 +209,8 @@ must stay the same from start to end.
 | `make check-final` | the floorplan targets and the 49% utilization on the routed layout (reported only for the final revision) |
 | `make antenna-strict`, `make final-antenna-strict` | the kit's antenna deck made stricter (a diode counts only where the layers so far join it), run on the final GDS and summarized by gate; a report, not part of sign-off |
 | `make power-sources` | the IR feed points in `signoff/nipissing_rpt.power.toml` (generated) |
+| `make power-report` | power by class, clock tree, unit, clock gate and buffer origin on the workload activity of a sign-off run (`POWER_DB`, `POWER_RUN`; `make power-report-bad` must reject a workload without activity) |
+| `make short-reset` | short `tx_rst_n` pulses at 16 phases of `ring_clk`; a listed miss (NF-9) that fails until the RTL is changed, not part of CI |
 | `make synth MERGE_DEPTH=8` | another merge-queue depth (8 to 32, 16 by default) |
 
 Each own check has a `-bad` target that must see it fail. A stage reruns when
