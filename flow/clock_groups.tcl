@@ -482,3 +482,71 @@ proc move_leaf_drivers {limit} {
   }
   puts "clock leaf drivers moved to their flops: $moved"
 }
+
+# LEAF SIZES
+# The tree builder drives every level with its root buffer, so the leaves
+# that carry a few flops each were the largest buffer and most of the clock
+# power (route-10: 2,118 sg13g2_buf_16, 24.6 of 63.9 mW). A leaf whose loads
+# are flops alone, no gates and no buffers, takes the small cell. Where that
+# makes one of its flops later than the clock's latest flop before, it takes
+# the medium cell, and failing that its own again, so that neither insertion
+# nor skew grows.
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF" && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+proc size_leaf_drivers {small medium gate_cell} {
+  foreach clock [all_clocks] {
+    dict set limits [get_name $clock] [latest_arrival [all_registers -clock_pins -clock $clock]]
+  }
+
+  set leaves {}
+  foreach driver [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set net [[$driver findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [load_list $net [list is_not_load $driver]]
+    if {[llength $loads] == 0} continue
+    set leaf 1
+    set pins {}
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} continue
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] getName] eq $gate_cell} { set leaf 0 }
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {!$leaf || [llength $pins] == 0} continue
+    set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+    lappend leaves [list $driver [$driver getMaster] $pins [dict get $limits $clock]]
+  }
+
+  set counts {}
+  foreach cell [list $small $medium] {
+    set master [[ord::get_db] findMaster $cell]
+    set late {}
+    foreach leaf $leaves {
+      [lindex $leaf 0] swapMaster $master
+    }
+    estimate_parasitics -placement
+    foreach leaf $leaves {
+      lassign $leaf driver original pins limit
+      if {[latest_arrival $pins] > $limit} {
+        lappend late $leaf
+      } else {
+        dict incr counts $cell
+      }
+    }
+    set leaves $late
+  }
+  foreach leaf $leaves {
+    [lindex $leaf 0] swapMaster [lindex $leaf 1]
+  }
+  estimate_parasitics -placement
+  puts "clock leaf drivers resized: $counts, kept: [llength $leaves]"
+}

@@ -104,7 +104,10 @@ set max_route_layer Metal5
 
 # Placed cells before the clock tree and repair, which add about a fifth.
 set utilization_range {35 55}
-set routed_utilization_range {48 50}   ;# the outline is sized for 49% once routed
+# The outline was sized at freeze for 49% once routed. Shared ties and
+# smaller clock leaves take about 8% of the cell area off in the same
+# outline, so the routed figure may fall below it.
+set routed_utilization_range {44 50}
 
 # CLOCK TREE
 # Leaves are clustered by eight, the kit's fanout limit, which binds clock
@@ -114,6 +117,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_buffer_distance 400.0
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_buffers {sg13g2_buf_4 sg13g2_buf_8}   ;# small and medium leaf cell
 # Clock wires are estimated with Metal4's resistance and capacitance. On
 # route-01's layout, setRC.tcl's clock values put the rx flops 0.23 ns late
 # against extraction, with errors spread over 0.19 ns; Metal4's put them
@@ -143,7 +147,9 @@ set cts_region_span 1000.0
 set cts_leaf_distance 100.0     ;# leaf buffer from the centroid of its flops
 
 # TIMING REPAIR
-set setup_margin 0.05
+# The setup margin is kept through the ECO, since sign-off reads 0.02 to
+# 0.05 ns less than the fix stage after the last route (route-10: +0.029 ns).
+set setup_margin 0.15
 set hold_margin 0.05
 
 # GLOBAL ROUTE

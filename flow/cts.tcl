@@ -34,6 +34,7 @@ split_clock_fanout $cts_buffers $cts_cluster_size
 move_leaf_drivers $cts_leaf_distance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+size_leaf_drivers {*}$cts_leaf_buffers $cts_gate_cell
 detailed_placement
 
 # SRAM BRANCHES

@@ -39,7 +39,7 @@ set fix_slew_margin 10
 set fix_cap_margin 10
 # The repair estimates the nets that it changes without their wires: in
 # route-06 a pin swap read +0.040 ns and gave -0.027 ns once routed.
-set fix_setup_margin 0.05
+set fix_setup_margin 0.15
 set fix_hold_margin 0.02
 
 report_tns -digits 3

@@ -235,6 +235,134 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells moved out of the channels: [dict get $moved west] west, [dict get $moved east] east"
+
+# SHARED TIES
+# The floorplan leaves one tie per tied pin, most of them on the RESET_B of
+# flops without reset. A tie now takes over the loads of nearby ties of its
+# kind, up to the kit's fanout limit of eight, and moves to their centroid.
+# Ties on ports or SRAM pins and the fixed ties beside the macros keep their
+# own nets.
+# Each load stays within 20 um of its tie. Eight loads then add at most about
+# 70 fF of wire and pins against the 0.3 pF limit, and even all that wire on
+# one RESET_B gate stays below half of Metal2's antenna ratio of 200.
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc tie_loads {block} {
+  set loads {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $name]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      dict incr loads $name [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  return $loads
+}
+
+set loads_before [tie_loads $block]
+set tie_reach [ord::microns_to_dbu 20.0]
+set tie_fanout 8
+set bin [expr {2 * $tie_reach}]
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+
+  # candidates and their load pins
+  set unassigned {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell || [$inst isFixed]} continue
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set points {}
+    set macro 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} continue
+      if {[[$load getMaster] isBlock]} { set macro 1 }
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+    if {!$macro && [llength $points]} { dict set unassigned $inst $points }
+  }
+  set candidates [dict size $unassigned]
+
+  # bins of twice the reach
+  set bins {}
+  set order {}
+  dict for {inst points} $unassigned {
+    lassign [centroid $points] x y
+    dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $inst
+    lappend order [list $inst $x $y]
+  }
+  set order [lsort -integer -index 2 [lsort -integer -index 1 $order]]
+
+  # greedy merge, nearest first
+  set histogram {}
+  foreach entry $order {
+    lassign $entry keeper x y
+    if {![dict exists $unassigned $keeper]} continue
+    set points [dict get $unassigned $keeper]
+    dict unset unassigned $keeper
+    set nearby {}
+    foreach i {-1 0 1} {
+      foreach j {-1 0 1} {
+        set key [list [expr {$x / $bin + $i}] [expr {$y / $bin + $j}]]
+        if {![dict exists $bins $key]} continue
+        foreach other [dict get $bins $key] {
+          if {![dict exists $unassigned $other]} continue
+          lassign [centroid [dict get $unassigned $other]] other_x other_y
+          lappend nearby [list $other [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+        }
+      }
+    }
+    set net [[$keeper findITerm $port] getNet]
+    foreach candidate [lsort -integer -index 1 $nearby] {
+      if {[llength $points] >= $tie_fanout} break
+      set other [lindex $candidate 0]
+      set trial [concat $points [dict get $unassigned $other]]
+      if {[llength $trial] > $tie_fanout} continue
+      lassign [centroid $trial] center_x center_y
+      set distances [lmap point $trial {expr {abs([lindex $point 0] - $center_x) + abs([lindex $point 1] - $center_y)}}]
+      if {[tcl::mathfunc::max {*}$distances] > $tie_reach} continue
+      set points $trial
+      dict unset unassigned $other
+      set old_net [[$other findITerm $port] getNet]
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm getInst] eq $other} continue
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $old_net
+    }
+    lassign [centroid $points] center_x center_y
+    set master [$keeper getMaster]
+    $keeper setLocation [expr {$center_x - [$master getWidth] / 2}] [expr {$center_y - [$master getHeight] / 2}]
+    dict incr histogram [llength $points]
+  }
+
+  set kept [tcl::mathop::+ 0 {*}[dict values $histogram]]
+  set shares [lmap loads [lsort -integer [dict keys $histogram]] {format "%d:%d" $loads [dict get $histogram $loads]}]
+  puts "shared $cell: $candidates ties become $kept, loads:ties $shares"
+}
+
+# tied pins per kind unchanged
+set loads_after [tie_loads $block]
+dict for {name loads} $loads_before {
+  if {[dict get $loads_after $name] != $loads} {
+    error "$name drives [dict get $loads_after $name] pins after sharing, $loads before"
+  }
+}
+puts "tied pins: $loads_after"
+
 detailed_placement -max_displacement [list [expr {int($macro_width + 60)}] 100]
 
 foreach blockage $blockages {

@@ -28,3 +28,18 @@ top = "nipissing_rpt_tb"
 files = ["$build_dir/final/src/tb/rpt_tb_pkg.sv", "$build_dir/final/src/tb/nipissing_rpt_tb.sv", "$build_dir/final/src/tb/rpt_domain_bind.sv"]
 plusargs = ["+test=reset_cross"]
 timescale = "1ns/1ps"
+
+# RECOVERY GOALS
+# Power and area of release 1.0 less 10% and 5%, on the same workload and
+# corner, and a setup margin at slow for the repeater and hold work ahead.
+[[goal]]
+figure = "power_mw"
+max = 59.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 967000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
