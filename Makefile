@@ -22,10 +22,12 @@ export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES FROZEN_DB PLACE_OVERFLOW
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-# Runs one OpenROAD script with its log under logs/, and shows the log's end on failure.
+# Runs one OpenROAD script with its log under logs/, and shows the log's end on
+# failure. A Tcl error reaches only the standard output, not the log (the a1
+# trial's fix stage exited 1 with no message), so that is kept beside the log.
 define openroad
-	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(OUT)/logs/$(1).log $(2) >/dev/null \
-	  || { tail -n 30 $(OUT)/logs/$(1).log; exit 1; }
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(OUT)/logs/$(1).log $(2) >$(OUT)/logs/$(1).out \
+	  || { tail -n 30 $(OUT)/logs/$(1).log; echo "--- $(OUT)/logs/$(1).out:"; tail -n 5 $(OUT)/logs/$(1).out; exit 1; }
 endef
 
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
@@ -80,10 +82,10 @@ $(OUT)/stamps/route: $(OUT)/9_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/eco: $(OUT)/10_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/clock_groups.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/eco.tcl flow/incremental_route.tcl flow/clock_groups.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/fix: $(OUT)/10_eco.odb FORCE
-	$(call stamp,$< flow/eco_fix.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/eco_fix.tcl flow/incremental_route.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/fill: $(OUT)/10_fix.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")

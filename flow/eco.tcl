@@ -13,6 +13,7 @@
 # whole route from the global routes, about as long as the route stage's.
 set corners {slow typ fast}
 source flow/setup.tcl
+source flow/incremental_route.tcl
 source $rc_script
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -153,7 +154,7 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: [dict size $touched] nets with new global routes"
-global_route -end_incremental -congestion_iterations $congestion_iterations
+end_incremental_route 1
 
 # DETAILED ROUTE OF EVERY SIGNAL NET
 set destroyed 0

@@ -23,6 +23,7 @@
 # resized cells move.
 set corners {slow typ fast}
 source flow/setup.tcl
+source flow/incremental_route.tcl
 source $rc_script
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -51,6 +52,19 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# INCREMENTAL GLOBAL ROUTE
+# Every edit below comes after the router's incremental start, so that each
+# net that an edit makes or changes is routed again. The direct fixes'
+# buffers came before it in the a1 trial (final revision, first round): two
+# of their new nets (fix1_direct_6 and _7) got no global route and so no
+# wire, and the unrouted-net check below stopped the stage.
+set_routing_layers -signal $min_route_layer-TopMetal1
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_global_routing_layer_adjustment TopMetal1 1.0
+global_route -start_incremental
 
 # SRAM CLOCK BRANCHES
 # The SRAM clock branches are tapped from the tree at the clock tree stage,
@@ -213,12 +227,6 @@ puts "direct fix: [dict size $drivers] slew or capacitance drivers, [dict size $
 # REPAIR
 # Only what misses its limit or comes near it: slew and capacitance with
 # 10% in hand, setup and hold with the margins above.
-set_routing_layers -signal $min_route_layer-TopMetal1
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_global_routing_layer_adjustment TopMetal1 1.0
-global_route -start_incremental
 repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
 repair_timing -setup -setup_margin $fix_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $fix_hold_margin
@@ -304,7 +312,7 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "fix: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_iterations $congestion_iterations
+end_incremental_route 0
 
 # DETAILED ROUTE OF THE TOUCHED NETS
 set_routing_layers -signal $min_route_layer-$max_route_layer
