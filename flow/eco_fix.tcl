@@ -137,6 +137,72 @@ foreach mouth [$block getInsts] {
     $earliest [expr {$latest - $earliest}] [[$mouth getMaster] getName]]
 }
 
+# CLOCK LEAVES
+# With the leaves of flops on sg13g2_buf_4 (79ace40), route-12's rx_clk came
+# out at slow with 0.713 ns of skew over its flops and SRAM pins, against the
+# 0.7 ns target (own clock report): the decoder's flops at 2.169 ns, a
+# writer stage's at 2.882 ns behind an sg13g2_buf_4 leaf. Here, on the
+# extracted wires, while a clock's skew exceeds leaf_skew, the leaf buffer
+# that drives its latest sink is sized up one step (sg13g2_buf_4 to _8 to
+# _16). A step is kept only if that sink comes earlier; the loop ends at a
+# sink whose driver is not such a leaf or cannot grow, or after leaf_steps.
+# Sinks and arrivals are the clock report's: every clock pin of a flop or an
+# SRAM that the clock reaches, latest rising arrival (the slow corner's).
+set leaf_skew [expr {$clock_skew_limit - 0.03}]
+set leaf_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_steps 40
+proc clock_sink_arrivals {name} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $name]] {
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $name] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    lappend sinks [list $arrival $pin]
+  }
+  if {[llength $sinks] == 0} { error "clock leaves: $name reaches no sink" }
+  return [lsort -real -index 0 $sinks]
+}
+proc sink_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sinks [clock_sink_arrivals $name]
+  set start_skew [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+  set steps 0
+  set skew $start_skew
+  while {$skew > $leaf_skew && $steps < $leaf_steps} {
+    lassign [lindex $sinks end] latest pin
+    set leaf [sink_driver $pin]
+    if {$leaf eq "NULL"} break
+    set cell [[$leaf getMaster] getName]
+    set index [lsearch -exact $leaf_cells $cell]
+    if {$index < 0 || $index == [llength $leaf_cells] - 1} {
+      puts [format "clock leaves: %s latest sink %s (%.3f ns) behind %s (%s), which does not grow" \
+        $name [get_full_name $pin] $latest [$leaf getName] $cell]
+      break
+    }
+    set bigger [lindex $leaf_cells [expr {$index + 1}]]
+    replace_cell [$leaf getName] $bigger
+    set now [get_property $pin arrival_max_rise]
+    if {$now >= $latest} {
+      replace_cell [$leaf getName] $cell
+      puts [format "clock leaves: %s %s to %s brought %s no earlier (%.3f ns), undone" \
+        $name [$leaf getName] $bigger [get_full_name $pin] $now]
+      break
+    }
+    incr steps
+    puts [format "clock leaves: %s %s %s -> %s, latest sink %.3f -> %.3f ns" $name [$leaf getName] $cell $bigger $latest $now]
+    set sinks [clock_sink_arrivals $name]
+    set skew [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+  }
+  puts [format "clock leaves: %-8s skew %.3f ns, now %.3f ns after %d steps (target %.3f ns)" $name $start_skew $skew $steps $leaf_skew]
+}
+
 # DIRECT FIXES
 # The repair below estimates every net that it changes without its wire
 # (EST-0027), so a resized driver or a new buffer reads far better than it
