@@ -50,6 +50,31 @@ Clocks and resets
 Measured clock insertion
 ------------------------
 
+Release 1.1 (route-13 with signoff-20, final-08 with signoff-19), earliest /
+mean / latest in ns over flops and SRAM pins, own clock report and sign-off
+means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - base 1.1
+     - final 1.1
+   * - ``rx_clk`` slow / typical / fast
+     - 2.165 / 2.332 / 2.855; 1.382 / 1.483 / 1.789; 0.938 / 1.003 / 1.209
+     - 2.113 / 2.329 / 2.755; 1.359 / 1.491 / 1.743; 0.939 / 1.021 / 1.214
+   * - ``tx_clk`` slow / typical / fast
+     - 1.815 / 2.083 / 2.418; 1.155 / 1.326 / 1.536; 0.783 / 0.902 / 1.041
+     - 1.794 / 1.973 / 2.316; 1.151 / 1.269 / 1.481; 0.790 / 0.868 / 1.009
+   * - ``ring_clk`` slow / typical / fast
+     - 1.608 / 1.625 / 1.796; 1.040 / 1.045 / 1.156; 0.712 / 0.717 / 0.794
+     - 1.678 / 1.684 / 2.068; 1.074 / 1.078 / 1.306; 0.727 / 0.734 / 0.894
+
+Power at typical on the bench's sustained workload is 54.2 mW (base) and
+56.3 mW (final) in release 1.1; static drop 0.186% (2.232 mV) and 0.276%
+(3.309 mV). The table below and the supply notes give release 1.0's figures.
+
+
 Routed and extracted, base revision from route-10 (signoff-12) and final
 revision from final-06 (signoff-13), both built by ``make signoff`` in a
 clean clone at 733ffc2. Earliest and latest are over every flop and SRAM

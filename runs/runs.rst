@@ -567,3 +567,43 @@ records.
      - 
      - 
      - ci-01.rst
+   * - route-12
+     - bde83c2
+     - base with a1's stages to the routed database; ECO with the full global route after three SRAM-edge units; GDS (runs/route-12.png); own clock report 0.713 ns rx skew at slow
+     - +0.217 (fix stage)
+     - 0
+     - +0.024
+     - 0
+     - 0 (signoff-18)
+     - 856,105 (signoff-18)
+     - power-02.rst
+   * - final-08
+     - bde83c2, 9201b68 (identical databases)
+     - final revision with a1's stages to the routed database; GDS (runs/final-08.png)
+     - +0.164 (signoff-19)
+     - 0
+     - +0.028 (signoff-19)
+     - 0
+     - 0 (signoff-19)
+     - 941,811 (signoff-19)
+     - power-02.rst
+   * - signoff-18, signoff-19
+     - bde83c2
+     - make signoff NUM_THREADS=6 SIGNOFF_FLAGS=--record: SIGNOFF PASS both with goals; base own clock report FAIL (0.713 ns)
+     - +0.217 / +0.164
+     - 0
+     - +0.035 / +0.028
+     - 0
+     - 0
+     - 856,105 / 941,811
+     - power-02.rst
+   * - route-13, signoff-20
+     - 9201b68
+     - base from the fix stage with clock-leaf sizing; SIGNOFF PASS with goals, every own check passes (rx skew 0.690 ns); release 1.1
+     - +0.152
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 856,270
+     - power-02.rst

@@ -20,8 +20,9 @@ at 733ffc2) and judged by whole `signoff run`s in both modes at every
 corner. **Both revisions have `SIGNOFF PASS`:** signoff-12 for
 `nipissing_rpt` and signoff-13 for `nipissing_rpt_final`, whose outline,
 pins, macro placement and power grid are identical to the base's. The
-project's own checks pass on both layouts. Releases 1.0 and 1.0.1 are
-declared below.
+project's own checks pass on both layouts. Releases 1.0, 1.0.1 and 1.1
+are declared below; release 1.1 (power and area recovery) has its own
+figures table.
 
 ## Targets and results
 
@@ -60,6 +61,36 @@ unchanged.
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (signoff-14 before 17ab76d: 29 of 30) | 30 of 30, 20 of 20 | signoff-16, signoff-17 |
 | scan shift | every chain shifts | 8 chains, 7,312 flops, pass | 8 chains, 7,883 flops, pass | own scan shift on each final netlist |
 | four-state reset check | no control output unknown after reset | pass | pass | own xcheck |
+
+### Release 1.1: power and area recovery
+
+The figures of release 1.1 are from signoff-20 (base, route-13, at 9201b68)
+and signoff-19 (final revision, final-08, at bde83c2, whose databases
+9201b68 rebuilds byte for byte), whole `signoff run`s beside the locked
+limits with the recovery goals in each revision's sign-off configuration
+(runs/power-02.rst). Every row of the table above not named here is
+unchanged in kind and passed again in these runs.
+
+| figure | goal | base 1.0 | base 1.1 | final 1.0 | final 1.1 | run |
+|---|---|---|---|---|---|---|
+| power at typical, bench workload | base at most 57.5 mW, final at most 59.0 mW | 63.9 mW | 54.2 mW (clock 15.6, sequential 22.5, combinational 11.5, SRAM 4.5) | 65.6 mW | 56.3 mW (clock 16.2, sequential 23.3, combinational 12.3, SRAM 4.5) | signoff-20, signoff-19 |
+| standard-cell area | base at most 884,000 um2, final at most 967,000 um2 | 930,277 um2 | 856,270 um2; 46,665 placed cells | 1,017,953 um2 | 941,811 um2; 51,473 placed cells | signoff-20, signoff-19 |
+| setup at slow | at least +0.10 ns | +0.029 ns | +0.152 ns | +0.084 ns | +0.164 ns | signoff-20, signoff-19 |
+| hold, functional, slow / typical / fast | at least 0 | +0.191 / +0.099 / +0.041 ns | +0.089 / +0.083 / +0.027 ns; shift +0.055 ns | +0.153 / +0.114 / +0.025 ns | +0.246 / +0.118 / +0.028 ns; shift +0.028 ns | signoff-20, signoff-19 |
+| clock insertion / skew at slow (own report) | at most 3.0 ns, within 0.7 ns | rx 2.744 / 0.601 ns | rx 2.855 / 0.690, tx 2.418 / 0.603, ring 1.796 / 0.188 ns | rx 2.728 / 0.581 ns | rx 2.755 / 0.642, tx 2.316 / 0.522, ring 2.068 / 0.390 ns | own clock report in signoff-20's and signoff-19's `make` runs |
+| clock insertion / skew, typical and fast | as above | | typical rx 1.789 / 0.407, tx 1.536 / 0.381; fast rx 1.209 / 0.271, tx 1.041 / 0.257 ns | | typical rx 1.743 / 0.384, tx 1.481 / 0.330; fast rx 1.214 / 0.275, tx 1.009 / 0.220 ns | the same |
+| port skew | sign-off's limits | 0.313 ns | 0.368 ns | 0.246 ns | 0.286 ns | signoff-20, signoff-19 |
+| static IR drop | at most 3% | 0.243% | 0.186% (2.232 mV) | 0.151% | 0.276% (3.309 mV) | signoff-20, signoff-19 |
+| coverage, mutants | 90%; 85% / 70% | 99.8% / 98.2%; 30 / 20 of 30 / 20 | 99.8% / 98.2%; all caught | 99.84% / 98.42%; all caught | 99.84% / 98.42%; all caught | signoff-20, signoff-19 |
+
+The recovery: ties on flops without reset and other tied cell inputs are
+shared among up to eight neighbours within 20 um (7baf29c; 8,013 to 4,377
+ties in the base), the clock tree's leaves of flops take `sg13g2_buf_4`
+(`sg13g2_buf_8` where a flop would become the clock's latest, 79ace40) in
+place of the root's `sg13g2_buf_16`, the setup margin of the repair stages
+is 0.15 ns, the ECO and fix stages check their incremental route
+(bde83c2), and the fix stage sizes up the leaf behind a clock's latest sink
+while its skew is within 30 ps of 0.7 ns (9201b68). No RTL changed.
 
 ## RTL freeze
 
@@ -114,17 +145,19 @@ top of this RTL; the base's sources stay as they are.
   the whole net's metal, would overstate it: input port nets such as
   `bci_data[0]` run about 1,600 um on Metal3 along the south edge to their
   buffer, partly on Metal5 jumpers.
-- Power and area recovery (release 1.1) is not done. `make power-report`
-  gives the breakdown of route-11 (runs/power-01.rst): 25.2 of the 63.9 mW
-  is the clock tree, 24.5 mW of it in 2,096 `sg13g2_buf_16`, and 8,013 ties
-  hold 6.3% of the cell area. Attempt a1 (ties shared among up to eight
-  neighbours, clock leaves on `sg13g2_buf_4`, setup margin 0.15 ns) gave
-  54.1 mW at the tree stage and about 8% less cell area at global route on
-  both revisions, but neither reached GDS: the base's ECO stopped on
-  routing congestion and the final revision's fix stage exited with an
-  error. main carries release 1.0.1's flow; the attempt is in 7baf29c,
-  79ace40 and 0b14fdb, and its goals (57.5 and 59.0 mW, 884,000 and
-  967,000 um2, +0.10 ns) are not in the sign-off configurations.
+- Power and area recovery (release 1.1) met its goals on both revisions
+  (table above) without its sequential and buffer parts: no clock gate was
+  added to the held ungated flops (22.5 mW of sequential power is as in
+  1.0, and a gate needs an RTL change after freeze), the SRAM pins keep a
+  tie each, and the chains of `sg13g2_buf_1` were not replanned
+  (runs/power-02.rst). The base's `rx_clk` skew at slow is 0.690 ns, 10 ps
+  within 0.7 ns, and hold at fast is +0.027 ns (base) and +0.028 ns
+  (final).
+- The global-route stage lets up to 10 units of overflow through to the
+  detailed router, which refuses congested guides (DRT-0352); every run
+  so far ended that stage at 0. A whole `make signoff` from a clean clone
+  at 9201b68 was not run: route-13 and final-08 reuse a1's stages up to
+  the routed database, built from the same flow files (runs/power-02.rst).
 
 ## Release
 
@@ -155,6 +188,15 @@ off again. b20482f changes no RTL, constraint or flow script of 733ffc2;
 design.json differs in its bench entries only, and synthesis, which reads
 it, gives the same netlist again. The commits
 after b20482f change only the records and the documents.
+
+**Release 1.1: commit 9201b68, the design of 733ffc2 with the bench of
+17ab76d and the recovery flow.** `SIGNOFF PASS nipissing_rpt` (signoff-20,
+route-13, 29 passed, goals included) and `SIGNOFF PASS nipissing_rpt_final`
+(signoff-19, final-08, 30 passed, goals included), every own check passed
+on both layouts and the frozen-outline comparison of the two passed. The
+lock check passed in both runs. The commits after 9201b68 change only the
+records and the documents. Release 1.0 (733ffc2) and 1.0.1 (b20482f) stay
+buildable from their commits.
 
 ## Tools
 
