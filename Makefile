@@ -516,5 +516,6 @@ short-reset:
 	@grep "^pulse\|^SHORT" $(SHORT_OUT)/run.log
 	@grep -q "^SHORT RESET PASS" $(SHORT_OUT)/run.log
 
-# FINAL REVISION
+# RELEASE 1.1 LAYOUT AND FINAL REVISION
+include eco/r11.mk
 include eco/final.mk

@@ -66,14 +66,14 @@ check_placement -verbose
 global_connect
 
 # GLOBAL ROUTE
-# A few units can remain where a route enters an SRAM pin on the macro's
-# edge, which the detailed router resolves. Anything more stops the stage.
-set overflow_limit 10
+# Any unit of overflow stops the stage: the detailed router refuses a route
+# that has one (DRT-0352), as the ECO of route-12 showed at three units on
+# SRAM edges. Every run so far ended this stage at 0.
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $out/reports/grt_congestion.rpt
 source scripts/congestion_summary.tcl
-if {$total > $overflow_limit} {
-  error "global route left $total units of overflow, more than $overflow_limit"
+if {$total > 0} {
+  error "global route left $total units of overflow; the detailed router takes none"
 }
 
 # ANTENNAS
