@@ -717,8 +717,8 @@ Settings and status transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring holds the settings (0x01 to 0x08, and 0x20 in the final revision) and
-copies all of them to rx and tx in one transfer. A transfer starts after every settings write and after rx, tx
-or the ring leaves reset. A write is loaded by rx and tx within 32
+copies all of them to rx and tx in one transfer. A transfer starts after every settings write, after a ring
+reset, and while rx or tx lacks its settings after a reset of any length. A write is loaded by rx and tx within 32
 ``ring_clk`` cycles after its seventh byte. rx applies the routing at each
 stream's start of frame, as does the frame signature, and tx applies its
 settings at its next line start. A ring read returns the ring's copy, which can therefore be ahead of the value in
@@ -904,4 +904,7 @@ Both frame signature channels in one word (final revision)
 Settings transfer and a reset
    rx and tx load the held settings on the request level, not on an edge. A
    side that was reset during a transfer loads the settings when it leaves
-   reset, and the ring sends them all again.
+   reset. A reset of rx or tx of any length, also one shorter than a clock
+   period, leaves that side without settings until a transfer arrives, and
+   the ring starts one while a side lacks them. The side has its settings
+   within 32 ``ring_clk`` cycles after its release.

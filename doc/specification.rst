@@ -429,26 +429,37 @@ acknowledges are high, and starts no new transfer before both are low again.
 A ring write during a transfer updates the register at once and is sent by
 the next transfer, so the last write always arrives.
 
-The ring starts a transfer after every settings write and whenever rx, tx or
-the ring itself has just left reset, and at no other time. With no transfer
-in flight, the request therefore stays low through a reset of rx or tx, and
-that domain takes its settings from the transfer that the ring starts once
-its synchronizer has seen the release. The ring loads the held bus and
-raises the request at two later ``ring_clk`` edges. After a ring reset the settings return to
-their reset values and are sent to rx and tx. rx and tx see a request level,
-not an edge, so the settings in use never depend on how many writes came
-before a reset.
+rx and tx each hold a loaded level (``cfg_valid``). Their own reset clears
+it, and it rises when they load a transfer. The ring synchronizes both
+levels and starts a transfer after every settings write, after its own
+reset, and while either level is low, but only when no transfer is in
+flight. A reset of rx or tx of any length clears the level, and the level
+stays low until that domain has loaded a transfer, so the ring sees every
+such reset, however short. A transfer that starts while a domain is still
+in reset waits for that domain's acknowledge, and the domain loads the held
+bus once it leaves reset, since it sees the request as a level. The ring
+loads the held bus and raises the request at two later ``ring_clk`` edges.
+After a ring reset the settings return to their reset values and are sent
+to rx and tx. The settings in use therefore never depend on how many writes
+came before a reset.
+
+After the release of its reset, rx or tx has its settings again within 32
+``ring_clk`` cycles, also when a transfer was in flight or the reset was
+shorter than a clock period. Until then rx drops every packet, and tx sends
+nothing (``ds_valid`` low). No transfer starts while both levels are high,
+unless a write or a ring reset asks for one.
 
 rx and tx each capture their status counters into a held register every 64
 cycles, when the ring has acknowledged the previous capture, and toggle a
 flag. The ring synchronizes the flag, copies the held register and returns
 the toggle. Status counters saturate and are cleared by their own domain's
 reset only. The held register has no reset, so that a reset never changes it
-under a copy. The ring sees each domain's reset through the same synchronizer
-as the settings transfer, and clears its copy of that domain's status while
-the domain is in reset, so the status registers of rx (or tx) read zero from
-three ``ring_clk`` edges after its reset asserts until the first capture after
-its release.
+under a copy. The ring also synchronizes each domain's reset state, and clears its copy
+of that domain's status while it sees the domain in reset, so the status
+registers of rx (or tx) read zero from three ``ring_clk`` edges after its
+reset asserts until the first capture after its release. A reset that ends
+before the ring's synchronizer has sampled it leaves the copy as it was,
+and the first capture after the release then brings the cleared counters.
 
 Frame signature
 ---------------

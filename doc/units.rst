@@ -287,7 +287,9 @@ settings bus ``cfg_hold`` with ``cfg_req``, takes ``cfg_ack_rx`` and
 revision) and ``stat_hold_tx`` (80 bits) qualified by ``stat_toggle_rx`` and
 ``stat_toggle_tx``, returning ``stat_ack_rx`` and ``stat_ack_tx``. It also takes
 ``rx_alive`` and ``tx_alive`` (the rx and tx synchronized resets) through
-``rpt_sync`` to start a transfer after their reset.
+``rpt_sync`` for the status copies, and ``rx_loaded`` and ``tx_loaded`` (the
+sinks' ``cfg_valid``) through a second ``rpt_sync``, to start a transfer
+while either sink lacks its settings.
 
 ``rpt_cfg_sink`` (rx and tx) synchronizes ``cfg_req``, loads ``cfg_hold`` on
 a high request and drives the acknowledge and ``cfg_valid``.
