@@ -33,7 +33,7 @@ endef
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route eco fix fill final layout checks \
+.PHONY: feco all synth floorplan pins scan pdn place chains flow cts grt grt-trial route eco fix fill final layout checks \
         check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-final check-final-bad clock-report signoff \
         clock-report-bad signoff-early signoff-ci ci clean views power-sources power-report power-report-bad compare-frozen \
         compare-frozen-bad unit FORCE
@@ -87,11 +87,41 @@ $(OUT)/stamps/eco: $(OUT)/10_route.odb FORCE
 $(OUT)/stamps/fix: $(OUT)/10_eco.odb FORCE
 	$(call stamp,$< flow/eco_fix.tcl flow/incremental_route.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
 
-$(OUT)/stamps/fill: $(OUT)/10_fix.odb FORCE
+$(OUT)/stamps/fill: $(FILL_FROM) FORCE
 	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/final: $(OUT)/11_fill.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version) $$(klayout -v)")
+
+include eco/r11.mk
+
+# FUNCTIONAL ECO
+# The base's layout is release 1.1's routed and repaired database (built in
+# $(BUILD)/r11 by eco/r11.mk) with the patch from 1.1's synthesis netlist to
+# the current one; its fill and final stages follow from there. The release
+# 1.1 and final revision builds, which run the whole flow, set ECO_START empty.
+ECO_START ?= $(R11_OUT)/10_fix.odb
+FILL_FROM := $(if $(ECO_START),$(OUT)/10_feco.odb,$(OUT)/10_fix.odb)
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+$(OUT)/stamps/feco: $(ECO_START) $(OUT)/1_synth.v FORCE
+	$(call stamp,$(ECO_START) $(R11_OUT)/1_synth.v $(R11_OUT)/reports/scan_chains.txt $(OUT)/1_synth.v \
+	  scripts/eco_patch.py scripts/layout_nets.tcl flow/functional_eco.tcl flow/incremental_route.tcl \
+	  flow/parasitics.tcl constraints/flow.sdc $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+
+$(OUT)/10_feco.odb: $(OUT)/stamps/feco
+	@mkdir -p $(OUT)/eco
+	FLOW_DB=$(ECO_START) NETS_OUT=$(OUT)/eco/layout_nets.txt $(call openroad,10_feco_nets,scripts/layout_nets.tcl)
+	python3 scripts/eco_patch.py $(R11_OUT)/1_synth.v $(OUT)/1_synth.v $(ECO_LIBERTY) \
+	  --layout-nets $(OUT)/eco/layout_nets.txt --out $(OUT)/eco/patch.tcl > $(OUT)/eco/patch.log \
+	  || { cat $(OUT)/eco/patch.log; exit 1; }
+	@head -n 1 $(OUT)/eco/patch.log
+	FLOW_DB=$(ECO_START) ECO_PATCH=$(OUT)/eco/patch.tcl ECO_CHAINS=$(R11_OUT)/reports/scan_chains.txt \
+	  $(call openroad,10_feco,flow/functional_eco.tcl)
+	@grep "^functional ECO: .* cells added" $(OUT)/logs/10_feco.log
+
+feco: $(OUT)/10_feco.odb
 
 # STAGES
 $(OUT)/1_synth.v: $(OUT)/stamps/synth
@@ -137,7 +167,7 @@ $(OUT)/10_fix.odb: $(OUT)/stamps/fix
 	FLOW_DB=$(OUT)/10_fix1.odb FIX_IN=10_fix1_after FIX_OUT=10_fix $(call openroad,10_fix,flow/eco_fix.tcl)
 
 $(OUT)/11_fill.odb: $(OUT)/stamps/fill
-	FLOW_DB=$(OUT)/10_fix.odb $(call openroad,11_fill,flow/fill.tcl)
+	FLOW_DB=$(FILL_FROM) $(call openroad,11_fill,flow/fill.tcl)
 
 $(OUT)/final.odb: $(OUT)/stamps/final
 	FLOW_DB=$(OUT)/11_fill.odb $(call openroad,12_final,flow/final.tcl)
@@ -200,7 +230,7 @@ compare-frozen:
 	@tail -n 2 $(OUT)/logs/compare_frozen.log
 
 # The comparison must reject a copy with one pin and one macro moved.
-compare-frozen-bad: $(OUT)/5_pdn.odb
+compare-frozen-bad: $(R11_OUT)/5_pdn.odb
 	FLOW_DB=$< $(call openroad,moved_pin,tests/cases/moved_pin.tcl)
 	@if BASE_DB=$< OTHER_DB=$(OUT)/moved_pin.odb $(OPENROAD) -no_init -no_splash -exit \
 	    -log $(OUT)/logs/compare_frozen_bad.log scripts/compare_frozen.tcl >/dev/null 2>&1; then \
@@ -516,6 +546,5 @@ short-reset:
 	@grep "^pulse\|^SHORT" $(SHORT_OUT)/run.log
 	@grep -q "^SHORT RESET PASS" $(SHORT_OUT)/run.log
 
-# RELEASE 1.1 LAYOUT AND FINAL REVISION
-include eco/r11.mk
+# FINAL REVISION
 include eco/final.mk

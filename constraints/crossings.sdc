@@ -64,13 +64,14 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to $setti
 # Held settings bus, stable while loaded
 set_false_path -hold -from [get_clocks ring_clk] -to $settings
 
-# SETTINGS: ACKNOWLEDGES AND RESET STATES, RX AND TX TO RING
-set ring_sync [get_pins {u_ring.u_cfg_source.u_sync.stage1*/D}]
-# Acknowledge and synchronized reset of rx, levels into the ring
+# SETTINGS: ACKNOWLEDGES, RESET STATES AND LOADED LEVELS, RX AND TX TO RING
+# u_*sync takes u_sync and, from release 1.2 on, u_loaded_sync.
+set ring_sync [get_pins {u_ring.u_cfg_source.u_*sync.stage1*/D}]
+# Acknowledge, synchronized reset and loaded level of rx, levels into the ring
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks rx_clk] -to $ring_sync
 # Levels into the ring, no hold requirement
 set_false_path -hold -from [get_clocks rx_clk] -to $ring_sync
-# Acknowledge and synchronized reset of tx, levels into the ring
+# Acknowledge, synchronized reset and loaded level of tx, levels into the ring
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks tx_clk] -to $ring_sync
 # Levels into the ring, no hold requirement
 set_false_path -hold -from [get_clocks tx_clk] -to $ring_sync

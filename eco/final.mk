@@ -43,13 +43,13 @@ final-signoff-ci: final-src
 # macro placement from the base's power-grid database.
 FINAL_OUT := $(BUILD)/final/$(DESIGN)
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json \
-  FROZEN_DB=$(OUT)/5_pdn.odb PLACE_OVERFLOW=0.19
+  FROZEN_DB=$(R11_OUT)/5_pdn.odb PLACE_OVERFLOW=0.19 ECO_START=
 
 FINAL_STAGES := final-flow final-cts final-grt final-route final-layout final-views final-clock-report final-antenna-strict \
   final-scan-shift final-xcheck final-check-final
 .PHONY: $(FINAL_STAGES) final-compare-frozen final-signoff
 
-$(FINAL_STAGES): final-src $(OUT)/5_pdn.odb
+$(FINAL_STAGES): final-src $(R11_OUT)/5_pdn.odb
 	$(FINAL_MAKE) $(patsubst final-%,%,$@)
 
 # Outline, pins, macros and power grid of the two revisions' final databases.
@@ -60,7 +60,7 @@ final-compare-frozen: $(OUT)/final.odb final-layout
 # layout needs only the base's power-grid database; the comparison with the
 # base's final database is make signoff's last step (or final-compare-frozen).
 FINAL_OWN_CHECKS := xcheck scan-shift clock-report check-final
-final-signoff: final-src $(OUT)/5_pdn.odb
+final-signoff: final-src $(R11_OUT)/5_pdn.odb
 	@status=0; \
 	$(FINAL_MAKE) final views || exit 1; \
 	signoff run signoff/$(DESIGN)_final.toml -j $(NUM_THREADS) -D build_dir=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/final \

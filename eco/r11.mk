@@ -8,7 +8,7 @@
 R11_SRC := $(BUILD)/r11/src
 R11_OUT := $(BUILD)/r11/$(DESIGN)
 R11_PATCHES := $(sort $(wildcard eco/r11/*.patch))
-R11_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/r11 DESIGN_JSON=$(R11_SRC)/design.json
+R11_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/r11 DESIGN_JSON=$(R11_SRC)/design.json ECO_START=
 
 .PHONY: r11-src r11-synth r11-pdn r11-fix r11-final
 
@@ -23,3 +23,7 @@ r11-src: $(R11_SRC)/design.json
 
 r11-synth r11-pdn r11-fix r11-final: r11-src
 	$(R11_MAKE) $(patsubst r11-%,%,$@)
+
+# The sub-make decides whether its stages are up to date.
+$(R11_OUT)/10_fix.odb: r11-fix
+$(R11_OUT)/5_pdn.odb: r11-pdn
