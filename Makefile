@@ -16,6 +16,11 @@ FROZEN_DB ?=
 # The final revision's build ends its global placement at this overflow (flow/place.tcl).
 PLACE_OVERFLOW ?=
 
+# The base's layout is release 1.1's with a functional ECO (see FUNCTIONAL
+# ECO below); builds that run the whole flow set ECO_START empty.
+ECO_START ?= $(BUILD)/r11/$(DESIGN)/10_fix.odb
+FILL_FROM := $(if $(ECO_START),$(OUT)/10_feco.odb,$(OUT)/10_fix.odb)
+
 export FLOW_OUT := $(OUT)
 export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES FROZEN_DB PLACE_OVERFLOW
 
@@ -100,8 +105,6 @@ include eco/r11.mk
 # $(BUILD)/r11 by eco/r11.mk) with the patch from 1.1's synthesis netlist to
 # the current one; its fill and final stages follow from there. The release
 # 1.1 and final revision builds, which run the whole flow, set ECO_START empty.
-ECO_START ?= $(R11_OUT)/10_fix.odb
-FILL_FROM := $(if $(ECO_START),$(OUT)/10_feco.odb,$(OUT)/10_fix.odb)
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
