@@ -235,6 +235,217 @@ leaves.
      - 0.276%
      - at most 3%
 
+Worst paths
+-----------
+
+The figures above give the worst slack of release 1.1 but not its paths.
+We took them from the sign-off reports of signoff-20 (base, route-13) and
+signoff-19 (final, final-08), mode ``func``, setup at slow and hold at
+fast, with::
+
+    python3 scripts/worst_paths.py build/signoff-runs/full --run signoff-20
+    python3 scripts/worst_paths.py build/signoff-runs/final --run signoff-19
+
+The script takes the path whose slack is the figure that the run recorded
+(``setup_slack_func_slow_1p08V_125C_ns`` and
+``hold_slack_func_fast_1p32V_m40C_ns`` in ``report.json``, equal to the
+worst in ``sta.tsv``), and stops with an error when a report is missing or
+cut short or no path has that slack. Clock arrivals are from each clock's
+edge with the 5% derates, and skew is capture less launch. A run's
+``report.json`` names the design but no run or commit, so we tied the two
+folders to the runs by their slacks (+0.152 and +0.027 ns, +0.164 and
++0.028 ns, as in ``runs/signoff.csv``) and by the SHA-256 of ``final.odb``
+that each records, which matches the database in the build folder that the
+runs used (signoff-18's folder records another one, route-12's).
+
+.. list-table:: signoff-20, nipissing_rpt: worst paths, mode func
+   :header-rows: 1
+
+   * - 
+     - setup at slow_1p08V_125C
+     - hold at fast_1p32V_m40C
+   * - path group
+     - tx_clk
+     - rx_clk
+   * - startpoint
+     - ``u_tx.u_reframer.u_gather.in_first_reg`` (sg13g2_sdfrbpq_1)
+     - ``u_rx.g_writer[1].u_writer.g_stage[0].data[91]_reg`` (sg13g2_sdfrbpq_1)
+   * - endpoint
+     - ``u_tx.u_reframer.gather_crc_word[125]_reg/D`` (sg13g2_sdfrbpq_1)
+     - ``u_lb1_ram2.u_macro/A_DIN[27]`` (RM_IHPSG13_2P_512x32_c2_bm_bist)
+   * - cells after the startpoint
+     - 15 cells (8 buffers), 7.048 ns: ``place23283`` (sg13g2_buf_1), ``_49661_`` (sg13g2_inv_4), ``fanout27261`` to ``place22698`` (5 sg13g2_buf_2, 3.604 ns), ``_51176_`` (sg13g2_a21oi_1), ``_51177_`` (sg13g2_a21oi_1), ``_51181_`` (sg13g2_nand2_2), ``place20659`` (sg13g2_buf_1), ``_51182_`` (sg13g2_inv_1), ``_52869_`` (sg13g2_a21oi_1), ``_52874_`` (sg13g2_o21ai_1), ``place20126`` (sg13g2_buf_1)
+     - 2 cells (1 buffer), 0.335 ns: ``_57639_`` (sg13g2_mux2_1), ``place21282`` (sg13g2_buf_1)
+   * - launch clock arrival (ns)
+     - +2.282
+     - +0.961
+   * - capture clock arrival (ns)
+     - +2.017
+     - +1.086
+   * - skew, capture less launch (ns)
+     - -0.265
+     - +0.125
+   * - reconvergence pessimism (ns)
+     - +0.061
+     - -0.025
+   * - check (ns)
+     - library setup time -0.462
+     - library hold time +0.305
+   * - data arrival (ns)
+     - 9.899
+     - 1.444
+   * - required (ns)
+     - 10.051
+     - 1.417
+   * - slack (ns)
+     - +0.152
+     - +0.027
+
+.. list-table:: signoff-20, nipissing_rpt: worst path of each group, mode func
+   :header-rows: 1
+
+   * - group
+     - setup at slow_1p08V_125C (ns)
+     - setup path
+     - hold at fast_1p32V_m40C (ns)
+     - hold path
+   * - rx_clk
+     - +0.310
+     - ``u_rx.g_writer[0].u_writer.word_valid_reg`` to ``lv_data[37]_reg/D``
+     - +0.027
+     - ``u_rx.g_writer[1].u_writer.g_stage[0].data[91]_reg`` to ``u_lb1_ram2.u_macro/A_DIN[27]``
+   * - tx_clk
+     - +0.152
+     - ``u_tx.u_reframer.u_gather.in_first_reg`` to ``u_tx.u_reframer.gather_crc_word[125]_reg/D``
+     - +0.085
+     - ``u_tx.g_reader[2].u_reader.held_data[69]_reg`` to ``u_tx.u_reframer.gather_crc_word[62]_reg/SCD``
+   * - ring_clk
+     - +19.791
+     - ``ring_out_data[4]_reg`` to ``ring_out_data[4]``
+     - +0.096
+     - ``u_ring.lat_lo[11]_reg`` to ``cfg_hold[11]_reg/SCD``
+   * - asynchronous
+     - +3.151
+     - ``u_tx_reset.stage2_reg`` to ``ds_data[83]_reg/RESET_B``
+     - +0.292
+     - ``u_tx_reset.stage2_reg`` to ``u_tx.u_reframer.stage_3[7]_reg/RESET_B``
+   * - path delay
+     - +6.314
+     - ``u_backchannel.u_fifo.entry[150]_reg`` to ``bco_data[30]_reg/D``
+     - no path
+     - 
+
+.. list-table:: signoff-19, nipissing_rpt_final: worst paths, mode func
+   :header-rows: 1
+
+   * - 
+     - setup at slow_1p08V_125C
+     - hold at fast_1p32V_m40C
+   * - path group
+     - tx_clk
+     - rx_clk
+   * - startpoint
+     - ``u_tx.u_reframer.gather_first_reg`` (sg13g2_sdfrbpq_1)
+     - ``fwd_data[91]`` (input port)
+   * - endpoint
+     - ``ds_data[100]_reg/D`` (sg13g2_sdfrbpq_1)
+     - ``u_rx.u_parser.input_data[91]_reg/D`` (sg13g2_sdfrbpq_1)
+   * - cells after the startpoint
+     - 15 cells (3 buffers), 6.800 ns: ``fanout26757`` to ``place23664`` (3 sg13g2_buf_1, 1.264 ns), ``_40819_`` (sg13g2_nor2_1), ``_40820_`` (sg13g2_a21oi_1), ``_41279_`` (sg13g2_xnor2_1), ``_41480_`` (sg13g2_xnor2_1), ``_41481_`` (sg13g2_xnor2_1), ``_41482_`` (sg13g2_xnor2_1), ``_41483_`` (sg13g2_xnor2_1), ``_41534_`` (sg13g2_xnor2_1), ``_41536_`` (sg13g2_a21oi_1), ``_41537_`` (sg13g2_xnor2_1), ``_41538_`` (sg13g2_inv_1), ``_42307_`` (sg13g2_a21oi_1)
+     - 1 cell (1 buffer), 0.094 ns: ``input25730`` (sg13g2_buf_1)
+   * - launch clock arrival (ns)
+     - +2.210
+     - +0.970
+   * - capture clock arrival (ns)
+     - +1.805
+     - +1.105
+   * - skew, capture less launch (ns)
+     - -0.405
+     - +0.135
+   * - reconvergence pessimism (ns)
+     - +0.072
+     - +0.000
+   * - check (ns)
+     - library setup time -0.530
+     - library hold time -0.110
+   * - data arrival (ns)
+     - 9.617
+     - 1.073
+   * - required (ns)
+     - 9.782
+     - 1.045
+   * - slack (ns)
+     - +0.164
+     - +0.028
+
+.. list-table:: signoff-19, nipissing_rpt_final: worst path of each group, mode func
+   :header-rows: 1
+
+   * - group
+     - setup at slow_1p08V_125C (ns)
+     - setup path
+     - hold at fast_1p32V_m40C (ns)
+     - hold path
+   * - rx_clk
+     - +0.448
+     - ``u_rx.u_filter.held[0]_reg`` to ``u_rx.g_writer[0].u_writer.g_stage[0].data[119]_reg/D``
+     - +0.028
+     - ``fwd_data[91]`` to ``u_rx.u_parser.input_data[91]_reg/D``
+   * - tx_clk
+     - +0.164
+     - ``u_tx.u_reframer.gather_first_reg`` to ``ds_data[100]_reg/D``
+     - +0.081
+     - ``scan_in[6]`` to ``u_tx.u_reframer.gather_word[40]_reg/SCD``
+   * - ring_clk
+     - +19.819
+     - ``ring_out_data[2]_reg`` to ``ring_out_data[2]``
+     - +0.105
+     - ``u_ring.status_tx[60]_reg`` to ``u_ring.u_cfg_source.u_sync.stage1[1]_reg/SCD``
+   * - asynchronous
+     - +3.334
+     - ``u_rx_reset.stage2_reg`` to ``stat_crc_errors[7]_reg/RESET_B``
+     - +0.258
+     - ``u_tx_reset.stage2_reg`` to ``ds_valid_reg/RESET_B``
+   * - path delay
+     - +6.386
+     - ``u_backchannel.u_fifo.entry[138]_reg`` to ``bco_data[18]_reg/D``
+     - no path
+     - 
+
+The two setup paths are in the re-framer on ``tx_clk``:
+
+- Base, +0.152 ns (signoff-20). The gather's first-word flag
+  (``u_tx.u_reframer.u_gather.in_first_reg``) selects the source row, the
+  header and the CRC alignment of the whole word, and reaches
+  ``gather_crc_word[125]`` through buffers that repair put in. Five
+  ``sg13g2_buf_2`` in series (fanout 7, 4, 8, 8 and 3, 116 to 329 fF each)
+  take 3.604 ns of the path's 7.048 ns. The launch clock also comes 0.265 ns
+  after the capture clock.
+- Final, +0.164 ns (signoff-19). From ``gather_first_reg`` the path runs
+  through the CRC generator's start-state select and the parity tree of
+  one word's CRC-32 step, with seven ``sg13g2_xnor2_1`` in series
+  (2.787 ns), into the CRC lane of ``ds_data[100]``. The launch clock comes
+  0.405 ns after the capture clock.
+
+The two hold paths are short paths on ``rx_clk`` into a late capture clock:
+
+- Base, +0.027 ns (signoff-20). A writer stage register drives
+  ``u_lb1_ram2`` ``A_DIN[27]`` through one ``sg13g2_mux2_1`` and one
+  buffer (0.335 ns). The SRAM needs 0.305 ns of hold at fast, and its
+  ``A_CLK``, at the end of the SRAM clock branch
+  (``sram_clk_mouth1_rx_clk``, ``sram_clk_ch1_col1_rx_clk``), sees the edge
+  0.125 ns after the stage register's gated clock.
+- Final, +0.028 ns (signoff-19). ``fwd_data[91]`` reaches the parser's
+  input register through its input buffer alone (0.094 ns). The port's
+  minimum input delay of 0 ns is taken at the ``rx_clk`` register nearest
+  the mean arrival (``u_rx.g_writer[0].u_writer.pending_start[8]_reg``,
+  0.970 ns here), and the input register's clock comes 0.135 ns later.
+
+The other groups are far from their limits in both runs. ``ring_clk`` has
+at least +19.791 ns of setup slack and +0.096 ns of hold, the reset
+recovery and removal checks at least +3.151 and +0.258 ns, and the
+back-channel's maximum-delay paths at least +6.314 ns.
+
 What was not done
 -----------------
 

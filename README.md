@@ -269,7 +269,7 @@ one thread count from start to end. `build/` may be a link to a cache folder.
 | `tests/unit/` | unit benches; `tests/xcheck/` the four-state check; `tests/scan/` the scan shift check; `tests/cases/` inputs that checks must reject |
 | `constraints/` | SDC by mode and interface, shared by both revisions |
 | `flow/` | one script per stage: synthesis, floorplan, pins, scan, power grid, placement, clock tree, global route, detailed route, post-route ECO, fill, final, views |
-| `scripts/` | the constraint, floorplan, clock, region, power-feed, frozen-outline and picture scripts |
+| `scripts/` | the constraint, floorplan, clock, region, power-feed, frozen-outline, worst-path and picture scripts |
 | `signoff/` | sign-off configuration of both revisions, locked limits, IR feed points and open items |
 | `doc/` | specification, interface, units, floorplan, integration notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
