@@ -718,7 +718,7 @@ Settings and status transfer
 
 The ring holds the settings (0x01 to 0x08, and 0x20 in the final revision) and
 copies all of them to rx and tx in one transfer. A transfer starts after every settings write, after a ring
-reset, and while rx or tx lacks its settings after a reset of any length. A write is loaded by rx and tx within 32
+reset, and while rx or tx, out of reset, lacks its settings after a reset of any length. A write is loaded by rx and tx within 32
 ``ring_clk`` cycles after its seventh byte. rx applies the routing at each
 stream's start of frame, as does the frame signature, and tx applies its
 settings at its next line start. A ring read returns the ring's copy, which can therefore be ahead of the value in
@@ -731,9 +731,12 @@ edge after the one that samples the frame's fourth byte (its first data byte)
 on ``ring_in_data``. After a ring
 reset the status registers read zero until the next capture arrives. The
 status registers of rx (0x10, 0x11) or of tx (0x12 to 0x14) read zero from
-three ``ring_clk`` edges after that domain's reset asserts until its first
-capture after the release, so a read in the first cycle after a reset returns
-zero or the first new capture, never a value from before the reset.
+the fourth ``ring_clk`` edge after that domain's reset asserts until its
+first capture after the release. A reset shorter than a ``ring_clk`` period
+can end before the ring samples it. The registers then keep, or take again,
+the last capture from before the reset until the first capture after the
+release, within 64 cycles of the domain's clock and a few ``ring_clk``
+cycles.
 
 Clocks and resets
 -----------------
@@ -780,7 +783,9 @@ Clocks and resets
 The three clocks are mutually asynchronous. Each reset is asserted
 asynchronously and released by a two-stage synchronizer in its own domain, and
 reaches no flop of another domain. Any one reset may be asserted alone, at any
-time, for any length.
+time, for any length from 0.5 ns on. After scan, the resets are asserted while
+``test_mode`` is still high and released after ``scan_en`` and ``test_mode``
+have fallen.
 
 .. list-table::
    :header-rows: 1
@@ -904,7 +909,9 @@ Both frame signature channels in one word (final revision)
 Settings transfer and a reset
    rx and tx load the held settings on the request level, not on an edge. A
    side that was reset during a transfer loads the settings when it leaves
-   reset. A reset of rx or tx of any length, also one shorter than a clock
-   period, leaves that side without settings until a transfer arrives, and
-   the ring starts one while a side lacks them. The side has its settings
-   within 32 ``ring_clk`` cycles after its release.
+   reset. A reset of rx or tx of any length from 0.5 ns on, also one shorter
+   than a clock period, leaves that side without settings until a transfer
+   arrives, and the ring starts one while a side out of reset lacks them. The
+   side has its settings within 32 ``ring_clk`` cycles after the later of its
+   own release and the ring's. A side held in reset does not hold back
+   settings writes to the other side.

@@ -423,43 +423,51 @@ Settings and status transfer
 
 Settings cross from ring to rx and tx as held data with a four-phase
 handshake. The ring copies all settings into a held bus and raises a request.
-rx and tx each synchronize the request, load the held bus on its rising edge
-and raise their acknowledge. The ring lowers the request once both
+rx and tx each synchronize the request, load the held bus while the request
+is high and their acknowledge is low, and raise their acknowledge. The ring lowers the request once both
 acknowledges are high, and starts no new transfer before both are low again.
 A ring write during a transfer updates the register at once and is sent by
 the next transfer, so the last write always arrives.
 
 rx and tx each hold a loaded level (``cfg_valid``). Their own reset clears
 it, and it rises when they load a transfer. The ring synchronizes both
-levels and starts a transfer after every settings write, after its own
-reset, and while either level is low, but only when no transfer is in
-flight. A reset of rx or tx of any length clears the level, and the level
-stays low until that domain has loaded a transfer, so the ring sees every
-such reset, however short. A transfer that starts while a domain is still
-in reset waits for that domain's acknowledge, and the domain loads the held
-bus once it leaves reset, since it sees the request as a level. The ring
-loads the held bus and raises the request at two later ``ring_clk`` edges.
-After a ring reset the settings return to their reset values and are sent
-to rx and tx. The settings in use therefore never depend on how many writes
-came before a reset.
+levels, and also each domain's reset state. It starts a transfer after every
+settings write, after its own reset, and while rx or tx, seen out of reset,
+has its level low, but only when no transfer is in flight. A domain that the
+ring sees in reset takes no part in a transfer: the ring lowers the request
+once each of rx and tx has acknowledged or is seen in reset, so a long reset
+of one side never holds back a write to the other. A reset of rx or tx of
+any length therefore leaves that side either loading the transfer still in
+flight when it leaves reset, or without settings until the ring, having
+seen its level low, starts one. The ring loads the held bus and raises the
+request at two later ``ring_clk`` edges, and never loads the bus while it is
+in reset itself. After a ring reset the settings return to their reset
+values and are sent to rx and tx. The settings in use therefore never depend
+on how many writes came before a reset.
 
-After the release of its reset, rx or tx has its settings again within 32
-``ring_clk`` cycles, also when a transfer was in flight or the reset was
-shorter than a clock period. Until then rx drops every packet, and tx sends
-nothing (``ds_valid`` low). No transfer starts while both levels are high,
-unless a write or a ring reset asks for one.
+After the later of its own release and the ring's, rx or tx has its
+settings again within 32 ``ring_clk`` cycles, also when a transfer was in
+flight or the reset was shorter than a clock period. Until then rx drops
+every packet, and tx sends nothing (``ds_valid`` low). No transfer starts
+while both levels are high, unless a write or a ring reset asks for one. The
+held bus changes at the earliest one ``ring_clk`` period after the request
+falls, and a sink loads at most two of its own cycles after it last saw the
+request high, so the bus is stable while it is loaded. The crossing
+constraints hold the bus and the request to one ``rx_clk`` period, well
+inside that margin.
 
 rx and tx each capture their status counters into a held register every 64
 cycles, when the ring has acknowledged the previous capture, and toggle a
 flag. The ring synchronizes the flag, copies the held register and returns
 the toggle. Status counters saturate and are cleared by their own domain's
 reset only. The held register has no reset, so that a reset never changes it
-under a copy. The ring also synchronizes each domain's reset state, and clears its copy
-of that domain's status while it sees the domain in reset, so the status
-registers of rx (or tx) read zero from three ``ring_clk`` edges after its
-reset asserts until the first capture after its release. A reset that ends
-before the ring's synchronizer has sampled it leaves the copy as it was,
-and the first capture after the release then brings the cleared counters.
+under a copy. The ring clears its copy of a domain's status while it sees that domain in
+reset, so the status registers of rx (or tx) read zero from the fourth
+``ring_clk`` edge after a reset that the ring samples until the first capture
+after the release. A reset shorter than a ``ring_clk`` period can end between
+two samples. The copy then keeps the last capture from before the reset, or
+takes it once more, until the first capture after the release, which comes
+within 64 cycles of the domain's clock and the toggle's synchronizer.
 
 Frame signature
 ---------------
@@ -653,7 +661,17 @@ Resets
 
 ``rx_rst_n``, ``tx_rst_n`` and ``ring_rst_n`` are active low, asserted
 asynchronously and released through a two-stage synchronizer in their own
-domain. ``test_mode`` bypasses the synchronizers.
+domain. ``test_mode`` bypasses the synchronizers. A reset pulse must be at
+least 0.5 ns long at the port. The synchronizer flops' reset pins need
+0.18 ns at the slow corner with a sharp edge, and a shorter pulse could
+reset part of a domain only. Above that, a reset of any length, also one
+shorter than a clock period, acts in full and is followed by a settings
+transfer (see Settings and status transfer).
+
+After scan, the resets must be asserted while ``test_mode`` is still high,
+and released only after ``scan_en`` and ``test_mode`` have fallen. The flops
+hold shifted values until then, and the settings transfer that follows the
+resets replaces them.
 
 A reset of one domain clears that domain's logic and nothing else. Every flop
 is reset only by the synchronizer of its own domain, and no flop has the other
@@ -673,7 +691,7 @@ have passed a synchronizer and acts on at edges of its own clock.
      - packets dropped until the settings arrive, then each stream opens at its own start of frame
    * - ``tx_rst_n``
      - ``ds_valid`` and ``bci_ready`` low. Line buffers and back-channel FIFO emptied, so rx drops the packet that it is writing
-     - line timing restarts at a line start
+     - line timing restarts at a line start once the settings arrive
    * - ``ring_rst_n``
      - ``ring_out_valid`` low
      - settings return to their reset values and are sent to rx and tx
