@@ -191,11 +191,59 @@ hold for the stages before the fix stage.
      - test=reset_tx and test=line_length (nine tx resets judged, first word 282 to 318 ns after the release against a bound of 146 ns); the mutant's first word comes 126 ns after it
      - pass; the mutant fails test=reset_tx and test=line_length
    * - NF-9
-     - A ``tx_rst_n`` pulse shorter than a ``ring_clk`` period clears tx's settings, but the ring's two-stage synchronizer can miss the release of tx's reset synchronizer, which is low for only one or two ``tx_clk`` cycles. No transfer starts, and tx stays without settings until the next write or reset, although ``interface.rst`` allows a reset of any length.
+     - A ``tx_rst_n`` pulse shorter than a ``ring_clk`` period clears tx's settings, but the ring's two-stage synchronizer can miss the release of tx's reset synchronizer, which is low for only one or two ``tx_clk`` cycles. No transfer starts, and tx stays without settings until the next write or reset, although ``interface.rst`` allows a reset of any length. rx behaves alike (``make short-reset``, runs/short-reset-01.rst).
      - serious
-     - None yet. The ring would have to see a level that tx holds until it has its settings, which is an RTL change to both revisions.
-     - ``make short-reset`` (``tests/cases/short_reset_tb.sv``: 0.5 ns pulses at 16 phases of ``ring_clk``, 9 of which leave tx without settings); rx is expected to behave alike and was not tried
-     - open, listed miss
+     - Release 1.2: rx and tx each hold a loaded level (``cfg_valid``), cleared by their reset and set by a loaded transfer. The ring synchronizes it and starts a transfer while a side that it sees out of reset lacks its settings (``rpt_cfg_source``). The base layout takes the change by a functional ECO on release 1.1's layout, the final revision by its own rebuild.
+     - ``make short-reset`` (every domain, 0.5 ns and one and two clock periods, 16 phases, transfers in flight; runs/short-reset-01.rst); the short-reset cases of the bench top in the sign-off bench
+     - fixed in the RTL (release 1.2)
+   * - ST-1
+     - The ring reloads the held bus at every ``ring_clk`` edge of its own reset, since ``start`` is high there. A ring reset that meets a tx (or rx) load of a request still high after that side's reset, within about 26 ns of the side's release, changes ``cfg_hold`` under the load, and tx can take old and reset settings mixed (the review's sweep: ``H_TOTAL`` 2748 with ``SLOT_LEN0`` 370, 201 of 851 points with 3 ns of bus skew). Present since release 1.0; the level of NF-9 makes the request high through a side's reset the normal case.
+     - serious
+     - The held bus's clock gate opens on ``start`` only out of reset (``start & rst_n``), so the bus first changes at the third ``ring_clk`` edge after the ring's release, at least 80 ns after the assertion.
+     - review's simulation of the settings and status units with random phases, skew on the bus and metastable first stages (120 runs, no load near a change); the zero-delay benches cannot show a load under a changing bus
+     - fixed in the RTL (release 1.2)
+   * - ST-2
+     - With the level of NF-9 alone, a long reset of one side holds the request high for the whole reset, since the transfer that the ring starts for that side waits for its acknowledge, and every write meanwhile waits too: with ``tx_rst_n`` held for 10 us, a ``CTRL`` write reached rx 8977 ns after its last byte, against 32 ``ring_clk`` cycles.
+     - serious
+     - A side that the ring sees in reset counts as done for the request's fall (``ack_seen | ~alive_seen``) and starts no transfer of its own (``~loaded_seen & alive_seen``). It loads the transfer in flight, or the one that the ring starts once it sees the side out of reset.
+     - review's simulation (writes during rx and tx resets, 160 runs, none late); the locked bench's ``test=reset_rx`` and ``test=reset_tx`` write during the resets; unit bench ``rpt_ring_node_tb`` (writes during an rx reset)
+     - fixed in the RTL (release 1.2)
+   * - ST-3
+     - An rx (or tx) reset shorter than a ``ring_clk`` period can end between two samples of the ring's synchronizer, which then never sees the domain in reset. The reset clears the status toggle, and the ring copies the held word, the last capture from before the reset, which stays until the first capture after the release (about 0.6 us). ``interface.rst`` said a read after a reset never returns a value from before it.
+     - minor
+     - The specification and ``interface.rst`` state the window. An RTL fix (a status level like the settings level) changes every status copy register's load, about 150 registers of the layout, and is left for a release that is not an ECO.
+     - review's simulation (4059 stale reads over 20 runs); not in the benches
+     - open, documented
+   * - ST-4
+     - The 32-cycle bound for settings after a reset did not hold for an rx or tx reset released during a longer ring reset (up to 107 cycles after the side's release).
+     - minor
+     - The bound counts from the later of the side's release and the ring's.
+     - specification
+     - fixed in the documents
+   * - ST-5
+     - The specification said rx and tx load the held bus on the request's rising edge, and that the ring sees every reset, however short; the RTL loads while the request is high and the acknowledge low, and a side released under a high request reloads before the ring sees it. The reset table's tx row lacked "once the settings arrive".
+     - minor
+     - Wording corrected to the RTL.
+     - specification
+     - fixed in the documents
+   * - ST-6
+     - A reset pulse shorter than the synchronizer flops' minimum pulse width (0.18 ns at slow with a sharp edge) can reset part of a domain, for example its settings but not its loaded level, which is NF-9 again.
+     - note
+     - The specification and ``interface.rst`` require pulses of at least 0.5 ns at the port, the shortest that the short-reset cases apply.
+     - specification; ``make short-reset`` at 0.5 ns
+     - fixed in the documents
+   * - ST-7
+     - After scan, with no reset, the flops keep shifted values: with ``cfg_valid`` high and nothing pending, the ring never sends settings, and rx and tx keep scan values as settings.
+     - note
+     - The specification and ``interface.rst`` require the resets to be asserted before ``test_mode`` falls and released after it.
+     - specification
+     - fixed in the documents
+   * - ST-8
+     - The held bus's stability rests on the clock ratio: a sink loads up to two of its cycles after it last saw the request high, and the bus changes one ``ring_clk`` period after the request falls, about 22 ns of margin at 115 MHz.
+     - note
+     - The specification states the margin. ``constraints/crossings.sdc`` already holds ``cfg_hold`` and the request into rx and tx to 8.695 ns (``set_max_delay``), well inside it.
+     - specification; sign-off's path-delay group (signoff runs of release 1.2)
+     - covered by constraints
    * - FR-1
      - A fault in the frame signature or its wiring passes every run of CI and of the whole sign-off: the top-level bench never writes ``FS_CTRL``, 31 of the 32 uncovered branches of the final revision are in the new unit, a mutant of its lane rotation survives, and its unit bench builds in Verilator only.
      - serious
