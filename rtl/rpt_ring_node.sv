@@ -15,6 +15,8 @@ module rpt_ring_node (
   input  logic        cfg_ack_tx,
   input  logic        rx_alive,
   input  logic        tx_alive,
+  input  logic        rx_loaded,
+  input  logic        tx_loaded,
 
   input  logic [63:0] stat_hold_rx,
   input  logic        stat_toggle_rx,
@@ -293,6 +295,8 @@ module rpt_ring_node (
     .tx_alive         (tx_alive),
     .rx_alive_seen    (rx_alive_seen),
     .tx_alive_seen    (tx_alive_seen),
+    .rx_loaded        (rx_loaded),
+    .tx_loaded        (tx_loaded),
     .cfg_hold         (cfg_hold),
     .cfg_req          (cfg_req),
     .cfg_ack_rx       (cfg_ack_rx),

@@ -74,8 +74,8 @@ reason = "FIFO entries, read on rx only after their write pointer step has passe
 # CROSSINGS: SETTINGS AND STATUS
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req*", "cfg_ack_rx*", "cfg_ack_tx*", "u_rx_reset.stage2*", "u_tx_reset.stage2*"]
-reason = "four-phase settings request and acknowledges, and the rx and tx reset states that restart a transfer"
+from = ["cfg_req*", "cfg_ack_rx*", "cfg_ack_tx*", "u_rx_reset.stage2*", "u_tx_reset.stage2*", "rx_cfg_valid*", "tx_cfg_valid*"]
+reason = "four-phase settings request and acknowledges, the rx and tx reset states that clear the status copies, and the rx and tx loaded levels, held low from a reset until a transfer arrives"
 
 [[crossing]]
 scheme = "qualified"

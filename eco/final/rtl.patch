@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 04:38:16.130990602 +0000
-+++ b/design.json	2026-12-21 04:38:17.897777178 +0000
+--- a/design.json	2026-12-23 18:18:57.000000000 +0000
++++ b/design.json	2026-12-23 19:33:20.654842562 +0000
 @@ -11,6 +11,7 @@
    "rtl/rpt_clock_gate.sv",
    "rtl/rpt_crc_check.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
    "rtl/rpt_lb_reader.sv",
    "rtl/rpt_lb_writer.sv",
 diff -ruN a/model/rpt_model.py b/model/rpt_model.py
---- a/model/rpt_model.py	2026-12-21 04:38:16.126687146 +0000
-+++ b/model/rpt_model.py	2026-12-21 04:38:17.898518879 +0000
+--- a/model/rpt_model.py	2026-12-23 18:18:57.000000000 +0000
++++ b/model/rpt_model.py	2026-12-23 19:33:20.636567105 +0000
 @@ -590,6 +590,145 @@
      return groups
  
@@ -201,8 +201,8 @@ diff -ruN a/model/rpt_model.py b/model/rpt_model.py
      return checks.failed == 0
  
 diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
---- a/rtl/nipissing_rpt.sv	2026-12-21 04:38:16.124896974 +0000
-+++ b/rtl/nipissing_rpt.sv	2026-12-21 04:38:17.899262673 +0000
+--- a/rtl/nipissing_rpt.sv	2026-12-23 18:35:42.000000000 +0000
++++ b/rtl/nipissing_rpt.sv	2026-12-23 19:33:20.668428903 +0000
 @@ -54,7 +54,7 @@
    output logic [7:0]   scan_out
  );
@@ -262,7 +262,7 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
      .buf_wr_en        (buf_wr_en),
      .buf_wr_addr      (buf_wr_addr),
      .buf_wr_data      (buf_wr_data),
-@@ -394,12 +404,12 @@
+@@ -396,12 +406,12 @@
    );
  
    // SETTINGS INTO RX AND TX
@@ -277,7 +277,7 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
      .cfg_ack   (cfg_ack_rx),
      .settings  (rx_settings),
      .cfg_valid (rx_cfg_valid)
-@@ -410,18 +420,19 @@
+@@ -412,18 +422,19 @@
      .rst_n     (tx_rst_sync_n),
      .scan_en   (scan_en),
      .cfg_req   (cfg_req),
@@ -302,7 +302,7 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
      .stat_ack    (stat_ack_rx)
 diff -ruN a/rtl/rpt_frame_signature.sv b/rtl/rpt_frame_signature.sv
 --- a/rtl/rpt_frame_signature.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rpt_frame_signature.sv	2026-12-21 04:38:17.899628262 +0000
++++ b/rtl/rpt_frame_signature.sv	2026-12-23 19:33:20.636921528 +0000
 @@ -0,0 +1,359 @@
 +// Frame signatures of the local and one forwarded stream, for frozen-frame detection.
 +module rpt_frame_signature (
@@ -664,9 +664,9 @@ diff -ruN a/rtl/rpt_frame_signature.sv b/rtl/rpt_frame_signature.sv
 +
 +endmodule
 diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
---- a/rtl/rpt_ring_node.sv	2026-12-21 04:38:16.126030039 +0000
-+++ b/rtl/rpt_ring_node.sv	2026-12-21 04:38:21.435811135 +0000
-@@ -9,14 +9,14 @@
+--- a/rtl/rpt_ring_node.sv	2026-12-23 18:35:42.000000000 +0000
++++ b/rtl/rpt_ring_node.sv	2026-12-23 19:33:20.668733283 +0000
+@@ -9,7 +9,7 @@
    output logic [7:0]  ring_out_data,
    output logic        ring_out_valid,
  
@@ -675,15 +675,16 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
    output logic        cfg_req,
    input  logic        cfg_ack_rx,
    input  logic        cfg_ack_tx,
-   input  logic        rx_alive,
-   input  logic        tx_alive,
+@@ -18,7 +18,7 @@
+   input  logic        rx_loaded,
+   input  logic        tx_loaded,
  
 -  input  logic [63:0] stat_hold_rx,
 +  input  logic [161:0] stat_hold_rx,
    input  logic        stat_toggle_rx,
    output logic        stat_ack_rx,
    input  logic [79:0] stat_hold_tx,
-@@ -51,6 +51,9 @@
+@@ -53,6 +53,9 @@
    logic [7:0]  out_byte;
  
    logic [8:1]  setting_clk;
@@ -693,7 +694,7 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
    logic [1:0]  local_stream;
    logic [7:0]  buf_map;
    logic [11:0] h_total;
-@@ -59,12 +62,12 @@
+@@ -61,12 +64,12 @@
    logic [11:0] lat_hi;
    logic        rx_alive_seen;
    logic        tx_alive_seen;
@@ -709,7 +710,7 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
  
    always_comb begin
      case (address)
-@@ -77,6 +80,11 @@
+@@ -79,6 +82,11 @@
        8'h06: read_value = {20'd0, slot_len[2]};
        8'h07: read_value = {20'd0, slot_len[3]};
        8'h08: read_value = {4'd0, lat_hi, 4'd0, lat_lo};
@@ -721,7 +722,7 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
        8'h10: read_value = status_rx[31:0];
        8'h11: read_value = status_rx[63:32];
        8'h12: read_value = status_tx[31:0];
-@@ -92,6 +100,7 @@
+@@ -94,6 +102,7 @@
        8'h02: write_mask = 32'h0000_00FF;
        8'h03, 8'h04, 8'h05, 8'h06, 8'h07: write_mask = 32'h0000_0FFF;
        8'h08: write_mask = 32'h0FFF_0FFF;
@@ -729,7 +730,7 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
        default: write_mask = 32'd0;
      endcase
    end
-@@ -281,12 +290,30 @@
+@@ -283,12 +292,30 @@
      end
    end
  
@@ -762,7 +763,7 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
                          h_total, buf_map, local_stream}),
      .settings_written (commit),
      .rx_alive         (rx_alive),
-@@ -300,7 +327,7 @@
+@@ -304,7 +331,7 @@
    );
  
    // STATUS SNAPSHOTS
@@ -772,8 +773,8 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
      .rst_n        (rst_n),
      .scan_en      (scan_en),
 diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
---- a/rtl/rpt_rx_datapath.sv	2026-12-21 04:38:16.126094077 +0000
-+++ b/rtl/rpt_rx_datapath.sv	2026-12-21 04:38:17.901031947 +0000
+--- a/rtl/rpt_rx_datapath.sv	2026-12-23 18:18:57.000000000 +0000
++++ b/rtl/rpt_rx_datapath.sv	2026-12-23 19:33:20.639234056 +0000
 @@ -20,11 +20,16 @@
    input  logic [1:0]   cfg_local_stream,
    input  logic [7:0]   cfg_buf_map,
@@ -825,7 +826,7 @@ diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
    logic [2:0] buf_drop;
 diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_signature_tb.sv
 --- a/tests/unit/rx/rpt_frame_signature_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/rx/rpt_frame_signature_tb.sv	2026-12-21 04:38:17.901935529 +0000
++++ b/tests/unit/rx/rpt_frame_signature_tb.sv	2026-12-23 19:33:20.648432925 +0000
 @@ -0,0 +1,481 @@
 +// Unit testbench of the frame signature behind the parser, against a lane-level model of its rules.
 +`timescale 1ns/1ps
@@ -1309,8 +1310,8 @@ diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_si
 +
 +endmodule
 diff -ruN a/tests/unit/rx/rpt_rx_datapath_tb.sv b/tests/unit/rx/rpt_rx_datapath_tb.sv
---- a/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-21 04:38:16.130166482 +0000
-+++ b/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-21 04:38:17.902383870 +0000
+--- a/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-23 18:18:57.000000000 +0000
++++ b/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-23 19:33:20.648599687 +0000
 @@ -22,10 +22,15 @@
    logic [1:0]   cfg_local_stream = 2'd0;
    logic [7:0]   cfg_buf_map = 8'h93;
@@ -1328,8 +1329,8 @@ diff -ruN a/tests/unit/rx/rpt_rx_datapath_tb.sv b/tests/unit/rx/rpt_rx_datapath_
    logic [26:0]  buf_wr_addr;
    logic [383:0] buf_wr_data;
 diff -ruN a/tests/unit/rx/rpt_rx_xcheck_tb.sv b/tests/unit/rx/rpt_rx_xcheck_tb.sv
---- a/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-21 04:38:16.130248594 +0000
-+++ b/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-21 04:38:17.902945407 +0000
+--- a/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-23 18:18:57.000000000 +0000
++++ b/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-23 19:33:20.648552489 +0000
 @@ -21,10 +21,15 @@
    logic [1:0]   cfg_local_stream = 2'd0;
    logic [7:0]   cfg_buf_map = 8'h93;

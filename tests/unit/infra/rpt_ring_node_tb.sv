@@ -60,6 +60,8 @@ module rpt_ring_node_tb;
     .cfg_ack_tx     (cfg_ack_tx),
     .rx_alive       (rx_rst_sync_n),
     .tx_alive       (tx_rst_sync_n),
+    .rx_loaded      (rx_cfg_valid),
+    .tx_loaded      (tx_cfg_valid),
     .stat_hold_rx   (stat_hold_rx),
     .stat_toggle_rx (stat_toggle_rx),
     .stat_ack_rx    (stat_ack_rx),
