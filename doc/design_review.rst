@@ -8,7 +8,11 @@ SR-6 from a second review of the specification, and NF-1 to NF-9 were found
 later by the benches, by reasoning, by the first sign-off run and by the
 review of the final revision. FR-1 to FR-6 come from that review of the final
 revision's drop (the frame signature), which worked its cases through the
-specification and the patched RTL. Every row
+specification and the patched RTL. ST-1 to ST-8 come from the review of the
+settings-transfer change of release 1.2 (NF-9), which was given the
+requirements, the specification and the change, and worked through resets
+of each length and phase, resets during a transfer, ring resets, scan and
+the first cycle after each reset. Every row
 names the testbench run or flow run that covers it. Bench statuses are those
 of commit e8e04de, where the twelve bench runs and the unit benches pass, and
 which signoff-01 ran again; signoff-14 and signoff-15 ran the twelve bench
