@@ -502,19 +502,29 @@ scan-shift-bad:
 	@echo "scan-shift-bad: the short chain 6 was reported"
 
 # SHORT RESET PULSES
-# A listed miss, not part of CI: a tx_rst_n pulse shorter than a ring_clk
-# period can pass the ring's synchronizer unseen, so no settings transfer
-# starts while tx's own copy was reset. The target fails until that is fixed.
+# A listed miss, not part of CI: resets of 0.5 ns and of one and two cycles of
+# their own clock, of each domain at sixteen phases of the other clocks and
+# during a settings transfer, each followed by an access in the first cycle
+# after it. The three domains run side by side from one build, and the target
+# fails while any case does.
 SHORT_OUT := $(BUILD)/short_reset
+SHORT_DOMAINS := rx tx ring
 .PHONY: short-reset
 short-reset:
 	@mkdir -p $(SHORT_OUT)
 	verilator $(VERILATOR_FLAGS) --top-module short_reset_tb -Mdir $(SHORT_OUT)/obj -o sim \
 	  $(UNIT_MODELS) $(RTL_FILES) tests/cases/short_reset_tb.sv > $(SHORT_OUT)/compile.log 2>&1 \
 	  || { tail -n 20 $(SHORT_OUT)/compile.log; exit 1; }
-	$(SHORT_OUT)/obj/sim > $(SHORT_OUT)/run.log
-	@grep "^pulse\|^SHORT" $(SHORT_OUT)/run.log
-	@grep -q "^SHORT RESET PASS" $(SHORT_OUT)/run.log
+	@for domain in $(SHORT_DOMAINS); do \
+	  $(SHORT_OUT)/obj/sim +domain=$$domain > $(SHORT_OUT)/$$domain.log 2>&1 & \
+	done; wait
+	@cat $(foreach domain,$(SHORT_DOMAINS),$(SHORT_OUT)/$(domain).log) > $(SHORT_OUT)/run.log
+	@grep "^case\|^summary" $(SHORT_OUT)/run.log
+	@for domain in $(SHORT_DOMAINS); do tail -n 5 $(SHORT_OUT)/$$domain.log | grep -h "^SHORT RESET" \
+	  || echo "SHORT RESET FAIL: the $$domain run ended without its verdict"; done \
+	  | awk '/PASS/ { total += $$4; next } /of/ { failed += $$4; total += $$6; next } { print; broken = 1 } \
+	    END { if (failed + broken == 0) print "SHORT RESET PASS: " total " cases"; \
+	          else print "SHORT RESET FAIL: " failed " of " total " cases"; exit failed + broken > 0 }'
 
 # RELEASE 1.1 LAYOUT AND FINAL REVISION
 include eco/r11.mk

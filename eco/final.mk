@@ -29,6 +29,11 @@ final-unit: final-src
 	  UNIT_BENCHES="$(sort $(wildcard $(FINAL_SRC)/tests/unit/*/*_tb.sv))" \
 	  UNIT_VERILATOR="$(UNIT_VERILATOR) rpt_frame_signature_tb"
 
+# The short reset cases on the patched copy, in $(BUILD)/final/short_reset.
+.PHONY: final-short-reset
+final-short-reset: final-src
+	$(MAKE) --no-print-directory short-reset BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json
+
 # CI keeps the checks that catch a patch that no longer applies or breaks the
 # bench. Coverage and mutants of the final revision, the longest Verilator
 # builds of CI before, run in its whole sign-off run instead.
