@@ -189,6 +189,7 @@ module short_reset_tb;
   int next_id = 1;
   int frame_count [4] = '{0, 0, 0, 0};
   bit bad_next = 0;
+  real quiet_until = 0.0;                  // stream 3 pauses, so that its slots count underflows
   longint access_edge = -1;
   int access_id = -1;
   bit lv_seen [int];
@@ -235,7 +236,7 @@ module short_reset_tb;
     end
     phase = int'(rx_count % ROUND);
     for (int s = 0; s < 4; s++)
-      if (phase == s * ROUND / 4) begin
+      if (phase == s * ROUND / 4 && !(s == 3 && $realtime < quiet_until)) begin
         bit sof;
         bit bad;
         sof = frame_count[s] % 2 == 0;
@@ -583,13 +584,28 @@ module short_reset_tb;
     endcase
   endfunction
 
-  // The first word after the rx reset ends carries a start of frame of the
-  // local stream, and a ring read of RX_STATUS starts in the first ring_clk
-  // cycle after it.
-  task automatic rx_access();
+  // A read of the domain's status register starts in the first ring_clk
+  // cycle after the domain's reset ends, and its value is taken four ring_clk
+  // cycles later, before the first capture 64 cycles after the release.
+  task automatic status_read(input int address);
     logic [31:0] value;
     real seventh;
     bit found;
+    // Not at a ring_clk edge, to avoid a race with the node's input register.
+    if (ring_edge_time + RING_PERIOD - $realtime < 1.0)
+      #1.5;
+    send_frame(8'h02, 8'(address), 32'h0, 1, seventh);
+    expect_response(8'h82, 8'(address), value, found);
+    if (!found)
+      fail($sformatf("no response to the read of register %h after the reset", address), STATUS);
+    else if (value !== 32'h0)
+      fail($sformatf("register %h reads %h in the first ring_clk cycle after the reset, expected zero", address, value),
+           STATUS);
+  endtask
+
+  // The first word after the rx reset ends carries a start of frame of the
+  // local stream.
+  task automatic rx_access();
     access_edge = rx_count + 3;
     fork
       begin
@@ -601,15 +617,7 @@ module short_reset_tb;
     join_none
     repeat (2) @(posedge rx_clk);
     #0.1;
-    // Not at a ring_clk edge, to avoid a race with the node's input register.
-    if (ring_edge_time + RING_PERIOD - $realtime < 1.0)
-      #1.5;
-    send_frame(8'h02, 8'h10, 32'h0, 1, seventh);
-    expect_response(8'h82, 8'h10, value, found);
-    if (!found)
-      fail("no response to the RX_STATUS read after the reset", STATUS);
-    else if (value !== 32'h0)
-      fail($sformatf("RX_STATUS reads %h in the first ring_clk cycle after the reset, expected zero", value), STATUS);
+    status_read(8'h10);
   endtask
 
   task automatic tx_access();
@@ -626,6 +634,9 @@ module short_reset_tb;
           fail($sformatf("ds_valid still low %.0f ns after the release", TX_BOUND), SETTINGS);
       end
     join_none
+    repeat (2) @(posedge tx_clk);
+    #0.1;
+    status_read(8'h12);
   endtask
 
   // A write frame starts in the first ring_clk cycle after the reset ends, at
@@ -694,12 +705,19 @@ module short_reset_tb;
     case_kinds = '{0, 0, 0};
     case_name = $sformatf("%s %.3f ns", DOMAIN_NAME[domain], length);
 
+    // A status register that reads zero anyway would prove nothing.
     if (domain == RX) begin
       bad_next = 1;
       #2500.0;
       ring_read(8'h10, value);
       if (value[15:0] == 16'h0)
-        fail("bench: no CRC error counted before the reset");
+        fail("bench: no CRC error counted before the reset", STATUS);
+    end else if (domain == TX) begin
+      quiet_until = $realtime + 3.0 * H_TOTAL * TX_PERIOD;
+      #(3.0 * H_TOTAL * TX_PERIOD + 1000.0);
+      ring_read(8'h12, value);
+      if (value[15:0] == 16'h0)
+        fail("bench: no underflow slot counted before the reset", STATUS);
     end else begin
       #1000.0;
     end
