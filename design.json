@@ -72,6 +72,7 @@
   "files": [
    "tb/rpt_tb_pkg.sv",
    "tb/nipissing_rpt_tb.sv",
+   "tb/rpt_short_resets.sv",
    "tb/rpt_settings_idle_check.sv"
   ],
   "inc": [],
@@ -80,9 +81,9 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=reset_rx",
-   "+test=reset_tx",
-   "+test=reset_ring",
+   "+test=reset_rx +short_resets",
+   "+test=reset_tx +short_resets",
+   "+test=reset_ring +short_resets",
    "+test=crc_errors",
    "+test=backpressure",
    "+test=merge_full",

@@ -119,8 +119,8 @@ module rpt_settings_idle_check (
 endmodule
 
 // BENCH TOP
-// The locked testbench stays whole inside this top, and the check reads its
-// ports beside it.
+// The locked testbench stays whole inside this top. The check reads its ports
+// beside it, and the short resets drive its own reset tasks.
 module nipissing_rpt_bench;
 
   nipissing_rpt_tb tb ();
@@ -135,5 +135,7 @@ module nipissing_rpt_bench;
     .ring_in_data  (tb.ring_in_data),
     .ds_valid      (tb.ds_valid)
   );
+
+  rpt_short_resets short_resets ();
 
 endmodule
