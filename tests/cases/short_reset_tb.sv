@@ -597,10 +597,10 @@ module short_reset_tb;
     send_frame(8'h02, 8'(address), 32'h0, 1, seventh);
     expect_response(8'h82, 8'(address), value, found);
     if (!found)
-      fail($sformatf("no response to the read of register %h after the reset", address), STATUS);
+      fail($sformatf("no response to the read of register %h after the reset", 8'(address)), STATUS);
     else if (value !== 32'h0)
-      fail($sformatf("register %h reads %h in the first ring_clk cycle after the reset, expected zero", address, value),
-           STATUS);
+      fail($sformatf("register %h reads %h in the first ring_clk cycle after the reset, expected zero", 8'(address),
+                     value), STATUS);
   endtask
 
   // The first word after the rx reset ends carries a start of frame of the
