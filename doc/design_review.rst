@@ -191,10 +191,10 @@ hold for the stages before the fix stage.
      - test=reset_tx and test=line_length (nine tx resets judged, first word 282 to 318 ns after the release against a bound of 146 ns); the mutant's first word comes 126 ns after it
      - pass; the mutant fails test=reset_tx and test=line_length
    * - NF-9
-     - A ``tx_rst_n`` pulse shorter than a ``ring_clk`` period clears tx's settings, but the ring's two-stage synchronizer can miss the release of tx's reset synchronizer, which is low for only one or two ``tx_clk`` cycles. No transfer starts, and tx stays without settings until the next write or reset, although ``interface.rst`` allows a reset of any length.
+     - A ``tx_rst_n`` or ``rx_rst_n`` pulse whose reset synchronizer is low across no ``ring_clk`` edge (0.5 ns to two cycles of its own clock) clears the domain's settings, but the ring's two-stage synchronizer misses it. No transfer starts, and the domain stays without settings until the next write or reset, although ``interface.rst`` allows a reset of any length. The ring's copy of that domain's status is not cleared either, so a read after the reset returns a value from before it.
      - serious
      - None yet. The ring would have to see a level that tx holds until it has its settings, which is an RTL change to both revisions.
-     - ``make short-reset`` (``tests/cases/short_reset_tb.sv``: 0.5 ns pulses at 16 phases of ``ring_clk``, 9 of which leave tx without settings); rx is expected to behave alike and was not tried
+     - ``make short-reset`` (all three resets, three lengths, 16 phases and 17 points of a settings transfer: 92 of 297 cases fail on 1.1, none of them ring resets); test=reset_rx, test=reset_tx and test=reset_ring with ``+short_resets`` (runs/short-reset-01.rst)
      - open, listed miss
    * - FR-1
      - A fault in the frame signature or its wiring passes every run of CI and of the whole sign-off: the top-level bench never writes ``FS_CTRL``, 31 of the 32 uncovered branches of the final revision are in the new unit, a mutant of its lane rotation survives, and its unit bench builds in Verilator only.

@@ -607,3 +607,13 @@ records.
      - 0
      - 856,270
      - power-02.rst
+   * - short-reset-01
+     - 1df879a
+     - short reset matrix and bench runs on release 1.1's RTL, both revisions: 92 of 297 cases and the three reset runs fail (NF-9)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - short-reset-01.rst

@@ -9,10 +9,10 @@ module rpt_short_resets;
   // After the testbench's own reset of one domain (the n-th release of that
   // domain in the run, start-up included) and a delay, one reset of the
   // pulsed domain lasting 0.5 ns or a number of its own clock periods, that
-  // many ns after a ring_clk edge. Every pulse ends before the
-  // next ring_clk edge, whatever the phase of the pulsed domain's clock, so
-  // the ring's synchronizer never samples it and no settings transfer is in
-  // flight.
+  // many ns after a ring_clk edge. Its reset synchronizer lets go before the
+  // next ring_clk edge at any phase of its own clock, so the ring's
+  // synchronizer never samples the reset, and no settings transfer is in
+  // flight then.
   localparam int PLACES = 6;
   localparam int TEST_RX = 0;
   localparam int TEST_TX = 1;

@@ -121,14 +121,14 @@ top of this RTL; the base's sources stay as they are.
   +0.173 ns before the SRAM input diodes; the path is a chain of
   `sg13g2_buf_1` fanout buffers in the tx gather and was not repaired
   further.
-- A `tx_rst_n` pulse shorter than a `ring_clk` period can leave tx without
-  settings (NF-9): tx's own settings are cleared, but the ring's
-  synchronizer can miss the one or two `tx_clk` cycles for which tx's
-  reset synchronizer is low, so no transfer starts. `make short-reset`
-  gives 0.5 ns pulses at 16 phases of `ring_clk`, and 9 of them leave tx
-  without settings until the next write or reset. It is a listed miss,
-  not part of CI, and needs an RTL change to both revisions; rx is
-  expected to behave alike and was not tried.
+- A `tx_rst_n` or `rx_rst_n` pulse shorter than a `ring_clk` period can
+  leave the domain without settings (NF-9): its own settings are cleared,
+  but the ring's synchronizer can miss the one or two cycles for which the
+  domain's reset synchronizer is low, so no transfer starts, and the ring
+  keeps that domain's old status. `make short-reset` fails 92 of 297 cases
+  on both revisions (runs/short-reset-01.rst), and the reset_rx, reset_tx
+  and reset_ring bench runs, which now include such pulses, stand in
+  `signoff/pending` until the RTL of both revisions is changed.
 - NF-3 (only two outstanding video packets per buffer are timed for line
   length) stays a listed limit.
 - Sign-off's own notes on what it leaves out: equivalence with `scan_en` at
@@ -252,7 +252,7 @@ must stay the same from start to end.
 | `make antenna-strict`, `make final-antenna-strict` | the kit's antenna deck made stricter (a diode counts only where the layers so far join it), run on the final GDS and summarized by gate; a report, not part of sign-off |
 | `make power-sources` | the IR feed points in `signoff/nipissing_rpt.power.toml` (generated) |
 | `make power-report` | power by class, clock tree, unit, clock gate and buffer origin on the workload activity of a sign-off run (`POWER_DB`, `POWER_RUN`; `make power-report-bad` must reject a workload without activity) |
-| `make short-reset` | short `tx_rst_n` pulses at 16 phases of `ring_clk`; a listed miss (NF-9) that fails until the RTL is changed, not part of CI |
+| `make short-reset`, `make final-short-reset` | resets of 0.5 ns and of one and two cycles of each domain at 16 phases and during a settings transfer, each with an access in the first cycle after it; a listed miss (NF-9) that fails until the RTL is changed, not part of CI |
 | `make synth MERGE_DEPTH=8` | another merge-queue depth (8 to 32, 16 by default) |
 
 Each own check has a `-bad` target that must see it fail. A stage reruns when
