@@ -198,7 +198,7 @@ hold for the stages before the fix stage.
      - A ``tx_rst_n`` pulse shorter than a ``ring_clk`` period clears tx's settings, but the ring's two-stage synchronizer can miss the release of tx's reset synchronizer, which is low for only one or two ``tx_clk`` cycles. No transfer starts, and tx stays without settings until the next write or reset, although ``interface.rst`` allows a reset of any length. rx behaves alike (``make short-reset``, runs/short-reset-01.rst).
      - serious
      - Release 1.2: rx and tx each hold a loaded level (``cfg_valid``), cleared by their reset and set by a loaded transfer. The ring synchronizes it and starts a transfer while a side that it sees out of reset lacks its settings (``rpt_cfg_source``). The base layout takes the change by a functional ECO on release 1.1's layout, the final revision by its own rebuild.
-     - ``make short-reset`` (every domain, 0.5 ns and one and two clock periods, 16 phases, transfers in flight; runs/short-reset-01.rst); the short-reset cases of the bench top in the sign-off bench
+     - ``make short-reset`` (all three resets, three lengths, 16 phases and 17 points of a settings transfer: 92 of 297 cases fail on 1.1, none of them ring resets); test=reset_rx, test=reset_tx and test=reset_ring with ``+short_resets`` (runs/short-reset-01.rst)
      - fixed in the RTL (release 1.2)
    * - ST-1
      - The ring reloads the held bus at every ``ring_clk`` edge of its own reset, since ``start`` is high there. A ring reset that meets a tx (or rx) load of a request still high after that side's reset, within about 26 ns of the side's release, changes ``cfg_hold`` under the load, and tx can take old and reset settings mixed (the review's sweep: ``H_TOTAL`` 2748 with ``SLOT_LEN0`` 370, 201 of 851 points with 3 ns of bus skew). Present since release 1.0; the level of NF-9 makes the request high through a side's reset the normal case.
