@@ -388,17 +388,23 @@ signoff-early: $(OUT)/7_scan.odb
 # Both revisions side by side (two jobs): for each, the layout to GDS and the
 # hand-off views, every signoff check in both modes and at every corner, then
 # the project's own checks on its final layout; then the frozen-outline
-# comparison of the two. The final revision's layout starts from the base's
-# power-grid database, so the two layouts run together. Each check runs even
-# when an earlier one fails, and the target fails if any did.
+# comparison of the two. The base's layout is release 1.1's, rebuilt in
+# $(BUILD)/r11, with the functional ECO. The final revision's layout starts
+# from release 1.1's power-grid database, which is built first, so the two
+# layouts then run together. Each check runs even when an earlier one fails,
+# and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
   check-final check-final-bad check-floorplan-bad compare-frozen-bad
-.PHONY: base-signoff
+.PHONY: base-signoff final-signoff-r11-ready
+final-signoff-r11-ready:
+	$(MAKE) --no-print-directory final-signoff R11_READY=1
+
 signoff:
+	@$(MAKE) --no-print-directory r11-pdn
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 -k base-signoff final-signoff || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k base-signoff final-signoff-r11-ready || status=1; \
 	$(MAKE) --no-print-directory compare-frozen BASE_DB=$(OUT)/final.odb OTHER_DB=$(FINAL_OUT)/final.odb \
 	  || { echo "signoff: compare-frozen failed"; status=1; }; \
 	exit $$status

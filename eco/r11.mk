@@ -24,6 +24,10 @@ r11-src: $(R11_SRC)/design.json
 r11-synth r11-pdn r11-fix r11-final: r11-src
 	$(R11_MAKE) $(patsubst r11-%,%,$@)
 
-# The sub-make decides whether its stages are up to date.
+# The sub-make decides whether its stages are up to date. make signoff builds
+# the power-grid database first and then sets R11_READY for the final
+# revision's side, so that only the base's side runs make in $(BUILD)/r11.
+ifeq ($(R11_READY),)
 $(R11_OUT)/10_fix.odb: r11-fix
 $(R11_OUT)/5_pdn.odb: r11-pdn
+endif
