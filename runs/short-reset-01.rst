@@ -236,6 +236,57 @@ recover (``reset_rx`` and ``reset_ring`` pass). It leaves two faults:
   time", and the request stays low through a reset of rx or tx). Either the
   fix or that paragraph has to change.
 
+After the fix (release 1.2's RTL)
+---------------------------------
+
+The specification was changed after the review of the settings transfer
+(ST-1 to ST-8 in ``doc/design_review.rst``), and the RTL with it (73da751).
+The candidate above was reworked: a side that the ring sees in reset no
+longer starts a transfer, so the idle-transfer check of NF-8 holds again,
+and it no longer holds up the request. ST-3 leaves the ring's status copy
+as it was, and the specification now allows the last capture from before a
+reset shorter than a ``ring_clk`` period until the first capture after the
+release. The matrix's status rule follows it: the first read must be zero,
+or, after such a short reset, a second read 2 us after the release must
+differ from the first (e159731).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - base
+     - final revision
+     - sign-off bench (17 items)
+   * - release 1.1, status rule before ST-3
+     - 92 of 297 fail
+     - 92 of 297 fail
+     - 3 runs fail
+   * - release 1.1, status rule after ST-3
+     - 53 of 297 fail (settings only: rx 25, tx 28)
+     - not run
+     - not run again
+   * - release 1.2 (e159731)
+     - 297 pass
+     - 297 pass
+     - 17 of 17 pass (``--only lock,design,bench``)
+
+The 53 failures on release 1.1 with the new status rule are::
+
+    summary rx      0.5 ns 10 of 16 failed: settings 10, status  0, ports  0
+    summary rx    1 period  8 of 16 failed: settings  8, status  0, ports  0
+    summary rx   2 periods  4 of 16 failed: settings  4, status  0, ports  0
+    summary rx   in flight  3 of 51 failed: settings  3, status  0, ports  0
+    summary tx      0.5 ns 10 of 16 failed: settings 10, status  0, ports  0
+    summary tx    1 period  8 of 16 failed: settings  8, status  0, ports  0
+    summary tx   2 periods  4 of 16 failed: settings  4, status  0, ports  0
+    summary tx   in flight  6 of 51 failed: settings  6, status  0, ports  0
+
+These runs were made on the working build with ``make short-reset``
+(``BUILD=build/r11 DESIGN_JSON=build/r11/src/design.json`` for release
+1.1's RTL) and ``make final-short-reset``. The second status read was never
+seen to fail: release 1.1 and 1.2 both bring a new capture within 2 us.
+``signoff/pending`` is empty again.
+
 Not tried
 ---------
 
