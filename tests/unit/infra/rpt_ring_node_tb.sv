@@ -330,6 +330,14 @@ module rpt_ring_node_tb;
       wait_settings("writes with a slow tx clock");
       idle(40);
     end
+    // tx far slower than the request is high once rx has answered: the ring
+    // must keep the request up for tx's own acknowledge.
+    tx_half = 300;
+    for (int i = 0; i < 2; i++) begin
+      send(0, 8'h01, 8'h03, 32'h0000_0320 + i);
+      wait_settings("a write with a tx clock of 600 ns");
+      idle(10);
+    end
     tx_half = 4.41;
     idle(2);
 
