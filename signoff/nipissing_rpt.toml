@@ -25,6 +25,7 @@ except = [
   "u_ring.u_cfg_source.tx_alive_last_reg",   # register of the removed reset-edge trigger
   "_38662_", "_38663_",                      # the edge trigger's gates
   "_45635_", "_45636_", "_45637_", "_45638_", "_45639_",   # the old transfer start and pending logic
+  "_45640_", "_45641_",                      # the old request fall on both acknowledges
 ]
 reason = "the removed registers and the gates that only they and the old transfer start fed (build/nipissing_rpt/reports/functional_eco.txt)"
 
