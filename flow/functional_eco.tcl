@@ -360,10 +360,13 @@ foreach entry $swept {
   note "swept [lindex $entry 0] [lindex $entry 1]"
 }
 
-# Initial place of a new cell: the mean of the placed pins that its nets
-# reach. A new synchronizer's first stage is placed by its second stage, not
-# by the other domain's register on its D.
-proc seed_location {inst} {
+# Initial place of a new cell: the mean of the placed loads of its outputs,
+# so that it sits next to the logic it drives. Only where no load is placed
+# after several passes are all of its nets' placed pins taken; an input net
+# such as a port's or a reset's spans the die and would pull the cell away.
+# A new synchronizer's first stage is placed by its second stage, not by the
+# other domain's register on its D.
+proc seed_location {inst loads_only} {
   global new_insts
   set xs {}
   set ys {}
@@ -379,10 +382,12 @@ proc seed_location {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$loads_only && ![$iterm isOutputSignal]} continue
     if {$first_stage && [[$iterm getMTerm] getName] eq "D"} continue
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+      if {$loads_only && ![$other isInputSignal]} continue
       lassign [pin_xy $other] x y
       lappend xs $x
       lappend ys $y
@@ -392,14 +397,14 @@ proc seed_location {inst} {
   return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
-# Places new cells in order, so that registers, whose D nets reach placed
-# cells, come first and copied gates can follow their loads.
+# Places new cells in passes, each cell once the loads of its outputs are
+# placed, so that copied gates follow the registers and gates they feed.
 proc seed_all {insts} {
   set left $insts
-  for {set pass 0} {$pass < 10 && [llength $left]} {incr pass} {
+  for {set pass 0} {$pass < 20 && [llength $left]} {incr pass} {
     set next {}
     foreach inst $left {
-      set location [seed_location $inst]
+      set location [seed_location $inst [expr {$pass < 10}]]
       if {$location eq {}} { lappend next $inst; continue }
       $inst setLocation {*}$location
       $inst setPlacementStatus PLACED
