@@ -424,6 +424,111 @@ proc seed_all {insts} {
 }
 seed_all $added
 
+# TAPS ON NETS OF THE EARLIER LAYOUT
+# A new cell's input on a net of the earlier layout moves to the copy of that
+# signal nearest to the cell, the net itself or one behind its non-inverting
+# buffers, that stays within the fanout limit. Taken straight from the
+# register, u_ring.byte_index[1] got a ninth load and the reset
+# synchronizer's stage2 333 fF of wire, over sign-off's limits.
+proc signal_copies {net depth} {
+  set copies [list $net]
+  if {$depth >= 6} { return $copies }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[$iterm getInst] findITerm X]
+    if {[$output getNet] ne "NULL"} {
+      lappend copies {*}[signal_copies [$output getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $copies
+}
+
+proc distance_to_net {net x y skip} {
+  set best -1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip || [[$iterm getInst] getPlacementStatus] eq "NONE"} continue
+    lassign [pin_xy $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best < 0 || $distance < $best} { set best $distance }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found px py
+    if {!$found} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best < 0 || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver ne "" && [lsearch -exact $added $driver] >= 0} continue
+    lassign [pin_xy $iterm] x y
+    set best ""
+    set best_distance 0
+    foreach copy [signal_copies $net 0] {
+      set room [expr {$copy eq $net ? [loads $copy] <= $fanout_limit : [loads $copy] < $fanout_limit}]
+      if {!$room} continue
+      set distance [distance_to_net $copy $x $y $inst]
+      if {$distance < 0} continue
+      if {$best eq "" || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      # Every copy is at the limit: a new buffer beside the cell takes the
+      # cell's input and the net's load nearest to the cell, so that the
+      # net keeps its number of loads.
+      set nearest ""
+      set nearest_distance 0
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || ![$other isInputSignal] || [[$other getInst] getPlacementStatus] eq "NONE"} continue
+        if {[[[$other getInst] getMaster] getName] eq $diode_cell} continue
+        lassign [pin_xy $other] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $other
+          set nearest_distance $distance
+        }
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "eco_buffer_[incr serial]"]
+      set buffered [odb::dbNet_create $block "eco_net_[incr serial]"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      $iterm disconnect
+      $iterm connect $buffered
+      $nearest disconnect
+      $nearest connect $buffered
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+      touch $net
+      touch $buffered
+      note [format "tap %s/%s through new buffer %s on %s, with %s/%s moved onto it" [$inst getName] \
+        [[$iterm getMTerm] getName] [$buffer getName] [$net getName] [[$nearest getInst] getName] \
+        [[$nearest getMTerm] getName]]
+      continue
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      touch $net
+      touch $best
+    }
+    note [format "tap %s/%s on %s, %.1f um from its nearest pin" [$inst getName] [[$iterm getMTerm] getName] \
+      [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+
 # CLOCK, RESET AND SCAN ENABLE OF THE ADDED REGISTERS
 # Each pin joins the net that the same pin of the nearest register of the
 # same clock domain is on, provided that net stays within the fanout limit.

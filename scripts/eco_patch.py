@@ -330,11 +330,21 @@ def main():
                 if values not in old_by_vector or not buffered:
                     old_by_vector[values] = net
 
+    full = (1 << Simulation.WIDTH) - 1
+
     def reuse(net):
+        """The layout net with this net's values, or with their complement
+        (taken through a new inverter), else None."""
         driver = new.driver.get(net)
         if driver is None or driver[0] == "PORT" or SEQUENTIAL.match(new.cells[driver[0]][0]):
             return None
-        return old_by_vector.get(vector(new_runs, net))
+        values = vector(new_runs, net)
+        if values in old_by_vector:
+            return (old_by_vector[values], False)
+        inverse = tuple(v ^ full for v in values)
+        if inverse in old_by_vector:
+            return (old_by_vector[inverse], True)
+        return None
 
     # Synthesis buffers are left out of the copy: the layout's repair sizes
     # and buffers the new cells' nets.
@@ -373,7 +383,16 @@ def main():
                 continue
             match = reuse(current)
             if match is not None:
-                reused[current] = match
+                layout_net, inverted = match
+                if inverted:
+                    source = f"{layout_net}__inverted"
+                    reused[source] = layout_net
+                    inverter = f"inverter_for_{current}"
+                    new.cells[inverter] = ("sg13g2_inv_1", {"A": source, "Y": current})
+                    if inverter not in copy_cells:
+                        copy_cells.append(inverter)
+                else:
+                    reused[current] = layout_net
                 continue
             cell = driver[0]
             if cell not in copy_cells:
