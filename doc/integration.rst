@@ -239,6 +239,56 @@ The views of both revisions were built by ``make signoff`` in the clean
 clone at 733ffc2 (route-10, final-06); the reports under ``reports/`` are
 those of signoff-12 and signoff-13.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the settings transfer between the ring and rx and tx
+(NF-9): a reset of rx or tx of any length from 0.5 ns on is now followed by
+a transfer, and a side held in reset no longer holds back settings writes to
+the other side. The ports, their timing budgets and the register map are
+unchanged.
+
+The base revision's layout is release 1.1's with a functional ECO. The
+layout has no spare cells, so the ECO is a base-layer change: 25 cells were
+added in free sites of the ring region and 11 removed, no other cell moved
+or changed size, and 64 nets were routed again (runs/release-1.2.rst).
+Every mask layer can therefore differ from release 1.1's, though only around
+those cells and nets. Pins, pin shapes, outline and the abstract are
+unchanged: ``nipissing_rpt.lef`` is identical to release 1.1's, byte for
+byte. The final revision was rebuilt by the flow in the same outline.
+
+The base's timing models moved as follows against release 1.1's
+(``scripts/compare_views.py``, route-13's views against route-14's). No arc
+was added or removed, and 86, 65 and 59 of 2,235 tables moved by 1 ps or
+more at slow, typical and fast. The largest moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow
+     - typical
+     - fast
+   * - ``lc_data[28]`` setup / hold against ``rx_clk``
+     - +110.6 / -110.6 ps
+     - +60.6 / -60.6 ps
+     - +34.9 / -34.9 ps
+   * - ``ring_out_data[6]`` clock to output (``ring_clk``)
+     - +64.9 ps
+     - +37.3 ps
+     - +21.0 ps
+   * - ``ring_out_data[3]`` clock to output
+     - +53.2 ps
+     - +30.6 ps
+     - under +17.8 ps
+
+The ``ring_clk`` outputs are later because the new flops load the ring's
+clock leaves and the routes around them changed. ``lc_data[28]``'s input
+net was routed again beside the new wires. 40, 34 and 22 tables moved by
+5 ps or more at slow, typical and fast; after those above, the largest at
+slow are ``ring_out_data[2]`` (+50.8 ps) and ``lc_data[34]`` (setup -49.0 ps,
+hold +49.0 ps).
+
 Differences between the revisions
 ---------------------------------
 
