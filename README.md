@@ -23,7 +23,15 @@ release 1.1 at 9201b68, **both revisions have `SIGNOFF PASS`** with the
 recovery goals: signoff-20 for `nipissing_rpt` (route-13) and signoff-19 for
 `nipissing_rpt_final` (final-08), whose outline, pins, macro placement and
 power grid are identical to the base's. The project's own checks pass on
-both layouts. Work since release 1.1 is not signed off (What is open).
+both layouts. **Release 1.2 at f9be3a1** fixes NF-9 (settings after a short reset): the
+base revision by a functional ECO on release 1.1's layout, the final
+revision by its own rebuild. Both are `SIGNOFF PASS` with the goals in one
+`make signoff` of a clean clone beside the locked limits: signoff-21 (base,
+route-14: setup +0.152 ns, hold +0.027 ns, 54.17 mW, 856,482 um2) and
+signoff-22 (final, final-09: +0.198 ns, +0.057 ns, 55.75 mW, 937,872 um2),
+with `make short-reset` passing all 297 cases on both (runs/release-1.2.rst).
+The table below still gives release 1.1's figures row by row; release 1.2's
+are in runs/release-1.2.rst and runs/signoff.csv.
 
 ## Targets and results
 
