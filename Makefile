@@ -21,8 +21,13 @@ PLACE_OVERFLOW ?=
 ECO_START ?= $(BUILD)/r11/$(DESIGN)/10_fix.odb
 FILL_FROM := $(if $(ECO_START),$(OUT)/10_feco.odb,$(OUT)/10_fix.odb)
 
+# rx_clk and tx_clk's period for synthesis and the layout (constraints/periods.sdc);
+# unset, 8.695 ns. The final revision's layout closes at 8.0 ns (FINAL_PERIOD).
+RPT_PERIOD ?=
+PERIOD_SETTING := $(if $(RPT_PERIOD), RPT_PERIOD=$(RPT_PERIOD))
+
 export FLOW_OUT := $(OUT)
-export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES FROZEN_DB PLACE_OVERFLOW
+export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES FROZEN_DB PLACE_OVERFLOW RPT_PERIOD
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -57,7 +62,7 @@ define stamp
 endef
 
 $(OUT)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(DESIGN_JSON),"MERGE_DEPTH=$(MERGE_DEPTH) $$($(YOSYS) -V)")
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(DESIGN_JSON),"MERGE_DEPTH=$(MERGE_DEPTH)$(PERIOD_SETTING) $$($(YOSYS) -V)")
 
 $(OUT)/stamps/floorplan: $(OUT)/1_synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl $(FROZEN_DB) $(FLOW_COMMON),"CORE_ROWS=$(CORE_ROWS) $$($(OPENROAD) -version)")
@@ -72,25 +77,25 @@ $(OUT)/stamps/pdn: $(OUT)/4_scan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/place: $(OUT)/5_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(if $(PLACE_OVERFLOW), PLACE_OVERFLOW=$(PLACE_OVERFLOW)) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/place.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING)$(if $(PLACE_OVERFLOW), PLACE_OVERFLOW=$(PLACE_OVERFLOW)) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/chains: $(OUT)/6_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/cts: $(OUT)/7_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_groups.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/cts.tcl flow/clock_groups.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/grt: $(OUT)/8_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl scripts/congestion_summary.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/grt.tcl scripts/congestion_summary.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/route: $(OUT)/9_grt.odb FORCE
-	$(call stamp,$< flow/route.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/route.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/eco: $(OUT)/10_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/incremental_route.tcl flow/clock_groups.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/eco.tcl flow/incremental_route.tcl flow/clock_groups.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/fix: $(OUT)/10_eco.odb FORCE
-	$(call stamp,$< flow/eco_fix.tcl flow/incremental_route.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/eco_fix.tcl flow/incremental_route.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/fill: $(FILL_FROM) FORCE
 	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
@@ -111,7 +116,7 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 $(OUT)/stamps/feco: $(ECO_START) $(OUT)/1_synth.v FORCE
 	$(call stamp,$(ECO_START) $(R11_OUT)/1_synth.v $(R11_OUT)/reports/scan_chains.txt $(OUT)/1_synth.v \
 	  scripts/eco_patch.py scripts/layout_nets.tcl flow/functional_eco.tcl flow/incremental_route.tcl \
-	  flow/parasitics.tcl constraints/flow.sdc $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS) $$($(OPENROAD) -version)")
+	  flow/parasitics.tcl constraints/flow.sdc $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/10_feco.odb: $(OUT)/stamps/feco
 	@mkdir -p $(OUT)/eco
@@ -203,12 +208,16 @@ grt-trial:
 
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and timing models under views/.
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own. A layout
+# closed at another period (RPT_PERIOD, the final revision's 125 MHz grade)
+# gets that bin's functional SDC too; the models are the 115 MHz mode's.
 views: $(OUT)/final.odb
 	rm -rf $(OUT)/views
 	FLOW_DB=$< VIEWS_STEP=layout $(call openroad,views_layout,flow/views.tcl)
 	FLOW_DB=$< VIEWS_STEP=sdc VIEWS_MODE=func $(call openroad,views_func,flow/views.tcl)
 	FLOW_DB=$< VIEWS_STEP=sdc VIEWS_MODE=shift $(call openroad,views_shift,flow/views.tcl)
+	if [ -n "$(RPT_PERIOD)" ]; then \
+	  FLOW_DB=$< VIEWS_STEP=sdc VIEWS_MODE=func VIEWS_PERIOD=$(RPT_PERIOD) $(call openroad,views_func_grade,flow/views.tcl); fi
 	FLOW_DB=$< VIEWS_STEP=model VIEWS_CORNER=slow $(call openroad,views_slow,flow/views.tcl)
 	FLOW_DB=$< VIEWS_STEP=model VIEWS_CORNER=typ $(call openroad,views_typ,flow/views.tcl)
 	FLOW_DB=$< VIEWS_STEP=model VIEWS_CORNER=fast $(call openroad,views_fast,flow/views.tcl)

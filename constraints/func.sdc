@@ -1,7 +1,9 @@
+source constraints/periods.sdc
+
 # CLOCKS
-create_clock -name rx_clk -period 8.695 [get_ports rx_clk]
-create_clock -name tx_clk -period 8.695 [get_ports tx_clk]
-create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+create_clock -name rx_clk -period $rpt_period [get_ports rx_clk]
+create_clock -name tx_clk -period $rpt_period [get_ports tx_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -21,21 +23,21 @@ source constraints/crossings.sdc
 # removal check, which shift mode makes.
 set rx_reset_sync [get_pins {u_rx_reset.stage*_reg/RESET_B}]
 # rx_rst_n into the rx reset synchronizer
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rx_rst_n] -to $rx_reset_sync
+set_max_delay $rpt_period -ignore_clock_latency -from [get_ports rx_rst_n] -to $rx_reset_sync
 if {![info exists flow_times_reset_removal]} {
   # rx_rst_n release is resolved by the synchronizer
   set_false_path -hold -from [get_ports rx_rst_n] -to $rx_reset_sync
 }
 set tx_reset_sync [get_pins {u_tx_reset.stage*_reg/RESET_B}]
 # tx_rst_n into the tx reset synchronizer
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports tx_rst_n] -to $tx_reset_sync
+set_max_delay $rpt_period -ignore_clock_latency -from [get_ports tx_rst_n] -to $tx_reset_sync
 if {![info exists flow_times_reset_removal]} {
   # tx_rst_n release is resolved by the synchronizer
   set_false_path -hold -from [get_ports tx_rst_n] -to $tx_reset_sync
 }
 set ring_reset_sync [get_pins {u_ring_reset.stage*_reg/RESET_B}]
 # ring_rst_n into the ring reset
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
 if {![info exists flow_times_reset_removal]} {
   # ring_rst_n release is resolved by the synchronizer
   set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync

@@ -13,6 +13,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ports.sdc
+source constraints/periods.sdc
 source constraints/crossings.sdc
 
 # RESETS

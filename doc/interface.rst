@@ -63,6 +63,20 @@ Delays count from the mean clock arrival at our registers. The minimum delay is
      - 18
      - 18
 
+Speed grade: 125 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the final revision is also offered at 125 MHz: ``rx_clk``
+and ``tx_clk`` at 8.000 ns, 16.0 Gb/s on each side at one word per cycle.
+The port delays above stay the same in nanoseconds in both bins, since they
+are the PHYs' and the panel blocks' own delays; ``ring_clk`` stays at 40 ns.
+One layout serves both bins. Each bin has its own hand-off SDC
+(``views/nipissing_rpt_func.sdc`` at 115 MHz and
+``views/nipissing_rpt_func_125.sdc`` at 125 MHz), and the integration notes
+give each bin's port timing, clock insertion and skew, and power. The
+specification's section "Speed grade: 125 MHz" lists the constraints that
+follow the period.
+
 Forward link input
 ------------------
 
@@ -753,7 +767,7 @@ Clocks and resets
      - in
      - 1
      - west
-     - 115 MHz from the deserializer PHY
+     - 115 MHz from the deserializer PHY (125 MHz in the final revision's faster bin)
    * - ``rx_rst_n``
      - in
      - 1
@@ -763,7 +777,7 @@ Clocks and resets
      - in
      - 1
      - east
-     - 115 MHz from the local reference
+     - 115 MHz from the local reference (125 MHz in the final revision's faster bin)
    * - ``tx_rst_n``
      - in
      - 1

@@ -74,6 +74,76 @@ every output drives 10 fF. The input and output delays are:
 a register, so they keep 8.695 - 0.26 - 4.3 = 4.1 ns and
 8.695 - 0.26 - 3.5 = 4.9 ns of the cycle.
 
+Speed grade: 125 MHz
+--------------------
+
+From release 1.3, the final revision is offered in a second, faster bin.
+One layout, built by the flow at the faster period, signs off in both bins;
+the base revision stays at 115 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 115 MHz bin
+     - 125 MHz bin
+   * - ``rx_clk``, ``tx_clk`` period
+     - 8.695 ns
+     - 8.000 ns
+   * - throughput, each side (one 128-bit word per cycle)
+     - 14.72 Gb/s
+     - 16.0 Gb/s
+   * - ``ring_clk`` period; scan shift
+     - 40 ns; 25 MHz
+     - 40 ns; 25 MHz
+   * - setup and hold uncertainty
+     - 0.26 ns; 0.05 ns
+     - 0.26 ns; 0.05 ns
+   * - corners
+     - setup at slow (1.08 V, 125 C) with OCV; hold at slow and fast
+     - the same
+   * - port budgets (ns)
+     - as in Boundary conditions
+     - the same, in ns
+   * - ``rx_clk``, ``tx_clk`` insertion; skew
+     - at most 3.0 ns; within 0.7 ns, every corner, every flop and SRAM clock pin
+     - the same
+   * - local latency
+     - at most 7 ``rx_clk`` cycles
+     - at most 7 ``rx_clk`` cycles
+
+The port budgets are the PHYs' and the panel blocks' own delays, so they stay
+the same in nanoseconds and take a larger share of the shorter cycle:
+``lv_ready`` and ``bco_ready``, which reach their output stage's load enable
+without a register, keep 8.000 - 0.26 - 4.3 = 3.44 ns and
+8.000 - 0.26 - 3.5 = 4.24 ns of the cycle.
+
+Constraints that derive from the period. The constraints name the period once,
+``rpt_period`` in ``constraints/periods.sdc`` (8.695 ns unless the reader sets
+it first), and these values follow it:
+
+- the periods of ``rx_clk`` and ``tx_clk`` in the functional mode;
+- the maximum delay of each crossing into ``rx_clk`` or ``tx_clk`` (one period
+  of the receiving clock, clock latencies left out): the commit, video and
+  read-pointer counts of the line buffers, the reset handshake's flags, the
+  back-channel FIFO's pointers and entries, the settings request and held bus,
+  and the status acknowledge;
+- the maximum delay of ``rx_rst_n`` and ``tx_rst_n`` into their reset
+  synchronizers (one period of the clock that releases them);
+- the synthesis target (``flow/config.tcl``).
+
+Absolute, whatever the bin: ``ring_clk``'s period and each bound of one
+``ring_clk`` period (``ring_rst_n``, the crossings into the ring), the scan
+shift clocks, the port budgets, the uncertainties, the derates of 0.95 and
+1.05, the electrical limits (fanout 8, transition 2.5074 ns), and the clock
+tree's insertion and skew limits.
+
+The 125 MHz bin's sign-off configuration is
+``signoff/nipissing_rpt_final_125.toml``, with its own limits file that
+differs from the final revision's only in the two periods. Its goal is a
+setup slack at slow of at least +0.05 ns. The 115 MHz configuration keeps the
+final revision's goals (59.0 mW, 967,000 um2, +0.10 ns).
+
 Link format
 -----------
 

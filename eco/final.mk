@@ -19,7 +19,7 @@ final-src: $(FINAL_SRC)/design.json
 
 # Synthesis of the final revision, in $(BUILD)/final/nipissing_rpt.
 final-synth: final-src
-	$(MAKE) --no-print-directory synth BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json RPT_PERIOD=$(FINAL_PERIOD)
 
 # Unit benches of the patched copy, in $(BUILD)/final/unit. The frame
 # signature bench builds in Icarus but runs there for about 11 minutes, against
@@ -47,8 +47,12 @@ final-signoff-ci: final-src
 # patched sources. Its floorplan and pin stages copy the outline, pins and
 # macro placement from the base's power-grid database.
 FINAL_OUT := $(BUILD)/final/$(DESIGN)
+# The final revision's layout closes at the 125 MHz grade's period; its
+# sign-off runs at 115 MHz (nipissing_rpt_final.toml) and 125 MHz
+# (nipissing_rpt_final_125.toml) on that one layout.
+FINAL_PERIOD ?= 8.0
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json \
-  FROZEN_DB=$(R11_OUT)/5_pdn.odb PLACE_OVERFLOW=0.19 ECO_START=
+  FROZEN_DB=$(R11_OUT)/5_pdn.odb PLACE_OVERFLOW=0.19 ECO_START= RPT_PERIOD=$(FINAL_PERIOD)
 
 FINAL_STAGES := final-flow final-cts final-grt final-route final-layout final-views final-clock-report final-antenna-strict \
   final-scan-shift final-xcheck final-check-final

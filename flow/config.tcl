@@ -28,6 +28,9 @@ set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 10
 set abc_period_ps 8695
+if {[info exists ::env(RPT_PERIOD)] && $::env(RPT_PERIOD) ne ""} {
+  set abc_period_ps [expr {round($::env(RPT_PERIOD) * 1000)}]   ;# the grade's period
+}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 

@@ -1,6 +1,11 @@
 source flow/config.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $::env(NUM_THREADS)
+# The grade's period of rx_clk and tx_clk, which the constraints read
+# (constraints/periods.sdc); 8.695 ns when RPT_PERIOD is unset.
+if {[info exists ::env(RPT_PERIOD)] && $::env(RPT_PERIOD) ne ""} {
+  set ::rpt_period $::env(RPT_PERIOD)
+}
 
 # LIBRARIES
 # Stages that set corners time the slow and the fast corner in one session.

@@ -116,14 +116,24 @@ if {$step eq "sdc"} {
   }
   set mode $::env(VIEWS_MODE)
   set ::clock_tree_built 1
+  # The 115 MHz constraints unless VIEWS_PERIOD names another bin's period,
+  # whatever period the layout closed at; another bin's file is named after
+  # its frequency (nipissing_rpt_func_125.sdc).
+  if {[info exists ::env(VIEWS_PERIOD)] && $::env(VIEWS_PERIOD) ne ""} {
+    set ::rpt_period $::env(VIEWS_PERIOD)
+    set name ${design}_${mode}_[expr {round(1000.0 / $::rpt_period)}]
+  } else {
+    unset -nocomplain ::rpt_period
+    set name ${design}_$mode
+  }
   read_constraints constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views/${design}_$mode.sdc
+  write_sdc -no_timestamp $views/$name.sdc
 
   # MODEL CONSTRAINTS
   # A driving cell on the inputs would be counted into every input arc of
   # the models, and the chip adds its own, so the models' copy has none.
-  if {$mode eq "func"} {
+  if {$name eq "${design}_func"} {
     set file [open $views/${design}_func.sdc]
     set lines [split [read -nonewline $file] \n]
     close $file

@@ -617,3 +617,33 @@ records.
      - 
      - 
      - short-reset-01.rst
+   * - route-14
+     - 08a1004 (clean clone, see release-1.2.rst)
+     - base: release 1.1's rebuilt 10_fix.odb (route-13's hashes) with the functional ECO for NF-9; GDS (runs/route-14.png)
+     - +0.152 (signoff-21)
+     - 0
+     - +0.027 (signoff-21)
+     - 0
+     - 0 (signoff-21)
+     - 856,482 (signoff-21)
+     - release-1.2.rst
+   * - final-09
+     - 08a1004 (clean clone)
+     - final revision rebuilt on release 1.2's RTL in the frozen outline; GDS
+     - +0.198 (signoff-22)
+     - 0
+     - +0.057 (signoff-22)
+     - 0
+     - 0 (signoff-22)
+     - 937,872 (signoff-22)
+     - release-1.2.rst
+   * - signoff-21, signoff-22
+     - 08a1004 (clean clone, lock compared)
+     - make signoff NUM_THREADS=6 SIGNOFF_FLAGS=--record: SIGNOFF PASS both with goals 9 of 9; own checks and FROZEN PASS pass; release 1.2
+     - +0.152 / +0.198
+     - 0
+     - +0.027 / +0.057
+     - 0
+     - 0
+     - 856,482 / 937,872
+     - release-1.2.rst

@@ -2,13 +2,8 @@
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# In nipissing_rpt.modes.toml (115 MHz) and nipissing_rpt_final_125.toml
+# (125 MHz), since included files cannot override a mode.
 
 # PORTS
 # Every port is driven by a drive-4 buffer and loaded with 10 fF, as the

@@ -1,7 +1,8 @@
 include = [
   "signoff/nipissing_rpt.limits.toml",
+  "signoff/nipissing_rpt.modes.toml",     # func and shift at 115 MHz
   "signoff/nipissing_rpt.power.toml",
-  "signoff/nipissing_rpt.common.toml",   # macros, modes, ports, scan and crossings of both revisions
+  "signoff/nipissing_rpt.common.toml",   # macros, ports, scan and crossings of both revisions
 ]
 design = "design.json"
 patience = 4                   # 50,000 cells and twelve SRAMs on 3.9 mm2: every tool gets four times its time-out

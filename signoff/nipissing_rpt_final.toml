@@ -1,5 +1,6 @@
 include = [
   "signoff/nipissing_rpt_final.limits.toml",
+  "signoff/nipissing_rpt.modes.toml",     # func and shift at 115 MHz
   "signoff/nipissing_rpt.power.toml",    # the same grid and feed points as the base
   "signoff/nipissing_rpt.common.toml",
 ]

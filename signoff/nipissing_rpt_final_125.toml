@@ -1,0 +1,56 @@
+# FINAL REVISION, 125 MHZ GRADE
+# The final revision's layout, the same files as nipissing_rpt_final.toml,
+# signed off with rx_clk and tx_clk at 8.000 ns. The same bench,
+# equivalence, layout and IR checks run; only the periods differ.
+include = [
+  "signoff/nipissing_rpt_final_125.limits.toml",   # the final revision's limits at 125 MHz
+  "signoff/nipissing_rpt.power.toml",    # the same grid and feed points as the base
+  "signoff/nipissing_rpt.common.toml",
+]
+design = "$build_dir/final/src/design.json"   # made by 'make final-src': the base with eco/final/*.patch applied
+patience = 4                        # 50,000 cells and twelve SRAMs on 3.9 mm2: every tool gets four times its time-out
+
+# MODES AT 125 MHZ
+# func.sdc and shift.sdc with rx_clk and tx_clk at 8.000 ns: rpt_period,
+# set here, is read by constraints/periods.sdc.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { rpt_period = "8.000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { rpt_period = "8.000" }
+
+[vars]
+build_dir = "build"                 # -D build_dir=DIR for a build made with another BUILD
+
+[files]
+synth = "$build_dir/final/nipissing_rpt/1_synth.v"
+odb = "$build_dir/final/nipissing_rpt/final.odb"
+gds = "$build_dir/final/nipissing_rpt/final.gds"
+
+# FROZEN OUTLINE
+# The final revision's floorplan and pin stages copy the outline, pins and
+# macro placement from the base's power-grid database (release 1.1's, which
+# the base's functional ECO keeps), and its grid stage builds the same grid;
+# scripts/compare_frozen.tcl proves the grid identical.
+[frozen]
+start = "$build_dir/r11/nipissing_rpt/5_pdn.odb"
+keep = ["pins", "pin_order", "outline"]
+
+# BENCH WITH BOUND CHECKERS
+[[extra_bench]]
+top = "nipissing_rpt_tb"
+files = ["$build_dir/final/src/tb/rpt_tb_pkg.sv", "$build_dir/final/src/tb/nipissing_rpt_tb.sv", "$build_dir/final/src/tb/rpt_domain_bind.sv"]
+plusargs = ["+test=reset_cross"]
+timescale = "1ns/1ps"
+
+# GOAL OF THE GRADE
+# Setup slack at slow of at least +0.05 ns at 125 MHz. The power and area
+# goals stay with the 115 MHz configuration (nipissing_rpt_final.toml),
+# whose layout this is.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
