@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 18:18:57.000000000 +0000
-+++ b/design.json	2026-12-23 19:33:20.654842562 +0000
+--- a/design.json	2026-12-24 03:30:23.673496973 +0000
++++ b/design.json	2026-12-24 03:30:23.684478468 +0000
 @@ -11,6 +11,7 @@
    "rtl/rpt_clock_gate.sv",
    "rtl/rpt_crc_check.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
    "rtl/rpt_lb_reader.sv",
    "rtl/rpt_lb_writer.sv",
 diff -ruN a/model/rpt_model.py b/model/rpt_model.py
---- a/model/rpt_model.py	2026-12-23 18:18:57.000000000 +0000
-+++ b/model/rpt_model.py	2026-12-23 19:33:20.636567105 +0000
+--- a/model/rpt_model.py	2026-12-24 03:30:23.670569703 +0000
++++ b/model/rpt_model.py	2026-12-24 03:30:23.684871836 +0000
 @@ -590,6 +590,145 @@
      return groups
  
@@ -201,8 +201,8 @@ diff -ruN a/model/rpt_model.py b/model/rpt_model.py
      return checks.failed == 0
  
 diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
---- a/rtl/nipissing_rpt.sv	2026-12-23 18:35:42.000000000 +0000
-+++ b/rtl/nipissing_rpt.sv	2026-12-23 19:33:20.668428903 +0000
+--- a/rtl/nipissing_rpt.sv	2026-12-24 03:30:23.666569060 +0000
++++ b/rtl/nipissing_rpt.sv	2026-12-24 03:30:23.685151681 +0000
 @@ -54,7 +54,7 @@
    output logic [7:0]   scan_out
  );
@@ -300,9 +300,62 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
      .stat_hold   (stat_hold_rx),
      .stat_toggle (stat_toggle_rx),
      .stat_ack    (stat_ack_rx)
+diff -ruN a/rtl/rpt_crc_gen.sv b/rtl/rpt_crc_gen.sv
+--- a/rtl/rpt_crc_gen.sv	2026-12-24 03:30:23.667185476 +0000
++++ b/rtl/rpt_crc_gen.sv	2026-12-24 03:31:40.021246320 +0000
+@@ -61,23 +61,46 @@
+   // CRC STEP
+   // A packet whose CRC lane sits in lane c is fed 4 - c zero lanes ahead of its
+   // header, and starts from a state that these lanes turn into the initial value.
++  // The step is linear in the word and the state, so it is the sum of the
++  // word's part and the state's part. At a packet's first word the state's
++  // part is one of four constants, so the start select comes after the
++  // state's matrix, one XOR ahead of the output, and not ahead of the whole
++  // tree (125 MHz grade: the select and seven XOR levels behind it).
++  function automatic logic [31:0] state_part(input logic [31:0] value);
++    logic [31:0] result;
++    for (int o = 0; o < 32; o++) begin
++      result[o] = ^({128'd0, value} & WORD_MATRIX[160*o +: 160]);
++    end
++    return result;
++  endfunction
++
++  localparam logic [127:0] START_PART = {
++    state_part(START_STATE[96 +: 32]),
++    state_part(START_STATE[64 +: 32]),
++    state_part(START_STATE[32 +: 32]),
++    state_part(START_STATE[0 +: 32])
++  };
++
+   logic [31:0]  state;
+   logic [31:0]  state_in;
+   logic [1:0]   shift;
+-  logic [159:0] step_in;
++  logic [31:0]  word_step;
++  logic [31:0]  state_step;
+   logic [31:0]  step;
+   logic [31:0]  crc;
+ 
+   assign shift = 2'd0 - in_crc_lane;
+   assign state_in = in_first ? START_STATE[32*shift +: 32] : state;
+-  assign step_in = {in_crc_word, state_in};
+ 
+   always_comb begin
+     for (int o = 0; o < 32; o++) begin
+-      step[o] = ^(step_in & WORD_MATRIX[160*o +: 160]);
++      word_step[o] = ^({in_crc_word, 32'd0} & WORD_MATRIX[160*o +: 160]);
+     end
+   end
+ 
++  assign state_step = in_first ? START_PART[32*shift +: 32] : state_part(state);
++  assign step = word_step ^ state_step;
++
+   // With the CRC lane in lane 0 the last data lane was in the word before.
+   assign crc = ((in_crc_lane == 2'd0) ? state_in : step) ^ {32{in_invert}};
+ 
 diff -ruN a/rtl/rpt_frame_signature.sv b/rtl/rpt_frame_signature.sv
 --- a/rtl/rpt_frame_signature.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rpt_frame_signature.sv	2026-12-23 19:33:20.636921528 +0000
++++ b/rtl/rpt_frame_signature.sv	2026-12-24 03:30:23.685314256 +0000
 @@ -0,0 +1,359 @@
 +// Frame signatures of the local and one forwarded stream, for frozen-frame detection.
 +module rpt_frame_signature (
@@ -663,9 +716,29 @@ diff -ruN a/rtl/rpt_frame_signature.sv b/rtl/rpt_frame_signature.sv
 +  end
 +
 +endmodule
+diff -ruN a/rtl/rpt_lb_writer.sv b/rtl/rpt_lb_writer.sv
+--- a/rtl/rpt_lb_writer.sv	2026-12-24 03:30:23.667370042 +0000
++++ b/rtl/rpt_lb_writer.sv	2026-12-24 03:31:56.041348808 +0000
+@@ -144,9 +144,14 @@
+       .gclk    (entry_clk)
+     );
+ 
++    // The entry loads only through its gate, and while the gate is open
++    // first_here is stage_write == i. The select is that register, not the
++    // row count behind it (125 MHz grade: the worst path after the first
++    // placement at 8.0 ns ran from word_valid through the fit check and the
++    // row count into these selects, 128 a stage).
+     always_ff @(posedge entry_clk) begin
+-      addr <= first_here ? base_ptr[8:0] : base_ptr[8:0] + 9'd1;
+-      data <= first_here ? first_data : second_data;
++      addr <= (stage_write == 1'(i)) ? base_ptr[8:0] : base_ptr[8:0] + 9'd1;
++      data <= (stage_write == 1'(i)) ? first_data : second_data;
+     end
+ 
+     assign stage_addr[i] = addr;
 diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
---- a/rtl/rpt_ring_node.sv	2026-12-23 18:35:42.000000000 +0000
-+++ b/rtl/rpt_ring_node.sv	2026-12-23 19:33:20.668733283 +0000
+--- a/rtl/rpt_ring_node.sv	2026-12-24 03:30:23.668130579 +0000
++++ b/rtl/rpt_ring_node.sv	2026-12-24 03:30:23.685603378 +0000
 @@ -9,7 +9,7 @@
    output logic [7:0]  ring_out_data,
    output logic        ring_out_valid,
@@ -773,8 +846,8 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
      .rst_n        (rst_n),
      .scan_en      (scan_en),
 diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
---- a/rtl/rpt_rx_datapath.sv	2026-12-23 18:18:57.000000000 +0000
-+++ b/rtl/rpt_rx_datapath.sv	2026-12-23 19:33:20.639234056 +0000
+--- a/rtl/rpt_rx_datapath.sv	2026-12-24 03:30:23.668202464 +0000
++++ b/rtl/rpt_rx_datapath.sv	2026-12-24 03:30:23.685829212 +0000
 @@ -20,11 +20,16 @@
    input  logic [1:0]   cfg_local_stream,
    input  logic [7:0]   cfg_buf_map,
@@ -826,7 +899,7 @@ diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
    logic [2:0] buf_drop;
 diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_signature_tb.sv
 --- a/tests/unit/rx/rpt_frame_signature_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/rx/rpt_frame_signature_tb.sv	2026-12-23 19:33:20.648432925 +0000
++++ b/tests/unit/rx/rpt_frame_signature_tb.sv	2026-12-24 03:30:23.686120107 +0000
 @@ -0,0 +1,481 @@
 +// Unit testbench of the frame signature behind the parser, against a lane-level model of its rules.
 +`timescale 1ns/1ps
@@ -1310,8 +1383,8 @@ diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_si
 +
 +endmodule
 diff -ruN a/tests/unit/rx/rpt_rx_datapath_tb.sv b/tests/unit/rx/rpt_rx_datapath_tb.sv
---- a/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-23 18:18:57.000000000 +0000
-+++ b/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-23 19:33:20.648599687 +0000
+--- a/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-24 03:30:23.672790418 +0000
++++ b/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-24 03:30:23.686290928 +0000
 @@ -22,10 +22,15 @@
    logic [1:0]   cfg_local_stream = 2'd0;
    logic [7:0]   cfg_buf_map = 8'h93;
@@ -1329,8 +1402,8 @@ diff -ruN a/tests/unit/rx/rpt_rx_datapath_tb.sv b/tests/unit/rx/rpt_rx_datapath_
    logic [26:0]  buf_wr_addr;
    logic [383:0] buf_wr_data;
 diff -ruN a/tests/unit/rx/rpt_rx_xcheck_tb.sv b/tests/unit/rx/rpt_rx_xcheck_tb.sv
---- a/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-23 18:18:57.000000000 +0000
-+++ b/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-23 19:33:20.648552489 +0000
+--- a/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-24 03:30:23.672970305 +0000
++++ b/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-24 03:30:23.686520107 +0000
 @@ -21,10 +21,15 @@
    logic [1:0]   cfg_local_stream = 2'd0;
    logic [7:0]   cfg_buf_map = 8'h93;
