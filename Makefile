@@ -420,6 +420,23 @@ signoff:
 	  || { echo "signoff: compare-frozen failed"; status=1; }; \
 	exit $$status
 
+# RELEASE RUN
+# One commit from an empty build folder to the verdict: make signoff with
+# --record, refused on a build folder that holds anything or a checkout with
+# changes, and failed if HEAD or a tracked file other than runs/signoff.csv
+# changes before the end. A fix means a new release run at the fixed commit.
+RELEASE_CHANGES = git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv'
+.PHONY: release
+release:
+	@test -z "$$(ls -A $(BUILD)/ 2>/dev/null)" || { echo "release: $(BUILD)/ is not empty"; exit 1; }
+	@test -z "$$($(RELEASE_CHANGES))" || { echo "release: the checkout has changes"; $(RELEASE_CHANGES); exit 1; }
+	@mkdir -p $(BUILD)/ && git rev-parse HEAD > $(BUILD)/release_commit.txt && echo "release: $$(cat $(BUILD)/release_commit.txt)"
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record || status=1; \
+	if [ "$$(git rev-parse HEAD)" != "$$(cat $(BUILD)/release_commit.txt)" ] || [ -n "$$($(RELEASE_CHANGES))" ]; then \
+	  echo "release: the checkout moved or changed during the run"; status=1; fi; \
+	echo "release: $$(cat $(BUILD)/release_commit.txt) $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
+
 base-signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \

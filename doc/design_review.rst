@@ -243,9 +243,9 @@ hold for the stages before the fix stage.
      - specification
      - fixed in the documents
    * - ST-8
-     - The held bus's stability rests on the clock ratio: a sink loads up to two of its cycles after it last saw the request high, and the bus changes one ``ring_clk`` period after the request falls, about 22 ns of margin at 115 MHz.
+     - The held bus's stability rests on the clock ratio: a sink loads up to two of its cycles after it last saw the request high, and the bus changes one ``ring_clk`` period after the request falls, about 22 ns of margin at 115 MHz (24 ns at the final revision's 125 MHz grade).
      - note
-     - The specification states the margin. ``constraints/crossings.sdc`` already holds ``cfg_hold`` and the request into rx and tx to 8.695 ns (``set_max_delay``), well inside it.
+     - The specification states the margin. ``constraints/crossings.sdc`` already holds ``cfg_hold`` and the request into rx and tx to one rx or tx period (``set_max_delay`` of ``rpt_period``: 8.695 ns, 8.000 ns in the 125 MHz grade), well inside it.
      - specification; sign-off's path-delay group (signoff runs of release 1.2)
      - covered by constraints
    * - FR-1

@@ -398,8 +398,9 @@ the spread is what becomes skew.
 Timing budgets
 --------------
 
-The period of ``rx_clk`` and ``tx_clk`` is 8.695 ns, with 0.26 ns of setup
-uncertainty and 5% OCV at the slow corner.
+The period of ``rx_clk`` and ``tx_clk`` is 8.695 ns (8.000 ns in the final
+revision's 125 MHz grade, last item), with 0.26 ns of setup uncertainty and
+5% OCV at the slow corner.
 
 SRAM read path
    ``B_CLK`` to ``B_DOUT`` takes 6.56 to 6.86 ns at the slow corner over the
@@ -425,3 +426,15 @@ Other port paths
    for the 3.5 ns ports (forward, back-channel, downstream), 4.13 ns for the
    local video outputs, 8.695 - 4.7 - 0.26 = 3.73 ns for local control, and
    40 - 18 - 0.26 = 21.74 ns for the ring.
+
+125 MHz grade (final revision, 8.000 ns)
+   The same budgets in nanoseconds leave 8.000 - 7.20 - 0.26 = 0.54 ns on the
+   SRAM read path, 3.44 ns for ``lv_ready`` and the local video outputs,
+   4.24 ns for ``bco_ready`` and the other 3.5 ns ports, and 3.04 ns for local
+   control; the ring is unchanged. The read path binds first: with 0.54 ns
+   for the wire, the capture setup and the clock skew, a capture register
+   clocked 0.41 ns ahead of its SRAM (attempt a2, runs/grade-01.rst) keeps
+   0.13 ns. The final revision's flow therefore aims its SRAM clock branches
+   0.3 ns ahead of the earliest flop (``SRAM_CLOCK_OFFSET``), which the SRAM
+   write inputs' hold (0.46 ns) gains from and their setup, with about 5 ns
+   to spare at 115 MHz, can give.

@@ -69,18 +69,26 @@ $(FINAL_STAGES): final-src $(R11_OUT)/5_pdn.odb
 final-compare-frozen: $(OUT)/final.odb final-layout
 	$(MAKE) --no-print-directory compare-frozen BASE_DB=$(OUT)/final.odb OTHER_DB=$(FINAL_OUT)/final.odb
 
-# The final revision's layout, views, whole signoff run and own checks. Its
+# The final revision's layout, views, whole signoff runs at 115 MHz and at
+# 125 MHz (side by side, the 125 MHz one's output after) and own checks. Its
 # layout needs only the base's power-grid database; the comparison with the
 # base's final database is make signoff's last step (or final-compare-frozen).
 FINAL_OWN_CHECKS := xcheck scan-shift clock-report check-final
 final-signoff: final-src $(R11_OUT)/5_pdn.odb
 	@status=0; \
 	$(FINAL_MAKE) final views || exit 1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/$(DESIGN)_final_125.toml -j $(NUM_THREADS) -D build_dir=$(BUILD) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/final_125 > $(SIGNOFF_OUT)/final_125.log 2>&1 & grade=$$!; \
 	signoff run signoff/$(DESIGN)_final.toml -j $(NUM_THREADS) -D build_dir=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/final \
 	  || status=1; \
-	mkdir -p $(FINAL_OUT)/views/reports; \
+	wait $$grade || status=1; \
+	cat $(SIGNOFF_OUT)/final_125.log; \
+	mkdir -p $(FINAL_OUT)/views/reports $(FINAL_OUT)/views/reports_125; \
 	cp -r $(SIGNOFF_OUT)/final/timing $(SIGNOFF_OUT)/final/ir $(SIGNOFF_OUT)/final/report.json $(FINAL_OUT)/views/reports/ \
 	  || status=1; \
+	cp -r $(SIGNOFF_OUT)/final_125/timing $(SIGNOFF_OUT)/final_125/ir $(SIGNOFF_OUT)/final_125/report.json \
+	  $(FINAL_OUT)/views/reports_125/ || status=1; \
 	for check in $(FINAL_OWN_CHECKS); do \
 	  $(FINAL_MAKE) $$check CLOCK_DB=$(FINAL_OUT)/final.odb || { echo "final-signoff: $$check failed"; status=1; }; \
 	done; \

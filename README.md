@@ -117,14 +117,15 @@ carry the release 1.2 work below. `make r11-fix` builds release 1.1's RTL
 ## RTL freeze
 
 The RTL was frozen at commit de7ebcb. The changes after the freeze were
-each made for a review finding. Releases 1.0 to 1.1 start from 01110d3's
-RTL, and 73da751 is release 1.2's.
+each made for a review finding or, for the 125 MHz grade, a timing report.
+Releases 1.0 to 1.1 start from 01110d3's RTL, and 73da751 is release 1.2's.
 
 | commit | change | reason |
 |---|---|---|
 | 01110d3 | Each domain's flops are reset through its own synchronizer only. The line buffers and the back-channel FIFO are emptied through a four-phase reset handshake (`rpt_link_reset`), `bci_ready` changes on `tx_clk` edges only, and back-channel words lost to an rx reset are counted in `TX_DROPS` (0x14). | SR-2 and NF-4: a reset of one domain changed the other domain's live flops between its clock edges |
 | 01110d3 | The ring clears its copy of a domain's status while that domain is in reset, and the held status has no reset. | NF-6 and NF-7: a status read during or just after an rx reset returned a stale value or zero depending on the last capture's toggle |
 | 73da751 | Settings transfer: rx and tx hold a loaded level (`cfg_valid`) that their reset clears and the ring synchronizes. The ring starts a transfer while a side that it sees out of reset lacks settings, lets a side seen in reset drop out of the handshake, and loads the held bus only out of its own reset. The specification changed first (15a790b, d3cfb9d). | NF-9 (`make short-reset`): a reset shorter than a `ring_clk` period could leave rx or tx without settings. ST-1 and ST-2 from the review of the change: the held bus changed under a load during a ring reset, and a long reset of one side held back writes to the other |
+| 38c6aee | Final revision only (`eco/final/rtl.patch`), for the 125 MHz grade: `rpt_crc_gen` sums the CRC step's word part and state part, with the first-word select after the state's matrix; each `rpt_lb_writer` staging entry selects its data and address on `stage_write`, which equals the old select whenever the entry's clock gate is open. | Timing reports at 8.0 ns of attempt a1 (runs/grade-01.rst): after global route the worst path ran from `gather_first_reg` through the start-state select and seven XOR levels into `ds_data` (+0.134 ns); at placement (-3.136 ns) and after global route (+0.333 ns) the writer's path ran from `a_end` through the fit check and row count into the 128-bit entry selects, on five buffers in series |
 
 The final revision's drop (frame signature) is a patch in `eco/final/` on
 top of the base's RTL, which since 73da751 is the fixed one.
