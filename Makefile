@@ -25,11 +25,9 @@ FILL_FROM := $(if $(ECO_START),$(OUT)/10_feco.odb,$(OUT)/10_fix.odb)
 # unset, 8.695 ns. The final revision's layout closes at 8.0 ns (FINAL_PERIOD).
 RPT_PERIOD ?=
 PERIOD_SETTING := $(if $(RPT_PERIOD), RPT_PERIOD=$(RPT_PERIOD))
-# The SRAM branches' target against the earliest flop (flow/config.tcl); unset, 0.
-SRAM_CLOCK_OFFSET ?=
 
 export FLOW_OUT := $(OUT)
-export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES FROZEN_DB PLACE_OVERFLOW RPT_PERIOD SRAM_CLOCK_OFFSET
+export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES FROZEN_DB PLACE_OVERFLOW RPT_PERIOD
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -85,7 +83,7 @@ $(OUT)/stamps/chains: $(OUT)/6_place.odb FORCE
 	$(call stamp,$< flow/scan.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/cts: $(OUT)/7_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_groups.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING)$(if $(SRAM_CLOCK_OFFSET), SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET)) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/cts.tcl flow/clock_groups.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/grt: $(OUT)/8_cts.odb FORCE
 	$(call stamp,$< flow/grt.tcl scripts/congestion_summary.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")

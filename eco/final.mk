@@ -50,13 +50,9 @@ FINAL_OUT := $(BUILD)/final/$(DESIGN)
 # The final revision's layout closes at the 125 MHz grade's period; its
 # sign-off runs at 115 MHz (nipissing_rpt_final.toml) and 125 MHz
 # (nipissing_rpt_final_125.toml) on that one layout.
-# Its SRAM branches are tapped 0.3 ns ahead of the earliest flop, for the
-# read path into the capture registers (flow/config.tcl).
 FINAL_PERIOD ?= 8.0
-FINAL_SRAM_CLOCK_OFFSET ?= -0.3
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json \
-  FROZEN_DB=$(R11_OUT)/5_pdn.odb PLACE_OVERFLOW=0.19 ECO_START= RPT_PERIOD=$(FINAL_PERIOD) \
-  SRAM_CLOCK_OFFSET=$(FINAL_SRAM_CLOCK_OFFSET)
+  FROZEN_DB=$(R11_OUT)/5_pdn.odb PLACE_OVERFLOW=0.19 ECO_START= RPT_PERIOD=$(FINAL_PERIOD)
 
 FINAL_STAGES := final-flow final-cts final-grt final-route final-layout final-views final-clock-report final-antenna-strict \
   final-scan-shift final-xcheck final-check-final

@@ -138,13 +138,6 @@ set clock_skew_limit 0.7
 # inputs' hold (0.46 ns) then needs no padding, and the read path's setup
 # gains what the pins are early.
 set sram_clock_offset 0.0
-# The final revision's 125 MHz layout taps its SRAM branches earlier
-# (SRAM_CLOCK_OFFSET, eco/final.mk): its worst path after global route was
-# an SRAM read into the capture register, whose 6.92 ns access time leaves
-# 0.54 ns at 8.0 ns, with the SRAM's clock pin 0.41 ns after the register's.
-if {[info exists ::env(SRAM_CLOCK_OFFSET)] && $::env(SRAM_CLOCK_OFFSET) ne ""} {
-  set sram_clock_offset $::env(SRAM_CLOCK_OFFSET)
-}
 set sram_tap_radius 800.0
 
 # Registers behind one clock gate, or on no gate, are split into parts that
