@@ -434,7 +434,7 @@ Other port paths
    control; the ring is unchanged. The read path binds first: with 0.54 ns
    for the wire, the capture setup and the clock skew, a capture register
    clocked 0.41 ns ahead of its SRAM (attempt a2, runs/grade-01.rst) keeps
-   0.13 ns. The final revision's flow therefore aims its SRAM clock branches
-   0.3 ns ahead of the earliest flop (``SRAM_CLOCK_OFFSET``), which the SRAM
-   write inputs' hold (0.46 ns) gains from and their setup, with about 5 ns
-   to spare at 115 MHz, can give.
+   0.13 ns after global route. SRAM clock branches aimed 0.3 ns ahead of the
+   earliest flop (attempt a3) gave the read path +0.545 ns, but the tree
+   around them then left hold misses of up to 0.23 ns and a delay cell on
+   ``bco_ready``, so the flow keeps the branches on the earliest flop.
