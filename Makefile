@@ -131,6 +131,26 @@ $(OUT)/10_feco.odb: $(OUT)/stamps/feco
 
 feco: $(OUT)/10_feco.odb
 
+# Nets that the functional ECO's router changed without touching their pins,
+# each with its nearest edited net (scripts/rerouted_nets.tcl); a report
+# that fails only when a database is missing or unrouted.
+REROUTE_BEFORE ?= $(ECO_START)
+REROUTE_AFTER ?= $(OUT)/10_feco.odb
+.PHONY: rerouted-nets rerouted-nets-bad
+rerouted-nets:
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	BEFORE_DB=$(REROUTE_BEFORE) FLOW_DB=$(REROUTE_AFTER) $(call openroad,rerouted_nets,scripts/rerouted_nets.tcl)
+	@grep "^rerouted nets" $(OUT)/logs/rerouted_nets.log
+
+# The report must stop on a database without routed nets.
+rerouted-nets-bad:
+	@if BEFORE_DB=$(REROUTE_BEFORE) FLOW_DB=$(R11_OUT)/9_grt.odb FLOW_OUT=$(OUT)/rerouted_bad $(OPENROAD) -no_init -no_splash \
+	    -exit scripts/rerouted_nets.tcl > $(OUT)/logs/rerouted_nets_bad.log 2>&1; then \
+	  echo "rerouted-nets-bad: a database without wires passed"; exit 1; fi
+	@grep -q "has no routed signal net" $(OUT)/logs/rerouted_nets_bad.log \
+	  || { echo "rerouted-nets-bad: no such failure in the report"; exit 1; }
+	@echo "rerouted-nets-bad: the database without wires was rejected"
+
 # STAGES
 $(OUT)/1_synth.v: $(OUT)/stamps/synth
 	$(YOSYS) -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl

@@ -284,3 +284,57 @@ hold for the stages before the fix stage.
      - No fault found.
      - unit bench ``rpt_frame_signature_tb``; the review's own top-level run
      - pass
+
+Review of release 1.2's hand-off
+--------------------------------
+
+RH-1 to RH-6 come from the review of release 1.2's hand-off: the README,
+the run records, the release run and the layouts. They are about the
+records and the flow, not the design's behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 22 6
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - RH-1
+     - The README declared release 1.2 signed off at its head while its open items called 1.2 work in progress with 1.1's layouts signed off; its picture was route-12 and its targets table 1.1's (as the 1.1 review's second finding had said of 1.0).
+     - moderate
+     - The README opens with the current release: its layouts' pictures, its targets table with the runs that made each figure, and its open items; earlier releases are in the release history only.
+     - README
+     - fixed in the documents
+   * - RH-2
+     - runs/release-1.2.rst gave no worst path, and its before-and-after table no clock insertion or skew, though the ECO added four ``ring_clk`` sinks and the final revision was rebuilt.
+     - moderate
+     - Every release record gives the worst setup path at slow and hold path at fast of each revision and bin, and insertion and skew per clock and corner. For 1.2 they are added from a rebuild of its layouts at 9d382e0 (runs/release-1.2.rst).
+     - runs/release-1.2.rst; runs/grade-01.rst
+     - see the record
+   * - RH-3
+     - runs/runs.rst had no rows for route-14, final-09, signoff-21 and signoff-22.
+     - minor
+     - Rows added.
+     - runs/runs.rst
+     - fixed in the documents
+   * - RH-4
+     - The release run's clone was brought forward three times with ``git pull`` while it ran.
+     - moderate
+     - ``make release`` runs ``make signoff`` with ``--record`` at one commit from an empty build folder: it refuses a build folder that holds anything or a checkout with changes, and fails if ``HEAD`` or a tracked file other than runs/signoff.csv changes during the run. A fix means a new release run at the fixed commit.
+     - ``make release`` (seen refusing a non-empty build folder and a changed checkout)
+     - fixed in the flow
+   * - RH-5
+     - The functional ECO rerouted 95 nets by sign-off's count against the stage's 64, and ``lc_data[28]``'s setup arc moved +110.6 ps at slow though its net is in none of the ECO's cones.
+     - moderate
+     - ``scripts/rerouted_nets.tcl`` names the nets that an ECO stage's router changed without touching their pins, each with its nearest edited net.
+     - runs/release-1.2.rst
+     - open
+   * - RH-6
+     - The stricter antenna deck had not been run on release 1.1's or 1.2's GDS.
+     - minor
+     - To run on release 1.3's GDS (``make antenna-strict final-antenna-strict``).
+     - release 1.3's record
+     - open

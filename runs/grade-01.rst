@@ -1,0 +1,145 @@
+grade-01: the final revision at 125 MHz, attempts
+==================================================
+
+The 125 MHz grade (specification, "Speed grade: 125 MHz") times ``rx_clk``
+and ``tx_clk`` at 8.000 ns with the same budgets, uncertainty and corners as
+115 MHz. The final revision's flow now closes at ``FINAL_PERIOD`` (8.0 ns):
+synthesis's target and every stage's constraints read the period from
+``RPT_PERIOD`` (``constraints/periods.sdc``). Each attempt below ran in a
+working build with ``NUM_THREADS=6`` from the frozen start of release 1.1's
+power-grid database, rebuilt from 9d382e0 (``make r11-pdn``).
+
+Slack is the flow's own, at the slow corner with 5% derates and 0.26 ns
+setup uncertainty: at placement with ideal clocks and placement parasitics
+(``reports/place_summary.txt``), after the clock tree and its repair, and
+after global route and its repair (the stage logs' ``worst slack`` lines).
+The flow repairs setup to a margin of 0.15 ns and hold to 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit, RTL
+     - period
+     - placement WNS / TNS (ns)
+     - clock tree setup / hold (ns)
+     - global route setup / hold (ns), overflow
+   * - final-09 (release 1.2, rebuilt)
+     - 9d382e0, release 1.2
+     - 8.695
+     - -0.622 / -4.384
+     - +0.154 / +0.051
+     - +0.349 / -0.041, 0
+   * - a1
+     - 1987a3c, release 1.2
+     - 8.000
+     - -3.136 / -168.951
+     - -0.369 / +0.049
+     - +0.134 / -0.088, 0
+   * - a2
+     - 38c6aee: a1 with two RTL changes (below)
+     - 8.000
+     - -0.987 / -3.018
+     - +0.141 / +0.050
+     - +0.128 / -0.026, 0
+   * - a3
+     - 97dc747: a2 with the SRAM clock branches aimed 0.3 ns early
+     - 8.000
+     - -0.987 / -3.018 (a2's placement)
+     - +0.127 / +0.050
+     - +0.041 / -0.230, 0
+
+a1: the period alone
+--------------------
+
+a1 is release 1.2's final revision with the flow at 8.0 ns and nothing
+else changed. Its ``1_synth.v`` is byte for byte final-09's (compared by
+checksum): the mapper's target of 8,000 ps changes nothing
+at this size. Its global route has no overflow, and its worst paths after
+global route (``reports/grt_setup.rpt``) fall in four classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst path after global route
+     - slack (ns)
+     - cause
+   * - tx, CRC step
+     - ``u_tx.u_reframer.gather_first_reg`` through a fanout buffer, the start-state select (``a21oi``, ``nand2``), seven ``xor2``/``xnor2`` levels and the CRC lane select into ``ds_data[37]_reg``
+     - +0.134
+     - logic depth behind the packet's first-word flag, and clock skew against the path: launch 2.295 ns, capture 1.618 ns
+   * - rx, line buffer writer
+     - ``u_rx.a_end_reg`` through the fit check and row count into ``u_rx.g_writer[1].u_writer.g_stage[0].data[48]_reg``, the last 1.8 ns in five ``sg13g2_buf_1`` in series
+     - +0.333
+     - a repair-buffer chain on the 128-bit select of each staging entry, which the row count drives
+   * - rx, local output
+     - ``lv_ready`` (4.3 ns budget) into the clock gates of ``u_rx.u_local``'s entries
+     - +0.335
+     - port budget: the gates' clock pins are 0.8 ns ahead of the mean arrival that the budget counts from
+   * - tx, line buffer read
+     - ``u_lb0_ram1.u_macro/B_DOUT[5]`` (6.921 ns from ``B_CLK``) into ``u_tx.capture_data[37]_reg``
+     - +0.274
+     - the SRAM's access time, with its clock pin 0.26 ns after the capture register's
+
+At placement a1's worst path was the writer's (-3.136 ns): timing-driven
+placement at the shorter period spread the select's loads, and the
+estimate's long wires put 1.4 ns into one ``sg13g2_buf_2``. The repair
+after the clock tree left -0.369 ns there, and global route's repair
+brought the stage to +0.134 ns, the CRC path. final-09's global route,
+at 115 MHz, ended at +0.349 ns and sign-off then read +0.198 ns
+(signoff-22); a1, 0.215 ns worse at the same stage, was not expected to
+reach the grade's goal of +0.05 ns after the route and was stopped once
+a2's clock tree stage had come out 0.5 ns better. Its detailed route was
+not finished.
+
+a2: the two causes removed in the RTL
+-------------------------------------
+
+Two post-freeze RTL changes, in the final revision's patch only
+(``eco/final/rtl.patch``), remove the first two classes at their cause:
+
+- ``rpt_crc_gen``: the CRC step is linear, so it is written as the sum of
+  the word's part and the state's part, and at a packet's first word the
+  state's part is one of four constants. The first-word select now sits
+  after the state's matrix, one XOR ahead of the step, instead of ahead of
+  the whole tree.
+- ``rpt_lb_writer``: a staging entry loads only through its clock gate,
+  and while the gate is open the entry's select equals ``stage_write == i``.
+  The 128 data selects and 9 address selects now read that register, not
+  the row count behind the fit check; only the gate's enable keeps the
+  deep path.
+
+The unit benches (``make final-unit``, 9 of 9) and the locked bench on the
+patched RTL (``make final-signoff-ci``: lock, design, bench 17 of 17,
+latency 5 cycles, rx 14.745 and tx 14.723 Gb/s at 115 MHz) pass.
+
+After global route a2's worst setup path is no longer logic: it is the
+SRAM read into ``u_tx.capture_data[37]_reg`` (+0.128 ns), 6.918 ns from
+``B_CLK`` to ``B_DOUT[5]`` with the SRAM's clock pin at 2.115 ns and the
+capture register's at 1.703 ns. The writer's path left the worst list; its
+deep path now ends at the staging entries' gate enables (+0.157 ns after
+the clock tree's repair, ``u_cell_part5/GATE``). The ``lv_ready`` paths
+into the local output's gates stay at +0.298 ns and more.
+
+a3: SRAM clock branches aimed early
+-----------------------------------
+
+The SRAM read path has 8.000 - 7.20 - 0.26 = 0.54 ns at the grade (the
+floorplan notes' budget), which a2's 0.41 ns of clock skew against it used
+up. a3 aimed each SRAM clock branch 0.3 ns ahead of its clock's earliest
+flop (``sram_clock_offset``; the branches' pins came out at 1.54 to 1.67 ns
+for ``tx_clk`` against a2's 1.88 to 1.98 ns). After global route the read
+path had +0.545 ns, but:
+
+- hold repair had put a 0.604 ns delay cell (``sg13g2_dlygate4sd3_1``) on
+  ``bco_ready``, whose path into ``u_backchannel.u_queue.count[4]_reg``
+  became the worst setup path at +0.041 ns (3.5 ns port budget);
+- hold after global route was -0.230 ns, from
+  ``u_tx.g_reader[2].u_reader.held_data[68]_reg`` into
+  ``u_tx.capture_data[223]_reg``, with rx writer data into the SRAMs at
+  -0.080 ns, against a2's -0.026 ns.
+
+So a3 traded 0.09 ns of setup and 0.2 ns of hold for the read path, and
+was stopped at global route. The flow keeps the branches on the earliest
+flop (4b31c41 reverts 97dc747), and a2 went on to the detailed route.
