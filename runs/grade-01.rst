@@ -49,6 +49,52 @@ The flow repairs setup to a margin of 0.15 ns and hold to 0.05 ns.
      - +0.127 / +0.050
      - +0.041 / -0.230, 0
 
+Release 1.2's final layout at 125 MHz
+-------------------------------------
+
+final-09, rebuilt from 9d382e0 (its timing at 115 MHz equals signoff-22's:
++0.19775 ns setup, +0.057092 ns hold), timed by ``signoff run
+signoff/nipissing_rpt_final_125.toml --only timing`` at 8.000 ns: ``FAIL
+slack``, setup at slow -0.497 ns, 55 of 16,576 endpoints missing, -8.239 ns
+in all; hold unchanged (+0.057 ns, no hold endpoint misses). Every other
+timing check passed. The failing endpoints, grouped by their path's unit and
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, cause
+     - endpoints
+     - worst (ns)
+     - total (ns)
+     - worst path
+   * - rx local output: port budget, with the gates' clocks early
+     - 34
+     - -0.497
+     - -5.727
+     - ``lv_ready`` (4.3 ns budget) into ``u_rx.u_local.g_entry[3].u_gate.u_cell_part1/GATE``, 10 cells, the gate clocked 0.644 ns ahead of the mean arrival
+   * - tx CRC step: logic depth, and clock skew against the path
+     - 8
+     - -0.451
+     - -1.631
+     - ``u_tx.u_reframer.gather_first_reg`` through the start-state select and the XOR tree into ``ds_data[65]_reg``
+   * - rx line buffer writers: repair-buffer chains on the staging selects
+     - 11
+     - -0.102
+     - -0.647
+     - ``u_rx.g_writer[0].u_writer.word_valid_reg`` through the fit check into ``g_stage[0].data[33]_reg`` (10 data selects, 1 gate enable)
+   * - tx gather: first-word flag's fanout
+     - 2
+     - -0.188
+     - -0.233
+     - ``u_tx.u_reframer.stage_4[2]_reg`` into ``gather_crc_word[126]_reg``
+
+So final-09 misses the grade by 0.5 ns on its ports and 0.45 ns inside,
+and each class needs the layout closed at 8.0 ns; the CRC and writer
+classes also have a cause in the RTL (a2, below). At 115 MHz the same
+layout's worst paths are the same two (+0.198 ns on ``lv_ready``, +0.244 ns
+on the CRC step; runs/release-1.2.rst).
+
 a1: the period alone
 --------------------
 

@@ -160,12 +160,124 @@ The clean clone's ``make signoff`` ended with every own check passing
 RESET PASS: 297 cases`` on both revisions. The lock check passed in both
 runs. Figures are in runs/signoff.csv (``--record``).
 
-Worst paths
------------
+Worst paths and clocks
+----------------------
 
-Not extracted for 1.2 in this record: ``scripts/worst_paths.py`` on the
-run folders of signoff-21 and signoff-22 gives them; release 1.1's are in
-runs/power-02.rst. The base's worst setup and hold figures equal 1.1's.
+The release run's folders are gone with the machine that ran them. The
+final revision was rebuilt from 9d382e0 (whose stage inputs are f9be3a1's)
+with ``NUM_THREADS=6`` in a working build, and its final database timed by
+``signoff run signoff/nipissing_rpt_final.toml --only timing`` at 115 MHz.
+It gives signoff-22's figures to every recorded digit (setup +0.19775 ns,
+hold +0.057092 ns, 38,508 timed endpoints), so the paths below are
+final-09's. The base, route-14, was not rebuilt in this record: its
+release 1.1 stages were still in detailed route when the record was
+written, so its worst paths and clock figures are open (RH-2).
+
+.. list-table:: final-09 rebuilt, timed at 115 MHz, nipissing_rpt_final: worst paths, mode func
+   :header-rows: 1
+
+   * - 
+     - setup at slow_1p08V_125C
+     - hold at fast_1p32V_m40C
+   * - path group
+     - rx_clk
+     - rx_clk
+   * - startpoint
+     - ``lv_ready`` (input port)
+     - ``lv_data[93]_reg`` (sg13g2_sdfrbpq_1)
+   * - endpoint
+     - ``u_rx.u_local.g_entry[3].u_gate.u_cell_part1/GATE`` (sg13g2_slgcp_1)
+     - ``lv_data[93]`` (output port)
+   * - cells after the startpoint
+     - 10 cells (2 buffers), 3.052 ns: ``input24325`` (sg13g2_buf_1), ``_34874_`` (sg13g2_nor2b_2), ``_34876_`` (sg13g2_inv_2), ``_35015_`` (sg13g2_nand2_2), ``_35017_`` (sg13g2_nand3_1), ``_42778_`` (sg13g2_xnor2_1), ``_42780_`` (sg13g2_nand3_1), ``_42782_`` (sg13g2_o21ai_1), ``_42787_`` (sg13g2_and2_2), ``rebuffer25861`` (sg13g2_buf_2)
+     - 1 cell (1 buffer), 0.057 ns: ``output24623`` (sg13g2_buf_1)
+   * - launch clock arrival (ns)
+     - +2.457
+     - +0.887
+   * - capture clock arrival (ns)
+     - +1.814
+     - +0.967
+   * - skew, capture less launch (ns)
+     - -0.644
+     - +0.080
+   * - reconvergence pessimism (ns)
+     - +0.000
+     - +0.000
+   * - check (ns)
+     - library setup time -0.213
+     - output external delay +0.000
+   * - data arrival (ns)
+     - 9.837
+     - 1.074
+   * - required (ns)
+     - 10.035
+     - 1.017
+   * - slack (ns)
+     - +0.198
+     - +0.057
+
+.. list-table:: final-09 rebuilt, timed at 115 MHz, nipissing_rpt_final: worst path of each group, mode func
+   :header-rows: 1
+
+   * - group
+     - setup at slow_1p08V_125C (ns)
+     - setup path
+     - hold at fast_1p32V_m40C (ns)
+     - hold path
+   * - rx_clk
+     - +0.198
+     - ``lv_ready`` to ``u_rx.u_local.g_entry[3].u_gate.u_cell_part1/GATE``
+     - +0.057
+     - ``lv_data[93]_reg`` to ``lv_data[93]``
+   * - tx_clk
+     - +0.244
+     - ``u_tx.u_reframer.gather_first_reg`` to ``ds_data[65]_reg/D``
+     - +0.061
+     - ``buf_rd_addr[15]_reg`` to ``u_lb1_ram0.u_macro/B_ADDR[6]``
+   * - ring_clk
+     - +19.291
+     - ``ring_out_data[7]_reg`` to ``ring_out_data[7]``
+     - +0.086
+     - ``u_ring.lat_lo[5]_reg`` to ``u_ring.slot_len[17]_reg/SCD``
+   * - asynchronous
+     - +3.240
+     - ``u_tx_reset.stage2_reg`` to ``u_tx.g_reader[2].u_reader.arrival_age[17]_reg/RESET_B``
+     - +0.374
+     - ``u_ring_reset.stage2_reg`` to ``u_ring.write_upper[8]_reg/RESET_B``
+   * - path delay
+     - +6.349
+     - ``u_backchannel.u_fifo.entry[141]_reg`` to ``bco_data[21]_reg/D``
+     - no path
+     - 
+
+
+Clock insertion and skew of final-09 (``make final-clock-report
+CLOCK_DB=build/final/nipissing_rpt/final.odb`` on the rebuild; flops and
+SRAM clock pins, limits 3.0 ns and 0.7 ns at every corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow: insertion / skew (ns)
+     - typical
+     - fast
+   * - ``rx_clk`` (4,741 sinks, 12 SRAM)
+     - 2.734 / 0.650
+     - 1.802 / 0.458
+     - 1.253 / 0.330
+   * - ``tx_clk`` (2,633 sinks, 12 SRAM)
+     - 2.319 / 0.506
+     - 1.513 / 0.338
+     - 1.048 / 0.236
+   * - ``ring_clk`` (535 sinks)
+     - 2.023 / 0.322
+     - 1.270 / 0.181
+     - 0.878 / 0.138
+
+Release 1.1's final revision (final-08, power-02 and the README of 1.1)
+had ``rx_clk`` 2.755 / 0.642, ``tx_clk`` 2.316 / 0.522 and ``ring_clk``
+2.068 / 0.390 ns at slow.
 
 Hand-off views
 --------------
@@ -192,3 +304,7 @@ What failed or was not checked
 - ST-3 (the status copy after a reset shorter than a ``ring_clk`` period)
   stays open and documented.
 - The stricter antenna deck was not run on the 1.2 GDS.
+- RH-5, the 31 nets that sign-off counts as rerouted beyond the ECO's 64:
+  ``make rerouted-nets`` (``scripts/rerouted_nets.tcl``) names each with its
+  nearest edited net. It has not yet run on route-14, whose release 1.1
+  stages were not rebuilt in time for this record; the question stays open.
