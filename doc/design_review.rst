@@ -313,7 +313,7 @@ records and the flow, not the design's behaviour.
      - moderate
      - Every release record gives the worst setup path at slow and hold path at fast of each revision and bin, and insertion and skew per clock and corner. For 1.2 they are added from a rebuild of its layouts at 9d382e0 (runs/release-1.2.rst).
      - runs/release-1.2.rst; runs/grade-01.rst
-     - see the record
+     - final-09's added; route-14's open
    * - RH-3
      - runs/runs.rst had no rows for route-14, final-09, signoff-21 and signoff-22.
      - minor

@@ -189,3 +189,177 @@ path had +0.545 ns, but:
 So a3 traded 0.09 ns of setup and 0.2 ns of hold for the read path, and
 was stopped at global route. The flow keeps the branches on the earliest
 flop (4b31c41 reverts 97dc747), and a2 went on to the detailed route.
+
+a2 to the end of the flow
+-------------------------
+
+a2 went on from its global route (38c6aee's content; the working build's
+checkout was 1987a3c with that commit's ``eco/final/rtl.patch``) through the
+detailed route, the ECO, both fix rounds, fill and the final stage, with
+``NUM_THREADS=6``. The flow's own figures, extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - a2 at 8.000 ns: setup / hold (ns)
+     - final-09 at 8.695 ns, same stage
+   * - after the detailed route, before the ECO
+     - -0.039 / +0.022
+     - -0.221 / -0.034
+   * - ECO's repair (estimate), before its detailed route
+     - +0.182
+     - +0.253
+   * - after the ECO's detailed route (fix round 1 starts)
+     - -0.472 / +0.012
+     - +0.243 / +0.069
+   * - after fix round 1
+     - -0.238 / +0.075
+     - +0.244 / +0.062
+   * - after fix round 2
+     - -0.449 / +0.075
+     - +0.244 / +0.061
+
+Timed by sign-off (``signoff run ... --only timing`` on a2's final
+database, each in its own run folder; layout, bench, equivalence, power and
+the decks were not run on a2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at slow (ns)
+     - hold (ns)
+     - timing verdict
+   * - ``nipissing_rpt_final.toml``, 115 MHz
+     - +0.246 (goal +0.10)
+     - +0.048
+     - slack 42 of 42 passed
+   * - ``nipissing_rpt_final_125.toml``, 125 MHz
+     - -0.449 (goal +0.05)
+     - +0.048
+     - FAIL slack: 6 of 16,570 endpoints miss, -1.535 ns in all
+   * - the same with both periods at 8.450 ns (a configuration outside the
+       repository, for this figure only)
+     - +0.001
+     - +0.048
+     - slack 42 of 42 passed
+
+The six misses at 125 MHz are all one clock gate: the parts
+``u_cell`` and ``u_cell_part1`` to ``part6`` of
+``u_rx.g_writer[0].u_writer.g_stage[1].u_gate``, which the clock tree's
+grouping made of one staging entry's gate so that each part spans at most
+600 um of its 137 flops. The gate's enable, the deep path that a2 kept, now
+runs from ``u_rx.a_end_reg`` through the fit check (14 cells, 3.7 ns) and
+then through three fanout buffers that spread it to the seven parts over
+about 1,150 fF of wire (376, 332 and 444 fF; 2.1 ns, ending at 1.39 ns of
+slew), into a gate whose setup at that slew is 0.50 ns, clocked 0.365 ns
+ahead of the launch. The ECO's complete detailed route and each fix
+round's incremental route lengthened that net after the repair had timed
+it by estimate (+0.182 ns, +0.150 ns, +0.164 ns before each route). Every
+other path at 125 MHz has at least +0.163 ns: the SRAM read into
+``u_tx.capture_data[38]_reg`` is next.
+
+So a2's layout signs off its timing at 115 MHz with the goal, and at
+125 MHz its internal paths need about 8.45 ns (118 MHz) until that enable
+is fixed. Its clock tree (own clock report on its final database): slow
+``rx_clk`` 2.717 / 0.620 ns, ``tx_clk`` 2.497 / 0.441 ns, ``ring_clk``
+1.855 / 0.198 ns insertion / skew; typical rx 1.721 / 0.382, tx
+1.605 / 0.308; fast rx 1.165 / 0.265, tx 1.109 / 0.239 ns; within 3.0 ns
+and 0.7 ns at every corner. Picture: runs/grade-01-a2.png.
+
+.. list-table:: a2 at 125 MHz, nipissing_rpt_final_125: worst paths, mode func
+   :header-rows: 1
+
+   * - 
+     - setup at slow_1p08V_125C
+     - hold at fast_1p32V_m40C
+   * - path group
+     - rx_clk
+     - rx_clk
+   * - startpoint
+     - ``u_rx.a_end_reg`` (sg13g2_sdfrbpq_2)
+     - ``lc_data[29]`` (input port)
+   * - endpoint
+     - ``u_rx.g_writer[0].u_writer.g_stage[1].u_gate.u_cell_part6/GATE`` (sg13g2_slgcp_1)
+     - ``u_backchannel.u_queue.port_data[29]_reg/D`` (sg13g2_sdfrbpq_1)
+   * - cells after the startpoint
+     - 21 cells (8 buffers), 6.344 ns: ``place23726`` (sg13g2_buf_4), ``_34270_`` (sg13g2_nand2_1), ``_34284_`` (sg13g2_xnor2_1), ``_34286_`` (sg13g2_inv_2), ``_34287_`` (sg13g2_nand2_2), ``_34295_`` (sg13g2_nand3_1), ``place21378`` (sg13g2_buf_1), ``_37331_`` (sg13g2_nand2_2), 2 more, ``_37339_`` (sg13g2_nor2_2), ``_37341_`` (sg13g2_nand2_2), ``rebuffer28000`` (sg13g2_buf_16), ``_53872_`` (sg13g2_and4_1), ``_53940_`` (sg13g2_nand2_2), ``place20808`` (sg13g2_buf_1), ``_56237_`` (sg13g2_o21ai_1), ``rebuffer27988`` to ``fanout28946`` (2 sg13g2_buf_2, 2 sg13g2_buf_4, 2.350 ns)
+     - 1 cell (1 buffer), 0.091 ns: ``wire14145`` (sg13g2_buf_8)
+   * - launch clock arrival (ns)
+     - +2.142
+     - +0.945
+   * - capture clock arrival (ns)
+     - +1.777
+     - +1.137
+   * - skew, capture less launch (ns)
+     - -0.365
+     - +0.192
+   * - reconvergence pessimism (ns)
+     - +0.056
+     - +0.000
+   * - check (ns)
+     - library setup time -0.499
+     - library hold time -0.096
+   * - data arrival (ns)
+     - 9.523
+     - 1.140
+   * - required (ns)
+     - 9.074
+     - 1.091
+   * - slack (ns)
+     - -0.449
+     - +0.048
+
+.. list-table:: a2 at 125 MHz, nipissing_rpt_final_125: worst path of each group, mode func
+   :header-rows: 1
+
+   * - group
+     - setup at slow_1p08V_125C (ns)
+     - setup path
+     - hold at fast_1p32V_m40C (ns)
+     - hold path
+   * - rx_clk
+     - -0.449
+     - ``u_rx.a_end_reg`` to ``u_rx.g_writer[0].u_writer.g_stage[1].u_gate.u_cell_part6/GATE``
+     - +0.048
+     - ``lc_data[29]`` to ``u_backchannel.u_queue.port_data[29]_reg/D``
+   * - tx_clk
+     - +0.163
+     - ``u_lb0_ram1.u_macro`` to ``u_tx.capture_data[38]_reg/D``
+     - +0.085
+     - ``u_tx.u_reframer.gather_word[17]_reg`` to ``u_tx.g_reader[0].u_reader.held_data[54]_reg/SCD``
+   * - ring_clk
+     - +19.877
+     - ``ring_out_valid_reg`` to ``ring_out_valid``
+     - +0.097
+     - ``u_ring.status_rx[2]_reg`` to ``u_ring.lat_hi[11]_reg/SCD``
+   * - asynchronous
+     - +2.413
+     - ``u_tx_reset.stage2_reg`` to ``u_tx.g_reader[0].u_reader.u_video_sync.q[1]_reg/RESET_B``
+     - +0.327
+     - ``u_ring_reset.stage2_reg`` to ``u_ring.status_rx[112]_reg/RESET_B``
+   * - path delay
+     - +5.823
+     - ``u_backchannel.u_fifo.entry[109]_reg`` to ``bco_data[29]_reg/D``
+     - no path
+     - 
+
+
+What the next attempt takes from this
+-------------------------------------
+
+- The staging entry's gate enable is the last class. Its cure is at its
+  cause: an enable that reaches seven gate parts spread over the writer's
+  area cannot be both deep and wide. Either the enable is made from
+  registered terms one cycle ahead (the staging write one cycle later, with
+  its count and pop logic moved with it, to be proved against the writer's
+  unit bench and the locked bench), or each gate part gets its own copy of
+  the enable's last gates so that the wide part of the net is before the
+  deep part. Neither was built in this record.
+- The repair's estimate and the routed result differ by up to 0.6 ns on
+  this one net, so the flow's setup margin (0.15 ns) does not cover it;
+  a route-aware check of the enable nets after each route is wanted.
+- The read path's skew (a3) and the ``lv_ready`` budget keep +0.16 ns and
+  more in a2, so they are not the next cause.
+

@@ -647,3 +647,43 @@ records.
      - 0
      - 856,482 / 937,872
      - release-1.2.rst
+   * - grade-01 a1
+     - 1987a3c
+     - final revision at 8.0 ns, release 1.2's RTL, to global route (stopped in detailed route)
+     - +0.134 (global route, 125 MHz)
+     - 
+     - -0.088
+     - 0
+     - 
+     - 
+     - grade-01.rst
+   * - grade-01 a2
+     - 38c6aee's content
+     - final revision at 8.0 ns with the CRC and writer RTL changes, to GDS; timed by sign-off at 115 and 125 MHz
+     - +0.246 at 115 MHz, -0.449 at 125 MHz (sign-off timing)
+     - -1.535 at 125 MHz
+     - +0.048
+     - 0
+     - 
+     - 
+     - grade-01.rst
+   * - grade-01 a3
+     - 97dc747
+     - a2 with SRAM clock branches 0.3 ns early, to global route
+     - +0.041 (global route, 125 MHz)
+     - 0
+     - -0.230
+     - 0
+     - 
+     - 
+     - grade-01.rst
+   * - final-09 at 125 MHz
+     - 9d382e0 (rebuild), timed with 76ca73d's constraints
+     - sign-off timing at 8.0 ns of release 1.2's final layout
+     - -0.497
+     - -8.239
+     - +0.057
+     - 
+     - 
+     - 
+     - grade-01.rst

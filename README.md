@@ -8,66 +8,108 @@ port, stores the other three streams in three line buffers of four two-port
 regenerated line timing and CRC. Control packets from the downstream link are
 merged with the panel's own and sent back upstream, and a register ring node
 holds the settings. The block is one flat level, `nipissing_rpt`, in IHP
-SG13G2 at 115 MHz on `rx_clk` and `tx_clk`.
+SG13G2 at 115 MHz on `rx_clk` and `tx_clk`. Two revisions are delivered in
+one outline, with the same pins, macro placement and power grid: the base
+revision, and the final revision, which adds frozen-frame detection (a frame
+signature) as a patch in `eco/final/`.
 
-![routed base revision of release 1.1's build, run route-12](runs/route-12.png)
+## Current release: 1.2
 
-The picture is route-12 (bde83c2), the base layout of release 1.1's build.
-route-13, the released base, differs from it only in 18 clock leaves that
-the fix stage sized up.
+**Release 1.2 at f9be3a1** is the current release: both revisions are
+`SIGNOFF PASS` with the goals (9 of 9) in one `make signoff
+NUM_THREADS=6 SIGNOFF_FLAGS=--record` of a clean clone beside the locked
+limits, signoff-21 for `nipissing_rpt` (route-14) and signoff-22 for
+`nipissing_rpt_final` (final-09), with every own check, the frozen-outline
+comparison and `make short-reset final-short-reset` (297 of 297 cases on
+each) passing (runs/release-1.2.rst). It fixes NF-9, settings after a short
+reset: the base revision by a functional ECO on release 1.1's layout, which
+chip integration holds for first samples, and the final revision by its own
+rebuild in the frozen outline.
 
-Two revisions are delivered in one outline: the base revision and the final
-revision, which adds frozen-frame detection (a frame signature) as a patch in
-`eco/final/`. Releases 1.0, 1.0.1 and 1.1 are signed off. In the newest,
-release 1.1 at 9201b68, **both revisions have `SIGNOFF PASS`** with the
-recovery goals: signoff-20 for `nipissing_rpt` (route-13) and signoff-19 for
-`nipissing_rpt_final` (final-08), whose outline, pins, macro placement and
-power grid are identical to the base's. The project's own checks pass on
-both layouts. **Release 1.2 at f9be3a1** fixes NF-9 (settings after a short reset): the
-base revision by a functional ECO on release 1.1's layout, the final
-revision by its own rebuild. Both are `SIGNOFF PASS` with the goals in one
-`make signoff` of a clean clone beside the locked limits: signoff-21 (base,
-route-14: setup +0.152 ns, hold +0.027 ns, 54.17 mW, 856,482 um2) and
-signoff-22 (final, final-09: +0.198 ns, +0.057 ns, 55.75 mW, 937,872 um2),
-with `make short-reset` passing all 297 cases on both (runs/release-1.2.rst).
-The table below still gives release 1.1's figures row by row; release 1.2's
-are in runs/release-1.2.rst and runs/signoff.csv.
+![base revision of release 1.2, route-14](runs/route-14.png)
 
-## Targets and results
+route-14, the base revision of release 1.2: release 1.1's routed layout with
+the functional ECO (25 cells added, 11 removed, none moved).
 
-The figures are release 1.1's, from signoff-20 (base, route-13, `make
-base-signoff` at 9201b68) and signoff-19 (final revision, final-08, `make
-signoff` at bde83c2, whose databases 9201b68 rebuilds byte for byte). Both
-are whole `signoff run`s with `--record` beside the locked limits, with the
-recovery goals in each revision's sign-off configuration
-(runs/power-02.rst). Own-check figures are from the project's scripts in
-the same `make` runs, and `runs/signoff.csv` holds the recorded figures.
-Where these runs did not measure a row again, the run column says so.
-Earlier releases' figures are in the release history.
+![final revision of release 1.2, final-09](runs/final-09.png)
+
+final-09, the final revision of release 1.2, rebuilt from 9d382e0 (the
+declaring commit, whose inputs to every stage are f9be3a1's) with
+`NUM_THREADS=6` in a working build (runs/release-1.2.rst).
+
+### Targets and results of release 1.2
+
+Figures are from signoff-21 (base) and signoff-22 (final revision), the
+whole sign-off runs of the release, and their recorded figures in
+runs/signoff.csv, unless the run column names another run. Where the release
+runs kept no figure for a row, the row says so.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns | +0.152 ns | +0.164 ns | signoff-20, signoff-19; shift mode passed in the same runs |
-| hold, every corner | slack >= 0 | functional +0.089 / +0.083 / +0.027 ns at slow / typical / fast; shift +0.055 ns at fast | functional +0.246 / +0.118 / +0.028 ns; shift +0.028 ns at fast | signoff-20, signoff-19 |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-20, signoff-19 |
-| local latency | at most 7 `rx_clk` cycles | 5 cycles | 5 cycles | bench in signoff-20, signoff-19 |
-| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 46,665 placed cells, 856,270 um2; 30,716 logic cells at synthesis | 51,473 placed cells, 941,811 um2; 34,672 logic cells at synthesis | signoff-20, signoff-19; synthesis unchanged since 1.0 (the same 37,275 and 42,178 cells recorded), logic counts from signoff-12, signoff-13 |
-| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.855 / 0.690, tx 2.418 / 0.603, ring 1.796 / 0.188 ns; typical rx 1.789 / 0.407, tx 1.536 / 0.381 ns; fast rx 1.209 / 0.271, tx 1.041 / 0.257 ns | slow: rx 2.755 / 0.642, tx 2.316 / 0.522, ring 2.068 / 0.390 ns; typical rx 1.743 / 0.384, tx 1.481 / 0.330 ns; fast rx 1.214 / 0.275, tx 1.009 / 0.220 ns | own clock report in the `make` runs of signoff-20 and signoff-19 |
-| register skew, clock-pin slew | sign-off's clock checks; at most 150 ps at typical | pass | pass | unchanged in kind; signoff-20 and signoff-19 passed it, figures not recorded for 1.1 |
-| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.368 ns (largest) | 0.286 ns (largest) | signoff-20, signoff-19 |
-| global route | no overflow | 0 | 0 | a1's global route, which route-13 and final-08 reuse (power-01, power-02) |
-| DRC, routing rules | clean | 0 markers | 0 markers | signoff-20, signoff-19 |
-| LVS | clean | pass (SRAMs as the kit's black boxes) | pass | signoff-20, signoff-19 |
-| antennas | none | pass (sign-off's check) | pass | signoff-20, signoff-19; the stricter deck was not run on 1.1's GDS |
-| static IR drop | at most 3% per rail | 0.186% (2.232 mV) | 0.276% (3.309 mV) | signoff-20, signoff-19 |
-| power | goal at most 57.5 mW (final: 59.0 mW) | 54.2 mW at typical, bench workload (clock 15.6, sequential 22.5, combinational 11.5, SRAM 4.5) | 56.3 mW (clock 16.2, sequential 23.3, combinational 12.3, SRAM 4.5) | signoff-20, signoff-19; classes by `make power-report` (power-02) |
-| utilization | 49% (final: near 53%) | not measured again | not measured again | unchanged in kind; own `check-final` passed in the `make` runs of signoff-20 and signoff-19 |
-| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-20, signoff-19; frozen-outline comparison of route-13 with final-08 (`FROZEN PASS`, power-02) |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | 99.84% of lines, 98.42% of branches | signoff-20, signoff-19 |
-| mutants | 85% of 30, 70% of 20 | all caught | all caught | signoff-20, signoff-19 |
-| scan shift | every chain shifts | 8 chains, pass | 8 chains, pass | own scan shift in the `make` runs of signoff-20 and signoff-19 |
-| four-state reset check | no control output unknown after reset | pass | pass | own xcheck in the same runs |
-| goals | power, cell area and setup slack as above | 9 of 9 | 9 of 9 | signoff-20, signoff-19 |
+| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns | +0.152 ns | +0.198 ns | signoff-21, signoff-22 |
+| hold, every corner | slack >= 0 | +0.027 ns (worst, fast) | +0.057 ns (worst, fast) | signoff-21, signoff-22; slack per corner not kept |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-21, signoff-22 |
+| local latency | at most 7 `rx_clk` cycles | 5 cycles | 5 cycles | bench in signoff-21, signoff-22 |
+| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 46,679 placed cells, 856,482 um2; 37,174 cells at synthesis | 51,208 placed cells, 937,872 um2; 42,132 cells at synthesis | signoff-21, signoff-22 |
+| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | not measured for route-14 (its release 1.1 stages were being rebuilt); release 1.1's route-13 had slow rx 2.855 / 0.690, tx 2.418 / 0.603, ring 1.796 / 0.188 ns, and the ECO added four `ring_clk` flops | slow: rx 2.734 / 0.650, tx 2.319 / 0.506, ring 2.023 / 0.322 ns; typical rx 1.802 / 0.458, tx 1.513 / 0.338; fast rx 1.253 / 0.330, tx 1.048 / 0.236 ns | own clock report on final-09 rebuilt from 9d382e0, whose timing equals signoff-22's (runs/release-1.2.rst) |
+| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.367 ns (largest) | 0.318 ns (largest) | signoff-21, signoff-22 |
+| global route | no overflow | 0 (release 1.1's stages, rebuilt byte for byte) | 0 | the global-route stage's log |
+| DRC, LVS, antennas | clean | pass | pass | signoff-21, signoff-22; the stricter antenna deck was not run on 1.2's GDS |
+| static IR drop | at most 3% per rail | 0.186% | 0.130% | signoff-21, signoff-22 |
+| power | goal at most 57.5 mW (final: 59.0 mW) | 54.172 mW at typical, bench workload | 55.748 mW | signoff-21, signoff-22 |
+| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-21, signoff-22; `FROZEN PASS` in the same `make signoff` |
+| frozen layout (base) | release 1.1's cells unmoved | 25 cells added, 11 removed, 0 moved or resized, 95 nets rerouted | - | signoff-21 |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass; mutants 29 of 30 (`tx_done` stuck at 1 survives, the ring node's unit bench kills it) | pass | signoff-21, signoff-22; coverage percentages not kept |
+| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass | pass | own checks in the same `make signoff` |
+| goals | power, cell area and setup slack as above | 9 of 9 | 9 of 9 | signoff-21, signoff-22 |
+
+### Open items of release 1.2
+
+- ST-3: an rx or tx reset shorter than a `ring_clk` period can leave the
+  ring's status copy with the last capture before the reset until the first
+  capture after the release (about 0.6 us). The specification and the
+  interface notes state the window. An RTL fix would change about 150 status
+  copy registers and is left for a release that is not an ECO.
+- The mutant `tx_done` stuck at 1 in the request's fall survives the
+  sign-off benches (29 of 30, the bar is 26); the top bench cannot slow
+  `tx_clk`, and the ring node's unit bench kills it.
+- RH-5: the functional ECO rerouted 95 nets by sign-off's count against the
+  stage's 64. `make rerouted-nets` names them; it has not yet been run on
+  route-14 (runs/release-1.2.rst).
+- The stricter antenna deck (`make antenna-strict`) was not run on 1.1's or
+  1.2's GDS (RH-6).
+- NF-3 (only two outstanding video packets per buffer are timed for line
+  length) stays a listed limit.
+
+## Release 1.3, in progress: the 125 MHz bin
+
+Release 1.3 is to close the final revision's layout at 125 MHz (8.000 ns)
+in the frozen outline, so that one layout signs off at 115 MHz with the
+locked limits and goals and at 125 MHz with `signoff/nipissing_rpt_final_125.toml`
+(goal +0.05 ns). The base stays release 1.2's layout. It is not released:
+no release run has been made, and the best layout so far misses 125 MHz.
+
+- The grade is specified (specification and interface notes, "Speed grade:
+  125 MHz"); the period is one variable of the constraints
+  (`constraints/periods.sdc`), and the final revision's synthesis and layout
+  close at it (`FINAL_PERIOD`). `make signoff` signs the final revision off
+  at both periods on one layout; `make release` makes the release run.
+- Release 1.2's final layout (final-09) misses 125 MHz by 0.497 ns on 55
+  endpoints: the `lv_ready` budget into the local output's gates, the CRC
+  step, the writers' staging selects and the gather (runs/grade-01.rst).
+- Attempts (runs/grade-01.rst): a1, the period alone (+0.134 ns after
+  global route, stopped); a2, two RTL changes in the final revision's patch
+  (38c6aee: the CRC step with the first-word select after the state's
+  matrix, and the writers' staging selects on a register); a3, SRAM clock
+  branches aimed early (traded hold, reverted).
+- a2, routed to GDS in a working build and timed by sign-off: +0.246 ns
+  setup and +0.048 ns hold at 115 MHz; -0.449 ns at 125 MHz on 6 endpoints,
+  all the parts of one staging entry's clock gate, whose enable is spread
+  over 1,150 fF after the fix stages' routes; the same timing passes at
+  8.45 ns (+0.001 ns). Only timing ran on a2: its bench, coverage, mutants,
+  equivalence, power, IR and decks have not been judged on that layout.
+
+![final revision, attempt a2 at 8.0 ns](runs/grade-01-a2.png)
 
 ## Release history
 
@@ -79,6 +121,7 @@ typical on the bench workload.
 | 1.0 | 733ffc2, bench of d3f6e5f | both revisions; the fix stage gives SRAM inputs a diode (route-09) | +0.029 / +0.084 | +0.041 / +0.025 | 63.9 / 65.6 | 930,277 / 1,017,953 | signoff-12, signoff-13 (route-10, final-06, clean clone); bench again in signoff-14, signoff-15 |
 | 1.0.1 | b20482f: 733ffc2 with the bench of 17ab76d | bench top with the settings check that kills mutant 18; CI keeps the final revision's lock, design and bench checks | unchanged | unchanged | unchanged | unchanged | signoff-16, signoff-17 (route-11, final-07) |
 | 1.1 | 9201b68: 733ffc2's design, bench of 17ab76d, recovery flow | power and area recovery, no RTL change | +0.152 / +0.164 | +0.027 / +0.028 | 54.2 / 56.3 | 856,270 / 941,811 | signoff-20 (route-13), signoff-19 (final-08 at bde83c2) |
+| 1.2 | f9be3a1 (declared at 9d382e0) | NF-9, settings after a short reset: the base by a functional ECO on 1.1's layout, the final revision rebuilt | +0.152 / +0.198 | +0.027 / +0.057 | 54.2 / 55.7 | 856,482 / 937,872 | signoff-21 (route-14), signoff-22 (final-09), clean clone (runs/release-1.2.rst) |
 
 **Release 1.0.** At 733ffc2 `make signoff NUM_THREADS=6` in a clean clone
 gave `SIGNOFF PASS nipissing_rpt` (signoff-12) and `SIGNOFF PASS
@@ -109,10 +152,11 @@ fix stages check their incremental route (bde83c2), and the fix stage sizes
 up the leaf behind a clock's latest sink while its skew is within 30 ps of
 0.7 ns (9201b68).
 
-Each release stays buildable from its commit. The commits after 9201b68
-carry the release 1.2 work below. `make r11-fix` builds release 1.1's RTL
-(`eco/r11/rtl.patch` on the current sources) with the current flow in
-`build/r11`.
+**Release 1.2.** See "Current release" above and runs/release-1.2.rst.
+
+Each release stays buildable from its commit. `make r11-fix` builds release
+1.1's RTL (`eco/r11/rtl.patch` on the current sources) with the current flow
+in `build/r11`, where the base's functional ECO starts.
 
 ## RTL freeze
 
@@ -131,55 +175,32 @@ The final revision's drop (frame signature) is a patch in `eco/final/` on
 top of the base's RTL, which since 73da751 is the fixed one.
 `eco/r11/rtl.patch` keeps release 1.1's RTL for its layout.
 
-## What is open
+## Standing limits
 
-- Release 1.2 is work in progress and not signed off. NF-9 is fixed in the
-  RTL (73da751). The review of the change (ST-1 to ST-8 in the design
-  review) found ST-1 and ST-2, fixed in the same RTL, ST-4 to ST-7, fixed
-  in the documents, ST-8, covered by the constraints, and ST-3, which stays
-  open. `make short-reset` now covers rx, tx and ring resets. On 61618cd's
-  RTL it passes all 297 cases, and the same matrix fails 53 of them on
-  release 1.1's RTL (short-reset-01 had 92, before the status rule followed
-  ST-3). The reset runs with short resets no longer stand in
-  `signoff/pending`. The layouts of release 1.2 have no sign-off run yet:
-  the base as a functional ECO (`make feco`, `flow/functional_eco.tcl`) on
-  release 1.1's routed database, and the final revision rebuilt from
-  release 1.1's power grid. Until they pass, the signed-off layouts are
-  release 1.1's, whose RTL has NF-9.
-- ST-3: an rx or tx reset shorter than a `ring_clk` period can leave the
-  ring's status copy with the last capture before the reset until the first
-  capture after the release (about 0.6 us). The specification and the
-  interface notes state the window. An RTL fix would change about 150 status
-  copy registers and is left for a release that is not an ECO.
-- NF-3 (only two outstanding video packets per buffer are timed for line
-  length) stays a listed limit.
+The open items of each release are in its section above. These hold for
+every release:
+
 - Antennas by a stricter reading than sign-off's: the kit's antenna deck
   with a diode counted only where it joins the gate by the layers built so
-  far (`make antenna-strict`) finds, in release 1.0's GDS, one base input
+  far (`make antenna-strict`) found, in release 1.0's GDS, one base input
   at a ratio of 200.3 and four final-revision inputs at 200.2 to 200.6, all
   on Metal4, against 200 (route-09.rst). They are within the 220 that the
   sign-off command's help lets stand and are not fixed. The deck was not run
-  on release 1.1's GDS, and it is not part of sign-off.
+  on release 1.1's or 1.2's GDS (RH-6), and it is not part of sign-off.
 - Release 1.1's recovery met its goals without its sequential and buffer
   parts: no clock gate on the held ungated flops (a gate needs an RTL
   change), a tie on each SRAM pin, and the chains of `sg13g2_buf_1` not
-  replanned (runs/power-02.rst). The base's `rx_clk` skew at slow is
-  0.690 ns, 10 ps within 0.7 ns, and hold at fast is +0.027 ns (base) and
-  +0.028 ns (final).
-- Release 1.1's global-route stage let up to 10 units of overflow through
-  to the detailed router, which refuses congested guides (DRT-0352). Every
-  run ended that stage at 0, and since a4d0b20 it stops at any unit. A
-  whole `make signoff` from a clean clone at 9201b68 was not run: route-13
-  and final-08 reuse a1's stages up to the routed database (power-02).
+  replanned (runs/power-02.rst). The base keeps 1.1's layout, whose
+  `rx_clk` skew at slow was 0.690 ns, 10 ps within 0.7 ns.
 - Sign-off's own notes on what it leaves out: equivalence with `scan_en` at
   0 only, SRAMs as black boxes in LVS, DRC and the crossing search, no
   crossing search in shift mode, `rx_rst_n`'s crossing listed with a reason
   and not verified, the crossings' Gray coding left to the bench, no density
   check in DRC, some `LEF58_ENCLOSURE` rules skipped by the router's checker,
   no glitch power.
-- The lock check cannot compare in a clean clone (no locked copy beside
-  it). It passed for both revisions in signoff-16 and signoff-17, and in
-  signoff-19 and signoff-20 in the main checkout.
+- The lock check compares only where the locked copy lies beside the
+  checkout; a clean clone for a release run is made in the same parent
+  folder (signoff-21 and signoff-22 passed it so).
 - The hand-off LEF gives each pin's gate and diffusion area but not the
   metal inside the block (`ANTENNAPARTIALMETALAREA`). The figure at hand,
   the whole net's metal, would overstate it: input port nets such as
@@ -224,14 +245,29 @@ for the base, 1 hour 40 minutes of layout and 93 minutes of sign-off for the
 final revision. A stage reruns only when the content of its inputs changes,
 so the thread count must stay the same from start to end.
 
+Since the 125 MHz grade, the final revision's synthesis and layout close at
+`FINAL_PERIOD` (8.0 ns), and its sign-off runs twice on that one layout, side
+by side: `signoff/nipissing_rpt_final.toml` at 115 MHz and
+`signoff/nipissing_rpt_final_125.toml` at 125 MHz. The base's stages read the
+same constraint values as before (`RPT_PERIOD` unset, 8.695 ns).
+
+A release is signed off by `make release NUM_THREADS=6` in a clean clone
+made beside the locked limits: `make signoff` with `--record` at one commit,
+from an empty build folder to the verdict. It refuses a build folder that
+holds anything or a checkout with changes, and fails if `HEAD` or a tracked
+file other than runs/signoff.csv changes during the run; a fix means a new
+release run at the fixed commit.
+
 | command | what it does |
 |---|---|
 | `make flow` | synthesis to scan stitching, a database after each stage in `build/nipissing_rpt/` |
 | `make cts grt route eco fix fill final` | the later stages, each from the database of the one before, to `final.gds`; `eco` is the post-route ECO on the routed database (`10_eco.odb`): extraction, repair, and a whole detailed route again; `fix` repairs what that route left, in two rounds that each route only the nets they touch (`10_fix.odb`); the base's `fill` starts from `feco`, or from `fix` with `ECO_START=` |
 | `make feco` | the functional ECO: `scripts/eco_patch.py` writes the cones that differ between release 1.1's synthesis netlist and the current one, and `flow/functional_eco.tcl` adds them to release 1.1's repaired routed database without moving its cells, removes the registers that the new RTL lacks and gates left without a load, and routes only the touched nets (`10_feco.odb`) |
 | `make r11-src`, `make r11-pdn`, `make r11-fix` | release 1.1's sources (`eco/r11/*.patch` on a copy, `build/r11/src/`) and its layout in `build/r11/` up to the power grid or the repaired routed database, where the final revision and `feco` start |
-| `make signoff` | for both revisions side by side: the layout to GDS, the hand-off views, the whole `signoff run`, the project's own checks; then the frozen-outline comparison |
-| `make views` | GDS, database, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode, in `build/nipissing_rpt/views/` |
+| `make signoff` | for both revisions side by side: the layout to GDS, the hand-off views, the whole `signoff run` (the final revision's at 115 and 125 MHz), the project's own checks; then the frozen-outline comparison |
+| `make release` | `make signoff` with `--record` at one commit from an empty build folder, refused or failed if the checkout changes |
+| `make rerouted-nets` | the nets that the functional ECO's router changed without touching their pins, each with its nearest edited net (`make rerouted-nets-bad` must reject an unrouted database) |
+| `make views` | GDS, database, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode, in `build/nipissing_rpt/views/`; the final revision's also `nipissing_rpt_func_125.sdc` for the 125 MHz bin |
 | `make final-src` | the final revision's sources: the base's with `eco/final/*.patch` applied, in `build/final/src/` |
 | `make final-flow final-cts final-grt final-route final-layout final-views` | the final revision's stages in `build/final/nipissing_rpt/`, from release 1.1's `5_pdn.odb` in `build/r11/` |
 | `make base-signoff`, `make final-signoff` | one revision's layout, views, whole `signoff run` (`signoff/nipissing_rpt.toml`, `signoff/nipissing_rpt_final.toml`) and own checks |
@@ -261,9 +297,9 @@ one thread count from start to end. `build/` may be a link to a cache folder.
 | `eco/r11/` | release 1.1's RTL as a patch on the current RTL, for its layout (`eco/r11.mk`) |
 | `tb/`, `model/` | the top-level testbench and the reference model |
 | `tests/unit/` | unit benches; `tests/xcheck/` the four-state check; `tests/scan/` the scan shift check; `tests/cases/` inputs that checks must reject |
-| `constraints/` | SDC by mode and interface, shared by both revisions |
+| `constraints/` | SDC by mode and interface, shared by both revisions and both bins (`periods.sdc` holds the period) |
 | `flow/` | one script per stage: synthesis, floorplan, pins, scan, power grid, placement, clock tree, global route, detailed route, post-route ECO, functional ECO, fill, final, views |
 | `scripts/` | the constraint, floorplan, clock, region, power-feed, frozen-outline, functional-ECO patch, worst-path and picture scripts |
-| `signoff/` | sign-off configuration of both revisions, locked limits, IR feed points and open items |
+| `signoff/` | sign-off configuration of both revisions and of the final revision's 125 MHz bin, locked limits and the bin's limits, modes, IR feed points and open items |
 | `doc/` | specification, interface, units, floorplan, integration notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
