@@ -106,8 +106,14 @@ no release run has been made, and the best layout so far misses 125 MHz.
   setup and +0.048 ns hold at 115 MHz; -0.449 ns at 125 MHz on 6 endpoints,
   all the parts of one staging entry's clock gate, whose enable is spread
   over 1,150 fF after the fix stages' routes; the same timing passes at
-  8.45 ns (+0.001 ns). Only timing ran on a2: its bench, coverage, mutants,
-  equivalence, power, IR and decks have not been judged on that layout.
+  8.45 ns (+0.001 ns). On a2's RTL the unit benches (9 of 9) and the
+  locked bench (17 of 17, latency 5 cycles) passed; on its layout only
+  timing and the own clock report ran, so coverage, mutants, equivalence,
+  power, IR and the decks have not been judged there.
+- Until the grade closes, `make signoff` at this commit gives `SIGNOFF FAIL`
+  for `nipissing_rpt_final_125` (its slack check), while the base and the
+  final revision at 115 MHz are expected to pass as in release 1.2; that
+  whole run has not been made at this commit.
 
 ![final revision, attempt a2 at 8.0 ns](runs/grade-01-a2.png)
 
