@@ -329,9 +329,9 @@ records and the flow, not the design's behaviour.
    * - RH-5
      - The functional ECO rerouted 95 nets by sign-off's count against the stage's 64, and ``lc_data[28]``'s setup arc moved +110.6 ps at slow though its net is in none of the ECO's cones.
      - moderate
-     - ``scripts/rerouted_nets.tcl`` names the nets that an ECO stage's router changed without touching their pins, each with its nearest edited net.
+     - ``scripts/rerouted_nets.tcl`` names the nets that an ECO stage's router changed without touching their pins, each with its nearest edited net. On the rebuilt ECO: 63 edited, 9 removed and 23 rerouted make sign-off's 95; 22 of the 23 are neighbours of new wires, and ``lc_data[28]`` is not rerouted. Keeping them untouched is not solved.
      - runs/release-1.2.rst
-     - open
+     - explained, not fixed
    * - RH-6
      - The stricter antenna deck had not been run on release 1.1's or 1.2's GDS.
      - minor

@@ -304,7 +304,22 @@ What failed or was not checked
 - ST-3 (the status copy after a reset shorter than a ``ring_clk`` period)
   stays open and documented.
 - The stricter antenna deck was not run on the 1.2 GDS.
-- RH-5, the 31 nets that sign-off counts as rerouted beyond the ECO's 64:
-  ``make rerouted-nets`` (``scripts/rerouted_nets.tcl``) names each with its
-  nearest edited net. It has not yet run on route-14, whose release 1.1
-  stages were not rebuilt in time for this record; the question stays open.
+- RH-5, the nets that sign-off counts as rerouted beyond the ECO's 64.
+  Release 1.1's stages were rebuilt again from 9d382e0 in a working build
+  (every stage database from ``1_synth.v`` to ``10_fix.odb`` has route-13's
+  SHA-256 once more, as in the table above) and the functional ECO run on
+  them. ``scripts/rerouted_nets.tcl`` (``make rerouted-nets``) on
+  ``10_fix.odb`` against that ``10_feco.odb`` gives 63 nets edited (pins
+  added or removed, or new), 9 removed and 23 rerouted with the same pins:
+  63 + 9 + 23 = 95, sign-off's count. 22 of the 23 have pins whose box meets
+  an edited net's (the new cells' nets, ``ring_clk`` leaves and the
+  ``rx_clk`` leaf ``clknet_1_1__leaf_rx_clk_region6``): the detailed
+  router's repair rips up and reroutes neighbours of the new wires. The
+  23rd, ``lc_data[36]``, lies 49 um from the nearest edited net. The 23:
+  ``_02079_``, ``_02081_``, ``_02139_``, ``_20027_``, ``_20065_``, ``clknet_1_1__leaf_rx_clk_region6``, ``clknet_0_ring_clk_group4``, ``_25801_``, ``_25820_``, ``_25822_``, ``_25826_``, ``_25832_``, ``_25834_``, ``net25296``, ``lc_data[36]``, ``stat_hold_rx[38]``, ``u_ring.lat_hi[7]``, ``u_ring.status_tx[14]``, ``net20780``, ``net20883``, ``net21017``, ``net23169``, ``net24473``.
+  ``lc_data[28]`` is not among them: its net was not rerouted, so its
+  arc's move of +110.6 ps comes from elsewhere in its path. A rerouted
+  ``rx_clk`` leaf is one candidate (a capture register's clock), not
+  checked here. The router has no way to keep a routed net as it is other
+  than FIXED wires, which stall it on this machine; whether the stage can
+  leave them alone is still open.

@@ -73,9 +73,12 @@ runs kept no figure for a row, the row says so.
 - The mutant `tx_done` stuck at 1 in the request's fall survives the
   sign-off benches (29 of 30, the bar is 26); the top bench cannot slow
   `tx_clk`, and the ring node's unit bench kills it.
-- RH-5: the functional ECO rerouted 95 nets by sign-off's count against the
-  stage's 64. `make rerouted-nets` names them; it has not yet been run on
-  route-14 (runs/release-1.2.rst).
+- RH-5: of the 95 nets that sign-off counts as rerouted, 63 were edited by
+  the functional ECO, 9 removed, and 23 rerouted by the detailed router
+  with the same pins, 22 of them beside new wires (`make rerouted-nets` on
+  release 1.1's stages rebuilt once more with route-13's hashes;
+  runs/release-1.2.rst). `lc_data[28]`'s net is not among them; the cause of
+  its +110.6 ps and a way to keep neighbours untouched are open.
 - The stricter antenna deck (`make antenna-strict`) was not run on 1.1's or
   1.2's GDS (RH-6).
 - NF-3 (only two outstanding video packets per buffer are timed for line
