@@ -16,11 +16,6 @@ FROZEN_DB ?=
 # The final revision's build ends its global placement at this overflow (flow/place.tcl).
 PLACE_OVERFLOW ?=
 
-# The base's layout is release 1.1's with a functional ECO (see FUNCTIONAL
-# ECO below); builds that run the whole flow set ECO_START empty.
-ECO_START ?= $(BUILD)/r11/$(DESIGN)/10_fix.odb
-FILL_FROM := $(if $(ECO_START),$(OUT)/10_feco.odb,$(OUT)/10_fix.odb)
-
 # rx_clk and tx_clk's period for synthesis and the layout (constraints/periods.sdc);
 # unset, 8.695 ns. The final revision's layout closes at 8.0 ns (FINAL_PERIOD).
 RPT_PERIOD ?=
@@ -43,7 +38,7 @@ endef
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: feco all synth floorplan pins scan pdn place chains flow cts grt grt-trial route eco fix fill final layout checks \
+.PHONY: all synth floorplan pins scan pdn place chains flow cts grt grt-trial route eco fix fill final layout checks \
         check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-final check-final-bad clock-report signoff \
         clock-report-bad signoff-early signoff-ci ci clean views power-sources power-report power-report-bad compare-frozen \
         compare-frozen-bad unit FORCE
@@ -97,59 +92,11 @@ $(OUT)/stamps/eco: $(OUT)/10_route.odb FORCE
 $(OUT)/stamps/fix: $(OUT)/10_eco.odb FORCE
 	$(call stamp,$< flow/eco_fix.tcl flow/incremental_route.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
-$(OUT)/stamps/fill: $(FILL_FROM) FORCE
+$(OUT)/stamps/fill: $(OUT)/10_fix.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
 
 $(OUT)/stamps/final: $(OUT)/11_fill.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version) $$(klayout -v)")
-
-include eco/r11.mk
-
-# FUNCTIONAL ECO
-# The base's layout is release 1.1's routed and repaired database (built in
-# $(BUILD)/r11 by eco/r11.mk) with the patch from 1.1's synthesis netlist to
-# the current one; its fill and final stages follow from there. The release
-# 1.1 and final revision builds, which run the whole flow, set ECO_START empty.
-ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-
-$(OUT)/stamps/feco: $(ECO_START) $(OUT)/1_synth.v FORCE
-	$(call stamp,$(ECO_START) $(R11_OUT)/1_synth.v $(R11_OUT)/reports/scan_chains.txt $(OUT)/1_synth.v \
-	  scripts/eco_patch.py scripts/layout_nets.tcl flow/functional_eco.tcl flow/incremental_route.tcl \
-	  flow/parasitics.tcl constraints/flow.sdc $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
-
-$(OUT)/10_feco.odb: $(OUT)/stamps/feco
-	@mkdir -p $(OUT)/eco
-	FLOW_DB=$(ECO_START) NETS_OUT=$(OUT)/eco/layout_nets.txt $(call openroad,10_feco_nets,scripts/layout_nets.tcl)
-	python3 scripts/eco_patch.py $(R11_OUT)/1_synth.v $(OUT)/1_synth.v $(ECO_LIBERTY) \
-	  --layout-nets $(OUT)/eco/layout_nets.txt --out $(OUT)/eco/patch.tcl > $(OUT)/eco/patch.log \
-	  || { cat $(OUT)/eco/patch.log; exit 1; }
-	@head -n 1 $(OUT)/eco/patch.log
-	FLOW_DB=$(ECO_START) ECO_PATCH=$(OUT)/eco/patch.tcl ECO_CHAINS=$(R11_OUT)/reports/scan_chains.txt \
-	  $(call openroad,10_feco,flow/functional_eco.tcl)
-	@grep "^functional ECO: .* cells added" $(OUT)/logs/10_feco.log
-
-feco: $(OUT)/10_feco.odb
-
-# Nets that the functional ECO's router changed without touching their pins,
-# each with its nearest edited net (scripts/rerouted_nets.tcl); a report
-# that fails only when a database is missing or unrouted.
-REROUTE_BEFORE ?= $(ECO_START)
-REROUTE_AFTER ?= $(OUT)/10_feco.odb
-.PHONY: rerouted-nets rerouted-nets-bad
-rerouted-nets:
-	@mkdir -p $(OUT)/logs $(OUT)/reports
-	BEFORE_DB=$(REROUTE_BEFORE) FLOW_DB=$(REROUTE_AFTER) $(call openroad,rerouted_nets,scripts/rerouted_nets.tcl)
-	@grep "^rerouted nets" $(OUT)/logs/rerouted_nets.log
-
-# The report must stop on a database without routed nets.
-rerouted-nets-bad:
-	@if BEFORE_DB=$(REROUTE_BEFORE) FLOW_DB=$(R11_OUT)/9_grt.odb FLOW_OUT=$(OUT)/rerouted_bad $(OPENROAD) -no_init -no_splash \
-	    -exit scripts/rerouted_nets.tcl > $(OUT)/logs/rerouted_nets_bad.log 2>&1; then \
-	  echo "rerouted-nets-bad: a database without wires passed"; exit 1; fi
-	@grep -q "has no routed signal net" $(OUT)/logs/rerouted_nets_bad.log \
-	  || { echo "rerouted-nets-bad: no such failure in the report"; exit 1; }
-	@echo "rerouted-nets-bad: the database without wires was rejected"
 
 # STAGES
 $(OUT)/1_synth.v: $(OUT)/stamps/synth
@@ -195,7 +142,7 @@ $(OUT)/10_fix.odb: $(OUT)/stamps/fix
 	FLOW_DB=$(OUT)/10_fix1.odb FIX_IN=10_fix1_after FIX_OUT=10_fix $(call openroad,10_fix,flow/eco_fix.tcl)
 
 $(OUT)/11_fill.odb: $(OUT)/stamps/fill
-	FLOW_DB=$(FILL_FROM) $(call openroad,11_fill,flow/fill.tcl)
+	FLOW_DB=$(OUT)/10_fix.odb $(call openroad,11_fill,flow/fill.tcl)
 
 $(OUT)/final.odb: $(OUT)/stamps/final
 	FLOW_DB=$(OUT)/11_fill.odb $(call openroad,12_final,flow/final.tcl)
@@ -262,7 +209,7 @@ compare-frozen:
 	@tail -n 2 $(OUT)/logs/compare_frozen.log
 
 # The comparison must reject a copy with one pin and one macro moved.
-compare-frozen-bad: $(R11_OUT)/5_pdn.odb
+compare-frozen-bad: $(OUT)/5_pdn.odb
 	FLOW_DB=$< $(call openroad,moved_pin,tests/cases/moved_pin.tcl)
 	@if BASE_DB=$< OTHER_DB=$(OUT)/moved_pin.odb $(OPENROAD) -no_init -no_splash -exit \
 	    -log $(OUT)/logs/compare_frozen_bad.log scripts/compare_frozen.tcl >/dev/null 2>&1; then \
@@ -417,23 +364,22 @@ signoff-early: $(OUT)/7_scan.odb
 # Both revisions side by side (two jobs): for each, the layout to GDS and the
 # hand-off views, every signoff check in both modes and at every corner, then
 # the project's own checks on its final layout; then the frozen-outline
-# comparison of the two. The base's layout is release 1.1's, rebuilt in
-# $(BUILD)/r11, with the functional ECO. The final revision's layout starts
-# from release 1.1's power-grid database, which is built first, so the two
-# layouts then run together. Each check runs even when an earlier one fails,
-# and the target fails if any did.
+# comparison of the two. The final revision's layout copies the outline,
+# pins and macro placement from the base's power-grid database, which is
+# built first, so the two layouts then run together. Each check runs even
+# when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
   check-final check-final-bad check-floorplan-bad compare-frozen-bad
-.PHONY: base-signoff final-signoff-r11-ready
-final-signoff-r11-ready:
-	$(MAKE) --no-print-directory final-signoff R11_READY=1
+.PHONY: base-signoff final-signoff-pdn-ready
+final-signoff-pdn-ready:
+	$(MAKE) --no-print-directory final-signoff PDN_READY=1
 
 signoff:
-	@$(MAKE) --no-print-directory r11-pdn
+	@$(MAKE) --no-print-directory pdn
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 -k base-signoff final-signoff-r11-ready || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k base-signoff final-signoff-pdn-ready || status=1; \
 	$(MAKE) --no-print-directory compare-frozen BASE_DB=$(OUT)/final.odb OTHER_DB=$(FINAL_OUT)/final.odb \
 	  || { echo "signoff: compare-frozen failed"; status=1; }; \
 	exit $$status

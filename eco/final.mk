@@ -51,14 +51,19 @@ FINAL_OUT := $(BUILD)/final/$(DESIGN)
 # sign-off runs at 115 MHz (nipissing_rpt_final.toml) and 125 MHz
 # (nipissing_rpt_final_125.toml) on that one layout.
 FINAL_PERIOD ?= 8.0
+# The base's power-grid database, whose outline, pins and macro placement the
+# final revision's floorplan and pin stages copy. make signoff builds it
+# first and sets PDN_READY, so that only the base's side runs its stages.
+BASE_PDN := $(OUT)/5_pdn.odb
+BASE_PDN_RULE := $(if $(PDN_READY),,$(BASE_PDN))
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json \
-  FROZEN_DB=$(R11_OUT)/5_pdn.odb PLACE_OVERFLOW=0.19 ECO_START= RPT_PERIOD=$(FINAL_PERIOD)
+  FROZEN_DB=$(BASE_PDN) PLACE_OVERFLOW=0.19 RPT_PERIOD=$(FINAL_PERIOD)
 
 FINAL_STAGES := final-flow final-cts final-grt final-route final-layout final-views final-clock-report final-antenna-strict \
   final-scan-shift final-xcheck final-check-final
 .PHONY: $(FINAL_STAGES) final-compare-frozen final-signoff
 
-$(FINAL_STAGES): final-src $(R11_OUT)/5_pdn.odb
+$(FINAL_STAGES): final-src $(BASE_PDN_RULE)
 	$(FINAL_MAKE) $(patsubst final-%,%,$@)
 
 # Outline, pins, macros and power grid of the two revisions' final databases.
@@ -70,7 +75,7 @@ final-compare-frozen: $(OUT)/final.odb final-layout
 # layout needs only the base's power-grid database; the comparison with the
 # base's final database is make signoff's last step (or final-compare-frozen).
 FINAL_OWN_CHECKS := xcheck scan-shift clock-report check-final
-final-signoff: final-src $(R11_OUT)/5_pdn.odb
+final-signoff: final-src $(BASE_PDN_RULE)
 	@status=0; \
 	$(FINAL_MAKE) final views || exit 1; \
 	mkdir -p $(SIGNOFF_OUT); \

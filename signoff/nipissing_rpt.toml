@@ -12,24 +12,6 @@ synth = "build/nipissing_rpt/1_synth.v"
 odb = "build/nipissing_rpt/final.odb"
 gds = "build/nipissing_rpt/final.gds"
 
-# FUNCTIONAL ECO ON RELEASE 1.1
-# The layout is release 1.1's routed and repaired database, rebuilt from its
-# own sources in build/r11, with the settings-transfer fix added by
-# flow/functional_eco.tcl. No cell of 1.1 moved; the ECO removed the two
-# registers that the fixed RTL lacks and the gates that only they and the
-# old transfer start fed.
-[frozen]
-start = "build/r11/nipissing_rpt/10_fix.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-  "u_ring.u_cfg_source.rx_alive_last_reg",   # register of the removed reset-edge trigger
-  "u_ring.u_cfg_source.tx_alive_last_reg",   # register of the removed reset-edge trigger
-  "_38662_", "_38663_",                      # the edge trigger's gates
-  "_45635_", "_45636_", "_45637_", "_45638_", "_45639_",   # the old transfer start and pending logic
-  "_45640_", "_45641_",                      # the old request fall on both acknowledges
-]
-reason = "the removed registers and the gates that only they and the old transfer start fed (build/nipissing_rpt/reports/functional_eco.txt)"
-
 # BENCH WITH BOUND CHECKERS
 # The cross-domain reset cases again, with clock domain checkers bound inside
 # the design. The design's own bench stays on the ports, so that it also runs

@@ -33,11 +33,10 @@ gds = "$build_dir/final/nipissing_rpt/final.gds"
 
 # FROZEN OUTLINE
 # The final revision's floorplan and pin stages copy the outline, pins and
-# macro placement from the base's power-grid database (release 1.1's, which
-# the base's functional ECO keeps), and its grid stage builds the same grid;
-# scripts/compare_frozen.tcl proves the grid identical.
+# macro placement from the base's power-grid database, and its grid stage
+# builds the same grid. scripts/compare_frozen.tcl proves the grid identical.
 [frozen]
-start = "$build_dir/r11/nipissing_rpt/5_pdn.odb"
+start = "$build_dir/nipissing_rpt/5_pdn.odb"
 keep = ["pins", "pin_order", "outline"]
 
 # BENCH WITH BOUND CHECKERS
