@@ -557,5 +557,35 @@ short-reset:
 	    END { if (failed + broken == 0) print "SHORT RESET PASS: " total " cases"; \
 	          else print "SHORT RESET FAIL: " failed " of " total " cases"; exit failed + broken > 0 }'
 
+# PORT CASES
+# One run of the port-level bench for each design defect found at the ports,
+# all from one build, four at a time. A run that stops or ends without its
+# verdict has failed, and the target fails while any case does.
+PORTS_OUT := $(BUILD)/ports
+PORT_CASES := line_window shared_buffer_limit shared_buffer route_share route_order reject_list settings_at_line \
+  merge_ready wait_count
+PORT_TIMEOUT ?= 300
+.PHONY: port-checks
+port-checks:
+	@mkdir -p $(PORTS_OUT)
+	verilator $(VERILATOR_FLAGS) --top-module nipissing_rpt_ports_tb -Mdir $(PORTS_OUT)/obj -o sim \
+	  $(UNIT_MODELS) $(RTL_FILES) tb/rpt_tb_pkg.sv tests/ports/nipissing_rpt_ports_tb.sv > $(PORTS_OUT)/compile.log 2>&1 \
+	  || { tail -n 20 $(PORTS_OUT)/compile.log; exit 1; }
+	@rm -f $(foreach name,$(PORT_CASES),$(PORTS_OUT)/$(name).log)
+	@printf '%s\n' $(PORT_CASES) | xargs -P 4 -I NAME \
+	  sh -c 'timeout $(PORT_TIMEOUT) $(PORTS_OUT)/obj/sim +case=NAME > $(PORTS_OUT)/NAME.log 2>&1; true'
+	@failed=0; for name in $(PORT_CASES); do \
+	  log=$(PORTS_OUT)/$$name.log; \
+	  if grep -q "^CASE $$name PASS$$" $$log && grep -q "^PORTS PASS$$" $$log; then \
+	    grep "^CASE $$name " $$log; \
+	  elif grep -q "^CASE $$name FAIL" $$log; then \
+	    grep "^CASE $$name FAIL" $$log; failed=$$((failed + 1)); \
+	  else \
+	    echo "CASE $$name FAIL: the run stopped without its verdict, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "PORTS FAIL: $$failed of $(words $(PORT_CASES)) cases"; exit 1; fi; \
+	echo "PORTS PASS: $(words $(PORT_CASES)) cases"
+
 # FINAL REVISION
 include eco/final.mk

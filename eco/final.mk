@@ -34,6 +34,11 @@ final-unit: final-src
 final-short-reset: final-src
 	$(MAKE) --no-print-directory short-reset BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json
 
+# The port cases on the patched copy, in $(BUILD)/final/ports.
+.PHONY: final-port-checks
+final-port-checks: final-src
+	$(MAKE) --no-print-directory port-checks BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json
+
 # CI keeps the checks that catch a patch that no longer applies or breaks the
 # bench. Coverage and mutants of the final revision, the longest Verilator
 # builds of CI before, run in its whole sign-off run instead.

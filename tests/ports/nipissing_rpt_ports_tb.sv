@@ -1,0 +1,1258 @@
+// Port-level cases of nipissing_rpt, one per run, chosen with +case=NAME.
+`timescale 1ns/1fs
+module nipissing_rpt_ports_tb;
+  import rpt_tb_pkg::*;
+
+  localparam int MERGE_DEPTH = 16;
+  localparam real LOAD_NS = 32.0 * 40.0;   // a settings write is loaded by rx and tx within 32 ring_clk cycles
+  localparam real LIMIT_NS = 3.0e6;
+
+  // CLOCKS
+  real rx_period = 8.695;
+  real tx_period = 8.695;
+  real ring_period = 40.0;
+
+  logic rx_clk = 0;
+  logic tx_clk = 0;
+  logic ring_clk = 0;
+  logic rx_rst_n = 0;
+  logic tx_rst_n = 0;
+  logic ring_rst_n = 0;
+
+  initial forever #(rx_period / 2.0) rx_clk = ~rx_clk;
+
+  initial begin
+    real ppm;
+    // +tx_ppm=N makes tx_clk N ppm slower than rx_clk
+    if ($value$plusargs("tx_ppm=%f", ppm))
+      tx_period = rx_period * (1.0 + ppm * 1.0e-6);
+    #1.3;
+    forever #(tx_period / 2.0) tx_clk = ~tx_clk;
+  end
+
+  initial begin
+    #2.7;
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+  end
+
+  longint rx_count = 0;
+  longint tx_count = 0;
+
+  always @(posedge rx_clk) rx_count++;
+  always @(posedge tx_clk) tx_count++;
+
+  // DESIGN
+  logic [127:0] fwd_data = '0;
+  logic fwd_valid = 0;
+  logic [39:0] bco_data;
+  logic bco_valid;
+  logic bco_ready = 1;
+  logic [127:0] lv_data;
+  logic [3:0] lv_keep;
+  logic lv_sop;
+  logic lv_eop;
+  logic lv_crc_err;
+  logic lv_valid;
+  logic lv_ready = 1;
+  logic [39:0] lc_data = '0;
+  logic lc_valid = 0;
+  logic lc_ready;
+  logic [127:0] ds_data;
+  logic ds_valid;
+  logic [39:0] bci_data = '0;
+  logic bci_valid = 0;
+  logic bci_ready;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_valid = 0;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic [7:0] scan_out;
+
+  nipissing_rpt dut (
+    .rx_clk(rx_clk), .rx_rst_n(rx_rst_n), .tx_clk(tx_clk), .tx_rst_n(tx_rst_n),
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .fwd_data(fwd_data), .fwd_valid(fwd_valid),
+    .bco_data(bco_data), .bco_valid(bco_valid), .bco_ready(bco_ready),
+    .lv_data(lv_data), .lv_keep(lv_keep), .lv_sop(lv_sop), .lv_eop(lv_eop), .lv_crc_err(lv_crc_err),
+    .lv_valid(lv_valid), .lv_ready(lv_ready),
+    .lc_data(lc_data), .lc_valid(lc_valid), .lc_ready(lc_ready),
+    .ds_data(ds_data), .ds_valid(ds_valid),
+    .bci_data(bci_data), .bci_valid(bci_valid), .bci_ready(bci_ready),
+    .ring_in_data(ring_in_data), .ring_in_valid(ring_in_valid), .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_in(8'h00), .scan_en(1'b0), .test_mode(1'b0), .scan_out(scan_out)
+  );
+
+  // VERDICT
+  string case_name = "";
+  int errors = 0;
+  string first_error = "";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= 20)
+      $display("[%.1f ns] ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_case();
+    if (errors == 0) begin
+      $display("CASE %s PASS", case_name);
+      $display("PORTS PASS");
+    end else begin
+      $display("CASE %s FAIL: %s%s", case_name, first_error,
+               errors > 1 ? $sformatf(" (and %0d more errors)", errors - 1) : "");
+      $display("PORTS FAIL");
+    end
+  endfunction
+
+  // PACKETS
+  // Payload lane j of packet id is {E7, j mod 128, id}: never idle and never
+  // a header, and the id names the packet wherever it shows up.
+  class link_packet;
+    int id;
+    int seq;
+    int stream;
+    int length;
+    bit sof;
+    bit ctrl;
+    bit bad;
+    logic [31:0] lanes [$];
+  endclass
+
+  link_packet packets [int];
+  int next_id = 1;
+  bit verbose = 0;
+
+  function automatic int make_packet(input int stream, input int length, input bit sof = 0, input bit ctrl = 0,
+                                     input bit bad = 0);
+    link_packet item;
+    logic [31:0] crc;
+    item = new();
+    item.id = next_id++;
+    item.seq = item.id;
+    item.stream = stream;
+    item.length = length;
+    item.sof = sof;
+    item.ctrl = ctrl;
+    item.bad = bad;
+    item.lanes.push_back(header(!ctrl, sof, ctrl, 2'(stream), 12'(length)));
+    crc = crc32_lane(32'hFFFF_FFFF, item.lanes[0]);
+    for (int j = 1; j <= length; j++) begin
+      item.lanes.push_back({8'hE7, 1'b0, 7'(j), 16'(item.id)});
+      crc = crc32_lane(crc, item.lanes[j]);
+    end
+    item.lanes.push_back(bad ? crc ^ 32'h0000_8000 : crc);
+    packets[item.id] = item;
+    return item.id;
+  endfunction
+
+  // LINK DRIVER
+  // The driver keeps the sender's spacing rule for each stream by itself.
+  localparam int ITEM_PACKET = 0;
+  localparam int ITEM_ALIGN = 1;
+  localparam int ITEM_UNTIL = 2;
+  localparam int ITEM_IDLE = 3;
+
+  typedef struct {
+    int kind;
+    int id;
+    int count;
+    real due;
+  } item_t;
+
+  item_t link_q [$];
+  bit link_on = 0;
+  int current_id = -1;
+  int current_pos = 0;
+  int idle_left = 0;
+  longint lane_index = 0;
+  longint last_crc_lane [4] = '{-100, -100, -100, -100};
+  int started_packets = 0;
+  int lose_packet = 0;                     // +lose=N replaces the Nth packet on the link by idle lanes
+  int lost_id = -1;
+
+  function automatic void push_packet(input int id, input bit align = 0);
+    item_t item;
+    if (align)
+      push_align();
+    item = '{kind: ITEM_PACKET, id: id, count: 0, due: 0.0};
+    link_q.push_back(item);
+  endfunction
+
+  function automatic void push_align();
+    item_t item;
+    item = '{kind: ITEM_ALIGN, id: 0, count: 0, due: 0.0};
+    link_q.push_back(item);
+  endfunction
+
+  function automatic void push_until(input real due);
+    item_t item;
+    item = '{kind: ITEM_UNTIL, id: 0, count: 0, due: due};
+    link_q.push_back(item);
+  endfunction
+
+  function automatic void push_idle(input int lanes);
+    item_t item;
+    item = '{kind: ITEM_IDLE, id: 0, count: lanes, due: 0.0};
+    link_q.push_back(item);
+  endfunction
+
+  function automatic logic [31:0] next_lane(input int position);
+    item_t head;
+    forever begin
+      if (idle_left > 0) begin
+        idle_left--;
+        return 32'h0;
+      end
+      if (current_id >= 0) begin
+        link_packet item;
+        logic [31:0] lane;
+        item = packets[current_id];
+        lane = item.lanes[current_pos];
+        current_pos++;
+        if (current_pos == item.lanes.size()) begin
+          last_crc_lane[item.stream] = lane_index;
+          current_id = -1;
+        end
+        return lane;
+      end
+      if (link_q.size() == 0)
+        return 32'h0;
+      head = link_q[0];
+      case (head.kind)
+        ITEM_ALIGN: begin
+          if (position != 0)
+            return 32'h0;
+          void'(link_q.pop_front());
+        end
+        ITEM_UNTIL: begin
+          if (position != 0 || $realtime + rx_period / 2.0 < head.due)
+            return 32'h0;
+          void'(link_q.pop_front());
+        end
+        ITEM_IDLE: begin
+          idle_left = head.count;
+          void'(link_q.pop_front());
+        end
+        default: begin
+          int stream;
+          stream = packets[head.id].stream;
+          if (last_crc_lane[stream] + 4 > lane_index) begin
+            idle_left = int'(last_crc_lane[stream] + 4 - lane_index);
+          end else begin
+            void'(link_q.pop_front());
+            started_packets++;
+            if (started_packets == lose_packet) begin
+              lost_id = head.id;
+              idle_left = packets[head.id].lanes.size();
+            end else begin
+              current_id = head.id;
+              current_pos = 0;
+            end
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  always @(negedge rx_clk) begin
+    logic [127:0] word;
+    if (link_on) begin
+      for (int k = 0; k < 4; k++) begin
+        word[32*k +: 32] = next_lane(k);
+        lane_index++;
+      end
+      fwd_data <= word;
+      fwd_valid <= 1'b1;
+    end else begin
+      fwd_data <= '0;
+      fwd_valid <= 1'b0;
+    end
+  end
+
+  function automatic bit link_busy();
+    return link_q.size() > 0 || current_id >= 0 || idle_left > 0;
+  endfunction
+
+  task automatic wait_link();
+    while (link_busy())
+      @(posedge rx_clk);
+    repeat (2) @(posedge rx_clk);
+  endtask
+
+  // SETTINGS MODEL
+  // The ring's registers after each write, and the time of its seventh byte.
+  typedef struct {
+    int h_total;
+    int slot [4];
+    int local_stream;
+    int lat_lo;
+    int lat_hi;
+  } settings_t;
+
+  logic [31:0] regs [0:15];
+  real write_time [$];
+  int write_address [$];
+  logic [31:0] write_value [$];
+
+  function automatic logic [31:0] reg_mask(input int address);
+    case (address)
+      1: return 32'h3;
+      2: return 32'hFF;
+      3, 4, 5, 6, 7: return 32'hFFF;
+      8: return 32'h0FFF_0FFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void regs_reset();
+    for (int i = 0; i < 16; i++)
+      regs[i] = 32'h0;
+    regs[2] = 32'h93;
+    regs[3] = 32'd1500;
+    for (int i = 4; i < 8; i++)
+      regs[i] = 32'd370;
+    regs[8] = {4'h0, 12'd1400, 4'h0, 12'd100};
+  endfunction
+
+  // Settings that tx holds at time t. A write of a tx setting whose load
+  // window holds t makes the answer ambiguous. BUF_MAP is not one, because
+  // tx picks buffers from the stored headers.
+  function automatic settings_t settings_at(input real t, output bit ambiguous);
+    logic [31:0] value [0:15];
+    settings_t result;
+    value[1] = 32'h0;
+    value[2] = 32'h93;
+    value[3] = 32'd1500;
+    for (int i = 4; i < 8; i++)
+      value[i] = 32'd370;
+    value[8] = {4'h0, 12'd1400, 4'h0, 12'd100};
+    ambiguous = 0;
+    foreach (write_time[i]) begin
+      if (write_time[i] + LOAD_NS <= t)
+        value[write_address[i]] = write_value[i];
+      else if (write_time[i] <= t && write_address[i] != 2)
+        ambiguous = 1;
+    end
+    result.local_stream = int'(value[1][1:0]);
+    result.h_total = int'(value[3][11:0]);
+    for (int s = 0; s < 4; s++)
+      result.slot[s] = int'(value[4 + s][11:0]);
+    result.lat_lo = int'(value[8][11:0]);
+    result.lat_hi = int'(value[8][27:16]);
+    return result;
+  endfunction
+
+  // REGISTER RING
+  logic [7:0] ring_bytes [$];
+  logic [55:0] ring_frames [$];
+
+  always @(negedge ring_clk) begin
+    if (ring_out_valid === 1'b1) begin
+      ring_bytes.push_back(ring_out_data);
+      if (ring_bytes.size() == 7) begin
+        logic [55:0] frame;
+        for (int i = 0; i < 7; i++)
+          frame[8*(6-i) +: 8] = ring_bytes[i];
+        ring_frames.push_back(frame);
+        ring_bytes.delete();
+      end
+    end else begin
+      ring_bytes.delete();
+    end
+  end
+
+  task automatic ring_send(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data,
+                           output real seventh, output logic [31:0] answer);
+    logic [7:0] bytes [7];
+    bit found;
+    bytes = '{8'h00, command, address, data[31:24], data[23:16], data[15:8], data[7:0]};
+    ring_frames.delete();
+    @(negedge ring_clk);
+    for (int i = 0; i < 7; i++) begin
+      ring_in_valid = 1;
+      ring_in_data = bytes[i];
+      @(posedge ring_clk);
+      seventh = $realtime;
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = 8'h00;
+    found = 0;
+    answer = 32'h0;
+    for (int wait_cycles = 0; wait_cycles < 12 && !found; wait_cycles++) begin
+      @(negedge ring_clk);
+      while (ring_frames.size() > 0) begin
+        logic [55:0] frame;
+        frame = ring_frames.pop_front();
+        if (frame[55:48] == 8'h00 && frame[47:40] == (command | 8'h80) && frame[39:32] == address) begin
+          found = 1;
+          answer = frame[31:0];
+        end
+      end
+    end
+    if (!found)
+      fail($sformatf("no ring response to command %h at address %h", command, address));
+  endtask
+
+  task automatic ring_write(input int address, input logic [31:0] data);
+    real seventh;
+    logic [31:0] answer;
+    logic [31:0] masked;
+    masked = data & reg_mask(address);
+    ring_send(8'h01, 8'(address), data, seventh, answer);
+    if (answer !== masked)
+      fail($sformatf("write of register %h answers %h, expected %h", address, answer, masked));
+    regs[address] = masked;
+    write_time.push_back(seventh);
+    write_address.push_back(address);
+    write_value.push_back(masked);
+  endtask
+
+  task automatic ring_read(input int address, output logic [31:0] value);
+    real seventh;
+    ring_send(8'h02, 8'(address), 32'h0, seventh, value);
+  endtask
+
+  // LOCAL VIDEO MONITOR
+  logic [31:0] lv_lanes [$];
+  bit lv_open = 0;
+  bit lv_seen [int];
+  int lv_last_seq = 0;
+
+  function automatic void lv_packet_done(input bit crc_err);
+    int id;
+    link_packet item;
+    bit equal;
+    id = lv_lanes.size() > 1 ? int'(lv_lanes[1][15:0]) : -1;
+    if (!packets.exists(id)) begin
+      fail($sformatf("lv packet with header %h was never sent", lv_lanes[0]));
+      return;
+    end
+    item = packets[id];
+    equal = lv_lanes.size() == item.lanes.size();
+    for (int j = 0; j < lv_lanes.size() && equal; j++)
+      if (lv_lanes[j] !== item.lanes[j])
+        equal = 0;
+    if (!equal) begin
+      fail($sformatf("lv packet %0d (%0d lanes) differs from the packet sent (%0d lanes)", id, lv_lanes.size(),
+                     item.lanes.size()));
+      return;
+    end
+    if (crc_err !== item.bad)
+      fail($sformatf("lv packet %0d has lv_crc_err %b, its CRC lane is %s", id, crc_err, item.bad ? "bad" : "good"));
+    if (item.seq <= lv_last_seq)
+      fail($sformatf("lv packet %0d arrived after packet %0d, which the link carried later", id, lv_last_seq));
+    lv_last_seq = item.seq;
+    lv_seen[id] = 1;
+  endfunction
+
+  // Outputs are sampled in the middle of the cycle, so that they are the
+  // values that the next rising edge takes.
+  always @(negedge rx_clk) begin
+    if (rx_rst_n === 1'b1 && lv_valid === 1'b1 && lv_ready) begin
+      if (lv_sop === 1'b1) begin
+        if (lv_open)
+          fail("lv packet without lv_eop");
+        lv_open = 1;
+        lv_lanes.delete();
+      end
+      if (!lv_open) begin
+        fail("lv word outside a packet");
+      end else begin
+        for (int k = 0; k < 4; k++)
+          if (lv_keep[k])
+            lv_lanes.push_back(lv_data[32*k +: 32]);
+        if (lv_eop === 1'b1) begin
+          lv_open = 0;
+          lv_packet_done(lv_crc_err);
+        end
+      end
+    end
+  end
+
+  // LINE GRID
+  // Line 0 starts with the first ds word after a tx reset. Each line takes the
+  // settings that tx holds at its start. The line-length control may move a
+  // line by one cycle only after a line in which a video packet left, and
+  // each such line widens the tolerance of the grid by one cycle.
+  bit grid_wanted = 1;
+  bit grid_on = 0;
+  int line_number = 0;
+  longint line_start = 0;
+  longint next_start = 0;
+  settings_t line_settings;
+  int line_offset [4];
+  int line_length [4];
+  bit line_sent [4];
+  bit line_video = 0;
+  int tolerance = 0;
+  int model_underflows = 0;
+  bit grid_ambiguous = 0;
+
+  function automatic void open_line();
+    bit ambiguous;
+    int offset;
+    line_settings = settings_at($realtime, ambiguous);
+    if (ambiguous && !grid_ambiguous) begin
+      grid_ambiguous = 1;
+      fail($sformatf("bench timing: a settings write may land at the start of line %0d", line_number));
+    end
+    offset = 0;
+    for (int s = 0; s < 4; s++) begin
+      line_offset[s] = offset;
+      line_length[s] = line_settings.slot[s];
+      if (offset + line_length[s] > line_settings.h_total)
+        line_length[s] = offset < line_settings.h_total ? line_settings.h_total - offset : 0;
+      offset += line_settings.slot[s];
+      line_sent[s] = 0;
+    end
+    line_video = 0;
+    next_start = line_start + line_settings.h_total;
+  endfunction
+
+  function automatic void close_line();
+    for (int s = 0; s < 4; s++)
+      if (line_length[s] > 0 && s != line_settings.local_stream && !line_sent[s])
+        model_underflows++;
+    if (line_video && (line_settings.lat_lo > 0 || line_settings.lat_hi < 4095))
+      tolerance++;
+  endfunction
+
+  function automatic void grid_start();
+    grid_on = 1;
+    line_number = 0;
+    line_start = tx_count;
+    tolerance = 0;
+    open_line();
+  endfunction
+
+  function automatic void grid_step();
+    if (grid_on && tx_count == next_start) begin
+      close_line();
+      line_number++;
+      line_start = tx_count;
+      open_line();
+    end
+  endfunction
+
+  function automatic void grid_packet(input int id, input int stream, input int words, input bit video);
+    int position;
+    bit placed;
+    position = int'(tx_count - line_start);
+    placed = 0;
+    for (int d = -tolerance; d <= tolerance && !placed; d++)
+      if (line_length[stream] > 0 && position + d >= line_offset[stream]
+          && position + d + words <= line_offset[stream] + line_length[stream])
+        placed = 1;
+    if (!placed)
+      fail($sformatf("ds packet %0d of stream %0d (%0d words) starts at cycle %0d of line %0d, outside its slot %0d..%0d (H_TOTAL %0d)",
+                     id, stream, words, position, line_number, line_offset[stream],
+                     line_offset[stream] + line_length[stream] - 1, line_settings.h_total));
+    line_sent[stream] = 1;
+    if (video)
+      line_video = 1;
+  endfunction
+
+  // DOWNSTREAM MONITOR
+  bit ds_running = 0;
+  real ds_first_time = 0.0;
+  bit ds_open = 0;
+  logic [31:0] ds_lanes [$];
+  int ds_need = 0;
+  longint ds_start = 0;
+  bit ds_seen [int];
+  int ds_last_seq [4] = '{0, 0, 0, 0};
+  int ds_packets = 0;
+
+  function automatic void ds_packet_done();
+    int id;
+    int stream;
+    link_packet item;
+    logic [31:0] crc;
+    bit equal;
+    stream = int'(ds_lanes[0][13:12]);
+    crc = 32'hFFFF_FFFF;
+    for (int j = 0; j < ds_lanes.size() - 1; j++)
+      crc = crc32_lane(crc, ds_lanes[j]);
+    if (ds_lanes[ds_lanes.size() - 1] !== crc)
+      fail($sformatf("ds packet with header %h ends with CRC lane %h, expected %h", ds_lanes[0],
+                     ds_lanes[ds_lanes.size() - 1], crc));
+    id = int'(ds_lanes[1][15:0]);
+    if (!packets.exists(id)) begin
+      fail($sformatf("ds packet with header %h, lane 1 %h, was never sent", ds_lanes[0], ds_lanes[1]));
+      return;
+    end
+    item = packets[id];
+    equal = ds_lanes.size() == item.lanes.size();
+    for (int j = 0; j < ds_lanes.size() && equal; j++)
+      if (ds_lanes[j] !== item.lanes[j])
+        equal = 0;
+    if (!equal) begin
+      fail($sformatf("ds packet %0d of stream %0d differs from the packet sent", id, stream));
+      return;
+    end
+    if (item.bad)
+      fail($sformatf("ds packet %0d left with the bad CRC that it arrived with", id));
+    if (item.seq <= ds_last_seq[stream])
+      fail($sformatf("ds packet %0d of stream %0d left after packet %0d of the same stream, which the link carried later",
+                     id, stream, ds_last_seq[stream]));
+    else
+      ds_last_seq[stream] = item.seq;
+    if (verbose)
+      $display("[%.1f ns] ds packet %0d stream %0d sof %0d ctrl %0d at cycle %0d of line %0d", $realtime, id, stream,
+               item.sof, item.ctrl, int'(ds_start - line_start), line_number);
+    ds_seen[id] = 1;
+    ds_packets++;
+  endfunction
+
+  always @(negedge tx_clk) begin
+    if (tx_rst_n !== 1'b1) begin
+      ds_running = 0;
+      ds_open = 0;
+      grid_on = 0;
+    end else if (ds_valid === 1'b1) begin
+      if (!ds_running) begin
+        ds_running = 1;
+        ds_first_time = $realtime;
+        if (grid_wanted)
+          grid_start();
+      end else begin
+        grid_step();
+      end
+      if (!ds_open && ds_data != '0) begin
+        if (!is_header(ds_data[31:0])) begin
+          fail($sformatf("ds word %h is neither idle nor a packet start", ds_data));
+        end else begin
+          ds_open = 1;
+          ds_lanes.delete();
+          ds_need = int'(ds_data[11:0]) + 2;
+          ds_start = tx_count;
+          if (grid_on)
+            grid_packet(int'(ds_data[47:32]), int'(ds_data[13:12]), words_of(int'(ds_data[11:0])), !ds_data[14]);
+        end
+      end
+      if (ds_open) begin
+        for (int k = 0; k < 4; k++) begin
+          if (ds_lanes.size() < ds_need)
+            ds_lanes.push_back(ds_data[32*k +: 32]);
+          else if (ds_data[32*k +: 32] != 32'h0)
+            fail($sformatf("ds lane %0d after a CRC lane is not idle", k));
+        end
+        if (ds_lanes.size() == ds_need) begin
+          ds_open = 0;
+          ds_packet_done();
+        end
+      end
+    end else if (ds_running) begin
+      fail("ds_valid low while tx runs");
+      ds_running = 0;
+    end
+  end
+
+  // BACK-CHANNEL MONITOR
+  logic [39:0] bco_taken [$];
+
+  always @(negedge rx_clk)
+    if (rx_rst_n === 1'b1 && bco_valid === 1'b1 && bco_ready)
+      bco_taken.push_back(bco_data);
+
+  // START
+  // The ring leaves reset first and takes the case's settings while rx and tx
+  // are still held, so line 0 already runs on them.
+  task automatic start(input int address_count, input int addresses [16], input logic [31:0] values [16]);
+    regs_reset();
+    #100.0;
+    ring_rst_n = 1;
+    repeat (6) @(posedge ring_clk);
+    for (int i = 0; i < address_count; i++)
+      ring_write(addresses[i], values[i]);
+    #(LOAD_NS);
+    tx_rst_n = 1;
+    #17.3;
+    rx_rst_n = 1;
+    link_on = 1;
+    wait_ds();
+  endtask
+
+  task automatic wait_ds();
+    for (int i = 0; i < 4000 && !ds_running; i++)
+      @(posedge tx_clk);
+    if (!ds_running)
+      fail("ds_valid did not rise after the release of tx");
+  endtask
+
+  task automatic configure(input int local_stream, input logic [7:0] buf_map, input int h_total, input int slot,
+                           input int lat_lo, input int lat_hi);
+    int addresses [16];
+    logic [31:0] values [16];
+    addresses[0] = 1;
+    values[0] = local_stream;
+    addresses[1] = 2;
+    values[1] = buf_map;
+    addresses[2] = 3;
+    values[2] = h_total;
+    for (int s = 0; s < 4; s++) begin
+      addresses[3 + s] = 4 + s;
+      values[3 + s] = slot;
+    end
+    addresses[7] = 8;
+    values[7] = {4'h0, 12'(lat_hi), 4'h0, 12'(lat_lo)};
+    start(8, addresses, values);
+  endtask
+
+  task automatic start_default();
+    int addresses [16];
+    logic [31:0] values [16];
+    start(0, addresses, values);
+  endtask
+
+  // Time of cycle `position` of line `line` on the grid anchored at the first ds word.
+  function automatic real line_time(input int line, input int position, input int h_total);
+    return ds_first_time + (line * h_total + position) * tx_period;
+  endfunction
+
+  task automatic wait_until(input real t);
+    while ($realtime < t)
+      @(posedge rx_clk);
+  endtask
+
+  // Pseudo-random numbers of a fixed sequence
+  logic [31:0] prng = 32'h2545_F491;
+
+  function automatic int pick(input int low, input int high);
+    prng ^= prng << 13;
+    prng ^= prng >> 17;
+    prng ^= prng << 5;
+    return low + int'(prng % (high - low + 1));
+  endfunction
+
+  function automatic int missing_on_ds(input int ids [$], output int first);
+    int count;
+    count = 0;
+    first = -1;
+    foreach (ids[i])
+      if (!ds_seen.exists(ids[i])) begin
+        if (first < 0)
+          first = ids[i];
+        count++;
+      end
+    return count;
+  endfunction
+
+  // Waits until every packet named has left on ds, or the limit has passed.
+  task automatic drain_ds(input int ids [$], input int limit_cycles);
+    int first;
+    for (int i = 0; i < limit_cycles && missing_on_ds(ids, first) > 0; i++)
+      @(posedge tx_clk);
+    repeat (200) @(posedge tx_clk);
+  endtask
+
+  task automatic read_drops(output int drops);
+    logic [31:0] value;
+    ring_read(8'h11, value);
+    drops = int'(value[15:0]);
+  endtask
+
+  // LINE-LENGTH WINDOW
+  // Default settings. Every 1500 rx_clk cycles the upstream sends one
+  // 1920-pixel line of each stream, each from lane 0 at the start of its own
+  // 370-word slot, with SOF on every eighth line. Its line period starts 1300
+  // rx_clk cycles after ds_valid first rises.
+  task automatic case_line_window();
+    int periods;
+    int settle;
+    int ids [4][$];
+    real first;
+    periods = 80;
+    settle = 30;
+    grid_wanted = 0;
+    void'($value$plusargs("settle_lines=%d", settle));
+    void'($value$plusargs("periods=%d", periods));
+    start_default();
+    first = ds_first_time + 1300.0 * rx_period;
+    for (int line = 0; line < periods; line++)
+      for (int s = 0; s < 4; s++) begin
+        int id;
+        id = make_packet(s, 1440, line % 8 == 0);
+        ids[s].push_back(id);
+        push_until(first + (line * 1500 + s * 370) * rx_period);
+        push_packet(id, 1);
+      end
+    wait_link();
+    repeat (3 * 1500) @(posedge tx_clk);
+
+    for (int s = 1; s < 4; s++) begin
+      int lost_before;
+      int lost_after;
+      int first_lost;
+      lost_before = 0;
+      lost_after = 0;
+      first_lost = -1;
+      for (int line = 0; line < periods; line++)
+        if (!ds_seen.exists(ids[s][line])) begin
+          if (line < settle) begin
+            lost_before++;
+          end else begin
+            lost_after++;
+            if (first_lost < 0)
+              first_lost = line;
+          end
+        end
+      $display("stream %0d: %0d of %0d lines lost in the first %0d line periods, %0d of %0d after them", s,
+               lost_before, settle, settle, lost_after, periods - settle);
+      if (lost_after > 0)
+        fail($sformatf("stream %0d lost %0d of its %0d lines after line period %0d, the first in period %0d", s,
+                       lost_after, periods - settle, settle, first_lost));
+    end
+  endtask
+
+  // SHARED BUFFER
+  // Streams 1 and 2 share buffer 1. Eight LEN 9 packets alternate between
+  // them, the first of each with SOF, into the empty buffer with fwd_valid
+  // high throughout. unaligned: back to back from lane 0 of one word, which
+  // breaks the rule for a shared buffer; aligned: each from lane 0 of a word.
+  task automatic case_shared_buffer(input bit aligned);
+    int ids [$];
+    int drops_before;
+    int drops_after;
+    int left;
+    int first;
+    configure(0, 8'h97, 420, 100, 100, 1400);
+    read_drops(drops_before);
+    wait_until(line_time(3, 0, 420));
+    push_align();
+    for (int n = 0; n < 8; n++) begin
+      int id;
+      id = make_packet(1 + n % 2, 9, n < 2);
+      ids.push_back(id);
+      push_packet(id, aligned);
+    end
+    wait_link();
+    drain_ds(ids, 20 * 420);
+    read_drops(drops_after);
+    left = 8 - missing_on_ds(ids, first);
+    $display("%0d of 8 packets left on ds, RX_DROPS grew by %0d", left, drops_after - drops_before);
+    if (aligned) begin
+      if (left != 8)
+        fail($sformatf("%0d of 8 packets left on ds, packet %0d never did", left, first));
+      if (drops_after != drops_before)
+        fail($sformatf("RX_DROPS grew by %0d", drops_after - drops_before));
+    end else if (left + drops_after - drops_before != 8) begin
+      fail($sformatf("%0d of 8 packets left on ds and RX_DROPS grew by %0d: %0d packets neither left nor counted",
+                     left, drops_after - drops_before, 8 - left - (drops_after - drops_before)));
+    end
+  endtask
+
+  // ROUTING CHANGE INTO A SHARED BUFFER
+  // Streams 1 and 2 in buffers 0 and 1, then stream 2 moves into buffer 0 at
+  // its next SOF while both streams keep sending back to back, each packet
+  // from lane 0 of a word.
+  task automatic case_route_share();
+    int ids [$];
+    int drops_before;
+    int drops_after;
+    int missing;
+    int first;
+    configure(0, 8'h93, 420, 100, 100, 1400);
+    read_drops(drops_before);
+    wait_until(line_time(2, 0, 420));
+    for (int n = 0; n < 24; n++) begin
+      int id;
+      id = make_packet(1 + n % 2, pick(6, 14), n < 2);
+      ids.push_back(id);
+      push_packet(id, 1);
+    end
+    wait_link();
+    ring_write(8'h02, 8'h83);
+    #(LOAD_NS);
+    for (int n = 0; n < 24; n++) begin
+      int id;
+      id = make_packet(n % 2 == 0 ? 2 : 1, pick(6, 14), n == 0);
+      ids.push_back(id);
+      push_packet(id, 1);
+    end
+    wait_link();
+    drain_ds(ids, 40 * 420);
+    read_drops(drops_after);
+    missing = missing_on_ds(ids, first);
+    $display("%0d of %0d packets left on ds, RX_DROPS grew by %0d", ids.size() - missing, ids.size(),
+             drops_after - drops_before);
+    if (missing > 0)
+      fail($sformatf("%0d of %0d packets never left on ds, the first packet %0d", missing, ids.size(), first));
+    if (drops_after != drops_before)
+      fail($sformatf("RX_DROPS grew by %0d", drops_after - drops_before));
+  endtask
+
+  // ORDER AFTER A ROUTING CHANGE
+  // Backlogs of stream 1 in buffer 0 and stream 2 in buffer 1, then the two
+  // swap buffers. Buffer 0 then holds stream 2's SOF packet ahead of a stream
+  // 1 packet of the old frame, and buffer 1 holds stream 1's new frame behind
+  // stream 2's backlog.
+  task automatic case_route_order();
+    int ids [$];
+    int drops_before;
+    int drops_after;
+    int missing;
+    int first;
+    int count;
+    configure(0, 8'h93, 116, 24, 0, 4095);
+    read_drops(drops_before);
+    wait_until(line_time(3, 0, 116));
+    count = 28;
+    for (int n = 0; n < 2 * count + 2; n++) begin
+      int id;
+      id = make_packet(1 + n % 2, pick(8, 14), n < 2);
+      ids.push_back(id);
+      push_packet(id, n == 0);
+    end
+    for (int n = 0; n < 8; n++) begin
+      int id;
+      id = make_packet(2, pick(8, 14));
+      ids.push_back(id);
+      push_packet(id);
+    end
+    wait_link();
+    ring_write(8'h02, 8'h87);
+    #(LOAD_NS);
+
+    // buffer 0 is shared from here on, so each packet starts in lane 0
+    begin
+      int id;
+      id = make_packet(2, 10, 1);
+      ids.push_back(id);
+      push_packet(id, 1);
+      id = make_packet(1, 11);
+      ids.push_back(id);
+      push_packet(id, 1);
+      id = make_packet(1, 12, 1);
+      ids.push_back(id);
+      push_packet(id, 1);
+      for (int n = 0; n < 6; n++) begin
+        id = make_packet(n % 2 == 0 ? 2 : 1, pick(8, 14));
+        ids.push_back(id);
+        push_packet(id, 1);
+      end
+    end
+    wait_link();
+    drain_ds(ids, 60 * 116);
+    read_drops(drops_after);
+    missing = missing_on_ds(ids, first);
+    $display("%0d of %0d packets left on ds, RX_DROPS grew by %0d", ids.size() - missing, ids.size(),
+             drops_after - drops_before);
+    if (missing > 0)
+      fail($sformatf("%0d of %0d packets never left on ds, the first packet %0d", missing, ids.size(), first));
+    if (drops_after != drops_before)
+      fail($sformatf("RX_DROPS grew by %0d", drops_after - drops_before));
+  endtask
+
+  // REJECT LIST
+  // The link carries the local stream only. Per frame: a SOF line, three good
+  // lines, two lines with a damaged CRC lane, ten good lines, each followed by
+  // eight idle words.
+  task automatic case_reject_list();
+    int length;
+    int local_stream;
+    int good_after [$];
+    int good_all [$];
+    int damaged [$];
+    int delivered_after;
+    int delivered;
+    length = 52;
+    local_stream = 2;
+    void'($value$plusargs("line_len=%d", length));
+    configure(local_stream, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+    for (int frame = 0; frame < 4; frame++)
+      for (int line = 0; line < 16; line++) begin
+        int id;
+        bit bad;
+        bad = line == 4 || line == 5;
+        id = make_packet(local_stream, length, line == 0, 0, bad);
+        if (bad)
+          damaged.push_back(id);
+        else
+          good_all.push_back(id);
+        if (line > 5)
+          good_after.push_back(id);
+        push_packet(id);
+        push_idle(32);
+      end
+    wait_link();
+    repeat (100) @(posedge rx_clk);
+    delivered = 0;
+    foreach (good_all[i])
+      delivered += lv_seen.exists(good_all[i]);
+    delivered_after = 0;
+    foreach (good_after[i])
+      delivered_after += lv_seen.exists(good_after[i]);
+    $display("good lines on lv: %0d of %0d, of them %0d of %0d after the damaged lines", delivered, good_all.size(),
+             delivered_after, good_after.size());
+    if (delivered != good_all.size())
+      fail($sformatf("%0d of %0d good lines reached lv, %0d of the %0d after the damaged lines", delivered,
+                     good_all.size(), delivered_after, good_after.size()));
+    if (ds_packets > 0)
+      fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
+  endtask
+
+  // SETTINGS AT THE LINE START
+  // Short control packets of streams 1 to 3 every 100 rx_clk cycles keep
+  // every slot busy and leave the line length alone. Part one writes the
+  // slot lengths and H_TOTAL in the middle of a line, part two moves the
+  // local stream in the middle of a line in which slot 3 is empty.
+  bit background_on = 0;
+  bit background_stream [4] = '{0, 1, 1, 1};
+
+  task automatic background();
+    while (background_on) begin
+      for (int s = 1; s < 4; s++)
+        if (background_stream[s])
+          push_packet(make_packet(s, 6, 0, 1));
+      push_idle(400 - 3 * 8);
+      while (link_q.size() > 4 && background_on)
+        @(posedge rx_clk);
+    end
+  endtask
+
+  // Video SOF packets that open streams 1 to 3, timed to wait between
+  // LAT_LO and LAT_HI for their slots, so that no line changes length.
+  task automatic open_streams(input real when);
+    push_until(when);
+    for (int s = 1; s < 4; s++)
+      push_packet(make_packet(s, 6, 1));
+  endtask
+
+  task automatic check_lines(input string part);
+    logic [31:0] value;
+    ring_read(8'h13, value);
+    if (value !== 32'h0)
+      fail($sformatf("%s: TX_LINES reads %h, so a line changed length and the grid is lost", part, value));
+  endtask
+
+  task automatic case_settings_at_line();
+    logic [31:0] earlier;
+    logic [31:0] later;
+    int model_before;
+    int model_after;
+    grid_wanted = 1;
+
+    // part one: default settings, then SLOT_LEN0..3 60 and H_TOTAL 300 mid-line
+    start_default();
+    open_streams(line_time(1, 0, 1500));
+    background_on = 1;
+    fork
+      background();
+    join_none
+    wait_until(line_time(5, 400, 1500));
+    for (int s = 0; s < 4; s++)
+      ring_write(8'h04 + s, 60);
+    ring_write(8'h03, 300);
+    wait_until(line_time(6, 0, 1500) + 10 * 300 * tx_period);
+    check_lines("slot lengths");
+    $display("slot lengths: %0d lines checked, %0d ds packets", line_number, ds_packets);
+
+    // part two: a tx reset restarts the grid on H_TOTAL 1500, SLOT_LEN0 0,
+    // SLOT_LEN1..3 370, and CTRL.LOCAL_STREAM then goes from 0 to 3 mid-line.
+    // A slot of length 0 never counts, so only slot 3 can add to the count
+    // once stream 3 stops, and only while stream 3 is not the local stream.
+    background_on = 0;
+    wait_link();
+    tx_rst_n = 0;
+    ring_write(8'h03, 1500);
+    ring_write(8'h04, 0);
+    for (int s = 1; s < 4; s++)
+      ring_write(8'h04 + s, 370);
+    #(LOAD_NS);
+    tx_rst_n = 1;
+    wait_ds();
+    open_streams(line_time(0, 1100, 1500));
+    background_on = 1;
+    fork
+      background();
+    join_none
+    wait_until(line_time(4, 700, 1500));
+    ring_read(8'h12, earlier);
+    model_before = model_underflows;
+    wait_until(line_time(5, 0, 1500));
+    background_stream[3] = 0;
+    wait_until(line_time(7, 300, 1500));
+    ring_write(8'h01, 3);
+    wait_until(line_time(10, 700, 1500));
+    ring_read(8'h12, later);
+    model_after = model_underflows;
+    check_lines("local stream");
+    background_on = 0;
+    $display("underflow slots: TX_STATUS grew by %0d from line 4 to line 10, whole-line settings give %0d",
+             later[15:0] - earlier[15:0], model_after - model_before);
+    if (model_after == model_before)
+      fail("bench: no underflow slot expected between the two reads");
+    if (later[15:0] - earlier[15:0] != 16'(model_after - model_before))
+      fail($sformatf("TX_STATUS counted %0d underflow slots between lines 4 and 10, whole-line settings give %0d",
+                     later[15:0] - earlier[15:0], model_after - model_before));
+  endtask
+
+  // MERGE QUEUE READY
+  // bco_ready low with a back-channel word in the output stage, then 15 local
+  // words back to back, eleven cycles without lc_valid, then five more.
+  task automatic case_merge_ready();
+    logic [39:0] sent [$];
+    logic [39:0] upstream;
+    int taken;
+    int offered;
+    int idle;
+    int low_edge;
+    int low_queued;
+    bit low_offered;
+    bco_ready = 0;
+    start_default();
+    repeat (50) @(posedge rx_clk);
+
+    upstream = {2'b10, 6'h15, 32'hB000_0001};
+    do @(negedge tx_clk); while (bci_ready !== 1'b1);
+    bci_valid = 1;
+    bci_data = upstream;
+    @(negedge tx_clk);
+    bci_valid = 0;
+    for (int i = 0; i < 40 && bco_valid !== 1'b1; i++)
+      @(negedge rx_clk);
+    if (bco_valid !== 1'b1 || bco_data !== upstream)
+      fail("the back-channel word did not reach the bco output stage");
+
+    // lc_ready is checked at every edge until MERGE_DEPTH words are queued
+    taken = 0;
+    offered = 0;
+    idle = 0;
+    low_edge = -1;
+    @(negedge rx_clk);
+    for (int edge_count = 0; edge_count < 80; edge_count++) begin
+      if (lc_valid && lc_ready === 1'b1) begin
+        sent.push_back(lc_data);
+        taken++;
+      end
+      if (taken < MERGE_DEPTH && lc_ready !== 1'b1 && low_edge < 0) begin
+        low_edge = edge_count;
+        low_queued = taken;
+        low_offered = lc_valid;
+      end
+      // drive the word for the next edge
+      @(posedge rx_clk);
+      #(rx_period / 4.0);
+      if (!lc_valid || sent.size() == offered) begin
+        if (offered == 15 && idle < 11) begin
+          lc_valid = 0;
+          idle++;
+        end else if (offered < 20) begin
+          lc_valid = 1;
+          lc_data = {2'b01, 6'h2A, 32'hA000_0000 + 32'(offered)};
+          offered++;
+        end else begin
+          lc_valid = 0;
+        end
+      end
+      @(negedge rx_clk);
+    end
+    lc_valid = 0;
+    $display("%0d local words taken with bco_ready low", taken);
+    if (low_edge >= 0)
+      fail({$sformatf("lc_ready low at an edge with %0d local words queued (MERGE_DEPTH %0d), ", low_queued,
+                      MERGE_DEPTH), low_offered ? "and the word offered there waited" : "while lc_valid was low"});
+    if (taken < MERGE_DEPTH)
+      fail($sformatf("only %0d local words taken with bco_ready low, %0d expected", taken, MERGE_DEPTH));
+
+    // everything leaves in order once bco_ready rises
+    bco_ready = 1;
+    repeat (60) @(posedge rx_clk);
+    if (bco_taken.size() == 0 || bco_taken[0] !== upstream)
+      fail("the back-channel word did not leave bco first");
+    else
+      void'(bco_taken.pop_front());
+    for (int i = 0; i < sent.size(); i++)
+      if (i >= bco_taken.size() || bco_taken[i] !== sent[i]) begin
+        fail($sformatf("local word %0d (%h) did not leave bco in order, bco gave %h", i, sent[i],
+                     i < bco_taken.size() ? bco_taken[i] : 40'h0));
+        break;
+      end
+  endtask
+
+  // WAIT COUNT
+  // Stream 1 to buffer 0, H_TOTAL 200, slots of 24 words, LAT_LO 150,
+  // LAT_HI 3000. Bursts of 17 to 22 LEN 14 video packets all arrive about 100
+  // cycles before slot 1, so the first leave after about 90 cycles and the
+  // last two after 250 or more.
+  task automatic case_wait_count();
+    logic [31:0] value;
+    int bursts;
+    int ids [$];
+    int missing;
+    int first;
+    int smallest;
+    bursts = 12;
+    smallest = 17;
+    void'($value$plusargs("bursts=%d", bursts));
+    void'($value$plusargs("burst_size=%d", smallest));
+    configure(0, 8'h93, 200, 24, 150, 3000);
+    for (int burst = 0; burst < bursts; burst++) begin
+      int size;
+      int line;
+      size = smallest + burst % 6;
+      line = 3 + 8 * burst;
+      push_until(line_time(line, 24, 200) - (100 + 5 * size + 10) * rx_period);
+      for (int n = 0; n < size; n++) begin
+        int id;
+        id = make_packet(1, 14, burst == 0 && n == 0);
+        ids.push_back(id);
+        push_packet(id);
+      end
+    end
+    wait_link();
+    repeat (8 * 200) @(posedge tx_clk);
+    ring_read(8'h13, value);
+    missing = missing_on_ds(ids, first);
+    $display("%0d bursts, %0d of %0d packets left on ds, TX_LINES lengthened %0d shortened %0d", bursts,
+             ids.size() - missing, ids.size(), value[15:0], value[31:16]);
+    if (value !== 32'h0)
+      fail($sformatf("TX_LINES counts %0d lengthened and %0d shortened lines after %0d bursts, none expected",
+                     value[15:0], value[31:16], bursts));
+    if (missing > 0)
+      fail($sformatf("%0d of %0d packets never left on ds, the first packet %0d", missing, ids.size(), first));
+  endtask
+
+  // MAIN
+  initial begin
+    build_tables();
+    void'($value$plusargs("lose=%d", lose_packet));
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("case=%s", case_name)) begin
+      $display("CASE none FAIL: no +case=NAME");
+      $display("PORTS FAIL");
+      $finish;
+    end
+    fork
+      begin
+        #(LIMIT_NS);
+        fail("watchdog: the case did not finish");
+        finish_case();
+        $finish;
+      end
+    join_none
+    case (case_name)
+      "line_window": case_line_window();
+      "shared_buffer_limit": case_shared_buffer(0);
+      "shared_buffer": case_shared_buffer(1);
+      "route_share": case_route_share();
+      "route_order": case_route_order();
+      "reject_list": case_reject_list();
+      "settings_at_line": case_settings_at_line();
+      "merge_ready": case_merge_ready();
+      "wait_count": case_wait_count();
+      default: fail($sformatf("unknown case %s", case_name));
+    endcase
+    if (lost_id >= 0)
+      $display("packet %0d was left off the link (+lose)", lost_id);
+    finish_case();
+    $finish;
+  end
+
+endmodule
