@@ -109,23 +109,25 @@ The sender must keep three rules:
 
 - After a CRC lane the next lane is a header or idle.
 - A header follows the CRC lane of the previous packet of the same stream by at
-  least four lanes.
+  least four lanes, or starts in lane 0 of a later word.
 - A stream starts a frame with a video packet whose ``SOF`` is set.
 
 A packet goes to the destination of its stream (see Stream routing). Packets to
 the local port leave on ``lv_*`` whatever their CRC. Packets to a line buffer
-are committed when their CRC is good. A packet with a bad CRC is rewound, a
-packet that does not fit into the free rows is dropped whole, and a packet of a
-stream whose destination is none is dropped.
+are committed when their CRC is good. A packet with a bad CRC is rewound, and a
+packet of a stream whose destination is none is dropped. A packet that does not
+fit into the free rows is dropped whole, and the stream's next packet is judged
+alone.
 
 The tracker hunts after reset, after a header error and after a bad CRC.
 While hunting, the first valid header whose lane value is not in the four-entry
 reject list starts a packet, which is handled as usual. A packet started from a
 false header can therefore reach the local port, and it ends with
-``lv_crc_err`` set. The counters see these events:
+``lv_crc_err`` set. A packet placed while hunting whose CRC is good locks the
+tracker from its CRC lane on. The counters see these events:
 
-- A header error counts when, while locked, the lane after a CRC lane is
-  neither a valid header nor idle.
+- A header error counts when, while locked, a lane between packets is neither
+  a valid header nor idle, at most one a word.
 - A CRC error counts for each bad CRC while locked, whatever the packet's
   destination. A rewound buffer packet counts here and nowhere else.
 - A buffer drop counts a packet that did not fit.
@@ -213,7 +215,8 @@ lanes are flushed because ``fwd_valid`` dropped.
 
 With ``lv_ready`` high, a lane that enters the input register at edge ``n`` is
 on ``lv_data`` after edge ``n + 7`` at the latest, for every start and end lane
-and with or without gaps in ``fwd_valid``.
+and with or without gaps in ``fwd_valid``. A packet that a false header started
+while the tracker hunts can take one cycle more.
 
 Backpressure
    The forward link cannot be held, so words wait in the eight-word local FIFO
@@ -418,26 +421,67 @@ Skipped packet
    (``ceil((LEN+2)/4) > SLOT_LEN[s]``) cannot be sent. The reader skips
    it, counts it in ``TX_STATUS[31:16]`` and goes on with the following one.
 
+Packet times
+   A packet's times count from ``rx_clk`` edge ``n``, at which its CRC lane
+   enters the input register.
+
+   - Its commit reaches tx at the third ``tx_clk`` edge after ``rx_clk`` edge
+     ``n + 6``, two to three ``tx_clk`` cycles after it (the fourth edge when
+     the synchronizer resolves late). We call this edge ``c``.
+   - With nothing before it in its buffer, the packet can start on ``ds_*``
+     from edge ``c + 10``, that is with its header on ``ds_data`` from that
+     edge, when its slot is active and it fits. A video packet that starts
+     from edge ``p`` is timed by the line-length control as a wait of
+     ``p - c - 6`` cycles.
+   - Behind a packet of ``w`` words that starts from edge ``p``, the next
+     packet of its buffer can start from edge ``p + 5`` or ``p + w``,
+     whichever is later, when its commit reached tx by edge ``p - 5``. The
+     reader cannot fetch a header while it reads the rows of the packet being
+     sent, so a packet whose commit reaches tx later is fetched after that
+     packet's last row read. It starts at the earliest five idle words after
+     the packet before it (four when that packet's last word holds only the
+     CRC lane), or from ``c + 10`` if that is later.
+   - Skipping a packet takes its reader four cycles. With nothing before it
+     in its buffer, the packet is skipped in the cycle after edge ``c + 4``,
+     and a packet behind it that has reached tx by then can start from edge
+     ``c + 14``.
+   - The rows that the writer's fit check counts as free follow the read
+     pointer, which steps one row a cycle, in order, towards the end of the
+     last packet started or skipped. It passes the first row of a packet that
+     starts on ``ds_*`` from edge ``p`` at edge ``p - 2``, and the first row
+     of a packet skipped as above at edge ``c + 7``. rx counts each step from
+     the fourth ``rx_clk`` edge after it, three to four ``rx_clk`` cycles
+     later (the fifth edge when the synchronizer resolves late), and judges a
+     header that enters the input register at edge ``m`` against the count of
+     edge ``m + 3``.
+
 Line length
    Each buffer times, in ``tx_clk`` cycles, the wait from the arrival of a
    video packet's commit at tx to the start of that packet's transmission. At
    each line start the generator takes the last wait measured in the previous
-   line period by the lowest numbered buffer that measured one. Above
-   ``LAT_HI`` the new line is ``H_TOTAL - 1`` cycles, below ``LAT_LO`` it is
-   ``H_TOTAL + 1``, and with no measurement it is ``H_TOTAL``. Control packets
-   take no part. ``TX_LINES`` counts the lengthened and shortened lines.
+   line period by the lowest numbered buffer that measured one. A wait is
+   measured in the period in which its packet starts, or in the next one when
+   the packet starts in the last five cycles of a period. A wait longer than
+   4095 cycles is taken as 4095. Above ``LAT_HI`` the new line is
+   ``H_TOTAL - 1`` cycles, below ``LAT_LO`` it is ``H_TOTAL + 1``, and with no
+   measurement it is ``H_TOTAL``. Control packets take no part. ``TX_LINES``
+   counts the lengthened and shortened lines.
 
 Reset
    ``ds_valid`` falls at once when ``tx_rst_n`` asserts, and a packet being
    sent is cut without its CRC lane. After release, tx starts a line period
    once the settings have arrived, and ``ds_valid`` rises with its first word.
 
-   An rx reset does not stop the port. Packets committed before the reset
-   can still start in the few cycles before tx sees it. The packet being sent
-   when tx sees it is finished with idle payload lanes up to the length in its
-   header, followed by a CRC lane that is the inverse of the correct CRC. No
-   other packet starts before that. The slots are then idle until the buffers
-   fill again.
+   An rx reset does not stop the port. tx sees it at the third ``tx_clk``
+   edge after ``rx_rst_n`` asserts, counting the first edge after the
+   assertion as the first (the fourth when the synchronizer resolves late). A
+   packet committed before the reset can still start on ``ds_*`` up to the
+   ninth edge (tenth). Payload lanes driven from the fifth edge (sixth) on are
+   idle, so a packet is sent whole only when its last word is on ``ds_*`` by
+   the fourth edge (fifth). Any other packet is finished with idle payload
+   lanes up to the length in its header, followed by a CRC lane that is the
+   inverse of the correct CRC. The slots are then idle until the buffers fill
+   again.
 
 Register ring
 -------------
@@ -477,9 +521,9 @@ significant first. A new frame may follow the previous one directly, since the
 byte count restarts after seven bytes and whenever ``ring_in_valid`` falls.
 There is no backpressure.
 
-The node passes each byte on with one cycle of delay. A byte sampled at
-``ring_clk`` edge ``n`` is driven on ``ring_out_*`` from that edge, so the next
-node samples it at edge ``n + 1``.
+The node passes each byte on through an input and an output register. A byte
+sampled at ``ring_clk`` edge ``n`` is driven on ``ring_out_*`` from edge
+``n + 1``, so the next node samples it at edge ``n + 2``.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +538,7 @@ node samples it at edge ``n + 1``.
      - same frame with the hop count less one
      - none
    * - response (command bit 7 set)
-     - unchanged
+     - unchanged, except that a non-zero hop count is passed on less one. A node makes its response with hop count 0.
      - none
    * - frame cut short by ``ring_in_valid`` falling
      - as far as it came
@@ -505,10 +549,11 @@ the register map read as zero and ignore writes.
 
 Reset
    ``ring_out_valid`` falls at once when ``ring_rst_n`` asserts, and the
-   registers return to their reset values. A frame whose first byte arrived
-   while the node was in reset (up to the second ``ring_clk`` edge after
-   ``ring_rst_n`` rises) is dropped whole, so it is neither passed on nor
-   executed. The next frame is handled as usual.
+   registers return to their reset values. A frame whose first byte is sampled
+   before the second ``ring_clk`` edge after ``ring_rst_n`` rises is dropped
+   whole, so it is neither passed on nor executed. The node then takes the
+   first frame whose first byte follows a cycle with ``ring_in_valid`` low, so
+   a frame right behind a dropped one is dropped too.
 
 Registers
 ~~~~~~~~~
@@ -878,14 +923,15 @@ Ring write to a read-only register
 
 Two packets of one stream in one word
    The spacing rule keeps a packet's CRC lane and the next header of its
-   stream at least four lanes apart, so they cannot share a word. A packet is
-   stored from lane 0 of a new row, and each buffer's staging FIFO writes one
-   row a cycle. Inside a packet a word completes at most one row. The word
-   that holds a packet's last payload lane can complete two, and the spacing
-   rule then leaves the next word without a completed row of that stream, so
-   the two-row FIFO drains and no lane is lost. If a sender breaks the rule
-   and a row finds the staging FIFO full, the packet is rewound and counted as
-   a buffer drop.
+   stream in different words. A packet is stored from lane 0 of a new row,
+   and each buffer's staging FIFO writes one row a cycle. A packet that starts
+   in lane 0 completes at most one row a word. A packet that starts in
+   another lane completes no row in its header word, which the spacing rule
+   keeps clear of the previous packet of its stream, so the FIFO drains there.
+   Its later words complete one row each, except that the word that holds its
+   last payload lane can complete two, which the two-row FIFO takes, so no
+   lane is lost. If a sender breaks the rule and a row finds the staging FIFO
+   full, the packet is rewound and counted as a buffer drop.
 
 Read and write of one buffer row
    This cannot happen. rx writes at or beyond the first row after the last

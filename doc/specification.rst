@@ -197,8 +197,8 @@ Rules for the sender:
 
 - After a CRC lane the next lane is a header or idle.
 - A packet's header follows the CRC lane of the previous packet of the same
-  stream by at least four lanes. This lets each line buffer's staging FIFO
-  drain (see Line buffers).
+  stream by at least four lanes, or starts in lane 0 of a later word. This
+  lets each line buffer's staging FIFO drain (see Line buffers).
 - A stream starts a frame with a video packet whose ``SOF`` is set.
 
 Parser
@@ -210,17 +210,19 @@ from its own ``LEN`` (cycle 1), tracks packet ownership of each lane
 (cycle 2), and checks each packet's CRC (cycles 3 and 4). A word with
 ``fwd_valid`` low carries nothing and does not advance the tracker.
 
-The tracker is either locked or hunting. While locked, the lane after a CRC
-lane must be a valid header or idle. Anything else counts a header error and
-the tracker starts hunting from the next lane.
+The tracker is either locked or hunting. While locked, every lane between
+packets must be a valid header or idle. Anything else counts a header error,
+at most one a word, and the tracker hunts from the next lane.
 
 While hunting, the first valid header whose lane value is not in the reject
-list starts a packet, which is then processed as usual. If its CRC is good
-the tracker is locked. If its CRC is bad, its header value enters the
-four-entry reject list (oldest entry replaced) and hunting goes on from the
-lane after its CRC lane. The reject list is cleared on lock. A picture of one
-flat colour repeats at most three lane values, so a false header made from
-pixel data is tried at most three times before the true boundary is found.
+list starts a packet, which is then processed as usual. A packet placed while
+hunting whose CRC is good locks the tracker from its CRC lane on. If its CRC
+is bad, its header value enters the four-entry reject list (oldest entry
+replaced) and hunting goes on from the lane after its CRC lane. A value
+already in the list does not enter it again. The reject list is cleared on
+lock. A picture of one flat colour repeats at most three lane values, so a
+false header made from pixel data is tried at most three times before the
+true boundary is found.
 
 The tracker hunts after reset, after a header error and after every bad CRC.
 A bad CRC while locked counts a CRC error. The CRC verdict comes three words after the
@@ -280,10 +282,11 @@ straight from the realigner.
 
 A word never holds lanes of two packets. A lane reaches ``lv_data`` at most
 seven ``rx_clk`` cycles after its word entered the input register, with
-``lv_ready`` high. When the FIFO is full, a word that cannot be stored is
-lost and counted, and the packet reaches the port without it. With the link
-full the panel can therefore hold ``lv_ready`` low for at most eight cycles
-in a row without loss.
+``lv_ready`` high. A packet that a false header started while the tracker
+hunts can take one cycle more. When the FIFO is full, a word that cannot be
+stored is lost and counted, and the packet reaches the port without it. With
+the link full the panel can therefore hold ``lv_ready`` low for at most eight
+cycles in a row without loss.
 
 Line buffers
 ------------
@@ -296,9 +299,11 @@ payload lanes takes ``ceil((LEN+1)/4)`` rows, 361 for a video line.
 
 The writer assembles rows from the incoming lanes and pushes them into a
 two-row staging FIFO, which writes at most one row a cycle into the SRAMs.
-The end of one packet can complete two rows in one word, and the sender's
-four-lane spacing rule then leaves a word with no completed row of that
-stream, so the FIFO drains.
+A packet that starts in lane 0 completes at most one row a word. The end of
+a packet that starts in another lane can complete two rows in one word, and
+its header word completes no row of that stream, because the spacing rule
+keeps the previous packet's CRC lane in an earlier word. The FIFO drains
+there, so it has room for the two rows.
 
 At a header the writer checks that the packet fits into the free rows less
 three, a margin that keeps the check off the long path. A packet that does not
@@ -341,7 +346,7 @@ with the slot lengths ``SLOT_LEN[s]`` in words. Cycles after the last slot are
 idle.
 
 Each buffer's reader fetches the header of its next committed packet as soon
-as there is one. In the slot of stream ``s`` the re-framer takes the lowest
+as there is one and its read port is free. In the slot of stream ``s`` the re-framer takes the lowest
 numbered buffer whose next packet belongs to stream ``s``, preferring a
 buffer whose next packet does not start a frame. A stream that moved to
 another buffer at its start of frame therefore leaves its old buffer first. It sends that
@@ -360,10 +365,14 @@ sent. The reader skips it, counts it and goes on with the following packet.
 A slot is bound to a buffer in its first cycle in which some buffer's next
 packet belongs to the slot's stream, so a packet committed during its own
 slot can still leave in it. Whether a packet fits is judged in the cycle it
-starts. Each reader fetches the next header after a packet starts and holds
-it four cycles later, so a packet of ``w`` words (``w`` below 5) is followed
-by ``5 - w`` idle words before the next packet of the same buffer. Longer
-packets follow each other without a gap. Slots are cut at the line end, and
+starts. When the next packet of a buffer is committed by then, its reader
+fetches its header right after a packet starts and holds it four cycles
+later, so a packet of ``w`` words (``w`` below 5) is followed by ``5 - w``
+idle words before the next packet of the same buffer. Longer packets then
+follow each other without a gap. The read port is busy while the rows of the
+packet being sent are read, so a packet committed later is fetched after
+that packet's last row read and leaves some cycles after that packet ends.
+The interface notes give these times under Downstream output. Slots are cut at the line end, and
 slot lengths that add up to more than the line period are a configuration
 error: a packet that fits its configured slot but not the cut slot waits.
 
@@ -378,7 +387,9 @@ The nominal line period is ``H_TOTAL``. Each buffer times, in ``tx_clk``
 cycles, the wait from the arrival of a video packet's commit at tx to the
 start of that packet's transmission. At each line start the generator takes
 the last wait measured in the previous line period by the lowest numbered
-buffer that measured one. A reader keeps the arrival times of two
+buffer that measured one. A wait is measured in the period in which its
+packet starts, or in the next one when the packet starts in the last five
+cycles of a period. A wait longer than 4095 cycles is taken as 4095. A reader keeps the arrival times of two
 outstanding video packets, one line waiting and the next being written. With
 three or more video packets outstanding in one buffer, only the last two to
 leave are timed, and the earlier ones take no part. If it exceeds ``LAT_HI`` the new line is one cycle
@@ -409,7 +420,9 @@ on from its output register, two cycles after it arrived. A request frame (comma
 node: the node executes it and passes on a response frame with command bit 7
 set, hop count zero, the same address and the register's value (for a write,
 the value after the write). A request with a non-zero hop count is passed on
-with the hop count less one. Responses are passed on unchanged. A frame cut
+with the hop count less one. Responses are passed on unchanged, except that a
+non-zero hop count is passed on less one, because the node decides the hop
+count before it sees the command. A frame cut
 short by ``ring_in_valid`` falling is passed on as far as it came and does
 nothing. After its reset the node waits for ``ring_in_valid`` low before it
 takes the next frame, so it never starts in the middle of one.
@@ -867,8 +880,8 @@ Reset of tx
 
 rx sees a tx reset as a level. It drops the packet that it is writing (counted
 as a buffer drop), empties its halves, and keeps the buffers closed until the
-handshake ends. Each stream then opens again at its own start of frame, as
-after any drop. The back-channel FIFO's rx half is emptied too, but the word
+handshake ends. Each stream then goes on with its next packet, as after a
+buffer drop. The back-channel FIFO's rx half is emptied too, but the word
 already in the ``bco`` output register is delivered. Words that rx reads
 before it sees the reset are delivered as usual.
 
