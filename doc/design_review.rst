@@ -59,7 +59,7 @@ hold for the stages before the fix stage.
    * - DR-4
      - A line ends in lane 0 with the same stream's next header in lane 2. Macro 0 is needed at rows r+360 and r+361 in one cycle, and a lane is lost.
      - serious
-     - Two-row staging FIFO per buffer, one row written a cycle. A header follows the previous CRC lane of its stream by at least four lanes.
+     - Two-row staging FIFO per buffer, one row written a cycle. A header follows the previous CRC lane of its stream by at least four lanes, or starts in lane 0 of a later word.
      - test=buffers (every start lane, next packet at the smallest spacing)
      - pass
    * - DR-5

@@ -853,7 +853,7 @@ have fallen.
      - ports while in reset
      - after release
    * - ``rx_rst_n``
-     - ``lv_valid``, ``bco_valid`` and ``lc_ready`` low. ``bci_ready`` low from the fifth ``tx_clk`` edge (sixth at worst), the words taken until then counted in ``TX_DROPS``. Line buffers and back-channel FIFO emptied, and the packet on ``ds_*`` finished with an inverted CRC
+     - ``lv_valid``, ``bco_valid`` and ``lc_ready`` low. ``bci_ready`` low from the fifth ``tx_clk`` edge (sixth at worst), the words taken until then counted in ``TX_DROPS``. Line buffers and back-channel FIFO emptied. A packet on ``ds_*`` whose last word is not out by the fourth ``tx_clk`` edge (fifth) is finished with idle payload lanes and an inverted CRC, which can cut two packets (see Reset under Downstream output)
      - packets dropped until the settings arrive, then each stream opens at its own start of frame
    * - ``tx_rst_n``
      - ``ds_valid`` and ``bci_ready`` low; line buffers and back-channel FIFO emptied, so rx drops the packet that it is writing

@@ -770,7 +770,7 @@ have passed a synchronizer and acts on at edges of its own clock.
      - ports while in reset
      - after release
    * - ``rx_rst_n``
-     - ``lv_valid``, ``bco_valid`` and ``lc_ready`` low. ``bci_ready`` falls at a ``tx_clk`` edge once tx has seen the reset, and the words that tx still holds are dropped and counted in ``TX_DROPS``. Line buffers emptied, and the packet on ``ds_*`` is finished with an inverted CRC
+     - ``lv_valid``, ``bco_valid`` and ``lc_ready`` low. ``bci_ready`` falls at a ``tx_clk`` edge once tx has seen the reset, and the words that tx still holds are dropped and counted in ``TX_DROPS``. Line buffers emptied, and each packet on ``ds_*`` that is not out by the fourth ``tx_clk`` edge is finished with an inverted CRC
      - packets dropped until the settings arrive, then each stream opens at its own start of frame
    * - ``tx_rst_n``
      - ``ds_valid`` and ``bci_ready`` low. Line buffers and back-channel FIFO emptied, so rx drops the packet that it is writing
@@ -853,11 +853,12 @@ Reset of rx
 
 A reader that is not reset while its buffer is emptied by an rx reset finishes
 its outgoing packet: it sends idle payload lanes up to the length in the
-header and then a CRC lane that is the inverse of the correct CRC. It starts
-no other packet before that. The next repeater therefore sees the packet end
-where the header said, with a bad CRC, and loses only that packet. Packets
-that were committed before the reset can still be read and sent whole in the
-few cycles before tx sees the reset.
+header and then a CRC lane that is the inverse of the correct CRC. The next
+repeater therefore sees the packet end where the header said, with a bad CRC,
+and loses only that packet. A packet committed before the reset can still
+start on ``ds_*`` up to the ninth ``tx_clk`` edge after ``rx_rst_n`` asserts
+(tenth when the synchronizer resolves late), and is sent whole only when its
+last word is out by the fourth edge (fifth), so at most two packets are cut.
 
 ``bci_ready`` is a tx register and changes only at ``tx_clk`` edges. After
 ``rx_rst_n`` asserts, it falls after the fourth ``tx_clk`` edge, or the fifth
