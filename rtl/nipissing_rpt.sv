@@ -74,7 +74,7 @@ module nipissing_rpt #(
   logic [26:0]  buf_rd_addr;
   logic [383:0] buf_rd_data;
   logic [29:0]  buf_commit_gray;
-  logic [11:0]  buf_video_gray;
+  logic [29:0]  buf_video_gray;
   logic [29:0]  buf_rdptr_gray;
 
   // settings and status

@@ -11,8 +11,12 @@ module rpt_lb_reader (
 
   // crossings with the writer
   input  logic [9:0]   commit_gray,
-  input  logic [3:0]   video_gray,
+  input  logic [9:0]   video_gray,
   output logic [9:0]   rdptr_gray,
+
+  // order across buffers
+  input  logic [25:0]  other_consumed, // consumed of the buffers two and one above this one, modulo 3
+  output logic [12:0]  consumed,       // rows consumed since the buffer opened, modulo 8192
 
   // port B
   output logic         rd_en,
@@ -20,7 +24,7 @@ module rpt_lb_reader (
   input  logic [127:0] rd_data,
 
   // next packet, held for the scheduler
-  output logic         held_valid,
+  output logic         held_valid,     // held and not held back for order
   output logic         held_too_long,
   output logic         held_fits,      // fits what is left of the slot
   output logic         held_single,    // one word long
@@ -41,11 +45,11 @@ module rpt_lb_reader (
 
   // COMMIT COUNTS
   logic [9:0] commit_gray_sync;
-  logic [3:0] video_gray_sync;
+  logic [9:0] video_gray_sync;
   logic [9:0] commit_count;
-  logic [3:0] video_count;
+  logic [9:0] video_count;
   logic [9:0] commit_binary;
-  logic [3:0] video_binary;
+  logic [9:0] video_binary;
 
   rpt_sync #(.WIDTH(10)) u_commit_sync (
     .clk   (clk),
@@ -54,7 +58,7 @@ module rpt_lb_reader (
     .q     (commit_gray_sync)
   );
 
-  rpt_sync #(.WIDTH(4)) u_video_sync (
+  rpt_sync #(.WIDTH(10)) u_video_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (video_gray),
@@ -65,7 +69,7 @@ module rpt_lb_reader (
     for (int i = 0; i < 10; i++) begin
       commit_binary[i] = ^(commit_gray_sync >> i);
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 10; i++) begin
       video_binary[i] = ^(video_gray_sync >> i);
     end
   end
@@ -89,6 +93,9 @@ module rpt_lb_reader (
   logic        fetch_issue;
   logic        land;
   logic        consume;
+  logic        held_present;    // a fetched header is held, maybe held back
+  logic        present_next;
+  logic        waiting_next;
   logic [11:0] land_len;
   logic [10:0] land_words_left;
   logic        held_ctrl;
@@ -102,19 +109,21 @@ module rpt_lb_reader (
   assign skip = held_too_long & ~take;
   assign consume = take | skip;
 
-  assign fetch_request = lb_open & (fetched != commit_count) & ~fetch_busy & (~held_valid | consume);
+  assign fetch_request = lb_open & (fetched != commit_count) & ~fetch_busy & (~held_present | consume);
   assign fetch_issue = fetch_request & ~data_read;
 
   // The capture register holds a fetched header row for one cycle only.
   assign land = fetch_land & fetch_busy;
   assign land_len = capture_data[11:0];
   assign land_words_left = 11'((13'(land_len) + 13'd1) >> 2);
+  assign present_next = land | (held_present & ~consume);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetched <= '0;
       next_row <= '0;
       fetch_busy <= 1'b0;
+      held_present <= 1'b0;
       held_valid <= 1'b0;
       held_single <= 1'b0;
       held_words_left <= '0;
@@ -127,20 +136,20 @@ module rpt_lb_reader (
         fetch_busy <= 1'b0;
       end
 
+      held_present <= present_next;
+      held_valid <= present_next & ~waiting_next;
       if (land) begin
-        held_valid <= 1'b1;
         held_single <= land_words_left == 11'd0;
         held_words_left <= land_words_left;
         held_data_row <= next_row + 10'd1;
         next_row <= next_row + 10'(land_len >> 2) + 10'd1;
-      end else if (consume) begin
-        held_valid <= 1'b0;
       end
 
       if (!lb_open) begin
         fetched <= '0;
         next_row <= '0;
         fetch_busy <= 1'b0;
+        held_present <= 1'b0;
         held_valid <= 1'b0;
       end
     end
@@ -172,6 +181,97 @@ module rpt_lb_reader (
     end else begin
       too_long <= land ? land_too_long : stay_too_long;
       held_fits <= land ? land_fits : stay_fits;
+    end
+  end
+
+  // ORDER ACROSS BUFFERS
+  // A stamped header (bit 17, see the writer) is held back until its source
+  // buffer has consumed every row up to the stamped commit_end. The stamp lags
+  // the source by at most 512 rows when it is made, so the compare is exact
+  // while the source stays less than 4096 rows past it. A source can run that
+  // far only while this buffer is blocked behind older packets, and the sweep
+  // below releases the header first: once the source has consumed 512 rows
+  // after a round started, every packet committed here before that start is
+  // known to be passed. The flag is registered into held_valid, so that the
+  // candidate choice sees flops only.
+  logic [1:0]  covered;
+  logic [9:0]  done_count;                  // packets consumed
+  logic        waiting;
+  logic        stamp_after;
+  logic [12:0] stamp_end;
+  logic [12:0] land_source;
+  logic [12:0] stay_source;
+  logic [12:0] land_distance;
+  logic [12:0] stay_distance;
+  logic        land_waiting;
+  logic        stay_waiting;
+
+  assign land_source = capture_data[18] ? other_consumed[25:13] : other_consumed[12:0];
+  assign land_distance = land_source - capture_data[31:19];
+  assign land_waiting = capture_data[17] & land_distance[12] & ~covered[capture_data[18]];
+  assign stay_source = stamp_after ? other_consumed[25:13] : other_consumed[12:0];
+  assign stay_distance = stay_source - stamp_end;
+  assign stay_waiting = waiting & stay_distance[12] & ~covered[stamp_after];
+  assign waiting_next = land ? land_waiting : stay_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      stamp_after <= 1'b0;
+      stamp_end <= '0;
+      done_count <= '0;
+    end else if (!lb_open) begin
+      waiting <= 1'b0;
+      done_count <= '0;
+    end else begin
+      waiting <= waiting_next;
+      if (land) begin
+        stamp_after <= capture_data[18];
+        stamp_end <= capture_data[31:19];
+      end
+      if (consume) begin
+        done_count <= done_count + 10'd1;
+      end
+    end
+  end
+
+  // one sweep per source buffer
+  for (genvar o = 0; o < 2; o++) begin : g_sweep
+    logic [9:0] round_index;                // commit count at the round start
+    logic [9:0] round_base;                 // source position at the round start
+    logic [9:0] progress;
+    logic       round_done;
+    logic       round_empty;
+    logic [9:0] cover_index;
+    logic       cover_valid;
+
+    assign progress = other_consumed[13*o +: 10] - round_base;
+    assign round_done = progress[9];
+    assign round_empty = round_index == done_count;
+    assign covered[o] = cover_valid & (cover_index != done_count);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        round_index <= '0;
+        round_base <= '0;
+        cover_index <= '0;
+        cover_valid <= 1'b0;
+      end else if (!lb_open) begin
+        round_index <= '0;
+        round_base <= '0;
+        cover_valid <= 1'b0;
+      end else begin
+        if (round_done || round_empty) begin
+          round_index <= commit_count;
+          round_base <= other_consumed[13*o +: 10];
+        end
+        if (round_done && !round_empty) begin
+          cover_index <= round_index;
+          cover_valid <= 1'b1;
+        end else if (cover_index == done_count) begin
+          cover_valid <= 1'b0;
+        end
+      end
     end
   end
 
@@ -243,24 +343,29 @@ module rpt_lb_reader (
   // The Gray pointer has no reset. It keeps its value through the tx reset and
   // is zeroed by lb_clear only, when rx is known to be closed.
   logic [9:0] release_next;
+  logic [2:0] consumed_lap;
   logic [9:0] release_row;
   logic [9:0] read_pointer;
   logic [9:0] pointer_step;
 
   assign pointer_step = read_pointer + 10'd1;
+  assign consumed = {consumed_lap, release_next};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_next <= '0;
+      consumed_lap <= '0;
       release_row <= '0;
       read_pointer <= '0;
     end else if (!lb_open) begin
       release_next <= '0;
+      consumed_lap <= '0;
       release_row <= '0;
       read_pointer <= '0;
     end else begin
       if (consume) begin
         release_next <= next_row;
+        consumed_lap <= consumed_lap + 3'(next_row < release_next);
       end
       release_row <= release_next;
       if (read_pointer != release_row) begin
@@ -280,9 +385,9 @@ module rpt_lb_reader (
   // VIDEO WAIT
   // Two arrival ages cover the one line that waits while the next is written.
   // With more video packets outstanding no wait is reported.
-  logic [3:0]  video_seen;
-  logic [3:0]  video_done;
-  logic [3:0]  video_waiting;
+  logic [9:0]  video_seen;
+  logic [9:0]  video_done;
+  logic [9:0]  video_waiting;
   logic [11:0] arrival_age [2];
 
   assign video_waiting = video_seen - video_done;
@@ -304,13 +409,13 @@ module rpt_lb_reader (
         end
       end
       if (video_seen != video_count) begin
-        video_seen <= video_seen + 4'd1;
+        video_seen <= video_seen + 10'd1;
       end
 
       wait_valid <= 1'b0;
       if (consume & ~held_ctrl) begin
-        video_done <= video_done + 4'd1;
-        wait_valid <= take && video_waiting != 4'd0 && video_waiting <= 4'd2;
+        video_done <= video_done + 10'd1;
+        wait_valid <= take && video_waiting != 10'd0 && video_waiting <= 10'd2;
         wait_cycles <= arrival_age[video_done[0]];
       end
 

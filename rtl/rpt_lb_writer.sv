@@ -1,5 +1,7 @@
 // Write side of one line buffer: staging FIFO, fit check, commit and rewind.
-module rpt_lb_writer (
+module rpt_lb_writer #(
+  parameter int BUFFER = 0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -13,12 +15,14 @@ module rpt_lb_writer (
   input  logic         b_here,        // a packet for this buffer starts in this word
   input  logic [10:0]  b_rows,
   input  logic         b_video,
+  input  logic [1:0]   b_stream,
 
   // realigned words for this buffer, CRC lane still in place
   input  logic         first_valid,
   input  logic         first_new,
-  input  logic [127:0] first_data,
+  input  logic [127:0] first_word,
   input  logic [2:0]   first_lanes,
+  input  logic         first_sop,
   input  logic         first_eop,
   input  logic         second_valid,
   input  logic [127:0] second_data,
@@ -26,17 +30,25 @@ module rpt_lb_writer (
 
   input  logic [9:0]   rdptr_gray,
 
+  // order across buffers
+  input  logic [7:0]   stream_home,   // per stream, buffer of its last stored packet, 3 for none
+  input  logic [25:0]  other_end,     // commit_end of buffers BUFFER+2 and BUFFER+1, modulo 3
+  output logic [12:0]  commit_end,    // rows committed since the buffer opened, modulo 8192, with this cycle's commit
+  output logic         stored,        // the pending packet is committed
+  output logic [1:0]   stored_stream,
+
   output logic         wr_en,
   output logic [8:0]   wr_addr,
   output logic [127:0] wr_data,
   output logic [9:0]   commit_gray,
-  output logic [3:0]   video_gray,
+  output logic [9:0]   video_gray,
   output logic         drop
 );
 
   // PACKET STATE
   logic        accept;                // the open packet is being stored
   logic        video;
+  logic [1:0]  stream;
   logic [9:0]  write_ptr;             // next row, with wrap bit
   logic [9:0]  start_ptr;             // first row of the open packet
   logic        fresh;                 // the open packet has no row yet
@@ -45,6 +57,7 @@ module rpt_lb_writer (
   logic        pending;
   logic        pending_ok;
   logic        pending_video;
+  logic [1:0]  pending_stream;
   logic [9:0]  pending_start;
 
   logic        rewind;
@@ -101,6 +114,26 @@ module rpt_lb_writer (
   assign new_row = first_valid & first_new;
   assign row_first = first_valid & (first_new ? b_take : accept) & ~(first_eop & (first_lanes == 3'd1));
   assign row_second = second_valid & accept & (second_lanes != 3'd1);
+
+  // ORDER STAMP
+  // A packet whose stream last stored a packet in another buffer carries that
+  // buffer and its commit_end in header bits 31:17, which tx rebuilds. Bit 17
+  // is 0 in every received header (MARKER), so an unstamped header is stored
+  // as it came. Bit 18 selects buffer BUFFER+2 over BUFFER+1.
+  localparam logic [1:0] NEXT = 2'((BUFFER + 1) % 3);
+  localparam logic [1:0] AFTER = 2'((BUFFER + 2) % 3);
+
+  logic [1:0]   row_stream;
+  logic [1:0]   home;
+  logic         stamp;
+  logic [14:0]  stamp_bits;
+  logic [127:0] first_data;
+
+  assign row_stream = first_new ? b_stream : stream;
+  assign home = stream_home[2*row_stream +: 2];
+  assign stamp = first_sop & ((home == NEXT) | (home == AFTER));
+  assign stamp_bits = {(home == AFTER) ? other_end[25:13] : other_end[12:0], home == AFTER, 1'b1};
+  assign first_data = {first_word[127:32], stamp ? stamp_bits : first_word[31:17], first_word[16:0]};
 
   // STAGING FIFO
   // The end of a packet can complete two rows, one more than the SRAMs take
@@ -184,7 +217,9 @@ module rpt_lb_writer (
       pending <= 1'b0;
       pending_ok <= 1'b0;
       pending_video <= 1'b0;
+      pending_stream <= '0;
       pending_start <= '0;
+      stream <= '0;
       drop <= 1'b0;
     end else begin
       write_ptr <= overflow ? base_start : pushed_ptr;
@@ -192,6 +227,7 @@ module rpt_lb_writer (
       pending <= a_active & a_end & ~overflow;
       pending_ok <= crc_ok;
       pending_video <= video;
+      pending_stream <= stream;
       pending_start <= base_start;
       drop <= (b_active & ~b_fit) | overflow;
 
@@ -203,6 +239,7 @@ module rpt_lb_writer (
 
       if (b_take) begin
         video <= b_video;
+        stream <= b_stream;
         if (overflow) begin
           start_ptr <= base_start;
         end else if (new_row) begin
@@ -231,15 +268,18 @@ module rpt_lb_writer (
   // committed row before it is written.
   // The Gray counts have no reset. They keep their value through the rx reset
   // and are zeroed by clear only, when tx is known to be closed.
+  // The video count covers every packet that fits, one row each.
   logic       commit;
   logic       commit_video;
   logic [9:0] commit_count;
   logic [9:0] commit_next;
-  logic [3:0] video_count;
-  logic [3:0] video_next;
+  logic [9:0] video_count;
+  logic [9:0] video_next;
 
   assign commit_next = commit_count + 10'(commit);
-  assign video_next = video_count + 4'(commit_video);
+  assign video_next = video_count + 10'(commit_video);
+  assign stored = pending & pending_ok;
+  assign stored_stream = pending_stream;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,8 +293,8 @@ module rpt_lb_writer (
       commit_count <= '0;
       video_count <= '0;
     end else begin
-      commit <= pending & pending_ok;
-      commit_video <= pending & pending_ok & pending_video;
+      commit <= stored;
+      commit_video <= stored & pending_video;
       commit_count <= commit_next;
       video_count <= video_next;
     end
@@ -271,6 +311,25 @@ module rpt_lb_writer (
       if (commit_video) begin
         video_gray <= video_next ^ (video_next >> 1);
       end
+    end
+  end
+
+  // COMMIT END
+  // In the cycle after the CRC lane, write_ptr is the end of the pending
+  // packet, because the next packet of this buffer pushes its first row later.
+  // The commit is passed on in that cycle, because the next header of the same
+  // stream can complete its row in it.
+  logic [12:0] commit_row;
+
+  assign commit_end = stored ? {commit_row[12:10] + 3'(write_ptr < commit_row[9:0]), write_ptr} : commit_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_row <= '0;
+    end else if (!open) begin
+      commit_row <= '0;
+    end else begin
+      commit_row <= commit_end;
     end
   end
 

@@ -30,7 +30,7 @@ module rpt_rx_datapath (
   output logic [26:0]  buf_wr_addr,
   output logic [383:0] buf_wr_data,
   output logic [29:0]  buf_commit_gray,
-  output logic [11:0]  buf_video_gray,
+  output logic [29:0]  buf_video_gray,
   input  logic [29:0]  buf_rdptr_gray
 );
 
@@ -76,6 +76,7 @@ module rpt_rx_datapath (
   logic [2:0]   a_buffer;
   logic [2:0]   b_buffer;
   logic [10:0]  b_rows;
+  logic [1:0]   b_stream;
   logic [3:0]   out_dest;
   logic         first_valid;
   logic         first_new;
@@ -107,6 +108,7 @@ module rpt_rx_datapath (
     .a_buffer         (a_buffer),
     .b_buffer         (b_buffer),
     .b_rows           (b_rows),
+    .b_stream         (b_stream),
     .out_dest         (out_dest),
     .first_valid      (first_valid),
     .first_new        (first_new),
@@ -148,9 +150,16 @@ module rpt_rx_datapath (
   // LINE-BUFFER WRITERS
   // a_buffer keeps the last packet's buffer after its CRC lane.
   logic [2:0] buf_drop;
+  logic [38:0] commit_end;
+  logic [2:0]  stored;
+  logic [5:0]  stored_stream;
+  logic [7:0]  stream_home;           // with this cycle's commit
+  logic [7:0]  home_held;
 
   for (genvar b = 0; b < 3; b++) begin : g_writer
-    rpt_lb_writer u_writer (
+    rpt_lb_writer #(
+      .BUFFER (b)
+    ) u_writer (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
@@ -163,22 +172,54 @@ module rpt_rx_datapath (
       .b_here       (b_buffer[b] & b_start),
       .b_rows       (b_rows),
       .b_video      (b_video),
+      .b_stream     (b_stream),
       .first_valid  (first_valid & out_dest[b]),
       .first_new    (first_new),
-      .first_data   (first_data),
+      .first_word   (first_data),
       .first_lanes  (first_lanes),
+      .first_sop    (first_sop),
       .first_eop    (first_eop),
       .second_valid (second_valid & out_dest[b]),
       .second_data  (second_data),
       .second_lanes (second_lanes),
       .rdptr_gray   (buf_rdptr_gray[10*b +: 10]),
+      .stream_home  (stream_home),
+      .other_end    ({commit_end[13*((b+2)%3) +: 13], commit_end[13*((b+1)%3) +: 13]}),
+      .commit_end   (commit_end[13*b +: 13]),
+      .stored       (stored[b]),
+      .stored_stream(stored_stream[2*b +: 2]),
       .wr_en        (buf_wr_en[b]),
       .wr_addr      (buf_wr_addr[9*b +: 9]),
       .wr_data      (buf_wr_data[128*b +: 128]),
       .commit_gray  (buf_commit_gray[10*b +: 10]),
-      .video_gray   (buf_video_gray[4*b +: 4]),
+      .video_gray   (buf_video_gray[10*b +: 10]),
       .drop         (buf_drop[b])
     );
+  end
+
+  // STREAM HOMES
+  // The buffer that took each stream's last stored packet. At most one
+  // packet is committed per cycle, because a word holds one CRC lane. The
+  // commit is passed on in its own cycle, as in the writers.
+  always_comb begin
+    stream_home = home_held;
+    for (int b = 0; b < 3; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (stored[b] && stored_stream[2*b +: 2] == 2'(s)) begin
+          stream_home[2*s +: 2] = 2'(b);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      home_held <= '1;
+    end else if (!lb_open) begin
+      home_held <= '1;
+    end else begin
+      home_held <= stream_home;
+    end
   end
 
   // STATUS COUNTERS

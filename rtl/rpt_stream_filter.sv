@@ -26,6 +26,7 @@ module rpt_stream_filter (
   output logic [2:0]   a_buffer,      // packet open at the word start
   output logic [2:0]   b_buffer,      // packet starting in the word
   output logic [10:0]  b_rows,        // buffer rows of the starting packet
+  output logic [1:0]   b_stream,
 
   // realigned words, at most two a cycle and both of one packet
   output logic [3:0]   out_dest,      // bit 3 local, bits 2:0 buffers
@@ -92,10 +93,12 @@ module rpt_stream_filter (
       a_dest <= '0;
       b_dest <= '0;
       b_rows <= '0;
+      b_stream <= '0;
     end else if (tracked_valid) begin
       a_dest <= open_dest;
       b_dest <= header_valid ? header_dest : 4'b0000;
       b_rows <= 11'((13'(header_fields[11:0]) + 13'd4) >> 2);
+      b_stream <= stream;
     end
   end
 

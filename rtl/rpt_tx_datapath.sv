@@ -25,7 +25,7 @@ module rpt_tx_datapath (
   output logic [26:0]  buf_rd_addr,
   input  logic [383:0] buf_rd_data,
   input  logic [29:0]  buf_commit_gray,
-  input  logic [11:0]  buf_video_gray,
+  input  logic [29:0]  buf_video_gray,
   output logic [29:0]  buf_rdptr_gray
 );
 
@@ -46,6 +46,7 @@ module rpt_tx_datapath (
   logic [35:0]  wait_cycles;
   logic [11:0]  rest_ahead;
   logic [55:0]  slot_limit;
+  logic [38:0]  consumed;
 
   for (genvar b = 0; b < 3; b++) begin : g_reader
     rpt_lb_reader u_reader (
@@ -57,8 +58,10 @@ module rpt_tx_datapath (
       .slot_limit      (slot_limit),
       .rest_ahead      (rest_ahead),
       .commit_gray     (buf_commit_gray[10*b +: 10]),
-      .video_gray      (buf_video_gray[4*b +: 4]),
+      .video_gray      (buf_video_gray[10*b +: 10]),
       .rdptr_gray      (buf_rdptr_gray[10*b +: 10]),
+      .other_consumed  ({consumed[13*((b+2)%3) +: 13], consumed[13*((b+1)%3) +: 13]}),
+      .consumed        (consumed[13*b +: 13]),
       .rd_en           (buf_rd_en[b]),
       .rd_addr         (buf_rd_addr[9*b +: 9]),
       .rd_data         (buf_rd_data[128*b +: 128]),

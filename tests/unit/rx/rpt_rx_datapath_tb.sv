@@ -30,7 +30,7 @@ module rpt_rx_datapath_tb;
   logic [26:0]  buf_wr_addr;
   logic [383:0] buf_wr_data;
   logic [29:0]  buf_commit_gray;
-  logic [11:0]  buf_video_gray;
+  logic [29:0]  buf_video_gray;
   logic [29:0]  buf_rdptr_gray = '0;
 
   rpt_rx_datapath dut (.*);
@@ -364,6 +364,8 @@ module rpt_rx_datapath_tb;
   int           video_committed[3];
   int           expect_ptr[3];
   int           buffer_packets;
+  int           stamp_rows[3];          // commit_end of each buffer, modulo 8192
+  logic [16:0]  stamps[$];              // buffer, stored header bits 31:17
 
   always @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
@@ -388,6 +390,11 @@ module rpt_rx_datapath_tb;
     for (int i = 0; i <= len; i++) begin
       logic [31:0] stored;
       stored = memory[b][(expect_ptr[b] + i / 4) % 512][32*(i % 4) +: 32];
+      // a header stamped for order (bit 17 set) keeps only its fields
+      if (i == 0 && stored[17]) begin
+        stamps.push_back({2'(b), stored[31:17]});
+        stored[31:17] = packet.lanes[0][31:17];
+      end
       if (stored !== packet.lanes[i]) begin
         fail($sformatf("buffer %0d row %0d lane %0d: %h, expected %h", b, expect_ptr[b] + i / 4,
                        i % 4, stored, packet.lanes[i]));
@@ -395,6 +402,7 @@ module rpt_rx_datapath_tb;
       end
     end
     expect_ptr[b] = (expect_ptr[b] + rows_of(len)) & 1023;
+    stamp_rows[b] = (stamp_rows[b] + rows_of(len)) & 8191;
     if (packet.video) video_committed[b]++;
     buffer_packets++;
   endtask
@@ -410,7 +418,7 @@ module rpt_rx_datapath_tb;
         committed[b] = count;
         check_commit(b);
       end
-      if (gray_to_bin({6'h0, buf_video_gray[4*b +: 4]}) != (video_committed[b] & 15)) begin
+      if (gray_to_bin(buf_video_gray[10*b +: 10]) != (video_committed[b] & 1023)) begin
         fail($sformatf("video count of buffer %0d", b));
       end
       if (reader_run) read_ptr[b] = expect_ptr[b];
@@ -427,6 +435,7 @@ module rpt_rx_datapath_tb;
       committed[b] = 0;
       video_committed[b] = 0;
       expect_ptr[b] = 0;
+      stamp_rows[b] = 0;
       model_rows[b] = 0;
       read_ptr[b] = 0;
     end
@@ -474,7 +483,9 @@ module rpt_rx_datapath_tb;
       committed[b] = 0;
       video_committed[b] = 0;
       expect_ptr[b] = 0;
+      stamp_rows[b] = 0;
     end
+    stamps.delete();
     for (int s = 0; s < 4; s++) last_crc[s] = -100;
     link_position = 0;
     local_open = 1'b0;
@@ -641,6 +652,44 @@ module rpt_rx_datapath_tb;
     put_packet(2, 1'b0, 1'b0, 9, 1'b0);
     drain();
     check_phase("two streams in one buffer");
+    cfg_buf_map = 8'h93;
+
+    // order stamps: the first stored packet of a stream that moved to another
+    // buffer carries the old buffer and its commit_end, a rewound one does not
+    // count, and a buffer clear forgets where each stream was
+    restart();
+    begin
+      int          rows_then[3];
+      logic [16:0] expected[$];
+      put_packet(1, 1'b1, 1'b0, 10, 1'b0);
+      put_packet(2, 1'b1, 1'b0, 5, 1'b0);
+      put_packet(1, 1'b0, 1'b0, 20, 1'b0);
+      drain();
+      rows_then = stamp_rows;
+      cfg_buf_map = 8'h87;
+      put_packet(1, 1'b1, 1'b0, 8, 1'b1);
+      put_packet(1, 1'b0, 1'b0, 12, 1'b0);
+      put_packet(1, 1'b0, 1'b0, 6, 1'b0);
+      drain();
+      // stream 1 into buffer 1 from buffer 0, which is buffer 1 + 2
+      expected.push_back({2'd1, 13'(rows_then[0]), 1'b1, 1'b1});
+      rows_then = stamp_rows;
+      put_packet(2, 1'b1, 1'b0, 7, 1'b0);
+      put_packet(2, 1'b0, 1'b0, 9, 1'b0);
+      drain();
+      // stream 2 into buffer 0 from buffer 1, which is buffer 0 + 1
+      expected.push_back({2'd0, 13'(rows_then[1]), 1'b0, 1'b1});
+      reset_in_traffic(1'b0);
+      cfg_buf_map = 8'h93;
+      put_packet(1, 1'b1, 1'b0, 4, 1'b0);
+      put_packet(2, 1'b1, 1'b0, 4, 1'b0);
+      drain();
+      if (stamps.size() != expected.size()) fail($sformatf("order: %0d stamped headers, expected %0d", stamps.size(), expected.size()));
+      foreach (expected[i]) begin
+        if (i < stamps.size() && stamps[i] !== expected[i]) fail($sformatf("order: stamp %h, expected %h", stamps[i], expected[i]));
+      end
+    end
+    check_phase("order");
     cfg_buf_map = 8'h93;
 
     // a full local FIFO loses words

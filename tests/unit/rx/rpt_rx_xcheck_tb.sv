@@ -29,7 +29,7 @@ module rpt_rx_xcheck_tb;
   logic [26:0]  buf_wr_addr;
   logic [383:0] buf_wr_data;
   logic [29:0]  buf_commit_gray;
-  logic [11:0]  buf_video_gray;
+  logic [29:0]  buf_video_gray;
   logic [29:0]  buf_rdptr_gray = '0;
 
   rpt_rx_datapath dut (.*);

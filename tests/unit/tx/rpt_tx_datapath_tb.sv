@@ -25,7 +25,7 @@ module rpt_tx_datapath_tb;
   logic [26:0]  buf_rd_addr;
   logic [383:0] buf_rd_data;
   logic [29:0]  buf_commit_gray = '0;
-  logic [11:0]  buf_video_gray = '0;
+  logic [29:0]  buf_video_gray = '0;
   logic [29:0]  buf_rdptr_gray;
 
   rpt_tx_datapath u_dut (
@@ -104,11 +104,14 @@ module rpt_tx_datapath_tb;
   task automatic publish();
     for (int b = 0; b < 3; b++) begin
       buf_commit_gray[10*b +: 10] = gray(commits[b]);
-      buf_video_gray[4*b +: 4] = 4'(gray(videos[b] % 16));
+      buf_video_gray[10*b +: 10] = gray(videos[b]);
     end
   endtask
 
-  task automatic write_packet(input int b, input int stream, input bit ctrl, input int len);
+  // A stamp (bit 17 set) goes into header bits 31:17 of the stored row, as the
+  // writer stores it for a stream that moved from another buffer.
+  task automatic write_packet(input int b, input int stream, input bit ctrl, input int len,
+                              input logic [14:0] stamp = '0);
     int id;
     int lane;
     id = packet_count;
@@ -122,6 +125,9 @@ module rpt_tx_datapath_tb;
     lane = 0;
     for (int i = 0; i <= len; i++) begin
       memory[b][write_row[b] % 512][32*lane +: 32] = packet_lane[id][i];
+      if (i == 0 && stamp[0]) begin
+        memory[b][write_row[b] % 512][31:17] = stamp;
+      end
       lane++;
       if (lane == 4) begin
         lane = 0;
@@ -173,6 +179,7 @@ module rpt_tx_datapath_tb;
   bit          abort_expected = 1'b0;
   int          aborted_packets = 0;
   int          packets_out = 0;
+  int          sent_ids[$];
   bit          slot_used [4];
   int          observed_underflows = 0;
   // Gap rule, checked while every packet is committed well ahead of its slot:
@@ -259,6 +266,7 @@ module rpt_tx_datapath_tb;
     end else begin
       current_id = expected_id[chosen][expected_head[chosen] % MAX_PACKETS];
       expected_head[chosen]++;
+      sent_ids.push_back(current_id);
     end
     current_len = int'(lane[11:0]);
     current_stream = stream;
@@ -592,6 +600,45 @@ module rpt_tx_datapath_tb;
     wait_cycles(600);
     wait_idle_position();
     check_drained("tx reset");
+
+    // Order after a routing change: stream 1 moved from buffer 0 to buffer 1,
+    // and its packet in buffer 0 waits behind a stream 2 packet. The first
+    // stream 1 packet of buffer 1 carries the stamp of buffer 0's end and must
+    // follow it, although stream 1's slot comes first in the line.
+    begin
+      int order_first;
+      int old_packet;
+      int new_packet;
+      logic [14:0] stamp;
+      rst_n = 1'b0;
+      lb_open = 1'b0;
+      cfg_valid = 1'b0;
+      writer_reset();
+      wait_cycles(3);
+      reader_side_release();
+      sent_ids.delete();
+      write_packet(0, 2, 1'b0, 30);
+      write_packet(0, 1, 1'b0, 20);
+      old_packet = packet_count - 1;
+      stamp = $test$plusargs("order_unstamped") ? 15'd0 : {13'(write_row[0]), 1'b1, 1'b1};
+      write_packet(1, 1, 1'b0, 12, stamp);
+      new_packet = packet_count - 1;
+      write_packet(1, 1, 1'b0, 8);
+      wait_cycles(10);
+      cfg_valid = 1'b1;
+      wait_cycles(200 * 4);
+      wait_idle_position();
+      check_drained("order");
+      order_first = -1;
+      foreach (sent_ids[i]) begin
+        if (sent_ids[i] == old_packet && order_first < 0) order_first = old_packet;
+        if (sent_ids[i] == new_packet && order_first < 0) order_first = new_packet;
+      end
+      if (order_first != old_packet) begin
+        fail($sformatf("order: stream 1 packet %0d of buffer 1 left before packet %0d of buffer 0", new_packet, old_packet));
+      end
+      $display("%0t: order phase: %0d packets, stream 1 packet %0d left first", $time, sent_ids.size(), order_first);
+    end
 
     $display("%0t: %0d packets out, skips %0d, underflows %0d, long %0d, short %0d",
              $time, packets_out, stat_skips, stat_underflows, stat_lines_long, stat_lines_short);
