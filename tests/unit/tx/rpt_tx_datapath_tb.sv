@@ -640,6 +640,27 @@ module rpt_tx_datapath_tb;
       $display("%0t: order phase: %0d packets, stream 1 packet %0d left first", $time, sent_ids.size(), order_first);
     end
 
+    // A burst of 17 video packets: the early ones leave with short waits and
+    // take no part, the last two wait lines and lie inside the window.
+    check_slots = 1'b0;
+    set_slots(10, 24, 10, 10);
+    cfg_lat_lo = 12'd150;
+    cfg_lat_hi = 12'd3000;
+    wait_cycles(200 * 2);
+    wait_idle_position();
+    long_before = int'(stat_lines_long);
+    short_before = int'(stat_lines_short);
+    for (int i = 0; i < 17; i++) begin
+      write_packet(0, 1, 1'b0, 14);
+    end
+    wait_cycles(200 * 6);
+    wait_idle_position();
+    if (int'(stat_lines_long) != long_before || int'(stat_lines_short) != short_before) begin
+      fail($sformatf("burst: lines long %0d short %0d, expected %0d and %0d", stat_lines_long, stat_lines_short,
+                     long_before, short_before));
+    end
+    check_drained("burst");
+
     $display("%0t: %0d packets out, skips %0d, underflows %0d, long %0d, short %0d",
              $time, packets_out, stat_skips, stat_underflows, stat_lines_long, stat_lines_short);
     if (errors == 0) begin
