@@ -28,26 +28,71 @@ module rpt_line_timing (
 
   localparam logic [11:0] H_MIN = 12'd8;
 
-  // SLOT LIMITS
-  // A packet of LEN lanes is longer than a slot of L words when LEN >= 4L-1,
-  // and bits 13:2 of that limit (L-1) are what is left of the slot after its
-  // first cycle. The limits are registered from the settings, so the first line
-  // starts a cycle after the settings arrive. Their reset value skips nothing.
-  logic       settings_seen;
-  logic [3:0] slot_on;
+  // SETTINGS OF THE NEXT LINE
+  // A line runs with the settings taken five cycles before its start and
+  // held from then on, so its length step, its slot lengths and the idle
+  // count that bounds the step all come from one transfer. The registers load
+  // in every cycle while no line runs, so the first line starts a cycle after
+  // the settings arrive. A slot's rest is its length less one, what is left
+  // of it after its first cycle, and zero for a slot not in use.
+  logic        settings_seen;
+  logic        take_settings;
+  logic [3:0]  next_on;
+  logic [47:0] next_rest;
+  logic [11:0] h_next;
+  logic [13:0] slot_sum;
+  logic [12:0] line_left;       // cycles left in the line, this one included
+  logic        counting;
+
+  assign take_settings = ~counting | (line_left > 13'd4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settings_seen <= 1'b0;
-      slot_on <= '0;
-      slot_limit <= '1;
+      next_on <= '0;
+      next_rest <= '0;
+      h_next <= H_MIN;
+      slot_sum <= '0;
     end else begin
       settings_seen <= cfg_valid;
-      for (int s = 0; s < 4; s++) begin
-        slot_on[s] <= cfg_slot_len[12*s +: 12] != 12'd0;
-        slot_limit[14*s +: 14] <= (cfg_slot_len[12*s +: 12] == 12'd0) ? 14'd0 : {cfg_slot_len[12*s +: 12] - 12'd1, 2'b11};
+      if (take_settings) begin
+        for (int s = 0; s < 4; s++) begin
+          next_on[s] <= cfg_slot_len[12*s +: 12] != 12'd0;
+          next_rest[12*s +: 12] <= (cfg_slot_len[12*s +: 12] == 12'd0) ? 12'd0 : cfg_slot_len[12*s +: 12] - 12'd1;
+        end
+        h_next <= (cfg_h_total < H_MIN) ? H_MIN : cfg_h_total;
+        slot_sum <= 14'(cfg_slot_len[11:0]) + 14'(cfg_slot_len[23:12]) + 14'(cfg_slot_len[35:24]) + 14'(cfg_slot_len[47:36]);
       end
     end
+  end
+
+  // Idle cycles after the last slot, at least one, and never so many that a
+  // line would fall below H_MIN-1 cycles.
+  logic [13:0] slot_used;
+  logic [13:0] spare;
+  logic [11:0] idle;
+
+  assign slot_used = (slot_sum < 14'(H_MIN)) ? 14'(H_MIN) : slot_sum;
+  assign spare = 14'(h_next) - slot_used;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 12'd1;
+    end else begin
+      idle <= (spare[13] || spare == 14'd0) ? 12'd1 : spare[11:0];
+    end
+  end
+
+  // SLOTS OF THIS LINE
+  // The readers' too-long check follows this copy too, so a line never mixes
+  // two settings. A packet of LEN lanes is longer than a slot of L words when
+  // LEN >= 4L-1, a limit whose bits 13:2 are the slot's rest. The reset value
+  // skips nothing.
+  logic [3:0]  line_on;
+  logic [47:0] line_slot_rest;
+
+  for (genvar s = 0; s < 4; s++) begin : g_limit
+    assign slot_limit[14*s +: 14] = {line_slot_rest[12*s +: 12], line_on[s], line_on[s]};
   end
 
   // NEXT SLOT
@@ -56,14 +101,11 @@ module rpt_line_timing (
   // through registers, so the readers can register their fit checks against
   // the slot. The slot counter holds the cycles after the current one, which
   // spares the readers an adder.
-  logic        counting;
   logic        first;
-  logic [12:0] line_left;       // cycles left in the line, this one included
   logic [11:0] rest;            // cycles left in the slot after this one
   logic [2:0]  slot;            // 4 after the last slot
   logic [12:0] next_length;
   logic [12:0] new_length;
-  logic [11:0] h_base;
   logic        h_shorter;
   logic        h_longer;
   logic [2:0]  first_slot;
@@ -84,12 +126,10 @@ module rpt_line_timing (
     return found;
   endfunction
 
-  assign h_base = (cfg_h_total < H_MIN) ? H_MIN : cfg_h_total;
-
-  assign first_slot = next_nonzero(slot_on, 3'd0);
-  assign following_slot = next_nonzero(slot_on, slot + 3'd1);
-  assign first_rest = first_slot[2] ? 12'd0 : slot_limit[14*first_slot[1:0] + 2 +: 12];
-  assign following_rest = following_slot[2] ? 12'd0 : slot_limit[14*following_slot[1:0] + 2 +: 12];
+  assign first_slot = next_nonzero(next_on, 3'd0);
+  assign following_slot = next_nonzero(line_on, slot + 3'd1);
+  assign first_rest = first_slot[2] ? 12'd0 : next_rest[12*first_slot[1:0] +: 12];
+  assign following_rest = following_slot[2] ? 12'd0 : line_slot_rest[12*following_slot[1:0] +: 12];
 
   // LINE AND SLOT COUNTERS
   logic line_end;
@@ -97,7 +137,7 @@ module rpt_line_timing (
 
   assign line_end = counting & (line_left == 13'd1);
   assign start_line = (~counting & settings_seen) | line_end;
-  assign new_length = counting ? next_length : 13'(h_base);
+  assign new_length = counting ? next_length : 13'(h_next);
   assign length_rest = new_length - 13'd1;
   assign line_rest = line_left - 13'd2;
 
@@ -108,6 +148,8 @@ module rpt_line_timing (
       slot <= 3'd4;
       rest <= '0;
       first <= 1'b0;
+      line_on <= '1;
+      line_slot_rest <= '1;
       line_long <= 1'b0;
       line_short <= 1'b0;
     end else begin
@@ -120,6 +162,8 @@ module rpt_line_timing (
         slot <= first_slot;
         rest <= (13'(first_rest) < length_rest) ? first_rest : length_rest[11:0];
         first <= ~first_slot[2];
+        line_on <= next_on;
+        line_slot_rest <= next_rest;
         line_long <= counting & h_longer;
         line_short <= counting & h_shorter;
       end else if (counting) begin
@@ -157,8 +201,11 @@ module rpt_line_timing (
   end
 
   // LINE LENGTH CONTROL
-  // The waits are sampled one cycle before the last of the line, and a wait
-  // measured in the last two cycles counts for the next line period.
+  // The waits are sampled two cycles before the last of the line, and a wait
+  // measured in the last three cycles counts for the next line period. Outside
+  // the window the next line changes by the wait's distance from it, but by no
+  // more than its idle cycles, so the step never cuts a slot. The step is
+  // registered here and added to the line period a cycle later.
   logic        sample;
   logic [2:0]  measured;
   logic [11:0] last_wait [3];
@@ -166,8 +213,10 @@ module rpt_line_timing (
   logic        chosen_valid;
   logic        wait_high;
   logic        wait_low;
+  logic [11:0] distance;
+  logic [11:0] step;
 
-  assign sample = counting & (line_left == 13'd2);
+  assign sample = counting & (line_left == 13'd3);
 
   always_comb begin
     chosen_valid = 1'b0;
@@ -183,6 +232,7 @@ module rpt_line_timing (
   // A window with LAT_LO above LAT_HI shortens rather than lengthens.
   assign wait_high = chosen_valid & (chosen_wait > cfg_lat_hi);
   assign wait_low = chosen_valid & (chosen_wait < cfg_lat_lo) & ~wait_high;
+  assign distance = (chosen_wait > cfg_lat_hi) ? chosen_wait - cfg_lat_hi : cfg_lat_lo - chosen_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,6 +242,7 @@ module rpt_line_timing (
       last_wait[2] <= '0;
       h_shorter <= 1'b0;
       h_longer <= 1'b0;
+      step <= '0;
       next_length <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
@@ -207,7 +258,14 @@ module rpt_line_timing (
       if (sample) begin
         h_shorter <= wait_high;
         h_longer <= wait_low;
-        next_length <= 13'(h_base) + (wait_low ? 13'd1 : 13'd0) - (wait_high ? 13'd1 : 13'd0);
+        step <= (distance < idle) ? distance : idle;
+      end
+      if (h_longer) begin
+        next_length <= 13'(h_next) + 13'(step);
+      end else if (h_shorter) begin
+        next_length <= 13'(h_next) - 13'(step);
+      end else begin
+        next_length <= 13'(h_next);
       end
     end
   end

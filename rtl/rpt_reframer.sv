@@ -72,13 +72,26 @@ module rpt_reframer (
   // A take reaches the reader a cycle later, so no decision is made in that cycle.
   assign start = slot_active & ~busy & ~(|take) & (|(pick & held_fits));
 
-  logic sent;
+  // LOCAL STREAM OF THE LINE
+  // Slots follow each other in stream order, so a slot whose stream is not
+  // above the previous slot's starts a line. The local stream is taken there
+  // and exempts its slot from the underflow count up to the line's end.
+  logic       sent;
+  logic       line_first;
+  logic [1:0] previous_stream;
+  logic [1:0] line_local;
+  logic [1:0] slot_local;
+
+  assign line_first = slot_active & slot_first & (slot_stream <= previous_stream);
+  assign slot_local = line_first ? local_stream : line_local;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_valid <= 1'b0;
       lock_pick <= '0;
       sent <= 1'b0;
+      previous_stream <= 2'd3;
+      line_local <= '0;
       underflow <= 1'b0;
     end else begin
       if (!slot_active) begin
@@ -87,8 +100,14 @@ module rpt_reframer (
         lock_valid <= |pick;
         lock_pick <= pick;
       end
+      if (slot_active && slot_first) begin
+        previous_stream <= slot_stream;
+      end
+      if (line_first) begin
+        line_local <= local_stream;
+      end
       sent <= slot_active & ((sent & ~slot_first) | start);
-      underflow <= slot_last & (slot_stream != local_stream) & ~((sent & ~slot_first) | start);
+      underflow <= slot_last & (slot_stream != slot_local) & ~((sent & ~slot_first) | start);
     end
   end
 

@@ -276,7 +276,7 @@ module rpt_ring_node (
   always_ff @(posedge setting_clk[8] or negedge rst_n) begin
     if (!rst_n) begin
       lat_lo <= 12'd100;
-      lat_hi <= 12'd1400;
+      lat_hi <= 12'd800;
     end else begin
       lat_lo <= commit_lower;
       lat_hi <= write_upper;

@@ -129,7 +129,7 @@ module rpt_ring_node_tb;
     mirror[8'h02] = 32'h93;
     mirror[8'h03] = 32'd1500;
     for (int a = 4; a < 8; a++) mirror[a] = 32'd370;
-    mirror[8'h08] = {4'd0, 12'd1400, 4'd0, 12'd100};
+    mirror[8'h08] = {4'd0, 12'd800, 4'd0, 12'd100};
   endtask
 
   function automatic logic [93:0] model_settings();

@@ -188,6 +188,10 @@ module rpt_tx_datapath_tb;
   bit          check_gaps = 1'b0;
   int          last_start [4];
   int          last_words [4];
+  // Packet starts, logged for the checks of whole-line settings
+  int          start_log_count = 0;
+  int          start_log_stream [32];
+  int          start_log_cycle [32];
 
   function automatic int slot_begin(input int stream);
     int sum;
@@ -277,6 +281,11 @@ module rpt_tx_datapath_tb;
     end
     in_packet = 1'b1;
     lanes_seen = 0;
+    if (start_log_count < 32) begin
+      start_log_stream[start_log_count] = stream;
+      start_log_cycle[start_log_count] = out_cycle;
+      start_log_count++;
+    end
     if (check_gaps) begin
       int expected_start;
       expected_start = slot_used[stream] ? last_start[stream] + ((last_words[stream] > 5) ? last_words[stream] : 5)
@@ -445,6 +454,8 @@ module rpt_tx_datapath_tb;
 
   // TEST SEQUENCE
   int underflows_before;
+  int last_log_cycle;
+  int line_start;
   int long_before;
   int short_before;
 
@@ -564,6 +575,22 @@ module rpt_tx_datapath_tb;
     if (int'(stat_lines_short) != short_before || int'(stat_lines_long) != long_before) begin
       fail("line length changed with no wait measured");
     end
+
+    // Far outside the window a line changes by its 150 idle cycles, so with
+    // one packet in every slot 1 the packets leave 450 cycles apart.
+    cfg_lat_lo = 12'd4000;
+    cfg_lat_hi = 12'd4095;
+    write_packet(0, 1, 1'b0, 300);
+    for (int i = 0; i < 6; i++) begin
+      write_packet(0, 1, 1'b0, 300);
+      start_log_count = 0;
+      wait (start_log_count == 1);
+      if (i >= 3 && start_log_cycle[0] - last_log_cycle != 450) begin
+        fail($sformatf("packets %0d cycles apart, expected lines of 450", start_log_cycle[0] - last_log_cycle));
+      end
+      last_log_cycle = start_log_cycle[0];
+    end
+    wait_cycles(1000);
     check_drained("line length");
 
     // tx reset in mid-traffic: ds_valid falls at once and the statistics clear.
@@ -600,6 +627,48 @@ module rpt_tx_datapath_tb;
     wait_cycles(600);
     wait_idle_position();
     check_drained("tx reset");
+
+    // Settings written in the middle of a line take effect at the next line
+    // start: slots, line period and the local stream's underflow exemption.
+    // Slot 1 stays empty in the line of the change and counts as underflow.
+    wait_idle_position();
+    write_packet(1, 2, 1'b1, 34);
+    write_packet(2, 3, 1'b1, 34);
+    do begin
+      @(posedge clk);
+    end while (!(ds_valid && line_position() == 50));
+    check_slots = 1'b0;
+    line_start = out_cycle - 50;
+    underflows_before = int'(stat_underflows);
+    start_log_count = 0;
+    cfg_h_total = 12'd100;
+    set_slots(20, 20, 20, 20);
+    cfg_local_stream = 2'd1;
+    wait (out_cycle >= line_start + 185);
+    write_packet(0, 1, 1'b1, 34);
+    write_packet(1, 2, 1'b1, 34);
+    write_packet(2, 3, 1'b1, 34);
+    wait (out_cycle >= line_start + 205);
+    if (int'(stat_underflows) - underflows_before != 1) begin
+      fail($sformatf("%0d underflows counted in the line of the change, expected 1",
+                     int'(stat_underflows) - underflows_before));
+    end
+    wait_cycles(200);
+    begin
+      int expected_stream [5] = '{2, 3, 1, 2, 3};
+      int expected_cycle [5];
+      expected_cycle = '{line_start + 100, line_start + 150, line_start + 220, line_start + 240, line_start + 260};
+      if (start_log_count != 5) begin
+        fail($sformatf("%0d packets around the settings change, expected 5", start_log_count));
+      end
+      for (int i = 0; i < 5 && i < start_log_count; i++) begin
+        if (start_log_stream[i] != expected_stream[i] || start_log_cycle[i] != expected_cycle[i]) begin
+          fail($sformatf("packet of stream %0d at line position %0d, expected stream %0d at %0d", start_log_stream[i],
+                         start_log_cycle[i] - line_start, expected_stream[i], expected_cycle[i] - line_start));
+        end
+      end
+    end
+    check_drained("settings mid-line");
 
     // Order after a routing change: stream 1 moved from buffer 0 to buffer 1,
     // and its packet in buffer 0 waits behind a stream 2 packet. The first
