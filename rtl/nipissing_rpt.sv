@@ -55,7 +55,7 @@ module nipissing_rpt #(
 );
 
   localparam logic [9:0] RX_SETTINGS_RESET = {8'h93, 2'd0};
-  localparam logic [93:0] TX_SETTINGS_RESET = {12'd1400, 12'd100, {4{12'd370}}, 12'd1500, 8'h93, 2'd0};
+  localparam logic [93:0] TX_SETTINGS_RESET = {12'd800, 12'd100, {4{12'd370}}, 12'd1500, 8'h93, 2'd0};
 
   // resets
   logic rx_rst_sync_n;
