@@ -17,7 +17,7 @@ module rpt_merge_queue #(
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(DEPTH + 3);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(DEPTH - 1);
   localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(DEPTH);
 
@@ -28,7 +28,10 @@ module rpt_merge_queue #(
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [COUNT_BITS-1:0] count;
-  logic [COUNT_BITS-1:0] held_after;     // count after this edge if nothing is taken, with the word that may arrive now
+  logic [COUNT_BITS-1:0] held;           // count after this edge if nothing is taken or arrives
+  logic                  room_one;
+  logic                  room_two;
+  logic                  arrive;
   logic                  push;
 
   // PORT REGISTER
@@ -47,10 +50,14 @@ module rpt_merge_queue #(
   end
 
   assign push = port_valid & port_accepted;
-  assign held_after = count + COUNT_BITS'(push) + COUNT_BITS'(in_ready);
+  assign held = count + COUNT_BITS'(push);
+  assign room_one = held < FULL_COUNT;
+  assign room_two = held < FULL_COUNT - 1'b1;
+  assign arrive = in_valid & in_ready;
 
   // POINTERS AND COUNT
-  // out_take comes late from bco_ready, so it only selects between values computed ahead.
+  // in_valid and out_take come late from lc_valid and bco_ready, so they only
+  // select between values computed ahead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -69,7 +76,11 @@ module rpt_merge_queue #(
         2'b01: count <= count - 1'b1;
         default: count <= count;
       endcase
-      in_ready <= out_take ? held_after <= FULL_COUNT : held_after < FULL_COUNT;
+      case ({arrive, out_take})
+        2'b10: in_ready <= room_two;
+        2'b01: in_ready <= held <= FULL_COUNT;
+        default: in_ready <= room_one;
+      endcase
     end
   end
 

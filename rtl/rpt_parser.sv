@@ -51,6 +51,7 @@ module rpt_parser (
   logic [127:0] decoded_data;
   logic [3:0]   decoded_idle;
   logic [3:0]   decoded_start;
+  logic [3:0]   decoded_boundary;
   logic [3:0]   decoded_end_next;
   logic [43:0]  decoded_end_word;
   logic [7:0]   decoded_end_lane;
@@ -67,6 +68,7 @@ module rpt_parser (
     .out_data     (decoded_data),
     .idle         (decoded_idle),
     .start        (decoded_start),
+    .boundary     (decoded_boundary),
     .end_next     (decoded_end_next),
     .end_word     (decoded_end_word),
     .end_lane     (decoded_end_lane)
@@ -77,6 +79,8 @@ module rpt_parser (
   logic [3:0]   tracked_a_mask;
   logic         tracked_a_end;
   logic [1:0]   tracked_crc_lane;
+  logic         tracked_a_follow;
+  logic         tracked_lead;
   logic         tracked_b_start;
   logic [1:0]   tracked_b_lane;
   logic         tracked_junk;
@@ -89,6 +93,7 @@ module rpt_parser (
     .in_data   (decoded_data),
     .idle      (decoded_idle),
     .start     (decoded_start),
+    .boundary  (decoded_boundary),
     .end_next  (decoded_end_next),
     .end_word  (decoded_end_word),
     .end_lane  (decoded_end_lane),
@@ -97,6 +102,8 @@ module rpt_parser (
     .a_mask    (tracked_a_mask),
     .a_end     (tracked_a_end),
     .crc_lane  (tracked_crc_lane),
+    .a_follow  (tracked_a_follow),
+    .lead      (tracked_lead),
     .b_start   (tracked_b_start),
     .b_lane    (tracked_b_lane),
     .junk      (tracked_junk)
@@ -110,6 +117,8 @@ module rpt_parser (
 
   // MARKED WORD REGISTER
   logic        junk;
+  logic        a_follow;
+  logic        lead;
   logic [16:0] b_header;              // header bits that fix a valid header
   logic        word_clk;
 
@@ -136,6 +145,8 @@ module rpt_parser (
       b_start <= 1'b0;
       b_lane <= '0;
       junk <= 1'b0;
+      a_follow <= 1'b0;
+      lead <= 1'b0;
     end else begin
       a_open <= tracked_a_mask[0];
       a_end <= tracked_a_end;
@@ -143,6 +154,8 @@ module rpt_parser (
       b_start <= tracked_b_start;
       b_lane <= tracked_b_lane;
       junk <= tracked_junk;
+      a_follow <= tracked_a_follow;
+      lead <= tracked_lead;
     end
   end
 
@@ -168,13 +181,16 @@ module rpt_parser (
   // LOCK STATE AND REJECT LIST
   // In a word the CRC lane always comes before any junk lane, so the verdict
   // is applied first. A change of the reject list reaches the lane decode
-  // three words late, so inside that window a header just rejected can be
-  // tried once more and one just cleared is still skipped.
+  // three words late (four after a CRC lane in lane 3), so inside that window
+  // a header just rejected can be tried once more and one just cleared is
+  // still skipped.
   logic        locked;
   logic [16:0] open_header;        // header of the packet open at the word start
   logic        verdict;
   logic        locked_after_crc;
   logic        listed;
+  logic        reject_now;
+  logic        reject_pending;     // a failed packet's CRC lane was lane 3, lane 0 of the next word decides
   logic        reject_push;
   logic        reject_clear;
 
@@ -189,7 +205,14 @@ module rpt_parser (
     end
   end
 
-  assign reject_push = verdict & ~crc_ok & ~locked & ~listed;
+  // A packet placed while hunting whose CRC fails is listed only when the lane
+  // after its CRC lane is neither idle nor a header. A true header whose packet
+  // was damaged therefore stays out of the list, where it would hide every
+  // later packet of a stream with one header value. The terms beside crc_ok
+  // come from registers and the list compare, so crc_ok keeps a short path to
+  // the reject gate.
+  assign reject_now = verdict & ~locked & ~listed & crc_lane != 2'd3 & ~a_follow;
+  assign reject_push = reject_now & ~crc_ok | reject_pending & word_valid & ~lead;
   assign reject_clear = verdict & crc_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -198,11 +221,13 @@ module rpt_parser (
       crc_error <= 1'b0;
       header_error <= 1'b0;
       reject_valid <= '0;
+      reject_pending <= 1'b0;
     end else begin
       crc_error <= verdict & ~crc_ok & locked;
       header_error <= word_valid & junk & locked_after_crc;
       if (word_valid) begin
         locked <= locked_after_crc & ~junk;
+        reject_pending <= verdict & ~crc_ok & ~locked & ~listed & crc_lane == 2'd3;
       end
       if (reject_clear) begin
         reject_valid <= '0;
@@ -212,6 +237,9 @@ module rpt_parser (
     end
   end
 
+  // A packet after a CRC lane in lane 3 starts in the next word at the
+  // earliest, so open_header still holds the failed packet's header when a
+  // pending push is taken.
   logic reject_clk;
 
   rpt_clock_gate u_reject_gate (

@@ -96,6 +96,8 @@ module rpt_rx_datapath_tb;
   int          model_dest_of_packet;   // 0..2 buffer, 3 none, 4 local
   Packet       model_packet;
   logic [31:0] model_reject[$];
+  bit          model_suspect;          // a failed packet placed while hunting, listed if the next lane breaks its boundary
+  logic [31:0] model_suspect_header;
   int          model_dest[4];
   int          model_rows[3];          // rows of accepted good packets
   int          read_ptr[3];
@@ -120,6 +122,7 @@ module rpt_rx_datapath_tb;
     model_locked = 1'b0;
     model_open = 1'b0;
     model_reject.delete();
+    model_suspect = 1'b0;
     expect_local.delete();
     for (int s = 0; s < 4; s++) model_dest[s] = 3;
     expect_buffer[0].delete();
@@ -145,8 +148,8 @@ module rpt_rx_datapath_tb;
       if (model_locked) begin
         model_crc_errors++;
       end else if (!listed(model_packet.lanes[0])) begin
-        model_reject.push_back(model_packet.lanes[0]);
-        if (model_reject.size() > 4) void'(model_reject.pop_front());
+        model_suspect = 1'b1;
+        model_suspect_header = model_packet.lanes[0];
       end
       model_locked = 1'b0;
     end
@@ -157,6 +160,11 @@ module rpt_rx_datapath_tb;
   endtask
 
   task automatic model_lane(input logic [31:0] lane, input int seq);
+    if (model_suspect && lane != 32'h0 && !header_ok(lane)) begin
+      model_reject.push_back(model_suspect_header);
+      if (model_reject.size() > 4) void'(model_reject.pop_front());
+    end
+    model_suspect = 1'b0;
     if (model_open) begin
       model_packet.lanes.push_back(lane);
       model_left--;
