@@ -189,10 +189,16 @@ module rpt_parser (
   logic        verdict;
   logic        locked_after_crc;
   logic        listed;
+  logic        hunt_miss;          // a packet placed while hunting ends, not listed, CRC aside
   logic        reject_now;
   logic        reject_pending;     // a failed packet's CRC lane was lane 3, lane 0 of the next word decides
   logic        reject_push;
   logic        reject_clear;
+  logic        suspect_valid;
+  logic [16:0] suspect_value;      // failed once at a consistent boundary
+  logic        suspect_match;
+  logic        suspect_take;
+  logic        suspect_late;       // lane 0 kept the boundary of a pending failure
 
   assign b_video = ~b_header[14];
   assign verdict = word_valid & a_end;
@@ -205,15 +211,22 @@ module rpt_parser (
     end
   end
 
-  // A packet placed while hunting whose CRC fails is listed only when the lane
-  // after its CRC lane is neither idle nor a header. A true header whose packet
-  // was damaged therefore stays out of the list, where it would hide every
-  // later packet of a stream with one header value. The terms beside crc_ok
-  // come from registers and the list compare, so crc_ok keeps a short path to
-  // the reject gate.
-  assign reject_now = verdict & ~locked & ~listed & crc_lane != 2'd3 & ~a_follow;
+  // A packet placed while hunting whose CRC fails is listed at once when the
+  // lane after its CRC lane is neither idle nor a header. At a consistent
+  // boundary its header is only held as the suspect, and it is listed when the
+  // next such failure has the same header. A true header whose packet was
+  // damaged once therefore stays out of the list, where it would hide every
+  // later packet of a stream with one header value, while a false header that
+  // chains through flat pixel data is listed at its second failure. The terms
+  // beside crc_ok come from registers and the list and suspect compares, so
+  // crc_ok keeps a short path to the reject gate.
+  assign suspect_match = suspect_valid & open_header == suspect_value;
+  assign hunt_miss = verdict & ~locked & ~listed;
+  assign reject_now = hunt_miss & (suspect_match | crc_lane != 2'd3 & ~a_follow);
   assign reject_push = reject_now & ~crc_ok | reject_pending & word_valid & ~lead;
   assign reject_clear = verdict & crc_ok;
+  assign suspect_take = hunt_miss & ~suspect_match & crc_lane != 2'd3 & a_follow;
+  assign suspect_late = reject_pending & word_valid & lead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,24 +235,51 @@ module rpt_parser (
       header_error <= 1'b0;
       reject_valid <= '0;
       reject_pending <= 1'b0;
+      suspect_valid <= 1'b0;
     end else begin
       crc_error <= verdict & ~crc_ok & locked;
       header_error <= word_valid & junk & locked_after_crc;
       if (word_valid) begin
         locked <= locked_after_crc & ~junk;
-        reject_pending <= verdict & ~crc_ok & ~locked & ~listed & crc_lane == 2'd3;
+        reject_pending <= hunt_miss & ~suspect_match & ~crc_ok & crc_lane == 2'd3;
       end
       if (reject_clear) begin
         reject_valid <= '0;
       end else if (reject_push) begin
         reject_valid <= {reject_valid[2:0], 1'b1};
       end
+      if (reject_clear | hunt_miss & suspect_match) begin
+        suspect_valid <= 1'b0;
+      end else if (suspect_take | suspect_late) begin
+        suspect_valid <= 1'b1;
+      end
+    end
+  end
+
+  // SUSPECT HEADER
+  // The value is loaded at every consistent end while hunting, good CRC or
+  // not, to keep crc_ok off the gate enable. A good CRC clears suspect_valid
+  // in the same edge.
+  logic suspect_clk;
+
+  rpt_clock_gate u_suspect_gate (
+    .clk     (clk),
+    .enable  (suspect_take | suspect_late),
+    .scan_en (scan_en),
+    .gclk    (suspect_clk)
+  );
+
+  always_ff @(posedge suspect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      suspect_value <= '0;
+    end else begin
+      suspect_value <= open_header;
     end
   end
 
   // A packet after a CRC lane in lane 3 starts in the next word at the
   // earliest, so open_header still holds the failed packet's header when a
-  // pending push is taken.
+  // pending push or suspect load is taken.
   logic reject_clk;
 
   rpt_clock_gate u_reject_gate (

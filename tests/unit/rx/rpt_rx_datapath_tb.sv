@@ -96,7 +96,9 @@ module rpt_rx_datapath_tb;
   int          model_dest_of_packet;   // 0..2 buffer, 3 none, 4 local
   Packet       model_packet;
   logic [31:0] model_reject[$];
-  bit          model_suspect;          // a failed packet placed while hunting, listed if the next lane breaks its boundary
+  bit          model_deciding;         // a failed packet placed while hunting, listed if the next lane breaks its boundary
+  logic [31:0] model_deciding_header;
+  bit          model_suspect;          // failed once at a kept boundary, listed at its next failure
   logic [31:0] model_suspect_header;
   int          model_dest[4];
   int          model_rows[3];          // rows of accepted good packets
@@ -111,6 +113,11 @@ module rpt_rx_datapath_tb;
     return 1'b0;
   endfunction
 
+  function automatic void reject(input logic [31:0] lane);
+    model_reject.push_back(lane);
+    if (model_reject.size() > 4) void'(model_reject.pop_front());
+  endfunction
+
   function automatic int rows_of(input int len);
     return (len + 4) / 4;
   endfunction
@@ -122,6 +129,7 @@ module rpt_rx_datapath_tb;
     model_locked = 1'b0;
     model_open = 1'b0;
     model_reject.delete();
+    model_deciding = 1'b0;
     model_suspect = 1'b0;
     expect_local.delete();
     for (int s = 0; s < 4; s++) model_dest[s] = 3;
@@ -144,12 +152,16 @@ module rpt_rx_datapath_tb;
     if (model_packet.ok) begin
       model_locked = 1'b1;
       model_reject.delete();
+      model_suspect = 1'b0;
     end else begin
       if (model_locked) begin
         model_crc_errors++;
+      end else if (model_suspect && model_suspect_header == model_packet.lanes[0]) begin
+        reject(model_packet.lanes[0]);
+        model_suspect = 1'b0;
       end else if (!listed(model_packet.lanes[0])) begin
-        model_suspect = 1'b1;
-        model_suspect_header = model_packet.lanes[0];
+        model_deciding = 1'b1;
+        model_deciding_header = model_packet.lanes[0];
       end
       model_locked = 1'b0;
     end
@@ -160,11 +172,13 @@ module rpt_rx_datapath_tb;
   endtask
 
   task automatic model_lane(input logic [31:0] lane, input int seq);
-    if (model_suspect && lane != 32'h0 && !header_ok(lane)) begin
-      model_reject.push_back(model_suspect_header);
-      if (model_reject.size() > 4) void'(model_reject.pop_front());
+    if (model_deciding && lane != 32'h0 && !header_ok(lane)) begin
+      reject(model_deciding_header);
+    end else if (model_deciding) begin
+      model_suspect = 1'b1;
+      model_suspect_header = model_deciding_header;
     end
-    model_suspect = 1'b0;
+    model_deciding = 1'b0;
     if (model_open) begin
       model_packet.lanes.push_back(lane);
       model_left--;
@@ -612,6 +626,27 @@ module rpt_rx_datapath_tb;
     drain();
     check_phase("hunt");
     if (model_hdr_errors != 1 || model_crc_errors != 1) fail("hunt: model counts");
+
+    // one header value that fails twice while hunting at a kept boundary is
+    // listed at the second failure and passed over until the next lock
+    restart();
+    put_packet(0, 1'b1, 1'b0, 9, 1'b0);
+    repeat (3) begin
+      put_packet(0, 1'b0, 1'b0, 9, 1'b1);
+      repeat (24) put(32'h0);
+    end
+    put_packet(0, 1'b0, 1'b0, 9, 1'b0);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b1, 6, 1'b0);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 9, 1'b1);
+    put_packet(0, 1'b0, 1'b0, 9, 1'b1);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 9, 1'b0);
+    drain();
+    if (local_packets != 8) fail($sformatf("suspect: %0d local packets, expected 8", local_packets));
+    check_phase("suspect");
+    if (model_crc_errors != 2) fail("suspect: model counts");
 
     // routing: nothing before the settings, then each stream at its own frame
     // start. While two streams are local, packets of both can follow each
