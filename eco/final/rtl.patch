@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 03:30:23.673496973 +0000
-+++ b/design.json	2026-12-24 03:30:23.684478468 +0000
+--- a/design.json	2026-12-24 22:12:26.910704356 +0000
++++ b/design.json	2026-12-24 22:12:26.924589197 +0000
 @@ -11,6 +11,7 @@
    "rtl/rpt_clock_gate.sv",
    "rtl/rpt_crc_check.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
    "rtl/rpt_lb_reader.sv",
    "rtl/rpt_lb_writer.sv",
 diff -ruN a/model/rpt_model.py b/model/rpt_model.py
---- a/model/rpt_model.py	2026-12-24 03:30:23.670569703 +0000
-+++ b/model/rpt_model.py	2026-12-24 03:30:23.684871836 +0000
+--- a/model/rpt_model.py	2026-12-24 22:12:26.908382912 +0000
++++ b/model/rpt_model.py	2026-12-24 22:12:26.924992283 +0000
 @@ -590,6 +590,145 @@
      return groups
  
@@ -201,15 +201,15 @@ diff -ruN a/model/rpt_model.py b/model/rpt_model.py
      return checks.failed == 0
  
 diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
---- a/rtl/nipissing_rpt.sv	2026-12-24 03:30:23.666569060 +0000
-+++ b/rtl/nipissing_rpt.sv	2026-12-24 03:30:23.685151681 +0000
+--- a/rtl/nipissing_rpt.sv	2026-12-24 22:12:26.907106058 +0000
++++ b/rtl/nipissing_rpt.sv	2026-12-24 22:12:28.573936410 +0000
 @@ -54,7 +54,7 @@
    output logic [7:0]   scan_out
  );
  
 -  localparam logic [9:0] RX_SETTINGS_RESET = {8'h93, 2'd0};
 +  localparam logic [13:0] RX_SETTINGS_RESET = {4'd0, 8'h93, 2'd0};
-   localparam logic [93:0] TX_SETTINGS_RESET = {12'd1400, 12'd100, {4{12'd370}}, 12'd1500, 8'h93, 2'd0};
+   localparam logic [93:0] TX_SETTINGS_RESET = {12'd800, 12'd100, {4{12'd370}}, 12'd1500, 8'h93, 2'd0};
  
    // resets
 @@ -78,11 +78,11 @@
@@ -301,8 +301,8 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
      .stat_toggle (stat_toggle_rx),
      .stat_ack    (stat_ack_rx)
 diff -ruN a/rtl/rpt_crc_gen.sv b/rtl/rpt_crc_gen.sv
---- a/rtl/rpt_crc_gen.sv	2026-12-24 03:30:23.667185476 +0000
-+++ b/rtl/rpt_crc_gen.sv	2026-12-24 03:31:40.021246320 +0000
+--- a/rtl/rpt_crc_gen.sv	2026-12-24 22:12:26.905810919 +0000
++++ b/rtl/rpt_crc_gen.sv	2026-12-24 22:12:26.925719406 +0000
 @@ -61,23 +61,46 @@
    // CRC STEP
    // A packet whose CRC lane sits in lane c is fed 4 - c zero lanes ahead of its
@@ -355,7 +355,7 @@ diff -ruN a/rtl/rpt_crc_gen.sv b/rtl/rpt_crc_gen.sv
  
 diff -ruN a/rtl/rpt_frame_signature.sv b/rtl/rpt_frame_signature.sv
 --- a/rtl/rpt_frame_signature.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rpt_frame_signature.sv	2026-12-24 03:30:23.685314256 +0000
++++ b/rtl/rpt_frame_signature.sv	2026-12-24 22:12:26.925856754 +0000
 @@ -0,0 +1,359 @@
 +// Frame signatures of the local and one forwarded stream, for frozen-frame detection.
 +module rpt_frame_signature (
@@ -717,9 +717,9 @@ diff -ruN a/rtl/rpt_frame_signature.sv b/rtl/rpt_frame_signature.sv
 +
 +endmodule
 diff -ruN a/rtl/rpt_lb_writer.sv b/rtl/rpt_lb_writer.sv
---- a/rtl/rpt_lb_writer.sv	2026-12-24 03:30:23.667370042 +0000
-+++ b/rtl/rpt_lb_writer.sv	2026-12-24 03:31:56.041348808 +0000
-@@ -144,9 +144,14 @@
+--- a/rtl/rpt_lb_writer.sv	2026-12-24 22:12:26.906041812 +0000
++++ b/rtl/rpt_lb_writer.sv	2026-12-24 22:12:26.926774916 +0000
+@@ -177,9 +177,14 @@
        .gclk    (entry_clk)
      );
  
@@ -737,8 +737,8 @@ diff -ruN a/rtl/rpt_lb_writer.sv b/rtl/rpt_lb_writer.sv
  
      assign stage_addr[i] = addr;
 diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
---- a/rtl/rpt_ring_node.sv	2026-12-24 03:30:23.668130579 +0000
-+++ b/rtl/rpt_ring_node.sv	2026-12-24 03:30:23.685603378 +0000
+--- a/rtl/rpt_ring_node.sv	2026-12-24 22:12:26.906575954 +0000
++++ b/rtl/rpt_ring_node.sv	2026-12-24 22:12:26.927023762 +0000
 @@ -9,7 +9,7 @@
    output logic [7:0]  ring_out_data,
    output logic        ring_out_valid,
@@ -846,8 +846,8 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
      .rst_n        (rst_n),
      .scan_en      (scan_en),
 diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
---- a/rtl/rpt_rx_datapath.sv	2026-12-24 03:30:23.668202464 +0000
-+++ b/rtl/rpt_rx_datapath.sv	2026-12-24 03:30:23.685829212 +0000
+--- a/rtl/rpt_rx_datapath.sv	2026-12-24 22:12:26.906637098 +0000
++++ b/rtl/rpt_rx_datapath.sv	2026-12-24 22:12:26.927240950 +0000
 @@ -20,11 +20,16 @@
    input  logic [1:0]   cfg_local_stream,
    input  logic [7:0]   cfg_buf_map,
@@ -865,7 +865,7 @@ diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
  
    output logic [2:0]   buf_wr_en,
    output logic [26:0]  buf_wr_addr,
-@@ -145,6 +150,31 @@
+@@ -147,6 +152,31 @@
      .lost         (lv_lost)
    );
  
@@ -899,7 +899,7 @@ diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
    logic [2:0] buf_drop;
 diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_signature_tb.sv
 --- a/tests/unit/rx/rpt_frame_signature_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/rx/rpt_frame_signature_tb.sv	2026-12-24 03:30:23.686120107 +0000
++++ b/tests/unit/rx/rpt_frame_signature_tb.sv	2026-12-24 22:12:26.927587900 +0000
 @@ -0,0 +1,481 @@
 +// Unit testbench of the frame signature behind the parser, against a lane-level model of its rules.
 +`timescale 1ns/1ps
@@ -1383,8 +1383,8 @@ diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_si
 +
 +endmodule
 diff -ruN a/tests/unit/rx/rpt_rx_datapath_tb.sv b/tests/unit/rx/rpt_rx_datapath_tb.sv
---- a/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-24 03:30:23.672790418 +0000
-+++ b/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-24 03:30:23.686290928 +0000
+--- a/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-24 22:12:26.910099141 +0000
++++ b/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-24 22:12:26.927787825 +0000
 @@ -22,10 +22,15 @@
    logic [1:0]   cfg_local_stream = 2'd0;
    logic [7:0]   cfg_buf_map = 8'h93;
@@ -1402,8 +1402,8 @@ diff -ruN a/tests/unit/rx/rpt_rx_datapath_tb.sv b/tests/unit/rx/rpt_rx_datapath_
    logic [26:0]  buf_wr_addr;
    logic [383:0] buf_wr_data;
 diff -ruN a/tests/unit/rx/rpt_rx_xcheck_tb.sv b/tests/unit/rx/rpt_rx_xcheck_tb.sv
---- a/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-24 03:30:23.672970305 +0000
-+++ b/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-24 03:30:23.686520107 +0000
+--- a/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-24 22:12:26.910194059 +0000
++++ b/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-24 22:12:26.928072069 +0000
 @@ -21,10 +21,15 @@
    logic [1:0]   cfg_local_stream = 2'd0;
    logic [7:0]   cfg_buf_map = 8'h93;
