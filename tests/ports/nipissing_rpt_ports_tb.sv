@@ -764,12 +764,15 @@ module nipissing_rpt_ports_tb;
   task automatic case_line_window();
     int periods;
     int settle;
+    int settle_loss;
     int ids [4][$];
     real first;
-    periods = 80;
-    settle = 30;
+    periods = 120;
+    settle = 58;
+    settle_loss = 29;
     grid_wanted = 0;
     void'($value$plusargs("settle_lines=%d", settle));
+    void'($value$plusargs("settle_loss=%d", settle_loss));
     void'($value$plusargs("periods=%d", periods));
     start_default();
     first = ds_first_time + 1300.0 * rx_period;
@@ -806,6 +809,9 @@ module nipissing_rpt_ports_tb;
       if (lost_after > 0)
         fail($sformatf("stream %0d lost %0d of its %0d lines after line period %0d, the first in period %0d", s,
                        lost_after, periods - settle, settle, first_lost));
+      if (lost_before > settle_loss)
+        fail($sformatf("stream %0d lost %0d lines while the control settled, more than %0d", s, lost_before,
+                       settle_loss));
     end
   endtask
 
@@ -1178,9 +1184,9 @@ module nipissing_rpt_ports_tb;
 
   // WAIT COUNT
   // Stream 1 to buffer 0, H_TOTAL 200, slots of 24 words, LAT_LO 150,
-  // LAT_HI 3000. Bursts of 17 to 22 LEN 14 video packets all arrive about 100
-  // cycles before slot 1, so the first leave after about 90 cycles and the
-  // last two after 250 or more.
+  // LAT_HI 3000. Bursts of 17 to 22 LEN 14 video packets end 20 cycles before
+  // slot 1, and start after slot 1 of the line before, so the first leave
+  // after about 90 cycles and the last two after 250 or more.
   task automatic case_wait_count();
     logic [31:0] value;
     int bursts;
@@ -1198,7 +1204,7 @@ module nipissing_rpt_ports_tb;
       int line;
       size = smallest + burst % 6;
       line = 3 + 8 * burst;
-      push_until(line_time(line, 24, 200) - (100 + 5 * size + 10) * rx_period);
+      push_until(line_time(line, 24, 200) - (5 * size + 20) * rx_period);
       for (int n = 0; n < size; n++) begin
         int id;
         id = make_packet(1, 14, burst == 0 && n == 0);
