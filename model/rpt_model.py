@@ -124,7 +124,7 @@ def flat_colour_lanes(red, green, blue, count):
 
 
 class Parser:
-    """Lane-level packet tracker with hunting and the reject list."""
+    """Lane-level packet tracker with hunting, the reject list and the suspect."""
 
     def __init__(self):
         self.reset()
@@ -132,6 +132,8 @@ class Parser:
     def reset(self):
         self.locked = False
         self.reject = []
+        self.suspect = None
+        self.deciding = None
         self.current = None
         self.remaining = 0
         self.hunt_start = False
@@ -141,6 +143,8 @@ class Parser:
 
     def lane(self, value):
         """Feed one lane; returns a finished packet as (lanes, crc_ok) or None."""
+        if self.deciding is not None:
+            self._decide(value)
         if self.current is not None:
             self.current.append(value)
             self.remaining -= 1
@@ -152,12 +156,17 @@ class Parser:
             if good:
                 self.locked = True
                 self.reject = []
+                self.suspect = None
                 self.after_crc = True
             else:
                 if self.locked:
                     self.crc_errors += 1
-                elif self.hunt_start:
-                    self.reject = (self.reject + [lanes[0]])[-4:]
+                elif self.hunt_start and lanes[0] not in self.reject:
+                    if lanes[0] == self.suspect:
+                        self._push(lanes[0])
+                        self.suspect = None
+                    else:
+                        self.deciding = lanes[0]
                 self.locked = False
                 self.after_crc = False
             return lanes, good
@@ -174,6 +183,19 @@ class Parser:
         if header_ok(value) and value not in self.reject:
             self._start(value, hunting=True)
         return None
+
+    # The lane after a failed hunted packet's CRC lane decides. Pixel data
+    # there lists the header at once. Idle or a header, listed or not, is the
+    # sender's boundary, so the header is listed only at its second such failure.
+    def _decide(self, value):
+        if value == 0 or header_ok(value):
+            self.suspect = self.deciding
+        else:
+            self._push(self.deciding)
+        self.deciding = None
+
+    def _push(self, value):
+        self.reject = (self.reject + [value])[-4:]
 
     def _start(self, value, hunting):
         self.current = [value]
@@ -381,7 +403,38 @@ class Settings:
         self.h_total = values.get("h_total", 1500)
         self.slot_len = list(values.get("slot_len", [370, 370, 370, 370]))
         self.lat_lo = values.get("lat_lo", 100)
-        self.lat_hi = values.get("lat_hi", 1400)
+        self.lat_hi = values.get("lat_hi", 800)
+
+
+H_MIN = 8
+
+
+def idle_cycles(settings):
+    """Cycles after the last slot, at least 1; the largest line-length step."""
+    return max(max(settings.h_total, H_MIN) - max(sum(settings.slot_len), H_MIN), 1)
+
+
+def order_holds(commits):
+    """Per buffer and packet, the old buffer and its packet count that a moved stream waits for.
+
+    A stream's first packet in a buffer other than that of its previous
+    packet is held until the old buffer has sent or skipped every packet that
+    came before it on the link. Link order is arrival order, and packets that
+    arrive in the same cycle are taken in buffer order.
+    """
+    holds = [[None] * len(c) for c in commits]
+    linked = sorted((arrival, buffer, index)
+                    for buffer, queue in enumerate(commits)
+                    for index, (arrival, _) in enumerate(queue))
+    last = [None] * 4
+    for place, (_, buffer, index) in enumerate(linked):
+        stream = header_fields(commits[buffer][index][1][0])["stream"]
+        old = last[stream]
+        if old is not None and old != buffer:
+            ahead = sum(1 for _, other, _ in linked[:place] if other == old)
+            holds[buffer][index] = (old, ahead)
+        last[stream] = buffer
+    return holds
 
 
 def reframe(commits, settings, lines):
@@ -391,26 +444,32 @@ def reframe(commits, settings, lines):
     order, where stored_lanes is the header and payload. Returns the ds words
     (one per tx cycle, each four lanes), the line lengths and the counters.
     """
-    queues = [list(c) for c in commits]
+    holds = order_holds(commits)
+    queues = [[(arrival, stored, hold) for (arrival, stored), hold in zip(c, h)]
+              for c, h in zip(commits, holds)]
+    consumed = [0, 0, 0]
     offsets = [sum(settings.slot_len[:s]) for s in range(4)]
     words, lengths = [], []
     counters = {"underflows": 0, "skips": 0, "long": 0, "short": 0}
     waits = [None, None, None]
     line_start = 0
-    length = settings.h_total
+    h_total = max(settings.h_total, H_MIN)
+    idle = idle_cycles(settings)
+
+    def released(queue):
+        hold = queue[0][2]
+        return hold is None or consumed[hold[0]] >= hold[1]
+
     for _ in range(lines):
         measured = [w for w in waits if w is not None]
+        length = h_total
         if measured:
             if measured[0] > settings.lat_hi:
-                length = settings.h_total - 1
+                length = h_total - min(measured[0] - settings.lat_hi, idle)
                 counters["short"] += 1
             elif measured[0] < settings.lat_lo:
-                length = settings.h_total + 1
+                length = h_total + min(settings.lat_lo - measured[0], idle)
                 counters["long"] += 1
-            else:
-                length = settings.h_total
-        else:
-            length = settings.h_total
         waits = [None, None, None]
         lengths.append(length)
         line = [[0, 0, 0, 0] for _ in range(length)]
@@ -419,22 +478,24 @@ def reframe(commits, settings, lines):
             end = min(position + settings.slot_len[stream], line_start + length)
             sent = False
             while True:
-                for queue in queues:
-                    while queue and words_of(len(queue[0][1]) - 1) > settings.slot_len[header_fields(queue[0][1][0])["stream"]]:
+                for buffer, queue in enumerate(queues):
+                    while queue and released(queue) and words_of(len(queue[0][1]) - 1) > settings.slot_len[header_fields(queue[0][1][0])["stream"]]:
                         queue.pop(0)
+                        consumed[buffer] += 1
                         counters["skips"] += 1
                 chosen = None
                 for buffer, queue in enumerate(queues):
-                    if queue and queue[0][0] <= position and header_fields(queue[0][1][0])["stream"] == stream:
+                    if queue and released(queue) and queue[0][0] <= position and header_fields(queue[0][1][0])["stream"] == stream:
                         chosen = buffer
                         break
                 if chosen is None:
                     break
-                arrival, stored = queues[chosen][0]
+                arrival, stored, _ = queues[chosen][0]
                 count = words_of(len(stored) - 1)
                 if position + count > end:
                     break
                 queues[chosen].pop(0)
+                consumed[chosen] += 1
                 if not header_fields(stored[0])["ctrl"]:
                     waits[chosen] = position - arrival
                 lanes = stored + [crc32_lanes(stored)]
@@ -497,7 +558,7 @@ REGISTERS = {
     0x05: ("SLOT_LEN1", 370, 0xFFF),
     0x06: ("SLOT_LEN2", 370, 0xFFF),
     0x07: ("SLOT_LEN3", 370, 0xFFF),
-    0x08: ("LAT_WINDOW", (1400 << 16) | 100, 0x0FFF0FFF),
+    0x08: ("LAT_WINDOW", (800 << 16) | 100, 0x0FFF0FFF),
     0x10: ("RX_STATUS", 0, 0),
     0x11: ("RX_DROPS", 0, 0),
     0x12: ("TX_STATUS", 0, 0),
@@ -605,6 +666,17 @@ class Checks:
         print(f"check {name}: {'ok' if ok else 'FAIL'} ({shown})")
 
 
+def parse_verdicts(packets, gap):
+    parser = Parser()
+    verdicts = []
+    for packet in packets:
+        for value in packet + [0] * gap:
+            done = parser.lane(value)
+            if done:
+                verdicts.append(done[1])
+    return parser, verdicts
+
+
 def self_test(inject):
     checks = Checks()
     rng = random.Random(1)
@@ -660,7 +732,37 @@ def self_test(inject):
     found = [parser.lane(v) for v in flat[700:] + sum(after, [])]
     finished = [f for f in found if f]
     checks.expect("flat colour false packets rejected", sum(1 for f in finished if not f[1]) >= 1, True)
-    checks.expect("flat colour boundary regained", [f[1] for f in finished][-3:], [True, True, True])
+    # The false header chains, so it is listed only at its second failure,
+    # and that false packet covers the first two true packets.
+    checks.expect("flat colour boundary regained", [f[1] for f in finished], [False, False, True])
+
+    # parser, damaged lines of one header value
+    lines = [make_packet(2, 44, sof=1, rng=rng)] + [make_packet(2, 44, rng=rng) for _ in range(15)]
+    for damaged_lines in (2, 3):
+        sent = [list(p) for p in lines]
+        for index in range(4, 4 + damaged_lines):
+            sent[index][-1] ^= 1
+        parser, verdicts = parse_verdicts(sent, 8)
+        kept = [True] * 10 if damaged_lines == 2 else []
+        checks.expect(f"{damaged_lines} damaged lines", verdicts, [True] * 4 + [False] * damaged_lines + kept)
+    checks.expect("damaged lines counted while locked", parser.crc_errors, 1)
+
+    # parser, suspect while hunting
+    bad = {length: make_packet(1, length, rng=rng) for length in (10, 11, 13)}
+    for packet in bad.values():
+        packet[-1] ^= 1
+    good = {length: make_packet(1, length, rng=rng) for length in (10, 12)}
+    pixel = [clean_lane(0x12345678)]
+    sequences = {
+        "suspect kept past a listed header": (bad[10] + [0] + bad[11] + pixel + bad[10] + [0] + good[10] + [0] + good[12],
+                                              [(10, False), (11, False), (10, False), (12, True)]),
+        "suspect replaced": (bad[10] + [0] + bad[13] + [0] + bad[10] + [0] + good[10],
+                             [(10, False), (13, False), (10, False), (10, True)]),
+    }
+    for name, (sequence, wanted) in sequences.items():
+        parser = Parser()
+        found = [parser.lane(v) for v in sequence]
+        checks.expect(name, [(f[0][0] & 0xFFF, f[1]) for f in found if f], wanted)
 
     # local port words
     local = LocalOutput()
@@ -713,7 +815,30 @@ def self_test(inject):
     checks.expect("idle after CRC", words[102 + 360][2:], [0, 0])
     checks.expect("line length held without waits", lengths[0], 1200)
     _, lengths, counters = reframe([[(-600, line)], [], []], settings, 2)
-    checks.expect("line shortened on a late wait", lengths[1], 1199)
+    checks.expect("line shortened on a late wait", lengths[1], 1150)
+    _, lengths, _ = reframe([[(-420, line)], [], []], settings, 2)
+    checks.expect("line shortened by the wait's distance", lengths[1], 1180)
+    lengthening = Settings(h_total=1200, slot_len=[100, 380, 370, 300], lat_lo=100, lat_hi=500)
+    _, lengths, _ = reframe([[(100, line)], [], []], lengthening, 2)
+    checks.expect("line lengthened by the idle cycles", lengths[1], 1250)
+    crowded = Settings(h_total=1100, slot_len=[100, 380, 370, 300], lat_lo=10, lat_hi=500)
+    _, lengths, _ = reframe([[(-600, line)], [], []], crowded, 2)
+    checks.expect("one-cycle step without idle cycles", lengths[1], 1099)
+    checks.expect("default LAT_HI", Settings().lat_hi, 800)
+
+    # order across buffers after a routing change
+    def tagged(stream, tag, sof=0):
+        return make_packet(stream, 8, sof=sof, payload=[tag] + [clean_lane(rng.getrandbits(32)) for _ in range(7)])[:-1]
+
+    first = [(2 * n, tagged(1, 0x110 + n, sof=int(n == 0))) for n in range(10)]
+    second = [(2 * n + 1, tagged(2, 0x120 + n, sof=int(n == 0))) for n in range(5)]
+    first += [(30, tagged(2, 0x125, sof=1)), (31, tagged(1, 0x11A)), (34, tagged(2, 0x126))]
+    second += [(32, tagged(1, 0x11B, sof=1)), (33, tagged(1, 0x11C))]
+    order = Settings(h_total=116, slot_len=[24] * 4, lat_lo=0, lat_hi=4095)
+    words, _, _ = reframe([first, second, []], order, 3)
+    tags = [[w[1] for w in words if header_ok(w[0]) and header_fields(w[0])["stream"] == s] for s in (1, 2)]
+    checks.expect("stream 1 in link order across buffers", tags[0], list(range(0x110, 0x11D)))
+    checks.expect("stream 2 in link order across buffers", tags[1], list(range(0x120, 0x127)))
     truncated = truncated_packet(line, 10)
     checks.expect("truncated CRC is inverted", truncated[-1] ^ crc32_lanes(truncated[:-1]), 0xFFFFFFFF)
 
@@ -738,6 +863,7 @@ def self_test(inject):
     checks.expect("ring write response", groups[1], ring_frame(0, 0x81, 0x01, 0x2))
     checks.expect("ring hop count", groups[2], ring_frame(1, 0x02, 0x03, 0))
     checks.expect("ring response passed", groups[3], frames[3])
+    checks.expect("LAT_WINDOW reset", RingNode().read(0x08), (800 << 16) | 100)
     cut = [(1, b) for b in ring_frame(0, 0x01, 0x03, 0x123)[:5]] + [(0, 0)] * 3
     for valid, byte in cut:
         node.step(valid, byte)
