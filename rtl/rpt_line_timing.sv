@@ -30,17 +30,16 @@ module rpt_line_timing (
 
   // SETTINGS OF THE NEXT LINE
   // A line runs with the settings taken five cycles before its start and
-  // held from then on, so its length step, its slot lengths and the idle
-  // count that bounds the step all come from one transfer. The registers load
-  // in every cycle while no line runs, so the first line starts a cycle after
-  // the settings arrive. A slot's rest is its length less one, what is left
-  // of it after its first cycle, and zero for a slot not in use.
+  // held from then on, so its length and its slot lengths come from one
+  // transfer. The registers load in every cycle while no line runs, so the
+  // first line starts a cycle after the settings arrive. A slot's rest is its
+  // length less one, what is left of it after its first cycle, and zero for a
+  // slot not in use.
   logic        settings_seen;
   logic        take_settings;
   logic [3:0]  next_on;
   logic [47:0] next_rest;
   logic [11:0] h_next;
-  logic [13:0] slot_sum;
   logic [12:0] line_left;       // cycles left in the line, this one included
   logic        counting;
 
@@ -52,7 +51,6 @@ module rpt_line_timing (
       next_on <= '0;
       next_rest <= '0;
       h_next <= H_MIN;
-      slot_sum <= '0;
     end else begin
       settings_seen <= cfg_valid;
       if (take_settings) begin
@@ -61,25 +59,7 @@ module rpt_line_timing (
           next_rest[12*s +: 12] <= (cfg_slot_len[12*s +: 12] == 12'd0) ? 12'd0 : cfg_slot_len[12*s +: 12] - 12'd1;
         end
         h_next <= (cfg_h_total < H_MIN) ? H_MIN : cfg_h_total;
-        slot_sum <= 14'(cfg_slot_len[11:0]) + 14'(cfg_slot_len[23:12]) + 14'(cfg_slot_len[35:24]) + 14'(cfg_slot_len[47:36]);
       end
-    end
-  end
-
-  // Idle cycles after the last slot, at least one, and never so many that a
-  // line would fall below H_MIN-1 cycles.
-  logic [13:0] slot_used;
-  logic [13:0] spare;
-  logic [11:0] idle;
-
-  assign slot_used = (slot_sum < 14'(H_MIN)) ? 14'(H_MIN) : slot_sum;
-  assign spare = 14'(h_next) - slot_used;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      idle <= 12'd1;
-    end else begin
-      idle <= (spare[13] || spare == 14'd0) ? 12'd1 : spare[11:0];
     end
   end
 
@@ -201,11 +181,8 @@ module rpt_line_timing (
   end
 
   // LINE LENGTH CONTROL
-  // The waits are sampled two cycles before the last of the line, and a wait
-  // measured in the last three cycles counts for the next line period. Outside
-  // the window the next line changes by the wait's distance from it, but by no
-  // more than its idle cycles, so the step never cuts a slot. The step is
-  // registered here and added to the line period a cycle later.
+  // The waits are sampled one cycle before the last of the line, and a wait
+  // measured in the last two cycles counts for the next line period.
   logic        sample;
   logic [2:0]  measured;
   logic [11:0] last_wait [3];
@@ -213,10 +190,8 @@ module rpt_line_timing (
   logic        chosen_valid;
   logic        wait_high;
   logic        wait_low;
-  logic [11:0] distance;
-  logic [11:0] step;
 
-  assign sample = counting & (line_left == 13'd3);
+  assign sample = counting & (line_left == 13'd2);
 
   always_comb begin
     chosen_valid = 1'b0;
@@ -232,7 +207,6 @@ module rpt_line_timing (
   // A window with LAT_LO above LAT_HI shortens rather than lengthens.
   assign wait_high = chosen_valid & (chosen_wait > cfg_lat_hi);
   assign wait_low = chosen_valid & (chosen_wait < cfg_lat_lo) & ~wait_high;
-  assign distance = (chosen_wait > cfg_lat_hi) ? chosen_wait - cfg_lat_hi : cfg_lat_lo - chosen_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,7 +216,6 @@ module rpt_line_timing (
       last_wait[2] <= '0;
       h_shorter <= 1'b0;
       h_longer <= 1'b0;
-      step <= '0;
       next_length <= '0;
     end else begin
       for (int b = 0; b < 3; b++) begin
@@ -258,14 +231,7 @@ module rpt_line_timing (
       if (sample) begin
         h_shorter <= wait_high;
         h_longer <= wait_low;
-        step <= (distance < idle) ? distance : idle;
-      end
-      if (h_longer) begin
-        next_length <= 13'(h_next) + 13'(step);
-      end else if (h_shorter) begin
-        next_length <= 13'(h_next) - 13'(step);
-      end else begin
-        next_length <= 13'(h_next);
+        next_length <= 13'(h_next) + (wait_low ? 13'd1 : 13'd0) - (wait_high ? 13'd1 : 13'd0);
       end
     end
   end

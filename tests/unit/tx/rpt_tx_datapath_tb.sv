@@ -576,8 +576,8 @@ module rpt_tx_datapath_tb;
       fail("line length changed with no wait measured");
     end
 
-    // Far outside the window a line changes by its 150 idle cycles, so with
-    // one packet in every slot 1 the packets leave 450 cycles apart.
+    // Far outside the window a line is still one cycle longer, so with one
+    // packet in every slot 1 the packets leave 301 cycles apart.
     cfg_lat_lo = 12'd4000;
     cfg_lat_hi = 12'd4095;
     write_packet(0, 1, 1'b0, 300);
@@ -585,8 +585,8 @@ module rpt_tx_datapath_tb;
       write_packet(0, 1, 1'b0, 300);
       start_log_count = 0;
       wait (start_log_count == 1);
-      if (i >= 3 && start_log_cycle[0] - last_log_cycle != 450) begin
-        fail($sformatf("packets %0d cycles apart, expected lines of 450", start_log_cycle[0] - last_log_cycle));
+      if (i >= 3 && start_log_cycle[0] - last_log_cycle != 301) begin
+        fail($sformatf("packets %0d cycles apart, expected lines of 301", start_log_cycle[0] - last_log_cycle));
       end
       last_log_cycle = start_log_cycle[0];
     end
