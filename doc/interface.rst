@@ -121,10 +121,15 @@ alone.
 
 The tracker hunts after reset, after a header error and after a bad CRC.
 While hunting, the first valid header whose lane value is not in the four-entry
-reject list starts a packet, which is handled as usual. A packet started from a
-false header can therefore reach the local port, and it ends with
-``lv_crc_err`` set. A packet placed while hunting whose CRC is good locks the
-tracker from its CRC lane on. The counters see these events:
+reject list starts a packet, which is handled as usual. A packet placed while
+hunting whose CRC is bad puts its header value into the list when the lane
+after its CRC lane is neither idle nor a valid header. It also does so when
+the same value has failed once before while hunting since the last lock,
+with an idle lane or a valid header after its CRC lane, and no such failure
+of another value has come in between (the specification, Parser, gives the
+rule and its limits). A packet started from a false header can reach the
+local port, and it ends with ``lv_crc_err`` set. A packet placed while
+hunting whose CRC is good locks the tracker from its CRC lane on. The counters see these events:
 
 - A header error counts when, while locked, a lane between packets is neither
   a valid header nor idle, at most one a word.
@@ -150,8 +155,19 @@ stream is not used. A stream takes its destination from the settings in force
 at each of its own start-of-frame headers (a video header with ``SOF`` set) and
 keeps it until its next one. A packet is not split between destinations.
 
-Two streams may name the same buffer. The buffer then holds both, and each
-packet still leaves in its own stream's slot, in order within its stream.
+Every forwarded stream is meant to have a buffer of its own. Two streams may
+name the same buffer only when the link keeps the spacing rule across both,
+that is, when every packet of either stream that is not in lane 0 of a word
+follows the CRC lane of the previous packet of either stream by at least four
+lanes. The downstream output of a repeater keeps this for every pair of
+streams, because every packet on it starts in lane 0 of a word. A link that
+breaks the rule can lose a packet that fits (see Two packets of one buffer in
+one word).
+
+A buffer is read in the order in which its packets were committed. A packet
+at its head leaves only in its own stream's slot, and the packets behind it
+wait, whatever their stream. Each packet still leaves in its own stream's
+slot, in order within its stream.
 
 Local video output
 ------------------
@@ -260,9 +276,11 @@ Local control input
 
 A word moves at each ``rx_clk`` rising edge where ``lc_valid`` and ``lc_ready``
 are both high. A taken word is not lost or changed outside a reset. It leaves
-on ``bco_data`` unchanged. The merge queue holds ``MERGE_DEPTH`` words (16), so
-from an empty queue ``lc_ready`` stays high for at least 16 words while
-``bco_ready`` is low.
+on ``bco_data`` unchanged. The merge queue holds ``MERGE_DEPTH`` words (16).
+``lc_ready`` is low at an edge only when the queue holds ``MERGE_DEPTH``
+words, a word taken at the previous edge included. While ``bco_ready`` is low, ``lc_ready``
+therefore stays high from an empty queue for exactly 16 words when the output
+stage holds a word, and for 17 when it is empty.
 
 Reset
    ``lc_ready`` falls at once when ``rx_rst_n`` asserts, and the words in the
@@ -390,16 +408,19 @@ There is no ready. Once the line timing runs, ``ds_valid`` is high in every
 ``tx_clk`` cycle and ``ds_data`` carries packets and idle lanes (all zero).
 
 Line timing
-   A line period is ``H_TOTAL`` cycles, or one cycle shorter or longer when
-   the line-length control acts. It holds one slot per stream, in stream order
-   from the line start, of ``SLOT_LEN0`` to ``SLOT_LEN3`` words. Cycles after
-   the last slot are idle. A slot of length 0 is passed over. A slot that
-   would run past the end of the line is cut there, and a packet still starts
-   only if it fits into what is left of its slot.
+   A line period is ``H_TOTAL`` cycles, or shorter or longer by up to its
+   idle cycles when the line-length control acts. It holds one slot per
+   stream, in stream order from the line start, of ``SLOT_LEN0`` to
+   ``SLOT_LEN3`` words. Cycles after the last slot are idle. A slot of length
+   0 is passed over. A slot that would run past the end of the line is cut
+   there, and a packet still starts only if it fits into what is left of its
+   slot. Every line keeps the slot lengths, and the local stream of the
+   empty-slot rule, with which it started.
 
 Slot content
    In the slot of stream ``s`` the re-framer takes the lowest numbered buffer
-   whose next committed packet belongs to ``s``. It sends that buffer's
+   whose next committed packet belongs to ``s`` and is not held back for
+   order (see Routing change during a frame). It sends that buffer's
    packets in order while the next one belongs to ``s`` and still fits into
    what is left of the slot. A packet of ``LEN`` payload lanes takes
    ``ceil((LEN+2)/4)`` words, for example 361 for a video line.
@@ -430,7 +451,8 @@ Packet times
      the synchronizer resolves late). We call this edge ``c``.
    - With nothing before it in its buffer, the packet can start on ``ds_*``
      from edge ``c + 10``, that is with its header on ``ds_data`` from that
-     edge, when its slot is active and it fits. A video packet that starts
+     edge, when its slot is active and it fits. A packet held back for order
+     starts only after its release. A video packet that starts
      from edge ``p`` is timed by the line-length control as a wait of
      ``p - c - 6`` cycles.
    - Behind a packet of ``w`` words that starts from edge ``p``, the next
@@ -461,11 +483,16 @@ Line length
    each line start the generator takes the last wait measured in the previous
    line period by the lowest numbered buffer that measured one. A wait is
    measured in the period in which its packet starts, or in the next one when
-   the packet starts in the last five cycles of a period. A wait longer than
+   the packet starts in the last six cycles of a period. A wait longer than
    4095 cycles is taken as 4095. Above ``LAT_HI`` the new line is
-   ``H_TOTAL - 1`` cycles, below ``LAT_LO`` it is ``H_TOTAL + 1``, and with no
-   measurement it is ``H_TOTAL``. Control packets take no part. ``TX_LINES``
-   counts the lengthened and shortened lines.
+   ``H_TOTAL - min(wait - LAT_HI, idle)`` cycles, below ``LAT_LO`` it is
+   ``H_TOTAL + min(LAT_LO - wait, idle)``, and with no measurement it is
+   ``H_TOTAL``, where ``idle`` is ``H_TOTAL`` less the sum of ``SLOT_LEN0`` to
+   ``SLOT_LEN3``, at least 1. Control packets take no part. ``TX_LINES``
+   counts the lengthened and shortened lines, one each whatever the step.
+   The default window keeps every forwarded 1920-pixel line once settled. The
+   specification, Line length, derives it and gives the bound that ``LAT_HI``
+   must keep.
 
 Reset
    ``ds_valid`` falls at once when ``tx_rst_n`` asserts, and a packet being
@@ -610,7 +637,7 @@ Registers are 32 bits wide.
      -
      - 27:16
      - ``LAT_HI``
-     - 1400
+     - 800
    * - 0x10
      - ``RX_STATUS``
      - read
@@ -779,8 +806,11 @@ The ring holds the settings (0x01 to 0x08, and 0x20 in the final revision) and
 copies all of them to rx and tx in one transfer. A transfer starts after every settings write, after a ring
 reset, and while rx or tx, out of reset, lacks its settings after a reset of any length. A write is loaded by rx and tx within 32
 ``ring_clk`` cycles after its seventh byte. rx applies the routing at each
-stream's start of frame, as does the frame signature, and tx applies its
-settings at its next line start. A ring read returns the ring's copy, which can therefore be ahead of the value in
+stream's start of frame, as does the frame signature. tx applies its settings
+from the first line that starts at least five ``tx_clk`` cycles after it has
+loaded them, and ``LOCAL_STREAM`` for the empty-slot rule from the first line
+whose first slot starts after the load, so a line never mixes two settings.
+A ring read returns the ring's copy, which can therefore be ahead of the value in
 use.
 
 rx and tx capture their counters every 64 cycles, and the ring keeps the latest
@@ -921,16 +951,16 @@ Ring write to a read-only register
    The write is ignored and starts no transfer. The response carries the
    register's current value, zero for a reserved or unused address.
 
-Two packets of one stream in one word
-   The spacing rule keeps a packet's CRC lane and the next header of its
-   stream in different words. A packet is stored from lane 0 of a new row,
-   and each buffer's staging FIFO writes one row a cycle. A packet that starts
-   in lane 0 completes at most one row a word. A packet that starts in
-   another lane completes no row in its header word, which the spacing rule
-   keeps clear of the previous packet of its stream, so the FIFO drains there.
-   Its later words complete one row each, except that the word that holds its
-   last payload lane can complete two, which the two-row FIFO takes, so no
-   lane is lost. If a sender breaks the rule and a row finds the staging FIFO
+Two packets of one buffer in one word
+   A packet is stored from lane 0 of a new row, and each buffer's staging
+   FIFO writes one row a cycle. Inside a packet a word completes at most one
+   row. The word with the CRC lane of a packet that started in lane 1 or 2
+   can complete two. The spacing rule puts every later header of that buffer
+   at lane 1 or above into a later word, in which the buffer completes no
+   row, so the two-row FIFO drains before the next two-row word and no lane
+   is lost. A packet
+   that starts in lane 0 never completes two rows in one word and needs no
+   spacing. If a sender breaks the rule and a row finds the staging FIFO
    full, the packet is rewound and counted as a buffer drop.
 
 Read and write of one buffer row
@@ -948,10 +978,14 @@ Routing change during a frame
    Each stream takes its new destination at its own next start of frame, and
    the packets in flight keep the old one. Between the start of frame of the
    stream that leaves the local port and that of the stream that joins it,
-   the local port carries both or neither. A buffer can likewise hold two
-   streams for a while. tx picks each slot's buffer from the stored headers,
-   so each forwarded packet leaves in its stream's slot and in order. A
-   buffer that fills meanwhile drops whole packets and counts them.
+   the local port carries both or neither. A buffer can likewise take the
+   packets of two streams between the start of frame of the stream that
+   joins it and that of the stream that leaves it, and the spacing rule of
+   Stream routing then covers both. A stream's first packet in its new buffer
+   is held back until every packet that its old buffer had committed before
+   it has left or been skipped, so each forwarded packet leaves in its
+   stream's slot and in link order within its stream. A buffer that fills
+   meanwhile drops whole packets and counts them.
 
 Both frame signature channels in one word (final revision)
    A packet of one followed stream can have its last payload lane in lane 0

@@ -217,18 +217,61 @@ at most one a word, and the tracker hunts from the next lane.
 While hunting, the first valid header whose lane value is not in the reject
 list starts a packet, which is then processed as usual. A packet placed while
 hunting whose CRC is good locks the tracker from its CRC lane on. If its CRC
-is bad, its header value enters the four-entry reject list (oldest entry
-replaced) and hunting goes on from the lane after its CRC lane. A value
-already in the list does not enter it again. The reject list is cleared on
-lock. A picture of one flat colour repeats at most three lane values, so a
-false header made from pixel data is tried at most three times before the
-true boundary is found.
+is bad, hunting goes on from the lane after its CRC lane, and its header value
+is handled as follows:
+
+- If the value is the suspect, it enters the four-entry reject list (oldest
+  entry replaced) and the suspect is cleared.
+- Otherwise, if the lane after the CRC lane is neither idle nor a valid
+  header, the value enters the list and the suspect is kept.
+- Otherwise the value becomes the suspect, in place of any earlier one.
+
+The suspect is one header value with a valid bit. A listed header still
+counts as a valid header in this rule. A packet whose header value is already
+in the list changes neither the list nor the suspect, so no value enters the
+list twice. The list and the suspect are cleared on lock.
+
+A false header made from pixel data is usually followed by more pixel data,
+so it is listed at its first bad CRC. A true packet whose payload or CRC lane
+was damaged keeps the sender's rule after its CRC lane, so its header value
+only becomes the suspect, and the next packet with that value is tried as
+usual. In a picture of one flat colour, a false header whose ``LEN`` plus two
+is a multiple of three is followed by itself, and its false packets chain
+back to back. Such a value becomes the suspect at its first bad CRC and is
+listed at its second.
 
 The tracker hunts after reset, after a header error and after every bad CRC.
-A bad CRC while locked counts a CRC error. The CRC verdict comes three words after the
-tracker has placed a packet's boundaries, so a change of the reject list takes
-effect from the fourth word after the CRC lane. In that window a header that
-was just rejected can be tried once more.
+A bad CRC while locked counts a CRC error. A packet placed while hunting
+counts no CRC error, and does not lock the tracker when its CRC is bad. The
+CRC verdict comes three words after the tracker has placed a packet's
+boundaries, so a change of the reject list takes effect from the fourth word
+after the CRC lane, or the fifth when the CRC lane is lane 3 and the value is
+not the suspect. In that window a value just listed can be tried once more,
+so a chaining false header in a flat colour is tried three times before the
+true boundary is found.
+
+The reject list still has these weaknesses:
+
+- Three damaged packets of one header value in a row list that value. The
+  first counts while locked, the second becomes the suspect and the third is
+  listed. On a link that carries one stream with one header value, the rest
+  of the frame is then lost until a packet with another value locks the
+  tracker (the next ``SOF`` line). Two damaged lines in a row lose only those
+  two lines. Two hunted failures of one value with only failures of other
+  values at broken boundaries between them are listed in the same way.
+- When a flat region is shorter than three chained false packets, the third
+  runs past its end and hides the true packets that it covers. The tracker
+  locks on the first true header after that false packet's CRC lane.
+- Two false header values whose packets both end before an idle lane or a
+  valid header, and that fail in turn, replace each other as the suspect, so
+  neither is listed. This needs a colour with two lane values that make
+  headers, or a picture that changes exactly at the false packets' ends. The
+  true boundary is then found only where the picture changes, or where a
+  false packet ends in the idle lanes before the next true header.
+- A true packet whose CRC lane and the lane after it are both damaged is
+  listed at once.
+- Two damaged packets in a row count one CRC error, because the second is
+  placed while hunting.
 
 Stream routing
 --------------
@@ -241,6 +284,12 @@ A stream's destination changes only at that stream's own start of frame, that
 is at a video header with ``SOF`` set. There the stream takes its destination
 from the settings in force, and keeps it until its next start of frame. A
 packet in flight is never split between destinations.
+
+Every forwarded stream is meant to have a buffer of its own. Two streams may
+share a buffer, for good or for a while during a routing change, only when
+the packets written to that buffer keep the spacing rule across both streams
+(see Line buffers). Every packet on the downstream output of a repeater
+starts in lane 0, so repeaters in a chain can always share and move buffers.
 
 After an rx reset every stream's destination is none, and rx drops all
 packets until the settings that the ring sends after every reset have
@@ -298,12 +347,22 @@ followed by its payload. The CRC lane is not stored. A packet of ``LEN``
 payload lanes takes ``ceil((LEN+1)/4)`` rows, 361 for a video line.
 
 The writer assembles rows from the incoming lanes and pushes them into a
-two-row staging FIFO, which writes at most one row a cycle into the SRAMs.
-A packet that starts in lane 0 completes at most one row a word. The end of
-a packet that starts in another lane can complete two rows in one word, and
-its header word completes no row of that stream, because the spacing rule
-keeps the previous packet's CRC lane in an earlier word. The FIFO drains
-there, so it has room for the two rows.
+two-row staging FIFO, which writes one row a cycle into the SRAMs. Inside a
+packet a word completes at most one row. Only the word with the CRC lane of a
+packet that started in lane 1 or 2 can complete two, when the CRC lane is in
+lane 2 or 3 (lane 3 for a start in lane 2). The FIFO is full after such a
+word, stays full through words that complete one row, and has room for two
+rows again after a word that completes none. The writer therefore loses
+nothing as long as such a word lies between any two two-row words of one
+buffer.
+
+The spacing rule provides that word when it holds for all packets written to
+the buffer. A packet that starts in lane 1 to 3 and follows the CRC lane of
+the previous packet to its buffer by at least four lanes completes no row in
+its header word, because the earlier packet ended in an earlier word and the
+new packet's first row ends in the next word. A packet that starts in lane 0
+never completes two rows in one word. For a buffer that takes one stream this
+is the sender's rule.
 
 At a header the writer checks that the packet fits into the free rows less
 three, a margin that keeps the check off the long path. A packet that does not
@@ -327,7 +386,7 @@ Crossings of each buffer:
    * - committed packet count, 10 bits
      - rx to tx
      - Gray, one step per commit
-   * - committed video packet count, 4 bits
+   * - committed video packet count, 10 bits
      - rx to tx
      - Gray, one step per commit of a video packet
    * - read pointer, 10 bits (rows, with wrap bit)
@@ -335,7 +394,57 @@ Crossings of each buffer:
      - Gray, one step per row read
 
 Every Gray crossing changes at most one bit per source cycle. The reader takes
-each packet's length from its stored header.
+each packet's length from its stored header. The video count is as wide as
+the packet count, so the reader's count of outstanding video packets is exact
+up to the 512 one-row packets that a buffer can hold.
+
+Order across buffers
+~~~~~~~~~~~~~~~~~~~~
+
+A stream that moves to another buffer at its start of frame can leave packets
+in its old buffer. rx keeps, for every stream, the buffer that committed its
+last packet. The first packet that a stream writes to a different buffer
+carries a stamp in bits 31:17 of its stored header, which tx rebuilds from
+the other fields anyway. The stamp names the old buffer and its commit end,
+the rows committed there since the buffers opened, modulo 8192. A stamped
+packet that is rewound or dropped leaves the stream's record unchanged, so
+the stream's next packet is stamped in its place. Bit 17 is 0 in every
+received header (``MARKER``), so an unstamped header is stored as it came.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:19
+     - commit end of the old buffer
+   * - 18
+     - old buffer, seen from buffer ``b``: 0 for buffer ``b+1``, 1 for buffer ``b+2``, modulo 3
+   * - 17
+     - 1: the header carries a stamp
+
+The reader holds a stamped packet back, so that it is no candidate for any
+slot and is not skipped, until the old buffer's reader has consumed every row
+up to the stamped commit end. Every earlier packet of the stream in the old
+buffer has then left or been skipped, and so has every other packet that the
+old buffer committed before it.
+
+The comparison is on 13 bits. When the stamp is made the old buffer lags it
+by at most 512 rows, and the reader counts the stamped packet's commit a few
+cycles after its CRC lane. The old buffer can run 4096 rows past the stamp
+only while the stamped packet waits behind older packets of its own buffer.
+Each reader guards against this with a sweep per other buffer. A round starts
+at the reader's count of seen commits, and once the other buffer has consumed
+512 rows since then, every stamped packet counted by the start is released. A
+round ends after at most 1020 rows, so the sweep releases a packet before the
+other buffer is 2040 rows past its commit.
+
+A packet waits only for packets committed before it, so the oldest packet
+that has not left is always at the head of its buffer and free to leave in
+its stream's next slot. A stream's packets therefore leave in link order, and
+no set of buffers can wait for each other. A clear acts on the three buffers
+at once, on both sides. It zeroes the commit ends, the stream records and the
+readers' positions together, so no stamp outlives the rows that it refers to.
 
 Re-framer
 ---------
@@ -346,21 +455,29 @@ with the slot lengths ``SLOT_LEN[s]`` in words. Cycles after the last slot are
 idle.
 
 Each buffer's reader fetches the header of its next committed packet as soon
-as there is one and its read port is free. In the slot of stream ``s`` the re-framer takes the lowest
-numbered buffer whose next packet belongs to stream ``s``, preferring a
-buffer whose next packet does not start a frame. A stream that moved to
-another buffer at its start of frame therefore leaves its old buffer first. It sends that
+as there is one and its read port is free. In the slot of stream ``s`` the
+re-framer takes the lowest numbered buffer whose next packet belongs to
+stream ``s`` and is not held back for order (see Order across buffers),
+preferring a buffer whose next packet does not start a frame. It sends that
 buffer's committed packets in order while the next one belongs to ``s`` and
 still fits into what is left of the slot. A packet of ``LEN`` payload lanes
 takes ``ceil((LEN+2)/4)`` words. A slot with nothing to send is idle and is
 counted as underflow. The local stream's slot is idle because no buffer holds
 it, and it is not counted. The buffer for a slot is chosen from the stored headers, never from the
 routing settings, so a routing change reaches tx in order with its data. A
-buffer that is given to a new stream while it still holds packets of its old
-stream holds the new stream back until those packets have left.
+buffer is read in commit order, so a stream that joins a buffer waits behind
+every packet that the buffer still holds, of its old stream or of any other,
+and each of these leaves only in its own stream's slot.
 
-A next packet longer than its stream's whole configured slot can never be
-sent. The reader skips it, counts it and goes on with the following packet.
+A line runs with one set of settings from its start to its end. tx takes
+``H_TOTAL`` and ``SLOT_LEN0`` to ``SLOT_LEN3`` for a line five ``tx_clk``
+cycles before the line starts and holds them to its end. The local stream,
+whose slot is exempt from the underflow count, is taken at the first slot of
+the line. Settings that arrive later apply from the following line.
+
+A next packet longer than its stream's whole slot in the line in progress can
+never be sent. The reader skips it, counts it and goes on with the following
+packet.
 
 A slot is bound to a buffer in its first cycle in which some buffer's next
 packet belongs to the slot's stream, so a packet committed during its own
@@ -388,21 +505,138 @@ cycles, the wait from the arrival of a video packet's commit at tx to the
 start of that packet's transmission. At each line start the generator takes
 the last wait measured in the previous line period by the lowest numbered
 buffer that measured one. A wait is measured in the period in which its
-packet starts, or in the next one when the packet starts in the last five
-cycles of a period. A wait longer than 4095 cycles is taken as 4095. A reader keeps the arrival times of two
-outstanding video packets, one line waiting and the next being written. With
-three or more video packets outstanding in one buffer, only the last two to
-leave are timed, and the earlier ones take no part. If it exceeds ``LAT_HI`` the new line is one cycle
-shorter than ``H_TOTAL``; if it is below ``LAT_LO`` the line is one cycle
-longer. When no buffer measured a wait, for example with one forwarded stream
-absent, the line keeps ``H_TOTAL``. Control packets take no part.
+packet starts, or in the next one when the packet starts in the last six
+cycles of a period. A wait longer than 4095 cycles is taken as 4095. A reader
+keeps the arrival times of two outstanding video packets, one line waiting
+and the next being written. With three or more video packets outstanding in
+one buffer, only the last two to leave are timed, and the earlier ones take
+no part. When no buffer measured a wait, for example with one forwarded
+stream absent, the line keeps ``H_TOTAL``. Control packets take no part.
+
+Above ``LAT_HI`` the new line is shorter than ``H_TOTAL`` by the wait less
+``LAT_HI``, and below ``LAT_LO`` it is longer by ``LAT_LO`` less the wait. The
+step is never more than the idle cycles of that line, ``H_TOTAL`` less the
+sum of ``SLOT_LEN0`` to ``SLOT_LEN3`` (at least 1, with a sum below 8 taken
+as 8), so a step never cuts a slot. A wait one cycle outside the window gives
+a one-cycle step. A window with ``LAT_LO`` above ``LAT_HI`` shortens rather
+than lengthens.
+
+Largest wait
+~~~~~~~~~~~~
+
+The writer takes a packet of ``r`` rows only into the free rows less three
+(see Line buffers). The previous line of the same stream must therefore have
+been read down to ``509 - r`` rows when the next header arrives, so the
+reader has to release ``f = 2r - 509`` of its rows first. Counted from the
+header word of a line of ``w`` words, with ``rx_clk`` and ``tx_clk`` at the
+same rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - last word of the packet
+     - ``w - 1``
+   * - commit count changes, two cycles after the CRC lane
+     - 3
+   * - tx synchronizer, binary register, restart of the arrival age
+     - 3
+   * - the wait
+     - ``W``
+   * - first row released after the start, then one row a cycle
+     - ``2 + f``
+   * - rx synchronizer, binary pointer, free-row count
+     - 3
+   * - the two sampling phases together
+     - 1
+
+The next header arrives one upstream line period ``H`` after the first, so a
+line keeps its successor only while::
+
+    W <= H - w - (2r - 509) - 11
+
+Each synchronizer that resolves a cycle late costs one cycle more. With an
+upstream line period of 1500 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - ``r``
+     - ``w``
+     - ``f``
+     - largest ``W``
+     - with late synchronizers
+   * - 1920 pixels (``LEN`` 1440)
+     - 361
+     - 361
+     - 213
+     - 915
+     - 913
+   * - longest packet of a 370-word slot (``LEN`` 1478)
+     - 370
+     - 370
+     - 231
+     - 888
+     - 886
+
+At the ports, a forwarded 1920-pixel stream that waits 915 cycles keeps every
+line, and one that waits 916 loses every second line. For the 370-row packet
+the edge lies between 888 and 889.
+
+Window
+~~~~~~
+
+The wait measured in a line does not yet include that line's own step, so
+the control answers a drift a line late. If the upstream line period differs
+from ours by ``d`` cycles, the wait can rise to ``LAT_HI + 2d`` before it
+turns, and fall to ``LAT_LO - 2d``. The step limit bounds ``d`` by the idle
+cycles, 20 with the default settings. The reset values are:
+
+- ``LAT_HI`` 800, so the wait stays at or below 840, plus two cycles of
+  crossing jitter, 44 cycles inside the 886 of the longest packet that the
+  default slot takes.
+- ``LAT_LO`` 100, so the wait stays at or above 60, well above the few cycles
+  that a packet needs to catch the start of its slot.
+
+The window is 700 cycles wide, far more than the 40 cycles by which the
+control can overshoot into it. Once the wait lies in the window no line is
+lost, whatever the upstream phase.
+
+Offset and settling
+~~~~~~~~~~~~~~~~~~~
+
+The control follows a ``tx_clk`` offset against the upstream line rate of up
+to the idle cycles per line, 20 in 1500 or 1.3% with the default settings. We
+state 1.2%, to leave room for line-to-line wobble of the upstream (simulated
+at ±1.2% with ±20 cycles of wobble, at four upstream phases).
+
+After the streams open, the worst upstream phase is a first packet that just
+misses its slot and waits about 1486 cycles. While the wait is above 915,
+every second line of each forwarded stream is dropped, and only the kept
+lines are timed, so the wait falls by 20 cycles every two lines. With
+``tx_clk`` within 0.1% of the upstream line rate, a stream then loses at most
+29 lines, every second one of its first 58 (about 0.76 ms). A ``tx_clk`` more
+than 0.6% slower than the upstream makes the wait rise faster than the
+control shortens it, and the stream settles only once the wait has passed a
+whole line. At 1% this cost up to 75 lines at the phases simulated.
+
+User settings must keep:
+
+- ``LAT_HI <= H - w - (2r - 509) - 13 - 2d``, for the longest line (``w``
+  words, ``r`` rows) of any forwarded stream and ``d`` the largest
+  line-to-line drift (at most the idle cycles). This is 846 with the default
+  settings.
+- ``LAT_LO >= 2d + 8``, so that a packet never misses the start of its slot.
+- ``LAT_HI - LAT_LO`` wider than twice the idle cycles.
 
 Back-channel merger
 -------------------
 
 Words from ``bci_*`` (``tx_clk``) enter an eight-entry asynchronous FIFO to
 ``rx_clk``. Words from ``lc_*`` enter the merge queue of ``MERGE_DEPTH``
-entries (16). The output stage takes a word from one of the two sources
+entries (16), and ``lc_ready`` falls only when the queue is full. The output stage takes a word from one of the two sources
 whenever it is empty or ``bco_ready`` is high. When both sources have a word,
 the one not taken last time wins. The order within each source is kept.
 
@@ -473,7 +707,7 @@ Registers (32 bits, reset value in brackets):
    * - 0x08
      - ``LAT_WINDOW``
      - read, write
-     - [11:0] ``LAT_LO`` (100), [27:16] ``LAT_HI`` (1400)
+     - [11:0] ``LAT_LO`` (100), [27:16] ``LAT_HI`` (800)
    * - 0x10
      - ``RX_STATUS``
      - read

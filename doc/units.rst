@@ -188,7 +188,7 @@ of the three line buffers.
      - Gray count of committed packets, from flip-flops
    * - ``buf_video_gray``
      - out
-     - 3x4
+     - 3x10
      - Gray count of committed video packets, from flip-flops
    * - ``buf_rdptr_gray``
      - in
@@ -244,7 +244,7 @@ tx datapath
      - ``B_DOUT`` of the four SRAMs, valid the cycle after the read
    * - ``buf_commit_gray``, ``buf_video_gray``
      - in
-     - 3x10, 3x4
+     - 3x10, 3x10
      - from rx, synchronized inside with ``rpt_sync``
    * - ``buf_rdptr_gray``
      - out
