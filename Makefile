@@ -415,10 +415,11 @@ base-signoff: final views
 # The checks run side by side with a fixed split of the 15 cores: the base's
 # sign-off checks (mostly mutant runs) take 8, the flow 4, and the final
 # revision's lock, design and bench checks 2; the benches and the four-state
-# check take one each. The final revision's coverage and mutants run in its
-# whole sign-off run (make signoff).
+# check take one each, and the port cases of each revision four, which the
+# flow mostly leaves free by then. The final revision's coverage and mutants
+# run in its whole sign-off run (make signoff).
 CI_CHECKS := signoff-ci final-signoff-ci unit final-unit xcheck xcheck-bad flow check-constraints check-constraints-bad \
-  signoff-early check-floorplan check-floorplan-bad
+  signoff-early check-floorplan check-floorplan-bad port-checks final-port-checks
 .PHONY: ci-checks
 ci:
 	$(MAKE) --no-print-directory -j 6 ci-checks NUM_THREADS=4 SIGNOFF_JOBS=8 FINAL_CI_JOBS=2

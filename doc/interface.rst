@@ -408,8 +408,8 @@ There is no ready. Once the line timing runs, ``ds_valid`` is high in every
 ``tx_clk`` cycle and ``ds_data`` carries packets and idle lanes (all zero).
 
 Line timing
-   A line period is ``H_TOTAL`` cycles, or shorter or longer by up to its
-   idle cycles when the line-length control acts. It holds one slot per
+   A line period is ``H_TOTAL`` cycles, or one cycle shorter or longer when
+   the line-length control acts. It holds one slot per
    stream, in stream order from the line start, of ``SLOT_LEN0`` to
    ``SLOT_LEN3`` words. Cycles after the last slot are idle. A slot of length
    0 is passed over. A slot that would run past the end of the line is cut
@@ -483,16 +483,15 @@ Line length
    each line start the generator takes the last wait measured in the previous
    line period by the lowest numbered buffer that measured one. A wait is
    measured in the period in which its packet starts, or in the next one when
-   the packet starts in the last six cycles of a period. A wait longer than
+   the packet starts in the last five cycles of a period. A wait longer than
    4095 cycles is taken as 4095. Above ``LAT_HI`` the new line is
-   ``H_TOTAL - min(wait - LAT_HI, idle)`` cycles, below ``LAT_LO`` it is
-   ``H_TOTAL + min(LAT_LO - wait, idle)``, and with no measurement it is
-   ``H_TOTAL``, where ``idle`` is ``H_TOTAL`` less the sum of ``SLOT_LEN0`` to
-   ``SLOT_LEN3``, at least 1. Control packets take no part. ``TX_LINES``
-   counts the lengthened and shortened lines, one each whatever the step.
-   The default window keeps every forwarded 1920-pixel line once settled. The
-   specification, Line length, derives it and gives the bound that ``LAT_HI``
-   must keep.
+   ``H_TOTAL - 1`` cycles, below ``LAT_LO`` it is ``H_TOTAL + 1``, and with no
+   measurement it is ``H_TOTAL``. Control packets take no part. ``TX_LINES``
+   counts the lengthened and shortened lines. The default window keeps every
+   forwarded 1920-pixel line once settled, and a stream can lose every second
+   line while the control settles after the streams open. The specification,
+   Line length, derives the window, the settling time and the bound that
+   ``LAT_HI`` must keep.
 
 Reset
    ``ds_valid`` falls at once when ``tx_rst_n`` asserts, and a packet being

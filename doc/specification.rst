@@ -505,7 +505,7 @@ cycles, the wait from the arrival of a video packet's commit at tx to the
 start of that packet's transmission. At each line start the generator takes
 the last wait measured in the previous line period by the lowest numbered
 buffer that measured one. A wait is measured in the period in which its
-packet starts, or in the next one when the packet starts in the last six
+packet starts, or in the next one when the packet starts in the last five
 cycles of a period. A wait longer than 4095 cycles is taken as 4095. A reader
 keeps the arrival times of two outstanding video packets, one line waiting
 and the next being written. With three or more video packets outstanding in
@@ -513,13 +513,9 @@ one buffer, only the last two to leave are timed, and the earlier ones take
 no part. When no buffer measured a wait, for example with one forwarded
 stream absent, the line keeps ``H_TOTAL``. Control packets take no part.
 
-Above ``LAT_HI`` the new line is shorter than ``H_TOTAL`` by the wait less
-``LAT_HI``, and below ``LAT_LO`` it is longer by ``LAT_LO`` less the wait. The
-step is never more than the idle cycles of that line, ``H_TOTAL`` less the
-sum of ``SLOT_LEN0`` to ``SLOT_LEN3`` (at least 1, with a sum below 8 taken
-as 8), so a step never cuts a slot. A wait one cycle outside the window gives
-a one-cycle step. A window with ``LAT_LO`` above ``LAT_HI`` shortens rather
-than lengthens.
+Above ``LAT_HI`` the new line is one cycle shorter than ``H_TOTAL``, and
+below ``LAT_LO`` it is one cycle longer. A window with ``LAT_LO`` above
+``LAT_HI`` shortens rather than lengthens.
 
 Largest wait
 ~~~~~~~~~~~~
@@ -589,47 +585,44 @@ Window
 ~~~~~~
 
 The wait measured in a line does not yet include that line's own step, so
-the control answers a drift a line late. If the upstream line period differs
-from ours by ``d`` cycles, the wait can rise to ``LAT_HI + 2d`` before it
-turns, and fall to ``LAT_LO - 2d``. The step limit bounds ``d`` by the idle
-cycles, 20 with the default settings. The reset values are:
+the control answers a drift a line late, and the wait can rise to
+``LAT_HI + 2`` before it turns and fall to ``LAT_LO - 2``. The reset values
+are:
 
-- ``LAT_HI`` 800, so the wait stays at or below 840, plus two cycles of
-  crossing jitter, 44 cycles inside the 886 of the longest packet that the
+- ``LAT_HI`` 800, so the wait stays at or below 802, plus two cycles of
+  crossing jitter, 82 cycles inside the 886 of the longest packet that the
   default slot takes.
-- ``LAT_LO`` 100, so the wait stays at or above 60, well above the few cycles
+- ``LAT_LO`` 100, so the wait stays at or above 98, well above the few cycles
   that a packet needs to catch the start of its slot.
 
-The window is 700 cycles wide, far more than the 40 cycles by which the
-control can overshoot into it. Once the wait lies in the window no line is
-lost, whatever the upstream phase.
+Once the wait lies in the window no line is lost, whatever the upstream
+phase.
 
 Offset and settling
 ~~~~~~~~~~~~~~~~~~~
 
-The control follows a ``tx_clk`` offset against the upstream line rate of up
-to the idle cycles per line, 20 in 1500 or 1.3% with the default settings. We
-state 1.2%, to leave room for line-to-line wobble of the upstream (simulated
-at ±1.2% with ±20 cycles of wobble, at four upstream phases).
+The control moves the line by one cycle a line, so it follows a ``tx_clk``
+offset against the upstream line rate of up to one cycle in ``H_TOTAL``, 667
+ppm with the default settings.
 
-After the streams open, the worst upstream phase is a first packet that just
-misses its slot and waits about 1486 cycles. While the wait is above 915,
-every second line of each forwarded stream is dropped, and only the kept
-lines are timed, so the wait falls by 20 cycles every two lines. With
-``tx_clk`` within 0.1% of the upstream line rate, a stream then loses at most
-29 lines, every second one of its first 58 (about 0.76 ms). A ``tx_clk`` more
-than 0.6% slower than the upstream makes the wait rise faster than the
-control shortens it, and the stream settles only once the wait has passed a
-whole line. At 1% this cost up to 75 lines at the phases simulated.
+The control is slow to settle. After the streams open, the worst upstream
+phase is a first packet that just misses its slot and waits about 1486
+cycles. While the wait is above the largest wait of the table (915 for a
+1920-pixel line), every second line of each forwarded stream is dropped and
+only the kept lines are timed, so the wait falls by one cycle every two line
+periods. With ``rx_clk`` and ``tx_clk`` at one rate, a forwarded 1920-pixel
+stream then loses at most 571 lines, every second one of its first 1142 line
+periods (about 14.9 ms at the default settings), and none after. A first
+wait ``W0`` above 915 costs ``W0 - 915`` lines within ``2 (W0 - 915)`` line
+periods. A faster step would settle sooner, but it would move lines by more
+than the one cycle that the line grid allows.
 
 User settings must keep:
 
-- ``LAT_HI <= H - w - (2r - 509) - 13 - 2d``, for the longest line (``w``
-  words, ``r`` rows) of any forwarded stream and ``d`` the largest
-  line-to-line drift (at most the idle cycles). This is 846 with the default
+- ``LAT_HI <= H - w - (2r - 509) - 15``, for the longest line (``w`` words,
+  ``r`` rows) of any forwarded stream. This is 884 with the default
   settings.
-- ``LAT_LO >= 2d + 8``, so that a packet never misses the start of its slot.
-- ``LAT_HI - LAT_LO`` wider than twice the idle cycles.
+- ``LAT_LO >= 10``, so that a packet never misses the start of its slot.
 
 Back-channel merger
 -------------------
