@@ -176,8 +176,8 @@ for the global route trial at 1,486 um before the outline is frozen.
 
 Other west-to-east traffic crosses on Metal5 over the macros: settings (94
 bits and the handshake), the rx status word (64 bits and its toggle), the Gray
-counts (3 x 14 bits east, 3 x 10 bits west) and the back-channel FIFO, about
-290 wires (est.) against 1318.6 / 0.42 = 3,139 tracks less the macro grid.
+counts (3 x 20 bits east, 3 x 10 bits west) and the back-channel FIFO, about
+310 wires (est.) against 1318.6 / 0.42 = 3,139 tracks less the macro grid.
 
 Regions
 -------
