@@ -1,0 +1,129 @@
+ports-01: seven defects found at the ports, and their mends
+===========================================================
+
+Driving ``nipissing_rpt`` through its ports against the requirements, the
+interface notes and the specification showed seven defects in release 1.2's
+RTL of both revisions. We wrote one port-level case for each
+(``tests/ports/nipissing_rpt_ports_tb.sv``, ``make port-checks`` and ``make
+final-port-checks``), from the documents and not from the RTL, and mended
+the RTL at each cause. The cases use the ports and the register ring only,
+so they run unchanged on either revision.
+
+Causes and mends
+----------------
+
+- ``line_window``: the default ``LAT_HI`` of 1400 let the wait settle above
+  915 cycles, the largest at which a 1920-pixel line still fits behind the
+  previous one of its stream, so every second line of each forwarded stream
+  was dropped for good. ``LAT_HI`` now resets to 800 (specification, Line
+  length, derives both figures).
+- ``shared_buffer_limit``, ``shared_buffer``, ``route_share``: back-to-back
+  packets of two streams that share a buffer can complete more rows than
+  words, which no staging FIFO of one row a cycle can take for long. The
+  mend is in the documents: while a buffer takes two streams, every packet to
+  it starts in lane 0 of a word or keeps four lanes after the CRC lane of the
+  previous packet to that buffer. Our own downstream output keeps this rule.
+- ``route_order``: tx chose a buffer from the next headers only, so a stream
+  whose older packet waited behind another stream's packet in its old buffer
+  left its newer packets first. The first packet of a stream in another
+  buffer now carries a stamp of the old buffer's commit end, and tx holds it
+  back until that buffer has consumed every row before the stamp.
+- ``reject_list``: a damaged true header found while hunting entered the
+  reject list, so every later packet of a one-stream frame with the same
+  header value was passed over. Such a header now enters the list at once
+  only at a broken boundary, else at its second failure.
+- ``settings_at_line``: slot lengths and the local stream's underflow
+  exemption were taken in every cycle. A line now keeps those with which it
+  started.
+- ``merge_ready``: the merge queue reserved an entry at every edge with
+  ``lc_ready`` high. It now reserves one only for a word taken.
+- ``wait_count``: the video packet count that crosses to tx was four bits
+  wide, so 17 outstanding packets read as one and an early packet was timed.
+  It is now 10 bits wide.
+
+A first mend of ``line_window`` also let the line length step by the wait's
+distance from the window, up to the line's idle cycles, which settled a
+stream after at most 29 lost lines. The top-level bench then failed five
+more runs (``line_length``, ``routing_change``, ``crc_errors``,
+``reset_rx`` and ``reset_tx`` with short resets), all on its line grid,
+which allows a line of ``H_TOTAL`` plus or minus one cycle. We kept the
+one-cycle step, as the specification has it, and state the settling time
+instead.
+
+Results
+-------
+
+The bench at 7da4e8c, on the RTL before the mends (b60cf1c) and after them
+(7da4e8c), base revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before
+     - after
+   * - line_window
+     - FAIL: every second line lost after line period 260 (first wait 1025 cycles)
+     - PASS: 110 of 260 lines lost while settling, none after
+   * - shared_buffer_limit
+     - PASS (7 of 8 packets, the drop counted)
+     - PASS
+   * - shared_buffer, route_share
+     - PASS
+     - PASS
+   * - route_order
+     - FAIL: ds packet 68 of stream 1 left after packet 75
+     - PASS
+   * - reject_list
+     - FAIL: 16 of 56 good lines on lv, 0 of the 40 after the damaged lines
+     - PASS
+   * - settings_at_line
+     - FAIL: a stream 3 packet at cycle 800 of line 5, outside its slot
+     - PASS
+   * - merge_ready
+     - FAIL: ``lc_ready`` low with 15 words queued
+     - PASS
+   * - wait_count
+     - FAIL: TX_LINES counts 12 lengthened lines after 12 bursts
+     - PASS
+
+``make final-port-checks`` at 7da4e8c passed all nine cases on the final
+revision, and ``make unit`` (8 benches) and ``make final-unit`` (9) passed.
+The defect's own upstream phase for ``line_window`` (1300 cycles, a first
+wait of 1325) was run once with ``+phase=1300 +periods=1000
++settle_lines=820 +settle_loss=410``: 410 of the first 820 lines of each
+forwarded stream were lost, and none of the 180 after them, as the
+specification's settling formula gives.
+
+Each case was seen to fail on a bad input where it passes: ``+lose=N``
+leaves a packet off the link for the three sharing cases, a slot layout
+moved by 50 words failed ``route_share``, and a run cut by ``PORT_TIMEOUT``
+was reported as stopped without its verdict.
+
+The top-level bench through sign-off (``signoff run ... --only
+design,bench``) on the base at 7da4e8c's RTL passed 14 of 17 runs. The three
+that fail are listed in ``tb/pending``: ``ring`` and ``reset_ring`` with
+short resets expect ``LAT_HI`` to reset to 1400, and ``crc_errors`` expects
+three packets that the new reject list rule delivers to be passed over. A
+copy of the bench package with the new rule passed ``crc_errors``; the
+locked files are unchanged.
+
+Weaknesses
+----------
+
+- After the streams open a forwarded stream loses every second line until
+  the wait is below 915 cycles: up to 571 lines at the worst upstream phase.
+- Three damaged lines of one header value in a row while hunting still list
+  the value, and a one-stream frame then loses its remaining lines. Two false
+  headers that fail in turn at kept boundaries are never listed.
+- The local stream is taken at a line's first slot, the slot lengths five
+  cycles before its start, so a ``CTRL`` write that lands between the two
+  applies the local stream one line before the slots.
+- The locked bench's domain checkers watch register lists of a fixed width
+  (``tb/rpt_domain_bind.sv``). The wider video counts make the writer's and
+  reader's lists 105 and 138 bits against 93 and 120, and Verilator drops the
+  top bits with a warning, so those registers and the stamp registers are no
+  longer domain-checked there.
+- The order stamp's sweep, which bounds its 13-bit compare, has no directed
+  test: it needs more than 4,000 rows through one buffer while another is
+  blocked.

@@ -83,6 +83,13 @@ runs kept no figure for a row, the row says so.
   1.2's GDS (RH-6).
 - NF-3 (only two outstanding video packets per buffer are timed for line
   length) stays a listed limit.
+- Seven defects found by driving the ports (below, release 1.3) are in
+  release 1.2's RTL of both revisions: every second line of a forwarded
+  stream lost for good with the default line-length window, a buffer shared
+  by two streams dropping a packet that fits, a stream's packets reordered
+  after a routing change, two damaged lines losing the rest of a one-stream
+  frame, slot settings applied mid-line, `lc_ready` falling one word early,
+  and 17 or more outstanding video packets timed as one.
 
 ## Release 1.3, in progress: the 125 MHz bin
 
@@ -163,15 +170,20 @@ up the leaf behind a clock's latest sink while its skew is within 30 ps of
 
 **Release 1.2.** See "Current release" above and runs/release-1.2.rst.
 
-Each release stays buildable from its commit. `make r11-fix` builds release
-1.1's RTL (`eco/r11/rtl.patch` on the current sources) with the current flow
-in `build/r11`, where the base's functional ECO starts.
+Each release stays buildable from its commit. Release 1.2's base layout,
+release 1.1's rebuilt and changed by the functional ECO, is built by `make
+signoff` at f9be3a1 (`make rerouted-nets` at b60cf1c). Its scripts and
+patches (`eco/r11.mk`, `eco/r11/rtl.patch`, `scripts/eco_patch.py`,
+`scripts/layout_nets.tcl`, `flow/functional_eco.tcl`,
+`scripts/rerouted_nets.tcl`) stay in the tree for that, and the Makefile no
+longer reads them.
 
 ## RTL freeze
 
 The RTL was frozen at commit de7ebcb. The changes after the freeze were
 each made for a review finding or, for the 125 MHz grade, a timing report.
-Releases 1.0 to 1.1 start from 01110d3's RTL, and 73da751 is release 1.2's.
+Releases 1.0 to 1.1 start from 01110d3's RTL, 73da751 is release 1.2's, and
+release 1.3 adds the mends of the defects found at the ports.
 
 | commit | change | reason |
 |---|---|---|
@@ -180,9 +192,13 @@ Releases 1.0 to 1.1 start from 01110d3's RTL, and 73da751 is release 1.2's.
 | 73da751 | Settings transfer: rx and tx hold a loaded level (`cfg_valid`) that their reset clears and the ring synchronizes. The ring starts a transfer while a side that it sees out of reset lacks settings, lets a side seen in reset drop out of the handshake, and loads the held bus only out of its own reset. The specification changed first (15a790b, d3cfb9d). | NF-9 (`make short-reset`): a reset shorter than a `ring_clk` period could leave rx or tx without settings. ST-1 and ST-2 from the review of the change: the held bus changed under a load during a ring reset, and a long reset of one side held back writes to the other |
 | 38c6aee | Final revision only (`eco/final/rtl.patch`), for the 125 MHz grade: `rpt_crc_gen` sums the CRC step's word part and state part, with the first-word select after the state's matrix; each `rpt_lb_writer` staging entry selects its data and address on `stage_write`, which equals the old select whenever the entry's clock gate is open. | Timing reports at 8.0 ns of attempt a1 (runs/grade-01.rst): after global route the worst path ran from `gather_first_reg` through the start-state select and seven XOR levels into `ds_data` (+0.134 ns); at placement (-3.136 ns) and after global route (+0.333 ns) the writer's path ran from `a_end` through the fit check and row count into the 128-bit entry selects, on five buffers in series |
 
-The final revision's drop (frame signature) is a patch in `eco/final/` on
-top of the base's RTL, which since 73da751 is the fixed one.
-`eco/r11/rtl.patch` keeps release 1.1's RTL for its layout.
+| f862665 | Line buffers: a stream's first packet in another buffer carries a stamp of its old buffer's commit end, and tx holds it back until that buffer has consumed every row before the stamp (a sweep bounds the compare); the video packet count that crosses to tx is 10 bits wide. | Port cases `route_order` (a stream's packets left out of link order after a routing change) and `wait_count` (17 outstanding video packets read as one, so an early packet was timed) |
+| d88ebb1, 195ba61 | Parser: a header that fails while hunting enters the reject list at once only at a broken boundary (the lane after its CRC lane neither idle nor a header), else at its second failure. Merge queue: `lc_ready` reserves an entry only for a word taken. | Port cases `reject_list` (a damaged true header was listed, and the rest of a one-stream frame was passed over) and `merge_ready` (`lc_ready` low with 15 words queued) |
+| f4f924e, f3dd7f8, 71a2169 | Line timing: `LAT_HI` resets to 800, derived from the buffer depth and the line; a line keeps the slot lengths and the local stream with which it started. | Port cases `line_window` (every second line of each forwarded stream lost for good at the default window) and `settings_at_line` (slots and the underflow exemption changed mid-line) |
+
+Each mend is in both revisions: the final revision's drop (frame signature)
+is a patch in `eco/final/` on top of the base's RTL, regenerated on the
+mended base (4d23c09).
 
 ## Standing limits
 
@@ -199,8 +215,8 @@ every release:
 - Release 1.1's recovery met its goals without its sequential and buffer
   parts: no clock gate on the held ungated flops (a gate needs an RTL
   change), a tie on each SRAM pin, and the chains of `sg13g2_buf_1` not
-  replanned (runs/power-02.rst). The base keeps 1.1's layout, whose
-  `rx_clk` skew at slow was 0.690 ns, 10 ps within 0.7 ns.
+  replanned (runs/power-02.rst). Release 1.2's base keeps 1.1's layout,
+  whose `rx_clk` skew at slow was 0.690 ns, 10 ps within 0.7 ns.
 - Sign-off's own notes on what it leaves out: equivalence with `scan_en` at
   0 only, SRAMs as black boxes in LVS, DRC and the crossing search, no
   crossing search in shift mode, `rx_rst_n`'s crossing listed with a reason
@@ -231,8 +247,9 @@ time with a fixed thread split, the base's sign-off lock, design, bench,
 coverage and mutant checks, the final revision's lock, design and bench
 checks, the unit benches of both, the four-state reset check in Icarus,
 the base's flow through placement and scan stitching, the constraint and
-floorplan checks (each with a case that must fail), and `signoff run
---early` on the placed database. The final revision's coverage and mutants
+floorplan checks (each with a case that must fail), `signoff run --early`
+on the placed database, and the port cases of both revisions (`make
+port-checks final-port-checks`). The final revision's coverage and mutants
 moved to `make signoff`, whose whole sign-off run covers them, because
 their Verilator builds made CI take 85 to 125 minutes. On a clean clone of
 b20482f with an empty HOME on an idle 15-core machine, `.ci/run` took 14.7
@@ -241,13 +258,13 @@ build, one large C++ unit compiled by a single process (runs/ci-01.rst).
 
 The layouts and sign-off runs recorded here used `NUM_THREADS=6`:
 `make signoff NUM_THREADS=6 SIGNOFF_FLAGS=--record` builds both revisions
-from the committed files and signs them off. It builds release 1.1's
-power-grid database in `build/r11` first, then runs the two revisions side
-by side as two jobs of NUM_THREADS threads each (12 threads in all at 6),
-and last compares the two final databases' frozen outline. Since the
-functional ECO stage (978dabb) the base is release 1.1's repaired routed
-database with that ECO, and the final revision runs every stage from
-release 1.1's power grid. Up to 9201b68 both revisions ran every stage. At
+from the committed files and signs them off. It builds the base's
+power-grid database first, then runs the two revisions side by side as two
+jobs of NUM_THREADS threads each (12 threads in all at 6), the final
+revision from the base's power grid, and last compares the two final
+databases' frozen outline. Both revisions run every stage, as up to
+9201b68; from 978dabb to f9be3a1 the base was release 1.1's repaired routed
+database with a functional ECO. At
 733ffc2, in the clean clone of route-10, the run took 3 hours 19 minutes on
 a 15-core machine: 1 hour 33 minutes of layout and 29 minutes of sign-off
 for the base, 1 hour 40 minutes of layout and 93 minutes of sign-off for the
@@ -270,18 +287,16 @@ release run at the fixed commit.
 | command | what it does |
 |---|---|
 | `make flow` | synthesis to scan stitching, a database after each stage in `build/nipissing_rpt/` |
-| `make cts grt route eco fix fill final` | the later stages, each from the database of the one before, to `final.gds`; `eco` is the post-route ECO on the routed database (`10_eco.odb`): extraction, repair, and a whole detailed route again; `fix` repairs what that route left, in two rounds that each route only the nets they touch (`10_fix.odb`); the base's `fill` starts from `feco`, or from `fix` with `ECO_START=` |
-| `make feco` | the functional ECO: `scripts/eco_patch.py` writes the cones that differ between release 1.1's synthesis netlist and the current one, and `flow/functional_eco.tcl` adds them to release 1.1's repaired routed database without moving its cells, removes the registers that the new RTL lacks and gates left without a load, and routes only the touched nets (`10_feco.odb`) |
-| `make r11-src`, `make r11-pdn`, `make r11-fix` | release 1.1's sources (`eco/r11/*.patch` on a copy, `build/r11/src/`) and its layout in `build/r11/` up to the power grid or the repaired routed database, where the final revision and `feco` start |
+| `make cts grt route eco fix fill final` | the later stages, each from the database of the one before, to `final.gds`; `eco` is the post-route ECO on the routed database (`10_eco.odb`): extraction, repair, and a whole detailed route again; `fix` repairs what that route left, in two rounds that each route only the nets they touch (`10_fix.odb`) |
 | `make signoff` | for both revisions side by side: the layout to GDS, the hand-off views, the whole `signoff run` (the final revision's at 115 and 125 MHz), the project's own checks; then the frozen-outline comparison |
 | `make release` | `make signoff` with `--record` at one commit from an empty build folder, refused or failed if the checkout changes |
-| `make rerouted-nets` | the nets that the functional ECO's router changed without touching their pins, each with its nearest edited net (`make rerouted-nets-bad` must reject an unrouted database) |
 | `make views` | GDS, database, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode, in `build/nipissing_rpt/views/`; the final revision's also `nipissing_rpt_func_125.sdc` for the 125 MHz bin |
 | `make final-src` | the final revision's sources: the base's with `eco/final/*.patch` applied, in `build/final/src/` |
-| `make final-flow final-cts final-grt final-route final-layout final-views` | the final revision's stages in `build/final/nipissing_rpt/`, from release 1.1's `5_pdn.odb` in `build/r11/` |
+| `make final-flow final-cts final-grt final-route final-layout final-views` | the final revision's stages in `build/final/nipissing_rpt/`, from the base's `5_pdn.odb` |
 | `make base-signoff`, `make final-signoff` | one revision's layout, views, whole `signoff run` (`signoff/nipissing_rpt.toml`, `signoff/nipissing_rpt_final.toml`) and own checks |
 | `make final-compare-frozen` | outline, pins, macros and power grid of the two revisions' final databases |
 | `make unit`, `make final-unit` | the unit benches of each revision |
+| `make port-checks`, `make final-port-checks` | the port cases of each revision, one run of `tests/ports/nipissing_rpt_ports_tb.sv` per defect found at the ports (`+case=NAME`, logs in `build/ports/`) |
 | `make clock-report` | clock insertion and skew over flops and SRAM clock pins, at the slow, typical and fast corners |
 | `make scan-shift` | a pattern through every scan chain of the final netlist, in Icarus |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
@@ -303,12 +318,12 @@ one thread count from start to end. `build/` may be a link to a cache folder.
 |---|---|
 | `rtl/` | the base revision's RTL, one module per file |
 | `eco/final/` | the final revision's drop: RTL, model, unit bench and four-state bench as a patch, and its make rules |
-| `eco/r11/` | release 1.1's RTL as a patch on the current RTL, for its layout (`eco/r11.mk`) |
-| `tb/`, `model/` | the top-level testbench and the reference model |
-| `tests/unit/` | unit benches; `tests/xcheck/` the four-state check; `tests/scan/` the scan shift check; `tests/cases/` inputs that checks must reject |
+| `eco/r11/` | release 1.1's RTL as a patch on release 1.2's RTL, for release 1.2's base layout at f9be3a1 (`eco/r11.mk`, not read by the Makefile) |
+| `tb/`, `model/` | the top-level testbench with the open items (`tb/pending`), and the reference model |
+| `tests/unit/` | unit benches; `tests/ports/` the port cases; `tests/xcheck/` the four-state check; `tests/scan/` the scan shift check; `tests/cases/` inputs that checks must reject |
 | `constraints/` | SDC by mode and interface, shared by both revisions and both bins (`periods.sdc` holds the period) |
 | `flow/` | one script per stage: synthesis, floorplan, pins, scan, power grid, placement, clock tree, global route, detailed route, post-route ECO, functional ECO, fill, final, views |
 | `scripts/` | the constraint, floorplan, clock, region, power-feed, frozen-outline, functional-ECO patch, worst-path and picture scripts |
-| `signoff/` | sign-off configuration of both revisions and of the final revision's 125 MHz bin, locked limits and the bin's limits, modes, IR feed points and open items |
+| `signoff/` | sign-off configuration of both revisions and of the final revision's 125 MHz bin, locked limits and the bin's limits, modes and IR feed points |
 | `doc/` | specification, interface, units, floorplan, integration notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
