@@ -687,3 +687,13 @@ records.
      - 
      - 
      - grade-01.rst
+   * - ports-01
+     - 7da4e8c (RTL before the mends: b60cf1c)
+     - port cases of the seven defects, both revisions; top-level bench through sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ports-01.rst

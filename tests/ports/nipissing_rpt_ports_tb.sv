@@ -100,10 +100,12 @@ module nipissing_rpt_ports_tb;
     if (errors == 0) begin
       $display("CASE %s PASS", case_name);
       $display("PORTS PASS");
+      $display("BENCH PASS");
     end else begin
       $display("CASE %s FAIL: %s%s", case_name, first_error,
                errors > 1 ? $sformatf(" (and %0d more errors)", errors - 1) : "");
       $display("PORTS FAIL");
+      $display("BENCH FAIL");
     end
   endfunction
 
@@ -1239,6 +1241,7 @@ module nipissing_rpt_ports_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       $display("CASE none FAIL: no +case=NAME");
       $display("PORTS FAIL");
+      $display("BENCH FAIL");
       $finish;
     end
     if (case_name == "line_window")

@@ -1,0 +1,41 @@
+# BASE REVISION AGAINST THE MENDS' EXPECTATIONS
+# The base's RTL with the top-level bench whose three expectations that
+# release 1.3's mends change are updated (tests/cases/bench_mends.patch:
+# LAT_HI's reset value of 800 and the parser's reject list rule), made by
+# 'make mends-bench'. Only design, bench, coverage and mutants run here: the
+# base's own configuration cannot judge coverage and mutants while three runs
+# of the locked bench fail (tb/pending).
+include = [
+  "signoff/nipissing_rpt.limits.toml",
+  "signoff/nipissing_rpt.modes.toml",
+  "signoff/nipissing_rpt.power.toml",
+  "signoff/nipissing_rpt.common.toml",
+]
+design = "$build_dir/mends/design.json"   # made by 'make mends-bench'
+patience = 4
+
+[vars]
+build_dir = "build"
+
+[files]
+synth = "$build_dir/nipissing_rpt/1_synth.v"
+odb = "$build_dir/nipissing_rpt/final.odb"
+gds = "$build_dir/nipissing_rpt/final.gds"
+
+# BENCH WITH BOUND CHECKERS
+[[extra_bench]]
+top = "nipissing_rpt_tb"
+files = ["$build_dir/mends/tb/rpt_tb_pkg.sv", "$build_dir/mends/tb/nipissing_rpt_tb.sv", "tb/rpt_domain_bind.sv"]
+plusargs = ["+test=reset_cross"]
+timescale = "1ns/1ps"
+
+# PORT CASES
+# The short cases of the port-level bench (tests/ports), which check the
+# mended behaviour itself. line_window takes about two minutes and runs in
+# make port-checks only.
+[[extra_bench]]
+top = "nipissing_rpt_ports_tb"
+files = ["tb/rpt_tb_pkg.sv", "tests/ports/nipissing_rpt_ports_tb.sv"]
+plusargs = ["+case=shared_buffer_limit", "+case=shared_buffer", "+case=route_share", "+case=route_order",
+            "+case=reject_list", "+case=settings_at_line", "+case=merge_ready", "+case=wait_count"]
+timescale = "1ns/1fs"

@@ -91,39 +91,41 @@ runs kept no figure for a row, the row says so.
   frame, slot settings applied mid-line, `lc_ready` falling one word early,
   and 17 or more outstanding video packets timed as one.
 
-## Release 1.3, in progress: the 125 MHz bin
+## Release 1.3, in progress: mends of seven defects found at the ports
 
-Release 1.3 is to close the final revision's layout at 125 MHz (8.000 ns)
-in the frozen outline, so that one layout signs off at 115 MHz with the
-locked limits and goals and at 125 MHz with `signoff/nipissing_rpt_final_125.toml`
-(goal +0.05 ns). The base stays release 1.2's layout. It is not released:
-no release run has been made, and the best layout so far misses 125 MHz.
+Release 1.3 mends, in both revisions, seven defects that a port-level bench
+found in release 1.2's RTL (runs/ports-01.rst, freeze table below). Both
+revisions are laid out anew from their sources by the whole flow, in the
+same outline, pins, macro placement and power grid; the base is no longer
+release 1.1's layout with a functional ECO. It is not released: no whole
+sign-off run has been made at this commit.
 
-- The grade is specified (specification and interface notes, "Speed grade:
-  125 MHz"); the period is one variable of the constraints
-  (`constraints/periods.sdc`), and the final revision's synthesis and layout
-  close at it (`FINAL_PERIOD`). `make signoff` signs the final revision off
-  at both periods on one layout; `make release` makes the release run.
-- Release 1.2's final layout (final-09) misses 125 MHz by 0.497 ns on 55
-  endpoints: the `lv_ready` budget into the local output's gates, the CRC
-  step, the writers' staging selects and the gather (runs/grade-01.rst).
-- Attempts (runs/grade-01.rst): a1, the period alone (+0.134 ns after
-  global route, stopped); a2, two RTL changes in the final revision's patch
-  (38c6aee: the CRC step with the first-word select after the state's
-  matrix, and the writers' staging selects on a register); a3, SRAM clock
-  branches aimed early (traded hold, reverted).
-- a2, routed to GDS in a working build and timed by sign-off: +0.246 ns
-  setup and +0.048 ns hold at 115 MHz; -0.449 ns at 125 MHz on 6 endpoints,
-  all the parts of one staging entry's clock gate, whose enable is spread
-  over 1,150 fF after the fix stages' routes; the same timing passes at
-  8.45 ns (+0.001 ns). On a2's RTL the unit benches (9 of 9) and the
-  locked bench (17 of 17, latency 5 cycles) passed; on its layout only
-  timing and the own clock report ran, so coverage, mutants, equivalence,
-  power, IR and the decks have not been judged there.
-- Until the grade closes, `make signoff` at this commit gives `SIGNOFF FAIL`
-  for `nipissing_rpt_final_125` (its slack check), while the base and the
-  final revision at 115 MHz are expected to pass as in release 1.2; that
-  whole run has not been made at this commit.
+- Port cases: `make port-checks final-port-checks` run one case per defect
+  (`tests/ports/`). On release 1.2's RTL six of them fail and the three
+  cases of the shared-buffer rule pass; on this commit's RTL all nine pass
+  in both revisions.
+- The documents state the mended behaviour and its limits: the line-length
+  window derived from the buffer depth and the line, with the settling time
+  after the streams open (a stream can lose every second line, up to 571,
+  until the wait is below 915 cycles); the rule for two streams that share a
+  buffer, which is defect 2's mend; order across buffers; the reject list's
+  rule and its weaknesses; per-line settings; `lc_ready`; the 10-bit video
+  count. They also carry the corrections and tx-side packet times found by
+  a check of the ports against the interface notes.
+- Three runs of the locked top-level bench expect what the mends change
+  (`LAT_HI`'s reset value of 1400, and the old reject list rule in
+  `crc_errors`). They fail and are listed in `tb/pending`, so a whole
+  sign-off run of either revision can give at best `SIGNOFF OPEN`, not
+  `SIGNOFF PASS`. Coverage, mutants and gate-level simulation stop on a run
+  that fails without a mutant, so for the base they are measured instead by
+  `make mends-signoff` (`signoff/nipissing_rpt_mends.toml`): the same checks
+  with the bench's three expectations updated (`tests/cases/bench_mends.patch`)
+  and the short port cases as an extra bench. The final revision has no such
+  run.
+- The 125 MHz bin of the final revision is not met. Its best layout so far,
+  attempt a2, signs off at 115 MHz and passes timing at 8.45 ns
+  (runs/grade-01.rst). Its slack and goal stand in `tb/pending`, and the
+  final revision's flow still closes at 8.0 ns (`FINAL_PERIOD`).
 
 ![final revision, attempt a2 at 8.0 ns](runs/grade-01-a2.png)
 
