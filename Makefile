@@ -371,7 +371,7 @@ signoff-early: $(OUT)/7_scan.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-  check-final check-final-bad check-floorplan-bad compare-frozen-bad
+  check-final check-final-bad check-floorplan-bad compare-frozen-bad mends-signoff
 .PHONY: base-signoff final-signoff-pdn-ready
 final-signoff-pdn-ready:
 	$(MAKE) --no-print-directory final-signoff PDN_READY=1
@@ -581,12 +581,13 @@ short-reset:
 	          else print "SHORT RESET FAIL: " failed " of " total " cases"; exit failed + broken > 0 }'
 
 # PORT CASES
-# One run of the port-level bench for each design defect found at the ports,
-# all from one build, four at a time. A run that stops or ends without its
+# One run of the port-level bench for each design defect found at the ports
+# and for each rule that only the ports can check (reject list, video count
+# past 256), all from one build, four at a time. A run that stops or ends without its
 # verdict has failed, and the target fails while any case does.
 PORTS_OUT := $(BUILD)/ports
-PORT_CASES := line_window shared_buffer_limit shared_buffer route_share route_order reject_list settings_at_line \
-  merge_ready wait_count
+PORT_CASES := line_window shared_buffer_limit shared_buffer route_share route_order reject_list reject_rules \
+  settings_at_line merge_ready wait_count video_count_long
 PORT_TIMEOUT ?= 300
 .PHONY: port-checks
 port-checks:

@@ -37,5 +37,6 @@ timescale = "1ns/1ps"
 top = "nipissing_rpt_ports_tb"
 files = ["tb/rpt_tb_pkg.sv", "tests/ports/nipissing_rpt_ports_tb.sv"]
 plusargs = ["+case=shared_buffer_limit", "+case=shared_buffer", "+case=route_share", "+case=route_order",
-            "+case=reject_list", "+case=settings_at_line", "+case=merge_ready", "+case=wait_count"]
+            "+case=reject_list", "+case=reject_rules", "+case=settings_at_line", "+case=merge_ready", "+case=wait_count",
+            "+case=video_count_long"]
 timescale = "1ns/1fs"

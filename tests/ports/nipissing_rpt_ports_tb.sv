@@ -156,6 +156,8 @@ module nipissing_rpt_ports_tb;
   localparam int ITEM_ALIGN = 1;
   localparam int ITEM_UNTIL = 2;
   localparam int ITEM_IDLE = 3;
+  localparam int ITEM_FILL = 4;
+  localparam logic [31:0] FILL_LANE = 32'hE77F_FFFF;   // neither idle nor a header
 
   typedef struct {
     int kind;
@@ -169,6 +171,7 @@ module nipissing_rpt_ports_tb;
   int current_id = -1;
   int current_pos = 0;
   int idle_left = 0;
+  int fill_left = 0;
   longint lane_index = 0;
   longint last_crc_lane [4] = '{-100, -100, -100, -100};
   int started_packets = 0;
@@ -201,12 +204,23 @@ module nipissing_rpt_ports_tb;
     link_q.push_back(item);
   endfunction
 
+  // Lanes that break the sender's rule when they follow a CRC lane
+  function automatic void push_fill(input int lanes);
+    item_t item;
+    item = '{kind: ITEM_FILL, id: 0, count: lanes, due: 0.0};
+    link_q.push_back(item);
+  endfunction
+
   function automatic logic [31:0] next_lane(input int position);
     item_t head;
     forever begin
       if (idle_left > 0) begin
         idle_left--;
         return 32'h0;
+      end
+      if (fill_left > 0) begin
+        fill_left--;
+        return FILL_LANE;
       end
       if (current_id >= 0) begin
         link_packet item;
@@ -236,6 +250,10 @@ module nipissing_rpt_ports_tb;
         end
         ITEM_IDLE: begin
           idle_left = head.count;
+          void'(link_q.pop_front());
+        end
+        ITEM_FILL: begin
+          fill_left = head.count;
           void'(link_q.pop_front());
         end
         default: begin
@@ -275,7 +293,7 @@ module nipissing_rpt_ports_tb;
   end
 
   function automatic bit link_busy();
-    return link_q.size() > 0 || current_id >= 0 || idle_left > 0;
+    return link_q.size() > 0 || current_id >= 0 || idle_left > 0 || fill_left > 0;
   endfunction
 
   task automatic wait_link();
@@ -1011,6 +1029,115 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
   endtask
 
+  // REJECT LIST RULES
+  // Local stream 2 only, every buffer set to none. Each packet starts in lane
+  // 0 after eight idle words, and a header value is set by its LEN (and SOF).
+  // A packet with a bad CRC followed straight by fill lanes ends at a broken
+  // boundary, one followed by idle lanes at a kept one.
+  int rule_stream = 2;
+
+  function automatic int rule_packet(input int length, input bit bad, input bit sof = 0,
+                                     input bit broken = 0);
+    int id;
+    id = make_packet(rule_stream, length, sof, 0, bad);
+    push_idle(32);
+    push_align();
+    push_packet(id);
+    if (broken)
+      push_fill(8);
+    return id;
+  endfunction
+
+  task automatic expect_lv(input string part, input int id, input bit wanted, input string reason);
+    string kind;
+    string verb;
+    kind = packets[id].sof ? "SOF, " : "";
+    verb = wanted ? "did not reach" : "reached";
+    if (lv_seen.exists(id) != wanted)
+      fail($sformatf("%s: packet %0d (%sLEN %0d) %s lv %s", part, id, kind, packets[id].length, verb, reason));
+  endtask
+
+  task automatic expect_rx_status(input string part, input int crc_errors);
+    logic [31:0] value;
+    repeat (300) @(posedge rx_clk);
+    ring_read(8'h10, value);
+    $display("%s: RX_STATUS %0d CRC errors, %0d header errors", part, value[15:0], value[31:16]);
+    if (value[15:0] != 16'(crc_errors) || value[31:16] != 16'h0)
+      fail($sformatf("%s: RX_STATUS counts %0d CRC errors and %0d header errors, expected %0d and 0", part,
+                     value[15:0], value[31:16], crc_errors));
+  endtask
+
+  task automatic case_reject_rules();
+    int id;
+    int copy;
+    int cleared;
+    int tried [$];
+    configure(rule_stream, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+
+    // after a lock: LEN 5 and 9 listed, a lock, then LEN 13 listed, so the
+    // cleared LEN 5 entry is third in the list. LEN 5 then fails again at a
+    // broken boundary and must be listed afresh.
+    void'(rule_packet(8, 0, 1));
+    void'(rule_packet(8, 1));
+    tried.push_back(rule_packet(5, 1, 0, 1));
+    tried.push_back(rule_packet(9, 1, 0, 1));
+    id = rule_packet(8, 0);
+    void'(rule_packet(8, 1));
+    tried.push_back(rule_packet(13, 1, 0, 1));
+    tried.push_back(rule_packet(5, 1, 0, 1));
+    copy = rule_packet(5, 0);
+    cleared = rule_packet(9, 0);
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    foreach (tried[i])
+      expect_lv("after a lock", tried[i], 1, "with its value not listed since the lock");
+    expect_lv("after a lock", id, 1, "so the lock was not taken");
+    expect_lv("after a lock", copy, 0, "after its value, cleared by the lock, failed again at a broken boundary");
+    expect_lv("after a lock", cleared, 1, "with its value listed only before the lock");
+
+    // CRC lane 3: LEN 7 fails at a kept boundary and becomes the suspect, LEN 6
+    // fails with its CRC lane in lane 3 and fill in the next lane 0, and LEN
+    // 7 then fails again
+    tried.delete();
+    void'(rule_packet(8, 1));
+    tried.push_back(rule_packet(7, 1));
+    tried.push_back(rule_packet(6, 1, 0, 1));
+    copy = rule_packet(6, 0);
+    tried.push_back(rule_packet(7, 1));
+    id = rule_packet(7, 0);
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    foreach (tried[i])
+      expect_lv("CRC lane 3", tried[i], 1, "with its value not yet listed");
+    expect_lv("CRC lane 3", copy, 0, "after the same value failed at a broken boundary from CRC lane 3");
+    expect_lv("CRC lane 3", id, 0, "after the same value failed twice, the suspect kept across a broken boundary");
+    id = rule_packet(10, 0);
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    expect_lv("CRC lane 3", id, 1, "with its value never listed");
+
+    // rx reset: a SOF value becomes the suspect before an rx reset, and after
+    // the reset it fails once at a kept boundary ahead of its good copy
+    void'(rule_packet(8, 1));
+    void'(rule_packet(11, 1, 1));
+    wait_link();
+    expect_rx_status("before the rx reset", 4);
+    @(posedge rx_clk);
+    rx_rst_n = 0;
+    repeat (20) @(posedge rx_clk);
+    rx_rst_n = 1;
+    #(2.0 * LOAD_NS);
+    void'(rule_packet(11, 1, 1));
+    copy = rule_packet(11, 0, 1);
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    expect_lv("rx reset", copy, 1, "after one failure of its value since the rx reset");
+    expect_rx_status("after the rx reset", 0);
+    if (ds_packets > 0)
+      fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
+  endtask
+
   // SETTINGS AT THE LINE START
   // Short control packets of streams 1 to 3 every 100 rx_clk cycles keep
   // every slot busy and leave the line length alone. Part one writes the
@@ -1233,6 +1360,51 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("%0d of %0d packets never left on ds, the first packet %0d", missing, ids.size(), first));
   endtask
 
+  // VIDEO COUNT PAST 256
+  // Stream 1 to buffer 0, H_TOTAL 32, slots of 8 words, one LEN 6 video
+  // packet a line, sent 24 cycles ahead of slot 1. The window [0, 4095]
+  // leaves every line alone until more than 256 packets have left, and then
+  // LAT_LO 4000 must lengthen the lines that follow.
+  task automatic case_video_count_long();
+    logic [31:0] value;
+    int quiet_lines;
+    int moved_lines;
+    int ids [$];
+    int missing;
+    int first;
+    quiet_lines = 280;
+    moved_lines = 16;
+    grid_wanted = 0;
+    configure(0, 8'h93, 32, 8, 0, 4095);
+    for (int line = 0; line < quiet_lines + moved_lines; line++) begin
+      int id;
+      id = make_packet(1, 6, line == 0);
+      ids.push_back(id);
+      push_until(line_time(line + 2, 8, 32) - 24 * rx_period);
+      push_packet(id);
+    end
+    wait_until(line_time(quiet_lines + 2, 0, 32));
+    ring_read(8'h13, value);
+    $display("after %0d packets: TX_LINES lengthened %0d shortened %0d", ds_packets, value[15:0], value[31:16]);
+    if (ds_packets <= 256)
+      fail($sformatf("bench: only %0d packets left on ds before the window moved", ds_packets));
+    if (value !== 32'h0)
+      fail($sformatf("TX_LINES counts %0d lengthened and %0d shortened lines with the window at 0 to 4095",
+                     value[15:0], value[31:16]));
+    ring_write(8'h08, {4'h0, 12'd4095, 4'h0, 12'd4000});
+    wait_link();
+    repeat (4 * 32) @(posedge tx_clk);
+    ring_read(8'h13, value);
+    missing = missing_on_ds(ids, first);
+    $display("after %0d packets: TX_LINES lengthened %0d shortened %0d", ds_packets, value[15:0], value[31:16]);
+    if (value[15:0] < 16'(moved_lines / 2) || value[31:16] != 16'h0)
+      fail({$sformatf("TX_LINES counts %0d lengthened and %0d shortened lines after LAT_LO went to 4000 ", value[15:0],
+                      value[31:16]),
+            $sformatf("with %0d packets sent, at least %0d lengthened expected", ds_packets, moved_lines / 2)});
+    if (missing > 0)
+      fail($sformatf("%0d of %0d packets never left on ds, the first packet %0d", missing, ids.size(), first));
+  endtask
+
   // MAIN
   initial begin
     build_tables();
@@ -1262,9 +1434,11 @@ module nipissing_rpt_ports_tb;
       "route_share": case_route_share();
       "route_order": case_route_order();
       "reject_list": case_reject_list();
+      "reject_rules": case_reject_rules();
       "settings_at_line": case_settings_at_line();
       "merge_ready": case_merge_ready();
       "wait_count": case_wait_count();
+      "video_count_long": case_video_count_long();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     if (lost_id >= 0)
