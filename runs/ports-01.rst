@@ -108,6 +108,59 @@ three packets that the new reject list rule delivers to be passed over. A
 copy of the bench package with the new rule passed ``crc_errors``; the
 locked files are unchanged.
 
+Coverage and mutants against the mends' expectations
+-----------------------------------------------------
+
+The three failing runs stop the sign-off coverage and mutant checks, which
+need every run to pass without a mutant. ``make mends-signoff`` runs them on
+the base with the bench's three expectations updated
+(``tests/cases/bench_mends.patch``), the bound-checker run, and the short
+port cases as an extra bench. At 121ad23 coverage passed and the mutants
+fell short in control logic, 13 of 20 against 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - coverage
+     - mutants, all
+     - mutants, control
+   * - 121ad23
+     - 17 of 17
+     - pass
+     - 26 of 30
+     - 13 of 20 (fail)
+   * - c740b3a
+     - 17 of 17
+     - pass
+     - 26 of 30
+     - 16 of 20
+
+Two port cases were added for the survivors (c740b3a): ``reject_rules``
+(a value listed before a lock is listed afresh after it, a suspect is kept
+across a value listed at a broken boundary in lane 3, no suspect survives an
+rx reset) and ``video_count_long`` (the line-length control still acts after
+282 video packets through one buffer). Each was seen to fail on a copy of
+the RTL with the mutant made by hand, at ``rpt_parser.sv`` lines 210 and 229
+and ``rpt_lb_reader.sv`` line 416. The survivors at c740b3a:
+
+- ``rpt_parser.sv:231``, ``suspect_valid`` never reset. The suspect's value
+  resets to zero, which no placed header has, so we expect no port to show
+  it; this rests on reading the RTL, not on a proof.
+- ``rpt_lb_writer.sv:326``, bit 8 of buffer 2's stamp row stuck at 0, and
+  ``rpt_lb_reader.sv:259``, the sweep's reset on ``lb_open`` lost: no case
+  moves a stream out of buffer 2 after 256 rows, or resets tx during a
+  routing change.
+- ``rpt_line_timing.sv:167``, ``slot_first`` never reset.
+- In the draw over all modules: bit 5 of buffer 1's video Gray count,
+  the tracker's index of the lane after the CRC lane, ``stream_home`` in the
+  rx datapath, and ``tx_done`` in the settings transfer (a survivor since
+  release 1.0, killed by the ring node's unit bench).
+
+The final revision's same run (``make final-mends-signoff``) is part of its
+whole sign-off run.
+
 Weaknesses
 ----------
 

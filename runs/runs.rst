@@ -697,3 +697,13 @@ records.
      - 
      - 
      - ports-01.rst
+   * - mends-01
+     - 121ad23, c740b3a
+     - coverage and mutants of the base against the bench with the mends' expectations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ports-01.rst

@@ -120,8 +120,10 @@ sign-off run has been made at this commit.
   that fails without a mutant, so for the base they are measured instead by
   `make mends-signoff` (`signoff/nipissing_rpt_mends.toml`): the same checks
   with the bench's three expectations updated (`tests/cases/bench_mends.patch`)
-  and the short port cases as an extra bench. The final revision has no such
-  run.
+  and the short port cases as an extra bench. At c740b3a it passed
+  coverage, and mutants 26 of 30 and 16 of 20 (runs/ports-01.rst). The
+  final revision's run (`make final-mends-signoff`) is part of its whole
+  sign-off and has not run at this commit.
 - The 125 MHz bin of the final revision is not met. Its best layout so far,
   attempt a2, signs off at 115 MHz and passes timing at 8.45 ns
   (runs/grade-01.rst). Its slack and goal stand in `tb/pending`, and the
