@@ -158,8 +158,11 @@ and ``rpt_lb_reader.sv`` line 416. The survivors at c740b3a:
   rx datapath, and ``tx_done`` in the settings transfer (a survivor since
   release 1.0, killed by the ring node's unit bench).
 
-The final revision's same run (``make final-mends-signoff``) is part of its
-whole sign-off run.
+The final revision's same run (``make final-mends-signoff``, part of its
+whole sign-off run) was made at eed8513 in the working checkout: bench 17 of
+17, coverage passed, mutants 26 of 30 and 16 of 20 (one more in control
+logic, ``b_any`` in the frame signature, was proved equivalent), with the
+same survivors as the base.
 
 Weaknesses
 ----------

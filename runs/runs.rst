@@ -707,3 +707,23 @@ records.
      - 
      - 
      - ports-01.rst
+   * - route-15
+     - f3dd7f8 (stage inputs equal to this record's commit)
+     - base, mended RTL, whole flow to the final database; whole sign-off started
+     - +0.160 (fix stage)
+     - 0
+     - +0.023
+     - 0
+     - 0 (detailed route)
+     - 916,495 (own count)
+     - route-15.rst
+   * - final-10
+     - f3dd7f8 (stage inputs equal to this record's commit)
+     - final revision, mended RTL, at 8.0 ns, through the fix stage
+     - +0.187 (fix stage, 8.0 ns)
+     - 0
+     - +0.070
+     - 0
+     - 0 (detailed route)
+     - 
+     - route-15.rst

@@ -122,8 +122,14 @@ sign-off run has been made at this commit.
   with the bench's three expectations updated (`tests/cases/bench_mends.patch`)
   and the short port cases as an extra bench. At c740b3a it passed
   coverage, and mutants 26 of 30 and 16 of 20 (runs/ports-01.rst). The
-  final revision's run (`make final-mends-signoff`) is part of its whole
-  sign-off and has not run at this commit.
+  final revision's run (`make final-mends-signoff`, part of its whole
+  sign-off) gave the same at eed8513 in the working checkout.
+- First layouts of the mended RTL (runs/route-15.rst), in a working
+  checkout with `NUM_THREADS=6`, stage inputs equal to this commit's: the
+  base's flow ends its fix stage at +0.160 ns setup and +0.023 ns hold with
+  916,495 um2 of standard cells by our own count, over the 884,000 um2 goal;
+  the final revision's flow ends its fix stage at +0.187 ns at 8.0 ns. The
+  sign-off command has judged neither layout when this was written.
 - The 125 MHz bin of the final revision is not met. Its best layout so far,
   attempt a2, signs off at 115 MHz and passes timing at 8.45 ns
   (runs/grade-01.rst). Its slack and goal stand in `tb/pending`, and the
