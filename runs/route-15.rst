@@ -70,3 +70,9 @@ The final revision's flow, at 8.0 ns, ends its fix stage with +0.187 ns,
 the first layout of that revision whose flow meets 8.0 ns; the sign-off
 command has not timed it at either period. Its post-route ECO first saw
 -0.705 ns on nine endpoints and repaired them.
+
+.. image:: route-15.png
+
+route-15, the base revision's final database (``scripts/layout_picture.py``
+on its DEF): the twelve SRAMs in the east, the logic in the west and in the
+channels, as in release 1.2.
