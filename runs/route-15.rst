@@ -71,6 +71,29 @@ the first layout of that revision whose flow meets 8.0 ns; the sign-off
 command has not timed it at either period. Its post-route ECO first saw
 -0.705 ns on nine endpoints and repaired them.
 
+Whole sign-off of the base, in progress
+---------------------------------------
+
+The base's ``signoff run signoff/nipissing_rpt.toml`` (no ``--record``) on
+this layout had printed these verdicts when the record was closed, about 37
+minutes into the run, and had not ended:
+
+- pass: lock, design, size, structure, equiv, antenna, grid, placement,
+  macros, crossings, parasitics, slack (42 of 42 items), corners, lvs,
+  routing;
+- open, as ``tb/pending`` lists: bench (14 of 17 runs), coverage and mutants
+  (they stop on the three failing runs);
+- fail: electrical, 17 of 19 items. One SRAM input is over its slew limit
+  at the slow corner in both modes::
+
+      fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lb1_ram2.u_macro/A_DIN[21] 0.6885 ns (at most 0.5952)
+
+  Its net needs a repair or a buffer in the fix stage, which the next run
+  must take up.
+
+The remaining checks (gatesim, drc, power, ir, clocks, sdc and the goals
+among them) had not reported, so the power and area goals are not known.
+
 .. image:: route-15.png
 
 route-15, the base revision's final database (``scripts/layout_picture.py``

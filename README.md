@@ -128,8 +128,12 @@ sign-off run has been made at this commit.
   checkout with `NUM_THREADS=6`, stage inputs equal to this commit's: the
   base's flow ends its fix stage at +0.160 ns setup and +0.023 ns hold with
   916,495 um2 of standard cells by our own count, over the 884,000 um2 goal;
-  the final revision's flow ends its fix stage at +0.187 ns at 8.0 ns. The
-  sign-off command has judged neither layout when this was written.
+  the final revision's flow ends its fix stage at +0.187 ns at 8.0 ns. A
+  whole sign-off run of the base, unfinished when recorded, passed slack (42
+  of 42), lvs, routing and equivalence, left bench, coverage and mutants
+  open as listed, and failed electrical on one SRAM input's slew
+  (`u_lb1_ram2` `A_DIN[21]`, 0.689 ns against 0.595 ns). The final
+  revision's layout has not been judged by sign-off.
 - The 125 MHz bin of the final revision is not met. Its best layout so far,
   attempt a2, signs off at 115 MHz and passes timing at 8.45 ns
   (runs/grade-01.rst). Its slack and goal stand in `tb/pending`, and the
