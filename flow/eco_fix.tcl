@@ -261,6 +261,37 @@ foreach line [split $text \n] {
     if {$driver ne ""} { dict set drivers $driver 1 }
   }
 }
+# SRAM input guard. A fix round routes the nets that it touches again, and
+# that route can move a neighbour's wire: in route-15 the second round's
+# route of u_lb1_ram2 A_DIN[20] took A_DIN[21], driven by an sg13g2_buf_1,
+# from under its limit to 0.689 ns against 0.5952 ns at slow, which only
+# sign-off saw. So each round also takes the driver of every SRAM input
+# whose slew at slow exceeds sram_slew_guard of the SRAM's smallest slew
+# limit (its slow Liberty's smallest max_transition), before it can break
+# the limit (19 pins over 0.45 ns on route-15's database, 7 over 0.506).
+set sram_slew_guard 0.8
+set sram_limit ""
+set lib_file [open [lindex $slow_libs 1]]
+foreach {- value} [regexp -all -inline {max_transition\s*:\s*"?([\d.]+)"?\s*;} [read $lib_file]] {
+  if {$sram_limit eq "" || $value < $sram_limit} { set sram_limit $value }
+}
+close $lib_file
+if {$sram_limit eq ""} { error "SRAM input guard: no max_transition in [lindex $slow_libs 1]" }
+set guard_slew [expr {$sram_slew_guard * $sram_limit}]
+set guarded 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_cell"]] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $guard_slew} continue
+  set driver [net_driver [sta::sta_to_db_pin $pin]]
+  if {$driver eq ""} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match sg13g2_buf_* $master] && [stronger_buffer $master] eq ""} continue
+  incr guarded
+  dict set drivers $driver 1
+  puts [format "SRAM input guard: %s at %.3f ns (guard %.3f ns)" [get_full_name $pin] $slew $guard_slew]
+}
+puts "SRAM input guard: $guarded SRAM inputs over [format %.3f $guard_slew] ns"
 foreach driver [dict keys $drivers] {
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
@@ -308,6 +339,14 @@ repair_timing -hold -hold_margin $fix_hold_margin
 # see them, since the SRAM abstract has no gate area. Each such net gets a
 # diode in the row beside its pin, as at placement, legalized below with the
 # repair's cells and routed with their nets.
+#
+# Such a net is routed again, and where an sg13g2_buf_1 drives it the new
+# route can break the SRAM's slew limit: in a first round on route-15's ECO
+# database, with the guard above, u_lb0_ram0 A_DIN[13] went from under
+# 0.476 ns to 0.630 ns. Its driver is sized up to sg13g2_buf_4 with the
+# diode.
+set weak_drivers {sg13g2_buf_1 sg13g2_buf_2}
+set weak_sized 0
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set core [$block getCoreArea]
 set row_dbu [ord::microns_to_dbu $row_height]
@@ -341,9 +380,15 @@ foreach macro [$block getInsts] {
     $diode setPlacementStatus PLACED
     lappend new_diodes [list $diode [$iterm getAvgXY]]
     puts "fix: diode $name on [$net getName] at [$macro getName]/[[$iterm getMTerm] getName]"
+    set driver [net_driver $iterm]
+    if {$driver ne "" && [lsearch -exact $weak_drivers [[[$driver getInst] getMaster] getName]] >= 0} {
+      replace_cell [[$driver getInst] getName] sg13g2_buf_4
+      incr weak_sized
+      puts "fix: [[$driver getInst] getName] sized to sg13g2_buf_4 with the diode on [$net getName]"
+    }
   }
 }
-puts "fix: $sram_diodes SRAM inputs without a diode given one"
+puts "fix: $sram_diodes SRAM inputs without a diode given one, $weak_sized weak drivers sized up"
 
 set locked {}
 foreach inst [$block getInsts] {
