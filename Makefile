@@ -582,12 +582,14 @@ short-reset:
 
 # PORT CASES
 # One run of the port-level bench for each design defect found at the ports
-# and for each rule that only the ports can check (reject list, video count
-# past 256), all from one build, four at a time. A run that stops or ends without its
-# verdict has failed, and the target fails while any case does.
+# and for each rule that only the ports can check (reject list, order across
+# buffers, video counts, settings while tx_clk stops), all from one build,
+# four at a time. A run that stops or ends without its verdict has failed,
+# and the target fails while any case does.
 PORTS_OUT := $(BUILD)/ports
-PORT_CASES := line_window shared_buffer_limit shared_buffer route_share route_order reject_list reject_rules \
-  settings_at_line merge_ready wait_count video_count_long
+PORT_CASES := line_window shared_buffer_limit shared_buffer route_share route_order route_order_far route_order_reset \
+  own_buffer reject_list reject_rules reject_lane0 settings_at_line settings_tx_stopped merge_ready wait_count \
+  video_count_long video_count_buffer1
 PORT_TIMEOUT ?= 300
 .PHONY: port-checks
 port-checks:

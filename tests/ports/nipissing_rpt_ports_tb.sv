@@ -21,13 +21,19 @@ module nipissing_rpt_ports_tb;
 
   initial forever #(rx_period / 2.0) rx_clk = ~rx_clk;
 
+  bit tx_stopped = 0;                      // holds tx_clk low
+
   initial begin
     real ppm;
     // +tx_ppm=N makes tx_clk N ppm slower than rx_clk
     if ($value$plusargs("tx_ppm=%f", ppm))
       tx_period = rx_period * (1.0 + ppm * 1.0e-6);
     #1.3;
-    forever #(tx_period / 2.0) tx_clk = ~tx_clk;
+    forever begin
+      #(tx_period / 2.0);
+      if (tx_clk || !tx_stopped)
+        tx_clk = ~tx_clk;
+    end
   end
 
   initial begin
@@ -511,6 +517,7 @@ module nipissing_rpt_ports_tb;
   int tolerance = 0;
   int model_underflows = 0;
   bit grid_ambiguous = 0;
+  int ds_line [int];                       // line in which each ds packet started
 
   function automatic void open_line();
     bit ambiguous;
@@ -572,6 +579,7 @@ module nipissing_rpt_ports_tb;
                      id, stream, words, position, line_number, line_offset[stream],
                      line_offset[stream] + line_length[stream] - 1, line_settings.h_total));
     line_sent[stream] = 1;
+    ds_line[id] = line_number;
     if (video)
       line_video = 1;
   endfunction
@@ -980,6 +988,124 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("RX_DROPS grew by %0d", drops_after - drops_before));
   endtask
 
+  // ORDER BEHIND ANOTHER STREAM
+  // Streams 2 and 3 share buffer 2, H_TOTAL 200 and slots of 48 words. A lead
+  // of stream 3 packets (16 rows each) leaves first. Then stream 3 moves to
+  // buffer 0, and buffer 2 takes three stream 2 packets of 38 rows, one a
+  // line, and the last old packet of stream 3 behind them. The new frame of
+  // stream 3 in buffer 0 must wait for that packet, while stream 3's slots
+  // find a stream 2 packet at the head of buffer 2.
+  task automatic order_round(input int lead, inout int ids [$]);
+    int id;
+    ring_write(8'h02, 8'hAF);
+    #(LOAD_NS);
+    for (int n = 0; n < lead; n++) begin
+      id = make_packet(3, 60, n == 0);
+      ids.push_back(id);
+      push_packet(id, 1);
+    end
+    id = make_packet(2, 60, 1);
+    ids.push_back(id);
+    push_packet(id, 1);
+    wait_link();
+    drain_ds(ids, 20 * 200);
+    ring_write(8'h02, 8'h2F);
+    #(LOAD_NS);
+    for (int n = 0; n < 3; n++) begin
+      id = make_packet(2, 150);
+      ids.push_back(id);
+      push_packet(id, 1);
+    end
+    for (int n = 0; n < 4; n++) begin
+      id = make_packet(3, 60, n == 1);
+      ids.push_back(id);
+      push_packet(id, 1);
+    end
+    wait_link();
+    drain_ds(ids, 20 * 200);
+  endtask
+
+  task automatic expect_all_left(input string part, input int ids [$], input int drops_before);
+    int drops_after;
+    int missing;
+    int first;
+    read_drops(drops_after);
+    missing = missing_on_ds(ids, first);
+    $display("%s: %0d of %0d packets left on ds, RX_DROPS grew by %0d", part, ids.size() - missing, ids.size(),
+             drops_after - drops_before);
+    if (missing > 0)
+      fail($sformatf("%s: %0d of %0d packets never left on ds, the first packet %0d", part, missing, ids.size(),
+                     first));
+    if (drops_after != drops_before)
+      fail($sformatf("%s: RX_DROPS grew by %0d", part, drops_after - drops_before));
+  endtask
+
+  // Ten lead packets put the commit end of buffer 2 in the stamp at 306 rows.
+  task automatic case_route_order_far();
+    int ids [$];
+    int drops;
+    configure(0, 8'hAF, 200, 48, 0, 4095);
+    read_drops(drops);
+    order_round(10, ids);
+    expect_all_left("commit end past 256 rows", ids, drops);
+  endtask
+
+  // The same move with two lead packets before and after an rx reset, so the
+  // buffers close after packets have passed through buffers 0 and 2.
+  task automatic case_route_order_reset();
+    int ids [$];
+    int drops;
+    configure(0, 8'hAF, 200, 48, 0, 4095);
+    read_drops(drops);
+    order_round(2, ids);
+    expect_all_left("before the rx reset", ids, drops);
+    @(posedge rx_clk);
+    rx_rst_n = 0;
+    repeat (20) @(posedge rx_clk);
+    rx_rst_n = 1;
+    #(2.0 * LOAD_NS);
+    ids.delete();
+    read_drops(drops);
+    order_round(2, ids);
+    expect_all_left("after the rx reset", ids, drops);
+  endtask
+
+  // NO WAIT IN THE OWN BUFFER
+  // Stream 2 stays in buffer 0 and stream 3 in buffer 2, H_TOTAL 200 and
+  // slots of 48 words. Eight stream 3 packets of 38 rows give buffer 2 a
+  // backlog that leaves one a line. One stream 2 packet a line is sent at the
+  // line start, 96 cycles ahead of slot 2 and one rx_clk cycle later on every
+  // other line, and each must leave in the slot of its own line.
+  task automatic case_own_buffer();
+    int ids [$];
+    int lines [int];
+    int drops;
+    configure(0, 8'h8F, 200, 48, 0, 4095);
+    read_drops(drops);
+    push_until(line_time(2, 0, 200));
+    for (int n = 0; n < 8; n++) begin
+      int id;
+      id = make_packet(3, 150, n == 0);
+      ids.push_back(id);
+      push_packet(id, 1);
+    end
+    for (int line = 4; line < 12; line++) begin
+      int id;
+      id = make_packet(2, 60, line == 4);
+      ids.push_back(id);
+      lines[id] = line;
+      push_until(line_time(line, 0, 200) + (line % 2) * rx_period);
+      push_packet(id, 1);
+    end
+    wait_link();
+    drain_ds(ids, 20 * 200);
+    expect_all_left("own buffer", ids, drops);
+    foreach (lines[id])
+      if (!ds_line.exists(id) || ds_line[id] != lines[id])
+        fail($sformatf("stream 2 packet %0d, committed before slot 2 of line %0d, left in line %0d", id, lines[id],
+                       ds_line.exists(id) ? ds_line[id] : -1));
+  endtask
+
   // REJECT LIST
   // The link carries the local stream only. Per frame: a SOF line, three good
   // lines, two lines with a damaged CRC lane, ten good lines, each followed by
@@ -1138,6 +1264,48 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
   endtask
 
+  // CRC LANE IN LANE 0
+  // Hunted failures whose CRC lane is lane 0, so that only lane 1 is the lane
+  // after it: LEN 7 with idle in lanes 1 and 2 and fill in lane 3, then LEN
+  // 11 with fill in lane 1 and idle in lanes 2 and 3. Each is followed by a
+  // good copy of its value.
+  function automatic int lane0_packet(input int length, input bit fill_next);
+    int id;
+    id = make_packet(rule_stream, length, 0, 0, 1);
+    push_idle(32);
+    push_align();
+    push_packet(id);
+    if (fill_next) begin
+      push_fill(1);
+      push_idle(2);
+    end else begin
+      push_idle(2);
+      push_fill(1);
+    end
+    return id;
+  endfunction
+
+  task automatic case_reject_lane0();
+    int kept;
+    int listed;
+    int id;
+    configure(rule_stream, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+    void'(rule_packet(8, 0, 1));
+    void'(rule_packet(8, 1));
+    void'(lane0_packet(7, 0));
+    kept = rule_packet(7, 0);
+    void'(rule_packet(8, 1));
+    void'(lane0_packet(11, 1));
+    listed = rule_packet(11, 0);
+    id = rule_packet(9, 0);
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    expect_lv("CRC lane 0", kept, 1, "after its value failed with an idle lane after the CRC lane");
+    expect_lv("CRC lane 0", listed, 0, "after its value failed with fill after the CRC lane");
+    expect_lv("CRC lane 0", id, 1, "with its value never listed");
+  endtask
+
   // SETTINGS AT THE LINE START
   // Short control packets of streams 1 to 3 every 100 rx_clk cycles keep
   // every slot busy and leave the line length alone. Part one writes the
@@ -1232,6 +1400,39 @@ module nipissing_rpt_ports_tb;
     if (later[15:0] - earlier[15:0] != 16'(model_after - model_before))
       fail($sformatf("TX_STATUS counted %0d underflow slots between lines 4 and 10, whole-line settings give %0d",
                      later[15:0] - earlier[15:0], model_after - model_before));
+  endtask
+
+  // SETTINGS WHILE TX_CLK STOPS
+  // tx_clk stops for about 4 us while SLOT_LEN0..3 go to 60 and H_TOTAL to
+  // 300. tx acknowledges none of these transfers until its clock runs again,
+  // and must run 300-cycle lines from the end of the 1500-cycle line then in
+  // progress. With no traffic every line counts one underflow slot for each
+  // of streams 1 to 3.
+  task automatic case_settings_tx_stopped();
+    logic [31:0] earlier;
+    logic [31:0] later;
+    int lines;
+    int counted;
+    grid_wanted = 0;
+    start_default();
+    repeat (100) @(posedge tx_clk);
+    tx_stopped = 1;
+    for (int s = 0; s < 4; s++)
+      ring_write(8'h04 + s, 60);
+    ring_write(8'h03, 300);
+    #(LOAD_NS);
+    tx_stopped = 0;
+    #(LOAD_NS);
+    repeat (1500) @(posedge tx_clk);
+    ring_read(8'h12, earlier);
+    lines = 10;
+    repeat (lines * 300) @(posedge tx_clk);
+    ring_read(8'h12, later);
+    counted = int'(later[15:0] - earlier[15:0]);
+    $display("TX_STATUS counted %0d underflow slots in %0d cycles of tx_clk", counted, lines * 300);
+    if (counted < 3 * (lines - 1) || counted > 3 * (lines + 1))
+      fail($sformatf("TX_STATUS counted %0d underflow slots in %0d lines of 300 cycles, %0d expected", counted, lines,
+                     3 * lines));
   endtask
 
   // MERGE QUEUE READY
@@ -1405,6 +1606,48 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("%0d of %0d packets never left on ds, the first packet %0d", missing, ids.size(), first));
   endtask
 
+  // VIDEO COUNT OF BUFFER 1
+  // As above with stream 2 alone, so buffer 1 measures every wait. The window
+  // moves to LAT_LO 4000 after 40 packets.
+  task automatic case_video_count_buffer1();
+    logic [31:0] value;
+    int quiet_lines;
+    int moved_lines;
+    int ids [$];
+    int missing;
+    int first;
+    quiet_lines = 40;
+    moved_lines = 16;
+    grid_wanted = 0;
+    configure(0, 8'h93, 32, 8, 0, 4095);
+    for (int line = 0; line < quiet_lines + moved_lines; line++) begin
+      int id;
+      id = make_packet(2, 6, line == 0);
+      ids.push_back(id);
+      push_until(line_time(line + 2, 16, 32) - 24 * rx_period);
+      push_packet(id);
+    end
+    wait_until(line_time(quiet_lines + 2, 0, 32));
+    ring_read(8'h13, value);
+    if (ds_packets <= 32)
+      fail($sformatf("bench: only %0d packets left on ds before the window moved", ds_packets));
+    if (value !== 32'h0)
+      fail($sformatf("TX_LINES counts %0d lengthened and %0d shortened lines with the window at 0 to 4095",
+                     value[15:0], value[31:16]));
+    ring_write(8'h08, {4'h0, 12'd4095, 4'h0, 12'd4000});
+    wait_link();
+    repeat (4 * 32) @(posedge tx_clk);
+    ring_read(8'h13, value);
+    missing = missing_on_ds(ids, first);
+    $display("after %0d packets: TX_LINES lengthened %0d shortened %0d", ds_packets, value[15:0], value[31:16]);
+    if (value[15:0] < 16'(moved_lines / 2) || value[31:16] != 16'h0)
+      fail({$sformatf("TX_LINES counts %0d lengthened and %0d shortened lines after LAT_LO went to 4000 ", value[15:0],
+                      value[31:16]),
+            $sformatf("with %0d packets sent, at least %0d lengthened expected", ds_packets, moved_lines / 2)});
+    if (missing > 0)
+      fail($sformatf("%0d of %0d packets never left on ds, the first packet %0d", missing, ids.size(), first));
+  endtask
+
   // MAIN
   initial begin
     build_tables();
@@ -1433,12 +1676,18 @@ module nipissing_rpt_ports_tb;
       "shared_buffer": case_shared_buffer(1);
       "route_share": case_route_share();
       "route_order": case_route_order();
+      "route_order_far": case_route_order_far();
+      "route_order_reset": case_route_order_reset();
+      "own_buffer": case_own_buffer();
       "reject_list": case_reject_list();
       "reject_rules": case_reject_rules();
+      "reject_lane0": case_reject_lane0();
       "settings_at_line": case_settings_at_line();
+      "settings_tx_stopped": case_settings_tx_stopped();
       "merge_ready": case_merge_ready();
       "wait_count": case_wait_count();
       "video_count_long": case_video_count_long();
+      "video_count_buffer1": case_video_count_buffer1();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     if (lost_id >= 0)
