@@ -1070,6 +1070,71 @@ module nipissing_rpt_ports_tb;
     expect_all_left("after the rx reset", ids, drops);
   endtask
 
+  // The rx reset comes while buffer 0 holds stream 1 packets that were
+  // counted before buffer 2 passed 512 rows, and the move after it must wait
+  // again. With slots of 8 words for stream 1 in buffer 0 and 100 for stream
+  // 3 in buffer 2, buffer 0 sends one packet a line and buffer 2 one of 98
+  // rows. The reset asserts in the idle end of a line, so that no packet is cut.
+  task automatic case_route_order_sweep();
+    int addresses [16];
+    logic [31:0] values [16];
+    int slots [4] = '{8, 8, 48, 100};
+    int waiting [$];
+    int passed [$];
+    int ids [$];
+    int drops;
+    int missing;
+    int first;
+    addresses[0] = 1;
+    values[0] = 0;
+    addresses[1] = 2;
+    values[1] = 8'h93;
+    addresses[2] = 3;
+    values[2] = 200;
+    for (int s = 0; s < 4; s++) begin
+      addresses[3 + s] = 4 + s;
+      values[3 + s] = slots[s];
+    end
+    addresses[7] = 8;
+    values[7] = {4'h0, 12'd4095, 4'h0, 12'd0};
+    start(8, addresses, values);
+
+    push_until(line_time(2, 20, 200));
+    for (int n = 0; n < 20; n++) begin
+      int id;
+      id = make_packet(1, 26, n == 0);
+      waiting.push_back(id);
+      push_packet(id);
+    end
+    for (int line = 2; line < 10; line++) begin
+      int id;
+      id = make_packet(3, 390, line == 2);
+      passed.push_back(id);
+      if (line > 2)
+        push_until(line_time(line, 20, 200));
+      push_packet(id, 1);
+    end
+    wait_until(line_time(12, 175, 200));
+
+    // sweep done, buffer 0 still backed up
+    missing = missing_on_ds(passed, first);
+    if (missing > 0)
+      fail($sformatf("bench: %0d of 8 stream 3 packets had not left before the rx reset, the first packet %0d", missing,
+                     first));
+    missing = missing_on_ds(waiting, first);
+    $display("%0d of %0d stream 1 packets still waiting at the rx reset", missing, waiting.size());
+    if (missing < 4)
+      fail($sformatf("bench: only %0d stream 1 packets still waiting at the rx reset", missing));
+
+    rx_rst_n = 0;
+    repeat (20) @(posedge rx_clk);
+    rx_rst_n = 1;
+    #(2.0 * LOAD_NS);
+    read_drops(drops);
+    order_round(2, ids);
+    expect_all_left("after the rx reset", ids, drops);
+  endtask
+
   // NO WAIT IN THE OWN BUFFER
   // Stream 2 stays in buffer 0 and stream 3 in buffer 2, H_TOTAL 200 and
   // slots of 48 words. Eight stream 3 packets of 38 rows give buffer 2 a
@@ -1678,6 +1743,7 @@ module nipissing_rpt_ports_tb;
       "route_order": case_route_order();
       "route_order_far": case_route_order_far();
       "route_order_reset": case_route_order_reset();
+      "route_order_sweep": case_route_order_sweep();
       "own_buffer": case_own_buffer();
       "reject_list": case_reject_list();
       "reject_rules": case_reject_rules();
