@@ -46,6 +46,12 @@ files = ["$build_dir/final/src/tb/rpt_tb_pkg.sv", "$build_dir/final/src/tb/nipis
 plusargs = ["+test=reset_cross"]
 timescale = "1ns/1ps"
 
+# POWER WORKLOAD
+# The bench's rx_clk, the clock with the most registers, at the bin's period.
+# Its tx_clk stays at 8.6937 ns, slower, which sign-off allows.
+[power]
+workload = "test=workload +period_ns=8.0"
+
 # GOAL OF THE GRADE
 # Setup slack at slow of at least +0.05 ns at 125 MHz. The power and area
 # goals stay with the 115 MHz configuration (nipissing_rpt_final.toml),
