@@ -164,6 +164,56 @@ whole sign-off run) was made at eed8513 in the working checkout: bench 17 of
 logic, ``b_any`` in the frame signature, was proved equivalent), with the
 same survivors as the base.
 
+Cases for the survivors
+-----------------------
+
+Seven more port cases answer the survivors of c740b3a. Each was seen to
+fail with its mutant made by hand in a scratch copy of the RTL of both
+revisions, and passes on the real RTL of both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - survivor
+     - FAIL line with the mutant
+   * - ``route_order_far``
+     - ``rpt_lb_writer.sv:326``, bit 8 of buffer 2's stamp row
+     - ds packet 15 of stream 3 left after packet 18 of the same stream
+   * - ``route_order_reset``
+     - ``rpt_lb_reader.sv:259``, made in all three sweep registers
+     - ds packet 17 of stream 3 left after packet 20 of the same stream
+   * - ``route_order_sweep``
+     - ``rpt_lb_reader.sv:259``, in ``cover_valid`` alone, as the tool makes it
+     - ds packet 35 of stream 3 left after packet 38 of the same stream
+   * - ``own_buffer``
+     - ``rpt_rx_datapath.sv:219``, bit 5 of ``stream_home``
+     - stream 2 packet 10, committed before slot 2 of line 5, left in line 10
+   * - ``settings_tx_stopped``
+     - ``rpt_cfg_source.sv:83``, ``tx_done`` stuck at 1
+     - TX_STATUS counted 6 underflow slots in 10 lines of 300 cycles, 30 expected
+   * - ``reject_lane0``
+     - ``rpt_packet_tracker.sv:131``, the lane after a CRC lane in lane 0
+     - packet 4 (LEN 7) did not reach lv after its value failed with an idle lane after the CRC lane
+   * - ``video_count_buffer1``
+     - ``rpt_lb_writer.sv:312``, bit 5 of buffer 1's video Gray count
+     - TX_LINES counts 0 lengthened and 0 shortened lines after LAT_LO went to 4000
+
+``settings_tx_stopped`` holds ``tx_clk`` low for about 4 us, which the
+specification does not list as an operating condition: with both clocks
+running, tx sees the request within three cycles and the mutant does not
+show. ``route_order_sweep`` depends on an rx reset landing after buffer 0's
+sweep has released a backlog and while about ten packets still wait; its
+own guards fail the case if the timing drifts away from that state, and a
+reset moved to line 5 was seen to trip them. Only an rx reset reaches that
+state, since a tx reset clears the reader.
+
+With these cases ``make mends-signoff`` at 8b74629 caught 30 of 30 mutants
+and 18 of 20 in control logic (runs/route-16.rst). ``suspect_valid`` and
+``slot_first`` never reset still survive; after a reset every read of
+either is masked by state that the same reset clears (by reading the RTL,
+no proof was run).
+
 Weaknesses
 ----------
 
@@ -181,5 +231,6 @@ Weaknesses
   top bits with a warning, so those registers and the stamp registers are no
   longer domain-checked there.
 - The order stamp's sweep, which bounds its 13-bit compare, has no directed
-  test: it needs more than 4,000 rows through one buffer while another is
-  blocked.
+  test of the wrap: it needs more than 4,000 rows through one buffer while
+  another is blocked. ``route_order_sweep`` tests one round of it across an
+  rx reset.

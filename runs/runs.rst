@@ -727,3 +727,33 @@ records.
      - 0 (detailed route)
      - 
      - route-15.rst
+   * - route-16
+     - a365035 (stages to the ECO kept from route-15)
+     - base: fix stage with the SRAM input guard, whole sign-off (FAIL on the area goal and record)
+     - +0.332
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 917,230
+     - route-16.rst
+   * - final-11
+     - a365035 (stages to the ECO kept from final-10)
+     - final revision at 8.0 ns: whole sign-off at 115 MHz (FAIL on the area and power goals and record) and 125 MHz (slack passes)
+     - +0.793 (115 MHz), +0.098 (125 MHz)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,000,152
+     - route-16.rst
+   * - mends-02
+     - 8b74629
+     - coverage and mutants of the base against the bench with the mends' expectations, 18 port cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route-16.rst

@@ -97,13 +97,14 @@ Release 1.3 mends, in both revisions, seven defects that a port-level bench
 found in release 1.2's RTL (runs/ports-01.rst, freeze table below). Both
 revisions are laid out anew from their sources by the whole flow, in the
 same outline, pins, macro placement and power grid; the base is no longer
-release 1.1's layout with a functional ECO. It is not released: no whole
-sign-off run has been made at this commit.
+release 1.1's layout with a functional ECO. It is not released: no release
+run (`make release`) has been made, and a whole sign-off run of either
+revision can give at best `SIGNOFF OPEN`.
 
-- Port cases: `make port-checks final-port-checks` run one case per defect
-  (`tests/ports/`). On release 1.2's RTL six of them fail and the three
-  cases of the shared-buffer rule pass; on this commit's RTL all nine pass
-  in both revisions.
+- Port cases: `make port-checks final-port-checks` run 18 cases
+  (`tests/ports/`), one per defect and one per rule that only the ports can
+  check. On release 1.2's RTL six of the defect cases fail; on this
+  commit's RTL all pass in both revisions.
 - The documents state the mended behaviour and its limits: the line-length
   window derived from the buffer depth and the line, with the settling time
   after the streams open (a stream can lose every second line, up to 571,
@@ -114,32 +115,42 @@ sign-off run has been made at this commit.
   a check of the ports against the interface notes.
 - Three runs of the locked top-level bench expect what the mends change
   (`LAT_HI`'s reset value of 1400, and the old reject list rule in
-  `crc_errors`). They fail and are listed in `tb/pending`, so a whole
-  sign-off run of either revision can give at best `SIGNOFF OPEN`, not
-  `SIGNOFF PASS`. Coverage, mutants and gate-level simulation stop on a run
-  that fails without a mutant, so for the base they are measured instead by
-  `make mends-signoff` (`signoff/nipissing_rpt_mends.toml`): the same checks
-  with the bench's three expectations updated (`tests/cases/bench_mends.patch`)
-  and the short port cases as an extra bench. At c740b3a it passed
-  coverage, and mutants 26 of 30 and 16 of 20 (runs/ports-01.rst). The
-  final revision's run (`make final-mends-signoff`, part of its whole
-  sign-off) gave the same at eed8513 in the working checkout.
-- First layouts of the mended RTL (runs/route-15.rst), in a working
-  checkout with `NUM_THREADS=6`, stage inputs equal to this commit's: the
-  base's flow ends its fix stage at +0.160 ns setup and +0.023 ns hold with
-  916,495 um2 of standard cells by our own count, over the 884,000 um2 goal;
-  the final revision's flow ends its fix stage at +0.187 ns at 8.0 ns. A
-  whole sign-off run of the base, unfinished when recorded, passed slack (42
-  of 42), lvs, routing and equivalence, left bench, coverage and mutants
-  open as listed, and failed electrical on one SRAM input's slew
-  (`u_lb1_ram2` `A_DIN[21]`, 0.689 ns against 0.595 ns). The final
-  revision's layout has not been judged by sign-off.
-- The 125 MHz bin of the final revision is not met. Its best layout so far,
-  attempt a2, signs off at 115 MHz and passes timing at 8.45 ns
-  (runs/grade-01.rst). Its slack and goal stand in `tb/pending`, and the
-  final revision's flow still closes at 8.0 ns (`FINAL_PERIOD`).
+  `crc_errors`). They fail and are listed in `tb/pending`, with gate-level
+  simulation, coverage and mutants, which stop on a run that fails without
+  a mutant. `make mends-signoff` and `make final-mends-signoff` measure
+  coverage and mutants instead, with the bench's three expectations updated
+  (`tests/cases/bench_mends.patch`) and the port cases as an extra bench. At
+  8b74629 the base's passed: lines 99.8%, branches 98.8%, mutants 30 of 30
+  and 18 of 20 (runs/route-16.rst). By the locked bench alone, which binds
+  at a release, control mutants are 12 of 20, under the bar of 14.
+- Whole sign-off of both revisions in a working checkout (route-16 and
+  final-11, `make signoff NUM_THREADS=6` at a365035, runs/route-16.rst),
+  after the fix stage was changed to keep SRAM inputs under their slew
+  limit (e7c0a70). The base gave `SIGNOFF FAIL`: 24 checks passed,
+  electrical among them (worst SRAM input 0.471 ns at slow against 0.595
+  ns), with +0.332 ns setup at slow, +0.065 ns hold, 57.411 mW against the
+  57.5 mW goal, and 0.159% IR drop. Bench, gate-level simulation, coverage
+  and mutants were open as listed. Two items failed and are now listed in
+  `tb/pending`: the cell area goal (917,230 um2 against 884,000 um2, set for
+  release 1.2's RTL; the mends add about 550 flops) and the record, since
+  runs/signoff.csv holds release 1.2's figures until the release run records
+  1.3's.
+- The final revision's layout (final-11), closed at 8.0 ns, gave `SIGNOFF
+  FAIL` at 115 MHz: 25 checks passed, with +0.793 ns setup and +0.057 ns
+  hold. Its goals failed on cell area (1,000,152 um2 against 967,000 um2)
+  and power (59.787 mW against 59.0 mW), both set for release 1.2, and the
+  record failed as the base's did. All three are now listed in `tb/pending`.
+- The 125 MHz bin: final-11 passes slack at 8.0 ns in sign-off, +0.098 ns
+  setup at slow against the bin's goal of +0.05 ns, the first layout to do
+  so. Its rows in `tb/pending` for slack and the goal are removed. The bin's
+  power check failed because the workload ran `rx_clk` at 8.696 ns. The
+  configuration now passes the bench the bin's period (40dd26a), and the
+  bin's power and IR checks have not passed a run with it yet. The bin has no
+  row in runs/signoff.csv until a release run records one.
 
-![final revision, attempt a2 at 8.0 ns](runs/grade-01-a2.png)
+![base revision, route-16](runs/route-16.png)
+
+route-16, the base revision of the mended RTL, after the whole flow.
 
 ## Release history
 
@@ -310,7 +321,7 @@ release run at the fixed commit.
 | `make base-signoff`, `make final-signoff` | one revision's layout, views, whole `signoff run` (`signoff/nipissing_rpt.toml`, `signoff/nipissing_rpt_final.toml`) and own checks |
 | `make final-compare-frozen` | outline, pins, macros and power grid of the two revisions' final databases |
 | `make unit`, `make final-unit` | the unit benches of each revision |
-| `make port-checks`, `make final-port-checks` | the port cases of each revision, one run of `tests/ports/nipissing_rpt_ports_tb.sv` per defect found at the ports (`+case=NAME`, logs in `build/ports/`) |
+| `make port-checks`, `make final-port-checks` | the port cases of each revision, one run of `tests/ports/nipissing_rpt_ports_tb.sv` per defect found at the ports and per rule that only the ports can check (`+case=NAME`, logs in `build/ports/`) |
 | `make clock-report` | clock insertion and skew over flops and SRAM clock pins, at the slow, typical and fast corners |
 | `make scan-shift` | a pattern through every scan chain of the final netlist, in Icarus |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
