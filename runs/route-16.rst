@@ -166,7 +166,7 @@ The final revision's layout closes at 8.0 ns and is signed off twice, at
      - the same
    * - power at typical, bench workload
      - 59.787 mW (goal 59.0 mW, fail)
-     - failed to run, see below
+     - not judged, see below
    * - standard-cell area; cells at synthesis, placed
      - 1,000,152 um2 (goal 967,000 um2, fail); 46,452, 54,960
      - the same layout
@@ -180,9 +180,17 @@ the rows that listed its slack and setup goal in ``tb/pending``, under which
 nothing failed any more; 40dd26a removes them. Its power check failed
 because the workload ran ``rx_clk`` at the bench's 8.696 ns, and sign-off
 wants the clock with the most registers at the mode's 8.0 ns. 40dd26a
-passes the bench ``+period_ns=8.0`` in the bin's ``[power]`` workload, with
-``tx_clk`` left at 8.6937 ns, which sign-off allows. The IR check follows
-the power check.
+passes the bench ``+period_ns=8.0`` in the bin's ``[power]`` workload. The
+locked bench keeps ``tx_clk`` at 8.6937 ns whatever that plusarg, so the
+upstream then outruns tx. ``signoff run ... --only power,ir`` with it
+(build/signoff-runs/final_125_power) failed both::
+
+    error run: the workload test=workload +period_ns=8.0 fails on the final netlist: BENCH FAIL:
+      7 errors, after: [132719557] ERROR ds packet id 39 of stream 1 (header 55b515a0, 1442 lanes)
+      lost, a later one was sent
+
+The bin's power and IR cannot be judged with the locked bench, and both are
+listed in ``tb/pending`` with that reason.
 
 Both configurations fail their goals and record as the base does:
 
@@ -201,7 +209,11 @@ open in both for the same three locked runs as in the base.
 The final revision's own checks passed: the four-state check, scan shift (8
 chains, 8,436 flops), the clock report (slow: ``rx_clk`` 2.735 ns insertion
 and 0.639 ns skew, ``tx_clk`` 2.298 ns and 0.579 ns) and the routed
-floorplan check. FINAL_MENDS
+floorplan check. ``make final-mends-signoff`` and the comparison of the
+two final databases' frozen outline (``compare-frozen``, the last step of
+``make signoff``) had not finished when this record was written, and their
+results are not known. The sign-off ``frozen`` check of both final
+revision configurations passed.
 
 .. image:: final-11.png
 

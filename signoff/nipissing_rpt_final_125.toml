@@ -48,7 +48,8 @@ timescale = "1ns/1ps"
 
 # POWER WORKLOAD
 # The bench's rx_clk, the clock with the most registers, at the bin's period.
-# Its tx_clk stays at 8.6937 ns, slower, which sign-off allows.
+# The bench keeps tx_clk at 8.6937 ns whatever the plusarg, so the upstream
+# outruns tx and this run loses packets (tb/pending).
 [power]
 workload = "test=workload +period_ns=8.0"
 

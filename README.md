@@ -142,11 +142,13 @@ revision can give at best `SIGNOFF OPEN`.
   record failed as the base's did. All three are now listed in `tb/pending`.
 - The 125 MHz bin: final-11 passes slack at 8.0 ns in sign-off, +0.098 ns
   setup at slow against the bin's goal of +0.05 ns, the first layout to do
-  so. Its rows in `tb/pending` for slack and the goal are removed. The bin's
-  power check failed because the workload ran `rx_clk` at 8.696 ns. The
-  configuration now passes the bench the bin's period (40dd26a), and the
-  bin's power and IR checks have not passed a run with it yet. The bin has no
-  row in runs/signoff.csv until a release run records one.
+  so. Its rows in `tb/pending` for slack and the goal are removed. Its
+  power check cannot be met with the locked bench, which keeps `tx_clk` at
+  8.6937 ns: with the workload's `rx_clk` at 8.696 ns sign-off refuses the
+  period, and at 8.0 ns (40dd26a) the upstream outruns tx and the workload
+  lost a packet on the netlist. Power and IR of the bin are listed in
+  `tb/pending` for that reason. The bin has no row in runs/signoff.csv until
+  a release run records one.
 
 ![base revision, route-16](runs/route-16.png)
 
