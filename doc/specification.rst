@@ -229,7 +229,7 @@ is handled as follows:
 The suspect is one header value with a valid bit. A listed header still
 counts as a valid header in this rule. A packet whose header value is already
 in the list changes neither the list nor the suspect, so no value enters the
-list twice. The list and the suspect are cleared on lock.
+list twice. The list and the suspect are cleared on lock and by an rx reset.
 
 A false header made from pixel data is usually followed by more pixel data,
 so it is listed at its first bad CRC. A true packet whose payload or CRC lane
