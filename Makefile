@@ -588,8 +588,8 @@ short-reset:
 # and the target fails while any case does.
 PORTS_OUT := $(BUILD)/ports
 PORT_CASES := line_window shared_buffer_limit shared_buffer route_share route_order route_order_far route_order_reset \
-  route_order_sweep own_buffer reject_list reject_rules reject_lane0 settings_at_line settings_tx_stopped merge_ready \
-  wait_count video_count_long video_count_buffer1
+  route_order_sweep own_buffer reject_list reject_rules reject_lane0 reject_reset settings_at_line settings_tx_stopped \
+  merge_ready wait_count video_count_long video_count_buffer1
 PORT_TIMEOUT ?= 300
 .PHONY: port-checks
 port-checks:

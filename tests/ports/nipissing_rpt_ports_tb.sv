@@ -1371,6 +1371,54 @@ module nipissing_rpt_ports_tb;
     expect_lv("CRC lane 0", id, 1, "with its value never listed");
   endtask
 
+  // RX RESET OF THE LIST AND THE SUSPECT
+  // Local stream 2 only, every buffer set to none. Before an rx reset LEN 9
+  // is listed at a broken boundary and SOF LEN 11 becomes the suspect at a
+  // kept one. After the reset both values are tried again while hunting.
+  task automatic case_reject_reset();
+    int blocked;
+    int opened;
+    int relisted;
+    int copy;
+    int tried [$];
+    configure(rule_stream, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+
+    // before the reset
+    void'(rule_packet(8, 0, 1));
+    void'(rule_packet(8, 1));
+    tried.push_back(rule_packet(9, 1, 0, 1));
+    blocked = rule_packet(9, 0);
+    tried.push_back(rule_packet(11, 1, 1));
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    foreach (tried[i])
+      expect_lv("before the rx reset", tried[i], 1, "with its value not yet listed");
+    expect_lv("before the rx reset", blocked, 0, "after its value failed at a broken boundary");
+    expect_rx_status("before the rx reset", 1);
+
+    @(posedge rx_clk);
+    rx_rst_n = 0;
+    repeat (20) @(posedge rx_clk);
+    rx_rst_n = 1;
+    #(2.0 * LOAD_NS);
+
+    // after the reset: the SOF value goes first, because the stream opens on
+    // lv only at its SOF. LEN 9 then fails at a broken boundary, which lists
+    // it and keeps the suspect, ahead of the good SOF copy.
+    opened = rule_packet(11, 1, 1);
+    relisted = rule_packet(9, 1, 0, 1);
+    copy = rule_packet(11, 0, 1);
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    expect_lv("after the rx reset", opened, 1, "as the first SOF after the rx reset");
+    expect_lv("after the rx reset", relisted, 1, "with its value listed only before the rx reset");
+    expect_lv("after the rx reset", copy, 1, "after one failure of its value since the rx reset");
+    expect_rx_status("after the rx reset", 0);
+    if (ds_packets > 0)
+      fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
+  endtask
+
   // SETTINGS AT THE LINE START
   // Short control packets of streams 1 to 3 every 100 rx_clk cycles keep
   // every slot busy and leave the line length alone. Part one writes the
@@ -1748,6 +1796,7 @@ module nipissing_rpt_ports_tb;
       "reject_list": case_reject_list();
       "reject_rules": case_reject_rules();
       "reject_lane0": case_reject_lane0();
+      "reject_reset": case_reject_reset();
       "settings_at_line": case_settings_at_line();
       "settings_tx_stopped": case_settings_tx_stopped();
       "merge_ready": case_merge_ready();

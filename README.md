@@ -101,7 +101,7 @@ release 1.1's layout with a functional ECO. It is not released: no release
 run (`make release`) has been made, and a whole sign-off run of either
 revision can give at best `SIGNOFF OPEN`.
 
-- Port cases: `make port-checks final-port-checks` run 18 cases
+- Port cases: `make port-checks final-port-checks` run 19 cases
   (`tests/ports/`), one per defect and one per rule that only the ports can
   check. On release 1.2's RTL six of the defect cases fail; on this
   commit's RTL all pass in both revisions.
