@@ -437,11 +437,12 @@ mends-signoff: mends-bench
 # sign-off checks take 8 (its lock, design and bench checks, then coverage
 # and mutants against the mends' expectations, mends-signoff), the flow 4, and the final
 # revision's lock, design and bench checks 2; the benches and the four-state
-# check take one each, and the port cases of each revision four, which the
-# flow mostly leaves free by then. The final revision's coverage and mutants
-# run in its whole sign-off run (make signoff).
+# check take one each, as do the mutant proofs, and the port cases of each
+# revision four, which the flow mostly leaves free by then. The final
+# revision's coverage and mutants run in its whole sign-off run (make signoff).
 CI_CHECKS := signoff-ci final-signoff-ci unit final-unit xcheck xcheck-bad flow check-constraints check-constraints-bad \
-  signoff-early check-floorplan check-floorplan-bad port-checks final-port-checks mends-signoff
+  signoff-early check-floorplan check-floorplan-bad port-checks final-port-checks mends-signoff \
+  mutant-proofs mutant-proofs-bad final-mutant-proofs
 .PHONY: ci-checks
 ci:
 	$(MAKE) --no-print-directory -j 6 ci-checks NUM_THREADS=4 SIGNOFF_JOBS=8 FINAL_CI_JOBS=2
@@ -475,6 +476,61 @@ xcheck-bad: $(XCHECK_OUT)/sim
 	@grep -q "^XCHECK FAIL" $(XCHECK_OUT)/run_bad.log \
 	  || { echo "xcheck-bad: a missing tx reset was not reported"; exit 1; }
 	@echo "xcheck-bad: the missing tx reset was reported"
+
+# MUTANT PROOFS
+# The mutant slot_first never reset outlives every bench. It is proved equal
+# to the RTL at the ports of rpt_tx_datapath: every output and register stays
+# equal, and slot_first differs only while no slot is active and the
+# re-framer holds no lock, where nothing reads it. The proof of the mutant
+# underflow never reset, which does differ, must fail.
+FORMAL_OUT := $(BUILD)/formal
+FORMAL_TX := $(filter %/rpt_pkg.sv %/rpt_tx_datapath.sv %/rpt_line_timing.sv %/rpt_reframer.sv \
+  %/rpt_tx_gather.sv %/rpt_crc_gen.sv %/rpt_lb_reader.sv %/rpt_clock_gate.sv %/rpt_sync.sv,$(RTL_FILES)) \
+  tests/formal/sg13g2_slgcp_1.sv
+FORMAL_TIMEOUT ?= 1800
+TX_PROOF = python3 scripts/mutant_proof.py --top rpt_tx_datapath --assume "scan_en == 1'b0" --timeout $(FORMAL_TIMEOUT)
+
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	$(TX_PROOF) --module rpt_line_timing --delete "      slot_first <= 1'b0;" --register u_timing.slot_first \
+	  --invariant "gold.u_timing.slot_first == mutant.u_timing.slot_first || !gold.u_timing.slot_active \
+	  && !gold.u_timing.slot_last && !gold.u_reframer.lock_valid" --out $(FORMAL_OUT)/slot_first $(FORMAL_TX)
+
+# The mutant suspect_valid never reset is equivalent by reading, because
+# suspect_value resets to zero and no placed header is zero. Its proof carries
+# the header's LEN from the decode to open_header in lemmas, and its
+# induction step has not finished within the time-out, so this target fails
+# and stays out of CI.
+FORMAL_PARSER := $(filter %/rpt_pkg.sv %/rpt_parser.sv %/rpt_lane_decode.sv %/rpt_packet_tracker.sv \
+  %/rpt_crc_check.sv %/rpt_clock_gate.sv,$(RTL_FILES)) tests/formal/sg13g2_slgcp_1.sv
+
+.PHONY: mutant-proof-parser
+mutant-proof-parser:
+	python3 scripts/mutant_proof.py --top rpt_parser --module rpt_parser --depth 2 --assume "scan_en == 1'b0" \
+	  --timeout $(FORMAL_TIMEOUT) --delete "      suspect_valid <= 1'b0;" --register suspect_valid \
+	  --invariant "gold.suspect_valid == mutant.suspect_valid || !gold.suspect_valid && gold.suspect_value == '0" \
+	  --invariant "!gold.u_decode.start[0] || gold.u_decode.out_data[11:0] >= 12'd3" \
+	  --invariant "!gold.u_decode.start[1] || gold.u_decode.out_data[43:32] >= 12'd3" \
+	  --invariant "!gold.u_decode.start[2] || gold.u_decode.out_data[75:64] >= 12'd3" \
+	  --invariant "!gold.u_decode.start[3] || gold.u_decode.out_data[107:96] >= 12'd3" \
+	  --invariant "!gold.u_tracker.b_start || gold.u_tracker.out_data[32*gold.u_tracker.b_lane +: 12] >= 12'd3" \
+	  --invariant "!gold.b_start || gold.b_header[11:0] >= 12'd3" \
+	  --invariant "gold.open_header == '0 || gold.open_header[11:0] >= 12'd3" \
+	  --invariant "gold.open_header != '0 || !gold.a_end && !gold.a_open" \
+	  --invariant "gold.open_header != '0 || gold.word_valid && gold.b_start || !gold.b_start \
+	  && !gold.u_tracker.a_end && gold.u_tracker.a_mask == '0 && (!gold.u_tracker.open || gold.u_tracker.b_start) \
+	  && (!gold.u_tracker.b_start || gold.u_tracker.out_valid)" \
+	  --out $(FORMAL_OUT)/suspect_valid $(FORMAL_PARSER)
+
+mutant-proofs-bad:
+	@mkdir -p $(FORMAL_OUT)
+	@if $(TX_PROOF) --depth 8 --module rpt_reframer --delete "      underflow <= 1'b0;" --register u_reframer.underflow \
+	  --invariant "1'b1" --out $(FORMAL_OUT)/underflow \
+	  $(FORMAL_TX) > $(FORMAL_OUT)/underflow.log 2>&1; then \
+	  cat $(FORMAL_OUT)/underflow.log; echo "mutant-proofs-bad: the mutant underflow never reset was proved equal"; exit 1; fi
+	@grep "PROOF FAIL: counterexample from reset" $(FORMAL_OUT)/underflow.log \
+	  || { cat $(FORMAL_OUT)/underflow.log; echo "mutant-proofs-bad: the proof failed without a counterexample"; exit 1; }
+	@echo "mutant-proofs-bad: the mutant underflow never reset was told apart from the RTL"
 
 # UNIT BENCHES
 # Every bench under tests/unit is built and run in turn with the kit's own cell

@@ -39,6 +39,11 @@ final-short-reset: final-src
 final-port-checks: final-src
 	$(MAKE) --no-print-directory port-checks BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json
 
+# The mutant proofs on the patched copy, in $(BUILD)/final/formal.
+.PHONY: final-mutant-proofs
+final-mutant-proofs: final-src
+	$(MAKE) --no-print-directory mutant-proofs BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json
+
 # CI keeps the checks that catch a patch that no longer applies or breaks the
 # bench. Coverage and mutants of the final revision, the longest Verilator
 # builds of CI before, run in its whole sign-off run instead.

@@ -757,3 +757,13 @@ records.
      - 
      - 
      - route-16.rst
+   * - proofs-01
+     - this record's commit
+     - formal proof of the reset mutant survivors: ``slot_first`` proved in both revisions, ``suspect_valid`` undecided
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - proofs-01.rst

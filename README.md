@@ -123,6 +123,12 @@ revision can give at best `SIGNOFF OPEN`.
   8b74629 the base's passed: lines 99.8%, branches 98.8%, mutants 30 of 30
   and 18 of 20 (runs/route-16.rst). By the locked bench alone, which binds
   at a release, control mutants are 12 of 20, under the bar of 14.
+- The two surviving control mutants are reset mutants. `slot_first` never
+  reset is proved equal to the RTL at the ports of `rpt_tx_datapath` in
+  both revisions (`make mutant-proofs final-mutant-proofs`,
+  runs/proofs-01.rst). `suspect_valid` never reset is equivalent by reading
+  only: its proof (`make mutant-proof-parser`) does not finish, and the
+  port case `reject_reset` passes on it.
 - Whole sign-off of both revisions in a working checkout (route-16 and
   final-11, `make signoff NUM_THREADS=6` at a365035, runs/route-16.rst),
   after the fix stage was changed to keep SRAM inputs under their slew
@@ -262,7 +268,7 @@ every release:
 ## Tools
 
 The project needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Icarus
-Verilog, Verilator, KLayout and the IHP SG13G2 PDK with its OpenROAD flow
+Verilog, Verilator, KLayout, SymbiYosys with Yices, and the IHP SG13G2 PDK with its OpenROAD flow
 platform (`$PDK_ROOT`, `$FLOW_HOME`), and the installed `signoff` command,
 which is the project's sign-off. Only `SIGNOFF PASS` from
 `signoff run signoff/nipissing_rpt.toml` counts as signed off.
@@ -275,8 +281,9 @@ coverage and mutant checks, the final revision's lock, design and bench
 checks, the unit benches of both, the four-state reset check in Icarus,
 the base's flow through placement and scan stitching, the constraint and
 floorplan checks (each with a case that must fail), `signoff run --early`
-on the placed database, and the port cases of both revisions (`make
-port-checks final-port-checks`). The final revision's coverage and mutants
+on the placed database, the port cases of both revisions (`make
+port-checks final-port-checks`), and the mutant proofs of both revisions
+with their failing case. The final revision's coverage and mutants
 moved to `make signoff`, whose whole sign-off run covers them, because
 their Verilator builds made CI take 85 to 125 minutes. On a clean clone of
 b20482f with an empty HOME on an idle 15-core machine, `.ci/run` took 14.7
@@ -324,6 +331,8 @@ release run at the fixed commit.
 | `make final-compare-frozen` | outline, pins, macros and power grid of the two revisions' final databases |
 | `make unit`, `make final-unit` | the unit benches of each revision |
 | `make port-checks`, `make final-port-checks` | the port cases of each revision, one run of `tests/ports/nipissing_rpt_ports_tb.sv` per defect found at the ports and per rule that only the ports can check (`+case=NAME`, logs in `build/ports/`) |
+| `make mutant-proofs`, `make final-mutant-proofs` | the proof that the mutant `slot_first` never reset equals the RTL at the ports of `rpt_tx_datapath` (SymbiYosys); `make mutant-proofs-bad` must find the mutant `underflow` never reset different |
+| `make mutant-proof-parser` | the same proof for `suspect_valid` never reset in `rpt_parser`; its induction does not finish within the time-out, so it fails and is not part of CI |
 | `make clock-report` | clock insertion and skew over flops and SRAM clock pins, at the slow, typical and fast corners |
 | `make scan-shift` | a pattern through every scan chain of the final netlist, in Icarus |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
@@ -347,10 +356,10 @@ one thread count from start to end. `build/` may be a link to a cache folder.
 | `eco/final/` | the final revision's drop: RTL, model, unit bench and four-state bench as a patch, and its make rules |
 | `eco/r11/` | release 1.1's RTL as a patch on release 1.2's RTL, for release 1.2's base layout at f9be3a1 (`eco/r11.mk`, not read by the Makefile) |
 | `tb/`, `model/` | the top-level testbench with the open items (`tb/pending`), and the reference model |
-| `tests/unit/` | unit benches; `tests/ports/` the port cases; `tests/xcheck/` the four-state check; `tests/scan/` the scan shift check; `tests/cases/` inputs that checks must reject |
+| `tests/unit/` | unit benches; `tests/ports/` the port cases; `tests/xcheck/` the four-state check; `tests/scan/` the scan shift check; `tests/formal/` the clock gate model of the mutant proofs; `tests/cases/` inputs that checks must reject |
 | `constraints/` | SDC by mode and interface, shared by both revisions and both bins (`periods.sdc` holds the period) |
 | `flow/` | one script per stage: synthesis, floorplan, pins, scan, power grid, placement, clock tree, global route, detailed route, post-route ECO, functional ECO, fill, final, views |
-| `scripts/` | the constraint, floorplan, clock, region, power-feed, frozen-outline, functional-ECO patch, worst-path and picture scripts |
+| `scripts/` | the constraint, floorplan, clock, region, power-feed, frozen-outline, functional-ECO patch, mutant proof, worst-path and picture scripts |
 | `signoff/` | sign-off configuration of both revisions and of the final revision's 125 MHz bin, locked limits and the bin's limits, modes and IR feed points |
 | `doc/` | specification, interface, units, floorplan, integration notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
