@@ -63,5 +63,6 @@ which the mutant draw contains.
 The same proof on ``rpt_parser`` needs lemmas that carry the header's
 ``LEN`` through the decode, tracker and word registers into
 ``open_header``. With them, the base case passed and the induction step did
-not finish within 15 minutes at depth 2, nor within 40 minutes at depth 1. The mutant
+not finish within 15 minutes at depth 2, nor within 40 minutes at depth 1
+with Yices or with Z3. The mutant
 therefore stays an unproved survivor, equivalent by reading only.

@@ -10,8 +10,10 @@ usage: mutant_proof.py --top TOP --module MODULE --delete LINE --register PATH
 
 import argparse
 import json
+import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -23,14 +25,23 @@ def fail(message):
 
 
 def run(command, cwd, log, timeout):
+    # sby stops its solvers itself on SIGTERM, but not on SIGKILL.
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            fail(f"{command[0]} ran past {timeout} s, see {log}")
+            process = subprocess.Popen(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
         except FileNotFoundError:
             fail(f"{command[0]} is not installed")
-    return result.returncode
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.terminate()
+            try:
+                process.wait(timeout=60)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+            fail(f"{command[0]} ran past {timeout} s, see {log}")
 
 
 def rename_module(text, old, new, path):
@@ -149,7 +160,7 @@ def main():
     parser.add_argument("--assume", action="append", default=[])
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--depth", type=int, default=3)
-    parser.add_argument("--engine", choices=["smtbmc yices", "abc pdr"], default="smtbmc yices")
+    parser.add_argument("--engine", choices=["smtbmc yices", "smtbmc z3", "abc pdr"], default="smtbmc yices")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", required=True)
     parser.add_argument("rtl", nargs="+")
