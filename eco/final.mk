@@ -98,8 +98,10 @@ final-signoff: final-src $(BASE_PDN_RULE)
 	mkdir -p $(FINAL_OUT)/views/reports $(FINAL_OUT)/views/reports_125; \
 	cp -r $(SIGNOFF_OUT)/final/timing $(SIGNOFF_OUT)/final/ir $(SIGNOFF_OUT)/final/report.json $(FINAL_OUT)/views/reports/ \
 	  || status=1; \
-	cp -r $(SIGNOFF_OUT)/final_125/timing $(SIGNOFF_OUT)/final_125/ir $(SIGNOFF_OUT)/final_125/report.json \
-	  $(FINAL_OUT)/views/reports_125/ || status=1; \
+	cp -r $(SIGNOFF_OUT)/final_125/timing $(SIGNOFF_OUT)/final_125/report.json $(FINAL_OUT)/views/reports_125/ \
+	  || status=1; \
+	if [ -d $(SIGNOFF_OUT)/final_125/ir ]; then cp -r $(SIGNOFF_OUT)/final_125/ir $(FINAL_OUT)/views/reports_125/ \
+	  || status=1; else echo "final-signoff: the 125 MHz run has no IR report; its report.json gives the IR check's state"; fi; \
 	for check in $(FINAL_OWN_CHECKS); do \
 	  $(FINAL_MAKE) $$check CLOCK_DB=$(FINAL_OUT)/final.odb || { echo "final-signoff: $$check failed"; status=1; }; \
 	done; \

@@ -767,3 +767,23 @@ records.
      - 
      - 
      - proofs-01.rst
+   * - route-17
+     - a7b2c33, release run from an empty build
+     - base: whole flow and whole sign-off (signoff-23, OPEN: bench, coverage, mutants, gatesim and the area goal, all listed)
+     - +0.332
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 917,230
+     - release-1.3.rst
+   * - final-12
+     - a7b2c33, release run from an empty build
+     - final revision at 8.0 ns: whole sign-off at 115 MHz (signoff-24, OPEN: as the base, and the area and power goals) and 125 MHz (signoff-25, OPEN: as the base, and power and IR)
+     - +0.793 (115 MHz), +0.098 (125 MHz)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,000,152
+     - release-1.3.rst

@@ -13,152 +13,98 @@ one outline, with the same pins, macro placement and power grid: the base
 revision, and the final revision, which adds frozen-frame detection (a frame
 signature) as a patch in `eco/final/`.
 
-## Current release: 1.2
+## Current release: 1.3
 
-**Release 1.2 at f9be3a1** is the current release: both revisions are
-`SIGNOFF PASS` with the goals (9 of 9) in one `make signoff
-NUM_THREADS=6 SIGNOFF_FLAGS=--record` of a clean clone beside the locked
-limits, signoff-21 for `nipissing_rpt` (route-14) and signoff-22 for
-`nipissing_rpt_final` (final-09), with every own check, the frozen-outline
-comparison and `make short-reset final-short-reset` (297 of 297 cases on
-each) passing (runs/release-1.2.rst). It fixes NF-9, settings after a short
-reset: the base revision by a functional ECO on release 1.1's layout, which
-chip integration holds for first samples, and the final revision by its own
-rebuild in the frozen outline.
+**Release 1.3 at a7b2c33** is the current release, and it is not signed
+off. Its release run, `make release NUM_THREADS=6` in a clean clone beside
+the locked limits, gave `SIGNOFF OPEN` for `nipissing_rpt` (signoff-23),
+`nipissing_rpt_final` at 115 MHz (signoff-24) and its 125 MHz bin
+(signoff-25): every item that failed is listed in `tb/pending`, and the
+open items below say why (runs/release-1.3.rst). `make release` itself
+ended as failed, because the final revision's recipe could not copy the
+125 MHz bin's IR report, which does not exist since that check could not
+run; the recipe now copies it only where it exists, and no release run has
+been made with that change. Release 1.2 at f9be3a1 is the last release with
+`SIGNOFF PASS`.
 
-![base revision of release 1.2, route-14](runs/route-14.png)
+Release 1.3 mends, in both revisions, seven defects that port-level cases
+found in release 1.2's RTL (runs/ports-01.rst, freeze table below). `make
+port-checks final-port-checks` run 19 cases (`tests/ports/`), one per
+defect and one per rule that only the ports can check; on release 1.2's
+RTL six of the defect cases fail, and on this release's RTL all pass in
+both revisions. Both revisions are laid out anew by the whole flow in the
+same outline, pins, macro placement and power grid.
 
-route-14, the base revision of release 1.2: release 1.1's routed layout with
-the functional ECO (25 cells added, 11 removed, none moved).
+![base revision of release 1.3, route-17](runs/release-1.3-base.png)
 
-![final revision of release 1.2, final-09](runs/final-09.png)
+route-17, the base revision of release 1.3, after the whole flow.
 
-final-09, the final revision of release 1.2, rebuilt from 9d382e0 (the
-declaring commit, whose inputs to every stage are f9be3a1's) with
-`NUM_THREADS=6` in a working build (runs/release-1.2.rst).
+### Targets and results of release 1.3
 
-### Targets and results of release 1.2
-
-Figures are from signoff-21 (base) and signoff-22 (final revision), the
-whole sign-off runs of the release, and their recorded figures in
-runs/signoff.csv, unless the run column names another run. Where the release
-runs kept no figure for a row, the row says so.
+Figures are from signoff-23 (base), signoff-24 and signoff-25 (final
+revision), and the own checks of the same release run, unless the run
+column names another run.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns | +0.152 ns | +0.198 ns | signoff-21, signoff-22 |
-| hold, every corner | slack >= 0 | +0.027 ns (worst, fast) | +0.057 ns (worst, fast) | signoff-21, signoff-22; slack per corner not kept |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-21, signoff-22 |
-| local latency | at most 7 `rx_clk` cycles | 5 cycles | 5 cycles | bench in signoff-21, signoff-22 |
-| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 46,679 placed cells, 856,482 um2; 37,174 cells at synthesis | 51,208 placed cells, 937,872 um2; 42,132 cells at synthesis | signoff-21, signoff-22 |
-| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | not measured for route-14 (its release 1.1 stages were being rebuilt); release 1.1's route-13 had slow rx 2.855 / 0.690, tx 2.418 / 0.603, ring 1.796 / 0.188 ns, and the ECO added four `ring_clk` flops | slow: rx 2.734 / 0.650, tx 2.319 / 0.506, ring 2.023 / 0.322 ns; typical rx 1.802 / 0.458, tx 1.513 / 0.338; fast rx 1.253 / 0.330, tx 1.048 / 0.236 ns | own clock report on final-09 rebuilt from 9d382e0, whose timing equals signoff-22's (runs/release-1.2.rst) |
-| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.367 ns (largest) | 0.318 ns (largest) | signoff-21, signoff-22 |
-| global route | no overflow | 0 (release 1.1's stages, rebuilt byte for byte) | 0 | the global-route stage's log |
-| DRC, LVS, antennas | clean | pass | pass | signoff-21, signoff-22; the stricter antenna deck was not run on 1.2's GDS |
-| static IR drop | at most 3% per rail | 0.186% | 0.130% | signoff-21, signoff-22 |
-| power | goal at most 57.5 mW (final: 59.0 mW) | 54.172 mW at typical, bench workload | 55.748 mW | signoff-21, signoff-22 |
-| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-21, signoff-22; `FROZEN PASS` in the same `make signoff` |
-| frozen layout (base) | release 1.1's cells unmoved | 25 cells added, 11 removed, 0 moved or resized, 95 nets rerouted | - | signoff-21 |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass; mutants 29 of 30 (`tx_done` stuck at 1 survives, the ring node's unit bench kills it) | pass | signoff-21, signoff-22; coverage percentages not kept |
-| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass | pass | own checks in the same `make signoff` |
-| goals | power, cell area and setup slack as above | 9 of 9 | 9 of 9 | signoff-21, signoff-22 |
+| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.332 ns | +0.793 ns at 8.695 ns, +0.098 ns at 8.0 ns | signoff-23, signoff-24, signoff-25 |
+| hold, every corner | slack >= 0 | +0.065 ns (worst, fast) | +0.057 ns (worst, fast) | signoff-23, signoff-24 |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-23, signoff-24 |
+| local latency | at most 7 `rx_clk` cycles | 5 cycles | 5 cycles | bench in signoff-23, signoff-24 |
+| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 50,283 placed cells, 917,230 um2 (goal open); 41,545 cells at synthesis | 54,960 placed cells, 1,000,152 um2 (goal open); 46,452 cells at synthesis | signoff-23, signoff-24 |
+| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.670 / 0.625, tx 2.319 / 0.510, ring 1.799 / 0.161 ns; fast rx 1.152 / 0.270, tx 0.991 / 0.184 ns | slow: rx 2.735 / 0.639, tx 2.298 / 0.579, ring 1.898 / 0.213 ns; fast rx 1.236 / 0.294, tx 0.970 / 0.222 ns | own clock report in the release run |
+| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.317 ns (largest) | 0.266 ns (largest) | signoff-23, signoff-24 |
+| global route | no overflow | 0 | 0 | the global-route stage's log |
+| DRC, LVS, antennas | clean | pass | pass | signoff-23, signoff-24; the stricter antenna deck was not run on 1.3's GDS |
+| static IR drop | at most 3% per rail | 0.159% | 0.152% | signoff-23, signoff-24 |
+| power | goal at most 57.5 mW (final: 59.0 mW) | 57.411 mW at typical, bench workload | 59.787 mW (goal open); not measured at 8.0 ns | signoff-23, signoff-24 |
+| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-23, signoff-24; `FROZEN PASS` in the release run |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | open: the locked bench stops on three runs. With the mends' expectations: lines 99.8%, branches 98.8%, mutants 30 of 30 and 18 of 20 | open, as for the base. With the mends' expectations: lines 99.9%, branches 98.9%, mutants 30 of 30 and 18 of 20 | `make mends-signoff`, `make final-mends-signoff` in the release run |
+| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,865 flops | pass, 8 chains, 8,436 flops | own checks in the release run |
+| goals | power, cell area and setup slack as above | 8 of 9 | 7 of 9 | signoff-23, signoff-24 |
 
-### Open items of release 1.2
+### Open items of release 1.3
 
+- Three runs of the locked top-level bench expect release 1.2's behaviour:
+  `ring` and `reset_ring,short_resets` expect `LAT_HI` to reset to 1400,
+  where the mended RTL resets it to 800 (specification, Line length), and
+  `crc_errors` expects every header that fails while hunting to be listed
+  (specification, Parser). They fail, with gate-level simulation of the
+  same runs, and coverage and mutants stop on them. `make mends-signoff` and
+  `make final-mends-signoff` measure coverage and mutants with only those
+  expectations changed (`tests/cases/bench_mends.patch`) and the port cases
+  as an extra bench. By the locked bench alone, which binds at a release,
+  control mutants are 12 of 20, under the bar of 14.
+- The cell area goals (884,000 um2 and 967,000 um2) and the final
+  revision's power goal (59.0 mW) were set for release 1.2's RTL. The mends
+  add about 550 flops (order stamps and sweeps, 10-bit video counts,
+  per-line slot copies, the parser's suspect), and the final revision
+  closes at 8.0 ns for the 125 MHz bin. The rise in power has not been split
+  between the two.
+- The 125 MHz bin's power and IR drop are not measured. The locked bench
+  keeps `tx_clk` at 8.6937 ns whatever the workload's period, and with
+  `rx_clk` at 8.0 ns the upstream outruns tx and the workload loses a
+  packet on the final netlist.
+- Of the two control mutants that survive the mends' bench, `slot_first`
+  never reset is proved equal to the RTL at the ports of `rpt_tx_datapath`
+  in both revisions (`make mutant-proofs final-mutant-proofs`,
+  runs/proofs-01.rst). `suspect_valid` never reset is equivalent by reading
+  only: its proof (`make mutant-proof-parser`) does not finish, and the port
+  case `reject_reset` passes on it.
+- The mended behaviour has limits that the specification states: after
+  the streams open, a stream can lose every second line, up to 571, until
+  the line-length control has brought the wait below 915 cycles; the reject
+  list still loses the rest of a one-stream frame after three damaged
+  packets of one header value in a row; two streams may share a buffer only
+  under the rule that the interface notes give.
 - ST-3: an rx or tx reset shorter than a `ring_clk` period can leave the
   ring's status copy with the last capture before the reset until the first
-  capture after the release (about 0.6 us). The specification and the
-  interface notes state the window. An RTL fix would change about 150 status
-  copy registers and is left for a release that is not an ECO.
-- The mutant `tx_done` stuck at 1 in the request's fall survives the
-  sign-off benches (29 of 30, the bar is 26); the top bench cannot slow
-  `tx_clk`, and the ring node's unit bench kills it.
-- RH-5: of the 95 nets that sign-off counts as rerouted, 63 were edited by
-  the functional ECO, 9 removed, and 23 rerouted by the detailed router
-  with the same pins, 22 of them beside new wires (`make rerouted-nets` on
-  release 1.1's stages rebuilt once more with route-13's hashes;
-  runs/release-1.2.rst). `lc_data[28]`'s net is not among them; the cause of
-  its +110.6 ps and a way to keep neighbours untouched are open.
-- The stricter antenna deck (`make antenna-strict`) was not run on 1.1's or
-  1.2's GDS (RH-6).
+  capture after the release (about 0.6 us), as the specification and the
+  interface notes state.
 - NF-3 (only two outstanding video packets per buffer are timed for line
   length) stays a listed limit.
-- Seven defects found by driving the ports (below, release 1.3) are in
-  release 1.2's RTL of both revisions: every second line of a forwarded
-  stream lost for good with the default line-length window, a buffer shared
-  by two streams dropping a packet that fits, a stream's packets reordered
-  after a routing change, two damaged lines losing the rest of a one-stream
-  frame, slot settings applied mid-line, `lc_ready` falling one word early,
-  and 17 or more outstanding video packets timed as one.
-
-## Release 1.3, in progress: mends of seven defects found at the ports
-
-Release 1.3 mends, in both revisions, seven defects that a port-level bench
-found in release 1.2's RTL (runs/ports-01.rst, freeze table below). Both
-revisions are laid out anew from their sources by the whole flow, in the
-same outline, pins, macro placement and power grid; the base is no longer
-release 1.1's layout with a functional ECO. It is not released: no release
-run (`make release`) has been made, and a whole sign-off run of either
-revision can give at best `SIGNOFF OPEN`.
-
-- Port cases: `make port-checks final-port-checks` run 19 cases
-  (`tests/ports/`), one per defect and one per rule that only the ports can
-  check. On release 1.2's RTL six of the defect cases fail; on this
-  commit's RTL all pass in both revisions.
-- The documents state the mended behaviour and its limits: the line-length
-  window derived from the buffer depth and the line, with the settling time
-  after the streams open (a stream can lose every second line, up to 571,
-  until the wait is below 915 cycles); the rule for two streams that share a
-  buffer, which is defect 2's mend; order across buffers; the reject list's
-  rule and its weaknesses; per-line settings; `lc_ready`; the 10-bit video
-  count. They also carry the corrections and tx-side packet times found by
-  a check of the ports against the interface notes.
-- Three runs of the locked top-level bench expect what the mends change
-  (`LAT_HI`'s reset value of 1400, and the old reject list rule in
-  `crc_errors`). They fail and are listed in `tb/pending`, with gate-level
-  simulation, coverage and mutants, which stop on a run that fails without
-  a mutant. `make mends-signoff` and `make final-mends-signoff` measure
-  coverage and mutants instead, with the bench's three expectations updated
-  (`tests/cases/bench_mends.patch`) and the port cases as an extra bench. At
-  8b74629 the base's passed: lines 99.8%, branches 98.8%, mutants 30 of 30
-  and 18 of 20 (runs/route-16.rst). By the locked bench alone, which binds
-  at a release, control mutants are 12 of 20, under the bar of 14.
-- The two surviving control mutants are reset mutants. `slot_first` never
-  reset is proved equal to the RTL at the ports of `rpt_tx_datapath` in
-  both revisions (`make mutant-proofs final-mutant-proofs`,
-  runs/proofs-01.rst). `suspect_valid` never reset is equivalent by reading
-  only: its proof (`make mutant-proof-parser`) does not finish, and the
-  port case `reject_reset` passes on it.
-- Whole sign-off of both revisions in a working checkout (route-16 and
-  final-11, `make signoff NUM_THREADS=6` at a365035, runs/route-16.rst),
-  after the fix stage was changed to keep SRAM inputs under their slew
-  limit (e7c0a70). The base gave `SIGNOFF FAIL`: 24 checks passed,
-  electrical among them (worst SRAM input 0.471 ns at slow against 0.595
-  ns), with +0.332 ns setup at slow, +0.065 ns hold, 57.411 mW against the
-  57.5 mW goal, and 0.159% IR drop. Bench, gate-level simulation, coverage
-  and mutants were open as listed. Two items failed and are now listed in
-  `tb/pending`: the cell area goal (917,230 um2 against 884,000 um2, set for
-  release 1.2's RTL; the mends add about 550 flops) and the record, since
-  runs/signoff.csv holds release 1.2's figures until the release run records
-  1.3's.
-- The final revision's layout (final-11), closed at 8.0 ns, gave `SIGNOFF
-  FAIL` at 115 MHz: 25 checks passed, with +0.793 ns setup and +0.057 ns
-  hold. Its goals failed on cell area (1,000,152 um2 against 967,000 um2)
-  and power (59.787 mW against 59.0 mW), both set for release 1.2, and the
-  record failed as the base's did. All three are now listed in `tb/pending`.
-- The 125 MHz bin: final-11 passes slack at 8.0 ns in sign-off, +0.098 ns
-  setup at slow against the bin's goal of +0.05 ns, the first layout to do
-  so. Its rows in `tb/pending` for slack and the goal are removed. Its
-  power check cannot be met with the locked bench, which keeps `tx_clk` at
-  8.6937 ns: with the workload's `rx_clk` at 8.696 ns sign-off refuses the
-  period, and at 8.0 ns (40dd26a) the upstream outruns tx and the workload
-  lost a packet on the netlist. Power and IR of the bin are listed in
-  `tb/pending` for that reason. The bin has no row in runs/signoff.csv until
-  a release run records one.
-
-![base revision, route-16](runs/route-16.png)
-
-route-16, the base revision of the mended RTL, after the whole flow.
+- `make short-reset final-short-reset` and the stricter antenna deck were
+  not run on release 1.3's layouts.
 
 ## Release history
 
@@ -171,6 +117,7 @@ typical on the bench workload.
 | 1.0.1 | b20482f: 733ffc2 with the bench of 17ab76d | bench top with the settings check that kills mutant 18; CI keeps the final revision's lock, design and bench checks | unchanged | unchanged | unchanged | unchanged | signoff-16, signoff-17 (route-11, final-07) |
 | 1.1 | 9201b68: 733ffc2's design, bench of 17ab76d, recovery flow | power and area recovery, no RTL change | +0.152 / +0.164 | +0.027 / +0.028 | 54.2 / 56.3 | 856,270 / 941,811 | signoff-20 (route-13), signoff-19 (final-08 at bde83c2) |
 | 1.2 | f9be3a1 (declared at 9d382e0) | NF-9, settings after a short reset: the base by a functional ECO on 1.1's layout, the final revision rebuilt | +0.152 / +0.198 | +0.027 / +0.057 | 54.2 / 55.7 | 856,482 / 937,872 | signoff-21 (route-14), signoff-22 (final-09), clean clone (runs/release-1.2.rst) |
+| 1.3 | a7b2c33 | mends of seven defects found at the ports, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.332 / +0.793 | +0.065 / +0.057 | 57.4 / 59.8 | 917,230 / 1,000,152 | signoff-23 (route-17), signoff-24 and signoff-25 (final-12), clean clone (runs/release-1.3.rst) |
 
 **Release 1.0.** At 733ffc2 `make signoff NUM_THREADS=6` in a clean clone
 gave `SIGNOFF PASS nipissing_rpt` (signoff-12) and `SIGNOFF PASS
@@ -201,7 +148,14 @@ fix stages check their incremental route (bde83c2), and the fix stage sizes
 up the leaf behind a clock's latest sink while its skew is within 30 ps of
 0.7 ns (9201b68).
 
-**Release 1.2.** See "Current release" above and runs/release-1.2.rst.
+**Release 1.2.** Both revisions `SIGNOFF PASS` with the goals (9 of 9) in
+one `make signoff NUM_THREADS=6 SIGNOFF_FLAGS=--record` of a clean clone
+beside the locked limits (runs/release-1.2.rst). It fixes NF-9, settings
+after a short reset: the base revision by a functional ECO on release
+1.1's layout, which chip integration holds for first samples, and the final
+revision by its own rebuild in the frozen outline.
+
+**Release 1.3.** See "Current release" above and runs/release-1.3.rst.
 
 Each release stays buildable from its commit. Release 1.2's base layout,
 release 1.1's rebuilt and changed by the functional ECO, is built by `make
@@ -297,12 +251,14 @@ power-grid database first, then runs the two revisions side by side as two
 jobs of NUM_THREADS threads each (12 threads in all at 6), the final
 revision from the base's power grid, and last compares the two final
 databases' frozen outline. Both revisions run every stage, as up to
-9201b68; from 978dabb to f9be3a1 the base was release 1.1's repaired routed
-database with a functional ECO. At
+9201b68 and again in release 1.3; from 978dabb to f9be3a1 the base was
+release 1.1's repaired routed database with a functional ECO. At
 733ffc2, in the clean clone of route-10, the run took 3 hours 19 minutes on
 a 15-core machine: 1 hour 33 minutes of layout and 29 minutes of sign-off
 for the base, 1 hour 40 minutes of layout and 93 minutes of sign-off for the
-final revision. A stage reruns only when the content of its inputs changes,
+final revision. The release run of 1.3 at a7b2c33 took 4 hours 42 minutes,
+of which the final revision's coverage and mutants took 53 minutes. A stage
+reruns only when the content of its inputs changes,
 so the thread count must stay the same from start to end.
 
 Since the 125 MHz grade, the final revision's synthesis and layout close at
