@@ -412,11 +412,11 @@ base-signoff: final views
 	exit $$status
 
 # BENCH WITH THE MENDS' EXPECTATIONS
-# Three runs of the top-level bench expect LAT_HI's old reset value and the
-# old reject list rule (tb/pending), and coverage and mutants stop on a run
-# that fails without a mutant. This copy of the bench, with only those
-# expectations changed (tests/cases/bench_mends.patch), lets the same checks
-# judge the base's RTL in signoff/nipissing_rpt_mends.toml.
+# The top-level bench's run crc_errors expects the reject list rule of
+# release 1.3 (tb/pending), and coverage and mutants stop on a run that fails
+# without a mutant. This copy of the bench, with only the reject list's model
+# changed (tests/cases/bench_mends.patch), lets the same checks judge the
+# base's RTL in signoff/nipissing_rpt_mends.toml.
 MENDS_SRC := $(BUILD)/mends
 .PHONY: mends-bench mends-signoff
 $(MENDS_SRC)/design.json: design.json $(wildcard tb/*.sv) tests/cases/bench_mends.patch
@@ -495,32 +495,6 @@ mutant-proofs:
 	$(TX_PROOF) --module rpt_line_timing --delete "      slot_first <= 1'b0;" --register u_timing.slot_first \
 	  --invariant "gold.u_timing.slot_first == mutant.u_timing.slot_first || !gold.u_timing.slot_active \
 	  && !gold.u_timing.slot_last && !gold.u_reframer.lock_valid" --out $(FORMAL_OUT)/slot_first $(FORMAL_TX)
-
-# The mutant suspect_valid never reset is equivalent by reading, because
-# suspect_value resets to zero and no placed header is zero. Its proof carries
-# the header's LEN from the decode to open_header in lemmas, and its
-# induction step has not finished within the time-out, so this target fails
-# and stays out of CI.
-FORMAL_PARSER := $(filter %/rpt_pkg.sv %/rpt_parser.sv %/rpt_lane_decode.sv %/rpt_packet_tracker.sv \
-  %/rpt_crc_check.sv %/rpt_clock_gate.sv,$(RTL_FILES)) tests/formal/sg13g2_slgcp_1.sv
-
-.PHONY: mutant-proof-parser
-mutant-proof-parser:
-	python3 scripts/mutant_proof.py --top rpt_parser --module rpt_parser --depth 2 --assume "scan_en == 1'b0" \
-	  --timeout $(FORMAL_TIMEOUT) --delete "      suspect_valid <= 1'b0;" --register suspect_valid \
-	  --invariant "gold.suspect_valid == mutant.suspect_valid || !gold.suspect_valid && gold.suspect_value == '0" \
-	  --invariant "!gold.u_decode.start[0] || gold.u_decode.out_data[11:0] >= 12'd3" \
-	  --invariant "!gold.u_decode.start[1] || gold.u_decode.out_data[43:32] >= 12'd3" \
-	  --invariant "!gold.u_decode.start[2] || gold.u_decode.out_data[75:64] >= 12'd3" \
-	  --invariant "!gold.u_decode.start[3] || gold.u_decode.out_data[107:96] >= 12'd3" \
-	  --invariant "!gold.u_tracker.b_start || gold.u_tracker.out_data[32*gold.u_tracker.b_lane +: 12] >= 12'd3" \
-	  --invariant "!gold.b_start || gold.b_header[11:0] >= 12'd3" \
-	  --invariant "gold.open_header == '0 || gold.open_header[11:0] >= 12'd3" \
-	  --invariant "gold.open_header != '0 || !gold.a_end && !gold.a_open" \
-	  --invariant "gold.open_header != '0 || gold.word_valid && gold.b_start || !gold.b_start \
-	  && !gold.u_tracker.a_end && gold.u_tracker.a_mask == '0 && (!gold.u_tracker.open || gold.u_tracker.b_start) \
-	  && (!gold.u_tracker.b_start || gold.u_tracker.out_valid)" \
-	  --out $(FORMAL_OUT)/suspect_valid $(FORMAL_PARSER)
 
 mutant-proofs-bad:
 	@mkdir -p $(FORMAL_OUT)
@@ -643,8 +617,9 @@ short-reset:
 # four at a time. A run that stops or ends without its verdict has failed,
 # and the target fails while any case does.
 PORTS_OUT := $(BUILD)/ports
-PORT_CASES := line_window shared_buffer_limit shared_buffer route_share route_order route_order_far route_order_reset \
-  route_order_sweep own_buffer reject_list reject_rules reject_lane0 reject_reset settings_at_line settings_tx_stopped \
+PORT_CASES := line_window line_offset shared_buffer_limit shared_buffer route_share route_order route_order_far route_order_reset \
+  route_order_sweep own_buffer reject_list reject_damaged reject_alternate reject_rules reject_lane0 reject_reset \
+  settings_at_line settings_tx_stopped \
   merge_ready wait_count video_count_long video_count_buffer1
 PORT_TIMEOUT ?= 300
 .PHONY: port-checks
@@ -668,6 +643,24 @@ port-checks:
 	done; \
 	if [ $$failed -gt 0 ]; then echo "PORTS FAIL: $$failed of $(words $(PORT_CASES)) cases"; exit 1; fi; \
 	echo "PORTS PASS: $(words $(PORT_CASES)) cases"
+
+# ALIGNMENTS OF THE ALTERNATING FALSE HEADERS
+# reject_alternate with the false packets moved against the word (+lost=1 to
+# 12) and a picture of 64 or 28 lanes. Its check is the case's own: false
+# lanes on lv_data after edge n + 8, true ones after n + 7, every local packet
+# after the picture delivered. Some alignments fail (specification, Parser,
+# weaknesses), so this target fails and stays out of CI.
+.PHONY: reject-alternate-sweep
+reject-alternate-sweep: port-checks
+	@failed=0; for picture in 64 28; do for lost in 1 2 3 4 5 6 7 8 9 10 11 12; do \
+	  log=$(PORTS_OUT)/reject_alternate_$${picture}_$${lost}.log; \
+	  timeout $(PORT_TIMEOUT) $(PORTS_OUT)/obj/sim +case=reject_alternate +lost=$$lost +picture=$$picture > $$log 2>&1; \
+	  verdict=$$(grep "^CASE reject_alternate " $$log || echo "CASE reject_alternate FAIL: the run stopped without its verdict"); \
+	  echo "picture $$picture, lost $$lost: $$(grep "false packets on lv" $$log) $$verdict"; \
+	  case "$$verdict" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
+	done; done; \
+	if [ $$failed -gt 0 ]; then echo "reject-alternate-sweep: $$failed of 24 alignments failed"; exit 1; fi; \
+	echo "reject-alternate-sweep: 24 alignments passed"
 
 # FINAL REVISION
 include eco/final.mk

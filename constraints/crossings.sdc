@@ -13,6 +13,13 @@ set_max_delay $rpt_period -ignore_clock_latency -from [get_clocks rx_clk] -to $c
 # Gray counts, hold meaningless across the boundary
 set_false_path -hold -from [get_clocks rx_clk] -to $commit_sync
 
+# LINE BUFFERS: DROP LEVELS, RX TO TX
+set drop_sync [get_pins {u_tx.u_timing.u_drop_sync.stage1*/D}]
+# One level per buffer that turns over at each dropped packet
+set_max_delay $rpt_period -ignore_clock_latency -from [get_clocks rx_clk] -to $drop_sync
+# Levels, hold meaningless across the boundary
+set_false_path -hold -from [get_clocks rx_clk] -to $drop_sync
+
 # LINE BUFFERS: READ POINTERS, TX TO RX
 set read_sync [get_pins {u_rx.g_writer*.u_writer.u_read_sync.stage1*/D}]
 # Gray read pointers, one bit per row read

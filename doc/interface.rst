@@ -122,14 +122,11 @@ alone.
 The tracker hunts after reset, after a header error and after a bad CRC.
 While hunting, the first valid header whose lane value is not in the four-entry
 reject list starts a packet, which is handled as usual. A packet placed while
-hunting whose CRC is bad puts its header value into the list when the lane
-after its CRC lane is neither idle nor a valid header. It also does so when
-the same value has failed once before while hunting since the last lock,
-with an idle lane or a valid header after its CRC lane, and no such failure
-of another value has come in between (the specification, Parser, gives the
-rule and its limits). A packet started from a false header can reach the
-local port, and it ends with ``lv_crc_err`` set. A packet placed while
-hunting whose CRC is good locks the tracker from its CRC lane on. The counters see these events:
+hunting whose CRC is bad puts its header value into the list unless the lane
+after its CRC lane is idle (the specification, Parser, gives the rule and its
+limits). A packet started from a false header can reach the local port, and
+it ends with ``lv_crc_err`` set. A packet placed while hunting whose CRC is
+good locks the tracker from its CRC lane on. The counters see these events:
 
 - A header error counts when, while locked, a lane between packets is neither
   a valid header nor idle, at most one a word.
@@ -232,7 +229,9 @@ lanes are flushed because ``fwd_valid`` dropped.
 With ``lv_ready`` high, a lane that enters the input register at edge ``n`` is
 on ``lv_data`` after edge ``n + 7`` at the latest, for every start and end lane
 and with or without gaps in ``fwd_valid``. A packet that a false header started
-while the tracker hunts can take one cycle more.
+while the tracker hunts can take one cycle more. False packets that follow
+each other without idle lanes, before the reject list has taken their values,
+can take more: up to ``n + 10`` was seen (specification, Parser, weaknesses).
 
 Backpressure
    The forward link cannot be held, so words wait in the eight-word local FIFO
@@ -484,14 +483,17 @@ Line length
    line period by the lowest numbered buffer that measured one. A wait is
    measured in the period in which its packet starts, or in the next one when
    the packet starts in the last five cycles of a period. A wait longer than
-   4095 cycles is taken as 4095. Above ``LAT_HI`` the new line is
+   4095 cycles is taken as 4095. A buffer that dropped a packet (counted in
+   ``RX_DROPS[15:0]``) in the period of its wait or in the one before also
+   keeps that wait for the next period. Above ``LAT_HI`` the new line is
    ``H_TOTAL - 1`` cycles, below ``LAT_LO`` it is ``H_TOTAL + 1``, and with no
    measurement it is ``H_TOTAL``. Control packets take no part. ``TX_LINES``
    counts the lengthened and shortened lines. The default window keeps every
    forwarded 1920-pixel line once settled, and a stream can lose every second
-   line while the control settles after the streams open. The specification,
-   Line length, derives the window, the settling time and the bound that
-   ``LAT_HI`` must keep.
+   line while the control settles after the streams open, also with a
+   ``tx_clk`` offset inside the tolerance. The specification, Line length,
+   derives the window, the settling time with and without an offset and the
+   bound that ``LAT_HI`` must keep.
 
 Reset
    ``ds_valid`` falls at once when ``tx_rst_n`` asserts, and a packet being

@@ -218,56 +218,59 @@ While hunting, the first valid header whose lane value is not in the reject
 list starts a packet, which is then processed as usual. A packet placed while
 hunting whose CRC is good locks the tracker from its CRC lane on. If its CRC
 is bad, hunting goes on from the lane after its CRC lane, and its header value
-is handled as follows:
+enters the four-entry reject list (oldest entry replaced) unless that lane is
+idle. A packet whose header value is already in the list changes nothing, so
+no value enters the list twice. The list is cleared on lock and by an rx
+reset.
 
-- If the value is the suspect, it enters the four-entry reject list (oldest
-  entry replaced) and the suspect is cleared.
-- Otherwise, if the lane after the CRC lane is neither idle nor a valid
-  header, the value enters the list and the suspect is kept.
-- Otherwise the value becomes the suspect, in place of any earlier one.
-
-The suspect is one header value with a valid bit. A listed header still
-counts as a valid header in this rule. A packet whose header value is already
-in the list changes neither the list nor the suspect, so no value enters the
-list twice. The list and the suspect are cleared on lock and by an rx reset.
-
-A false header made from pixel data is usually followed by more pixel data,
-so it is listed at its first bad CRC. A true packet whose payload or CRC lane
-was damaged keeps the sender's rule after its CRC lane, so its header value
-only becomes the suspect, and the next packet with that value is tried as
-usual. In a picture of one flat colour, a false header whose ``LEN`` plus two
-is a multiple of three is followed by itself, and its false packets chain
-back to back. Such a value becomes the suspect at its first bad CRC and is
-listed at its second.
+By the rules for the sender, the lane after a true packet's CRC lane is idle,
+the header of another stream's packet, or, when the CRC lane is lane 3, the
+header of the same stream's next packet in lane 0. On a link that carries one
+stream it is therefore idle except in that last case, and a damaged true
+packet keeps its value out of the list: the stream loses only its damaged
+packets, however many come in a row. A damaged true packet followed straight
+by a header is listed, but that next packet is tried as usual and, when it is
+good, locks the tracker, which empties the list again. A false header made
+from pixel data is followed by more pixel data, by another false header or by
+the true packet's CRC lane, and is listed at its first bad CRC.
 
 The tracker hunts after reset, after a header error and after every bad CRC.
 A bad CRC while locked counts a CRC error. A packet placed while hunting
 counts no CRC error, and does not lock the tracker when its CRC is bad. The
 CRC verdict comes three words after the tracker has placed a packet's
 boundaries, so a change of the reject list takes effect from the fourth word
-after the CRC lane, or the fifth when the CRC lane is lane 3 and the value is
-not the suspect. In that window a value just listed can be tried once more,
-so a chaining false header in a flat colour is tried three times before the
-true boundary is found.
+after the CRC lane, or the fifth when the CRC lane is lane 3, where lane 0 of
+the next word decides. A packet of a value just listed that starts before
+then is still tried, so a false header is tried at most once and once more
+for each of its packets that can start within the 15 lanes after its CRC lane
+(19 after a CRC lane in lane 3).
 
 The reject list still has these weaknesses:
 
-- Three damaged packets of one header value in a row list that value. The
-  first counts while locked, the second becomes the suspect and the third is
-  listed. On a link that carries one stream with one header value, the rest
-  of the frame is then lost until a packet with another value locks the
-  tracker (the next ``SOF`` line). Two damaged lines in a row lose only those
-  two lines. Two hunted failures of one value with only failures of other
-  values at broken boundaries between them are listed in the same way.
-- When a flat region is shorter than three chained false packets, the third
-  runs past its end and hides the true packets that it covers. The tracker
-  locks on the first true header after that false packet's CRC lane.
-- Two false header values whose packets both end before an idle lane or a
-  valid header, and that fail in turn, replace each other as the suspect, so
-  neither is listed. This needs a colour with two lane values that make
-  headers, or a picture that changes exactly at the false packets' ends. The
-  true boundary is then found only where the picture changes, or where a
-  false packet ends in the idle lanes before the next true header.
+- A false header whose packet ends just before an idle lane is not listed. In
+  a picture where such a lane follows (a black pixel of value zero), the
+  value is tried again wherever the tracker meets it while hunting.
+- False packets that follow each other without idle lanes produce more words
+  than the link brings, because no word of the local output holds lanes of
+  two packets. The tries inside the verdict window therefore delay the local
+  output: with two false values that alternate (a picture of a colour with
+  two lane values that make headers), the port case ``reject_alternate`` saw
+  their lanes on ``lv_data`` after edge ``n + 8`` at most (the case's
+  alignment), and a sweep of its alignment saw ``n + 9`` and ``n + 10``
+  (``make reject-alternate-sweep``, runs/ports-02.rst). The local stream's own packets after the
+  picture keep ``n + 7`` when the flat region outlasts the tries.
+- When a flat region is shorter than the false packets tried in it, the last
+  one runs past its end and hides the true packets that it covers, and the
+  words of the false packets can delay the next true local packet by a cycle.
+  The tracker locks on the first true header after that false packet's CRC
+  lane.
+- Three damaged packets of one header value in a row, the first two followed
+  straight by the next packet (another stream's header, or the same stream's
+  in lane 0 after a CRC lane in lane 3), list that value: the first counts
+  while locked, the second is listed, and the third is tried before the list
+  takes effect but fails. On a link that carries one stream with one header
+  value, the rest of the frame is then lost until a packet with another value
+  locks the tracker.
 - A true packet whose CRC lane and the lane after it are both damaged is
   listed at once.
 - Two damaged packets in a row count one CRC error, because the second is
@@ -510,8 +513,15 @@ cycles of a period. A wait longer than 4095 cycles is taken as 4095. A reader
 keeps the arrival times of two outstanding video packets, one line waiting
 and the next being written. With three or more video packets outstanding in
 one buffer, only the last two to leave are timed, and the earlier ones take
-no part. When no buffer measured a wait, for example with one forwarded
-stream absent, the line keeps ``H_TOTAL``. Control packets take no part.
+no part. A buffer that dropped a packet (counted in ``RX_DROPS[15:0]``) in the
+period in which it measured a wait, or in the period before, keeps that wait
+for the next period as well, so that the control still acts in the line
+periods of the lines that its stream loses (see Offset and settling). A drop
+reaches tx through a two-stage synchronizer as a level that turns over once
+per drop, so two drops of one buffer within about three ``tx_clk`` cycles
+count as none, and an rx reset can count as one. When no buffer measured or
+kept a wait, for example with one forwarded stream absent, the line keeps
+``H_TOTAL``. Control packets take no part.
 
 Above ``LAT_HI`` the new line is one cycle shorter than ``H_TOTAL``, and
 below ``LAT_LO`` it is one cycle longer. A window with ``LAT_LO`` above
@@ -603,19 +613,28 @@ Offset and settling
 
 The control moves the line by one cycle a line, so it follows a ``tx_clk``
 offset against the upstream line rate of up to one cycle in ``H_TOTAL``, 667
-ppm with the default settings.
+ppm with the default settings. An offset of ``e`` cycles a line (``e`` =
+``H_TOTAL`` times the offset, 0.52 at 345 ppm) moves the wait by ``e`` cycles
+a line period: up when ``tx_clk`` is slower than the upstream line rate, down
+when it is faster.
 
 The control is slow to settle. After the streams open, the worst upstream
 phase is a first packet that just misses its slot and waits about 1486
 cycles. While the wait is above the largest wait of the table (915 for a
-1920-pixel line), every second line of each forwarded stream is dropped and
-only the kept lines are timed, so the wait falls by one cycle every two line
-periods. With ``rx_clk`` and ``tx_clk`` at one rate, a forwarded 1920-pixel
-stream then loses at most 571 lines, every second one of its first 1142 line
-periods (about 14.9 ms at the default settings), and none after. A first
-wait ``W0`` above 915 costs ``W0 - 915`` lines within ``2 (W0 - 915)`` line
-periods. A faster step would settle sooner, but it would move lines by more
-than the one cycle that the line grid allows.
+1920-pixel line), every second line of each forwarded stream is dropped for
+lack of room, and only the kept lines are timed. Their buffers drop a packet
+in the period of each kept line's wait, so each wait also counts in the next
+period (see above), and the control shortens every line. The wait then falls
+by ``1 - e`` cycles a line period with a slow ``tx_clk``, or ``1 + e`` with a
+fast one. A first wait ``W0`` above 915 costs about ``(W0 - 915) / (1 - e)``
+line periods, in which every second line of each forwarded stream is lost,
+and no line after. With ``rx_clk`` and ``tx_clk`` at one rate, a forwarded
+1920-pixel stream loses at most about 286 lines, every second one of its first
+571 line periods (about 7.4 ms at the default settings); with ``tx_clk`` 345
+ppm slow, at most about 592 lines within 1183 line periods. Inside the
+tolerance the loss always ends, but it lasts longer the closer the offset
+comes to one cycle a line. A faster step would settle sooner, but it would
+move lines by more than the one cycle that the line grid allows.
 
 User settings must keep:
 

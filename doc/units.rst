@@ -190,6 +190,10 @@ of the three line buffers.
      - out
      - 3x10
      - Gray count of committed video packets, from flip-flops
+   * - ``buf_drop_toggle``
+     - out
+     - 3
+     - per buffer, a level that turns over at each dropped packet, from flip-flops
    * - ``buf_rdptr_gray``
      - in
      - 3x10
@@ -246,6 +250,10 @@ tx datapath
      - in
      - 3x10, 3x10
      - from rx, synchronized inside with ``rpt_sync``
+   * - ``buf_drop_toggle``
+     - in
+     - 3
+     - from rx, synchronized inside with ``rpt_sync`` for the line-length control
    * - ``buf_rdptr_gray``
      - out
      - 3x10

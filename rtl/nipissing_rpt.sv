@@ -75,6 +75,7 @@ module nipissing_rpt #(
   logic [383:0] buf_rd_data;
   logic [29:0]  buf_commit_gray;
   logic [29:0]  buf_video_gray;
+  logic [2:0]   buf_drop_toggle;
   logic [29:0]  buf_rdptr_gray;
 
   // settings and status
@@ -168,6 +169,7 @@ module nipissing_rpt #(
     .buf_wr_data      (buf_wr_data),
     .buf_commit_gray  (buf_commit_gray),
     .buf_video_gray   (buf_video_gray),
+    .buf_drop_toggle  (buf_drop_toggle),
     .buf_rdptr_gray   (buf_rdptr_gray)
   );
 
@@ -195,6 +197,7 @@ module nipissing_rpt #(
     .buf_rd_data      (buf_rd_data),
     .buf_commit_gray  (buf_commit_gray),
     .buf_video_gray   (buf_video_gray),
+    .buf_drop_toggle  (buf_drop_toggle),
     .buf_rdptr_gray   (buf_rdptr_gray)
   );
 

@@ -14,7 +14,6 @@ module rpt_lane_decode (
   output logic [127:0] out_data,
   output logic [3:0]   idle,
   output logic [3:0]   start,          // valid header that is not rejected
-  output logic [3:0]   boundary,       // idle or a valid header, rejected or not
   output logic [3:0]   end_next,       // candidate ends in the next word
   output logic [43:0]  end_word,       // 4 x 11, words from this one to the CRC lane
   output logic [7:0]   end_lane        // 4 x 2, lane of the CRC lane
@@ -22,7 +21,6 @@ module rpt_lane_decode (
 
   logic [3:0]  idle_d;
   logic [3:0]  start_d;
-  logic [3:0]  boundary_d;
   logic [3:0]  end_next_d;
   logic [43:0] end_word_d;
   logic [7:0]  end_lane_d;
@@ -43,7 +41,6 @@ module rpt_lane_decode (
 
       idle_d[i] = lane == 32'h0;
       start_d[i] = rpt_pkg::header_ok(lane) & ~rejected;
-      boundary_d[i] = idle_d[i] | rpt_pkg::header_ok(lane);
 
       // header lane, LEN payload lanes, then the CRC lane
       end_position = 13'(i) + {1'b0, lane[11:0]} + 13'd1;
@@ -75,14 +72,12 @@ module rpt_lane_decode (
     if (!rst_n) begin
       idle <= '0;
       start <= '0;
-      boundary <= '0;
       end_next <= '0;
       end_word <= '0;
       end_lane <= '0;
     end else begin
       idle <= idle_d;
       start <= start_d;
-      boundary <= boundary_d;
       end_next <= end_next_d;
       end_word <= end_word_d;
       end_lane <= end_lane_d;

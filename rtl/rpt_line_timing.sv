@@ -13,6 +13,9 @@ module rpt_line_timing (
   input  logic [2:0]  wait_valid,
   input  logic [35:0] wait_cycles,
 
+  // per buffer, a level that the rx writer turns over at each dropped packet
+  input  logic [2:0]  drop_toggle,
+
   // scheduler view, registered a cycle after the counters
   output logic        running,
   output logic        slot_active,
@@ -183,13 +186,38 @@ module rpt_line_timing (
   // LINE LENGTH CONTROL
   // The waits are sampled one cycle before the last of the line, and a wait
   // measured in the last two cycles counts for the next line period.
+  //
+  // While a stream loses every second line for lack of room, its buffer
+  // measures a wait only in every second line period. A wait of a buffer that
+  // dropped a packet in the same period or in the period before therefore
+  // also counts in the next period, so that the control moves every line
+  // until the losses end. Without drops a line period without a wait keeps
+  // H_TOTAL.
   logic        sample;
   logic [2:0]  measured;
+  logic [2:0]  held;            // a wait of the previous period that also counts in this one
+  logic [2:0]  dropped;         // a drop seen in this period
+  logic [2:0]  dropped_before;  // a drop seen in the previous period
+  logic [2:0]  drop_level;
+  logic [2:0]  drop_last;
+  logic [2:0]  drop_seen;
   logic [11:0] last_wait [3];
   logic [11:0] chosen_wait;
   logic        chosen_valid;
   logic        wait_high;
   logic        wait_low;
+
+  // Each bit turns over once per dropped packet, so the bits cross on their
+  // own. Two drops of one buffer closer than the synchronizer count as none,
+  // which at worst leaves one line at H_TOTAL.
+  rpt_sync #(.WIDTH(3)) u_drop_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (drop_toggle),
+    .q     (drop_level)
+  );
+
+  assign drop_seen = drop_level ^ drop_last;
 
   assign sample = counting & (line_left == 13'd2);
 
@@ -197,7 +225,7 @@ module rpt_line_timing (
     chosen_valid = 1'b0;
     chosen_wait = '0;
     for (int b = 2; b >= 0; b--) begin
-      if (measured[b]) begin
+      if (measured[b] | held[b]) begin
         chosen_valid = 1'b1;
         chosen_wait = last_wait[b];
       end
@@ -211,6 +239,10 @@ module rpt_line_timing (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       measured <= '0;
+      held <= '0;
+      dropped <= '0;
+      dropped_before <= '0;
+      drop_last <= '0;
       last_wait[0] <= '0;
       last_wait[1] <= '0;
       last_wait[2] <= '0;
@@ -218,9 +250,17 @@ module rpt_line_timing (
       h_longer <= 1'b0;
       next_length <= '0;
     end else begin
+      drop_last <= drop_level;
       for (int b = 0; b < 3; b++) begin
         if (wait_valid[b]) begin
           last_wait[b] <= wait_cycles[12*b +: 12];
+        end
+        if (sample) begin
+          held[b] <= measured[b] & (dropped[b] | dropped_before[b]);
+          dropped_before[b] <= dropped[b];
+          dropped[b] <= drop_seen[b];
+        end else if (drop_seen[b]) begin
+          dropped[b] <= 1'b1;
         end
         if (sample) begin
           measured[b] <= wait_valid[b];

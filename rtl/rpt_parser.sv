@@ -51,7 +51,6 @@ module rpt_parser (
   logic [127:0] decoded_data;
   logic [3:0]   decoded_idle;
   logic [3:0]   decoded_start;
-  logic [3:0]   decoded_boundary;
   logic [3:0]   decoded_end_next;
   logic [43:0]  decoded_end_word;
   logic [7:0]   decoded_end_lane;
@@ -68,7 +67,6 @@ module rpt_parser (
     .out_data     (decoded_data),
     .idle         (decoded_idle),
     .start        (decoded_start),
-    .boundary     (decoded_boundary),
     .end_next     (decoded_end_next),
     .end_word     (decoded_end_word),
     .end_lane     (decoded_end_lane)
@@ -79,34 +77,33 @@ module rpt_parser (
   logic [3:0]   tracked_a_mask;
   logic         tracked_a_end;
   logic [1:0]   tracked_crc_lane;
-  logic         tracked_a_follow;
-  logic         tracked_lead;
+  logic         tracked_follow_idle;
+  logic         tracked_lead_idle;
   logic         tracked_b_start;
   logic [1:0]   tracked_b_lane;
   logic         tracked_junk;
 
   rpt_packet_tracker u_tracker (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (decoded_valid),
-    .in_data   (decoded_data),
-    .idle      (decoded_idle),
-    .start     (decoded_start),
-    .boundary  (decoded_boundary),
-    .end_next  (decoded_end_next),
-    .end_word  (decoded_end_word),
-    .end_lane  (decoded_end_lane),
-    .out_valid (tracked_valid),
-    .out_data  (tracked_data),
-    .a_mask    (tracked_a_mask),
-    .a_end     (tracked_a_end),
-    .crc_lane  (tracked_crc_lane),
-    .a_follow  (tracked_a_follow),
-    .lead      (tracked_lead),
-    .b_start   (tracked_b_start),
-    .b_lane    (tracked_b_lane),
-    .junk      (tracked_junk)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (decoded_valid),
+    .in_data     (decoded_data),
+    .idle        (decoded_idle),
+    .start       (decoded_start),
+    .end_next    (decoded_end_next),
+    .end_word    (decoded_end_word),
+    .end_lane    (decoded_end_lane),
+    .out_valid   (tracked_valid),
+    .out_data    (tracked_data),
+    .a_mask      (tracked_a_mask),
+    .a_end       (tracked_a_end),
+    .crc_lane    (tracked_crc_lane),
+    .follow_idle (tracked_follow_idle),
+    .lead_idle   (tracked_lead_idle),
+    .b_start     (tracked_b_start),
+    .b_lane      (tracked_b_lane),
+    .junk        (tracked_junk)
   );
 
   logic [16:0] header_value;
@@ -117,8 +114,8 @@ module rpt_parser (
 
   // MARKED WORD REGISTER
   logic        junk;
-  logic        a_follow;
-  logic        lead;
+  logic        follow_idle;
+  logic        lead_idle;
   logic [16:0] b_header;              // header bits that fix a valid header
   logic        word_clk;
 
@@ -145,8 +142,8 @@ module rpt_parser (
       b_start <= 1'b0;
       b_lane <= '0;
       junk <= 1'b0;
-      a_follow <= 1'b0;
-      lead <= 1'b0;
+      follow_idle <= 1'b0;
+      lead_idle <= 1'b0;
     end else begin
       a_open <= tracked_a_mask[0];
       a_end <= tracked_a_end;
@@ -154,8 +151,8 @@ module rpt_parser (
       b_start <= tracked_b_start;
       b_lane <= tracked_b_lane;
       junk <= tracked_junk;
-      a_follow <= tracked_a_follow;
-      lead <= tracked_lead;
+      follow_idle <= tracked_follow_idle;
+      lead_idle <= tracked_lead_idle;
     end
   end
 
@@ -194,11 +191,6 @@ module rpt_parser (
   logic        reject_pending;     // a failed packet's CRC lane was lane 3, lane 0 of the next word decides
   logic        reject_push;
   logic        reject_clear;
-  logic        suspect_valid;
-  logic [16:0] suspect_value;      // failed once at a consistent boundary
-  logic        suspect_match;
-  logic        suspect_take;
-  logic        suspect_late;       // lane 0 kept the boundary of a pending failure
 
   assign b_video = ~b_header[14];
   assign verdict = word_valid & a_end;
@@ -211,22 +203,19 @@ module rpt_parser (
     end
   end
 
-  // A packet placed while hunting whose CRC fails is listed at once when the
-  // lane after its CRC lane is neither idle nor a header. At a consistent
-  // boundary its header is only held as the suspect, and it is listed when the
-  // next such failure has the same header. A true header whose packet was
-  // damaged once therefore stays out of the list, where it would hide every
-  // later packet of a stream with one header value, while a false header that
-  // chains through flat pixel data is listed at its second failure. The terms
-  // beside crc_ok come from registers and the list and suspect compares, so
-  // crc_ok keeps a short path to the reject gate.
-  assign suspect_match = suspect_valid & open_header == suspect_value;
+  // A packet placed while hunting whose CRC fails is listed unless the lane
+  // after its CRC lane is idle. The sender puts idle lanes between the
+  // packets of one stream, so a true packet that was damaged is normally
+  // followed by idle and stays out of the list, where it would hide every
+  // later packet of a stream with one header value. A false header made from
+  // pixel data is followed by more pixel data, another false header or the
+  // true packet's CRC lane, and is listed at its first failure. The terms
+  // beside crc_ok come from registers and the list compare, so crc_ok keeps
+  // a short path to the reject gate.
   assign hunt_miss = verdict & ~locked & ~listed;
-  assign reject_now = hunt_miss & (suspect_match | crc_lane != 2'd3 & ~a_follow);
-  assign reject_push = reject_now & ~crc_ok | reject_pending & word_valid & ~lead;
+  assign reject_now = hunt_miss & crc_lane != 2'd3 & ~follow_idle;
+  assign reject_push = reject_now & ~crc_ok | reject_pending & word_valid & ~lead_idle;
   assign reject_clear = verdict & crc_ok;
-  assign suspect_take = hunt_miss & ~suspect_match & crc_lane != 2'd3 & a_follow;
-  assign suspect_late = reject_pending & word_valid & lead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,51 +224,24 @@ module rpt_parser (
       header_error <= 1'b0;
       reject_valid <= '0;
       reject_pending <= 1'b0;
-      suspect_valid <= 1'b0;
     end else begin
       crc_error <= verdict & ~crc_ok & locked;
       header_error <= word_valid & junk & locked_after_crc;
       if (word_valid) begin
         locked <= locked_after_crc & ~junk;
-        reject_pending <= hunt_miss & ~suspect_match & ~crc_ok & crc_lane == 2'd3;
+        reject_pending <= hunt_miss & ~crc_ok & crc_lane == 2'd3;
       end
       if (reject_clear) begin
         reject_valid <= '0;
       end else if (reject_push) begin
         reject_valid <= {reject_valid[2:0], 1'b1};
       end
-      if (reject_clear | hunt_miss & suspect_match) begin
-        suspect_valid <= 1'b0;
-      end else if (suspect_take | suspect_late) begin
-        suspect_valid <= 1'b1;
-      end
-    end
-  end
-
-  // SUSPECT HEADER
-  // The value is loaded at every consistent end while hunting, good CRC or
-  // not, to keep crc_ok off the gate enable. A good CRC clears suspect_valid
-  // in the same edge.
-  logic suspect_clk;
-
-  rpt_clock_gate u_suspect_gate (
-    .clk     (clk),
-    .enable  (suspect_take | suspect_late),
-    .scan_en (scan_en),
-    .gclk    (suspect_clk)
-  );
-
-  always_ff @(posedge suspect_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      suspect_value <= '0;
-    end else begin
-      suspect_value <= open_header;
     end
   end
 
   // A packet after a CRC lane in lane 3 starts in the next word at the
   // earliest, so open_header still holds the failed packet's header when a
-  // pending push or suspect load is taken.
+  // pending push is taken.
   logic reject_clk;
 
   rpt_clock_gate u_reject_gate (

@@ -31,6 +31,7 @@ module rpt_rx_datapath (
   output logic [383:0] buf_wr_data,
   output logic [29:0]  buf_commit_gray,
   output logic [29:0]  buf_video_gray,
+  output logic [2:0]   buf_drop_toggle,  // turns over at each dropped packet, for tx
   input  logic [29:0]  buf_rdptr_gray
 );
 
@@ -230,6 +231,16 @@ module rpt_rx_datapath (
   endfunction
 
   logic [1:0] drop_step;
+
+  // Each buffer's drops reach tx's line-length control as a level that turns
+  // over at every drop (rpt_line_timing.sv).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf_drop_toggle <= '0;
+    end else begin
+      buf_drop_toggle <= buf_drop_toggle ^ buf_drop;
+    end
+  end
 
   assign drop_step = 2'(buf_drop[0]) + 2'(buf_drop[1]) + 2'(buf_drop[2]);
 

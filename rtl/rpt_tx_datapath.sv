@@ -26,6 +26,7 @@ module rpt_tx_datapath (
   input  logic [383:0] buf_rd_data,
   input  logic [29:0]  buf_commit_gray,
   input  logic [29:0]  buf_video_gray,
+  input  logic [2:0]   buf_drop_toggle,
   output logic [29:0]  buf_rdptr_gray
 );
 
@@ -101,6 +102,7 @@ module rpt_tx_datapath (
     .cfg_lat_hi   (cfg_lat_hi),
     .wait_valid   (wait_valid),
     .wait_cycles  (wait_cycles),
+    .drop_toggle  (buf_drop_toggle),
     .running      (running),
     .slot_active  (slot_active),
     .slot_stream  (slot_stream),

@@ -42,6 +42,11 @@ reason = "Gray counts of committed packets and video packets, rx to tx, one step
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["buf_drop_toggle*"]
+reason = "one level per buffer, rx to tx, that turns over at each dropped packet, for the line-length control"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["buf_rdptr_gray*"]
 reason = "Gray read pointers, tx to rx, one step per row read, zeroed only while rx is closed"
 

@@ -1,8 +1,8 @@
 # FINAL REVISION AGAINST THE MENDS' EXPECTATIONS
-# The final revision's RTL and bench (eco/final/*.patch) with the three
-# expectations that release 1.3's mends change updated, as for
-# nipissing_rpt_mends.toml, made by 'make final-mends-bench'. Only design,
-# bench, coverage and mutants run here.
+# The final revision's RTL and bench (eco/final/*.patch) with the reject
+# list model updated, as for nipissing_rpt_mends.toml, made by 'make
+# final-mends-bench'. Only design, bench, coverage and mutants run here.
+
 include = [
   "signoff/nipissing_rpt_final.limits.toml",
   "signoff/nipissing_rpt.modes.toml",

@@ -1,10 +1,11 @@
 # BASE REVISION AGAINST THE MENDS' EXPECTATIONS
-# The base's RTL with the top-level bench whose three expectations that
-# release 1.3's mends change are updated (tests/cases/bench_mends.patch:
-# LAT_HI's reset value of 800 and the parser's reject list rule), made by
+# The base's RTL with the top-level bench whose reject list model follows the
+# parser's rule (tests/cases/bench_mends.patch: a header that fails while
+# hunting is listed unless the lane after its CRC lane is idle), made by
 # 'make mends-bench'. Only design, bench, coverage and mutants run here: the
-# base's own configuration cannot judge coverage and mutants while three runs
-# of the locked bench fail (tb/pending).
+# base's own configuration cannot judge coverage and mutants while the locked
+# bench's run crc_errors fails (tb/pending).
+
 include = [
   "signoff/nipissing_rpt.limits.toml",
   "signoff/nipissing_rpt.modes.toml",

@@ -134,7 +134,7 @@ module nipissing_rpt_tb;
       8'h02: return 32'h93;
       8'h03: return 32'd1500;
       8'h04, 8'h05, 8'h06, 8'h07: return 32'd370;
-      8'h08: return {4'h0, 12'd1400, 4'h0, 12'd100};
+      8'h08: return {4'h0, 12'd800, 4'h0, 12'd100};
       default: return 32'h0;
     endcase
   endfunction

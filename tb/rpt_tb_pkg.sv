@@ -108,6 +108,10 @@ package rpt_tb_pkg;
     int packets_good;
     int packets_bad;
     logic [31:0] value_of_header;
+    bit deciding;                          // a hunted failure, decided by the next lane
+    logic [31:0] deciding_value;
+    bit suspect;                           // failed once at a kept boundary
+    logic [31:0] suspect_value;
 
     function new();
       reset();
@@ -123,6 +127,8 @@ package rpt_tb_pkg;
       reject.delete();
       pending_value.delete();
       pending_words.delete();
+      deciding = 0;
+      suspect = 0;
       packets_good = 0;
       packets_bad = 0;
     endfunction
@@ -136,6 +142,16 @@ package rpt_tb_pkg;
 
     // Returns 0 nothing, 1 header starts a packet, 2 payload lane, 3 good end, 4 bad end.
     function int lane(input logic [31:0] value);
+      if (deciding) begin
+        if (value != 0 && !is_header(value)) begin
+          pending_value.push_back(deciding_value);
+          pending_words.push_back(4);
+        end else begin
+          suspect = 1;
+          suspect_value = deciding_value;
+        end
+        deciding = 0;
+      end
       if (in_packet) begin
         if (remaining > 1) begin
           crc = crc32_lane(crc, value);
@@ -148,15 +164,22 @@ package rpt_tb_pkg;
           reject.delete();
           pending_value.delete();
           pending_words.delete();
+          suspect = 0;
           packets_good++;
           return 3;
         end
         packets_bad++;
         if (locked)
           crc_errors++;
-        else if (hunt_start) begin
-          pending_value.push_back(value_of_header);
-          pending_words.push_back(4);
+        else if (hunt_start && !rejected(value_of_header) && !(value_of_header inside {pending_value})) begin
+          if (suspect && suspect_value == value_of_header) begin
+            pending_value.push_back(value_of_header);
+            pending_words.push_back(4);
+            suspect = 0;
+          end else begin
+            deciding = 1;
+            deciding_value = value_of_header;
+          end
         end
         locked = 0;
         return 4;

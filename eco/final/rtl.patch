@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 22:12:26.910704356 +0000
-+++ b/design.json	2026-12-24 22:12:26.924589197 +0000
+--- a/design.json
++++ b/design.json
 @@ -11,6 +11,7 @@
    "rtl/rpt_clock_gate.sv",
    "rtl/rpt_crc_check.sv",
@@ -10,9 +10,9 @@ diff -ruN a/design.json b/design.json
    "rtl/rpt_lb_reader.sv",
    "rtl/rpt_lb_writer.sv",
 diff -ruN a/model/rpt_model.py b/model/rpt_model.py
---- a/model/rpt_model.py	2026-12-24 22:12:26.908382912 +0000
-+++ b/model/rpt_model.py	2026-12-24 22:12:26.924992283 +0000
-@@ -590,6 +590,145 @@
+--- a/model/rpt_model.py
++++ b/model/rpt_model.py
+@@ -651,6 +651,145 @@
      return groups
  
  
@@ -158,7 +158,7 @@ diff -ruN a/model/rpt_model.py b/model/rpt_model.py
  # SELF-TEST
  
  
-@@ -743,6 +882,41 @@
+@@ -869,6 +1008,41 @@
          node.step(valid, byte)
      checks.expect("cut frame does nothing", node.read(0x03), 1500)
  
@@ -201,8 +201,8 @@ diff -ruN a/model/rpt_model.py b/model/rpt_model.py
      return checks.failed == 0
  
 diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
---- a/rtl/nipissing_rpt.sv	2026-12-24 22:12:26.907106058 +0000
-+++ b/rtl/nipissing_rpt.sv	2026-12-24 22:12:28.573936410 +0000
+--- a/rtl/nipissing_rpt.sv
++++ b/rtl/nipissing_rpt.sv
 @@ -54,7 +54,7 @@
    output logic [7:0]   scan_out
  );
@@ -212,7 +212,7 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
    localparam logic [93:0] TX_SETTINGS_RESET = {12'd800, 12'd100, {4{12'd370}}, 12'd1500, 8'h93, 2'd0};
  
    // resets
-@@ -78,11 +78,11 @@
+@@ -79,11 +79,11 @@
    logic [29:0]  buf_rdptr_gray;
  
    // settings and status
@@ -226,7 +226,7 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
    logic [93:0]  tx_settings;
    logic         rx_cfg_valid;
    logic         tx_cfg_valid;
-@@ -95,13 +95,18 @@
+@@ -96,13 +96,18 @@
    logic [15:0]  stat_lines_long;
    logic [15:0]  stat_lines_short;
    logic [15:0]  stat_bci_drops;
@@ -246,7 +246,7 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
    // Chains are stitched after synthesis.
    assign scan_out = 8'd0;
  
-@@ -159,10 +164,15 @@
+@@ -160,10 +165,15 @@
      .cfg_local_stream (rx_settings[1:0]),
      .cfg_buf_map      (rx_settings[9:2]),
      .cfg_valid        (rx_cfg_valid),
@@ -262,7 +262,7 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
      .buf_wr_en        (buf_wr_en),
      .buf_wr_addr      (buf_wr_addr),
      .buf_wr_data      (buf_wr_data),
-@@ -396,12 +406,12 @@
+@@ -399,12 +409,12 @@
    );
  
    // SETTINGS INTO RX AND TX
@@ -277,7 +277,7 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
      .cfg_ack   (cfg_ack_rx),
      .settings  (rx_settings),
      .cfg_valid (rx_cfg_valid)
-@@ -412,18 +422,19 @@
+@@ -415,18 +425,19 @@
      .rst_n     (tx_rst_sync_n),
      .scan_en   (scan_en),
      .cfg_req   (cfg_req),
@@ -301,8 +301,8 @@ diff -ruN a/rtl/nipissing_rpt.sv b/rtl/nipissing_rpt.sv
      .stat_toggle (stat_toggle_rx),
      .stat_ack    (stat_ack_rx)
 diff -ruN a/rtl/rpt_crc_gen.sv b/rtl/rpt_crc_gen.sv
---- a/rtl/rpt_crc_gen.sv	2026-12-24 22:12:26.905810919 +0000
-+++ b/rtl/rpt_crc_gen.sv	2026-12-24 22:12:26.925719406 +0000
+--- a/rtl/rpt_crc_gen.sv
++++ b/rtl/rpt_crc_gen.sv
 @@ -61,23 +61,46 @@
    // CRC STEP
    // A packet whose CRC lane sits in lane c is fed 4 - c zero lanes ahead of its
@@ -354,8 +354,8 @@ diff -ruN a/rtl/rpt_crc_gen.sv b/rtl/rpt_crc_gen.sv
    assign crc = ((in_crc_lane == 2'd0) ? state_in : step) ^ {32{in_invert}};
  
 diff -ruN a/rtl/rpt_frame_signature.sv b/rtl/rpt_frame_signature.sv
---- a/rtl/rpt_frame_signature.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rpt_frame_signature.sv	2026-12-24 22:12:26.925856754 +0000
+--- a/rtl/rpt_frame_signature.sv
++++ b/rtl/rpt_frame_signature.sv
 @@ -0,0 +1,359 @@
 +// Frame signatures of the local and one forwarded stream, for frozen-frame detection.
 +module rpt_frame_signature (
@@ -717,8 +717,8 @@ diff -ruN a/rtl/rpt_frame_signature.sv b/rtl/rpt_frame_signature.sv
 +
 +endmodule
 diff -ruN a/rtl/rpt_lb_writer.sv b/rtl/rpt_lb_writer.sv
---- a/rtl/rpt_lb_writer.sv	2026-12-24 22:12:26.906041812 +0000
-+++ b/rtl/rpt_lb_writer.sv	2026-12-24 22:12:26.926774916 +0000
+--- a/rtl/rpt_lb_writer.sv
++++ b/rtl/rpt_lb_writer.sv
 @@ -177,9 +177,14 @@
        .gclk    (entry_clk)
      );
@@ -737,8 +737,8 @@ diff -ruN a/rtl/rpt_lb_writer.sv b/rtl/rpt_lb_writer.sv
  
      assign stage_addr[i] = addr;
 diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
---- a/rtl/rpt_ring_node.sv	2026-12-24 22:12:26.906575954 +0000
-+++ b/rtl/rpt_ring_node.sv	2026-12-24 22:12:26.927023762 +0000
+--- a/rtl/rpt_ring_node.sv
++++ b/rtl/rpt_ring_node.sv
 @@ -9,7 +9,7 @@
    output logic [7:0]  ring_out_data,
    output logic        ring_out_valid,
@@ -846,8 +846,8 @@ diff -ruN a/rtl/rpt_ring_node.sv b/rtl/rpt_ring_node.sv
      .rst_n        (rst_n),
      .scan_en      (scan_en),
 diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
---- a/rtl/rpt_rx_datapath.sv	2026-12-24 22:12:26.906637098 +0000
-+++ b/rtl/rpt_rx_datapath.sv	2026-12-24 22:12:26.927240950 +0000
+--- a/rtl/rpt_rx_datapath.sv
++++ b/rtl/rpt_rx_datapath.sv
 @@ -20,11 +20,16 @@
    input  logic [1:0]   cfg_local_stream,
    input  logic [7:0]   cfg_buf_map,
@@ -865,7 +865,7 @@ diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
  
    output logic [2:0]   buf_wr_en,
    output logic [26:0]  buf_wr_addr,
-@@ -147,6 +152,31 @@
+@@ -148,6 +153,31 @@
      .lost         (lv_lost)
    );
  
@@ -898,8 +898,8 @@ diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
    // a_buffer keeps the last packet's buffer after its CRC lane.
    logic [2:0] buf_drop;
 diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_signature_tb.sv
---- a/tests/unit/rx/rpt_frame_signature_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/rx/rpt_frame_signature_tb.sv	2026-12-24 22:12:26.927587900 +0000
+--- a/tests/unit/rx/rpt_frame_signature_tb.sv
++++ b/tests/unit/rx/rpt_frame_signature_tb.sv
 @@ -0,0 +1,481 @@
 +// Unit testbench of the frame signature behind the parser, against a lane-level model of its rules.
 +`timescale 1ns/1ps
@@ -1383,8 +1383,8 @@ diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_si
 +
 +endmodule
 diff -ruN a/tests/unit/rx/rpt_rx_datapath_tb.sv b/tests/unit/rx/rpt_rx_datapath_tb.sv
---- a/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-24 22:12:26.910099141 +0000
-+++ b/tests/unit/rx/rpt_rx_datapath_tb.sv	2026-12-24 22:12:26.927787825 +0000
+--- a/tests/unit/rx/rpt_rx_datapath_tb.sv
++++ b/tests/unit/rx/rpt_rx_datapath_tb.sv
 @@ -22,10 +22,15 @@
    logic [1:0]   cfg_local_stream = 2'd0;
    logic [7:0]   cfg_buf_map = 8'h93;
@@ -1402,8 +1402,8 @@ diff -ruN a/tests/unit/rx/rpt_rx_datapath_tb.sv b/tests/unit/rx/rpt_rx_datapath_
    logic [26:0]  buf_wr_addr;
    logic [383:0] buf_wr_data;
 diff -ruN a/tests/unit/rx/rpt_rx_xcheck_tb.sv b/tests/unit/rx/rpt_rx_xcheck_tb.sv
---- a/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-24 22:12:26.910194059 +0000
-+++ b/tests/unit/rx/rpt_rx_xcheck_tb.sv	2026-12-24 22:12:26.928072069 +0000
+--- a/tests/unit/rx/rpt_rx_xcheck_tb.sv
++++ b/tests/unit/rx/rpt_rx_xcheck_tb.sv
 @@ -21,10 +21,15 @@
    logic [1:0]   cfg_local_stream = 2'd0;
    logic [7:0]   cfg_buf_map = 8'h93;
@@ -1420,17 +1420,17 @@ diff -ruN a/tests/unit/rx/rpt_rx_xcheck_tb.sv b/tests/unit/rx/rpt_rx_xcheck_tb.s
    logic [2:0]   buf_wr_en;
    logic [26:0]  buf_wr_addr;
    logic [383:0] buf_wr_data;
-@@ -63,7 +68,8 @@
+@@ -64,7 +69,8 @@
      if (rst_n) begin
        // Icarus takes $isunknown in an if as true, so the reduction is used
        if (^{lv_valid, lv_keep, lv_sop, lv_eop, lv_crc_err, buf_wr_en, buf_commit_gray,
--            buf_video_gray, stat_crc_errors, stat_hdr_errors, stat_buf_drops, stat_lv_losses} === 1'bx) begin
-+            buf_video_gray, stat_crc_errors, stat_hdr_errors, stat_buf_drops, stat_lv_losses,
+-            buf_video_gray, buf_drop_toggle, stat_crc_errors, stat_hdr_errors, stat_buf_drops, stat_lv_losses} === 1'bx) begin
++            buf_video_gray, buf_drop_toggle, stat_crc_errors, stat_hdr_errors, stat_buf_drops, stat_lv_losses,
 +            stat_repeat, stat_repeats, stat_signatures} === 1'bx) begin
          errors++;
          $display("BENCH ERROR at cycle %0d: unknown control output", cycle);
        end
-@@ -83,7 +89,7 @@
+@@ -84,7 +90,7 @@
  
    initial begin
      fwd_data = 'x;
@@ -1439,7 +1439,7 @@ diff -ruN a/tests/unit/rx/rpt_rx_xcheck_tb.sv b/tests/unit/rx/rpt_rx_xcheck_tb.s
      repeat (3) @(negedge clk);
      rst_n = 1'b1;
      lb_clear = 1'b0;
-@@ -108,6 +114,10 @@
+@@ -109,6 +115,10 @@
        errors++;
        $display("BENCH ERROR: %0d local packets, expected 10", eops);
      end

@@ -1,3 +1,4 @@
+diff -ruN a/tb/nipissing_rpt_tb.sv b/tb/nipissing_rpt_tb.sv
 --- a/tb/nipissing_rpt_tb.sv
 +++ b/tb/nipissing_rpt_tb.sv
 @@ -127,6 +127,7 @@
@@ -324,7 +325,7 @@
      for (int s = 0; s < 4; s++)
        route_dest[s] = NONE;
      foreach (ds_q[i])
-@@ -3229,6 +3390,501 @@
+@@ -3299,6 +3460,501 @@
      check_rx_status();
    endtask
  
@@ -826,7 +827,7 @@
    // MAIN
    initial begin
      real limit;
-@@ -3255,6 +3911,11 @@
+@@ -3325,6 +3981,11 @@
          error($sformatf("bench CRC functions wrong: %h %h", crc32, crc8));
        if (!is_header(FLAT[0]) || is_header(FLAT[1]) || is_header(FLAT[2]))
          error("flat colour lanes do not form exactly one header");
@@ -838,7 +839,7 @@
      end
  
      fork
-@@ -3295,8 +3956,17 @@
+@@ -3365,8 +4026,17 @@
        "routing_change": test_routing_change();
        "latency": test_latency();
        "buffers": test_buffers();

@@ -25,9 +25,14 @@ module nipissing_rpt_ports_tb;
 
   initial begin
     real ppm;
-    // +tx_ppm=N makes tx_clk N ppm slower than rx_clk
-    if ($value$plusargs("tx_ppm=%f", ppm))
-      tx_period = rx_period * (1.0 + ppm * 1.0e-6);
+    string name;
+    // +tx_ppm=N makes tx_clk N ppm slower than rx_clk; line_offset runs it
+    // 345 ppm slower (8.698 ns)
+    ppm = 0.0;
+    if ($value$plusargs("case=%s", name) && name == "line_offset")
+      ppm = 345.0;
+    void'($value$plusargs("tx_ppm=%f", ppm));
+    tx_period = rx_period * (1.0 + ppm * 1.0e-6);
     #1.3;
     forever begin
       #(tx_period / 2.0);
@@ -283,12 +288,23 @@ module nipissing_rpt_ports_tb;
     end
   endfunction
 
+  // LANE LOG
+  // With lane_log_on, every lane on the link and the rx_clk edge at which it
+  // enters the input register, for the latency check of the local output.
+  bit lane_log_on = 0;
+  logic [31:0] link_lane_value [$];
+  longint link_lane_edge [$];
+
   always @(negedge rx_clk) begin
     logic [127:0] word;
     if (link_on) begin
       for (int k = 0; k < 4; k++) begin
         word[32*k +: 32] = next_lane(k);
         lane_index++;
+        if (lane_log_on) begin
+          link_lane_value.push_back(word[32*k +: 32]);
+          link_lane_edge.push_back(rx_count + 1);
+        end
       end
       fwd_data <= word;
       fwd_valid <= 1'b1;
@@ -444,14 +460,76 @@ module nipissing_rpt_ports_tb;
 
   // LOCAL VIDEO MONITOR
   logic [31:0] lv_lanes [$];
+  longint lv_lane_edge [$];                // edge that put each lane on lv_data
   bit lv_open = 0;
   bit lv_seen [int];
   int lv_last_seq = 0;
 
+  // LOCAL LATENCY
+  // With lane_log_on, each lv packet is found on the link as the first run of
+  // its lanes after the previous one found, and every lane's latency is the
+  // edge that put it on lv_data less the edge at which it entered the input
+  // register. A lane must be on lv_data after edge n + 7 (interface notes,
+  // Local video output), n + 8 in a packet started by a false header.
+  // Packets whose header is in false_values are false packets, counted per
+  // value in false_tries.
+  int link_match_pos = 0;
+  int latency_max = 0;
+  int false_latency_max = 0;
+  logic [31:0] false_values [$];
+  int false_tries [logic [31:0]];
+
+  function automatic int lv_latency(input bit false_packet);
+    int start;
+    int worst;
+    start = -1;
+    for (int p = link_match_pos; p + lv_lanes.size() <= link_lane_value.size() && start < 0; p++) begin
+      bit equal;
+      equal = 1;
+      for (int j = 0; j < lv_lanes.size() && equal; j++)
+        if (link_lane_value[p + j] !== lv_lanes[j])
+          equal = 0;
+      if (equal)
+        start = p;
+    end
+    if (start < 0) begin
+      fail($sformatf("lv packet with header %h (%0d lanes) is not on the link after the previous one", lv_lanes[0],
+                     lv_lanes.size()));
+      return -1;
+    end
+    link_match_pos = start + lv_lanes.size();
+    worst = 0;
+    foreach (lv_lanes[j])
+      if (int'(lv_lane_edge[j] - link_lane_edge[start + j]) > worst)
+        worst = int'(lv_lane_edge[j] - link_lane_edge[start + j]);
+    if (verbose)
+      $display("[%.1f ns] lv packet %h of %0d lanes from link lane %0d (lane %0d of its word), entered at edge %0d, worst latency %0d",
+               $realtime, lv_lanes[0], lv_lanes.size(), start, start % 4, link_lane_edge[start], worst);
+    if (false_packet ? worst > 8 : worst > 7)
+      fail($sformatf("lv %s packet with header %h: a lane on lv_data after edge n + %0d", false_packet ? "false" : "true",
+                     lv_lanes[0], worst));
+    return worst;
+  endfunction
+
   function automatic void lv_packet_done(input bit crc_err);
     int id;
+    int latency;
     link_packet item;
     bit equal;
+    if (lv_lanes[0] inside {false_values}) begin
+      if (false_tries.exists(lv_lanes[0]))
+        false_tries[lv_lanes[0]]++;
+      else
+        false_tries[lv_lanes[0]] = 1;
+      if (crc_err !== 1'b1)
+        fail($sformatf("false lv packet with header %h has lv_crc_err %b", lv_lanes[0], crc_err));
+      if (lane_log_on) begin
+        latency = lv_latency(1);
+        if (latency > false_latency_max)
+          false_latency_max = latency;
+      end
+      return;
+    end
     id = lv_lanes.size() > 1 ? int'(lv_lanes[1][15:0]) : -1;
     if (!packets.exists(id)) begin
       fail($sformatf("lv packet with header %h was never sent", lv_lanes[0]));
@@ -473,6 +551,11 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("lv packet %0d arrived after packet %0d, which the link carried later", id, lv_last_seq));
     lv_last_seq = item.seq;
     lv_seen[id] = 1;
+    if (lane_log_on) begin
+      latency = lv_latency(0);
+      if (latency > latency_max)
+        latency_max = latency;
+    end
   endfunction
 
   // Outputs are sampled in the middle of the cycle, so that they are the
@@ -484,13 +567,16 @@ module nipissing_rpt_ports_tb;
           fail("lv packet without lv_eop");
         lv_open = 1;
         lv_lanes.delete();
+        lv_lane_edge.delete();
       end
       if (!lv_open) begin
         fail("lv word outside a packet");
       end else begin
         for (int k = 0; k < 4; k++)
-          if (lv_keep[k])
+          if (lv_keep[k]) begin
             lv_lanes.push_back(lv_data[32*k +: 32]);
+            lv_lane_edge.push_back(rx_count);
+          end
         if (lv_eop === 1'b1) begin
           lv_open = 0;
           lv_packet_done(lv_crc_err);
@@ -787,22 +873,23 @@ module nipissing_rpt_ports_tb;
   // LINE-LENGTH WINDOW
   // Default settings. Every 1500 rx_clk cycles the upstream sends one
   // 1920-pixel line of each stream, each from lane 0 at the start of its own
-  // 370-word slot, with SOF on every eighth line. Its line period starts 100
-  // rx_clk cycles after ds_valid first rises (+phase), so the first wait is
+  // 370-word slot, with SOF on every eighth line. Its line period starts
+  // `phase` rx_clk cycles after ds_valid first rises (+phase). Each stream may
+  // lose `settle_loss` lines in the first `settle` line periods and none after.
+  //
+  // line_window: both clocks at one rate, phase 100, so the first wait is
   // about 1025 cycles, and the specification's settling bound for such a wait
-  // is 110 lost lines within 220 line periods. At a phase of 1300 the first
-  // wait is 1325 and the control needs 820 line periods.
-  task automatic case_line_window();
-    int periods;
-    int settle;
-    int settle_loss;
-    int phase;
+  // is 110 lost lines within 220 line periods.
+  //
+  // line_offset: tx_clk 345 ppm slower than rx_clk (8.698 ns against 8.695
+  // ns), which raises the wait by 0.52 cycles a line period, and phase 1454,
+  // so the first wait is about 1171 cycles. The specification's settling
+  // time for an offset of e cycles a line is (W0 - 915) / (1 - e) line
+  // periods, about 530 here, in which every second line is lost; the case
+  // allows 280 lost lines within 560 line periods.
+  task automatic case_line_window(input int phase, input int periods, input int settle, input int settle_loss);
     int ids [4][$];
     real first;
-    periods = 320;
-    settle = 260;
-    settle_loss = 130;
-    phase = 100;
     grid_wanted = 0;
     void'($value$plusargs("settle_lines=%d", settle));
     void'($value$plusargs("settle_loss=%d", settle_loss));
@@ -1173,9 +1260,10 @@ module nipissing_rpt_ports_tb;
 
   // REJECT LIST
   // The link carries the local stream only. Per frame: a SOF line, three good
-  // lines, two lines with a damaged CRC lane, ten good lines, each followed by
-  // eight idle words.
-  task automatic case_reject_list();
+  // lines, `damaged_lines` lines with a damaged CRC lane (two in reject_list,
+  // three in reject_damaged), ten good lines, each followed by eight idle
+  // words.
+  task automatic case_reject_list(input int damaged_lines);
     int length;
     int local_stream;
     int good_after [$];
@@ -1189,16 +1277,16 @@ module nipissing_rpt_ports_tb;
     configure(local_stream, 8'hFF, 1500, 370, 100, 1400);
     repeat (200) @(posedge rx_clk);
     for (int frame = 0; frame < 4; frame++)
-      for (int line = 0; line < 16; line++) begin
+      for (int line = 0; line < 14 + damaged_lines; line++) begin
         int id;
         bit bad;
-        bad = line == 4 || line == 5;
+        bad = line >= 4 && line < 4 + damaged_lines;
         id = make_packet(local_stream, length, line == 0, 0, bad);
         if (bad)
           damaged.push_back(id);
         else
           good_all.push_back(id);
-        if (line > 5)
+        if (line >= 4 + damaged_lines)
           good_after.push_back(id);
         push_packet(id);
         push_idle(32);
@@ -1287,9 +1375,9 @@ module nipissing_rpt_ports_tb;
     expect_lv("after a lock", copy, 0, "after its value, cleared by the lock, failed again at a broken boundary");
     expect_lv("after a lock", cleared, 1, "with its value listed only before the lock");
 
-    // CRC lane 3: LEN 7 fails at a kept boundary and becomes the suspect, LEN 6
-    // fails with its CRC lane in lane 3 and fill in the next lane 0, and LEN
-    // 7 then fails again
+    // CRC lane 3: LEN 7 fails with idle lanes after it, LEN 6 fails with its
+    // CRC lane in lane 3 and fill in the next lane 0, which lists it, and LEN
+    // 7 then fails again with idle lanes after it, which lists nothing
     tried.delete();
     void'(rule_packet(8, 1));
     tried.push_back(rule_packet(7, 1));
@@ -1302,14 +1390,15 @@ module nipissing_rpt_ports_tb;
     foreach (tried[i])
       expect_lv("CRC lane 3", tried[i], 1, "with its value not yet listed");
     expect_lv("CRC lane 3", copy, 0, "after the same value failed at a broken boundary from CRC lane 3");
-    expect_lv("CRC lane 3", id, 0, "after the same value failed twice, the suspect kept across a broken boundary");
+    expect_lv("CRC lane 3", id, 1, "after its value failed twice, each time followed by idle lanes");
     id = rule_packet(10, 0);
     wait_link();
     repeat (50) @(posedge rx_clk);
     expect_lv("CRC lane 3", id, 1, "with its value never listed");
 
-    // rx reset: a SOF value becomes the suspect before an rx reset, and after
-    // the reset it fails once at a kept boundary ahead of its good copy
+    // rx reset: a SOF value fails before an rx reset, and after the reset it
+    // fails once more ahead of its good copy, both times followed by idle
+    // lanes
     void'(rule_packet(8, 1));
     void'(rule_packet(11, 1, 1));
     wait_link();
@@ -1369,6 +1458,88 @@ module nipissing_rpt_ports_tb;
     expect_lv("CRC lane 0", kept, 1, "after its value failed with an idle lane after the CRC lane");
     expect_lv("CRC lane 0", listed, 0, "after its value failed with fill after the CRC lane");
     expect_lv("CRC lane 0", id, 1, "with its value never listed");
+  endtask
+
+  // ALTERNATING FALSE HEADERS
+  // Local stream 3, streams 0 and 1 to buffers 0 and 1, stream 2 to none,
+  // fwd_valid high throughout. After every stream has opened, a stream-0
+  // packet that lost three payload lanes on the link fails its CRC while
+  // locked and ends inside the next packet, a stream-1 video packet of 64
+  // payload lanes that alternate between two valid stream-3 headers, LEN 7
+  // and LEN 3 (a flat picture). Its lanes start false packets of the local
+  // stream while the tracker hunts. Ordinary packets of all four streams
+  // follow, a stream-3 packet first. A false value fails once and is listed,
+  // since a header follows it, and can be tried again only by packets that
+  // start within the 19 lanes after that CRC lane, before the list takes
+  // effect (specification, Parser). Lanes of a false packet must be on
+  // lv_data after edge n + 8, and every lane of a true local packet after
+  // edge n + 7 (interface notes, Local video output). +lost=N moves the
+  // false packets against the word (3 by default).
+  task automatic case_reject_alternate();
+    logic [31:0] value_a;
+    logic [31:0] value_b;
+    int cut;
+    int lost;
+    int picture;
+    int picture_lanes;
+    int after [$];
+    int delivered;
+    int tries;
+    configure(3, 8'hF4, 1500, 370, 100, 800);
+    repeat (200) @(posedge rx_clk);
+    value_a = header(1, 0, 0, 2'd3, 12'd7);
+    value_b = header(1, 0, 0, 2'd3, 12'd3);
+    $display("false header values %h (LEN 7) and %h (LEN 3)", value_a, value_b);
+    false_values = '{value_a, value_b};
+    lane_log_on = 1;
+    for (int s = 0; s < 4; s++)
+      push_packet(make_packet(s, 20, 1));
+    for (int n = 0; n < 8; n++)
+      push_packet(make_packet(n % 4, 10 + n));
+    lost = 3;
+    void'($value$plusargs("lost=%d", lost));
+    cut = make_packet(0, 24);
+    for (int j = 0; j < lost; j++)
+      packets[cut].lanes.delete(1);
+    packets[cut].bad = 1;
+    picture_lanes = 64;
+    void'($value$plusargs("picture=%d", picture_lanes));
+    picture = make_packet(1, picture_lanes);
+    begin
+      logic [31:0] crc;
+      crc = crc32_lane(32'hFFFF_FFFF, packets[picture].lanes[0]);
+      for (int j = 1; j <= picture_lanes; j++) begin
+        packets[picture].lanes[j] = j % 2 == 1 ? value_a : value_b;
+        crc = crc32_lane(crc, packets[picture].lanes[j]);
+      end
+      packets[picture].lanes[picture_lanes + 1] = crc;
+    end
+    push_packet(cut);
+    push_packet(picture);
+    for (int n = 0; n < 24; n++) begin
+      int id;
+      id = make_packet((n + 3) % 4, 6 + (7 * n) % 30);
+      if (n % 4 == 0)
+        after.push_back(id);
+      push_packet(id);
+    end
+    wait_link();
+    repeat (100) @(posedge rx_clk);
+    delivered = 0;
+    foreach (after[i])
+      delivered += lv_seen.exists(after[i]);
+    tries = 0;
+    foreach (false_tries[v]) begin
+      $display("false header %h tried %0d times", v, false_tries[v]);
+      tries += false_tries[v];
+      if (false_tries[v] > 1 + (19 + int'(v[11:0]) + 1) / (int'(v[11:0]) + 2))
+        fail($sformatf("false header %h (LEN %0d) was tried %0d times, more than once and once for each packet that can start within 19 lanes after its first failure",
+                       v, v[11:0], false_tries[v]));
+    end
+    $display("%0d false packets on lv, their lanes after edge n + %0d at most; %0d of %0d true local packets after the picture on lv, lanes after edge n + %0d at most",
+             tries, false_latency_max, delivered, after.size(), latency_max);
+    if (delivered != after.size())
+      fail($sformatf("%0d of the %0d local packets after the picture reached lv", delivered, after.size()));
   endtask
 
   // RX RESET OF THE LIST AND THE SUSPECT
@@ -1772,8 +1943,10 @@ module nipissing_rpt_ports_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (case_name == "line_window")
+    if (case_name == "line_window" || case_name == "line_offset")
       limit_ns = 1.2e7;
+    if (case_name == "line_offset")
+      limit_ns = 1.0e7 + 700 * 1500 * 8.695;
     void'($value$plusargs("limit_ns=%f", limit_ns));
     fork
       begin
@@ -1784,7 +1957,8 @@ module nipissing_rpt_ports_tb;
       end
     join_none
     case (case_name)
-      "line_window": case_line_window();
+      "line_window": case_line_window(100, 320, 260, 130);
+      "line_offset": case_line_window(1454, 700, 560, 280);
       "shared_buffer_limit": case_shared_buffer(0);
       "shared_buffer": case_shared_buffer(1);
       "route_share": case_route_share();
@@ -1793,7 +1967,9 @@ module nipissing_rpt_ports_tb;
       "route_order_reset": case_route_order_reset();
       "route_order_sweep": case_route_order_sweep();
       "own_buffer": case_own_buffer();
-      "reject_list": case_reject_list();
+      "reject_list": case_reject_list(2);
+      "reject_damaged": case_reject_list(3);
+      "reject_alternate": case_reject_alternate();
       "reject_rules": case_reject_rules();
       "reject_lane0": case_reject_lane0();
       "reject_reset": case_reject_reset();

@@ -31,9 +31,23 @@ module rpt_rx_datapath_tb;
   logic [383:0] buf_wr_data;
   logic [29:0]  buf_commit_gray;
   logic [29:0]  buf_video_gray;
+  logic [2:0]   buf_drop_toggle;
   logic [29:0]  buf_rdptr_gray = '0;
 
   rpt_rx_datapath dut (.*);
+
+  // Each drop turns over its buffer's bit of buf_drop_toggle once.
+  logic [2:0] toggle_last = '0;
+  int         toggle_count = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      toggle_count <= 0;
+    end else begin
+      toggle_count <= toggle_count + $countones(buf_drop_toggle ^ toggle_last);
+    end
+    toggle_last <= buf_drop_toggle;
+  end
 
   always #5 clk = ~clk;
 
@@ -96,10 +110,8 @@ module rpt_rx_datapath_tb;
   int          model_dest_of_packet;   // 0..2 buffer, 3 none, 4 local
   Packet       model_packet;
   logic [31:0] model_reject[$];
-  bit          model_deciding;         // a failed packet placed while hunting, listed if the next lane breaks its boundary
+  bit          model_deciding;         // a failed packet placed while hunting, listed unless the next lane is idle
   logic [31:0] model_deciding_header;
-  bit          model_suspect;          // failed once at a kept boundary, listed at its next failure
-  logic [31:0] model_suspect_header;
   int          model_dest[4];
   int          model_rows[3];          // rows of accepted good packets
   int          read_ptr[3];
@@ -130,7 +142,6 @@ module rpt_rx_datapath_tb;
     model_open = 1'b0;
     model_reject.delete();
     model_deciding = 1'b0;
-    model_suspect = 1'b0;
     expect_local.delete();
     for (int s = 0; s < 4; s++) model_dest[s] = 3;
     expect_buffer[0].delete();
@@ -152,13 +163,9 @@ module rpt_rx_datapath_tb;
     if (model_packet.ok) begin
       model_locked = 1'b1;
       model_reject.delete();
-      model_suspect = 1'b0;
     end else begin
       if (model_locked) begin
         model_crc_errors++;
-      end else if (model_suspect && model_suspect_header == model_packet.lanes[0]) begin
-        reject(model_packet.lanes[0]);
-        model_suspect = 1'b0;
       end else if (!listed(model_packet.lanes[0])) begin
         model_deciding = 1'b1;
         model_deciding_header = model_packet.lanes[0];
@@ -172,11 +179,8 @@ module rpt_rx_datapath_tb;
   endtask
 
   task automatic model_lane(input logic [31:0] lane, input int seq);
-    if (model_deciding && lane != 32'h0 && !header_ok(lane)) begin
+    if (model_deciding && lane != 32'h0) begin
       reject(model_deciding_header);
-    end else if (model_deciding) begin
-      model_suspect = 1'b1;
-      model_suspect_header = model_deciding_header;
     end
     model_deciding = 1'b0;
     if (model_open) begin
@@ -552,6 +556,7 @@ module rpt_rx_datapath_tb;
     if (stat_crc_errors != 16'(model_crc_errors)) fail($sformatf("%s: CRC errors %0d, expected %0d", name, stat_crc_errors, model_crc_errors));
     if (stat_hdr_errors != 16'(model_hdr_errors)) fail($sformatf("%s: header errors %0d, expected %0d", name, stat_hdr_errors, model_hdr_errors));
     if (drops && stat_buf_drops != 16'(model_drops)) fail($sformatf("%s: buffer drops %0d, expected %0d", name, stat_buf_drops, model_drops));
+    if (toggle_count != int'(stat_buf_drops)) fail($sformatf("%s: buf_drop_toggle turned over %0d times for %0d drops", name, toggle_count, stat_buf_drops));
     if (losses >= 0 && stat_lv_losses != 16'(losses)) fail($sformatf("%s: local losses %0d", name, stat_lv_losses));
     $display("%-8s local packets %0d, committed %0d, CRC errors %0d, header errors %0d, drops %0d, losses %0d, worst latency %0d",
              name, local_packets, buffer_packets, stat_crc_errors, stat_hdr_errors, stat_buf_drops,
@@ -627,8 +632,8 @@ module rpt_rx_datapath_tb;
     check_phase("hunt");
     if (model_hdr_errors != 1 || model_crc_errors != 1) fail("hunt: model counts");
 
-    // one header value that fails twice while hunting at a kept boundary is
-    // listed at the second failure and passed over until the next lock
+    // one header value that fails three times in a row, each time followed by
+    // idle lanes, is never listed, so its next good packet locks
     restart();
     put_packet(0, 1'b1, 1'b0, 9, 1'b0);
     repeat (3) begin
@@ -644,9 +649,9 @@ module rpt_rx_datapath_tb;
     repeat (24) put(32'h0);
     put_packet(0, 1'b0, 1'b0, 9, 1'b0);
     drain();
-    if (local_packets != 8) fail($sformatf("suspect: %0d local packets, expected 8", local_packets));
-    check_phase("suspect");
-    if (model_crc_errors != 2) fail("suspect: model counts");
+    if (local_packets != 9) fail($sformatf("damaged: %0d local packets, expected 9", local_packets));
+    check_phase("damaged");
+    if (model_crc_errors != 2) fail("damaged: model counts");
 
     // routing: nothing before the settings, then each stream at its own frame
     // start. While two streams are local, packets of both can follow each

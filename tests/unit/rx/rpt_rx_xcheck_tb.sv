@@ -30,6 +30,7 @@ module rpt_rx_xcheck_tb;
   logic [383:0] buf_wr_data;
   logic [29:0]  buf_commit_gray;
   logic [29:0]  buf_video_gray;
+  logic [2:0]   buf_drop_toggle;
   logic [29:0]  buf_rdptr_gray = '0;
 
   rpt_rx_datapath dut (.*);
@@ -63,7 +64,7 @@ module rpt_rx_xcheck_tb;
     if (rst_n) begin
       // Icarus takes $isunknown in an if as true, so the reduction is used
       if (^{lv_valid, lv_keep, lv_sop, lv_eop, lv_crc_err, buf_wr_en, buf_commit_gray,
-            buf_video_gray, stat_crc_errors, stat_hdr_errors, stat_buf_drops, stat_lv_losses} === 1'bx) begin
+            buf_video_gray, buf_drop_toggle, stat_crc_errors, stat_hdr_errors, stat_buf_drops, stat_lv_losses} === 1'bx) begin
         errors++;
         $display("BENCH ERROR at cycle %0d: unknown control output", cycle);
       end

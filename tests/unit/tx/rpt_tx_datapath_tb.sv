@@ -26,6 +26,7 @@ module rpt_tx_datapath_tb;
   logic [383:0] buf_rd_data;
   logic [29:0]  buf_commit_gray = '0;
   logic [29:0]  buf_video_gray = '0;
+  logic [2:0]   buf_drop_toggle = '0;
   logic [29:0]  buf_rdptr_gray;
 
   rpt_tx_datapath u_dut (
@@ -51,6 +52,7 @@ module rpt_tx_datapath_tb;
     .buf_rd_data      (buf_rd_data),
     .buf_commit_gray  (buf_commit_gray),
     .buf_video_gray   (buf_video_gray),
+    .buf_drop_toggle  (buf_drop_toggle),
     .buf_rdptr_gray   (buf_rdptr_gray)
   );
 

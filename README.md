@@ -288,7 +288,7 @@ release run at the fixed commit.
 | `make unit`, `make final-unit` | the unit benches of each revision |
 | `make port-checks`, `make final-port-checks` | the port cases of each revision, one run of `tests/ports/nipissing_rpt_ports_tb.sv` per defect found at the ports and per rule that only the ports can check (`+case=NAME`, logs in `build/ports/`) |
 | `make mutant-proofs`, `make final-mutant-proofs` | the proof that the mutant `slot_first` never reset equals the RTL at the ports of `rpt_tx_datapath` (SymbiYosys); `make mutant-proofs-bad` must find the mutant `underflow` never reset different |
-| `make mutant-proof-parser` | the same proof for `suspect_valid` never reset in `rpt_parser`; its induction does not finish within the time-out, so it fails and is not part of CI |
+| `make reject-alternate-sweep` | the port case `reject_alternate` at 24 alignments of its false packets (`+lost=1` to 12, pictures of 64 and 28 lanes); some fail (specification, Parser, weaknesses), so it fails and is not part of CI |
 | `make clock-report` | clock insertion and skew over flops and SRAM clock pins, at the slow, typical and fast corners |
 | `make scan-shift` | a pattern through every scan chain of the final netlist, in Icarus |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
