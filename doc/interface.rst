@@ -808,9 +808,15 @@ copies all of them to rx and tx in one transfer. A transfer starts after every s
 reset, and while rx or tx, out of reset, lacks its settings after a reset of any length. A write is loaded by rx and tx within 32
 ``ring_clk`` cycles after its seventh byte. rx applies the routing at each
 stream's start of frame, as does the frame signature. tx applies its settings
-from the first line that starts at least five ``tx_clk`` cycles after it has
-loaded them, and ``LOCAL_STREAM`` for the empty-slot rule from the first line
-whose first slot starts after the load, so a line never mixes two settings.
+from the first line that starts on ``ds_*`` at least twelve ``tx_clk`` cycles
+after it has loaded them, that is, whose first word is on ``ds_data`` after
+the twelfth ``tx_clk`` edge after the loading edge, or later (the generator
+takes them five cycles before its line start, and the line reaches ``ds_*``
+seven cycles after that). ``LOCAL_STREAM`` for the empty-slot rule applies
+from the first line whose first slot starts after the load, so a line never
+mixes two settings. The line-length window is the one in force when the wait
+is compared, three cycles later, so it can be newer than the line's
+``H_TOTAL``.
 A ring read returns the ring's copy, which can therefore be ahead of the value in
 use.
 

@@ -472,11 +472,16 @@ buffer is read in commit order, so a stream that joins a buffer waits behind
 every packet that the buffer still holds, of its old stream or of any other,
 and each of these leaves only in its own stream's slot.
 
-A line runs with one set of settings from its start to its end. tx takes
+A line runs with one set of slot settings from its start to its end. tx takes
 ``H_TOTAL`` and ``SLOT_LEN0`` to ``SLOT_LEN3`` for a line five ``tx_clk``
-cycles before the line starts and holds them to its end. The local stream,
-whose slot is exempt from the underflow count, is taken at the first slot of
-the line. Settings that arrive later apply from the following line.
+cycles before the generator starts it and holds them to its end; the line
+starts on ``ds_*`` seven cycles after the generator starts it. The local
+stream, whose slot is exempt from the underflow count, is taken at the first
+slot of the line. Settings that arrive later apply from the following line.
+The window (``LAT_LO``, ``LAT_HI``) that decides whether the line is one cycle
+longer or shorter is compared with the wait one cycle before the generator
+starts the line, three cycles after its ``H_TOTAL`` was taken, so it can be
+newer than the line's ``H_TOTAL``.
 
 A next packet longer than its stream's whole slot in the line in progress can
 never be sent. The reader skips it, counts it and goes on with the following
