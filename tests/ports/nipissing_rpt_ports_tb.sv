@@ -1082,9 +1082,10 @@ module nipissing_rpt_ports_tb;
   // line, and the last old packet of stream 3 behind them. The new frame of
   // stream 3 in buffer 0 must wait for that packet, while stream 3's slots
   // find a stream 2 packet at the head of buffer 2.
-  task automatic order_round(input int lead, inout int ids [$]);
+  task automatic order_round(input int lead, inout int ids [$], input logic [7:0] shared = 8'hAF,
+                             input logic [7:0] moved = 8'h2F);
     int id;
-    ring_write(8'h02, 8'hAF);
+    ring_write(8'h02, shared);
     #(LOAD_NS);
     for (int n = 0; n < lead; n++) begin
       id = make_packet(3, 60, n == 0);
@@ -1096,7 +1097,7 @@ module nipissing_rpt_ports_tb;
     push_packet(id, 1);
     wait_link();
     drain_ds(ids, 20 * 200);
-    ring_write(8'h02, 8'h2F);
+    ring_write(8'h02, moved);
     #(LOAD_NS);
     for (int n = 0; n < 3; n++) begin
       id = make_packet(2, 150);
@@ -1135,6 +1136,18 @@ module nipissing_rpt_ports_tb;
     read_drops(drops);
     order_round(10, ids);
     expect_all_left("commit end past 256 rows", ids, drops);
+  endtask
+
+  // The same move from buffer 1 (BUF_MAP 0x5F, then 0x1F) with two lead
+  // packets, so the stamp holds buffer 1's commit end at 178 rows, with bit 7
+  // set.
+  task automatic case_route_order_buffer1();
+    int ids [$];
+    int drops;
+    configure(0, 8'h5F, 200, 48, 0, 4095);
+    read_drops(drops);
+    order_round(2, ids, 8'h5F, 8'h1F);
+    expect_all_left("from buffer 1 at 178 rows", ids, drops);
   endtask
 
   // The same move with two lead packets before and after an rx reset, so the
@@ -1845,6 +1858,93 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("%0d of %0d packets never left on ds, the first packet %0d", missing, ids.size(), first));
   endtask
 
+  // WAITS KEPT AFTER A DROP
+  // Stream 3 to buffer 2, H_TOTAL 1500, slots of 370 words, a window of 0 to
+  // 2 cycles, so that every measured wait shortens a line and none
+  // lengthens one. Isolated LEN 40 video packets are sent 400 cycles ahead of
+  // slot 3, four line periods apart, and each must shorten one line. Then a
+  // LEN 2100 packet, which no buffer can hold, is dropped in the same line
+  // period as the next packet's wait, which must shorten two lines
+  // (specification, Line length). Four more isolated packets after that
+  // single drop must again shorten one line each. The line grid is off: it
+  // allows a move only after a line in which a video packet left, and the
+  // kept wait moves the line after that too.
+  task automatic expect_shortened(input string part, input int shortened, inout logic [31:0] previous);
+    logic [31:0] value;
+    repeat (3 * 1500) @(posedge tx_clk);
+    ring_read(8'h13, value);
+    $display("%s: TX_LINES lengthened %0d, shortened %0d", part, value[15:0] - previous[15:0],
+             value[31:16] - previous[31:16]);
+    if (value[15:0] != previous[15:0] || value[31:16] - previous[31:16] != 16'(shortened))
+      fail($sformatf("%s: TX_LINES moved by %0d lengthened and %0d shortened lines, expected 0 and %0d", part,
+                     value[15:0] - previous[15:0], value[31:16] - previous[31:16], shortened));
+    previous = value;
+  endtask
+
+  task automatic case_line_drop_hold();
+    logic [31:0] lines;
+    logic [31:0] value;
+    int line;
+    int drops;
+    grid_wanted = 0;
+    configure(0, 8'h93, 1500, 370, 0, 2);
+    lines = '0;
+    line = 2;
+    push_until(line_time(line, 1110 - 400, 1500));
+    push_packet(make_packet(3, 40, 1));
+    wait_link();
+    expect_shortened("stream open", 1, lines);
+    line += 6;
+    for (int n = 0; n < 4; n++) begin
+      push_until(line_time(line + 4 * n, 1110 - 400, 1500));
+      push_packet(make_packet(3, 40));
+    end
+    wait_link();
+    expect_shortened("before the drop", 4, lines);
+    line += 20;
+    push_until(line_time(line, 1110 - 400 - 540, 1500));
+    push_packet(make_packet(3, 2100));
+    push_packet(make_packet(3, 40));
+    wait_link();
+    expect_shortened("the wait after the drop", 2, lines);
+    read_drops(drops);
+    if (drops != 1)
+      fail($sformatf("RX_DROPS counts %0d buffer drops, expected 1", drops));
+    line += 8;
+    for (int n = 0; n < 4; n++) begin
+      push_until(line_time(line + 4 * n, 1110 - 400, 1500));
+      push_packet(make_packet(3, 40));
+    end
+    wait_link();
+    expect_shortened("after the drop", 4, lines);
+  endtask
+
+  // HUNTED LOCK IN CRC LANE 3
+  // Local stream 2, every buffer set to none. After a bad CRC, a good LEN 6
+  // packet placed while hunting ends in lane 3 and a stream-1 packet with a
+  // bad CRC follows in lane 0 of the next word, which counts a CRC error and
+  // lists nothing, since the tracker is locked. A later packet with the LEN 6
+  // packet's value must reach lv, with no header error.
+  task automatic case_reject_lane3_lock();
+    int locked;
+    int copy;
+    configure(rule_stream, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+    void'(rule_packet(8, 0, 1));
+    void'(rule_packet(8, 1));
+    locked = make_packet(rule_stream, 6);
+    push_idle(32);
+    push_align();
+    push_packet(locked);
+    push_packet(make_packet(1, 9, 0, 0, 1));
+    copy = rule_packet(6, 0);
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    expect_lv("lock in lane 3", locked, 1, "as the packet that locks the tracker");
+    expect_lv("lock in lane 3", copy, 1, "after a packet of its value locked the tracker");
+    expect_rx_status("lock in lane 3", 2);
+  endtask
+
   // VIDEO COUNT PAST 256
   // Stream 1 to buffer 0, H_TOTAL 32, slots of 8 words, one LEN 6 video
   // packet a line, sent 24 cycles ahead of slot 1. The window [0, 4095]
@@ -1964,12 +2064,15 @@ module nipissing_rpt_ports_tb;
       "route_share": case_route_share();
       "route_order": case_route_order();
       "route_order_far": case_route_order_far();
+      "route_order_buffer1": case_route_order_buffer1();
       "route_order_reset": case_route_order_reset();
       "route_order_sweep": case_route_order_sweep();
       "own_buffer": case_own_buffer();
       "reject_list": case_reject_list(2);
       "reject_damaged": case_reject_list(3);
       "reject_alternate": case_reject_alternate();
+      "reject_lane3_lock": case_reject_lane3_lock();
+      "line_drop_hold": case_line_drop_hold();
       "reject_rules": case_reject_rules();
       "reject_lane0": case_reject_lane0();
       "reject_reset": case_reject_reset();

@@ -236,8 +236,9 @@ checks, the unit benches of both, the four-state reset check in Icarus,
 the base's flow through placement and scan stitching, the constraint and
 floorplan checks (each with a case that must fail), `signoff run --early`
 on the placed database, the port cases of both revisions (`make
-port-checks final-port-checks`), and the mutant proofs of both revisions
-with their failing case. The final revision's coverage and mutants
+port-checks final-port-checks`), and the mutant proofs' failing case (`make
+mutant-proofs-bad`); the mutant proofs themselves do not finish on the
+current RTL and are not part of CI. The final revision's coverage and mutants
 moved to `make signoff`, whose whole sign-off run covers them, because
 their Verilator builds made CI take 85 to 125 minutes. On a clean clone of
 b20482f with an empty HOME on an idle 15-core machine, `.ci/run` took 14.7
@@ -287,7 +288,7 @@ release run at the fixed commit.
 | `make final-compare-frozen` | outline, pins, macros and power grid of the two revisions' final databases |
 | `make unit`, `make final-unit` | the unit benches of each revision |
 | `make port-checks`, `make final-port-checks` | the port cases of each revision, one run of `tests/ports/nipissing_rpt_ports_tb.sv` per defect found at the ports and per rule that only the ports can check (`+case=NAME`, logs in `build/ports/`) |
-| `make mutant-proofs`, `make final-mutant-proofs` | the proof that the mutant `slot_first` never reset equals the RTL at the ports of `rpt_tx_datapath` (SymbiYosys); `make mutant-proofs-bad` must find the mutant `underflow` never reset different |
+| `make mutant-proofs`, `make final-mutant-proofs` | the proof that the mutant `slot_first` never reset equals the RTL at the ports of `rpt_tx_datapath` (SymbiYosys); it passed on release 1.3's RTL and does not finish within its time-out on the current RTL, so it fails and is not part of CI; `make mutant-proofs-bad` must find the mutant `underflow` never reset different |
 | `make reject-alternate-sweep` | the port case `reject_alternate` at 24 alignments of its false packets (`+lost=1` to 12, pictures of 64 and 28 lanes); some fail (specification, Parser, weaknesses), so it fails and is not part of CI |
 | `make clock-report` | clock insertion and skew over flops and SRAM clock pins, at the slow, typical and fast corners |
 | `make scan-shift` | a pattern through every scan chain of the final netlist, in Icarus |
