@@ -524,7 +524,7 @@ for the next period as well, so that the control still acts in the line
 periods of the lines that its stream loses (see Offset and settling). A drop
 reaches tx through a two-stage synchronizer as a level that turns over once
 per drop, so two drops of one buffer within about three ``tx_clk`` cycles
-count as none, and an rx reset can count as one. When no buffer measured or
+count as none, and an rx or tx reset can count as one. When no buffer measured or
 kept a wait, for example with one forwarded stream absent, the line keeps
 ``H_TOTAL``. Control packets take no part.
 

@@ -9,8 +9,8 @@ the RTL at the ports of ``rpt_tx_datapath`` (runs/proofs-01.rst). At
 base case passed within seconds and the induction step had not finished
 when the time-out stopped it after 1800 s. The same target on release 1.3's
 RTL (842a863), run at the same time on the same machine, passed in 3.5
-minutes. Neither depth 1 nor depth 2 with Yices, nor the ``abc pdr`` engine
-finished within the time recorded in the table.
+minutes. Neither depth 1 nor depth 2 with Yices, nor the ``abc pdr`` engine,
+nor depth 1 with Z3 finished within the time recorded in the table.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +29,10 @@ finished within the time recorded in the table.
      - not finished in 15 minutes (stopped)
    * - 4247b70
      - ``smtbmc yices``, depth 1
-     - not finished in 10 minutes, still running when this record was made
+     - not finished in 30 minutes (time-out)
    * - 4247b70
      - ``abc pdr``
-     - not finished in 26 minutes, still running when this record was made
+     - not finished in 30 minutes (time-out)
 
 ``mutant-proofs`` and ``final-mutant-proofs`` therefore fail and left CI;
 ``mutant-proofs-bad`` (the mutant ``underflow`` never reset, found different

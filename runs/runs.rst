@@ -787,3 +787,23 @@ records.
      - 0
      - 1,000,152
      - release-1.3.rst
+   * - ports-02
+     - 4247b70, 8373351
+     - port cases of the two mends (line_offset, reject_damaged, reject_alternate) and of their survivors, on 842a863's and the new RTL; the reject_alternate sweep; the locked bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ports-02.rst
+   * - proofs-02
+     - 4247b70
+     - the slot_first mutant proof does not finish on the RTL with the drop levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - proofs-02.rst
