@@ -33,6 +33,9 @@ nor depth 1 with Z3 finished within the time recorded in the table.
    * - 4247b70
      - ``abc pdr``
      - not finished in 30 minutes (time-out)
+   * - 4247b70
+     - ``smtbmc z3``, depth 1
+     - not finished in 40 minutes (time-out)
 
 ``mutant-proofs`` and ``final-mutant-proofs`` therefore fail and left CI;
 ``mutant-proofs-bad`` (the mutant ``underflow`` never reset, found different
