@@ -62,19 +62,36 @@ if {$::env(SCAN_STEP) eq "replace"} {
   exit
 }
 
-# First stage of a synchronizer: its D comes straight from a flop of another
-# domain, or from a tie cell as in a reset synchronizer.
+# First stage of a synchronizer: its D comes from a flop of another domain,
+# from a port, or from a tie cell as in a reset synchronizer, straight or
+# through the buffers and inverters that placement puts on a net of many
+# loads and the multiplexers of the reset bypass (test_mode).
 proc first_stage {inst domain} {
   global domain_of
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_tie* $master]} { return 1 }
-    if {[dict exists $domain_of [$driver getName]] && [dict get $domain_of [$driver getName]] ne $domain} {
-      return 1
+  set todo [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $todo] && [llength $seen] < 64} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} continue
+    lappend seen $net
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_tie* $master]} { return 1 }
+      if {[dict exists $domain_of [$driver getName]]} {
+        if {[dict get $domain_of [$driver getName]] ne $domain} { return 1 }
+      } elseif {[$driver findITerm CLK] ne "NULL"} {
+        # a flop left out of the chains, such as a reset synchronizer's
+        set other [clock_port $driver]
+        if {$other ne "" && $other ne $domain} { return 1 }
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend todo [[$driver findITerm A] getNet]
+      } elseif {[string match sg13g2_mux2_* $master]} {
+        lappend todo [[$driver findITerm A0] getNet] [[$driver findITerm A1] getNet]
+      }
     }
   }
   return 0
