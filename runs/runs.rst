@@ -807,3 +807,33 @@ records.
      - 
      - 
      - proofs-02.rst
+   * - route-18
+     - 58d663d, release run from an empty build
+     - base: whole flow and whole sign-off (signoff-26, OPEN: bench, coverage, mutants, gatesim on the run crc_errors and the area goal, all listed); own checks and mends-signoff pass
+     - +0.305
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 917,103
+     - release-1.4.rst
+   * - final-13
+     - 58d663d, the same release run
+     - final revision: sign-off (signoff-27) reported FAIL crossings (scan chain 7 ended on a synchronizer's first stage) and was stopped with the 125 MHz run
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - release-1.4.rst
+   * - final-14
+     - 861df51, working build with final-13's stages to placement
+     - final revision: chains to GDS again, whole sign-off at 115 MHz (signoff-28, OPEN: as the base, and the area and power goals) and 125 MHz (signoff-29, OPEN: as the base, and power and IR); own checks pass; FROZEN PASS against route-18
+     - +0.895 (115 MHz), +0.200 (125 MHz)
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 1,002,512
+     - release-1.4.rst

@@ -13,98 +13,113 @@ one outline, with the same pins, macro placement and power grid: the base
 revision, and the final revision, which adds frozen-frame detection (a frame
 signature) as a patch in `eco/final/`.
 
-## Current release: 1.3
+## Current release: 1.4
 
-**Release 1.3 at a7b2c33** is the current release, and it is not signed
-off. Its release run, `make release NUM_THREADS=6` in a clean clone beside
-the locked limits, gave `SIGNOFF OPEN` for `nipissing_rpt` (signoff-23),
-`nipissing_rpt_final` at 115 MHz (signoff-24) and its 125 MHz bin
-(signoff-25): every item that failed is listed in `tb/pending`, and the
-open items below say why (runs/release-1.3.rst). `make release` itself
-ended as failed, because the final revision's recipe could not copy the
-125 MHz bin's IR report, which does not exist since that check could not
-run; the recipe now copies it only where it exists, and no release run has
-been made with that change. Release 1.2 at f9be3a1 is the last release with
-`SIGNOFF PASS`.
+**Release 1.4** is the current release, and it is not signed off. Its RTL,
+constraints and bench are those of 58d663d; the final revision's layout
+also has the scan-stitching fix of 861df51. Release 1.2 at f9be3a1 is the
+last release with `SIGNOFF PASS`.
 
-Release 1.3 mends, in both revisions, seven defects that port-level cases
-found in release 1.2's RTL (runs/ports-01.rst, freeze table below). `make
-port-checks final-port-checks` run 19 cases (`tests/ports/`), one per
-defect and one per rule that only the ports can check; on release 1.2's
-RTL six of the defect cases fail, and on this release's RTL all pass in
-both revisions. Both revisions are laid out anew by the whole flow in the
-same outline, pins, macro placement and power grid.
+- Base revision: the release run `make release NUM_THREADS=6` in a clean
+  clone of 58d663d beside the locked limits, from an empty build folder
+  (route-18), gave `SIGNOFF OPEN nipissing_rpt` (signoff-26, 24 passed): the
+  items that failed are all listed in `tb/pending`, and the open items below
+  say why. 861df51's flow change leaves the base's layout the same (its
+  scan and chain databases came out byte for byte equal).
+- Final revision: the same release run's sign-off of the final revision
+  failed sign-off's crossing check (scan chain 7 ended on a synchronizer's
+  first stage, whose Q then fed `scan_out[7]`), and it was stopped. 861df51
+  mends the scan stitching, and the final revision was laid out again from
+  its chain stage in a working checkout of 861df51 whose build folder held
+  the release run's earlier stages (final-14): `SIGNOFF OPEN
+  nipissing_rpt_final` at 115 MHz (signoff-28, 25 passed) and `SIGNOFF OPEN
+  nipissing_rpt_final_125` (signoff-29, 24 passed), every failing item
+  listed in `tb/pending`, and `FROZEN PASS` against route-18. No release
+  run has been made at 861df51.
 
-![base revision of release 1.3, route-17](runs/release-1.3-base.png)
+Release 1.4 mends two causes that release 1.3's mends left, in both
+revisions (runs/ports-02.rst, freeze table below): the line-length control
+keeps a buffer's wait for the next line period when that buffer dropped a
+packet, so it moves every line while a stream loses every second line and
+settles under a `tx_clk` offset inside the tolerance; and the reject list
+takes a value that failed while hunting unless the lane after its CRC lane
+is idle, in place of the suspect rule. The interface notes give the
+settings transfer at the ports (tx applies settings from the first line
+whose first word is on `ds_data` after the twelfth `tx_clk` edge after it
+loaded them). `make port-checks final-port-checks` run 25 cases in each
+revision; the three of the two mends fail on release 1.3's RTL (842a863),
+and all 25 pass on this release's RTL. The three cases for survivors of the
+mutant check (`line_drop_hold`, `reject_lane3_lock`, `route_order_buffer1`)
+came after 58d663d (8373351) and are not in the release run's own checks.
 
-route-17, the base revision of release 1.3, after the whole flow.
+![base revision of release 1.4, route-18](runs/release-1.4-base.png)
 
-### Targets and results of release 1.3
+route-18, the base revision of release 1.4, after the whole flow.
 
-Figures are from signoff-23 (base), signoff-24 and signoff-25 (final
-revision), and the own checks of the same release run, unless the run
-column names another run.
+### Targets and results of release 1.4
+
+Figures are from signoff-26 (base, release run at 58d663d) and signoff-28
+and signoff-29 (final revision, 861df51), and the own checks of the same
+runs, unless the run column names another run.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.332 ns | +0.793 ns at 8.695 ns, +0.098 ns at 8.0 ns | signoff-23, signoff-24, signoff-25 |
-| hold, every corner | slack >= 0 | +0.065 ns (worst, fast) | +0.057 ns (worst, fast) | signoff-23, signoff-24 |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-23, signoff-24 |
-| local latency | at most 7 `rx_clk` cycles | 5 cycles | 5 cycles | bench in signoff-23, signoff-24 |
-| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 50,283 placed cells, 917,230 um2 (goal open); 41,545 cells at synthesis | 54,960 placed cells, 1,000,152 um2 (goal open); 46,452 cells at synthesis | signoff-23, signoff-24 |
-| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.670 / 0.625, tx 2.319 / 0.510, ring 1.799 / 0.161 ns; fast rx 1.152 / 0.270, tx 0.991 / 0.184 ns | slow: rx 2.735 / 0.639, tx 2.298 / 0.579, ring 1.898 / 0.213 ns; fast rx 1.236 / 0.294, tx 0.970 / 0.222 ns | own clock report in the release run |
-| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.317 ns (largest) | 0.266 ns (largest) | signoff-23, signoff-24 |
+| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.305 ns | +0.895 ns at 8.695 ns, +0.200 ns at 8.0 ns | signoff-26, signoff-28 and signoff-29 |
+| hold, every corner | slack >= 0 | +0.053 ns (worst, fast) | +0.047 ns (worst, fast) | signoff-26, signoff-28 |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-26, signoff-28 |
+| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; a true local packet after a flat region too short for the reject list reached `n + 8` in the port-case sweep (open item) | the same | bench in signoff-26, signoff-28; runs/ports-02.rst |
+| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 50,339 placed cells, 917,103 um2 (goal open); 41,598 cells at synthesis | 55,203 placed cells, 1,002,512 um2 (goal open); 46,689 cells at synthesis | signoff-26, signoff-28 |
+| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.345 / 0.460, tx 2.097 / 0.397, ring 1.728 / 0.145 ns; fast rx 1.010 / 0.188, tx 0.914 / 0.147 ns | slow: rx 2.498 / 0.546, tx 2.447 / 0.469, ring 1.916 / 0.215 ns; fast rx 1.108 / 0.221, tx 1.071 / 0.224 ns | own clock report |
+| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.242 ns (largest) | 0.214 ns (largest) | signoff-26, signoff-28 |
 | global route | no overflow | 0 | 0 | the global-route stage's log |
-| DRC, LVS, antennas | clean | pass | pass | signoff-23, signoff-24; the stricter antenna deck was not run on 1.3's GDS |
-| static IR drop | at most 3% per rail | 0.159% | 0.152% | signoff-23, signoff-24 |
-| power | goal at most 57.5 mW (final: 59.0 mW) | 57.411 mW at typical, bench workload | 59.787 mW (goal open); not measured at 8.0 ns | signoff-23, signoff-24 |
-| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-23, signoff-24; `FROZEN PASS` in the release run |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | open: the locked bench stops on three runs. With the mends' expectations: lines 99.8%, branches 98.8%, mutants 30 of 30 and 18 of 20 | open, as for the base. With the mends' expectations: lines 99.9%, branches 98.9%, mutants 30 of 30 and 18 of 20 | `make mends-signoff`, `make final-mends-signoff` in the release run |
-| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,865 flops | pass, 8 chains, 8,436 flops | own checks in the release run |
-| goals | power, cell area and setup slack as above | 8 of 9 | 7 of 9 | signoff-23, signoff-24 |
+| DRC, LVS, antennas | clean | pass | pass | signoff-26, signoff-28; the stricter antenna deck was not run on 1.4's GDS |
+| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) at 861df51; at 58d663d 14 of 15 (scan chain 7 ended on a synchronizer's first stage) | signoff-26, signoff-28 |
+| static IR drop | at most 3% per rail | 0.169% | 0.174% | signoff-26, signoff-28 |
+| power | goal at most 57.5 mW (final: 59.0 mW) | 57.315 mW at typical, bench workload | 59.808 mW (goal open); not measured at 8.0 ns | signoff-26, signoff-28 |
+| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-26; `FROZEN PASS` of final-14 against route-18 |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | open: the locked bench stops on `crc_errors`. With the reject list's model updated: lines 99.8%, branches 98.8%, mutants 28 of 30 and 18 of 20 at 58d663d, 30 of 30 and 19 of 20 at 8373351 with the survivors' port cases | open, as for the base. With the reject list's model updated, at 8373351: lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | `make mends-signoff` in the release run and in CI at 8373351; `make final-mends-signoff` at 8373351 |
+| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,864 flops | pass, 8 chains, 8,435 flops | own checks |
+| goals | power, cell area and setup slack as above | 8 of 9 | 7 of 9 | signoff-26, signoff-28 |
 
-### Open items of release 1.3
+### Open items of release 1.4
 
-- Three runs of the locked top-level bench expect release 1.2's behaviour:
-  `ring` and `reset_ring,short_resets` expect `LAT_HI` to reset to 1400,
-  where the mended RTL resets it to 800 (specification, Line length), and
-  `crc_errors` expects every header that fails while hunting to be listed
-  (specification, Parser). They fail, with gate-level simulation of the
-  same runs, and coverage and mutants stop on them. `make mends-signoff` and
-  `make final-mends-signoff` measure coverage and mutants with only those
-  expectations changed (`tests/cases/bench_mends.patch`) and the port cases
-  as an extra bench. By the locked bench alone, which binds at a release,
-  control mutants are 12 of 20, under the bar of 14.
+- The locked bench's run `crc_errors` models release 1.3's reject list
+  rule (a value listed at its second idle-followed failure). It fails, with
+  gate-level simulation of the same run, and coverage and mutants stop on
+  it. `make mends-signoff` and `make final-mends-signoff` measure coverage
+  and mutants with only that model changed (`tests/cases/bench_mends.patch`)
+  and the short port cases as an extra bench. By the locked bench alone,
+  which binds at a release, control mutants are 65.0%, under the bar of 70%.
+- The reject list's weaknesses (specification, Parser): false packets that
+  follow each other without idle lanes, before the list takes their values,
+  delay the local output; `make reject-alternate-sweep` saw their lanes on
+  `lv_data` after edge `n + 9` and `n + 10` at 8 of its 12 alignments with
+  a 64-lane picture, where the interface notes' limit for a false packet is
+  `n + 8`, and after a flat region of 28 lanes a true local packet was
+  hidden by the last false packet (8 of 12 alignments) or reached `n + 8`,
+  one over the requirement's seven cycles (2 of 12) (runs/ports-02.rst). A false header whose packet ends just before an idle lane
+  is not listed; three damaged packets of one value, the first two followed
+  straight by the next packet, list that value.
 - The cell area goals (884,000 um2 and 967,000 um2) and the final
-  revision's power goal (59.0 mW) were set for release 1.2's RTL. The mends
-  add about 550 flops (order stamps and sweeps, 10-bit video counts,
-  per-line slot copies, the parser's suspect), and the final revision
-  closes at 8.0 ns for the 125 MHz bin. The rise in power has not been split
-  between the two.
-- The 125 MHz bin's power and IR drop are not measured. The locked bench
+  revision's power goal (59.0 mW) were set for release 1.2's RTL; the mends
+  of releases 1.3 and 1.4 add about 550 flops, and the final revision closes
+  at 8.0 ns for the 125 MHz bin.
+- The 125 MHz bin's power and IR drop are not measured: the locked bench
   keeps `tx_clk` at 8.6937 ns whatever the workload's period, and with
-  `rx_clk` at 8.0 ns the upstream outruns tx and the workload loses a
-  packet on the final netlist.
-- Of the two control mutants that survive the mends' bench, `slot_first`
-  never reset is proved equal to the RTL at the ports of `rpt_tx_datapath`
-  in both revisions (`make mutant-proofs final-mutant-proofs`,
-  runs/proofs-01.rst). `suspect_valid` never reset is equivalent by reading
-  only: its proof (`make mutant-proof-parser`) does not finish, and the port
-  case `reject_reset` passes on it.
-- The mended behaviour has limits that the specification states: after
-  the streams open, a stream can lose every second line, up to 571, until
-  the line-length control has brought the wait below 915 cycles; the reject
-  list still loses the rest of a one-stream frame after three damaged
-  packets of one header value in a row; two streams may share a buffer only
-  under the rule that the interface notes give.
-- ST-3: an rx or tx reset shorter than a `ring_clk` period can leave the
-  ring's status copy with the last capture before the reset until the first
-  capture after the release (about 0.6 us), as the specification and the
-  interface notes state.
-- NF-3 (only two outstanding video packets per buffer are timed for line
-  length) stays a listed limit.
-- `make short-reset final-short-reset` and the stricter antenna deck were
-  not run on release 1.3's layouts.
+  `rx_clk` at 8.0 ns the upstream outruns tx.
+- The control mutant `slot_first` never reset survives the mends' bench in
+  both revisions. It was proved equal to the RTL at the ports of
+  `rpt_tx_datapath` on release 1.3's RTL; on this RTL the proof does not
+  finish (runs/proofs-02.rst), so `make mutant-proofs final-mutant-proofs`
+  fail and are not part of CI.
+- After the streams open, and also with a `tx_clk` offset inside the
+  tolerance, a stream loses every second line until the line-length control
+  has brought the wait below 915 cycles: at most about 286 lines at one
+  rate and about 592 at 345 ppm slow (specification, Line length).
+- ST-3 and NF-3 stay stated limits, as in release 1.3.
+- No release run has been made at 861df51; the final revision's layout and
+  sign-off there reused the release run's stages up to placement.
+- The stricter antenna deck was not run on release 1.4's layouts.
 
 ## Release history
 
@@ -118,6 +133,7 @@ typical on the bench workload.
 | 1.1 | 9201b68: 733ffc2's design, bench of 17ab76d, recovery flow | power and area recovery, no RTL change | +0.152 / +0.164 | +0.027 / +0.028 | 54.2 / 56.3 | 856,270 / 941,811 | signoff-20 (route-13), signoff-19 (final-08 at bde83c2) |
 | 1.2 | f9be3a1 (declared at 9d382e0) | NF-9, settings after a short reset: the base by a functional ECO on 1.1's layout, the final revision rebuilt | +0.152 / +0.198 | +0.027 / +0.057 | 54.2 / 55.7 | 856,482 / 937,872 | signoff-21 (route-14), signoff-22 (final-09), clean clone (runs/release-1.2.rst) |
 | 1.3 | a7b2c33 | mends of seven defects found at the ports, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.332 / +0.793 | +0.065 / +0.057 | 57.4 / 59.8 | 917,230 / 1,000,152 | signoff-23 (route-17), signoff-24 and signoff-25 (final-12), clean clone (runs/release-1.3.rst) |
+| 1.4 | 58d663d, the final revision's layout at 861df51 | mends of the line-length control under a clock offset and of the reject list rule, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.305 / +0.895 | +0.053 / +0.047 | 57.3 / 59.8 | 917,103 / 1,002,512 | signoff-26 (route-18, release run), signoff-28 and signoff-29 (final-14, working build seeded from the release run) (runs/release-1.4.rst) |
 
 **Release 1.0.** At 733ffc2 `make signoff NUM_THREADS=6` in a clean clone
 gave `SIGNOFF PASS nipissing_rpt` (signoff-12) and `SIGNOFF PASS
@@ -155,7 +171,13 @@ after a short reset: the base revision by a functional ECO on release
 1.1's layout, which chip integration holds for first samples, and the final
 revision by its own rebuild in the frozen outline.
 
-**Release 1.3.** See "Current release" above and runs/release-1.3.rst.
+**Release 1.3.** The release run at a7b2c33 gave `SIGNOFF OPEN` for both
+revisions and the 125 MHz bin, every failing item listed: the locked bench
+then expected release 1.2's `LAT_HI` and reject list, and the area and
+final power goals were open (runs/release-1.3.rst). Two of its mends left
+their cause (runs/ports-02.rst); release 1.4 mends them.
+
+**Release 1.4.** See "Current release" above and runs/release-1.4.rst.
 
 Each release stays buildable from its commit. Release 1.2's base layout,
 release 1.1's rebuilt and changed by the functional ECO, is built by `make
@@ -181,11 +203,12 @@ release 1.3 adds the mends of the defects found at the ports.
 
 | f862665 | Line buffers: a stream's first packet in another buffer carries a stamp of its old buffer's commit end, and tx holds it back until that buffer has consumed every row before the stamp (a sweep bounds the compare); the video packet count that crosses to tx is 10 bits wide. | Port cases `route_order` (a stream's packets left out of link order after a routing change) and `wait_count` (17 outstanding video packets read as one, so an early packet was timed) |
 | d88ebb1, 195ba61 | Parser: a header that fails while hunting enters the reject list at once only at a broken boundary (the lane after its CRC lane neither idle nor a header), else at its second failure. Merge queue: `lc_ready` reserves an entry only for a word taken. | Port cases `reject_list` (a damaged true header was listed, and the rest of a one-stream frame was passed over) and `merge_ready` (`lc_ready` low with 15 words queued) |
+| 4247b70 | Line timing: each writer's drops cross to tx as a level that turns over per drop, and a buffer's wait also counts in the next line period when that buffer dropped a packet in the wait's period or the one before. Parser: a header that fails while hunting enters the reject list unless the lane after its CRC lane is idle; the suspect is gone. | Port cases `line_offset` (a `tx_clk` 345 ppm slow kept losing every second line), `reject_damaged` (three damaged lines listed a one-stream frame's only value) and `reject_alternate` (two alternating false values replaced each other as the suspect without end) |
 | f4f924e, f3dd7f8, 71a2169 | Line timing: `LAT_HI` resets to 800, derived from the buffer depth and the line; a line keeps the slot lengths and the local stream with which it started. | Port cases `line_window` (every second line of each forwarded stream lost for good at the default window) and `settings_at_line` (slots and the underflow exemption changed mid-line) |
 
 Each mend is in both revisions: the final revision's drop (frame signature)
 is a patch in `eco/final/` on top of the base's RTL, regenerated on the
-mended base (4d23c09).
+mended base (4d23c09, and again in 4247b70).
 
 ## Standing limits
 
@@ -198,7 +221,7 @@ every release:
   at a ratio of 200.3 and four final-revision inputs at 200.2 to 200.6, all
   on Metal4, against 200 (route-09.rst). They are within the 220 that the
   sign-off command's help lets stand and are not fixed. The deck was not run
-  on release 1.1's or 1.2's GDS (RH-6), and it is not part of sign-off.
+  on the GDS of releases 1.1 to 1.4 (RH-6), and it is not part of sign-off.
 - Release 1.1's recovery met its goals without its sequential and buffer
   parts: no clock gate on the held ungated flops (a gate needs an RTL
   change), a tie on each SRAM pin, and the chains of `sg13g2_buf_1` not
@@ -258,7 +281,11 @@ release 1.1's repaired routed database with a functional ECO. At
 a 15-core machine: 1 hour 33 minutes of layout and 29 minutes of sign-off
 for the base, 1 hour 40 minutes of layout and 93 minutes of sign-off for the
 final revision. The release run of 1.3 at a7b2c33 took 4 hours 42 minutes,
-of which the final revision's coverage and mutants took 53 minutes. A stage
+of which the final revision's coverage and mutants took 53 minutes. The
+release run of 1.4 at 58d663d laid out both revisions in about 1 hour 30
+minutes and had signed off the base 2 hours after its start;
+final-14's stages from the chains to the GDS took 1 hour 27 minutes, and
+its two sign-off runs side by side 1 hour 25 minutes. A stage
 reruns only when the content of its inputs changes,
 so the thread count must stay the same from start to end.
 
