@@ -442,8 +442,8 @@ mends-signoff: mends-bench
 # final revision's coverage and mutants run in its whole sign-off run (make
 # signoff).
 CI_CHECKS := signoff-ci final-signoff-ci unit final-unit xcheck xcheck-bad flow check-constraints check-constraints-bad \
-  signoff-early check-floorplan check-floorplan-bad port-checks final-port-checks mends-signoff \
-  mutant-proofs-bad
+  signoff-early check-floorplan check-floorplan-bad port-checks reject-alternate-sweep-64 final-port-checks \
+  mends-signoff mutant-proofs-bad
 .PHONY: ci-checks
 ci:
 	$(MAKE) --no-print-directory -j 6 ci-checks NUM_THREADS=4 SIGNOFF_JOBS=8 FINAL_CI_JOBS=2
@@ -623,8 +623,8 @@ short-reset:
 PORTS_OUT := $(BUILD)/ports
 PORT_CASES := line_window line_offset shared_buffer_limit shared_buffer route_share route_order route_order_far \
   route_order_buffer1 route_order_reset route_order_sweep own_buffer reject_list reject_damaged reject_alternate \
-  reject_rules reject_lane0 reject_reset reject_lane3_lock settings_at_line settings_tx_stopped merge_ready wait_count \
-  line_drop_hold video_count_long video_count_buffer1
+  reject_alternate_short reject_rules reject_lane0 reject_reset reject_lane3_lock settings_at_line settings_tx_stopped \
+  merge_ready wait_count line_drop_hold video_count_long video_count_buffer1
 PORT_TIMEOUT ?= 300
 .PHONY: port-checks
 port-checks:
@@ -650,21 +650,31 @@ port-checks:
 
 # ALIGNMENTS OF THE ALTERNATING FALSE HEADERS
 # reject_alternate with the false packets moved against the word (+lost=1 to
-# 12) and a picture of 64 or 28 lanes. Its check is the case's own: false
-# lanes on lv_data after edge n + 8, true ones after n + 7, every local packet
-# after the picture delivered. Some alignments fail (specification, Parser,
-# weaknesses), so this target fails and stays out of CI.
-.PHONY: reject-alternate-sweep
-reject-alternate-sweep: port-checks
-	@failed=0; for picture in 64 28; do for lost in 1 2 3 4 5 6 7 8 9 10 11 12; do \
-	  log=$(PORTS_OUT)/reject_alternate_$${picture}_$${lost}.log; \
+# 12) and a picture of 64 or 28 lanes Its check is the
+# case's own: false lanes on lv_data after edge n + 8 at the latest, true ones
+# after n + 7, every local packet after the picture delivered. With 28 lanes
+# the last false packet can run past the picture and hide the first local
+# packet after it (specification, Parser, weaknesses), so the sweep of both
+# pictures fails and stays out of CI, which runs the 64-lane alignments
+# (reject-alternate-sweep-64).
+# $(call sweep,PICTURES)
+define sweep
+	@failed=0; runs=0; for picture in $(1); do for lost in 1 2 3 4 5 6 7 8 9 10 11 12; do \
+	  log=$(PORTS_OUT)/reject_alternate_$${picture}_$${lost}.log; runs=$$((runs + 1)); \
 	  timeout $(PORT_TIMEOUT) $(PORTS_OUT)/obj/sim +case=reject_alternate +lost=$$lost +picture=$$picture > $$log 2>&1; \
 	  verdict=$$(grep "^CASE reject_alternate " $$log || echo "CASE reject_alternate FAIL: the run stopped without its verdict"); \
 	  echo "picture $$picture, lost $$lost: $$(grep "false packets on lv" $$log) $$verdict"; \
 	  case "$$verdict" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
 	done; done; \
-	if [ $$failed -gt 0 ]; then echo "reject-alternate-sweep: $$failed of 24 alignments failed"; exit 1; fi; \
-	echo "reject-alternate-sweep: 24 alignments passed"
+	if [ $$runs -eq 0 ]; then echo "reject-alternate-sweep: no picture given"; exit 1; fi; \
+	if [ $$failed -gt 0 ]; then echo "reject-alternate-sweep: $$failed of $$runs alignments failed"; exit 1; fi; \
+	echo "reject-alternate-sweep: $$runs alignments passed"
+endef
+.PHONY: reject-alternate-sweep reject-alternate-sweep-64
+reject-alternate-sweep: port-checks
+	$(call sweep,64 28)
+reject-alternate-sweep-64: port-checks
+	$(call sweep,64)
 
 # FINAL REVISION
 include eco/final.mk

@@ -10,6 +10,7 @@ module rpt_local_output (
   input  logic [2:0]   first_lanes,
   input  logic         first_sop,
   input  logic         first_eop,
+  input  logic         first_false,   // with first_eop: the packet was cut, its verdict is bad
   input  logic         second_valid,
   input  logic [127:0] second_data,
   input  logic [2:0]   second_lanes,
@@ -35,7 +36,7 @@ module rpt_local_output (
   logic [WORD_BITS-1:0] first_word;
   logic [WORD_BITS-1:0] second_word;
 
-  assign first_word = {first_data, keep(first_lanes), first_sop, first_eop, first_eop & ~crc_ok};
+  assign first_word = {first_data, keep(first_lanes), first_sop, first_eop, first_eop & (~crc_ok | first_false)};
   assign second_word = {second_data, keep(second_lanes), 1'b0, 1'b1, ~crc_ok};
 
   // FIFO AND OUTPUT REGISTER

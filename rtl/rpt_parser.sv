@@ -22,6 +22,7 @@ module rpt_parser (
   output logic [1:0]   b_lane,
   output logic         b_video,
   output logic         crc_ok,       // with a_end
+  output logic         hunting,      // with the marked word: no good verdict since the last loss of lock
 
   output logic         crc_error,
   output logic         header_error
@@ -193,6 +194,7 @@ module rpt_parser (
   logic        reject_clear;
 
   assign b_video = ~b_header[14];
+  assign hunting = ~locked;
   assign verdict = word_valid & a_end;
   assign locked_after_crc = verdict ? crc_ok : locked;
 

@@ -48,6 +48,7 @@ module rpt_rx_datapath (
   logic [1:0]   b_lane;
   logic         b_video;
   logic         crc_ok;
+  logic         hunting;
   logic         crc_error;
   logic         header_error;
 
@@ -69,6 +70,7 @@ module rpt_rx_datapath (
     .b_lane        (b_lane),
     .b_video       (b_video),
     .crc_ok        (crc_ok),
+    .hunting       (hunting),
     .crc_error     (crc_error),
     .header_error  (header_error)
   );
@@ -85,6 +87,7 @@ module rpt_rx_datapath (
   logic [2:0]   first_lanes;
   logic         first_sop;
   logic         first_eop;
+  logic         first_false;
   logic         second_valid;
   logic [127:0] second_data;
   logic [2:0]   second_lanes;
@@ -106,6 +109,7 @@ module rpt_rx_datapath (
     .crc_lane         (crc_lane),
     .b_start          (b_start),
     .b_lane           (b_lane),
+    .hunting          (hunting),
     .a_buffer         (a_buffer),
     .b_buffer         (b_buffer),
     .b_rows           (b_rows),
@@ -117,6 +121,7 @@ module rpt_rx_datapath (
     .first_lanes      (first_lanes),
     .first_sop        (first_sop),
     .first_eop        (first_eop),
+    .first_false      (first_false),
     .second_valid     (second_valid),
     .second_data      (second_data),
     .second_lanes     (second_lanes)
@@ -134,6 +139,7 @@ module rpt_rx_datapath (
     .first_lanes  (first_lanes),
     .first_sop    (first_sop),
     .first_eop    (first_eop),
+    .first_false  (first_false),
     .second_valid (second_valid & out_dest[3]),
     .second_data  (second_data),
     .second_lanes (second_lanes),

@@ -21,6 +21,7 @@ module rpt_stream_filter (
   input  logic [1:0]   crc_lane,
   input  logic         b_start,
   input  logic [1:0]   b_lane,
+  input  logic         hunting,
 
   // buffers of the packets in the word, one bit each
   output logic [2:0]   a_buffer,      // packet open at the word start
@@ -36,6 +37,7 @@ module rpt_stream_filter (
   output logic [2:0]   first_lanes,
   output logic         first_sop,
   output logic         first_eop,
+  output logic         first_false,   // with first_eop: the packet was cut, so its CRC counts as bad
   output logic         second_valid,
   output logic [127:0] second_data,
   output logic [2:0]   second_lanes
@@ -47,6 +49,8 @@ module rpt_stream_filter (
   logic [3:0]  b_dest;
   logic [15:0] destination;           // 4 x 4, stream 0 in the low bits
   logic [3:0]  open_dest;             // packet open after the tracked word
+  logic [1:0]  open_stream;
+  logic [1:0]  a_stream;
   logic [1:0]  stream;
   logic        frame_start;
   logic [3:0]  configured;
@@ -78,6 +82,7 @@ module rpt_stream_filter (
     if (!rst_n) begin
       destination <= '0;
       open_dest <= '0;
+      open_stream <= '0;
     end else if (header_valid) begin
       for (int s = 0; s < 4; s++) begin
         if (2'(s) == stream) begin
@@ -85,17 +90,20 @@ module rpt_stream_filter (
         end
       end
       open_dest <= header_dest;
+      open_stream <= stream;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_dest <= '0;
+      a_stream <= '0;
       b_dest <= '0;
       b_rows <= '0;
       b_stream <= '0;
     end else if (tracked_valid) begin
       a_dest <= open_dest;
+      a_stream <= open_stream;
       b_dest <= header_valid ? header_dest : 4'b0000;
       b_rows <= 11'((13'(header_fields[11:0]) + 13'd4) >> 2);
       b_stream <= stream;
@@ -127,6 +135,18 @@ module rpt_stream_filter (
   assign spill = a_end & (total > 3'd4);
   assign hold_wide = {32'h0, hold};
 
+  // CUT OF A FALSE PACKET
+  // By the rules for the sender, a packet's header never shares a word with
+  // the CRC lane of the previous packet of its stream. When a packet placed
+  // while hunting ends in the word that starts the next local packet of its
+  // stream, it is taken for false: of its last lanes only the word with its
+  // CRC lane goes on, marked bad, and none when its header would be in that
+  // word too. False packets that follow each other without idle lanes would
+  // otherwise put more words into the local FIFO than the link brings.
+  logic cut;
+
+  assign cut = hunting & a_active & a_end & a_dest[3] & b_active & b_dest[3] & (a_stream == b_stream);
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [1:0] source;
@@ -152,6 +172,12 @@ module rpt_stream_filter (
       if (a_end && !spill) begin
         first_lanes = total;
       end
+      if (cut && spill) begin
+        first_valid = ~first;
+        first_data = rotated;
+        first_lanes = total - 3'd4;
+        first_eop = 1'b1;
+      end
     end else begin
       first_valid = b_active & (b_lane == 2'd0);
       first_new = 1'b1;
@@ -159,7 +185,8 @@ module rpt_stream_filter (
       first_sop = 1'b1;
       out_dest = b_dest;
     end
-    second_valid = a_active & spill;
+    first_false = cut;
+    second_valid = a_active & spill & ~cut;
     second_data = rotated;
     second_lanes = total - 3'd4;
   end

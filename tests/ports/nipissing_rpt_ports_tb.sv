@@ -295,9 +295,34 @@ module nipissing_rpt_ports_tb;
   logic [31:0] link_lane_value [$];
   longint link_lane_edge [$];
 
+  // The tracker's placements, as positions in the lane log: with the two
+  // lane values of a flat picture, a false packet's lanes are found on the
+  // link only from where the tracker placed its header.
+  longint log_base = -1;                  // captured_words at the first logged word
+  longint tracker_words = 0;              // valid words into the tracker
+  int placed_lane [$];
+
+  bit log_start_pending = 0;
+  longint captured_words = 0;             // valid words into the input register
+
+  always @(posedge rx_clk) begin
+    if (dut.u_rx.rst_n === 1'b1 && dut.u_rx.u_parser.fwd_valid === 1'b1) begin
+      if (log_start_pending && log_base < 0)
+        log_base = captured_words;
+      captured_words++;
+    end
+    if (dut.u_rx.u_parser.u_tracker.in_valid === 1'b1) begin
+      if (dut.u_rx.u_parser.u_tracker.found === 1'b1 && log_base >= 0 && tracker_words >= log_base)
+        placed_lane.push_back(4 * int'(tracker_words - log_base) + int'(dut.u_rx.u_parser.u_tracker.first));
+      tracker_words++;
+    end
+  end
+
   always @(negedge rx_clk) begin
     logic [127:0] word;
     if (link_on) begin
+      if (lane_log_on)
+        log_start_pending = 1;
       for (int k = 0; k < 4; k++) begin
         word[32*k +: 32] = next_lane(k);
         lane_index++;
@@ -472,8 +497,13 @@ module nipissing_rpt_ports_tb;
   // register. A lane must be on lv_data after edge n + 7 (interface notes,
   // Local video output), n + 8 in a packet started by a false header.
   // Packets whose header is in false_values are false packets, counted per
-  // value in false_tries.
+  // value in false_tries. A false packet that the next local packet follows
+  // in the word of its CRC lane reaches lv without the four lanes before its
+  // last word (specification, Local output), so such a packet is found as its
+  // lanes up to that word and its last word four lanes after them.
   int link_match_pos = 0;
+  int lv_tail_start = 0;                   // first lane of the packet's last lv word
+  int false_cuts = 0;
   int latency_max = 0;
   int false_latency_max = 0;
   logic [31:0] false_values [$];
@@ -482,32 +512,63 @@ module nipissing_rpt_ports_tb;
   function automatic int lv_latency(input bit false_packet);
     int start;
     int worst;
+    int gap;
     start = -1;
-    for (int p = link_match_pos; p + lv_lanes.size() <= link_lane_value.size() && start < 0; p++) begin
-      bit equal;
-      equal = 1;
-      for (int j = 0; j < lv_lanes.size() && equal; j++)
-        if (link_lane_value[p + j] !== lv_lanes[j])
-          equal = 0;
-      if (equal)
-        start = p;
+    gap = 0;
+    if (false_packet) begin
+      // from the first placement after the previous packet whose lanes match,
+      // in full or without the four lanes before the last word
+      foreach (placed_lane[i]) begin
+        int p;
+        p = placed_lane[i];
+        if (start >= 0 || p < link_match_pos)
+          continue;
+        for (int cut = 0; cut <= 4 && start < 0; cut += 4) begin
+          bit equal;
+          equal = p + lv_lanes.size() + cut <= link_lane_value.size() && (cut == 0 || lv_tail_start > 0);
+          for (int j = 0; j < lv_lanes.size() && equal; j++)
+            if (link_lane_value[p + j + (j >= lv_tail_start ? cut : 0)] !== lv_lanes[j])
+              equal = 0;
+          if (equal && (cut == 0 ? int'(lv_lanes[0][11:0]) + 2 : int'(lv_lanes[0][11:0]) - 2) == lv_lanes.size()) begin
+            start = p;
+            gap = cut;
+          end
+        end
+      end
+      if (gap > 0)
+        false_cuts++;
+    end else begin
+      for (int p = link_match_pos; p + lv_lanes.size() <= link_lane_value.size() && start < 0; p++) begin
+        bit equal;
+        equal = 1;
+        for (int j = 0; j < lv_lanes.size() && equal; j++)
+          if (link_lane_value[p + j] !== lv_lanes[j])
+            equal = 0;
+        if (equal)
+          start = p;
+      end
     end
     if (start < 0) begin
       fail($sformatf("lv packet with header %h (%0d lanes) is not on the link after the previous one", lv_lanes[0],
                      lv_lanes.size()));
       return -1;
     end
-    link_match_pos = start + lv_lanes.size();
+    link_match_pos = start + lv_lanes.size() + gap;
     worst = 0;
-    foreach (lv_lanes[j])
-      if (int'(lv_lane_edge[j] - link_lane_edge[start + j]) > worst)
-        worst = int'(lv_lane_edge[j] - link_lane_edge[start + j]);
+    foreach (lv_lanes[j]) begin
+      int position;
+      position = start + j + (j >= lv_tail_start ? gap : 0);
+      if (int'(lv_lane_edge[j] - link_lane_edge[position]) > worst)
+        worst = int'(lv_lane_edge[j] - link_lane_edge[position]);
+    end
     if (verbose)
       $display("[%.1f ns] lv packet %h of %0d lanes from link lane %0d (lane %0d of its word), entered at edge %0d, worst latency %0d",
                $realtime, lv_lanes[0], lv_lanes.size(), start, start % 4, link_lane_edge[start], worst);
-    if (false_packet ? worst > 8 : worst > 7)
-      fail($sformatf("lv %s packet with header %h: a lane on lv_data after edge n + %0d", false_packet ? "false" : "true",
-                     lv_lanes[0], worst));
+    if (false_packet ? worst > 8 : worst > 7) begin
+      string kind;
+      kind = false_packet ? "false" : "true";
+      fail($sformatf("lv %s packet with header %h: a lane on lv_data after edge n + %0d", kind, lv_lanes[0], worst));
+    end
     return worst;
   endfunction
 
@@ -572,6 +633,7 @@ module nipissing_rpt_ports_tb;
       if (!lv_open) begin
         fail("lv word outside a packet");
       end else begin
+        lv_tail_start = lv_lanes.size();
         for (int k = 0; k < 4; k++)
           if (lv_keep[k]) begin
             lv_lanes.push_back(lv_data[32*k +: 32]);
@@ -1487,8 +1549,11 @@ module nipissing_rpt_ports_tb;
   // effect (specification, Parser). Lanes of a false packet must be on
   // lv_data after edge n + 8, and every lane of a true local packet after
   // edge n + 7 (interface notes, Local video output). +lost=N moves the
-  // false packets against the word (3 by default).
-  task automatic case_reject_alternate();
+  // false packets against the word (3 by default), +picture=N sets the
+  // picture's payload lanes (64). reject_alternate_short runs a picture of 28
+  // lanes with one lane lost, where the last false packet ends in the word of
+  // the first true local header after the picture.
+  task automatic case_reject_alternate(input int lost_default = 3, input int picture_default = 64);
     logic [31:0] value_a;
     logic [31:0] value_b;
     int cut;
@@ -1509,13 +1574,13 @@ module nipissing_rpt_ports_tb;
       push_packet(make_packet(s, 20, 1));
     for (int n = 0; n < 8; n++)
       push_packet(make_packet(n % 4, 10 + n));
-    lost = 3;
+    lost = lost_default;
     void'($value$plusargs("lost=%d", lost));
     cut = make_packet(0, 24);
     for (int j = 0; j < lost; j++)
       packets[cut].lanes.delete(1);
     packets[cut].bad = 1;
-    picture_lanes = 64;
+    picture_lanes = picture_default;
     void'($value$plusargs("picture=%d", picture_lanes));
     picture = make_packet(1, picture_lanes);
     begin
@@ -1549,8 +1614,8 @@ module nipissing_rpt_ports_tb;
         fail($sformatf("false header %h (LEN %0d) was tried %0d times, more than once and once for each packet that can start within 19 lanes after its first failure",
                        v, v[11:0], false_tries[v]));
     end
-    $display("%0d false packets on lv, their lanes after edge n + %0d at most; %0d of %0d true local packets after the picture on lv, lanes after edge n + %0d at most",
-             tries, false_latency_max, delivered, after.size(), latency_max);
+    $display("%0d false packets on lv (%0d of them cut), their lanes after edge n + %0d at most; %0d of %0d true local packets after the picture on lv, lanes after edge n + %0d at most",
+             tries, false_cuts, false_latency_max, delivered, after.size(), latency_max);
     if (delivered != after.size())
       fail($sformatf("%0d of the %0d local packets after the picture reached lv", delivered, after.size()));
   endtask
@@ -2071,6 +2136,7 @@ module nipissing_rpt_ports_tb;
       "reject_list": case_reject_list(2);
       "reject_damaged": case_reject_list(3);
       "reject_alternate": case_reject_alternate();
+      "reject_alternate_short": case_reject_alternate(1, 28);
       "reject_lane3_lock": case_reject_lane3_lock();
       "line_drop_hold": case_line_drop_hold();
       "reject_rules": case_reject_rules();
