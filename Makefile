@@ -629,7 +629,7 @@ PORT_TIMEOUT ?= 300
 .PHONY: port-checks
 port-checks:
 	@mkdir -p $(PORTS_OUT)
-	verilator $(VERILATOR_FLAGS) --top-module nipissing_rpt_ports_tb -Mdir $(PORTS_OUT)/obj -o sim \
+	verilator $(VERILATOR_FLAGS) -DPORTS_PROBE --top-module nipissing_rpt_ports_tb -Mdir $(PORTS_OUT)/obj -o sim \
 	  $(UNIT_MODELS) $(RTL_FILES) tb/rpt_tb_pkg.sv tests/ports/nipissing_rpt_ports_tb.sv > $(PORTS_OUT)/compile.log 2>&1 \
 	  || { tail -n 20 $(PORTS_OUT)/compile.log; exit 1; }
 	@rm -f $(foreach name,$(PORT_CASES),$(PORTS_OUT)/$(name).log)

@@ -297,7 +297,13 @@ module nipissing_rpt_ports_tb;
 
   // The tracker's placements, as positions in the lane log: with the two
   // lane values of a flat picture, a false packet's lanes are found on the
-  // link only from where the tracker placed its header.
+  // link only from where the tracker placed its header. The probe reads the
+  // RTL's hierarchy, so it is built only with PORTS_PROBE (make port-checks).
+  // Without it, as in sign-off's mutant builds of a flattened design, a false
+  // packet is taken from the first run of lanes after the previous packet that
+  // matches it in full or cut, which can lie earlier than the packet and
+  // then overstates its latency.
+`ifdef PORTS_PROBE
   longint log_base = -1;                  // captured_words at the first logged word
   longint tracker_words = 0;              // valid words into the tracker
   int placed_lane [$];
@@ -317,12 +323,15 @@ module nipissing_rpt_ports_tb;
       tracker_words++;
     end
   end
+`endif
 
   always @(negedge rx_clk) begin
     logic [127:0] word;
     if (link_on) begin
+`ifdef PORTS_PROBE
       if (lane_log_on)
         log_start_pending = 1;
+`endif
       for (int k = 0; k < 4; k++) begin
         word[32*k +: 32] = next_lane(k);
         lane_index++;
@@ -518,9 +527,13 @@ module nipissing_rpt_ports_tb;
     if (false_packet) begin
       // from the first placement after the previous packet whose lanes match,
       // in full or without the four lanes before the last word
+`ifdef PORTS_PROBE
       foreach (placed_lane[i]) begin
         int p;
         p = placed_lane[i];
+`else
+      for (int p = link_match_pos; p < link_lane_value.size(); p++) begin
+`endif
         if (start >= 0 || p < link_match_pos)
           continue;
         for (int cut = 0; cut <= 4 && start < 0; cut += 4) begin
