@@ -125,7 +125,7 @@ reject list starts a packet, which is handled as usual. A packet placed while
 hunting whose CRC is bad puts its header value into the list unless the lane
 after its CRC lane is idle (the specification, Parser, gives the rule and its
 limits). A packet started from a false header can reach the local port, and
-it ends with ``lv_crc_err`` set. A packet placed while hunting whose CRC is
+it ends with ``lv_crc_err`` set, in full or cut as Local video output says. A packet placed while hunting whose CRC is
 good locks the tracker from its CRC lane on. The counters see these events:
 
 - A header error counts when, while locked, a lane between packets is neither
@@ -229,9 +229,17 @@ lanes are flushed because ``fwd_valid`` dropped.
 With ``lv_ready`` high, a lane that enters the input register at edge ``n`` is
 on ``lv_data`` after edge ``n + 7`` at the latest, for every start and end lane
 and with or without gaps in ``fwd_valid``. A packet that a false header started
-while the tracker hunts can take one cycle more. False packets that follow
-each other without idle lanes, before the reject list has taken their values,
-can take more: up to ``n + 10`` was seen (specification, Parser, weaknesses).
+while the tracker hunts can take one cycle more.
+
+A packet placed while hunting that ends in the word in which the next local
+packet of its stream starts breaks the rules for the sender, so it is taken
+for false and cut: it reaches the port without the four lanes before its
+last word, which holds its CRC lane with ``lv_eop`` and ``lv_crc_err`` set,
+or not at all when its header would have been in the lanes left out (the
+specification, Local output). Such cuts keep false packets that follow each
+other without idle lanes from delaying the packets after them. A false
+packet can still cover and hide a true packet (specification, Parser,
+weaknesses).
 
 Backpressure
    The forward link cannot be held, so words wait in the eight-word local FIFO

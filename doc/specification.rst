@@ -250,20 +250,14 @@ The reject list still has these weaknesses:
 - A false header whose packet ends just before an idle lane is not listed. In
   a picture where such a lane follows (a black pixel of value zero), the
   value is tried again wherever the tracker meets it while hunting.
-- False packets that follow each other without idle lanes produce more words
-  than the link brings, because no word of the local output holds lanes of
-  two packets. The tries inside the verdict window therefore delay the local
-  output: with two false values that alternate (a picture of a colour with
-  two lane values that make headers), the port case ``reject_alternate`` saw
-  their lanes on ``lv_data`` after edge ``n + 8`` at most (the case's
-  alignment), and a sweep of its alignment saw ``n + 9`` and ``n + 10``
-  (``make reject-alternate-sweep``, runs/ports-02.rst). The local stream's own packets after the
-  picture keep ``n + 7`` when the flat region outlasts the tries.
 - When a flat region is shorter than the false packets tried in it, the last
-  one runs past its end and hides the true packets that it covers, and the
-  words of the false packets can delay the next true local packet by a cycle.
-  The tracker locks on the first true header after that false packet's CRC
-  lane.
+  one runs past its end and hides the true packets that it covers. The
+  tracker locks on the first true header after that false packet's CRC
+  lane. With two false values that alternate (a picture of a colour with two
+  lane values that make headers) and a picture of 28 payload lanes, the first
+  local packet after the picture was lost in 8 of 12 alignments
+  (``make reject-alternate-sweep``, runs/ports-03.rst); with 64 lanes the
+  list took both values before the picture ended in all 12.
 - Three damaged packets of one header value in a row, the first two followed
   straight by the next packet (another stream's header, or the same stream's
   in lane 0 after a CRC lane in lane 3), list that value: the first counts
@@ -335,7 +329,19 @@ straight from the realigner.
 A word never holds lanes of two packets. A lane reaches ``lv_data`` at most
 seven ``rx_clk`` cycles after its word entered the input register, with
 ``lv_ready`` high. A packet that a false header started while the tracker
-hunts can take one cycle more. When the FIFO is full, a word that cannot be
+hunts can take one cycle more.
+
+By the rules for the sender, a packet's header never shares a word with the
+CRC lane of the previous packet of its stream. A packet placed while hunting
+that ends in the word in which the next local packet of its stream starts is
+therefore false, and the realigner cuts it: of the lanes in that word and
+the lanes held from the word before, only the word with its CRC lane goes
+on, with ``lv_eop`` and ``lv_crc_err`` set, so the packet lacks the four
+lanes before that word; when its header would be in the words dropped, none
+of it reaches the port. Without the cut, each such pair would put one word
+more into the FIFO than the link brings, and false packets that follow each
+other without idle lanes would delay the next true packet. Cut lanes are not
+counted as lost. When the FIFO is full, a word that cannot be
 stored is lost and counted, and the packet reaches the port without it. With
 the link full the panel can therefore hold ``lv_ready`` low for at most eight
 cycles in a row without loss.

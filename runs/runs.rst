@@ -837,3 +837,13 @@ records.
      - 0
      - 1,002,512
      - release-1.4.rst
+   * - ports-03
+     - de2a725, da59817
+     - the cut of false packets at the local output: reject-alternate sweep on 861df51's and the new RTL with the placement probe, reject_alternate_short, 26 port cases in both revisions, mends-signoff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ports-03.rst
