@@ -900,7 +900,7 @@ diff -ruN a/rtl/rpt_rx_datapath.sv b/rtl/rpt_rx_datapath.sv
 diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_signature_tb.sv
 --- a/tests/unit/rx/rpt_frame_signature_tb.sv
 +++ b/tests/unit/rx/rpt_frame_signature_tb.sv
-@@ -0,0 +1,481 @@
+@@ -0,0 +1,482 @@
 +// Unit testbench of the frame signature behind the parser, against a lane-level model of its rules.
 +`timescale 1ns/1ps
 +
@@ -929,6 +929,7 @@ diff -ruN a/tests/unit/rx/rpt_frame_signature_tb.sv b/tests/unit/rx/rpt_frame_si
 +  logic [1:0]   b_lane;
 +  logic         b_video;
 +  logic         crc_ok;
++  logic         hunting;
 +  logic         crc_error;
 +  logic         header_error;
 +  logic [1:0]   repeat_flag;
