@@ -847,3 +847,23 @@ records.
      - 
      - 
      - ports-03.rst
+   * - route-19
+     - da59817, release run from an empty build
+     - base: whole flow and whole sign-off (signoff-30, OPEN: bench, coverage, mutants, gatesim on the run crc_errors and the area goal, all listed); own checks and mends-signoff pass
+     - +0.217
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 918,765
+     - release-1.5.rst
+   * - final-15
+     - da59817, the same release run
+     - final revision: whole flow, sign-off at 115 MHz (signoff-31, OPEN: as the base, and the area and power goals) and 125 MHz (signoff-32, OPEN: as the base, and power and IR); own checks and final-mends-signoff pass; FROZEN PASS against route-19
+     - +0.878 (115 MHz), +0.183 (125 MHz)
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 1,007,834
+     - release-1.5.rst

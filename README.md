@@ -13,113 +13,107 @@ one outline, with the same pins, macro placement and power grid: the base
 revision, and the final revision, which adds frozen-frame detection (a frame
 signature) as a patch in `eco/final/`.
 
-## Current release: 1.4
+## Current release: 1.5
 
-**Release 1.4** is the current release, and it is not signed off. Its RTL,
-constraints and bench are those of 58d663d; the final revision's layout
-also has the scan-stitching fix of 861df51. Release 1.2 at f9be3a1 is the
-last release with `SIGNOFF PASS`.
+**Release 1.5** is the current release, and it is not signed off. Its RTL,
+constraints and flow are those of da59817, laid out in both revisions by
+one release run; 7682aa7 mends the final revision's frame-signature unit
+bench, which did not build at da59817 and which the release run does not
+use. Release 1.2 at f9be3a1 is the last release with `SIGNOFF PASS`.
 
-- Base revision: the release run `make release NUM_THREADS=6` in a clean
-  clone of 58d663d beside the locked limits, from an empty build folder
-  (route-18), gave `SIGNOFF OPEN nipissing_rpt` (signoff-26, 24 passed): the
-  items that failed are all listed in `tb/pending`, and the open items below
-  say why. 861df51's flow change leaves the base's layout the same (its
-  scan and chain databases came out byte for byte equal).
-- Final revision: the same release run's sign-off of the final revision
-  failed sign-off's crossing check (scan chain 7 ended on a synchronizer's
-  first stage, whose Q then fed `scan_out[7]`), and it was stopped. 861df51
-  mends the scan stitching, and the final revision was laid out again from
-  its chain stage in a working checkout of 861df51 whose build folder held
-  the release run's earlier stages (final-14): `SIGNOFF OPEN
-  nipissing_rpt_final` at 115 MHz (signoff-28, 25 passed) and `SIGNOFF OPEN
-  nipissing_rpt_final_125` (signoff-29, 24 passed), every failing item
-  listed in `tb/pending`, and `FROZEN PASS` against route-18. No release
-  run has been made at 861df51.
+- The release run `make release NUM_THREADS=6` in a clean clone of da59817
+  beside the locked limits, from an empty build folder, laid out both
+  revisions (route-19, final-15) and gave `SIGNOFF OPEN nipissing_rpt`
+  (signoff-30, 24 passed), `SIGNOFF OPEN nipissing_rpt_final` (signoff-31,
+  25 passed) and `SIGNOFF OPEN nipissing_rpt_final_125` (signoff-32, 24
+  passed), and `FROZEN PASS` of the final revision's database against the
+  base's. Every item that failed is listed in `tb/pending`, and the open
+  items below say why (runs/release-1.5.rst).
 
-Release 1.4 mends two causes that release 1.3's mends left, in both
-revisions (runs/ports-02.rst, freeze table below): the line-length control
-keeps a buffer's wait for the next line period when that buffer dropped a
-packet, so it moves every line while a stream loses every second line and
-settles under a `tx_clk` offset inside the tolerance; and the reject list
-takes a value that failed while hunting unless the lane after its CRC lane
-is idle, in place of the suspect rule. The interface notes give the
-settings transfer at the ports (tx applies settings from the first line
-whose first word is on `ds_data` after the twelfth `tx_clk` edge after it
-loaded them). `make port-checks final-port-checks` run 25 cases in each
-revision; the three of the two mends fail on release 1.3's RTL (842a863),
-and all 25 pass on this release's RTL. The three cases for survivors of the
-mutant check (`line_drop_hold`, `reject_lane3_lock`, `route_order_buffer1`)
-came after 58d663d (8373351) and are not in the release run's own checks.
+Release 1.5 mends the last open part of the reject list's mend, in both
+revisions (runs/ports-03.rst, freeze table below). By the rules for the
+sender a packet's header never shares a word with the CRC lane of the
+previous packet of its stream, so a packet placed while hunting that ends in
+the word where the next local packet of its stream starts is false; the
+realigner now cuts it (only its CRC-lane word goes on, with `lv_crc_err`,
+or none of it when its header would be in the lanes left out). Before,
+each such pair put one word more into the local FIFO than the link brought,
+and false packets that followed each other delayed the true local packet
+after them to `n + 8`. In the 24 alignments of `make
+reject-alternate-sweep` every delivered lane, false or true, is now on
+`lv_data` after edge `n + 6` at the latest. The port bench now finds a false
+packet on the link from the tracker's placements; release 1.4's figures of
+`n + 9` and `n + 10` came from a monitor that could match a false packet
+too early. `make port-checks final-port-checks` run 26 cases in each
+revision; the new `reject_alternate_short` fails on release 1.4's RTL and
+passes on this one.
 
-![base revision of release 1.4, route-18](runs/release-1.4-base.png)
+![base revision of release 1.5, route-19](runs/release-1.5-base.png)
 
-route-18, the base revision of release 1.4, after the whole flow.
+route-19, the base revision of release 1.5, after the whole flow.
 
-### Targets and results of release 1.4
+### Targets and results of release 1.5
 
-Figures are from signoff-26 (base, release run at 58d663d) and signoff-28
-and signoff-29 (final revision, 861df51), and the own checks of the same
-runs, unless the run column names another run.
+Figures are from signoff-30 (base), signoff-31 and signoff-32 (final
+revision) of the release run at da59817, and the own checks of the same
+run, unless the run column names another run.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.305 ns | +0.895 ns at 8.695 ns, +0.200 ns at 8.0 ns | signoff-26, signoff-28 and signoff-29 |
-| hold, every corner | slack >= 0 | +0.053 ns (worst, fast) | +0.047 ns (worst, fast) | signoff-26, signoff-28 |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-26, signoff-28 |
-| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; a true local packet after a flat region too short for the reject list reached `n + 8` in the port-case sweep (open item) | the same | bench in signoff-26, signoff-28; runs/ports-02.rst |
-| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 50,339 placed cells, 917,103 um2 (goal open); 41,598 cells at synthesis | 55,203 placed cells, 1,002,512 um2 (goal open); 46,689 cells at synthesis | signoff-26, signoff-28 |
-| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.345 / 0.460, tx 2.097 / 0.397, ring 1.728 / 0.145 ns; fast rx 1.010 / 0.188, tx 0.914 / 0.147 ns | slow: rx 2.498 / 0.546, tx 2.447 / 0.469, ring 1.916 / 0.215 ns; fast rx 1.108 / 0.221, tx 1.071 / 0.224 ns | own clock report |
-| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.242 ns (largest) | 0.214 ns (largest) | signoff-26, signoff-28 |
+| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.217 ns | +0.878 ns at 8.695 ns, +0.183 ns at 8.0 ns | signoff-30, signoff-31 and signoff-32 |
+| hold, every corner | slack >= 0 | +0.046 ns (worst, fast) | +0.025 ns (worst, fast) | signoff-30, signoff-31 |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-30, signoff-31 |
+| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; at most `n + 6` in the port cases' alternating false headers, false packets included; a true local packet hidden by a false one after a 28-lane flat region (open item) | the same | bench in signoff-30, signoff-31; runs/ports-03.rst |
+| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 50,595 placed cells, 918,765 um2 (goal open); 42,143 cells at synthesis | 55,625 placed cells, 1,007,834 um2 (goal open); 46,854 cells at synthesis | signoff-30, signoff-31 |
+| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.465 / 0.504, tx 2.236 / 0.508, ring 1.782 / 0.227 ns; fast rx 1.058 / 0.200, tx 0.966 / 0.232 ns | slow: rx 2.569 / 0.430, tx 2.121 / 0.500, ring 2.163 / 0.235 ns; fast rx 1.132 / 0.159, tx 0.927 / 0.187 ns | own clock report |
+| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.199 ns (largest) | 0.247 ns (largest) | signoff-30, signoff-31 |
 | global route | no overflow | 0 | 0 | the global-route stage's log |
-| DRC, LVS, antennas | clean | pass | pass | signoff-26, signoff-28; the stricter antenna deck was not run on 1.4's GDS |
-| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) at 861df51; at 58d663d 14 of 15 (scan chain 7 ended on a synchronizer's first stage) | signoff-26, signoff-28 |
-| static IR drop | at most 3% per rail | 0.169% | 0.174% | signoff-26, signoff-28 |
-| power | goal at most 57.5 mW (final: 59.0 mW) | 57.315 mW at typical, bench workload | 59.808 mW (goal open); not measured at 8.0 ns | signoff-26, signoff-28 |
-| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-26; `FROZEN PASS` of final-14 against route-18 |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | open: the locked bench stops on `crc_errors`. With the reject list's model updated: lines 99.8%, branches 98.8%, mutants 28 of 30 and 18 of 20 at 58d663d, 30 of 30 and 19 of 20 at 8373351 with the survivors' port cases | open, as for the base. With the reject list's model updated, at 8373351: lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | `make mends-signoff` in the release run and in CI at 8373351; `make final-mends-signoff` at 8373351 |
-| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,864 flops | pass, 8 chains, 8,435 flops | own checks |
-| goals | power, cell area and setup slack as above | 8 of 9 | 7 of 9 | signoff-26, signoff-28 |
+| DRC, LVS, antennas | clean | pass | pass | signoff-30, signoff-31 |
+| stricter antenna deck | ratio up to 220 may stand | 4 gate polygons over 200, largest 200.8 | 2 gate polygons over 200, largest 200.1 | `make antenna-strict` on the release run's GDS |
+| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) | signoff-30, signoff-31 |
+| static IR drop | at most 3% per rail | 0.201% | 0.158% | signoff-30, signoff-31 |
+| power | goal at most 57.5 mW (final: 59.0 mW) | 56.917 mW at typical, bench workload | 59.125 mW (goal open); not measured at 8.0 ns | signoff-30, signoff-31 |
+| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-30; `FROZEN PASS` of final-15 against route-19 |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | open: the locked bench stops on `crc_errors`. With the reject list's model updated: lines 99.8%, branches 98.8%, mutants 30 of 30 and 19 of 20 | open, as for the base. With the reject list's model updated: lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | `make mends-signoff` and `make final-mends-signoff` in the release run |
+| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,868 flops | pass, 8 chains, 8,439 flops | own checks |
+| goals | power, cell area and setup slack as above | 8 of 9 | 7 of 9 | signoff-30, signoff-31 |
 
-### Open items of release 1.4
+### Open items of release 1.5
 
 - The locked bench's run `crc_errors` models release 1.3's reject list
   rule (a value listed at its second idle-followed failure). It fails, with
   gate-level simulation of the same run, and coverage and mutants stop on
   it. `make mends-signoff` and `make final-mends-signoff` measure coverage
   and mutants with only that model changed (`tests/cases/bench_mends.patch`)
-  and the short port cases as an extra bench. By the locked bench alone,
-  which binds at a release, control mutants are 65.0%, under the bar of 70%.
-- The reject list's weaknesses (specification, Parser): false packets that
-  follow each other without idle lanes, before the list takes their values,
-  delay the local output; `make reject-alternate-sweep` saw their lanes on
-  `lv_data` after edge `n + 9` and `n + 10` at 8 of its 12 alignments with
-  a 64-lane picture, where the interface notes' limit for a false packet is
-  `n + 8`, and after a flat region of 28 lanes a true local packet was
-  hidden by the last false packet (8 of 12 alignments) or reached `n + 8`,
-  one over the requirement's seven cycles (2 of 12) (runs/ports-02.rst). A false header whose packet ends just before an idle lane
-  is not listed; three damaged packets of one value, the first two followed
-  straight by the next packet, list that value.
+  and the short port cases as an extra bench. By that copy of the locked
+  bench alone, without the port cases, control mutants are 70.0% in both
+  revisions, against the bar of 70%.
+- The reject list's weaknesses (specification, Parser): when a flat region
+  is shorter than the false packets tried in it, the last one runs past its
+  end and hides the true packets that it covers. `make
+  reject-alternate-sweep` loses the first local packet after a 28-lane
+  picture of two alternating false values in 8 of 12 alignments, so that
+  target fails and CI runs only the 64-lane alignments
+  (runs/ports-03.rst). A false header whose packet ends just before an
+  idle lane is not listed; three damaged packets of one value, the first
+  two followed straight by the next packet, list that value.
 - The cell area goals (884,000 um2 and 967,000 um2) and the final
-  revision's power goal (59.0 mW) were set for release 1.2's RTL; the mends
-  of releases 1.3 and 1.4 add about 550 flops, and the final revision closes
-  at 8.0 ns for the 125 MHz bin.
+  revision's power goal (59.0 mW) were set for release 1.2's RTL; the mends of releases 1.3 to 1.5 add about 550
+  flops, and the final revision closes at 8.0 ns for the 125 MHz bin.
 - The 125 MHz bin's power and IR drop are not measured: the locked bench
   keeps `tx_clk` at 8.6937 ns whatever the workload's period, and with
   `rx_clk` at 8.0 ns the upstream outruns tx.
 - The control mutant `slot_first` never reset survives the mends' bench in
   both revisions. It was proved equal to the RTL at the ports of
-  `rpt_tx_datapath` on release 1.3's RTL; on this RTL the proof does not
-  finish (runs/proofs-02.rst), so `make mutant-proofs final-mutant-proofs`
-  fail and are not part of CI.
+  `rpt_tx_datapath` on release 1.3's RTL; on release 1.4's RTL, whose tx
+  datapath this release keeps, the proof did not finish
+  (runs/proofs-02.rst), so `make mutant-proofs final-mutant-proofs` fail
+  and are not part of CI.
 - After the streams open, and also with a `tx_clk` offset inside the
   tolerance, a stream loses every second line until the line-length control
   has brought the wait below 915 cycles: at most about 286 lines at one
   rate and about 592 at 345 ppm slow (specification, Line length).
 - ST-3 and NF-3 stay stated limits, as in release 1.3.
-- No release run has been made at 861df51; the final revision's layout and
-  sign-off there reused the release run's stages up to placement.
-- The stricter antenna deck was not run on release 1.4's layouts.
 
 ## Release history
 
@@ -134,6 +128,7 @@ typical on the bench workload.
 | 1.2 | f9be3a1 (declared at 9d382e0) | NF-9, settings after a short reset: the base by a functional ECO on 1.1's layout, the final revision rebuilt | +0.152 / +0.198 | +0.027 / +0.057 | 54.2 / 55.7 | 856,482 / 937,872 | signoff-21 (route-14), signoff-22 (final-09), clean clone (runs/release-1.2.rst) |
 | 1.3 | a7b2c33 | mends of seven defects found at the ports, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.332 / +0.793 | +0.065 / +0.057 | 57.4 / 59.8 | 917,230 / 1,000,152 | signoff-23 (route-17), signoff-24 and signoff-25 (final-12), clean clone (runs/release-1.3.rst) |
 | 1.4 | 58d663d, the final revision's layout at 861df51 | mends of the line-length control under a clock offset and of the reject list rule, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.305 / +0.895 | +0.053 / +0.047 | 57.3 / 59.8 | 917,103 / 1,002,512 | signoff-26 (route-18, release run), signoff-28 and signoff-29 (final-14, working build seeded from the release run) (runs/release-1.4.rst) |
+| 1.5 | da59817 (final revision's unit bench mended in 7682aa7) | the cut of false packets at the local output, both revisions laid out anew by one release run; `SIGNOFF OPEN`, not signed off | +0.217 / +0.878 | +0.046 / +0.025 | 56.9 / 59.1 | 918,765 / 1,007,834 | signoff-30 (route-19), signoff-31 and signoff-32 (final-15), release run (runs/release-1.5.rst) |
 
 **Release 1.0.** At 733ffc2 `make signoff NUM_THREADS=6` in a clean clone
 gave `SIGNOFF PASS nipissing_rpt` (signoff-12) and `SIGNOFF PASS
@@ -177,7 +172,15 @@ then expected release 1.2's `LAT_HI` and reject list, and the area and
 final power goals were open (runs/release-1.3.rst). Two of its mends left
 their cause (runs/ports-02.rst); release 1.4 mends them.
 
-**Release 1.4.** See "Current release" above and runs/release-1.4.rst.
+**Release 1.4.** The release run at 58d663d gave `SIGNOFF OPEN` for the
+base (signoff-26); its final revision failed the crossing check on a scan
+chain that ended on a synchronizer's first stage, and after 861df51's
+stitching fix the final revision, laid out again from its chain stage,
+gave `SIGNOFF OPEN` at 115 and 125 MHz (signoff-28, signoff-29). A false
+packet chain could still delay the true local packet after it
+(runs/release-1.4.rst); release 1.5 mends that.
+
+**Release 1.5.** See "Current release" above and runs/release-1.5.rst.
 
 Each release stays buildable from its commit. Release 1.2's base layout,
 release 1.1's rebuilt and changed by the functional ECO, is built by `make
@@ -204,11 +207,13 @@ release 1.3 adds the mends of the defects found at the ports.
 | f862665 | Line buffers: a stream's first packet in another buffer carries a stamp of its old buffer's commit end, and tx holds it back until that buffer has consumed every row before the stamp (a sweep bounds the compare); the video packet count that crosses to tx is 10 bits wide. | Port cases `route_order` (a stream's packets left out of link order after a routing change) and `wait_count` (17 outstanding video packets read as one, so an early packet was timed) |
 | d88ebb1, 195ba61 | Parser: a header that fails while hunting enters the reject list at once only at a broken boundary (the lane after its CRC lane neither idle nor a header), else at its second failure. Merge queue: `lc_ready` reserves an entry only for a word taken. | Port cases `reject_list` (a damaged true header was listed, and the rest of a one-stream frame was passed over) and `merge_ready` (`lc_ready` low with 15 words queued) |
 | 4247b70 | Line timing: each writer's drops cross to tx as a level that turns over per drop, and a buffer's wait also counts in the next line period when that buffer dropped a packet in the wait's period or the one before. Parser: a header that fails while hunting enters the reject list unless the lane after its CRC lane is idle; the suspect is gone. | Port cases `line_offset` (a `tx_clk` 345 ppm slow kept losing every second line), `reject_damaged` (three damaged lines listed a one-stream frame's only value) and `reject_alternate` (two alternating false values replaced each other as the suspect without end) |
+| de2a725 | Stream filter: a packet placed while hunting that ends in the word where the next local packet of its stream starts is cut: only its CRC-lane word goes on, with `lv_crc_err`, or none of it when its header is in the lanes left out; the parser gives the filter its lock state. | Port case `reject_alternate_short`: after a flat region of 28 lanes of two alternating false header values, the first true local packet reached `lv_data` after edge `n + 8`, against the requirement's seven cycles (runs/ports-03.rst) |
 | f4f924e, f3dd7f8, 71a2169 | Line timing: `LAT_HI` resets to 800, derived from the buffer depth and the line; a line keeps the slot lengths and the local stream with which it started. | Port cases `line_window` (every second line of each forwarded stream lost for good at the default window) and `settings_at_line` (slots and the underflow exemption changed mid-line) |
 
 Each mend is in both revisions: the final revision's drop (frame signature)
 is a patch in `eco/final/` on top of the base's RTL, regenerated on the
-mended base (4d23c09, and again in 4247b70).
+mended base (4d23c09, and again in 4247b70; its unit bench of the frame
+signature declares the parser's new output since 7682aa7).
 
 ## Standing limits
 
@@ -221,7 +226,9 @@ every release:
   at a ratio of 200.3 and four final-revision inputs at 200.2 to 200.6, all
   on Metal4, against 200 (route-09.rst). They are within the 220 that the
   sign-off command's help lets stand and are not fixed. The deck was not run
-  on the GDS of releases 1.1 to 1.4 (RH-6), and it is not part of sign-off.
+  on the GDS of releases 1.1 to 1.4 (RH-6). On release 1.5's GDS it found
+  4 base gate polygons at up to 200.8 and 2 final-revision ones at 200.1
+  (runs/release-1.5.rst). It is not part of sign-off.
 - Release 1.1's recovery met its goals without its sequential and buffer
   parts: no clock gate on the held ungated flops (a gate needs an RTL
   change), a tie on each SRAM pin, and the chains of `sg13g2_buf_1` not
@@ -259,7 +266,9 @@ checks, the unit benches of both, the four-state reset check in Icarus,
 the base's flow through placement and scan stitching, the constraint and
 floorplan checks (each with a case that must fail), `signoff run --early`
 on the placed database, the port cases of both revisions (`make
-port-checks final-port-checks`), and the mutant proofs' failing case (`make
+port-checks final-port-checks`), the 64-lane alignments of the alternating
+false headers (`make reject-alternate-sweep-64`), and the mutant proofs'
+failing case (`make
 mutant-proofs-bad`); the mutant proofs themselves do not finish on the
 current RTL and are not part of CI. The final revision's coverage and mutants
 moved to `make signoff`, whose whole sign-off run covers them, because
@@ -285,7 +294,10 @@ of which the final revision's coverage and mutants took 53 minutes. The
 release run of 1.4 at 58d663d laid out both revisions in about 1 hour 30
 minutes and had signed off the base 2 hours after its start;
 final-14's stages from the chains to the GDS took 1 hour 27 minutes, and
-its two sign-off runs side by side 1 hour 25 minutes. A stage
+its two sign-off runs side by side 1 hour 25 minutes. The release run of
+1.5 at da59817 laid out both revisions side by side in 1 hour 30 minutes,
+signed off the base 2 hours after its start, and ended after 4 hours 4 minutes, of which
+the final revision's `final-mends-signoff` took about 43 minutes. A stage
 reruns only when the content of its inputs changes,
 so the thread count must stay the same from start to end.
 
@@ -316,7 +328,7 @@ release run at the fixed commit.
 | `make unit`, `make final-unit` | the unit benches of each revision |
 | `make port-checks`, `make final-port-checks` | the port cases of each revision, one run of `tests/ports/nipissing_rpt_ports_tb.sv` per defect found at the ports and per rule that only the ports can check (`+case=NAME`, logs in `build/ports/`) |
 | `make mutant-proofs`, `make final-mutant-proofs` | the proof that the mutant `slot_first` never reset equals the RTL at the ports of `rpt_tx_datapath` (SymbiYosys); it passed on release 1.3's RTL and does not finish within its time-out on the current RTL, so it fails and is not part of CI; `make mutant-proofs-bad` must find the mutant `underflow` never reset different |
-| `make reject-alternate-sweep` | the port case `reject_alternate` at 24 alignments of its false packets (`+lost=1` to 12, pictures of 64 and 28 lanes); some fail (specification, Parser, weaknesses), so it fails and is not part of CI |
+| `make reject-alternate-sweep` | the port case `reject_alternate` at 24 alignments of its false packets (`+lost=1` to 12, pictures of 64 and 28 lanes); eight 28-lane alignments lose the first local packet after the picture (specification, Parser, weaknesses), so it fails and is not part of CI; `make reject-alternate-sweep-64` runs the 12 alignments of the 64-lane picture, in CI |
 | `make clock-report` | clock insertion and skew over flops and SRAM clock pins, at the slow, typical and fast corners |
 | `make scan-shift` | a pattern through every scan chain of the final netlist, in Icarus |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
