@@ -219,20 +219,28 @@ list starts a packet, which is then processed as usual. A packet placed while
 hunting whose CRC is good locks the tracker from its CRC lane on. If its CRC
 is bad, hunting goes on from the lane after its CRC lane, and its header value
 enters the four-entry reject list (oldest entry replaced) unless that lane is
-idle. A packet whose header value is already in the list changes nothing, so
-no value enters the list twice. The list is cleared on lock and by an rx
-reset.
+idle or the packet is aligned and that lane starts a packet as the sender may
+start one there. A packet whose header value is already in the list changes
+nothing, so no value enters the list twice. The list is cleared on lock and
+by an rx reset.
+
+A packet is aligned when only idle lanes lie between its header and the CRC
+lane of a packet that was good or aligned. Every packet placed while locked
+is aligned. A lane that the tracker passes over and that is not idle (pixel
+data, or a header whose value is listed) ends the alignment, and only a good
+CRC brings it back. After an rx reset no packet is aligned until the first
+good CRC.
 
 By the rules for the sender, the lane after a true packet's CRC lane is idle,
 the header of another stream's packet, or, when the CRC lane is lane 3, the
-header of the same stream's next packet in lane 0. On a link that carries one
-stream it is therefore idle except in that last case, and a damaged true
-packet keeps its value out of the list: the stream loses only its damaged
-packets, however many come in a row. A damaged true packet followed straight
-by a header is listed, but that next packet is tried as usual and, when it is
-good, locks the tracker, which empties the list again. A false header made
-from pixel data is followed by more pixel data, by another false header or by
-the true packet's CRC lane, and is listed at its first bad CRC.
+header of any stream's packet in lane 0. An aligned packet that fails is a
+damaged true packet, and it is listed only when the lane after its CRC lane
+breaks these rules. A stream therefore loses only its damaged packets,
+however many come in a row and however closely its packets follow each other,
+as long as the tracker was locked before the first of them. A false header
+made from pixel data is found by passing over other lanes, so it is not
+aligned. It is followed by more pixel data, by another false header or by the
+true packet's CRC lane, and is listed at its first bad CRC.
 
 The tracker hunts after reset, after a header error and after every bad CRC.
 A bad CRC while locked counts a CRC error. A packet placed while hunting
@@ -258,13 +266,21 @@ The reject list still has these weaknesses:
   local packet after the picture was lost in 8 of 12 alignments
   (``make reject-alternate-sweep``, runs/ports-03.rst); with 64 lanes the
   list took both values before the picture ended in all 12.
-- Three damaged packets of one header value in a row, the first two followed
-  straight by the next packet (another stream's header, or the same stream's
-  in lane 0 after a CRC lane in lane 3), list that value: the first counts
-  while locked, the second is listed, and the third is tried before the list
-  takes effect but fails. On a link that carries one stream with one header
-  value, the rest of the frame is then lost until a packet with another value
-  locks the tracker.
+- A true packet that the tracker finds by passing over other lanes (after a
+  header error, after an rx reset or after a false packet) is not aligned. If
+  it is damaged and followed straight by a header, its value is listed like a
+  false header's. The next packet is still tried and, when it is good, locks
+  the tracker, but a header of the listed value in the three words after the
+  word of that packet's CRC lane is passed over, counts a header error and
+  loses its packet, because the clear takes effect from the fourth word. On a
+  link that carries one stream with one header value, a third damaged packet
+  in a row after such a find loses the rest of the frame.
+- When a packet lost lanes on the link, the tracker places the next packet
+  where the short packet's length field says, and a false header found there
+  is aligned. If the false headers that follow each other there keep the
+  sender's rules (another stream's value, or a value in lane 0 after a CRC
+  lane in lane 3), they are not listed and can be tried along a flat region
+  to its end.
 - A true packet whose CRC lane and the lane after it are both damaged is
   listed at once.
 - Two damaged packets in a row count one CRC error, because the second is

@@ -124,83 +124,90 @@ def flat_colour_lanes(red, green, blue, count):
 
 
 class Parser:
-    """Lane-level packet tracker with hunting, the reject list and the suspect."""
+    """Lane-level packet tracker with hunting and the reject list."""
 
     def __init__(self):
+        self.position = 0  # lane index, lane 0 of a word when a multiple of 4
         self.reset()
 
     def reset(self):
         self.locked = False
         self.reject = []
-        self.suspect = None
         self.deciding = None
         self.current = None
         self.remaining = 0
-        self.hunt_start = False
-        self.after_crc = False
+        self.aligned = False  # of the open packet
+        self.last_aligned = False  # the last packet to end was good or aligned
+        self.in_sequence = False  # no lane passed over since the last packet started
         self.crc_errors = 0
         self.header_errors = 0
 
     def lane(self, value):
         """Feed one lane; returns a finished packet as (lanes, crc_ok) or None."""
+        position = self.position
+        self.position += 1
         if self.deciding is not None:
             self._decide(value)
+
         if self.current is not None:
             self.current.append(value)
             self.remaining -= 1
             if self.remaining:
                 return None
-            lanes = self.current
-            self.current = None
-            good = crc32_lanes(lanes[:-1]) == lanes[-1]
-            if good:
-                self.locked = True
-                self.reject = []
-                self.suspect = None
-                self.after_crc = True
-            else:
-                if self.locked:
-                    self.crc_errors += 1
-                elif self.hunt_start and lanes[0] not in self.reject:
-                    if lanes[0] == self.suspect:
-                        self._push(lanes[0])
-                        self.suspect = None
-                    else:
-                        self.deciding = lanes[0]
-                self.locked = False
-                self.after_crc = False
-            return lanes, good
+            return self._end(position % 4)
+
         if self.locked:
-            if value == 0:
-                self.after_crc = False
-                return None
             if header_ok(value):
-                self._start(value, hunting=False)
-                return None
-            self.header_errors += 1
-            self.locked = False
+                self._start(value)
+            elif value != 0:
+                self.header_errors += 1
+                self.locked = False
+                self.in_sequence = False
             return None
+
         if header_ok(value) and value not in self.reject:
-            self._start(value, hunting=True)
+            self._start(value)
+        elif value != 0:
+            self.in_sequence = False
         return None
 
-    # The lane after a failed hunted packet's CRC lane decides. Pixel data
-    # there lists the header at once. Idle or a header, listed or not, is the
-    # sender's boundary, so the header is listed only at its second such failure.
+    def _start(self, value):
+        self.current = [value]
+        self.remaining = (value & 0xFFF) + 1
+        self.aligned = self.in_sequence and self.last_aligned
+        self.in_sequence = True
+
+    def _end(self, crc_lane):
+        lanes = self.current
+        self.current = None
+        good = crc32_lanes(lanes[:-1]) == lanes[-1]
+        if good:
+            self.reject = []
+        elif self.locked:
+            self.crc_errors += 1
+        elif lanes[0] not in self.reject:
+            self.deciding = (lanes[0], self.aligned, crc_lane)
+        self.locked = good
+        self.last_aligned = good or self.aligned
+        return lanes, good
+
+    # A failed hunted packet is listed unless the next lane is idle, or the
+    # packet is aligned and the next lane starts a packet where the sender may
+    # start one. An aligned packet is a damaged true packet, and listing it
+    # would hide the next packets of its stream.
     def _decide(self, value):
-        if value == 0 or header_ok(value):
-            self.suspect = self.deciding
-        else:
-            self._push(self.deciding)
+        header, aligned, crc_lane = self.deciding
         self.deciding = None
+        if value == 0:
+            return
+        if aligned and header_ok(value) and value not in self.reject:
+            other_stream = header_fields(value)["stream"] != header_fields(header)["stream"]
+            if other_stream or crc_lane == 3:
+                return
+        self._push(header)
 
     def _push(self, value):
         self.reject = (self.reject + [value])[-4:]
-
-    def _start(self, value, hunting):
-        self.current = [value]
-        self.remaining = (value & 0xFFF) + 1
-        self.hunt_start = hunting
 
 
 # STREAM ROUTING
@@ -729,35 +736,49 @@ def self_test(inject):
     flat = make_packet(1, 1440, payload=pixels)
     after = [make_packet(2, 20, rng=rng) for _ in range(3)]
     parser = Parser()
-    found = [parser.lane(v) for v in flat[700:] + sum(after, [])]
+    found = [parser.lane(v) for v in flat[701:] + sum(after, [])]
     finished = [f for f in found if f]
     checks.expect("flat colour false packets rejected", sum(1 for f in finished if not f[1]) >= 1, True)
-    # The false header chains, so it is listed only at its second failure,
-    # and that false packet covers the first two true packets.
-    checks.expect("flat colour boundary regained", [f[1] for f in finished], [False, False, True])
+    # The false packet ends just before another false header, so its value is
+    # listed at the first failure and the rest of the region is passed over.
+    checks.expect("flat colour boundary regained", [f[1] for f in finished], [False, True, True, True])
 
     # parser, damaged lines of one header value
-    lines = [make_packet(2, 44, sof=1, rng=rng)] + [make_packet(2, 44, rng=rng) for _ in range(15)]
-    for damaged_lines in (2, 3):
-        sent = [list(p) for p in lines]
-        for index in range(4, 4 + damaged_lines):
-            sent[index][-1] ^= 1
-        parser, verdicts = parse_verdicts(sent, 8)
-        kept = [True] * 10 if damaged_lines == 2 else []
-        checks.expect(f"{damaged_lines} damaged lines", verdicts, [True] * 4 + [False] * damaged_lines + kept)
-    checks.expect("damaged lines counted while locked", parser.crc_errors, 1)
+    # Back to back, every line starts in lane 0 after a CRC lane in lane 3.
+    lines = [make_packet(2, 42, sof=1, rng=rng)] + [make_packet(2, 42, rng=rng) for _ in range(15)]
+    for gap in (0, 8):
+        for damaged_lines in (2, 3):
+            sent = [list(p) for p in lines]
+            for index in range(4, 4 + damaged_lines):
+                sent[index][-1] ^= 1
+            parser, verdicts = parse_verdicts(sent, gap)
+            kept = [True] * (12 - damaged_lines)
+            checks.expect(f"{damaged_lines} damaged lines, gap {gap}", verdicts, [True] * 4 + [False] * damaged_lines + kept)
+            checks.expect(f"CRC errors of {damaged_lines} damaged lines, gap {gap}", parser.crc_errors, 1)
 
-    # parser, suspect while hunting
+    # parser, reject list while hunting
     bad = {length: make_packet(1, length, rng=rng) for length in (10, 11, 13)}
     for packet in bad.values():
         packet[-1] ^= 1
     good = {length: make_packet(1, length, rng=rng) for length in (10, 12)}
+    other = make_packet(2, 9, rng=rng)
+    other[-1] ^= 1
     pixel = [clean_lane(0x12345678)]
+    pause = [0] * 16
+    locked_failure = good[10] + [0] + bad[10]
     sequences = {
-        "suspect kept past a listed header": (bad[10] + [0] + bad[11] + pixel + bad[10] + [0] + good[10] + [0] + good[12],
-                                              [(10, False), (11, False), (10, False), (12, True)]),
-        "suspect replaced": (bad[10] + [0] + bad[13] + [0] + bad[10] + [0] + good[10],
-                             [(10, False), (13, False), (10, False), (10, True)]),
+        "idle after a failure": (bad[10] + [0] + bad[10] + pause + good[12],
+                                 [(10, False), (10, False), (12, True)]),
+        "no alignment after reset": (bad[11] + other + pause + bad[11] + pause + good[12],
+                                     [(11, False), (9, False), (12, True)]),
+        "aligned before another stream": (locked_failure + [0] + bad[11] + other + pause + bad[11] + pause + good[12],
+                                          [(10, True), (10, False), (11, False), (9, False), (11, False), (12, True)]),
+        "aligned before its own stream": (locked_failure + [0] + bad[11] + bad[13] + pause + bad[11] + pause + good[12],
+                                          [(10, True), (10, False), (11, False), (13, False), (12, True)]),
+        "pixel ends alignment": (locked_failure + pixel + bad[11] + other + pause + bad[11] + pause + good[12],
+                                 [(10, True), (10, False), (11, False), (9, False), (12, True)]),
+        "alignment back only at a good CRC": (locked_failure + pixel + bad[11] + [0] + bad[13] + other + pause + bad[13] + pause + good[12],
+                                              [(10, True), (10, False), (11, False), (13, False), (9, False), (12, True)]),
     }
     for name, (sequence, wanted) in sequences.items():
         parser = Parser()

@@ -21,6 +21,7 @@ module rpt_packet_tracker (
   output logic         lead_idle,   // lane 0 is idle
   output logic         b_start,    // a packet starts in this word
   output logic [1:0]   b_lane,
+  output logic         b_follow,   // it follows the last CRC lane with idle lanes only between
   output logic         junk        // a lane between packets that is neither idle nor a header
 );
 
@@ -29,6 +30,7 @@ module rpt_packet_tracker (
   logic        last;               // the next word holds its CRC lane
   logic [10:0] words_left;
   logic [1:0]  last_lane;
+  logic        in_sequence;        // no junk lane since the last packet started
 
   logic [2:0]  free_from;
   logic [3:0]  free;
@@ -79,7 +81,9 @@ module rpt_packet_tracker (
       last <= 1'b0;
       words_left <= '0;
       last_lane <= '0;
+      in_sequence <= 1'b0;
     end else if (in_valid) begin
+      in_sequence <= found | in_sequence & ~junk_d;
       if (found) begin
         open <= 1'b1;
         last <= end_next[first];
@@ -122,6 +126,7 @@ module rpt_packet_tracker (
       lead_idle <= 1'b0;
       b_start <= 1'b0;
       b_lane <= '0;
+      b_follow <= 1'b0;
       junk <= 1'b0;
     end else begin
       a_mask <= a_mask_d;
@@ -131,6 +136,7 @@ module rpt_packet_tracker (
       lead_idle <= idle[0];
       b_start <= found;
       b_lane <= first;
+      b_follow <= found & in_sequence & ~junk_d;
       junk <= junk_d;
     end
   end

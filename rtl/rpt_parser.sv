@@ -82,6 +82,7 @@ module rpt_parser (
   logic         tracked_lead_idle;
   logic         tracked_b_start;
   logic [1:0]   tracked_b_lane;
+  logic         tracked_b_follow;
   logic         tracked_junk;
 
   rpt_packet_tracker u_tracker (
@@ -104,6 +105,7 @@ module rpt_parser (
     .lead_idle   (tracked_lead_idle),
     .b_start     (tracked_b_start),
     .b_lane      (tracked_b_lane),
+    .b_follow    (tracked_b_follow),
     .junk        (tracked_junk)
   );
 
@@ -117,6 +119,7 @@ module rpt_parser (
   logic        junk;
   logic        follow_idle;
   logic        lead_idle;
+  logic        b_follow;
   logic [16:0] b_header;              // header bits that fix a valid header
   logic        word_clk;
 
@@ -142,6 +145,7 @@ module rpt_parser (
       crc_lane <= '0;
       b_start <= 1'b0;
       b_lane <= '0;
+      b_follow <= 1'b0;
       junk <= 1'b0;
       follow_idle <= 1'b0;
       lead_idle <= 1'b0;
@@ -151,6 +155,7 @@ module rpt_parser (
       crc_lane <= tracked_crc_lane;
       b_start <= tracked_b_start;
       b_lane <= tracked_b_lane;
+      b_follow <= tracked_b_follow;
       junk <= tracked_junk;
       follow_idle <= tracked_follow_idle;
       lead_idle <= tracked_lead_idle;
@@ -187,7 +192,11 @@ module rpt_parser (
   logic        verdict;
   logic        locked_after_crc;
   logic        listed;
+  logic        open_aligned;       // the open packet continues the boundaries of a locked packet
+  logic        base_aligned;       // the last packet to end was good or aligned
+  logic        ended_aligned;
   logic        hunt_miss;          // a packet placed while hunting ends, not listed, CRC aside
+  logic        next_kept;          // the next packet starts straight after its CRC lane, as the sender may
   logic        reject_now;
   logic        reject_pending;     // a failed packet's CRC lane was lane 3, lane 0 of the next word decides
   logic        reject_push;
@@ -206,17 +215,21 @@ module rpt_parser (
   end
 
   // A packet placed while hunting whose CRC fails is listed unless the lane
-  // after its CRC lane is idle. The sender puts idle lanes between the
-  // packets of one stream, so a true packet that was damaged is normally
-  // followed by idle and stays out of the list, where it would hide every
-  // later packet of a stream with one header value. A false header made from
-  // pixel data is followed by more pixel data, another false header or the
-  // true packet's CRC lane, and is listed at its first failure. The terms
-  // beside crc_ok come from registers and the list compare, so crc_ok keeps
-  // a short path to the reject gate.
+  // after its CRC lane is idle, or the packet is aligned and that lane starts
+  // a packet as the sender's rules allow: another stream's anywhere, or any
+  // stream's in lane 0 after a CRC lane in lane 3. An aligned packet starts
+  // with only idle lanes after the CRC lane of a packet that was good or
+  // aligned, so it sits on the sender's boundaries and is a damaged true
+  // packet, and listing it would hide its stream's next packets. A false
+  // header is aligned only when lanes were lost on the link. The terms beside
+  // crc_ok come from registers and the list compare, so crc_ok keeps a short
+  // path to the reject gate.
+  assign ended_aligned = verdict ? crc_ok | open_aligned : base_aligned;
   assign hunt_miss = verdict & ~locked & ~listed;
-  assign reject_now = hunt_miss & crc_lane != 2'd3 & ~follow_idle;
-  assign reject_push = reject_now & ~crc_ok | reject_pending & word_valid & ~lead_idle;
+  assign next_kept = open_aligned & b_start & b_lane == crc_lane + 2'd1 & b_header[13:12] != open_header[13:12];
+  assign reject_now = hunt_miss & crc_lane != 2'd3 & ~follow_idle & ~next_kept;
+  assign reject_push = reject_now & ~crc_ok
+                     | reject_pending & word_valid & ~lead_idle & ~(open_aligned & b_start & b_lane == 2'd0);
   assign reject_clear = verdict & crc_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,11 +239,13 @@ module rpt_parser (
       header_error <= 1'b0;
       reject_valid <= '0;
       reject_pending <= 1'b0;
+      base_aligned <= 1'b0;
     end else begin
       crc_error <= verdict & ~crc_ok & locked;
       header_error <= word_valid & junk & locked_after_crc;
       if (word_valid) begin
         locked <= locked_after_crc & ~junk;
+        base_aligned <= ended_aligned;
         reject_pending <= hunt_miss & ~crc_ok & crc_lane == 2'd3;
       end
       if (reject_clear) begin
@@ -273,8 +288,10 @@ module rpt_parser (
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_header <= '0;
+      open_aligned <= 1'b0;
     end else begin
       open_header <= b_header;
+      open_aligned <= b_follow & ended_aligned;
     end
   end
 

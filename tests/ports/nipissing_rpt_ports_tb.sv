@@ -162,7 +162,9 @@ module nipissing_rpt_ports_tb;
   endfunction
 
   // LINK DRIVER
-  // The driver keeps the sender's spacing rule for each stream by itself.
+  // The driver keeps the sender's spacing rule for each stream by itself. It
+  // starts a header in lane 0 straight after its stream's CRC lane only with
+  // follow_in_lane0, so that the cases that predate it keep their lanes.
   localparam int ITEM_PACKET = 0;
   localparam int ITEM_ALIGN = 1;
   localparam int ITEM_UNTIL = 2;
@@ -185,6 +187,7 @@ module nipissing_rpt_ports_tb;
   int fill_left = 0;
   longint lane_index = 0;
   longint last_crc_lane [4] = '{-100, -100, -100, -100};
+  bit follow_in_lane0 = 0;
   int started_packets = 0;
   int lose_packet = 0;                     // +lose=N replaces the Nth packet on the link by idle lanes
   int lost_id = -1;
@@ -270,7 +273,7 @@ module nipissing_rpt_ports_tb;
         default: begin
           int stream;
           stream = packets[head.id].stream;
-          if (last_crc_lane[stream] + 4 > lane_index) begin
+          if (last_crc_lane[stream] + 4 > lane_index && !(follow_in_lane0 && position == 0)) begin
             idle_left = int'(last_crc_lane[stream] + 4 - lane_index);
           end else begin
             void'(link_q.pop_front());
@@ -1348,28 +1351,32 @@ module nipissing_rpt_ports_tb;
 
   // REJECT LIST
   // The link carries the local stream only. Per frame: a SOF line, three good
-  // lines, `damaged_lines` lines with a damaged CRC lane (two in reject_list,
-  // three in reject_damaged), ten good lines, each followed by eight idle
-  // words.
-  task automatic case_reject_list(input int damaged_lines);
-    int length;
-    int local_stream;
+  // lines, `damaged_lines` lines with a damaged CRC lane, ten good lines, and
+  // eight idle words. reject_list (two damaged lines) and reject_damaged
+  // (three) send stream 2 with LEN 52 and eight idle words after every line.
+  task automatic case_reject_list(input int damaged_lines, input int local_stream = 2, input int length = 52,
+                                  input int line_gap = 32);
+    int last_line;
     int good_after [$];
     int good_all [$];
     int damaged [$];
+    string place [int];
     int delivered_after;
     int delivered;
-    length = 52;
-    local_stream = 2;
+    int first_lost;
     void'($value$plusargs("line_len=%d", length));
     configure(local_stream, 8'hFF, 1500, 370, 100, 1400);
     repeat (200) @(posedge rx_clk);
+
+    last_line = 13 + damaged_lines;
+    push_align();
     for (int frame = 0; frame < 4; frame++)
-      for (int line = 0; line < 14 + damaged_lines; line++) begin
+      for (int line = 0; line <= last_line; line++) begin
         int id;
         bit bad;
         bad = line >= 4 && line < 4 + damaged_lines;
         id = make_packet(local_stream, length, line == 0, 0, bad);
+        place[id] = $sformatf("line %0d of frame %0d", line, frame);
         if (bad)
           damaged.push_back(id);
         else
@@ -1377,23 +1384,39 @@ module nipissing_rpt_ports_tb;
         if (line >= 4 + damaged_lines)
           good_after.push_back(id);
         push_packet(id);
-        push_idle(32);
+        push_idle(line == last_line ? 32 : line_gap);
       end
     wait_link();
     repeat (100) @(posedge rx_clk);
+
     delivered = 0;
-    foreach (good_all[i])
+    first_lost = -1;
+    foreach (good_all[i]) begin
       delivered += lv_seen.exists(good_all[i]);
+      if (first_lost < 0 && !lv_seen.exists(good_all[i]))
+        first_lost = good_all[i];
+    end
     delivered_after = 0;
     foreach (good_after[i])
       delivered_after += lv_seen.exists(good_after[i]);
     $display("good lines on lv: %0d of %0d, of them %0d of %0d after the damaged lines", delivered, good_all.size(),
              delivered_after, good_after.size());
     if (delivered != good_all.size())
-      fail($sformatf("%0d of %0d good lines reached lv, %0d of the %0d after the damaged lines", delivered,
-                     good_all.size(), delivered_after, good_after.size()));
+      fail($sformatf("%0d of %0d good lines reached lv, %0d of the %0d after the damaged lines, the first lost %s",
+                     delivered, good_all.size(), delivered_after, good_after.size(), place[first_lost]));
     if (ds_packets > 0)
       fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
+  endtask
+
+  // BACK-TO-BACK LINES
+  // The reject list's frames on stream 0 with LEN 42, every line in lane 0
+  // straight after the CRC lane of the line before, as a sender with a
+  // backlog sends them. Only each frame's first damaged line counts a CRC
+  // error, because the others are placed while hunting.
+  task automatic case_reject_back_to_back(input int damaged_lines);
+    follow_in_lane0 = 1;
+    case_reject_list(damaged_lines, 0, 42, 0);
+    expect_rx_status("back to back", 4);
   endtask
 
   // REJECT LIST RULES
@@ -2023,6 +2046,97 @@ module nipissing_rpt_ports_tb;
     expect_rx_status("lock in lane 3", 2);
   endtask
 
+  // TWO STREAMS BACK TO BACK
+  // Local stream 2 with LEN 33 throughout, so one header value as in a
+  // stream of lines, and stream 1 with LEN 20 to 30. Every buffer is set to
+  // none, and each packet starts straight after the other stream's CRC lane.
+  // Four times, after good pairs, a stream-1 packet fails while locked and
+  // the stream-2 packet after it fails while hunting, with its CRC lane in
+  // lane 0, 1, 2 and 3 in turn. That packet is aligned and followed by
+  // another stream's header, so its value stays out of the list. The next
+  // stream-1 packet locks the tracker, and the stream-2 packet straight after
+  // it, within three words of that CRC lane, must reach lv with no header
+  // error.
+  function automatic int straight_packet(input int stream, input int length, input int crc_lane, input bit sof,
+                                         input bit bad, inout int position);
+    int id;
+    while (crc_lane >= 0 && (position + length + 1) % 4 != crc_lane)
+      length++;
+    id = make_packet(stream, length, sof, 0, bad);
+    push_packet(id);
+    position = (position + length + 2) % 4;
+    return id;
+  endfunction
+
+  task automatic case_reject_two_streams();
+    int local_length;
+    int position;
+    int pair;
+    int id;
+    int good [$];
+    int after_lock [$];
+    string place [int];
+    int delivered;
+    int delivered_after;
+    int first_lost;
+    local_length = 33;
+    configure(2, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+
+    // start of frame of both streams
+    position = 0;
+    push_align();
+    void'(straight_packet(1, 20, -1, 1, 0, position));
+    id = straight_packet(2, local_length, -1, 1, 0, position);
+    good.push_back(id);
+    place[id] = "the SOF packet";
+
+    pair = 0;
+    for (int round = 0; round < 5; round++) begin
+      for (int n = 0; n < 4; n++) begin
+        void'(straight_packet(1, 20 + (7 * pair) % 11, -1, 0, 0, position));
+        id = straight_packet(2, local_length, -1, 0, 0, position);
+        good.push_back(id);
+        place[id] = $sformatf("good pair %0d", pair);
+        pair++;
+      end
+      if (round == 4)
+        break;
+
+      // damaged pair, then the pair that locks
+      // The stream-1 CRC lane is picked so that the damaged stream-2 packet
+      // after it ends in lane `round`.
+      void'(straight_packet(1, 22, (round + 4 - (local_length + 2) % 4) % 4, 0, 1, position));
+      void'(straight_packet(2, local_length, -1, 0, 1, position));
+      void'(straight_packet(1, 22, 3 - round, 0, 0, position));
+      id = straight_packet(2, local_length, -1, 0, 0, position);
+      good.push_back(id);
+      after_lock.push_back(id);
+      place[id] = $sformatf("the packet after damaged pair %0d", round);
+    end
+    wait_link();
+    repeat (100) @(posedge rx_clk);
+
+    delivered = 0;
+    first_lost = -1;
+    foreach (good[i]) begin
+      delivered += lv_seen.exists(good[i]);
+      if (first_lost < 0 && !lv_seen.exists(good[i]))
+        first_lost = good[i];
+    end
+    delivered_after = 0;
+    foreach (after_lock[i])
+      delivered_after += lv_seen.exists(after_lock[i]);
+    $display("good stream-2 packets on lv: %0d of %0d, of them %0d of %0d after a damaged pair", delivered, good.size(),
+             delivered_after, after_lock.size());
+    if (delivered != good.size())
+      fail($sformatf("%0d of %0d good stream-2 packets reached lv, %0d of the %0d after a damaged pair, the first lost %s",
+                     delivered, good.size(), delivered_after, after_lock.size(), place[first_lost]));
+    expect_rx_status("two streams", 4);
+    if (ds_packets > 0)
+      fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
+  endtask
+
   // VIDEO COUNT PAST 256
   // Stream 1 to buffer 0, H_TOTAL 32, slots of 8 words, one LEN 6 video
   // packet a line, sent 24 cycles ahead of slot 1. The window [0, 4095]
@@ -2148,9 +2262,12 @@ module nipissing_rpt_ports_tb;
       "own_buffer": case_own_buffer();
       "reject_list": case_reject_list(2);
       "reject_damaged": case_reject_list(3);
+      "reject_back_to_back": case_reject_back_to_back(2);
+      "reject_back_to_back3": case_reject_back_to_back(3);
       "reject_alternate": case_reject_alternate();
       "reject_alternate_short": case_reject_alternate(1, 28);
       "reject_lane3_lock": case_reject_lane3_lock();
+      "reject_two_streams": case_reject_two_streams();
       "line_drop_hold": case_line_drop_hold();
       "reject_rules": case_reject_rules();
       "reject_lane0": case_reject_lane0();
