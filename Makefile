@@ -355,7 +355,7 @@ antenna-strict:
 # SIGN-OFF
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 signoff-early: $(OUT)/7_scan.odb
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $< --out $(SIGNOFF_OUT)/early
@@ -371,7 +371,7 @@ signoff-early: $(OUT)/7_scan.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-  check-final check-final-bad check-floorplan-bad compare-frozen-bad mends-signoff
+  check-final check-final-bad check-floorplan-bad compare-frozen-bad
 .PHONY: base-signoff final-signoff-pdn-ready
 final-signoff-pdn-ready:
 	$(MAKE) --no-print-directory final-signoff PDN_READY=1
@@ -411,39 +411,18 @@ base-signoff: final views
 	done; \
 	exit $$status
 
-# BENCH WITH THE MENDS' EXPECTATIONS
-# The top-level bench's run crc_errors expects the reject list rule of
-# release 1.3 (tb/pending), and coverage and mutants stop on a run that fails
-# without a mutant. This copy of the bench, with only the reject list's model
-# changed (tests/cases/bench_mends.patch), lets the same checks judge the
-# base's RTL in signoff/nipissing_rpt_mends.toml.
-MENDS_SRC := $(BUILD)/mends
-.PHONY: mends-bench mends-signoff
-$(MENDS_SRC)/design.json: design.json $(wildcard tb/*.sv) tests/cases/bench_mends.patch
-	rm -rf $(MENDS_SRC)
-	mkdir -p $(MENDS_SRC)
-	cp -r tb design.json $(MENDS_SRC)/
-	patch -p1 -s -d $(MENDS_SRC) < tests/cases/bench_mends.patch
-	sed -i 's#"tb/#"$(MENDS_SRC)/tb/#' $@
-
-mends-bench: $(MENDS_SRC)/design.json
-
-mends-signoff: mends-bench
-	signoff run signoff/$(DESIGN)_mends.toml -j $(SIGNOFF_JOBS) -D build_dir=$(BUILD) --only design,bench,coverage,mutants \
-	  --out $(SIGNOFF_OUT)/mends
-
 # CONTINUOUS INTEGRATION
 # The checks run side by side with a fixed split of the 15 cores: the base's
-# sign-off checks take 8 (its lock, design and bench checks, then coverage
-# and mutants against the mends' expectations, mends-signoff), the flow 4, and the final
-# revision's lock, design and bench checks 2; the benches and the four-state
-# check take one each, as does the mutant proofs' failing case, and the port
-# cases of each revision four, which the flow mostly leaves free by then. The
-# final revision's coverage and mutants run in its whole sign-off run (make
+# sign-off checks take 8 (lock, design, bench, coverage and mutants, the port
+# cases counting as extra benches), the flow 4, and the final revision's
+# lock, design and bench checks 2; the benches and the four-state check take
+# one each, as does the mutant proofs' failing case, and the port cases of
+# each revision four, which the flow mostly leaves free by then. The final
+# revision's coverage and mutants run in its whole sign-off run (make
 # signoff).
 CI_CHECKS := signoff-ci final-signoff-ci unit final-unit xcheck xcheck-bad flow check-constraints check-constraints-bad \
   signoff-early check-floorplan check-floorplan-bad port-checks reject-alternate-sweep-64 final-port-checks \
-  mends-signoff mutant-proofs-bad
+  mutant-proofs-bad
 .PHONY: ci-checks
 ci:
 	$(MAKE) --no-print-directory -j 6 ci-checks NUM_THREADS=4 SIGNOFF_JOBS=8 FINAL_CI_JOBS=2

@@ -105,23 +105,5 @@ final-signoff: final-src $(BASE_PDN_RULE)
 	for check in $(FINAL_OWN_CHECKS); do \
 	  $(FINAL_MAKE) $$check CLOCK_DB=$(FINAL_OUT)/final.odb || { echo "final-signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory final-mends-signoff || { echo "final-signoff: final-mends-signoff failed"; status=1; }; \
 	exit $$status
 
-# The final revision's bench with the mends' expectations (see mends-signoff),
-# for its coverage and mutants.
-FINAL_MENDS := $(BUILD)/final/mends
-.PHONY: final-mends-bench final-mends-signoff
-$(FINAL_MENDS)/design.json: $(FINAL_SRC)/design.json tests/cases/bench_mends.patch
-	rm -rf $(FINAL_MENDS)
-	mkdir -p $(FINAL_MENDS)
-	cp -r $(FINAL_SRC)/tb $(FINAL_SRC)/design.json $(FINAL_MENDS)/
-	patch -p1 -s -d $(FINAL_MENDS) < tests/cases/bench_mends.patch
-	rm -f $(FINAL_MENDS)/tb/*.orig
-	sed -i 's#"$(FINAL_SRC)/tb/#"$(FINAL_MENDS)/tb/#' $@
-
-final-mends-bench: final-src $(FINAL_MENDS)/design.json
-
-final-mends-signoff: final-mends-bench
-	signoff run signoff/$(DESIGN)_final_mends.toml -j $(NUM_THREADS) -D build_dir=$(BUILD) --only design,bench,coverage,mutants \
-	  --out $(SIGNOFF_OUT)/final_mends

@@ -46,6 +46,25 @@ files = ["$build_dir/final/src/tb/rpt_tb_pkg.sv", "$build_dir/final/src/tb/nipis
 plusargs = ["+test=reset_cross"]
 timescale = "1ns/1ps"
 
+# PORT CASES
+# The short cases of the port-level bench (tests/ports), for coverage and
+# mutants. Sign-off builds mutants of a flattened design, so the build has no
+# PORTS_PROBE and false packets' lanes are found by their first matching run
+# on the link. line_window and line_offset take one to two minutes each and
+# run in make port-checks only.
+[[extra_bench]]
+top = "nipissing_rpt_ports_tb"
+files = ["$build_dir/final/src/tb/rpt_tb_pkg.sv", "$build_dir/final/src/tests/ports/nipissing_rpt_ports_tb.sv"]
+plusargs = ["+case=shared_buffer_limit", "+case=shared_buffer", "+case=route_share", "+case=route_order",
+            "+case=route_order_far", "+case=route_order_buffer1", "+case=route_order_reset",
+            "+case=route_order_sweep", "+case=own_buffer", "+case=reject_list", "+case=reject_damaged",
+            "+case=reject_back_to_back", "+case=reject_back_to_back3", "+case=reject_alternate",
+            "+case=reject_alternate_short", "+case=reject_rules", "+case=reject_lane0", "+case=reject_reset",
+            "+case=reject_lane3_lock", "+case=reject_two_streams", "+case=line_drop_hold", "+case=settings_at_line",
+            "+case=settings_tx_stopped", "+case=merge_ready", "+case=wait_count", "+case=video_count_long",
+            "+case=video_count_buffer1"]
+timescale = "1ns/1fs"
+
 # POWER WORKLOAD
 # The bench's rx_clk, the clock with the most registers, at the bin's period.
 # The bench keeps tx_clk at 8.6937 ns whatever the plusarg, so the upstream

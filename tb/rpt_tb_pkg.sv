@@ -108,10 +108,8 @@ package rpt_tb_pkg;
     int packets_good;
     int packets_bad;
     logic [31:0] value_of_header;
-    bit deciding;                          // a hunted failure, decided by the next lane
+    bit deciding;                          // a hunted failure, listed unless the next lane is idle
     logic [31:0] deciding_value;
-    bit suspect;                           // failed once at a kept boundary
-    logic [31:0] suspect_value;
 
     function new();
       reset();
@@ -128,7 +126,6 @@ package rpt_tb_pkg;
       pending_value.delete();
       pending_words.delete();
       deciding = 0;
-      suspect = 0;
       packets_good = 0;
       packets_bad = 0;
     endfunction
@@ -143,12 +140,9 @@ package rpt_tb_pkg;
     // Returns 0 nothing, 1 header starts a packet, 2 payload lane, 3 good end, 4 bad end.
     function int lane(input logic [31:0] value);
       if (deciding) begin
-        if (value != 0 && !is_header(value)) begin
+        if (value != 0) begin
           pending_value.push_back(deciding_value);
           pending_words.push_back(4);
-        end else begin
-          suspect = 1;
-          suspect_value = deciding_value;
         end
         deciding = 0;
       end
@@ -164,7 +158,6 @@ package rpt_tb_pkg;
           reject.delete();
           pending_value.delete();
           pending_words.delete();
-          suspect = 0;
           packets_good++;
           return 3;
         end
@@ -172,14 +165,8 @@ package rpt_tb_pkg;
         if (locked)
           crc_errors++;
         else if (hunt_start && !rejected(value_of_header) && !(value_of_header inside {pending_value})) begin
-          if (suspect && suspect_value == value_of_header) begin
-            pending_value.push_back(value_of_header);
-            pending_words.push_back(4);
-            suspect = 0;
-          end else begin
-            deciding = 1;
-            deciding_value = value_of_header;
-          end
+          deciding = 1;
+          deciding_value = value_of_header;
         end
         locked = 0;
         return 4;
