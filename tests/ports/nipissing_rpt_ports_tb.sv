@@ -2046,6 +2046,36 @@ module nipissing_rpt_ports_tb;
     expect_rx_status("lock in lane 3", 2);
   endtask
 
+  // HUNTED LOCK IN CRC LANE 3 AFTER FILL
+  // As above, but a word of fill lanes lies between the failed packet and the
+  // LEN 6 packet, so the tracker finds it by passing over them and it is not
+  // aligned. The stream-1 header in the next lane 0 is then not exempt as an
+  // aligned packet's successor, and only the lock keeps the LEN 6 value out of
+  // the list.
+  task automatic case_reject_lane3_scan();
+    int locked;
+    int copy;
+    configure(rule_stream, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+    void'(rule_packet(8, 0, 1));
+    void'(rule_packet(8, 1));
+
+    // fill, then LEN 6 in lanes 0 to 3 of two words
+    locked = make_packet(rule_stream, 6);
+    push_idle(32);
+    push_align();
+    push_fill(4);
+    push_packet(locked);
+    push_packet(make_packet(1, 9, 0, 0, 1));
+
+    copy = rule_packet(6, 0);
+    wait_link();
+    repeat (50) @(posedge rx_clk);
+    expect_lv("scan to lane 3", locked, 1, "as the packet that locks the tracker");
+    expect_lv("scan to lane 3", copy, 1, "after a packet of its value locked the tracker");
+    expect_rx_status("scan to lane 3", 2);
+  endtask
+
   // TWO STREAMS BACK TO BACK
   // Local stream 2 with LEN 33 throughout, so one header value as in a
   // stream of lines, and stream 1 with LEN 20 to 30. Every buffer is set to
@@ -2267,6 +2297,7 @@ module nipissing_rpt_ports_tb;
       "reject_alternate": case_reject_alternate();
       "reject_alternate_short": case_reject_alternate(1, 28);
       "reject_lane3_lock": case_reject_lane3_lock();
+      "reject_lane3_scan": case_reject_lane3_scan();
       "reject_two_streams": case_reject_two_streams();
       "line_drop_hold": case_line_drop_hold();
       "reject_rules": case_reject_rules();
