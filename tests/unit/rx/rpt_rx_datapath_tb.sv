@@ -106,12 +106,17 @@ module rpt_rx_datapath_tb;
   int          model_drops;
   bit          model_locked;
   bit          model_open;
+  bit          model_in_sequence;      // no lane passed over since the last header
+  bit          model_aligned;          // of the open packet
+  bit          model_last_aligned;     // the last packet to end was good or aligned
   int          model_left;
   int          model_dest_of_packet;   // 0..2 buffer, 3 none, 4 local
   Packet       model_packet;
   logic [31:0] model_reject[$];
-  bit          model_deciding;         // a failed packet placed while hunting, listed unless the next lane is idle
+  bit          model_deciding;         // a failed packet placed while hunting, judged by the next lane
   logic [31:0] model_deciding_header;
+  bit          model_deciding_aligned;
+  int          model_deciding_lane;    // of its CRC lane in the word
   int          model_dest[4];
   int          model_rows[3];          // rows of accepted good packets
   int          read_ptr[3];
@@ -130,6 +135,14 @@ module rpt_rx_datapath_tb;
     if (model_reject.size() > 4) void'(model_reject.pop_front());
   endfunction
 
+  // The sender may follow a CRC lane with another stream's header, or with any
+  // header in lane 0 of the next word. An aligned packet that fails before
+  // such a header is a damaged true packet and stays off the list.
+  function automatic bit keeps_boundaries(input logic [31:0] lane);
+    if (!model_deciding_aligned || !header_ok(lane) || listed(lane)) return 1'b0;
+    return lane[13:12] != model_deciding_header[13:12] || model_deciding_lane == 3;
+  endfunction
+
   function automatic int rows_of(input int len);
     return (len + 4) / 4;
   endfunction
@@ -140,6 +153,9 @@ module rpt_rx_datapath_tb;
     model_drops = 0;
     model_locked = 1'b0;
     model_open = 1'b0;
+    model_in_sequence = 1'b0;
+    model_aligned = 1'b0;
+    model_last_aligned = 1'b0;
     model_reject.delete();
     model_deciding = 1'b0;
     expect_local.delete();
@@ -153,7 +169,7 @@ module rpt_rx_datapath_tb;
     end
   endtask
 
-  task automatic model_finish();
+  task automatic model_finish(input int crc_lane);
     logic [31:0] crc;
     int          last;
     crc = CRC32_INIT;
@@ -169,9 +185,12 @@ module rpt_rx_datapath_tb;
       end else if (!listed(model_packet.lanes[0])) begin
         model_deciding = 1'b1;
         model_deciding_header = model_packet.lanes[0];
+        model_deciding_aligned = model_aligned;
+        model_deciding_lane = crc_lane;
       end
       model_locked = 1'b0;
     end
+    model_last_aligned = model_packet.ok || model_aligned;
     if (model_dest_of_packet < 3 && model_packet.ok) begin
       model_rows[model_dest_of_packet] += rows_of(model_packet.lanes.size() - 2);
     end
@@ -179,14 +198,15 @@ module rpt_rx_datapath_tb;
   endtask
 
   task automatic model_lane(input logic [31:0] lane, input int seq);
-    if (model_deciding && lane != 32'h0) begin
+    if (model_deciding && lane != 32'h0 && !keeps_boundaries(lane)) begin
       reject(model_deciding_header);
     end
     model_deciding = 1'b0;
+
     if (model_open) begin
       model_packet.lanes.push_back(lane);
       model_left--;
-      if (model_left == 0) model_finish();
+      if (model_left == 0) model_finish(seq % 4);  // seq counts the lanes of valid words only
     end else if (header_ok(lane) && !listed(lane)) begin
       int stream;
       stream = int'(lane[13:12]);
@@ -195,6 +215,8 @@ module rpt_rx_datapath_tb;
       model_packet.seq0 = seq;
       model_packet.video = !lane[14];
       model_open = 1'b1;
+      model_aligned = model_in_sequence && model_last_aligned;
+      model_in_sequence = 1'b1;
       model_left = int'(lane[11:0]) + 1;
       if (lane[15] && !lane[14]) begin
         if (!cfg_valid) model_dest[stream] = 3;
@@ -223,6 +245,7 @@ module rpt_rx_datapath_tb;
     end else if (lane != 32'h0) begin
       if (model_locked) model_hdr_errors++;
       model_locked = 1'b0;
+      model_in_sequence = 1'b0;
     end
   endtask
 
@@ -240,13 +263,14 @@ module rpt_rx_datapath_tb;
   endtask
 
   task automatic put_packet(input int stream, input bit sof, input bit ctrl, input int len,
-                            input bit bad, input logic [31:0] fixed[$] = {});
+                            input bit bad, input logic [31:0] fixed[$] = {},
+                            input bit straight = 1'b0);
     logic [31:0] header;
     logic [31:0] crc;
     header = make_header(!ctrl, sof, ctrl, 2'(stream), 12'(len));
     crc = CRC32_INIT;
     // same-stream spacing of the sender rules
-    while (link_position - last_crc[stream] < 4) put(32'h0);
+    while (!straight && link_position - last_crc[stream] < 4) put(32'h0);
     put(header);
     crc = crc32_lane(crc, header);
     for (int i = 0; i < len; i++) begin
@@ -652,6 +676,48 @@ module rpt_rx_datapath_tb;
     if (local_packets != 9) fail($sformatf("damaged: %0d local packets, expected 9", local_packets));
     check_phase("damaged");
     if (model_crc_errors != 2) fail("damaged: model counts");
+
+    // a failed aligned packet stays off the list when the next lane starts a
+    // packet as the sender may, and is listed when its own stream's header
+    // follows it straight outside lane 0. The idle lanes before each packet
+    // whose fate depends on the list cover the list's lag.
+    restart();
+    put_packet(1, 1'b1, 1'b0, 5, 1'b0);
+    put_packet(0, 1'b1, 1'b0, 9, 1'b0);
+
+    // lane 3 then lane 0, one stream
+    while (link_position - last_crc[0] < 4 || link_position % 4 != 0) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 10, 1'b1);
+    put_packet(0, 1'b0, 1'b0, 10, 1'b1, .straight(1'b1));
+    put_packet(0, 1'b0, 1'b0, 6, 1'b1, .straight(1'b1));
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 10, 1'b0);
+    put_packet(0, 1'b0, 1'b0, 10, 1'b0);
+
+    // another stream after a CRC lane in lane 1
+    while (link_position - last_crc[0] < 4 || link_position % 4 != 0) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 10, 1'b1);
+    while (link_position - last_crc[0] < 4 || link_position % 4 != 3) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 9, 1'b1);
+    put_packet(1, 1'b0, 1'b0, 5, 1'b1);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 9, 1'b0);
+
+    // own stream after a CRC lane in lane 1, then a lock clears the list
+    while (link_position - last_crc[0] < 4 || link_position % 4 != 0) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 10, 1'b1);
+    while (link_position - last_crc[0] < 4 || link_position % 4 != 3) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 13, 1'b1);
+    put_packet(0, 1'b0, 1'b1, 5, 1'b1, .straight(1'b1));
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 13, 1'b0);
+    put_packet(0, 1'b0, 1'b0, 7, 1'b0);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 13, 1'b0);
+    drain();
+    if (local_packets != 14) fail($sformatf("aligned: %0d local packets, expected 14", local_packets));
+    check_phase("aligned");
+    if (model_crc_errors != 3 || model_hdr_errors != 0) fail("aligned: model counts");
 
     // routing: nothing before the settings, then each stream at its own frame
     // start. While two streams are local, packets of both can follow each
