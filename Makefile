@@ -90,7 +90,7 @@ $(OUT)/stamps/eco: $(OUT)/10_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/incremental_route.tcl flow/clock_groups.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/fix: $(OUT)/10_eco.odb FORCE
-	$(call stamp,$< flow/eco_fix.tcl flow/incremental_route.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/eco_fix.tcl flow/incremental_route.tcl flow/parasitics.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING)$(if $(filter-out 2,$(FIX_ROUNDS)), FIX_ROUNDS=$(FIX_ROUNDS)) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/fill: $(OUT)/10_fix.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),"$$($(OPENROAD) -version)")
@@ -135,11 +135,17 @@ $(OUT)/10_eco.odb: $(OUT)/stamps/eco
 	FLOW_DB=$(OUT)/10_route.odb $(call openroad,10_eco,flow/eco.tcl)
 
 # The ECO's extraction writes the parasitics (eco_after_*.spef) that the
-# fix stage reads with 10_eco.odb. The stage runs twice, each round on the
-# extraction of the one before.
+# fix stage reads with 10_eco.odb. The stage runs FIX_ROUNDS times (2 or 3),
+# each round on the extraction of the one before. The final revision runs
+# three: at 8.0 ns the second round's route of its new buffers left one path
+# at -0.398 ns in final-16, and a third round sized up three cells on the
+# extracted wires.
+FIX_ROUNDS ?= 2
+FIX_SECOND = $(if $(filter 3,$(FIX_ROUNDS)),10_fix2,10_fix)
 $(OUT)/10_fix.odb: $(OUT)/stamps/fix
 	FLOW_DB=$(OUT)/10_eco.odb FIX_IN=eco_after FIX_OUT=10_fix1 $(call openroad,10_fix1,flow/eco_fix.tcl)
-	FLOW_DB=$(OUT)/10_fix1.odb FIX_IN=10_fix1_after FIX_OUT=10_fix $(call openroad,10_fix,flow/eco_fix.tcl)
+	FLOW_DB=$(OUT)/10_fix1.odb FIX_IN=10_fix1_after FIX_OUT=$(FIX_SECOND) $(call openroad,$(FIX_SECOND),flow/eco_fix.tcl)
+	$(if $(filter 3,$(FIX_ROUNDS)),FLOW_DB=$(OUT)/10_fix2.odb FIX_IN=10_fix2_after FIX_OUT=10_fix $(call openroad,10_fix,flow/eco_fix.tcl))
 
 $(OUT)/11_fill.odb: $(OUT)/stamps/fill
 	FLOW_DB=$(OUT)/10_fix.odb $(call openroad,11_fill,flow/fill.tcl)
