@@ -867,3 +867,43 @@ records.
      - 0
      - 1,007,834
      - release-1.5.rst
+   * - ports-04
+     - de29068, 95e938e
+     - damaged lines back to back: the aligned packet's exemption from the reject list; reject_back_to_back, reject_back_to_back3 and reject_two_streams on ff401a5's and the new RTL, reject-alternate sweep, 29 port cases in both revisions; the locked bench's crc_errors and the base's coverage and mutants with the port cases as extra benches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ports-04.rst
+   * - route-20
+     - 95e938e, release run from an empty build
+     - base: whole flow and whole sign-off (signoff-33, FAIL: the power goal, 57.677 mW against 57.5 mW, not listed, and the listed area goal); own checks pass; the same layout at bd7186c with the power goal listed: signoff-38, SIGNOFF OPEN, only the listed goals open
+     - +0.201
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 926,924
+     - release-1.6.rst
+   * - final-16
+     - 95e938e, the same release run
+     - final revision: whole flow, sign-off at 115 MHz (signoff-34, OPEN: the area and power goals) and 125 MHz (signoff-35, FAIL: one path at -0.398 ns after the fix stage's second round, and the setup goal); own checks pass; FROZEN PASS against route-20
+     - +0.297 (115 MHz), -0.398 (125 MHz)
+     - -0.398 (125 MHz)
+     - +0.025
+     - 0
+     - 0
+     - 1,006,194
+     - release-1.6.rst
+   * - final-17
+     - bd7186c, working build seeded from the release run
+     - final revision: the fix stage with a third round, fill, final, views, sign-off at 115 MHz (signoff-36, OPEN: the area and power goals) and 125 MHz (signoff-37, OPEN: power and IR); own checks pass; FROZEN PASS against route-20
+     - +0.865 ns (115 MHz), +0.170 ns (125 MHz)
+     - 0
+     - +0.025 ns
+     - 0
+     - 0
+     - 1,006,210
+     - release-1.6.rst
