@@ -13,97 +13,108 @@ one outline, with the same pins, macro placement and power grid: the base
 revision, and the final revision, which adds frozen-frame detection (a frame
 signature) as a patch in `eco/final/`.
 
-## Current release: 1.5
+## Current release: 1.6
 
-**Release 1.5** is the current release, and it is not signed off. Its RTL,
-constraints and flow are those of da59817, laid out in both revisions by
-one release run; 7682aa7 mends the final revision's frame-signature unit
-bench, which did not build at da59817 and which the release run does not
-use. Release 1.2 at f9be3a1 is the last release with `SIGNOFF PASS`.
+**Release 1.6** is the current release, and it is not signed off. Its RTL
+and constraints are those of 95e938e in both revisions. The base's layout
+(route-20) is that of the release run at 95e938e; the final revision's
+(final-17) comes from bd7186c, whose flow adds a third fix round for the
+final revision only. 3f3927c and a9ab7f6 add a port case and a unit bench
+phase and change no RTL, constraint or flow script. Release 1.2 at f9be3a1
+is the last release with `SIGNOFF PASS`.
 
-- The release run `make release NUM_THREADS=6` in a clean clone of da59817
+- The release run `make release NUM_THREADS=6` in a clean clone of 95e938e
   beside the locked limits, from an empty build folder, laid out both
-  revisions (route-19, final-15) and gave `SIGNOFF OPEN nipissing_rpt`
-  (signoff-30, 24 passed), `SIGNOFF OPEN nipissing_rpt_final` (signoff-31,
-  25 passed) and `SIGNOFF OPEN nipissing_rpt_final_125` (signoff-32, 24
-  passed), and `FROZEN PASS` of the final revision's database against the
-  base's. Every item that failed is listed in `tb/pending`, and the open
-  items below say why (runs/release-1.5.rst).
+  revisions (route-20, final-16) and ended `release: 95e938e failed`. The
+  base's sign-off (signoff-33) passed every check but its goals: the cell
+  area goal was listed, and the power goal (57.677 mW against 57.5 mW) was
+  not. The final revision gave `SIGNOFF OPEN` at 115 MHz (signoff-34) and
+  failed at 125 MHz (signoff-35), where one path missed by 0.398 ns. The
+  frozen-outline comparison gave `FROZEN PASS` (runs/release-1.6.rst).
+- bd7186c lists the base's power goal with its cause (route-20's placement
+  has 3.4% more wire than route-19's) and gives the final revision a third
+  fix round. At bd7186c, the base's whole sign-off on route-20 gave
+  `SIGNOFF OPEN nipissing_rpt` (29 passed) (signoff-38), and `make final-signoff` in a working build
+  seeded from the release run, which reran the fix stage and everything
+  after it, gave `SIGNOFF OPEN nipissing_rpt_final` (29 passed) (signoff-36) and `SIGNOFF OPEN nipissing_rpt_final_125` (28 passed) (signoff-37)
+  for final-17. `make compare-frozen` of final-17 against route-20 gave `FROZEN PASS`. Every item that failed is listed in
+  `tb/pending`, and the open items below say why. No release run has been
+  made at bd7186c.
 
-Release 1.5 mends the last open part of the reject list's mend, in both
-revisions (runs/ports-03.rst, freeze table below). By the rules for the
-sender a packet's header never shares a word with the CRC lane of the
-previous packet of its stream, so a packet placed while hunting that ends in
-the word where the next local packet of its stream starts is false; the
-realigner now cuts it (only its CRC-lane word goes on, with `lv_crc_err`,
-or none of it when its header would be in the lanes left out). Before,
-each such pair put one word more into the local FIFO than the link brought,
-and false packets that followed each other delayed the true local packet
-after them to `n + 8`. In the 24 alignments of `make
-reject-alternate-sweep` every delivered lane, false or true, is now on
-`lv_data` after edge `n + 6` at the latest. The port bench now finds a false
-packet on the link from the tracker's placements; release 1.4's figures of
-`n + 9` and `n + 10` came from a monitor that could match a false packet
-too early. `make port-checks final-port-checks` run 26 cases in each
-revision; the new `reject_alternate_short` fails on release 1.4's RTL and
-passes on this one.
+Release 1.6 mends the reject list for lines sent back to back, in both
+revisions (runs/ports-04.rst, freeze table below). A packet that follows
+the CRC lane of a good or aligned packet with only idle lanes between is
+aligned, and an aligned packet whose CRC fails is a damaged true packet.
+Its value is listed only when the lane after its CRC lane breaks the
+sender's rules. Before, a damaged line of a one-stream link whose next line
+followed straight in lane 0 listed the stream's only header value, so the
+line after the next one, or the rest of the frame, was lost with header
+errors. The new port cases `reject_back_to_back`, `reject_back_to_back3`
+and `reject_two_streams` fail on release 1.5's RTL and pass on this one,
+and `make port-checks final-port-checks` run 30 cases in each revision.
 
-![base revision of release 1.5, route-19](runs/release-1.5-base.png)
+The locked bench now models the list rule that its runs reach, and its run
+`crc_errors` passes, so bench, gate-level simulation, coverage and mutants
+are judged by each revision's own sign-off configuration. The short port
+cases count there as an extra bench. The mends' configurations of releases
+1.3 to 1.5 are gone; they run at ff401a5.
 
-route-19, the base revision of release 1.5, after the whole flow.
+![base revision of release 1.6, route-20](runs/release-1.6-base.png)
 
-### Targets and results of release 1.5
+route-20, the base revision of release 1.6, after the whole flow.
 
-Figures are from signoff-30 (base), signoff-31 and signoff-32 (final
-revision) of the release run at da59817, and the own checks of the same
-run, unless the run column names another run.
+### Targets and results of release 1.6
+
+Figures are from signoff-33 (base) of the release run at 95e938e and from
+signoff-36 and signoff-37 (final revision, final-17) at bd7186c, and the
+own checks of the same runs, unless the run column names another run.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.217 ns | +0.878 ns at 8.695 ns, +0.183 ns at 8.0 ns | signoff-30, signoff-31 and signoff-32 |
-| hold, every corner | slack >= 0 | +0.046 ns (worst, fast) | +0.025 ns (worst, fast) | signoff-30, signoff-31 |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-30, signoff-31 |
-| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; at most `n + 6` in the port cases' alternating false headers, false packets included; a true local packet hidden by a false one after a 28-lane flat region (open item) | the same | bench in signoff-30, signoff-31; runs/ports-03.rst |
-| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 50,595 placed cells, 918,765 um2 (goal open); 42,143 cells at synthesis | 55,625 placed cells, 1,007,834 um2 (goal open); 46,854 cells at synthesis | signoff-30, signoff-31 |
-| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.465 / 0.504, tx 2.236 / 0.508, ring 1.782 / 0.227 ns; fast rx 1.058 / 0.200, tx 0.966 / 0.232 ns | slow: rx 2.569 / 0.430, tx 2.121 / 0.500, ring 2.163 / 0.235 ns; fast rx 1.132 / 0.159, tx 0.927 / 0.187 ns | own clock report |
-| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.199 ns (largest) | 0.247 ns (largest) | signoff-30, signoff-31 |
+| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.201 ns | +0.865 ns at 8.695 ns, +0.170 ns at 8.0 ns | signoff-33, signoff-36 and signoff-37 |
+| hold, every corner | slack >= 0 | +0.053 ns (worst, fast) | +0.025 ns (worst, fast) | signoff-33, signoff-36 |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-33, signoff-36 |
+| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; in the port cases' alternating false headers true local packets by `n + 5`, false packets by `n + 8`; a true local packet hidden by a false one after a 28-lane flat region (open item) | the same | bench in signoff-33, signoff-36; runs/ports-04.rst |
+| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 51,110 placed cells, 926,924 um2 (goal open); 42,091 cells at synthesis | 55,471 placed cells, 1,006,210 um2 (goal open); 46,742 cells at synthesis | signoff-33, signoff-36 |
+| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.472 / 0.437, tx 2.363 / 0.548, ring 1.859 / 0.252 ns; fast rx 1.089 / 0.180, tx 1.011 / 0.249 ns | slow: rx 2.549 / 0.514, tx 2.312 / 0.565, ring 1.886 / 0.163 ns; fast rx 1.135 / 0.191, tx 1.000 / 0.226 ns | own clock report |
+| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.176 ns (largest) | 0.203 ns (largest) | signoff-33, signoff-36 |
 | global route | no overflow | 0 | 0 | the global-route stage's log |
-| DRC, LVS, antennas | clean | pass | pass | signoff-30, signoff-31 |
-| stricter antenna deck | ratio up to 220 may stand | 4 gate polygons over 200, largest 200.8 | 2 gate polygons over 200, largest 200.1 | `make antenna-strict` on the release run's GDS |
-| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) | signoff-30, signoff-31 |
-| static IR drop | at most 3% per rail | 0.201% | 0.158% | signoff-30, signoff-31 |
-| power | goal at most 57.5 mW (final: 59.0 mW) | 56.917 mW at typical, bench workload | 59.125 mW (goal open); not measured at 8.0 ns | signoff-30, signoff-31 |
-| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-30; `FROZEN PASS` of final-15 against route-19 |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | open: the locked bench stops on `crc_errors`. With the reject list's model updated: lines 99.8%, branches 98.8%, mutants 30 of 30 and 19 of 20 | open, as for the base. With the reject list's model updated: lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | `make mends-signoff` and `make final-mends-signoff` in the release run |
-| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,868 flops | pass, 8 chains, 8,439 flops | own checks |
-| goals | power, cell area and setup slack as above | 8 of 9 | 7 of 9 | signoff-30, signoff-31 |
+| DRC, LVS, antennas | clean | pass | pass | signoff-33, signoff-36 |
+| stricter antenna deck | ratio up to 220 may stand | 2 gate polygons over 200, largest 200.4 | 8 gate polygons over 200, largest 201.9 | `make antenna-strict` on the layouts' GDS |
+| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) | signoff-33, signoff-36 |
+| static IR drop | at most 3% per rail | 0.207% | 0.221% | signoff-33, signoff-36 |
+| power | goal at most 57.5 mW (final: 59.0 mW) | 57.677 mW at typical, bench workload (goal open) | 59.735 mW (goal open); not measured at 8.0 ns | signoff-33, signoff-36 |
+| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-33; `FROZEN PASS` of final-17 against route-20 |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | lines 99.8%, branches 98.8%, mutants 29 of 30 and 19 of 20; 30 of 30 and 19 of 20 with `reject_lane3_scan` (signoff-38) | lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | signoff-33, signoff-38, signoff-36 |
+| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,873 flops | pass, 8 chains, 8,444 flops | own checks |
+| goals | power, cell area and setup slack as above | 7 of 9 | 7 of 9 | signoff-33, signoff-36 |
 
-### Open items of release 1.5
+### Open items of release 1.6
 
-- The locked bench's run `crc_errors` models release 1.3's reject list
-  rule (a value listed at its second idle-followed failure). It fails, with
-  gate-level simulation of the same run, and coverage and mutants stop on
-  it. `make mends-signoff` and `make final-mends-signoff` measure coverage
-  and mutants with only that model changed (`tests/cases/bench_mends.patch`)
-  and the short port cases as an extra bench. By that copy of the locked
-  bench alone, without the port cases, control mutants are 70.0% in both
-  revisions, against the bar of 70%.
-- The reject list's weaknesses (specification, Parser): when a flat region
+- The cell area goals (884,000 um2 and 967,000 um2) and the power goals
+  (57.5 mW and 59.0 mW) were set for release 1.2's RTL and layout. The
+  mends of releases 1.3 to 1.6 add about 555 flops, and the final revision
+  closes at 8.0 ns for the 125 MHz bin. route-20 takes 0.76 mW more than
+  route-19 for the same RTL but the parser's five alignment flops: its
+  placement has 3.4% more wire, and its clock tree and buffers take the
+  difference (runs/release-1.6.rst).
+- The reject list's weaknesses (specification, Parser). When a flat region
   is shorter than the false packets tried in it, the last one runs past its
-  end and hides the true packets that it covers. `make
+  end and hides the true packets that it covers: `make
   reject-alternate-sweep` loses the first local packet after a 28-lane
   picture of two alternating false values in 8 of 12 alignments, so that
-  target fails and CI runs only the 64-lane alignments
-  (runs/ports-03.rst). A false header whose packet ends just before an
-  idle lane is not listed; three damaged packets of one value, the first
-  two followed straight by the next packet, list that value.
-- The cell area goals (884,000 um2 and 967,000 um2) and the final
-  revision's power goal (59.0 mW) were set for release 1.2's RTL; the mends of releases 1.3 to 1.5 add about 550
-  flops, and the final revision closes at 8.0 ns for the 125 MHz bin.
+  target fails and CI runs only the 64-lane alignments (runs/ports-04.rst).
+  A false header whose packet ends just before an idle lane is not listed.
+  A true packet found by passing over other lanes (after a header error or
+  a reset) is not aligned, so if it is damaged and followed straight by a
+  header, its value is listed, and a header of that value in the three
+  words after the next good packet counts a header error. After a packet
+  that lost lanes on the link, false headers that keep the sender's rules
+  are aligned and not listed.
 - The 125 MHz bin's power and IR drop are not measured: the locked bench
   keeps `tx_clk` at 8.6937 ns whatever the workload's period, and with
   `rx_clk` at 8.0 ns the upstream outruns tx.
-- The control mutant `slot_first` never reset survives the mends' bench in
+- The control mutant `slot_first` never reset survives the port cases in
   both revisions. It was proved equal to the RTL at the ports of
   `rpt_tx_datapath` on release 1.3's RTL; on release 1.4's RTL, whose tx
   datapath this release keeps, the proof did not finish
@@ -129,6 +140,7 @@ typical on the bench workload.
 | 1.3 | a7b2c33 | mends of seven defects found at the ports, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.332 / +0.793 | +0.065 / +0.057 | 57.4 / 59.8 | 917,230 / 1,000,152 | signoff-23 (route-17), signoff-24 and signoff-25 (final-12), clean clone (runs/release-1.3.rst) |
 | 1.4 | 58d663d, the final revision's layout at 861df51 | mends of the line-length control under a clock offset and of the reject list rule, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.305 / +0.895 | +0.053 / +0.047 | 57.3 / 59.8 | 917,103 / 1,002,512 | signoff-26 (route-18, release run), signoff-28 and signoff-29 (final-14, working build seeded from the release run) (runs/release-1.4.rst) |
 | 1.5 | da59817 (final revision's unit bench mended in 7682aa7) | the cut of false packets at the local output, both revisions laid out anew by one release run; `SIGNOFF OPEN`, not signed off | +0.217 / +0.878 | +0.046 / +0.025 | 56.9 / 59.1 | 918,765 / 1,007,834 | signoff-30 (route-19), signoff-31 and signoff-32 (final-15), release run (runs/release-1.5.rst) |
+| 1.6 | 95e938e, the final revision's layout at bd7186c | the aligned packet's exemption from the reject list, both revisions laid out anew; `SIGNOFF OPEN` (signoff-38, signoff-36, signoff-37), not signed off | +0.201 / +0.865 | +0.053 / +0.025 | 57.7 / 59.7 | 926,924 / 1,006,210 | signoff-33 (route-20, release run), signoff-38 (route-20 at bd7186c), signoff-36 and signoff-37 (final-17, working build seeded from the release run) (runs/release-1.6.rst) |
 
 **Release 1.0.** At 733ffc2 `make signoff NUM_THREADS=6` in a clean clone
 gave `SIGNOFF PASS nipissing_rpt` (signoff-12) and `SIGNOFF PASS
@@ -180,7 +192,14 @@ gave `SIGNOFF OPEN` at 115 and 125 MHz (signoff-28, signoff-29). A false
 packet chain could still delay the true local packet after it
 (runs/release-1.4.rst); release 1.5 mends that.
 
-**Release 1.5.** See "Current release" above and runs/release-1.5.rst.
+**Release 1.5.** The release run at da59817 gave `SIGNOFF OPEN` for both
+revisions and the 125 MHz bin (signoff-30 to signoff-32). The locked bench
+then modelled release 1.3's reject list, and the area and final power goals
+were open. It cut false packets at the local output (runs/release-1.5.rst).
+Its reject list still listed a damaged line whose next line followed
+straight (runs/ports-04.rst); release 1.6 mends that.
+
+**Release 1.6.** See "Current release" above and runs/release-1.6.rst.
 
 Each release stays buildable from its commit. Release 1.2's base layout,
 release 1.1's rebuilt and changed by the functional ECO, is built by `make
@@ -208,6 +227,7 @@ release 1.3 adds the mends of the defects found at the ports.
 | d88ebb1, 195ba61 | Parser: a header that fails while hunting enters the reject list at once only at a broken boundary (the lane after its CRC lane neither idle nor a header), else at its second failure. Merge queue: `lc_ready` reserves an entry only for a word taken. | Port cases `reject_list` (a damaged true header was listed, and the rest of a one-stream frame was passed over) and `merge_ready` (`lc_ready` low with 15 words queued) |
 | 4247b70 | Line timing: each writer's drops cross to tx as a level that turns over per drop, and a buffer's wait also counts in the next line period when that buffer dropped a packet in the wait's period or the one before. Parser: a header that fails while hunting enters the reject list unless the lane after its CRC lane is idle; the suspect is gone. | Port cases `line_offset` (a `tx_clk` 345 ppm slow kept losing every second line), `reject_damaged` (three damaged lines listed a one-stream frame's only value) and `reject_alternate` (two alternating false values replaced each other as the suspect without end) |
 | de2a725 | Stream filter: a packet placed while hunting that ends in the word where the next local packet of its stream starts is cut: only its CRC-lane word goes on, with `lv_crc_err`, or none of it when its header is in the lanes left out; the parser gives the filter its lock state. | Port case `reject_alternate_short`: after a flat region of 28 lanes of two alternating false header values, the first true local packet reached `lv_data` after edge `n + 8`, against the requirement's seven cycles (runs/ports-03.rst) |
+| de29068 | Parser: a packet that follows the CRC lane of a good or aligned packet with only idle lanes between is aligned, and an aligned packet whose CRC fails is listed only when the lane after its CRC lane breaks the sender's rules (neither idle, nor another stream's header, nor any header in lane 0 after a CRC lane in lane 3). | Port cases `reject_back_to_back`, `reject_back_to_back3` (lines of one stream sent back to back: a damaged line listed the stream's only value, so the line after the next one or the rest of the frame was lost, with header errors) and `reject_two_streams` (the same on a link of two streams packed straight) (runs/ports-04.rst) |
 | f4f924e, f3dd7f8, 71a2169 | Line timing: `LAT_HI` resets to 800, derived from the buffer depth and the line; a line keeps the slot lengths and the local stream with which it started. | Port cases `line_window` (every second line of each forwarded stream lost for good at the default window) and `settings_at_line` (slots and the underflow exemption changed mid-line) |
 
 Each mend is in both revisions: the final revision's drop (frame signature)
@@ -297,9 +317,15 @@ final-14's stages from the chains to the GDS took 1 hour 27 minutes, and
 its two sign-off runs side by side 1 hour 25 minutes. The release run of
 1.5 at da59817 laid out both revisions side by side in 1 hour 30 minutes,
 signed off the base 2 hours after its start, and ended after 4 hours 4 minutes, of which
-the final revision's `final-mends-signoff` took about 43 minutes. A stage
-reruns only when the content of its inputs changes,
-so the thread count must stay the same from start to end.
+the final revision's `final-mends-signoff` took about 43 minutes. The
+release run of 1.6 at 95e938e laid out both revisions side by side in 1
+hour 30 minutes, signed off the base 2 hours after its start, and ended
+after 3 hours 18 minutes; its final revision's two sign-off runs side by
+side, with the port cases as an extra bench, took about 1 hour 35 minutes. A
+stage reruns only when the content of its inputs changes, so the thread
+count must stay the same from start to end. In the working build of
+final-17 the fix stage's first two rounds gave databases byte for byte the
+same as the release run's.
 
 Since the 125 MHz grade, the final revision's synthesis and layout close at
 `FINAL_PERIOD` (8.0 ns), and its sign-off runs twice on that one layout, side
@@ -317,7 +343,7 @@ release run at the fixed commit.
 | command | what it does |
 |---|---|
 | `make flow` | synthesis to scan stitching, a database after each stage in `build/nipissing_rpt/` |
-| `make cts grt route eco fix fill final` | the later stages, each from the database of the one before, to `final.gds`; `eco` is the post-route ECO on the routed database (`10_eco.odb`): extraction, repair, and a whole detailed route again; `fix` repairs what that route left, in two rounds that each route only the nets they touch (`10_fix.odb`) |
+| `make cts grt route eco fix fill final` | the later stages, each from the database of the one before, to `final.gds`; `eco` is the post-route ECO on the routed database (`10_eco.odb`): extraction, repair, and a whole detailed route again; `fix` repairs what that route left, in `FIX_ROUNDS` rounds (two, three for the final revision) that each route only the nets they touch (`10_fix.odb`) |
 | `make signoff` | for both revisions side by side: the layout to GDS, the hand-off views, the whole `signoff run` (the final revision's at 115 and 125 MHz), the project's own checks; then the frozen-outline comparison |
 | `make release` | `make signoff` with `--record` at one commit from an empty build folder, refused or failed if the checkout changes |
 | `make views` | GDS, database, abstract LEF, netlist, SPEF and Liberty for each corner, SDC for each mode, in `build/nipissing_rpt/views/`; the final revision's also `nipissing_rpt_func_125.sdc` for the 125 MHz bin |
