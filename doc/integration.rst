@@ -3,7 +3,12 @@ Integration notes
 
 These notes are for the chip that instantiates ``nipissing_rpt``. The ports
 and registers are specified in ``interface.rst`` and the floorplan in
-``floorplan.rst``.
+``floorplan.rst``. The figures are those of release 1.6: the release run
+``make release NUM_THREADS=6`` at 37cd0fb laid out the base revision
+(route-22) and the final revision (final-19) and signed them off in
+signoff-42 (base), signoff-43 (final revision, 115 MHz) and signoff-44
+(final revision, 125 MHz), with the project's own checks on the same
+layouts (runs/release-1.6.rst).
 
 Revisions
 ---------
@@ -14,23 +19,35 @@ macro placement and power grid (``make final-compare-frozen``):
 - The base revision, which first samples ship.
 - The final revision, which adds the frame signature (frozen-frame
   detection, registers 0x20 to 0x24). It has no new pins. Its logic is
-  34,672 cells against the base's 30,716 at synthesis in the released runs
-  (signoff-13 and signoff-12), all of the difference in the rx (west)
-  region, the ring's read map and the status crossing. With both channels disabled, as after every reset, it behaves
+  46,742 cells against the base's 42,091 at synthesis, all of the
+  difference in the rx (west) region, the ring's read map and the status
+  crossing. With both channels disabled, as after every reset, it behaves
   as the base at every port, and 0x21 to 0x2F read zero.
+
+Speed grades
+------------
+
+Both revisions run ``rx_clk`` and ``tx_clk`` at 115 MHz (8.695 ns). The final
+revision is also offered at 125 MHz (8.000 ns). Its one layout, built by the
+flow at 8.000 ns, signs off in both bins. The port delays are the same in
+nanoseconds in both bins, ``ring_clk`` stays at 40 ns, and the clock
+insertion below holds for both. Each bin has its own functional SDC among the
+hand-off views. The 125 MHz bin's power and static drop are not measured
+(Open items).
 
 Clocks and resets
 -----------------
 
-- ``rx_clk`` (west edge) and ``tx_clk`` (east edge) run at 115 MHz and
-  ``ring_clk`` (north edge) at 25 MHz. The three are asynchronous to each
+- ``rx_clk`` (west edge) and ``tx_clk`` (east edge) run at 115 MHz (125 MHz
+  in the final revision's faster bin) and ``ring_clk`` (north edge) at
+  25 MHz. The three are asynchronous to each
   other, and the block needs no phase relation between them.
 - The port budgets count from the mean clock arrival at our registers. The
   chip balances the deserializer PHY's digital against our ``rx_clk``
   insertion, the serializer PHY's against our ``tx_clk`` insertion, and the
   display output block against ``rx_clk``. The block's insertion is at most
   3.0 ns with a skew within 0.7 ns over flops and macro clock pins alike; the
-  measured figures are in the README.
+  measured figures are below.
 - Every input, clocks included, is assumed to be driven by a ``sg13g2_buf_4``,
   and every output to drive 10 fF.
 - The three resets are active low and asserted asynchronously. Each is
@@ -50,130 +67,103 @@ Clocks and resets
 Measured clock insertion
 ------------------------
 
-Release 1.1 (route-13 with signoff-20, final-08 with signoff-19), earliest /
-mean / latest in ns over flops and SRAM pins, own clock report and sign-off
-means:
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock, corner
-     - base 1.1
-     - final 1.1
-   * - ``rx_clk`` slow / typical / fast
-     - 2.165 / 2.332 / 2.855; 1.382 / 1.483 / 1.789; 0.938 / 1.003 / 1.209
-     - 2.113 / 2.329 / 2.755; 1.359 / 1.491 / 1.743; 0.939 / 1.021 / 1.214
-   * - ``tx_clk`` slow / typical / fast
-     - 1.815 / 2.083 / 2.418; 1.155 / 1.326 / 1.536; 0.783 / 0.902 / 1.041
-     - 1.794 / 1.973 / 2.316; 1.151 / 1.269 / 1.481; 0.790 / 0.868 / 1.009
-   * - ``ring_clk`` slow / typical / fast
-     - 1.608 / 1.625 / 1.796; 1.040 / 1.045 / 1.156; 0.712 / 0.717 / 0.794
-     - 1.678 / 1.684 / 2.068; 1.074 / 1.078 / 1.306; 0.727 / 0.734 / 0.894
-
-Power at typical on the bench's sustained workload is 54.2 mW (base) and
-56.3 mW (final) in release 1.1; static drop 0.186% (2.232 mV) and 0.276%
-(3.309 mV). The table below and the supply notes give release 1.0's figures.
-
-
-Routed and extracted, base revision from route-10 (signoff-12) and final
-revision from final-06 (signoff-13), both built by ``make signoff`` in a
-clean clone at 733ffc2. Earliest and latest are over every flop and SRAM
-clock pin of the clock, from the project's clock report (``make
-clock-report CLOCK_DB=.../final.odb``); the mean is the arrival that the
-port budgets count from, from the sign-off run (``clock_arrival_*``). The
-spread is within the specification's 0.7 ns at every corner in both
-revisions (largest: base ``tx_clk`` 0.635 ns at slow). In the base revision
-the SRAM clock branches of channel mouths 0 and 1 of ``rx_clk`` and mouth 1
-of ``tx_clk`` have an ``sg13g2_buf_8`` mouth buffer in place of
-``sg13g2_buf_16``, which the fix stage chose to bring their pins within
-0.65 ns of the latest flop (route-08.rst).
+Routed and extracted, in ns over every flop and SRAM clock pin of the clock.
+Earliest and latest are from the project's clock report (``make
+clock-report CLOCK_DB=.../final.odb``, run by the release run on each final
+database); the mean is the arrival that the port budgets count from, from
+the sign-off run (``clock_arrival_*`` of signoff-42 and signoff-43). The two
+come from different timing sessions: for ``ring_clk`` the sign-off mean lies
+up to 5 ps below the clock report's earliest pin. The spread is within the
+specification's 0.7 ns at every corner in both revisions (largest: 0.565
+ns, the final revision's ``tx_clk`` at slow).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - base earliest (ns)
-     - base mean (ns)
-     - base latest (ns)
-     - final earliest (ns)
-     - final mean (ns)
-     - final latest (ns)
+     - base earliest
+     - base mean
+     - base latest
+     - final earliest
+     - final mean
+     - final latest
    * - ``rx_clk``
      - slow
-     - 2.142
-     - 2.300
-     - 2.744
-     - 2.147
-     - 2.290
-     - 2.728
+     - 2.035
+     - 2.161
+     - 2.472
+     - 2.035
+     - 2.304
+     - 2.549
    * - ``rx_clk``
-     - typical
-     - 1.367
-     - 1.471
-     - 1.736
-     - 1.371
-     - 1.470
-     - 1.719
+     - typ
+     - 1.328
+     - 1.381
+     - 1.589
+     - 1.336
+     - 1.480
+     - 1.640
    * - ``rx_clk``
      - fast
-     - 0.925
-     - 1.001
-     - 1.180
-     - 0.939
-     - 1.006
-     - 1.166
+     - 0.909
+     - 0.943
+     - 1.089
+     - 0.944
+     - 1.017
+     - 1.135
    * - ``tx_clk``
      - slow
-     - 1.687
-     - 2.017
-     - 2.322
-     - 1.964
-     - 2.116
-     - 2.404
+     - 1.815
+     - 1.995
+     - 2.363
+     - 1.747
+     - 2.004
+     - 2.312
    * - ``tx_clk``
-     - typical
-     - 1.070
-     - 1.290
-     - 1.484
-     - 1.256
-     - 1.352
-     - 1.554
+     - typ
+     - 1.135
+     - 1.266
+     - 1.497
+     - 1.124
+     - 1.275
+     - 1.467
    * - ``tx_clk``
      - fast
-     - 0.725
-     - 0.880
+     - 0.761
+     - 0.857
      - 1.011
-     - 0.860
-     - 0.923
-     - 1.077
+     - 0.773
+     - 0.868
+     - 1.000
    * - ``ring_clk``
      - slow
-     - 1.626
-     - 1.661
-     - 1.840
-     - 1.712
-     - 1.715
-     - 2.059
+     - 1.607
+     - 1.604
+     - 1.859
+     - 1.724
+     - 1.733
+     - 1.886
    * - ``ring_clk``
-     - typical
-     - 1.046
-     - 1.074
-     - 1.188
-     - 1.101
-     - 1.105
-     - 1.299
+     - typ
+     - 1.031
+     - 1.027
+     - 1.181
+     - 1.096
+     - 1.120
+     - 1.218
    * - ``ring_clk``
      - fast
-     - 0.709
-     - 0.740
-     - 0.814
-     - 0.748
-     - 0.758
-     - 0.890
+     - 0.702
+     - 0.701
+     - 0.828
+     - 0.743
+     - 0.773
+     - 0.855
 
-The registers on port paths lie within 0.313 ns (base) and 0.246 ns
-(final) of the mean at every corner, against sign-off's limit of 0.5 ns.
+The registers on port paths lie within 0.176 ns (base) and 0.203 ns
+(final) of the mean at every corner, against sign-off's limit of 0.5 ns for
+``rx_clk`` and ``tx_clk`` (signoff-42, signoff-43).
 
 Power
 -----
@@ -187,11 +177,13 @@ Power
   straps with the chip's TopMetal2 straps, which we assume horizontal with one
   pair every 151.2 um. A wider chip pitch raises our drop, so the chip must
   keep at least this density over the block.
-- Of the 3% static drop per rail, the block's share is what our run reports:
-  0.243% (2.911 mV) for the base revision at 63.9 mW (typical corner, the
-  bench's sustained workload, signoff-12), and 0.151% (1.817 mV) at 65.6 mW for the final
-  revision (signoff-13). The chip's own grid drop down to these feed points
-  must fit in the rest.
+- Power at the typical corner on the bench's sustained workload is
+  57.677 mW for the base revision (signoff-42) and 59.735 mW for the final
+  revision at 115 MHz (signoff-43). Of the 3% static drop per rail, the
+  block's share is what our run reports: 0.207% (2.485 mV) for the base
+  and 0.221% (2.649 mV) for the final revision. The chip's own grid drop down to these
+  feed points must fit in the rest. The 125 MHz bin's power and drop were
+  not measured.
 
 Scan
 ----
@@ -223,96 +215,89 @@ Hand-off views
    * - parasitics
      - ``nipissing_rpt_slow.spef``, ``_typ``, ``_fast``: the kit's nominal rules; the slow and fast files are the typical one with its ``*C_UNIT`` line set to 1.12 and 0.88 pF, the spread that sign-off applies to the same rules
    * - constraints
-     - ``nipissing_rpt_func.sdc``, ``nipissing_rpt_shift.sdc``, with propagated clocks and the port budgets counted from the tree's mean arrival
+     - ``nipissing_rpt_func.sdc``, ``nipissing_rpt_shift.sdc``, with propagated clocks and the port budgets counted from the tree's mean arrival; the final revision's folder also holds ``nipissing_rpt_func_125.sdc``, the functional mode of the 125 MHz bin
    * - timing models
-     - ``nipissing_rpt_slow.lib``, ``_typ``, ``_fast``, each written in a session with only its own corner loaded, from the ``func`` constraints without driving cells
+     - ``nipissing_rpt_slow.lib``, ``_typ``, ``_fast``, each written in a session with only its own corner loaded, from the 115 MHz ``func`` constraints without driving cells (the final revision's too)
    * - layout
      - ``nipissing_rpt.gds``
 
 The same folder also holds the database (``nipissing_rpt.odb``) and, after
-``make signoff``, the sign-off run's timing and IR reports (``reports/``).
-``make final-views`` builds the same set for the final revision under
+``make signoff``, the sign-off run's timing and IR reports (``reports/``;
+the final revision's 125 MHz run's under ``reports_125/``). ``make
+final-views`` builds the same set for the final revision under
 ``build/final/nipissing_rpt/views/``. The SDC files are written by the timer
 and stand alone.
 
-The views of both revisions were built by ``make signoff`` in the clean
-clone at 733ffc2 (route-10, final-06); the reports under ``reports/`` are
-those of signoff-12 and signoff-13.
+The views of both revisions were built by the release run 37cd0fb, and the
+reports are those of signoff-42, signoff-43 and signoff-44.
 
-Release 1.2
------------
+Changes since release 1.2
+-------------------------
 
-Release 1.2 changes the settings transfer between the ring and rx and tx
-(NF-9): a reset of rx or tx of any length from 0.5 ns on is now followed by
-a transfer, and a side held in reset no longer holds back settings writes to
-the other side. The ports, their timing budgets and the register map are
-unchanged.
+Release 1.2 is the last release signed off with ``SIGNOFF PASS``. The
+scripts that place the outline, pins, macros and power grid and the port
+budgets (``constraints/ports.sdc``) are the same as release 1.2's; release
+1.6's layout was not compared with release 1.2's. These behaviours at the
+ports changed; the interface notes give each one in full:
 
-The base revision's layout is release 1.1's with a functional ECO. The
-layout has no spare cells, so the ECO is a base-layer change: 25 cells were
-added in free sites of the ring region and 11 removed, no other cell moved
-or changed size, and 64 nets were routed again (runs/release-1.2.rst).
-Every mask layer can therefore differ from release 1.1's, though only around
-those cells and nets. Pins, pin shapes, outline and the abstract are
-unchanged: ``nipissing_rpt.lef`` is identical to release 1.1's, byte for
-byte. The final revision was rebuilt by the flow in the same outline.
-
-The base's timing models moved as follows against release 1.1's
-(``scripts/compare_views.py``, route-13's views against route-14's). No arc
-was added or removed, and 86, 65 and 59 of 2,235 tables moved by 1 ps or
-more at slow, typical and fast. The largest moves:
-
-.. list-table::
-   :header-rows: 1
-
-   * - arc
-     - slow
-     - typical
-     - fast
-   * - ``lc_data[28]`` setup / hold against ``rx_clk``
-     - +110.6 / -110.6 ps
-     - +60.6 / -60.6 ps
-     - +34.9 / -34.9 ps
-   * - ``ring_out_data[6]`` clock to output (``ring_clk``)
-     - +64.9 ps
-     - +37.3 ps
-     - +21.0 ps
-   * - ``ring_out_data[3]`` clock to output
-     - +53.2 ps
-     - +30.6 ps
-     - under +17.8 ps
-
-The ``ring_clk`` outputs are later because the new flops load the ring's
-clock leaves and the routes around them changed. ``lc_data[28]``'s input
-net was routed again beside the new wires. 40, 34 and 22 tables moved by
-5 ps or more at slow, typical and fast; after those above, the largest at
-slow are ``ring_out_data[2]`` (+50.8 ps) and ``lc_data[34]`` (setup -49.0 ps,
-hold +49.0 ps).
+- The final revision has a 125 MHz bin with its own functional SDC.
+- Forward link: a header may also start in lane 0 of any word after the
+  previous CRC lane of its stream. While hunting, a packet whose CRC fails
+  puts its header value into the reject list by the rule in Forward link
+  input; a header error counts for a lane between packets that is neither a
+  valid header nor idle, at most one a word.
+- Two streams may name one buffer only when the link keeps the spacing rule
+  across both. A stream's first packet in a new buffer leaves only after its
+  old buffer's earlier packets.
+- Local video output: a packet started from a false header can take one
+  cycle more than seven, and a false packet that ends in the word where the
+  next local packet of its stream starts is cut.
+- Local control input: from an empty queue with ``bco_ready`` low,
+  ``lc_ready`` stays high for exactly 16 words when the output stage holds a
+  word, and 17 when it is empty.
+- Downstream output: ``LAT_HI`` resets to 800 (was 1400). The line-length
+  control also keeps a buffer's wait for the next period after a drop, and a
+  line keeps the slot lengths and local stream with which it started. tx
+  applies settings from the first line whose first word is on ``ds_data``
+  after the twelfth ``tx_clk`` edge after it loaded them. After an rx reset
+  a packet is sent whole only when its last word is out by the fourth
+  ``tx_clk`` edge (fifth).
+- Register ring: a byte passes through an input and an output register, so
+  the next node samples it two ``ring_clk`` edges after this node did (one
+  before). A response passes on a non-zero hop count less one. After a ring
+  reset, a frame right behind a dropped one is dropped too.
 
 Differences between the revisions
 ---------------------------------
 
 - Registers 0x20 to 0x24 (frame signature control, flags and repeat
   counts) exist in the final revision only; in the base they read zero.
-- The final revision has 5,028 more placed cells and 54.6%
-  utilization against 49.9%, all of the added logic on ``rx_clk`` in the
-  west region; its ``rx_clk`` tree has 4,741 sinks against 4,276.
+- The final revision has 4,361 more placed cells (55,471 against
+  51,110) and 53.9% utilization against 49.7% on the routed layout
+  (``make check-final``). The added logic is on ``rx_clk`` in the west
+  region and on ``ring_clk`` (the ring's read map of the new registers):
+  its ``rx_clk`` tree has 4,855 sinks against 4,390 and its ``ring_clk``
+  tree 535 against 429; ``tx_clk`` has 3,078 in both.
 - Pins, pin order, outline, macro placement and the power grid are
-  identical (``make final-compare-frozen``), so one chip floorplan serves
-  both; the timing views, SPEF and clock insertion differ (table above).
+  identical (``FROZEN PASS`` of the release run's two final databases), so
+  one chip floorplan serves both; the timing views, SPEF and clock insertion
+  differ (table above).
 
 Open items
 ----------
 
-``signoff/pending`` is empty: the latest sign-off runs (signoff-12,
-signoff-13) miss nothing, and the own checks pass on both layouts. The
-README lists what is open. For integration:
+Neither revision is signed off: each sign-off run gave ``SIGNOFF OPEN``, and
+everything open is listed in ``tb/pending`` with its reason (the cell area
+and power goals of both revisions, and the 125 MHz bin's power and static
+drop). The README lists the open items. For integration:
 
 - Balance against the mean arrivals in the clock table above; the earliest
   and latest figures are there for the margin.
 - Antennas by the kit's deck made stricter (a diode counted only where the
-  layers built so far join it to the gate): one cell input at a ratio of
-  200.3 in the base and four at 200.2 to 200.6 in the final revision, all
-  on Metal4, against 200. Sign-off's antenna check passes both. Every SRAM
-  signal input has a diode beside its pin.
+  layers built so far join it to the gate, ``make antenna-strict``): 2 gate
+  polygons at a ratio of up to 200.4 in the base and 8 at up to 201.9 in
+  the final revision, on Metal4, against 200. Sign-off's antenna check passes both.
+  Every SRAM signal input has a diode beside its pin.
 - The LEF's antenna areas leave out the metal inside the block.
+- The 125 MHz bin's power and static drop are not measured: the locked
+  bench keeps ``tx_clk`` at 8.6937 ns whatever the workload's period.

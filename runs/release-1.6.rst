@@ -68,6 +68,36 @@ Runs
   each, ``SHORT RESET PASS``.
 - CI on a clean clone of 3f3927c exited 0 in 16 minutes; on a clean clone of bd7186c it exited 0 in 20 minutes.
 
+- route-21 and final-18, signoff-39 to signoff-41: the release run
+  ``make release NUM_THREADS=6`` in a clean clone of 37cd0fb beside the
+  locked limits, from an empty build folder, started at 11:55 on
+  2026-12-26. It laid out both revisions, and the base's sign-off
+  (signoff-39) gave ``SIGNOFF OPEN nipissing_rpt``, 28 passed, only the
+  listed goals open, with every figure equal to route-20's; the base's own
+  checks passed, and ``make antenna-strict`` gave 2 gate polygons (200.4)
+  on route-21's GDS and 8 (201.9) on final-18's. The machine was shut down
+  during the final revision's sign-off runs (signoff-40, signoff-41), which
+  did not finish; the build folder and its logs went with the machine, so
+  no excerpt of this run is kept.
+- route-22 and final-19, signoff-42 to signoff-44: the release run at
+  37cd0fb again, on a new machine whose tools report Yosys 0.69+post and
+  OpenROAD 26Q2 (the earlier records do not give the versions), started
+  at 15:44 on 2026-12-26. It laid out both revisions side by side (the
+  base's final database at 17:39, the final revision's at 17:59), signed
+  off the base (signoff-42) by 18:20 and the final revision at 115 MHz (signoff-43) and 125 MHz (signoff-44)
+  side by side by 20:05, ran the own checks and compared the two
+  final databases (``FROZEN PASS``). It ended at 20:08 with
+  ``release: 37cd0fbed1c514997d7b2fb5c2bf4627621b0ad6 passed`` (no check
+  failed; each verdict was ``SIGNOFF OPEN``). Every figure of signoff-42 equals signoff-33's and
+  signoff-39's, every figure of signoff-43 and signoff-44 equals
+  signoff-36's and signoff-37's, the run left runs/signoff.csv unchanged, and ``make antenna-strict`` gave 2 gate
+  polygons (200.4) on route-22's GDS and 8 (201.9) on final-19's. The
+  layout pictures of route-22 and final-19
+  (``scripts/layout_picture.py``) are byte for byte those of route-20 and
+  final-17, so the committed pictures stand for both.
+- CI on a clean clone of 37cd0fb on the new machine, with an empty HOME,
+  exited 0 in 22 minutes beside the release run.
+
 Verdicts
 --------
 
@@ -95,6 +125,21 @@ Verdicts
    * - signoff-37, ``signoff/nipissing_rpt_final_125.toml``, final-17 at bd7186c
      - ``SIGNOFF OPEN``, 28 passed
      - power and IR (listed); the setup goal passes at +0.170 ns
+   * - signoff-39, ``signoff/nipissing_rpt.toml``, route-21 (release run at 37cd0fb)
+     - ``SIGNOFF OPEN``, 28 passed
+     - goals: power and cell area (listed)
+   * - signoff-40 and signoff-41, final-18 (the same release run)
+     - did not finish
+     - the machine was shut down
+   * - signoff-42, ``signoff/nipissing_rpt.toml``, route-22 (release run at 37cd0fb)
+     - ``SIGNOFF OPEN``, 28 passed
+     - goals: power and cell area (listed)
+   * - signoff-43, ``signoff/nipissing_rpt_final.toml``, final-19 (the same release run)
+     - ``SIGNOFF OPEN``, 29 passed
+     - goals: cell area and power (listed)
+   * - signoff-44, ``signoff/nipissing_rpt_final_125.toml``, final-19 (the same release run)
+     - ``SIGNOFF OPEN``, 28 passed
+     - power and IR (listed); the setup goal passes at +0.170 ns
 
 Bench, gate-level simulation, coverage and mutants passed in every run:
 the locked bench's run ``crc_errors`` passes on this RTL. The record check
@@ -108,9 +153,9 @@ Figures
    :header-rows: 1
 
    * - figure
-     - base, route-20 (signoff-33)
+     - base, route-20 (signoff-33), route-22 (signoff-42)
      - final-16 (signoff-34, signoff-35)
-     - final-17 (signoff-36, signoff-37)
+     - final-17 (signoff-36, signoff-37), final-19 (signoff-43, signoff-44)
    * - setup slack, slow
      - +0.201 ns at 8.695 ns
      - +0.297 ns at 8.695 ns, -0.398 ns at 8.0 ns
@@ -148,7 +193,7 @@ Figures
      - 0, 0, 0
      - 0, 0, 0
    * - lines, branches; mutants
-     - 99.8%, 98.8%; 29 of 30, 19 of 20 (30 of 30 in signoff-38)
+     - 99.8%, 98.8%; 29 of 30, 19 of 20 (30 of 30 in signoff-38 and signoff-42)
      - 99.9%, 98.9%; 29 of 30, 19 of 20
      - 99.9%, 98.9%; 30 of 30, 19 of 20
    * - throughput rx / tx, local latency
@@ -199,6 +244,13 @@ shift through 8 chains and 8,444 flops, the clock report at every corner
 ``ring_clk`` 1.886 ns, 0.163 ns; fast: ``rx_clk`` 1.135 ns, 0.191 ns;
 ``tx_clk`` 1.000 ns, 0.226 ns) and the floorplan check on the routed
 layout.
+
+In the release run at 37cd0fb every own check of both revisions passed
+with the same figures: for route-22 those of route-20 above, the
+utilization of 49.7% and the chains rx_clk {875 876 875 876 876}, tx_clk
+{1533 1533}, ring_clk 429; for final-19 those of final-17 above, 53.9% of
+the frozen outline and the chains rx_clk {968 969 968 969 969}, tx_clk
+{1533 1533}, ring_clk 535. The base's bad cases were each rejected.
 
 The 125 MHz bin's power and IR items did not run, as in release 1.5: the
 locked bench keeps ``tx_clk`` at 8.6937 ns, and with ``rx_clk`` at 8.0 ns

@@ -907,3 +907,43 @@ records.
      - 0
      - 1,006,210
      - release-1.6.rst
+   * - route-21
+     - 37cd0fb, release run from an empty build
+     - base: whole flow and whole sign-off (signoff-39, OPEN: only the listed goals), every figure equal to route-20's; own checks pass; the machine was shut down during the final revision's sign-off, and the build and logs were lost
+     - +0.201
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 926,924
+     - release-1.6.rst
+   * - final-18
+     - 37cd0fb, the same release run
+     - final revision: whole flow to the GDS; strict antenna deck 8 gate polygons, largest 201.9; its sign-off runs (signoff-40, signoff-41) did not finish
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-1.6.rst
+   * - route-22
+     - 37cd0fb, release run from an empty build on a new machine
+     - base: whole flow and whole sign-off (signoff-42, OPEN: only the listed goals), every figure equal to route-20's; own checks pass; layout picture the same as route-20's
+     - +0.201
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 926,924
+     - release-1.6.rst
+   * - final-19
+     - 37cd0fb, the same release run
+     - final revision: whole flow, sign-off at 115 MHz (signoff-43, OPEN: the area and power goals) and 125 MHz (signoff-44, OPEN: power and IR); every figure equal to final-17's; own checks pass; FROZEN PASS against route-22
+     - +0.865 (115 MHz), +0.170 (125 MHz)
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 1,006,210
+     - release-1.6.rst

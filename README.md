@@ -16,30 +16,27 @@ signature) as a patch in `eco/final/`.
 ## Current release: 1.6
 
 **Release 1.6** is the current release, and it is not signed off. Its RTL
-and constraints are those of 95e938e in both revisions. The base's layout
-(route-20) is that of the release run at 95e938e; the final revision's
-(final-17) comes from bd7186c, whose flow adds a third fix round for the
-final revision only. 3f3927c and a9ab7f6 add a port case and a unit bench
-phase and change no RTL, constraint or flow script. Release 1.2 at f9be3a1
-is the last release with `SIGNOFF PASS`.
+and constraints are those of 95e938e in both revisions, its flow that of
+bd7186c, and its layouts and figures those of the release run at 37cd0fb,
+whose commits after bd7186c change no RTL, constraint or flow script.
+Release 1.2 at f9be3a1 is the last release with `SIGNOFF PASS`.
 
-- The release run `make release NUM_THREADS=6` in a clean clone of 95e938e
+- The release run `make release NUM_THREADS=6` in a clean clone of 37cd0fb
   beside the locked limits, from an empty build folder, laid out both
-  revisions (route-20, final-16) and ended `release: 95e938e failed`. The
-  base's sign-off (signoff-33) passed every check but its goals: the cell
-  area goal was listed, and the power goal (57.677 mW against 57.5 mW) was
-  not. The final revision gave `SIGNOFF OPEN` at 115 MHz (signoff-34) and
-  failed at 125 MHz (signoff-35), where one path missed by 0.398 ns. The
-  frozen-outline comparison gave `FROZEN PASS` (runs/release-1.6.rst).
-- bd7186c lists the base's power goal with its cause (route-20's placement
-  has 3.4% more wire than route-19's) and gives the final revision a third
-  fix round. At bd7186c, the base's whole sign-off on route-20 gave
-  `SIGNOFF OPEN nipissing_rpt` (29 passed) (signoff-38), and `make final-signoff` in a working build
-  seeded from the release run, which reran the fix stage and everything
-  after it, gave `SIGNOFF OPEN nipissing_rpt_final` (29 passed) (signoff-36) and `SIGNOFF OPEN nipissing_rpt_final_125` (28 passed) (signoff-37)
-  for final-17. `make compare-frozen` of final-17 against route-20 gave `FROZEN PASS`. Every item that failed is listed in
-  `tb/pending`, and the open items below say why. No release run has been
-  made at bd7186c.
+  revisions (route-22, final-19), signed them off and ended `release:
+  37cd0fbed1c5... passed`, which says that no check failed, not that the
+  design is signed off. The base gave `SIGNOFF OPEN nipissing_rpt` (28
+  passed, only the listed goals open) (signoff-42); the final revision gave
+  `SIGNOFF OPEN nipissing_rpt_final` (29 passed, only the listed goals
+  open) (signoff-43) and `SIGNOFF OPEN nipissing_rpt_final_125` (28
+  passed, only the listed power and IR items open) (signoff-44); the
+  frozen-outline comparison of the two final databases gave `FROZEN PASS`,
+  and the own checks passed (runs/release-1.6.rst). Every item that is open is listed in `tb/pending`,
+  and the open items below say why.
+- Every recorded figure of route-22 equals route-20's (the release run at
+  95e938e), and every one of final-19 equals final-17's (bd7186c, in a
+  working build); the layout pictures are byte for byte the same. The
+  release run wrote runs/signoff.csv unchanged.
 
 Release 1.6 mends the reject list for lines sent back to back, in both
 revisions (runs/ports-04.rst, freeze table below). A packet that follows
@@ -59,45 +56,46 @@ are judged by each revision's own sign-off configuration. The short port
 cases count there as an extra bench. The mends' configurations of releases
 1.3 to 1.5 are gone; they run at ff401a5.
 
-![base revision of release 1.6, route-20](runs/release-1.6-base.png)
+![base revision of release 1.6, route-22](runs/release-1.6-base.png)
 
-route-20, the base revision of release 1.6, after the whole flow.
+route-22, the base revision of release 1.6, after the whole flow.
 
 ### Targets and results of release 1.6
 
-Figures are from signoff-33 (base) of the release run at 95e938e and from
-signoff-36 and signoff-37 (final revision, final-17) at bd7186c, and the
-own checks of the same runs, unless the run column names another run.
+Figures are from the release run at 37cd0fb: signoff-42 (base, route-22),
+signoff-43 and signoff-44 (final revision, final-19, at 115 and 125 MHz),
+and the own checks of the same run, unless the run column names another
+run.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.201 ns | +0.865 ns at 8.695 ns, +0.170 ns at 8.0 ns | signoff-33, signoff-36 and signoff-37 |
-| hold, every corner | slack >= 0 | +0.053 ns (worst, fast) | +0.025 ns (worst, fast) | signoff-33, signoff-36 |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-33, signoff-36 |
-| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; in the port cases' alternating false headers true local packets by `n + 5`, false packets by `n + 8`; a true local packet hidden by a false one after a 28-lane flat region (open item) | the same | bench in signoff-33, signoff-36; runs/ports-04.rst |
-| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 51,110 placed cells, 926,924 um2 (goal open); 42,091 cells at synthesis | 55,471 placed cells, 1,006,210 um2 (goal open); 46,742 cells at synthesis | signoff-33, signoff-36 |
+| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.201 ns | +0.865 ns at 8.695 ns, +0.170 ns at 8.0 ns | signoff-42, signoff-43 and signoff-44 |
+| hold, every corner | slack >= 0 | +0.053 ns (worst, fast) | +0.025 ns (worst, fast) | signoff-42, signoff-43 |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-42, signoff-43 |
+| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; in the port cases' alternating false headers true local packets by `n + 5`, false packets by `n + 8`; a true local packet hidden by a false one after a 28-lane flat region (open item) | the same | bench in signoff-42, signoff-43; runs/ports-04.rst |
+| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 51,110 placed cells, 926,924 um2 (goal open); 42,091 cells at synthesis | 55,471 placed cells, 1,006,210 um2 (goal open); 46,742 cells at synthesis | signoff-42, signoff-43 |
 | clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.472 / 0.437, tx 2.363 / 0.548, ring 1.859 / 0.252 ns; fast rx 1.089 / 0.180, tx 1.011 / 0.249 ns | slow: rx 2.549 / 0.514, tx 2.312 / 0.565, ring 1.886 / 0.163 ns; fast rx 1.135 / 0.191, tx 1.000 / 0.226 ns | own clock report |
-| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.176 ns (largest) | 0.203 ns (largest) | signoff-33, signoff-36 |
+| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.176 ns (largest) | 0.203 ns (largest) | signoff-42, signoff-43 |
 | global route | no overflow | 0 | 0 | the global-route stage's log |
-| DRC, LVS, antennas | clean | pass | pass | signoff-33, signoff-36 |
-| stricter antenna deck | ratio up to 220 may stand | 2 gate polygons over 200, largest 200.4 | 8 gate polygons over 200, largest 201.9 | `make antenna-strict` on the layouts' GDS |
-| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) | signoff-33, signoff-36 |
-| static IR drop | at most 3% per rail | 0.207% | 0.221% | signoff-33, signoff-36 |
-| power | goal at most 57.5 mW (final: 59.0 mW) | 57.677 mW at typical, bench workload (goal open) | 59.735 mW (goal open); not measured at 8.0 ns | signoff-33, signoff-36 |
-| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-33; `FROZEN PASS` of final-17 against route-20 |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | lines 99.8%, branches 98.8%, mutants 29 of 30 and 19 of 20; 30 of 30 and 19 of 20 with `reject_lane3_scan` (signoff-38) | lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | signoff-33, signoff-38, signoff-36 |
+| DRC, LVS, antennas | clean | pass | pass | signoff-42, signoff-43 |
+| stricter antenna deck | ratio up to 220 may stand | 2 gate polygons over 200, largest 200.4 | 8 gate polygons over 200, largest 201.9 | `make antenna-strict` on route-22's and final-19's GDS |
+| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) | signoff-42, signoff-43 |
+| static IR drop | at most 3% per rail | 0.207% | 0.221% | signoff-42, signoff-43 |
+| power | goal at most 57.5 mW (final: 59.0 mW) | 57.677 mW at typical, bench workload (goal open) | 59.735 mW (goal open); not measured at 8.0 ns | signoff-42, signoff-43 |
+| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-42; `FROZEN PASS` of final-19 against route-22 |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | lines 99.8%, branches 98.8%, mutants 30 of 30 and 19 of 20 | lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | signoff-42, signoff-43 |
 | scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,873 flops | pass, 8 chains, 8,444 flops | own checks |
-| goals | power, cell area and setup slack as above | 7 of 9 | 7 of 9 | signoff-33, signoff-36 |
+| goals | power, cell area and setup slack as above | 7 of 9 | 7 of 9 | signoff-42, signoff-43 |
 
 ### Open items of release 1.6
 
 - The cell area goals (884,000 um2 and 967,000 um2) and the power goals
   (57.5 mW and 59.0 mW) were set for release 1.2's RTL and layout. The
   mends of releases 1.3 to 1.6 add about 555 flops, and the final revision
-  closes at 8.0 ns for the 125 MHz bin. route-20 takes 0.76 mW more than
-  route-19 for the same RTL but the parser's five alignment flops: its
-  placement has 3.4% more wire, and its clock tree and buffers take the
-  difference (runs/release-1.6.rst).
+  closes at 8.0 ns for the 125 MHz bin. route-20 and route-22 take 0.76 mW more
+  than route-19 for the same RTL but the parser's five alignment flops:
+  their placement has 3.4% more wire, and their clock tree and buffers take
+  the difference (runs/release-1.6.rst).
 - The reject list's weaknesses (specification, Parser). When a flat region
   is shorter than the false packets tried in it, the last one runs past its
   end and hides the true packets that it covers: `make
@@ -140,7 +138,7 @@ typical on the bench workload.
 | 1.3 | a7b2c33 | mends of seven defects found at the ports, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.332 / +0.793 | +0.065 / +0.057 | 57.4 / 59.8 | 917,230 / 1,000,152 | signoff-23 (route-17), signoff-24 and signoff-25 (final-12), clean clone (runs/release-1.3.rst) |
 | 1.4 | 58d663d, the final revision's layout at 861df51 | mends of the line-length control under a clock offset and of the reject list rule, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.305 / +0.895 | +0.053 / +0.047 | 57.3 / 59.8 | 917,103 / 1,002,512 | signoff-26 (route-18, release run), signoff-28 and signoff-29 (final-14, working build seeded from the release run) (runs/release-1.4.rst) |
 | 1.5 | da59817 (final revision's unit bench mended in 7682aa7) | the cut of false packets at the local output, both revisions laid out anew by one release run; `SIGNOFF OPEN`, not signed off | +0.217 / +0.878 | +0.046 / +0.025 | 56.9 / 59.1 | 918,765 / 1,007,834 | signoff-30 (route-19), signoff-31 and signoff-32 (final-15), release run (runs/release-1.5.rst) |
-| 1.6 | 95e938e, the final revision's layout at bd7186c | the aligned packet's exemption from the reject list, both revisions laid out anew; `SIGNOFF OPEN` (signoff-38, signoff-36, signoff-37), not signed off | +0.201 / +0.865 | +0.053 / +0.025 | 57.7 / 59.7 | 926,924 / 1,006,210 | signoff-33 (route-20, release run), signoff-38 (route-20 at bd7186c), signoff-36 and signoff-37 (final-17, working build seeded from the release run) (runs/release-1.6.rst) |
+| 1.6 | 37cd0fb (RTL of 95e938e, flow of bd7186c) | the aligned packet's exemption from the reject list, both revisions laid out anew; `SIGNOFF OPEN` (signoff-42 to signoff-44), not signed off | +0.201 / +0.865 | +0.053 / +0.025 | 57.7 / 59.7 | 926,924 / 1,006,210 | signoff-42 (route-22), signoff-43 and signoff-44 (final-19), release run; earlier signoff-33 to signoff-38 (route-20, final-16, final-17) (runs/release-1.6.rst) |
 
 **Release 1.0.** At 733ffc2 `make signoff NUM_THREADS=6` in a clean clone
 gave `SIGNOFF PASS nipissing_rpt` (signoff-12) and `SIGNOFF PASS
@@ -248,7 +246,9 @@ every release:
   sign-off command's help lets stand and are not fixed. The deck was not run
   on the GDS of releases 1.1 to 1.4 (RH-6). On release 1.5's GDS it found
   4 base gate polygons at up to 200.8 and 2 final-revision ones at 200.1
-  (runs/release-1.5.rst). It is not part of sign-off.
+  (runs/release-1.5.rst), and on release 1.6's (route-22, final-19) 2 base
+  ones at up to 200.4 and 8 final-revision ones at up to 201.9
+  (runs/release-1.6.rst). It is not part of sign-off.
 - Release 1.1's recovery met its goals without its sequential and buffer
   parts: no clock gate on the held ungated flops (a gate needs an RTL
   change), a tie on each SRAM pin, and the chains of `sg13g2_buf_1` not
@@ -325,7 +325,11 @@ side, with the port cases as an extra bench, took about 1 hour 35 minutes. A
 stage reruns only when the content of its inputs changes, so the thread
 count must stay the same from start to end. In the working build of
 final-17 the fix stage's first two rounds gave databases byte for byte the
-same as the release run's.
+same as the release run's. The release run of 1.6 at 37cd0fb, on a new
+machine, had the base's final database after 1 hour 54 minutes and the
+final revision's after 2 hours 15 minutes, signed off the base 2 hours 35
+minutes after its start, and ended after 4 hours 24 minutes; its final
+revision's two sign-off runs side by side took about 2 hours.
 
 Since the 125 MHz grade, the final revision's synthesis and layout close at
 `FINAL_PERIOD` (8.0 ns), and its sign-off runs twice on that one layout, side
