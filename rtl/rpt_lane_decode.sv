@@ -14,6 +14,7 @@ module rpt_lane_decode (
   output logic [127:0] out_data,
   output logic [3:0]   idle,
   output logic [3:0]   start,          // valid header that is not rejected
+  output logic [3:0]   shaped,         // valid header, listed or not
   output logic [3:0]   end_next,       // candidate ends in the next word
   output logic [43:0]  end_word,       // 4 x 11, words from this one to the CRC lane
   output logic [7:0]   end_lane        // 4 x 2, lane of the CRC lane
@@ -21,6 +22,7 @@ module rpt_lane_decode (
 
   logic [3:0]  idle_d;
   logic [3:0]  start_d;
+  logic [3:0]  shaped_d;
   logic [3:0]  end_next_d;
   logic [43:0] end_word_d;
   logic [7:0]  end_lane_d;
@@ -40,7 +42,8 @@ module rpt_lane_decode (
       end
 
       idle_d[i] = lane == 32'h0;
-      start_d[i] = rpt_pkg::header_ok(lane) & ~rejected;
+      shaped_d[i] = rpt_pkg::header_ok(lane);
+      start_d[i] = shaped_d[i] & ~rejected;
 
       // header lane, LEN payload lanes, then the CRC lane
       end_position = 13'(i) + {1'b0, lane[11:0]} + 13'd1;
@@ -72,12 +75,14 @@ module rpt_lane_decode (
     if (!rst_n) begin
       idle <= '0;
       start <= '0;
+      shaped <= '0;
       end_next <= '0;
       end_word <= '0;
       end_lane <= '0;
     end else begin
       idle <= idle_d;
       start <= start_d;
+      shaped <= shaped_d;
       end_next <= end_next_d;
       end_word <= end_word_d;
       end_lane <= end_lane_d;

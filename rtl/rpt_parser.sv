@@ -52,6 +52,7 @@ module rpt_parser (
   logic [127:0] decoded_data;
   logic [3:0]   decoded_idle;
   logic [3:0]   decoded_start;
+  logic [3:0]   decoded_shaped;
   logic [3:0]   decoded_end_next;
   logic [43:0]  decoded_end_word;
   logic [7:0]   decoded_end_lane;
@@ -68,6 +69,7 @@ module rpt_parser (
     .out_data     (decoded_data),
     .idle         (decoded_idle),
     .start        (decoded_start),
+    .shaped       (decoded_shaped),
     .end_next     (decoded_end_next),
     .end_word     (decoded_end_word),
     .end_lane     (decoded_end_lane)
@@ -78,6 +80,7 @@ module rpt_parser (
   logic [3:0]   tracked_a_mask;
   logic         tracked_a_end;
   logic [1:0]   tracked_crc_lane;
+  logic         tracked_crc_shaped;
   logic         tracked_follow_idle;
   logic         tracked_lead_idle;
   logic         tracked_b_start;
@@ -93,6 +96,7 @@ module rpt_parser (
     .in_data     (decoded_data),
     .idle        (decoded_idle),
     .start       (decoded_start),
+    .shaped      (decoded_shaped),
     .end_next    (decoded_end_next),
     .end_word    (decoded_end_word),
     .end_lane    (decoded_end_lane),
@@ -101,6 +105,7 @@ module rpt_parser (
     .a_mask      (tracked_a_mask),
     .a_end       (tracked_a_end),
     .crc_lane    (tracked_crc_lane),
+    .crc_shaped  (tracked_crc_shaped),
     .follow_idle (tracked_follow_idle),
     .lead_idle   (tracked_lead_idle),
     .b_start     (tracked_b_start),
@@ -117,6 +122,7 @@ module rpt_parser (
 
   // MARKED WORD REGISTER
   logic        junk;
+  logic        crc_shaped;
   logic        follow_idle;
   logic        lead_idle;
   logic        b_follow;
@@ -147,6 +153,7 @@ module rpt_parser (
       b_lane <= '0;
       b_follow <= 1'b0;
       junk <= 1'b0;
+      crc_shaped <= 1'b0;
       follow_idle <= 1'b0;
       lead_idle <= 1'b0;
     end else begin
@@ -157,6 +164,7 @@ module rpt_parser (
       b_lane <= tracked_b_lane;
       b_follow <= tracked_b_follow;
       junk <= tracked_junk;
+      crc_shaped <= tracked_crc_shaped;
       follow_idle <= tracked_follow_idle;
       lead_idle <= tracked_lead_idle;
     end
@@ -196,9 +204,11 @@ module rpt_parser (
   logic        base_aligned;       // the last packet to end was good or aligned
   logic        ended_aligned;
   logic        hunt_miss;          // a packet placed while hunting ends, not listed, CRC aside
+  logic        kept;               // the ending packet is aligned or its CRC lane is not header-shaped
   logic        next_kept;          // the next packet starts straight after its CRC lane, as the sender may
   logic        reject_now;
   logic        reject_pending;     // a failed packet's CRC lane was lane 3, lane 0 of the next word decides
+  logic        pending_kept;       // that packet was kept
   logic        reject_push;
   logic        reject_clear;
 
@@ -215,21 +225,23 @@ module rpt_parser (
   end
 
   // A packet placed while hunting whose CRC fails is listed unless the lane
-  // after its CRC lane is idle, or the packet is aligned and that lane starts
-  // a packet as the sender's rules allow: another stream's anywhere, or any
-  // stream's in lane 0 after a CRC lane in lane 3. An aligned packet starts
-  // with only idle lanes after the CRC lane of a packet that was good or
-  // aligned, so it sits on the sender's boundaries and is a damaged true
-  // packet, and listing it would hide its stream's next packets. A false
-  // header is aligned only when lanes were lost on the link. The terms beside
-  // crc_ok come from registers and the list compare, so crc_ok keeps a short
-  // path to the reject gate.
+  // after its CRC lane is idle, or that lane starts a packet as the sender's
+  // rules allow (another stream's anywhere, or any stream's in lane 0 after a
+  // CRC lane in lane 3) and the failed packet is kept: aligned, or with a CRC
+  // lane that does not have the form of a valid header. A true packet ends on
+  // a CRC value, which has that form by chance only (15 fixed bits); a false
+  // header made from a flat or striped picture of header values ends on one
+  // of those values. An aligned packet starts with only idle lanes after the
+  // CRC lane of a packet that was good or aligned, so it sits on the sender's
+  // boundaries. The terms beside crc_ok come from registers and the list
+  // compare, so crc_ok keeps a short path to the reject gate.
   assign ended_aligned = verdict ? crc_ok | open_aligned : base_aligned;
   assign hunt_miss = verdict & ~locked & ~listed;
-  assign next_kept = open_aligned & b_start & b_lane == crc_lane + 2'd1 & b_header[13:12] != open_header[13:12];
+  assign kept = open_aligned | ~crc_shaped;
+  assign next_kept = kept & b_start & b_lane == crc_lane + 2'd1 & b_header[13:12] != open_header[13:12];
   assign reject_now = hunt_miss & crc_lane != 2'd3 & ~follow_idle & ~next_kept;
   assign reject_push = reject_now & ~crc_ok
-                     | reject_pending & word_valid & ~lead_idle & ~(open_aligned & b_start & b_lane == 2'd0);
+                     | reject_pending & word_valid & ~lead_idle & ~(pending_kept & b_start & b_lane == 2'd0);
   assign reject_clear = verdict & crc_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,6 +251,7 @@ module rpt_parser (
       header_error <= 1'b0;
       reject_valid <= '0;
       reject_pending <= 1'b0;
+      pending_kept <= 1'b0;
       base_aligned <= 1'b0;
     end else begin
       crc_error <= verdict & ~crc_ok & locked;
@@ -247,6 +260,7 @@ module rpt_parser (
         locked <= locked_after_crc & ~junk;
         base_aligned <= ended_aligned;
         reject_pending <= hunt_miss & ~crc_ok & crc_lane == 2'd3;
+        pending_kept <= kept;
       end
       if (reject_clear) begin
         reject_valid <= '0;
