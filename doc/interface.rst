@@ -125,8 +125,9 @@ reject list starts a packet, which is handled as usual. A packet placed while
 hunting whose CRC is bad puts its header value into the list unless the lane
 after its CRC lane is idle, or that lane starts a packet as the rules above
 allow and the failed packet either continued the boundaries of a locked packet
-or ends on a CRC lane that does not have the form of a valid header (the
-specification, Parser, gives the rule and its limits). A packet started from a false header can reach the local port, and
+or ends on a CRC lane that is neither a valid header nor equal to one of the
+three lanes before it (the specification, Parser, gives the rule and its
+limits). A packet started from a false header can reach the local port, and
 it ends with ``lv_crc_err`` set, in full or cut as Local video output says. A packet placed while hunting whose CRC is
 good locks the tracker from its CRC lane on. The counters see these events:
 

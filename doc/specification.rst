@@ -221,9 +221,10 @@ is bad, hunting goes on from the lane after its CRC lane, and its header value
 enters the four-entry reject list (oldest entry replaced) unless that lane is
 idle, or that lane starts a packet as the sender may start one there and the
 failed packet is kept. A packet is kept when it is aligned or when its CRC
-lane does not have the form of a valid header. A packet whose header value is
-already in the list changes nothing, so no value enters the list twice. The
-list is cleared on lock and by an rx reset.
+lane is neither a valid header nor equal to one of the three lanes before it
+on the link. A packet whose header value is already in the list changes
+nothing, so no value enters the list twice. The list is cleared on lock and by
+an rx reset.
 
 A packet is aligned when only idle lanes lie between its header and the CRC
 lane of a packet that was good or aligned. Every packet placed while locked
@@ -234,20 +235,22 @@ good CRC.
 
 By the rules for the sender, the lane after a true packet's CRC lane is idle,
 the header of another stream's packet, or, when the CRC lane is lane 3, the
-header of any stream's packet in lane 0. A true packet's CRC lane holds a
-CRC, which has the form of a valid header only by chance (15 fixed bits and a
-length of at least 3, about one value in 33,000). A damaged true packet is
-therefore kept, whether the tracker was locked before it or found it by
-passing over other lanes (after a header error, an rx reset or a false
-packet), and it is listed only when the lane after its CRC lane breaks these
-rules. A stream loses only its damaged packets, however many come in a row
-and however closely its packets follow each other.
+header of any stream's packet in lane 0. A true packet's CRC lane holds a CRC,
+which has the form of a valid header (15 fixed bits, about one value in
+33,000) or equals one of the three payload lanes before it only by chance. A
+damaged true packet is therefore kept, whether the tracker was locked before
+it or found it by passing over other lanes (after a header error, an rx reset
+or a false packet), and it is listed only when the lane after its CRC lane
+breaks these rules. A stream loses only its damaged packets, however many come
+in a row and however closely its packets follow each other.
 
 A false header made from pixel data is found by passing over other lanes, so
-it is not aligned. In a flat or striped region of header values, its CRC lane
-is one of those values, so it is not kept and is listed at its first bad CRC
-whatever follows. Elsewhere it is followed by more pixel data or by the true
-packet's CRC lane, and is listed at its first bad CRC.
+it is not aligned. In a region whose lanes repeat with a period of up to three
+lanes (a flat colour or two alternating colours, of 8, 16, 24 or 32 bits a
+pixel), its CRC lane equals the lane one period before it, so it is not kept
+and is listed at its first bad CRC whatever follows. Elsewhere it is followed
+by more pixel data or by the true packet's CRC lane, and is listed at its
+first bad CRC.
 
 The tracker hunts after reset, after a header error and after every bad CRC.
 A bad CRC while locked counts a CRC error. A packet placed while hunting
@@ -273,19 +276,20 @@ The reject list still has these weaknesses:
   local packet after the picture was lost in 8 of 12 alignments
   (``make reject-alternate-sweep``, runs/ports-03.rst); with 64 lanes the
   list took both values before the picture ended in all 12.
-- A false packet placed while hunting whose CRC lane is not header-shaped
-  and whose next lane starts a packet where the sender may start one is kept.
-  In a picture that repeats a header value between values that are not
-  headers, with a period that fits the packet's length plus two and the
-  sender's lane rules, such false packets can follow each other to the end of
-  the region, as after lost lanes below.
+- A region whose lanes repeat with a period of four lanes or more (three
+  24-bit colours in turn, or columns of four pixels in two 24-bit colours,
+  say) is not caught by the repeat. A false packet placed there whose CRC lane is not a valid header and
+  whose next lane starts a packet where the sender may start one is kept, and
+  when the period fits the packet's length plus two and the sender's lane
+  rules, such false packets follow each other to the end of the region, as
+  after lost lanes below.
 - A damaged true packet that the tracker finds by passing over other lanes,
-  and whose CRC lane has the form of a valid header by chance, is listed when
-  a header follows it straight. The next packet is still tried and, when it
-  is good, locks the tracker, but a header of the listed value in the three
-  words after the word of that packet's CRC lane is passed over, counts a
-  header error and loses its packet, because the clear takes effect from the
-  fourth word.
+  and whose CRC lane is a valid header or equals one of the three lanes before
+  it by chance, is listed when a header follows it straight. The next packet
+  is still tried and, when it is good, locks the tracker, but a header of the
+  listed value in the three words after the word of that packet's CRC lane is
+  passed over, counts a header error and loses its packet, because the clear
+  takes effect from the fourth word.
 - When a packet lost lanes on the link, the tracker places the next packet
   where the short packet's length field says, and a false header found there
   is aligned. If the false headers that follow each other there keep the
@@ -293,7 +297,10 @@ The reject list still has these weaknesses:
   lane in lane 3), they are not listed and can be tried along a flat region
   to its end.
 - A true packet whose CRC lane and the lane after it are both damaged is
-  listed at once.
+  listed at once. On a link that carries one stream with one header value,
+  the rest of the frame is passed over, and the line after the next
+  start-of-frame line is lost too, because the clear takes effect from the
+  fourth word.
 - Two damaged packets in a row count one CRC error, because the second is
   placed while hunting.
 

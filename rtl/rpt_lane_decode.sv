@@ -14,7 +14,7 @@ module rpt_lane_decode (
   output logic [127:0] out_data,
   output logic [3:0]   idle,
   output logic [3:0]   start,          // valid header that is not rejected
-  output logic [3:0]   shaped,         // valid header, listed or not
+  output logic [3:0]   patterned,      // valid header, listed or not, or a repeat of one of the three lanes before
   output logic [3:0]   end_next,       // candidate ends in the next word
   output logic [43:0]  end_word,       // 4 x 11, words from this one to the CRC lane
   output logic [7:0]   end_lane        // 4 x 2, lane of the CRC lane
@@ -22,7 +22,8 @@ module rpt_lane_decode (
 
   logic [3:0]  idle_d;
   logic [3:0]  start_d;
-  logic [3:0]  shaped_d;
+  logic [3:0]  patterned_d;
+  logic [223:0] window;            // this word over the last three lanes of the previous one
   logic [3:0]  end_next_d;
   logic [43:0] end_word_d;
   logic [7:0]  end_lane_d;
@@ -30,9 +31,11 @@ module rpt_lane_decode (
   // LANE CANDIDATES
   // A valid header is fixed by its bits 16:0, so the reject list keeps only those.
   always_comb begin
+    window = {in_data, out_data[127:32]};
     for (int i = 0; i < 4; i++) begin
       logic [31:0] lane;
       logic        rejected;
+      logic        repeated;
       logic [12:0] end_position;
 
       lane = in_data[32*i +: 32];
@@ -42,8 +45,13 @@ module rpt_lane_decode (
       end
 
       idle_d[i] = lane == 32'h0;
-      shaped_d[i] = rpt_pkg::header_ok(lane);
-      start_d[i] = shaped_d[i] & ~rejected;
+      repeated = 1'b0;
+      for (int back = 1; back <= 3; back++) begin
+        repeated = repeated | (lane == window[32*(i + 3 - back) +: 32]);
+      end
+
+      start_d[i] = rpt_pkg::header_ok(lane) & ~rejected;
+      patterned_d[i] = rpt_pkg::header_ok(lane) | repeated;
 
       // header lane, LEN payload lanes, then the CRC lane
       end_position = 13'(i) + {1'b0, lane[11:0]} + 13'd1;
@@ -75,14 +83,14 @@ module rpt_lane_decode (
     if (!rst_n) begin
       idle <= '0;
       start <= '0;
-      shaped <= '0;
+      patterned <= '0;
       end_next <= '0;
       end_word <= '0;
       end_lane <= '0;
     end else begin
       idle <= idle_d;
       start <= start_d;
-      shaped <= shaped_d;
+      patterned <= patterned_d;
       end_next <= end_next_d;
       end_word <= end_word_d;
       end_lane <= end_lane_d;

@@ -8,7 +8,7 @@ module rpt_packet_tracker (
   input  logic [127:0] in_data,
   input  logic [3:0]   idle,
   input  logic [3:0]   start,
-  input  logic [3:0]   shaped,     // valid header lanes, listed or not
+  input  logic [3:0]   patterned,  // valid header lanes, listed or not, and repeats of a lane up to three before
   input  logic [3:0]   end_next,
   input  logic [43:0]  end_word,
   input  logic [7:0]   end_lane,
@@ -18,7 +18,7 @@ module rpt_packet_tracker (
   output logic [3:0]   a_mask,     // lanes of the packet open at the word start, CRC lane included
   output logic         a_end,      // its CRC lane is in this word
   output logic [1:0]   crc_lane,
-  output logic         crc_shaped, // its CRC lane has the form of a valid header
+  output logic         crc_patterned, // its CRC lane is a valid header or repeats a lane up to three before
   output logic         follow_idle, // the lane after its CRC lane is idle, for CRC lanes 0 to 2
   output logic         lead_idle,   // lane 0 is idle
   output logic         b_start,    // a packet starts in this word
@@ -124,7 +124,7 @@ module rpt_packet_tracker (
       a_mask <= '0;
       a_end <= 1'b0;
       crc_lane <= '0;
-      crc_shaped <= 1'b0;
+      crc_patterned <= 1'b0;
       follow_idle <= 1'b0;
       lead_idle <= 1'b0;
       b_start <= 1'b0;
@@ -135,7 +135,7 @@ module rpt_packet_tracker (
       a_mask <= a_mask_d;
       a_end <= open & last;
       crc_lane <= last_lane;
-      crc_shaped <= shaped[last_lane];
+      crc_patterned <= patterned[last_lane];
       follow_idle <= idle[2'(last_lane + 2'd1)];
       lead_idle <= idle[0];
       b_start <= found;

@@ -52,7 +52,7 @@ module rpt_parser (
   logic [127:0] decoded_data;
   logic [3:0]   decoded_idle;
   logic [3:0]   decoded_start;
-  logic [3:0]   decoded_shaped;
+  logic [3:0]   decoded_patterned;
   logic [3:0]   decoded_end_next;
   logic [43:0]  decoded_end_word;
   logic [7:0]   decoded_end_lane;
@@ -69,7 +69,7 @@ module rpt_parser (
     .out_data     (decoded_data),
     .idle         (decoded_idle),
     .start        (decoded_start),
-    .shaped       (decoded_shaped),
+    .patterned    (decoded_patterned),
     .end_next     (decoded_end_next),
     .end_word     (decoded_end_word),
     .end_lane     (decoded_end_lane)
@@ -80,7 +80,7 @@ module rpt_parser (
   logic [3:0]   tracked_a_mask;
   logic         tracked_a_end;
   logic [1:0]   tracked_crc_lane;
-  logic         tracked_crc_shaped;
+  logic         tracked_crc_patterned;
   logic         tracked_follow_idle;
   logic         tracked_lead_idle;
   logic         tracked_b_start;
@@ -96,7 +96,7 @@ module rpt_parser (
     .in_data     (decoded_data),
     .idle        (decoded_idle),
     .start       (decoded_start),
-    .shaped      (decoded_shaped),
+    .patterned   (decoded_patterned),
     .end_next    (decoded_end_next),
     .end_word    (decoded_end_word),
     .end_lane    (decoded_end_lane),
@@ -105,7 +105,7 @@ module rpt_parser (
     .a_mask      (tracked_a_mask),
     .a_end       (tracked_a_end),
     .crc_lane    (tracked_crc_lane),
-    .crc_shaped  (tracked_crc_shaped),
+    .crc_patterned (tracked_crc_patterned),
     .follow_idle (tracked_follow_idle),
     .lead_idle   (tracked_lead_idle),
     .b_start     (tracked_b_start),
@@ -122,7 +122,7 @@ module rpt_parser (
 
   // MARKED WORD REGISTER
   logic        junk;
-  logic        crc_shaped;
+  logic        crc_patterned;
   logic        follow_idle;
   logic        lead_idle;
   logic        b_follow;
@@ -153,7 +153,7 @@ module rpt_parser (
       b_lane <= '0;
       b_follow <= 1'b0;
       junk <= 1'b0;
-      crc_shaped <= 1'b0;
+      crc_patterned <= 1'b0;
       follow_idle <= 1'b0;
       lead_idle <= 1'b0;
     end else begin
@@ -164,7 +164,7 @@ module rpt_parser (
       b_lane <= tracked_b_lane;
       b_follow <= tracked_b_follow;
       junk <= tracked_junk;
-      crc_shaped <= tracked_crc_shaped;
+      crc_patterned <= tracked_crc_patterned;
       follow_idle <= tracked_follow_idle;
       lead_idle <= tracked_lead_idle;
     end
@@ -204,7 +204,7 @@ module rpt_parser (
   logic        base_aligned;       // the last packet to end was good or aligned
   logic        ended_aligned;
   logic        hunt_miss;          // a packet placed while hunting ends, not listed, CRC aside
-  logic        kept;               // the ending packet is aligned or its CRC lane is not header-shaped
+  logic        kept;               // the ending packet is aligned or its CRC lane looks like a CRC
   logic        next_kept;          // the next packet starts straight after its CRC lane, as the sender may
   logic        reject_now;
   logic        reject_pending;     // a failed packet's CRC lane was lane 3, lane 0 of the next word decides
@@ -228,16 +228,16 @@ module rpt_parser (
   // after its CRC lane is idle, or that lane starts a packet as the sender's
   // rules allow (another stream's anywhere, or any stream's in lane 0 after a
   // CRC lane in lane 3) and the failed packet is kept: aligned, or with a CRC
-  // lane that does not have the form of a valid header. A true packet ends on
-  // a CRC value, which has that form by chance only (15 fixed bits); a false
-  // header made from a flat or striped picture of header values ends on one
-  // of those values. An aligned packet starts with only idle lanes after the
-  // CRC lane of a packet that was good or aligned, so it sits on the sender's
-  // boundaries. The terms beside crc_ok come from registers and the list
-  // compare, so crc_ok keeps a short path to the reject gate.
+  // lane that is neither a valid header nor a repeat of one of the three lanes
+  // before it. A true packet ends on a CRC value, which has these forms by
+  // chance only; a false header found in a flat or striped picture ends on a
+  // lane of that picture. An aligned packet starts with only idle lanes after
+  // the CRC lane of a packet that was good or aligned, so it sits on the
+  // sender's boundaries. The terms beside crc_ok come from registers and the
+  // list compare, so crc_ok keeps a short path to the reject gate.
   assign ended_aligned = verdict ? crc_ok | open_aligned : base_aligned;
   assign hunt_miss = verdict & ~locked & ~listed;
-  assign kept = open_aligned | ~crc_shaped;
+  assign kept = open_aligned | ~crc_patterned;
   assign next_kept = kept & b_start & b_lane == crc_lane + 2'd1 & b_header[13:12] != open_header[13:12];
   assign reject_now = hunt_miss & crc_lane != 2'd3 & ~follow_idle & ~next_kept;
   assign reject_push = reject_now & ~crc_ok
