@@ -186,21 +186,27 @@ class Parser:
         elif self.locked:
             self.crc_errors += 1
         elif lanes[0] not in self.reject:
-            self.deciding = (lanes[0], self.aligned, crc_lane)
+            crc = lanes[-1]
+            patterned = header_ok(crc) or crc in lanes[-4:-1]
+            self.deciding = (lanes[0], self.aligned or not patterned, crc_lane)
         self.locked = good
         self.last_aligned = good or self.aligned
         return lanes, good
 
     # A failed hunted packet is listed unless the next lane is idle, or the
-    # packet is aligned and the next lane starts a packet where the sender may
-    # start one. An aligned packet is a damaged true packet, and listing it
-    # would hide the next packets of its stream.
+    # packet is kept and the next lane starts a packet where the sender may
+    # start one. A packet is kept when it is aligned or its CRC lane is neither
+    # of header form nor a repeat of one of the three lanes before it, which
+    # are its last payload lanes. A true packet's CRC lane takes these forms by
+    # chance only, while a false header in a flat or striped picture ends on a
+    # lane of that picture. Listing a damaged true packet would hide the next
+    # packets of its stream.
     def _decide(self, value):
-        header, aligned, crc_lane = self.deciding
+        header, kept, crc_lane = self.deciding
         self.deciding = None
         if value == 0:
             return
-        if aligned and header_ok(value) and value not in self.reject:
+        if kept and header_ok(value) and value not in self.reject:
             other_stream = header_fields(value)["stream"] != header_fields(header)["stream"]
             if other_stream or crc_lane == 3:
                 return
@@ -743,6 +749,17 @@ def self_test(inject):
     # listed at the first failure and the rest of the region is passed over.
     checks.expect("flat colour boundary regained", [f[1] for f in finished], [False, True, True, True])
 
+    # From lane 0 the false packet ends in lane 3 on a lane that is not of
+    # header form but repeats the lane three before it, and the same false
+    # header follows in lane 0. It is listed at its first failure.
+    parser = Parser()
+    found = [parser.lane(v) for v in flat[700:1085]]
+    checks.expect("flat colour CRC lane in lane 3 not of header form", header_ok(flat[1083]), False)
+    checks.expect("flat colour false header from lane 0 listed", parser.reject, [pixels[0]])
+    checks.expect("next false header passed over", parser.current, None)
+    found += [parser.lane(v) for v in flat[1085:] + sum(after, [])]
+    checks.expect("flat colour from lane 0 boundary regained", [f[1] for f in found if f], [False, True, True, True])
+
     # parser, damaged lines of one header value
     # Back to back, every line starts in lane 0 after a CRC lane in lane 3.
     lines = [make_packet(2, 42, sof=1, rng=rng)] + [make_packet(2, 42, rng=rng) for _ in range(15)]
@@ -756,10 +773,26 @@ def self_test(inject):
             checks.expect(f"{damaged_lines} damaged lines, gap {gap}", verdicts, [True] * 4 + [False] * damaged_lines + kept)
             checks.expect(f"CRC errors of {damaged_lines} damaged lines, gap {gap}", parser.crc_errors, 1)
 
+    # A line found after a header error is not aligned. Its CRC lane is
+    # neither of header form nor a repeat of the lanes before it, so the line
+    # straight after it is still started.
+    sent = [list(p) for p in lines]
+    sent[4][0] ^= 1 << 2
+    sent[5][-1] ^= 1
+    parser, verdicts = parse_verdicts(sent, 0)
+    checks.expect("damaged line has a CRC lane of neither form", header_ok(sent[5][-1]) or sent[5][-1] in sent[5][-4:-1], False)
+    checks.expect("damaged line found after a header error", verdicts, [True] * 4 + [False] + [True] * 10)
+    checks.expect("header error before the damaged line", parser.header_errors, 1)
+
     # parser, reject list while hunting
-    bad = {length: make_packet(1, length, rng=rng) for length in (10, 11, 13)}
-    for packet in bad.values():
-        packet[-1] ^= 1
+    # The failed packets of the alignment cases end on their own header value,
+    # as a false packet in a flat picture does, so only an aligned one is kept
+    # off the list. A listed value is passed over in the CRC lane too.
+    bad, damaged = {}, {}
+    for length in (10, 11, 13):
+        packet = make_packet(1, length, rng=rng)
+        bad[length] = packet[:-1] + [packet[0]]
+        damaged[length] = packet[:-1] + [packet[-1] ^ 1]
     good = {length: make_packet(1, length, rng=rng) for length in (10, 12)}
     other = make_packet(2, 9, rng=rng)
     other[-1] ^= 1
@@ -779,8 +812,31 @@ def self_test(inject):
                                  [(10, True), (10, False), (11, False), (9, False), (12, True)]),
         "alignment back only at a good CRC": (locked_failure + pixel + bad[11] + [0] + bad[13] + other + pause + bad[13] + pause + good[12],
                                               [(10, True), (10, False), (11, False), (13, False), (9, False), (12, True)]),
+        "CRC lane not a header before another stream": (damaged[11] + other + pause + damaged[11] + pause + good[12],
+                                                        [(11, False), (9, False), (11, False), (12, True)]),
+        "CRC lane not a header before its own stream": (damaged[11] + damaged[13] + pause + damaged[11] + pause + good[12],
+                                                        [(11, False), (13, False), (12, True)]),
+        "CRC lane not a header after a pixel": (locked_failure + pixel + damaged[11] + other + pause + damaged[11] + pause + good[12],
+                                                [(10, True), (10, False), (11, False), (9, False), (11, False), (12, True)]),
     }
     for name, (sequence, wanted) in sequences.items():
+        parser = Parser()
+        found = [parser.lane(v) for v in sequence]
+        checks.expect(name, [(f[0][0] & 0xFFF, f[1]) for f in found if f], wanted)
+
+    # parser, pictures of header values
+    # Each false packet ends on a header value and is followed straight by a
+    # header that the sender's rules allow there, in lane 0 after lane 3 for
+    # the flat picture and of another stream for the striped one.
+    flat_value = make_header(0, 0, 0, 1, 10)
+    stripes = [make_header(0, 0, 0, 1, 9), make_header(0, 0, 0, 2, 7)]
+    pictures = {
+        "flat picture of a header value": ([flat_value] * 48 + pause + good[12],
+                                           [(10, False), (12, True)]),
+        "striped picture of header values": (stripes * 24 + pause + good[12],
+                                             [(9, False), (7, False), (12, True)]),
+    }
+    for name, (sequence, wanted) in pictures.items():
         parser = Parser()
         found = [parser.lane(v) for v in sequence]
         checks.expect(name, [(f[0][0] & 0xFFF, f[1]) for f in found if f], wanted)

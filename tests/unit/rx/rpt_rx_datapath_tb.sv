@@ -115,7 +115,7 @@ module rpt_rx_datapath_tb;
   logic [31:0] model_reject[$];
   bit          model_deciding;         // a failed packet placed while hunting, judged by the next lane
   logic [31:0] model_deciding_header;
-  bit          model_deciding_aligned;
+  bit          model_deciding_kept;    // aligned, or its CRC lane is neither a header nor a repeat
   int          model_deciding_lane;    // of its CRC lane in the word
   int          model_dest[4];
   int          model_rows[3];          // rows of accepted good packets
@@ -136,10 +136,13 @@ module rpt_rx_datapath_tb;
   endfunction
 
   // The sender may follow a CRC lane with another stream's header, or with any
-  // header in lane 0 of the next word. An aligned packet that fails before
-  // such a header is a damaged true packet and stays off the list.
+  // header in lane 0 of the next word. A failed packet that is aligned, or
+  // whose CRC lane is neither of header form nor equal to one of the three
+  // lanes before it, is taken for a damaged true packet and stays off the list
+  // before such a header. A false header in a flat or striped picture ends on
+  // a lane of that picture.
   function automatic bit keeps_boundaries(input logic [31:0] lane);
-    if (!model_deciding_aligned || !header_ok(lane) || listed(lane)) return 1'b0;
+    if (!model_deciding_kept || !header_ok(lane) || listed(lane)) return 1'b0;
     return lane[13:12] != model_deciding_header[13:12] || model_deciding_lane == 3;
   endfunction
 
@@ -172,6 +175,7 @@ module rpt_rx_datapath_tb;
   task automatic model_finish(input int crc_lane);
     logic [31:0] crc;
     int          last;
+    bit          patterned;
     crc = CRC32_INIT;
     last = model_packet.lanes.size() - 1;
     for (int i = 0; i < last; i++) crc = crc32_lane(crc, model_packet.lanes[i]);
@@ -185,7 +189,12 @@ module rpt_rx_datapath_tb;
       end else if (!listed(model_packet.lanes[0])) begin
         model_deciding = 1'b1;
         model_deciding_header = model_packet.lanes[0];
-        model_deciding_aligned = model_aligned;
+        // LEN is at least 3, so the three lanes before the CRC lane are payload
+        patterned = header_ok(model_packet.lanes[last]);
+        for (int back = 1; back <= 3; back++) begin
+          patterned |= model_packet.lanes[last] == model_packet.lanes[last - back];
+        end
+        model_deciding_kept = model_aligned || !patterned;
         model_deciding_lane = crc_lane;
       end
       model_locked = 1'b0;
@@ -718,6 +727,81 @@ module rpt_rx_datapath_tb;
     if (local_packets != 14) fail($sformatf("aligned: %0d local packets, expected 14", local_packets));
     check_phase("aligned");
     if (model_crc_errors != 3 || model_hdr_errors != 0) fail("aligned: model counts");
+
+    // a damaged line found while hunting after a header error is not
+    // aligned, but its CRC lane is neither of header form nor a repeat of the
+    // lanes before it, so it stays off the list and the lines straight after
+    // it in lane 0 keep their stream
+    restart();
+    begin
+      logic [31:0] pixels[$];
+      for (int i = 0; i < 42; i++) pixels.push_back(garbage());
+      put_packet(0, 1'b1, 1'b0, 42, 1'b0, pixels);
+      for (int line = 1; line < 8; line++) begin
+        put_packet(0, 1'b0, 1'b0, 42, line == 3, pixels, .straight(1'b1));
+        if (line == 2) link[link.size() - 44] ^= 32'h4;  // HCS mismatch
+        // Inverting a bad CRC of header form gives neither a header nor the
+        // true CRC.
+        if (line == 3 && header_ok(link[link.size() - 1])) link[link.size() - 1] = ~link[link.size() - 1];
+      end
+    end
+
+    // a packet found while hunting whose CRC lane has the form of a header
+    // is listed even before another stream's header, and its value is passed
+    // over until a good CRC clears the list
+    put(garbage());
+    put_packet(0, 1'b0, 1'b0, 10, 1'b1);
+    link[link.size() - 1] = make_header(1'b0, 1'b0, 1'b1, 2'd3, 12'd5);
+    put_packet(1, 1'b0, 1'b0, 5, 1'b1);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 10, 1'b0);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 9, 1'b0);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 10, 1'b0);
+
+    // after a failure while locked, an aligned packet with such a CRC lane
+    // stays off the list
+    put_packet(0, 1'b0, 1'b0, 11, 1'b1);
+    put_packet(0, 1'b0, 1'b0, 12, 1'b1);
+    link[link.size() - 1] = make_header(1'b0, 1'b0, 1'b1, 2'd3, 12'd5);
+    put_packet(1, 1'b0, 1'b0, 5, 1'b1);
+    repeat (24) put(32'h0);
+    put_packet(0, 1'b0, 1'b0, 12, 1'b0);
+    drain();
+    if (local_packets != 13) fail($sformatf("hunted: %0d local packets, expected 13", local_packets));
+    check_phase("hunted");
+    if (model_crc_errors != 1 || model_hdr_errors != 2) fail("hunted: model counts");
+
+    // lines of the flat colour 7e b4 11 behind a border of three other lanes,
+    // back to back from lane 0. After the header error of line 1 the first
+    // false header is found in lane 0, so its packet ends in lane 3 on a
+    // picture lane that repeats the lane three before it, and the same false
+    // header follows in lane 0. That packet must be listed at its first
+    // failure, or the false packets run on over the line boundary. The design
+    // tries the next false header once more within the list's lag, and the
+    // line is long enough for that packet to end inside it. Line 2 ends on a
+    // damaged CRC, which stays off the list, so line 3 is not lost.
+    restart();
+    begin
+      logic [31:0] flat[3];
+      logic [31:0] pixels[$];
+      flat = '{32'h7eb4117e, 32'hb4117eb4, 32'h117eb411};
+      if (!header_ok(flat[0]) || header_ok(flat[1]) || header_ok(flat[2]))
+        fail("picture: flat colour lanes do not form exactly one header");
+      for (int i = 0; i < 3; i++) pixels.push_back(garbage());
+      for (int i = 3; i < 1438; i++) pixels.push_back(flat[i % 3]);
+      put_packet(0, 1'b1, 1'b0, 1438, 1'b0, pixels);
+      for (int line = 1; line < 6; line++) begin
+        put_packet(0, 1'b0, 1'b0, 1438, line == 2, pixels, .straight(1'b1));
+        if (line == 1) link[link.size() - 1440] ^= 32'h4;  // HCS mismatch
+        if (line == 2 && header_ok(link[link.size() - 1])) link[link.size() - 1] = ~link[link.size() - 1];
+      end
+    end
+    drain();
+    if (local_packets != 5) fail($sformatf("picture: %0d local packets, expected 5", local_packets));
+    check_phase("picture");
+    if (model_crc_errors != 0 || model_hdr_errors != 1) fail("picture: model counts");
 
     // routing: nothing before the settings, then each stream at its own frame
     // start. While two streams are local, packets of both can follow each
