@@ -2167,6 +2167,188 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
   endtask
 
+  // DAMAGED LINE FOUND WHILE HUNTING
+  // Local stream 0 only, every buffer set to none, lines back to back from
+  // lane 0, each with its CRC lane in lane 3. Per frame: a SOF line, three
+  // good lines, line 4 with a damaged header lane, `damaged_lines` lines with
+  // a damaged CRC lane, good lines up to line 15, and eight idle words. The
+  // header error makes the tracker hunt, and it finds line 5 by passing over
+  // line 4, so line 5 is not aligned. Its CRC lane neither is a header nor
+  // repeats a lane before it, and the next line starts in lane 0 after it,
+  // where the sender may start one, so the good lines of its value that
+  // follow must not be lost. Each frame counts one header error and no CRC
+  // error, since the damaged CRC lanes are met while hunting.
+  // reject_scan_damaged runs every LEN from 42 to 74 with LEN + 2 a multiple
+  // of four (+line_len=N runs one), and reject_scan_damaged2 two damaged CRC
+  // lanes in a row with LEN 62.
+  function automatic void damage_header(input int id);
+    logic [31:0] lane;
+    lane = packets[id].lanes[0];
+    lane[8] = ~lane[8];
+    packets[id].lanes[0] = lane;
+    packets[id].bad = 1;
+  endfunction
+
+  // A damaged CRC lane that has the form of a header, or repeats one of the
+  // three lanes before it, is listed whatever follows it (specification,
+  // Parser), so another bit is flipped when bit 15 would give such a lane.
+  function automatic bit listed_form(input int id, input logic [31:0] lane);
+    int last;
+    last = packets[id].lanes.size() - 1;
+    if (is_header(lane))
+      return 1;
+    for (int back = 1; back <= 3; back++)
+      if (lane == packets[id].lanes[last - back])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void damage_crc(input int id);
+    int last;
+    int flipped;
+    logic [31:0] lane;
+    last = packets[id].lanes.size() - 1;
+    flipped = 15;
+    lane = packets[id].lanes[last] ^ (32'h1 << flipped);
+    while (listed_form(id, lane)) begin
+      flipped--;
+      lane = packets[id].lanes[last] ^ (32'h1 << flipped);
+    end
+    if (flipped != 15)
+      $display("packet %0d: CRC lane damaged in bit %0d, because bit 15 gives a header or a repeated lane", id,
+               flipped);
+    packets[id].lanes[last] = lane;
+    packets[id].bad = 1;
+  endfunction
+
+  task automatic expect_rx_errors(input string part, input int crc_errors, input int header_errors,
+                                  inout logic [31:0] previous);
+    logic [31:0] value;
+    int crc_count;
+    int header_count;
+    repeat (300) @(posedge rx_clk);
+    ring_read(8'h10, value);
+    crc_count = int'(value[15:0] - previous[15:0]);
+    header_count = int'(value[31:16] - previous[31:16]);
+    $display("%s: RX_STATUS %h, up by %0d CRC errors and %0d header errors", part, value, crc_count, header_count);
+    if (crc_count != crc_errors || header_count != header_errors)
+      fail($sformatf("%s: RX_STATUS rose by %0d CRC errors and %0d header errors, expected %0d and %0d", part,
+                     crc_count, header_count, crc_errors, header_errors));
+    previous = value;
+  endtask
+
+  task automatic expect_delivered(input string part, input int good [$], input int damaged [$], string place [int]);
+    int delivered;
+    int first_lost;
+    delivered = 0;
+    first_lost = -1;
+    foreach (good[i]) begin
+      delivered += lv_seen.exists(good[i]);
+      if (first_lost < 0 && !lv_seen.exists(good[i]))
+        first_lost = good[i];
+    end
+    $display("%s: good lines on lv: %0d of %0d", part, delivered, good.size());
+    if (delivered != good.size())
+      fail($sformatf("%s: %0d of %0d good lines reached lv, the first lost %s", part, delivered, good.size(),
+                     place[first_lost]));
+    foreach (damaged[i])
+      if (!lv_seen.exists(damaged[i])) begin
+        fail($sformatf("%s: %s with a damaged CRC lane did not reach lv", part, place[damaged[i]]));
+        break;
+      end
+  endtask
+
+  task automatic case_reject_scan(input int damaged_lines, input int lengths [$]);
+    int length;
+    logic [31:0] status;
+    configure(0, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+    follow_in_lane0 = 1;
+    if ($value$plusargs("line_len=%d", length))
+      lengths = '{length};
+    status = '0;
+
+    foreach (lengths[n]) begin
+      int good [$];
+      int damaged [$];
+      string place [int];
+      string part;
+      length = lengths[n];
+      part = $sformatf("LEN %0d", length);
+      push_align();
+      for (int frame = 0; frame < 4; frame++) begin
+        for (int line = 0; line < 16; line++) begin
+          int id;
+          id = make_packet(0, length, line == 0);
+          place[id] = $sformatf("line %0d of frame %0d", line, frame);
+          if (line == 4) begin
+            damage_header(id);
+          end else if (line > 4 && line <= 4 + damaged_lines) begin
+            damage_crc(id);
+            damaged.push_back(id);
+          end else begin
+            good.push_back(id);
+          end
+          push_packet(id);
+        end
+        push_idle(32);
+      end
+      wait_link();
+      repeat (100) @(posedge rx_clk);
+      expect_delivered(part, good, damaged, place);
+      expect_rx_errors(part, 0, 4, status);
+    end
+    if (ds_packets > 0)
+      fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
+  endtask
+
+  // DAMAGED LINE FOUND WHILE HUNTING, TWO STREAMS
+  // Local stream 1 with LEN 70 lines and stream-0 control packets of LEN 26
+  // alternate back to back, a local line first, every packet from lane 0
+  // with its CRC lane in lane 3. A frame holds 16 of each and ends with eight
+  // idle words. In each frame the stream-0 packet after local line 3 has a
+  // damaged header lane, and local line 4, which the tracker finds by passing
+  // over that packet, a damaged CRC lane. Every good local line must reach
+  // lv, with one header error and no CRC error a frame.
+  task automatic case_reject_scan_streams();
+    int good [$];
+    int damaged [$];
+    string place [int];
+    logic [31:0] status;
+    configure(1, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+
+    push_align();
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int line = 0; line < 16; line++) begin
+        int id;
+        int control;
+        id = make_packet(1, 70, line == 0);
+        place[id] = $sformatf("local line %0d of frame %0d", line, frame);
+        if (line == 4) begin
+          damage_crc(id);
+          damaged.push_back(id);
+        end else begin
+          good.push_back(id);
+        end
+        push_packet(id);
+        control = make_packet(0, 26, 0, 1);
+        if (line == 3)
+          damage_header(control);
+        push_packet(control);
+      end
+      push_idle(32);
+    end
+    wait_link();
+    repeat (100) @(posedge rx_clk);
+
+    status = '0;
+    expect_delivered("two streams", good, damaged, place);
+    expect_rx_errors("two streams", 0, 4, status);
+    if (ds_packets > 0)
+      fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
+  endtask
+
   // VIDEO COUNT PAST 256
   // Stream 1 to buffer 0, H_TOTAL 32, slots of 8 words, one LEN 6 video
   // packet a line, sent 24 cycles ahead of slot 1. The window [0, 4095]
@@ -2299,6 +2481,9 @@ module nipissing_rpt_ports_tb;
       "reject_lane3_lock": case_reject_lane3_lock();
       "reject_lane3_scan": case_reject_lane3_scan();
       "reject_two_streams": case_reject_two_streams();
+      "reject_scan_damaged": case_reject_scan(1, '{42, 46, 50, 54, 58, 62, 66, 70, 74});
+      "reject_scan_damaged2": case_reject_scan(2, '{62});
+      "reject_scan_streams": case_reject_scan_streams();
       "line_drop_hold": case_line_drop_hold();
       "reject_rules": case_reject_rules();
       "reject_lane0": case_reject_lane0();
