@@ -610,7 +610,7 @@ PORT_CASES := line_window line_offset shared_buffer_limit shared_buffer route_sh
   route_order_buffer1 route_order_reset route_order_sweep own_buffer reject_list reject_damaged reject_back_to_back \
   reject_back_to_back3 reject_alternate reject_alternate_short reject_rules reject_lane0 reject_reset \
   reject_lane3_lock reject_lane3_scan reject_two_streams reject_scan_damaged reject_scan_damaged2 \
-  reject_scan_streams settings_at_line settings_tx_stopped merge_ready wait_count \
+  reject_scan_streams reject_flat_lane0 settings_at_line settings_tx_stopped merge_ready wait_count \
   line_drop_hold video_count_long video_count_buffer1
 PORT_TIMEOUT ?= 300
 .PHONY: port-checks

@@ -37,7 +37,8 @@ plusargs = ["+case=shared_buffer_limit", "+case=shared_buffer", "+case=route_sha
             "+case=reject_back_to_back", "+case=reject_back_to_back3", "+case=reject_alternate",
             "+case=reject_alternate_short", "+case=reject_rules", "+case=reject_lane0", "+case=reject_reset",
             "+case=reject_lane3_lock", "+case=reject_lane3_scan", "+case=reject_two_streams",
-            "+case=reject_scan_damaged", "+case=reject_scan_damaged2", "+case=reject_scan_streams", "+case=line_drop_hold",
+            "+case=reject_scan_damaged", "+case=reject_scan_damaged2", "+case=reject_scan_streams",
+            "+case=reject_flat_lane0", "+case=line_drop_hold",
             "+case=settings_at_line", "+case=settings_tx_stopped", "+case=merge_ready", "+case=wait_count",
             "+case=video_count_long", "+case=video_count_buffer1"]
 timescale = "1ns/1fs"

@@ -2349,6 +2349,107 @@ module nipissing_rpt_ports_tb;
       fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
   endtask
 
+  // FLAT PICTURE WITH ITS FALSE HEADER IN LANE 0
+  // Local stream 1 only, every buffer set to none, every line from lane 0.
+  // Frame f: a SOF line and two LEN 42 lines, f + 1 picture lines of LEN 1440,
+  // six LEN 42 lines back to back, and eight idle words. Payload lanes 1 to 3
+  // of a picture line keep their id pattern and the rest carry the flat
+  // colour 7e b4 11, whose lanes 7eb4117e b4117eb4 117eb411 start with a
+  // stream-1 header of LEN 382. The last picture line has a damaged header
+  // lane, so the tracker hunts from the next lane and finds the false header
+  // in payload lane 4, which is lane 0 of a word. Each false packet is 96
+  // words and ends in lane 3 on a lane equal to the one three before it, with
+  // the same false header next in lane 0, where the sender may start a
+  // packet. The value must be listed at its first bad CRC, so the two false
+  // packets that the list's lag allows end at payload lane 771. If it were
+  // kept, four would run from that line over its CRC lane and hide the first
+  // three lines after it. Every good line must reach lv, each frame counts
+  // one header error and no CRC error, and false lanes must meet the latency
+  // limit of a false packet.
+  function automatic int flat_line(input int length);
+    int id;
+    logic [31:0] flat [3];
+    logic [31:0] crc;
+    flat = '{32'h7EB4_117E, 32'hB411_7EB4, 32'h117E_B411};
+    id = make_packet(1, length);
+    crc = crc32_lane(32'hFFFF_FFFF, packets[id].lanes[0]);
+    for (int j = 1; j <= length; j++) begin
+      if (j > 3)
+        packets[id].lanes[j] = flat[(j - 4) % 3];
+      crc = crc32_lane(crc, packets[id].lanes[j]);
+    end
+    packets[id].lanes[length + 1] = crc;
+    return id;
+  endfunction
+
+  task automatic case_reject_flat_lane0();
+    logic [31:0] value;
+    logic [31:0] status;
+    int limit;
+    configure(1, 8'hFF, 1500, 370, 100, 1400);
+    repeat (200) @(posedge rx_clk);
+    follow_in_lane0 = 1;
+    value = 32'h7EB4_117E;
+    if (!is_header(value) || is_header(32'hB411_7EB4) || is_header(32'h117E_B411) || value[13:12] != 2'd1)
+      fail("the flat colour's lanes do not form exactly one stream-1 header");
+    false_values = '{value};
+    false_tries[value] = 0;
+    limit = 1 + (19 + int'(value[11:0]) + 1) / (int'(value[11:0]) + 2);
+    lane_log_on = 1;
+    status = '0;
+
+    for (int frame = 0; frame < 4; frame++) begin
+      int good [$];
+      string place [int];
+      int tries;
+      string part;
+      part = $sformatf("frame %0d", frame);
+      tries = false_tries[value];
+      for (int line = 0; line < 3; line++) begin
+        int id;
+        id = make_packet(1, 42, line == 0);
+        place[id] = $sformatf("line %0d of frame %0d", line, frame);
+        good.push_back(id);
+        push_packet(id, 1);
+      end
+      for (int line = 0; line <= frame; line++) begin
+        int id;
+        id = flat_line(1440);
+        place[id] = $sformatf("picture line %0d of frame %0d", line, frame);
+        if (line == frame)
+          damage_header(id);
+        else
+          good.push_back(id);
+        push_packet(id, 1);
+      end
+      for (int line = 0; line < 6; line++) begin
+        int id;
+        id = make_packet(1, 42);
+        place[id] = $sformatf("line %0d after the picture of frame %0d", line, frame);
+        good.push_back(id);
+        push_packet(id, line == 0);
+      end
+      push_idle(32);
+      wait_link();
+      repeat (100) @(posedge rx_clk);
+      expect_delivered(part, good, '{}, place);
+
+      tries = false_tries[value] - tries;
+      $display("%s: false header %h tried %0d times", part, value, tries);
+      if (tries == 0)
+        fail($sformatf("%s: the false header was never tried, so the case does not reach its rule", part));
+      if (tries > limit)
+        fail($sformatf("%s: false header %h was tried %0d times, more than the %0d that its first failure allows",
+                       part, value, tries, limit));
+      expect_rx_errors(part, 0, 1, status);
+    end
+
+    $display("false packets on lv: %0d, their lanes after edge n + %0d at most; true lanes after edge n + %0d at most",
+             false_tries[value], false_latency_max, latency_max);
+    if (ds_packets > 0)
+      fail($sformatf("%0d packets left on ds with every buffer set to none", ds_packets));
+  endtask
+
   // VIDEO COUNT PAST 256
   // Stream 1 to buffer 0, H_TOTAL 32, slots of 8 words, one LEN 6 video
   // packet a line, sent 24 cycles ahead of slot 1. The window [0, 4095]
@@ -2484,6 +2585,7 @@ module nipissing_rpt_ports_tb;
       "reject_scan_damaged": case_reject_scan(1, '{42, 46, 50, 54, 58, 62, 66, 70, 74});
       "reject_scan_damaged2": case_reject_scan(2, '{62});
       "reject_scan_streams": case_reject_scan_streams();
+      "reject_flat_lane0": case_reject_flat_lane0();
       "line_drop_hold": case_line_drop_hold();
       "reject_rules": case_reject_rules();
       "reject_lane0": case_reject_lane0();
