@@ -15,6 +15,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 FROZEN_DB ?=
 # The final revision's build ends its global placement at this overflow (flow/place.tcl).
 PLACE_OVERFLOW ?=
+# The final revision's build gives the global-route stage's first route this many congestion iterations (flow/grt.tcl).
+GRT_REPAIR_ITERATIONS ?=
 
 # rx_clk and tx_clk's period for synthesis and the layout (constraints/periods.sdc);
 # unset, 8.695 ns. The final revision's layout closes at 8.0 ns (FINAL_PERIOD).
@@ -22,7 +24,7 @@ RPT_PERIOD ?=
 PERIOD_SETTING := $(if $(RPT_PERIOD), RPT_PERIOD=$(RPT_PERIOD))
 
 export FLOW_OUT := $(OUT)
-export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES FROZEN_DB PLACE_OVERFLOW RPT_PERIOD
+export MERGE_DEPTH CORE_ROWS NUM_THREADS RTL_FILES FROZEN_DB PLACE_OVERFLOW GRT_REPAIR_ITERATIONS RPT_PERIOD
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -81,7 +83,7 @@ $(OUT)/stamps/cts: $(OUT)/7_scan.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/clock_groups.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/grt: $(OUT)/8_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl scripts/congestion_summary.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")
+	$(call stamp,$< flow/grt.tcl scripts/congestion_summary.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING)$(if $(GRT_REPAIR_ITERATIONS), GRT_REPAIR_ITERATIONS=$(GRT_REPAIR_ITERATIONS)) $$($(OPENROAD) -version)")
 
 $(OUT)/stamps/route: $(OUT)/9_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(SDC_FILES) $(FLOW_COMMON),"NUM_THREADS=$(NUM_THREADS)$(PERIOD_SETTING) $$($(OPENROAD) -version)")

@@ -67,7 +67,7 @@ FINAL_PERIOD ?= 8.0
 BASE_PDN := $(OUT)/5_pdn.odb
 BASE_PDN_RULE := $(if $(PDN_READY),,$(BASE_PDN))
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/final DESIGN_JSON=$(FINAL_SRC)/design.json \
-  FROZEN_DB=$(BASE_PDN) PLACE_OVERFLOW=0.19 RPT_PERIOD=$(FINAL_PERIOD) FIX_ROUNDS=3
+  FROZEN_DB=$(BASE_PDN) PLACE_OVERFLOW=0.19 GRT_REPAIR_ITERATIONS=50 RPT_PERIOD=$(FINAL_PERIOD) FIX_ROUNDS=3
 
 FINAL_STAGES := final-flow final-cts final-grt final-route final-layout final-views final-clock-report final-antenna-strict \
   final-scan-shift final-xcheck final-check-final

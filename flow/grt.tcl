@@ -46,7 +46,15 @@ if {[info exists ::env(GRT_ITERATIONS)]} {
 # hold is repaired again on a first route's parasitics, setup with it. The
 # router's incremental mode stops on the first congested net (GRT-0232), so
 # the repaired design is routed again in full.
+# GRT_REPAIR_ITERATIONS, when set, gives this first route that many
+# congestion iterations. The final revision's first route kept 39 units of
+# overflow after 10 (final-20), and the route after the repair removed them
+# by detours of up to 1 mm that the repair had not seen, on nets from the tx
+# CRC to the ds_data flops.
 set repair_route_iterations 10
+if {[info exists ::env(GRT_REPAIR_ITERATIONS)] && $::env(GRT_REPAIR_ITERATIONS) ne ""} {
+  set repair_route_iterations $::env(GRT_REPAIR_ITERATIONS)
+}
 global_route -congestion_iterations $repair_route_iterations -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
