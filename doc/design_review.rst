@@ -114,8 +114,8 @@ hold for the stages before the fix stage.
      - After a reset or a damaged length the parser cannot find the packet boundary again.
      - serious
      - Header check byte (``HCS``), hunting with a four-entry reject list, lock confirmed by a good CRC.
-     - test=crc_errors (damaged lengths, false headers in flat-colour payload), test=reset_rx
-     - pass
+     - test=crc_errors (damaged lengths, false headers in flat-colour payload), test=reset_rx; the port cases ``reject_*`` (damaged lines back to back, found while locked and after a header error, on one and two streams, false headers in flat and alternating pictures, after an rx reset); the rx datapath unit bench's phases ``aligned``, ``hunted`` and ``picture``
+     - pass (the port cases in ``make port-checks`` and ``make final-port-checks``, 34 cases each, runs/ports-05.rst)
    * - SR-2
      - A reset of one domain changes live flops of the other asynchronously. ``bci_ready`` can fall inside the sender's setup window, and the re-framer's pointer-sampling flops are cleared mid-cycle.
      - serious
