@@ -3,12 +3,14 @@ Integration notes
 
 These notes are for the chip that instantiates ``nipissing_rpt``. The ports
 and registers are specified in ``interface.rst`` and the floorplan in
-``floorplan.rst``. The figures are those of release 1.6: the release run
-``make release NUM_THREADS=6`` at 37cd0fb laid out the base revision
-(route-22) and the final revision (final-19) and signed them off in
-signoff-42 (base), signoff-43 (final revision, 115 MHz) and signoff-44
-(final revision, 125 MHz), with the project's own checks on the same
-layouts (runs/release-1.6.rst).
+``floorplan.rst``. The base revision's figures are those of release 1.7:
+the release run ``make release NUM_THREADS=6`` at 407f1d4 laid out the base
+revision (route-23) and signed it off in signoff-45, with the project's own
+checks on the same layout (runs/release-1.7.rst). The final revision's
+layout of release 1.7 has not finished, so its figures are those of release
+1.6 (final-19, release run at 37cd0fb, signoff-43 at 115 MHz and signoff-44
+at 125 MHz, runs/release-1.6.rst), whose RTL lacks release 1.7's reject list
+mend.
 
 Revisions
 ---------
@@ -18,9 +20,9 @@ macro placement and power grid (``make final-compare-frozen``):
 
 - The base revision, which first samples ship.
 - The final revision, which adds the frame signature (frozen-frame
-  detection, registers 0x20 to 0x24). It has no new pins. Its logic is
-  46,742 cells against the base's 42,091 at synthesis, all of the
-  difference in the rx (west) region, the ring's read map and the status
+  detection, registers 0x20 to 0x24). It has no new pins. In release 1.6
+  its logic was 46,742 cells against the base's 42,091 at synthesis, all of
+  the difference in the rx (west) region, the ring's read map and the status
   crossing. With both channels disabled, as after every reset, it behaves
   as the base at every port, and 0x21 to 0x2F read zero.
 
@@ -71,9 +73,10 @@ Routed and extracted, in ns over every flop and SRAM clock pin of the clock.
 Earliest and latest are from the project's clock report (``make
 clock-report CLOCK_DB=.../final.odb``, run by the release run on each final
 database); the mean is the arrival that the port budgets count from, from
-the sign-off run (``clock_arrival_*`` of signoff-42 and signoff-43). The two
-come from different timing sessions: for ``ring_clk`` the sign-off mean lies
-up to 5 ps below the clock report's earliest pin. The spread is within the
+the sign-off run (``clock_arrival_*`` of signoff-45 for the base and
+signoff-43 for the final revision). The two come from different timing
+sessions: for ``ring_clk`` the final revision's sign-off mean lies up to 5
+ps below the clock report's earliest pin. The spread is within the
 specification's 0.7 ns at every corner in both revisions (largest: 0.565
 ns, the final revision's ``tx_clk`` at slow).
 
@@ -90,80 +93,80 @@ ns, the final revision's ``tx_clk`` at slow).
      - final latest
    * - ``rx_clk``
      - slow
-     - 2.035
-     - 2.161
-     - 2.472
+     - 1.798
+     - 1.929
+     - 2.260
      - 2.035
      - 2.304
      - 2.549
    * - ``rx_clk``
      - typ
-     - 1.328
-     - 1.381
-     - 1.589
+     - 1.153
+     - 1.241
+     - 1.469
      - 1.336
      - 1.480
      - 1.640
    * - ``rx_clk``
      - fast
-     - 0.909
-     - 0.943
-     - 1.089
+     - 0.792
+     - 0.848
+     - 1.013
      - 0.944
      - 1.017
      - 1.135
    * - ``tx_clk``
      - slow
-     - 1.815
-     - 1.995
-     - 2.363
+     - 1.901
+     - 2.032
+     - 2.356
      - 1.747
      - 2.004
      - 2.312
    * - ``tx_clk``
      - typ
-     - 1.135
-     - 1.266
-     - 1.497
+     - 1.233
+     - 1.296
+     - 1.490
      - 1.124
      - 1.275
      - 1.467
    * - ``tx_clk``
      - fast
-     - 0.761
-     - 0.857
-     - 1.011
+     - 0.838
+     - 0.885
+     - 1.005
      - 0.773
      - 0.868
      - 1.000
    * - ``ring_clk``
      - slow
-     - 1.607
-     - 1.604
-     - 1.859
+     - 1.559
+     - 1.586
+     - 1.770
      - 1.724
      - 1.733
      - 1.886
    * - ``ring_clk``
      - typ
-     - 1.031
-     - 1.027
-     - 1.181
+     - 0.994
+     - 1.021
+     - 1.152
      - 1.096
      - 1.120
      - 1.218
    * - ``ring_clk``
      - fast
+     - 0.683
      - 0.702
-     - 0.701
-     - 0.828
+     - 0.810
      - 0.743
      - 0.773
      - 0.855
 
-The registers on port paths lie within 0.176 ns (base) and 0.203 ns
+The registers on port paths lie within 0.212 ns (base) and 0.203 ns
 (final) of the mean at every corner, against sign-off's limit of 0.5 ns for
-``rx_clk`` and ``tx_clk`` (signoff-42, signoff-43).
+``rx_clk`` and ``tx_clk`` (signoff-45, signoff-43).
 
 Power
 -----
@@ -178,9 +181,9 @@ Power
   pair every 151.2 um. A wider chip pitch raises our drop, so the chip must
   keep at least this density over the block.
 - Power at the typical corner on the bench's sustained workload is
-  57.677 mW for the base revision (signoff-42) and 59.735 mW for the final
+  58.160 mW for the base revision (signoff-45) and 59.735 mW for the final
   revision at 115 MHz (signoff-43). Of the 3% static drop per rail, the
-  block's share is what our run reports: 0.207% (2.485 mV) for the base
+  block's share is what our run reports: 0.162% (1.945 mV) for the base
   and 0.221% (2.649 mV) for the final revision. The chip's own grid drop down to these
   feed points must fit in the rest. The 125 MHz bin's power and drop were
   not measured.
@@ -228,8 +231,9 @@ final-views`` builds the same set for the final revision under
 ``build/final/nipissing_rpt/views/``. The SDC files are written by the timer
 and stand alone.
 
-The views of both revisions were built by the release run 37cd0fb, and the
-reports are those of signoff-42, signoff-43 and signoff-44.
+The base revision's views were built by the release run at 407f1d4 and its
+reports are those of signoff-45. The final revision's views and reports are
+those of the release run at 37cd0fb (signoff-43 and signoff-44).
 
 Changes since release 1.2
 -------------------------
@@ -237,7 +241,7 @@ Changes since release 1.2
 Release 1.2 is the last release signed off with ``SIGNOFF PASS``. The
 scripts that place the outline, pins, macros and power grid and the port
 budgets (``constraints/ports.sdc``) are the same as release 1.2's; release
-1.6's layout was not compared with release 1.2's. These behaviours at the
+1.7's layout was not compared with release 1.2's. These behaviours at the
 ports changed; the interface notes give each one in full:
 
 - The final revision has a 125 MHz bin with its own functional SDC.
@@ -272,15 +276,17 @@ Differences between the revisions
 
 - Registers 0x20 to 0x24 (frame signature control, flags and repeat
   counts) exist in the final revision only; in the base they read zero.
-- The final revision has 4,361 more placed cells (55,471 against
-  51,110) and 53.9% utilization against 49.7% on the routed layout
+- In release 1.6 the final revision had 4,361 more placed cells (55,471
+  against 51,110) and 53.9% utilization against 49.7% on the routed layout
   (``make check-final``). The added logic is on ``rx_clk`` in the west
   region and on ``ring_clk`` (the ring's read map of the new registers):
-  its ``rx_clk`` tree has 4,855 sinks against 4,390 and its ``ring_clk``
-  tree 535 against 429; ``tx_clk`` has 3,078 in both.
+  its ``rx_clk`` tree had 4,855 sinks against 4,390 and its ``ring_clk``
+  tree 535 against 429; ``tx_clk`` has 3,078 in both. route-23's
+  ``rx_clk`` tree has 4,397 sinks.
 - Pins, pin order, outline, macro placement and the power grid are
-  identical (``FROZEN PASS`` of the release run's two final databases), so
-  one chip floorplan serves both; the timing views, SPEF and clock insertion
+  identical (``FROZEN PASS`` of release 1.6's two final databases; release
+  1.7's final revision copies them from the same base power-grid
+  database), so one chip floorplan serves both; the timing views, SPEF and clock insertion
   differ (table above).
 
 Open items
@@ -289,14 +295,16 @@ Open items
 Neither revision is signed off: each sign-off run gave ``SIGNOFF OPEN``, and
 everything open is listed in ``tb/pending`` with its reason (the cell area
 and power goals of both revisions, and the 125 MHz bin's power and static
-drop). The README lists the open items. For integration:
+drop). The final revision's layout of release 1.7's RTL has not finished.
+The README lists the open items. For integration:
 
 - Balance against the mean arrivals in the clock table above; the earliest
   and latest figures are there for the margin.
 - Antennas by the kit's deck made stricter (a diode counted only where the
-  layers built so far join it to the gate, ``make antenna-strict``): 2 gate
-  polygons at a ratio of up to 200.4 in the base and 8 at up to 201.9 in
-  the final revision, on Metal4, against 200. Sign-off's antenna check passes both.
+  layers built so far join it to the gate, ``make antenna-strict``): 6 gate
+  polygons at a ratio of up to 200.4 in the base (route-23, on Metal5) and
+  8 at up to 201.9 in the final revision (final-19, on Metal4), against
+  200. Sign-off's antenna check passes both.
   Every SRAM signal input has a diode beside its pin.
 - The LEF's antenna areas leave out the metal inside the block.
 - The 125 MHz bin's power and static drop are not measured: the locked

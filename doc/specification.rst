@@ -242,7 +242,8 @@ damaged true packet is therefore kept, whether the tracker was locked before
 it or found it by passing over other lanes (after a header error, an rx reset
 or a false packet), and it is listed only when the lane after its CRC lane
 breaks these rules. A stream loses only its damaged packets, however many come
-in a row and however closely its packets follow each other.
+in a row and however closely its packets follow each other, but for the
+weaknesses below.
 
 A false header made from pixel data is found by passing over other lanes, so
 it is not aligned. In a region whose lanes repeat with a period of up to three

@@ -947,3 +947,33 @@ records.
      - 0
      - 1,006,210
      - release-1.6.rst
+   * - route-23
+     - 407f1d4, release run from an empty build
+     - base: whole flow and whole sign-off (signoff-45, OPEN: only the listed goals); own checks pass; strict antenna deck 6 gate polygons, largest 200.4
+     - +0.264
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 926,068
+     - release-1.7.rst
+   * - final-20
+     - 407f1d4, the same release run
+     - final revision: stopped in the ECO stage on one unit of global-route overflow after its repair (-2.930 ns at 8.0 ns); global-route stage -2.014 ns
+     - -2.930 (8.0 ns)
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - release-1.7.rst
+   * - final-21
+     - b8aad9a, working build seeded from final-20's clock-tree database
+     - final revision: global route without overflow (-1.330 ns at 8.0 ns, one endpoint); ECO passed without overflow, -3.865 ns after its detailed route, -3.625 ns after the first fix round, one net to ``ds_data[64]_reg`` with 7.2 ns of slew left unbuffered; not finished, no sign-off
+     - -3.625 (8.0 ns)
+     - 
+     - +0.071
+     - 0
+     - 
+     - 
+     - release-1.7.rst

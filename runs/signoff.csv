@@ -3,20 +3,20 @@ nipissing_rpt,bench_lv_latency_cycles,5
 nipissing_rpt,bench_rx_gbps,14.745
 nipissing_rpt,bench_tx_gbps,14.723
 nipissing_rpt,bench_tx_packet_gbps,11.053
-nipissing_rpt,cell_area_um2,926924
+nipissing_rpt,cell_area_um2,926068
 nipissing_rpt,core_area_um2,3.78052e+06
 nipissing_rpt,die_area_um2,3.85345e+06
 nipissing_rpt,die_aspect,1.50015
 nipissing_rpt,excepted_endpoints,1600
 nipissing_rpt,exceptions,44
-nipissing_rpt,hold_slack_ns,0.053048
+nipissing_rpt,hold_slack_ns,0.034411
 nipissing_rpt,max_delays_ns,48.695
 nipissing_rpt,period_ns,8.695
-nipissing_rpt,power_mw,57.6774
-nipissing_rpt,setup_slack_ns,0.20123
-nipissing_rpt,synth_cells,42091
-nipissing_rpt,timed_endpoints,38898
-nipissing_rpt,wire_length_um,4.29041e+06
+nipissing_rpt,power_mw,58.1596
+nipissing_rpt,setup_slack_ns,0.264102
+nipissing_rpt,synth_cells,42856
+nipissing_rpt,timed_endpoints,38908
+nipissing_rpt,wire_length_um,4.34061e+06
 nipissing_rpt_final,bench_lv_latency_cycles,5
 nipissing_rpt_final,bench_rx_gbps,14.745
 nipissing_rpt_final,bench_tx_gbps,14.723

@@ -13,102 +13,115 @@ one outline, with the same pins, macro placement and power grid: the base
 revision, and the final revision, which adds frozen-frame detection (a frame
 signature) as a patch in `eco/final/`.
 
-## Current release: 1.6
+## Current release: 1.7, not finished
 
-**Release 1.6** is the current release, and it is not signed off. Its RTL
-and constraints are those of 95e938e in both revisions, its flow that of
-bd7186c, and its layouts and figures those of the release run at 37cd0fb,
-whose commits after bd7186c change no RTL, constraint or flow script.
-Release 1.2 at f9be3a1 is the last release with `SIGNOFF PASS`.
+**Release 1.7** mends the reject list for a damaged line that the tracker
+finds by passing over lanes, in the RTL of both revisions (09949e7, tests to
+407f1d4). It is not signed off. Its base revision is laid out and signed off
+`SIGNOFF OPEN`. Its final revision's layout has not finished, so the last
+finished layout of the final revision is release 1.6's, at 37cd0fb
+(final-19), whose RTL lacks this mend. Release 1.2 at f9be3a1 is the last
+release with `SIGNOFF PASS`.
 
-- The release run `make release NUM_THREADS=6` in a clean clone of 37cd0fb
-  beside the locked limits, from an empty build folder, laid out both
-  revisions (route-22, final-19), signed them off and ended `release:
-  37cd0fbed1c5... passed`, which says that no check failed, not that the
-  design is signed off. The base gave `SIGNOFF OPEN nipissing_rpt` (28
-  passed, only the listed goals open) (signoff-42); the final revision gave
-  `SIGNOFF OPEN nipissing_rpt_final` (29 passed, only the listed goals
-  open) (signoff-43) and `SIGNOFF OPEN nipissing_rpt_final_125` (28
-  passed, only the listed power and IR items open) (signoff-44); the
-  frozen-outline comparison of the two final databases gave `FROZEN PASS`,
-  and the own checks passed (runs/release-1.6.rst). Every item that is open is listed in `tb/pending`,
-  and the open items below say why.
-- Every recorded figure of route-22 equals route-20's (the release run at
-  95e938e), and every one of final-19 equals final-17's (bd7186c, in a
-  working build); the layout pictures are byte for byte the same. The
-  release run wrote runs/signoff.csv unchanged.
+- The release run `make release NUM_THREADS=6` in a clean clone of 407f1d4
+  beside the locked limits, from an empty build folder, laid out the base
+  (route-23) and signed it off: `SIGNOFF OPEN nipissing_rpt`, 28 passed,
+  only the listed goals open (signoff-45), and the own checks passed. It
+  wrote the base's figures to runs/signoff.csv.
+- The same run's final revision (final-20) stopped in its ECO stage on one
+  unit of global-route overflow, with setup at -2.930 ns at 8.0 ns after the
+  repair, so the run compared no final databases and ended `release:
+  407f1d4... failed` (runs/release-1.7.rst).
+- b8aad9a gives the final revision's first global route 50 congestion
+  iterations, so that the repair sees the detours that remove the overflow.
+  final-21, laid out at b8aad9a from final-20's clock-tree database in a
+  working build, passed its ECO stage (no overflow) but kept setup at
+  -3.865 ns at 8.0 ns after the ECO's detailed route, on one net from the
+  tx CRC to `ds_data[64]_reg` with 7.2 ns of slew that the repair does not
+  buffer, and -3.625 ns after the first fix round. Its sign-off was not run
+  (runs/release-1.7.rst).
 
-Release 1.6 mends the reject list for lines sent back to back, in both
-revisions (runs/ports-04.rst, freeze table below). A packet that follows
-the CRC lane of a good or aligned packet with only idle lanes between is
-aligned, and an aligned packet whose CRC fails is a damaged true packet.
-Its value is listed only when the lane after its CRC lane breaks the
-sender's rules. Before, a damaged line of a one-stream link whose next line
-followed straight in lane 0 listed the stream's only header value, so the
-line after the next one, or the rest of the frame, was lost with header
-errors. The new port cases `reject_back_to_back`, `reject_back_to_back3`
-and `reject_two_streams` fail on release 1.5's RTL and pass on this one,
-and `make port-checks final-port-checks` run 30 cases in each revision.
+A failed packet placed while hunting is kept off the reject list, when the
+lane after its CRC lane starts a packet as the sender may, if it is aligned
+or if its CRC lane is neither a valid header nor equal to one of the three
+lanes before it on the link (specification, Parser). A true packet ends on a
+CRC value, which has either form only by chance, and a false packet in a
+flat or striped picture ends on a lane of that picture. Before, a damaged
+line found by passing over lanes after a header error, with the next line
+straight after it, listed its stream's value, and good lines were lost with
+extra header errors. The new port cases `reject_scan_damaged`,
+`reject_scan_damaged2` and `reject_scan_streams` fail on release 1.6's RTL
+and pass on this one, `reject_flat_lane0` guards the flat 24-bit colour that
+a first form of the mend (6307eef) kept, and `make port-checks
+final-port-checks` run 34 cases in each revision (runs/ports-05.rst).
 
-The locked bench now models the list rule that its runs reach, and its run
-`crc_errors` passes, so bench, gate-level simulation, coverage and mutants
-are judged by each revision's own sign-off configuration. The short port
-cases count there as an extra bench. The mends' configurations of releases
-1.3 to 1.5 are gone; they run at ff401a5.
+The locked bench passes every run on this RTL in both revisions,
+`crc_errors` included (signoff-45 for the base, the final revision's bench
+check in CI), and bench, gate-level simulation, coverage and mutants are
+judged by each revision's own sign-off configuration, with the short port
+cases as an extra bench. The mends' configurations of releases 1.3 to 1.5
+run at ff401a5.
 
-![base revision of release 1.6, route-22](runs/release-1.6-base.png)
+![base revision of release 1.7, route-23](runs/release-1.7-base.png)
 
-route-22, the base revision of release 1.6, after the whole flow.
+route-23, the base revision of release 1.7, after the whole flow.
 
-### Targets and results of release 1.6
+### Targets and results
 
-Figures are from the release run at 37cd0fb: signoff-42 (base, route-22),
-signoff-43 and signoff-44 (final revision, final-19, at 115 and 125 MHz),
-and the own checks of the same run, unless the run column names another
-run.
+The base revision's figures are from the release run at 407f1d4: signoff-45
+(route-23) and the own checks of the same run. The final revision's are
+release 1.6's (final-19, release run at 37cd0fb, signoff-43 and
+signoff-44), a layout of the RTL before this mend.
 
-| target | specification | base revision | final revision | run |
+| target | specification | base revision (route-23) | final revision (final-19, release 1.6) | run |
 |---|---|---|---|---|
-| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.201 ns | +0.865 ns at 8.695 ns, +0.170 ns at 8.0 ns | signoff-42, signoff-43 and signoff-44 |
-| hold, every corner | slack >= 0 | +0.053 ns (worst, fast) | +0.025 ns (worst, fast) | signoff-42, signoff-43 |
-| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-42, signoff-43 |
-| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; in the port cases' alternating false headers true local packets by `n + 5`, false packets by `n + 8`; a true local packet hidden by a false one after a 28-lane flat region (open item) | the same | bench in signoff-42, signoff-43; runs/ports-04.rst |
-| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 51,110 placed cells, 926,924 um2 (goal open); 42,091 cells at synthesis | 55,471 placed cells, 1,006,210 um2 (goal open); 46,742 cells at synthesis | signoff-42, signoff-43 |
-| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.472 / 0.437, tx 2.363 / 0.548, ring 1.859 / 0.252 ns; fast rx 1.089 / 0.180, tx 1.011 / 0.249 ns | slow: rx 2.549 / 0.514, tx 2.312 / 0.565, ring 1.886 / 0.163 ns; fast rx 1.135 / 0.191, tx 1.000 / 0.226 ns | own clock report |
-| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.176 ns (largest) | 0.203 ns (largest) | signoff-42, signoff-43 |
+| setup, slow corner | 115 MHz (8.695 ns), slack >= 0; goal at least +0.10 ns; final revision's bin 125 MHz (8.0 ns), goal +0.05 ns | +0.264 ns | +0.865 ns at 8.695 ns, +0.170 ns at 8.0 ns | signoff-45; signoff-43 and signoff-44 |
+| hold, every corner | slack >= 0 | +0.034 ns (worst, fast) | +0.025 ns (worst, fast) | signoff-45; signoff-43 |
+| throughput | 14.7 Gb/s each side | rx 14.745 Gb/s, tx 14.723 Gb/s | rx 14.745 Gb/s, tx 14.723 Gb/s | bench in signoff-45; signoff-43 |
+| local latency | at most 7 `rx_clk` cycles | 5 cycles on the locked bench; in the port cases' alternating false headers true local packets by `n + 5`, false packets by `n + 8`; a true local packet hidden by a false one after a 28-lane flat region (open item) | the same on release 1.6's RTL | bench in signoff-45; runs/ports-05.rst |
+| cells | about 30,000 (final: about 32,500); goal at most 884,000 um2 (final: 967,000 um2) | 51,187 placed cells, 926,068 um2 (goal open); 42,856 cells at synthesis | 55,471 placed cells, 1,006,210 um2 (goal open); 46,742 cells at synthesis | signoff-45; signoff-43 |
+| clock insertion, skew (flops and SRAM pins) | at most 3.0 ns, within 0.7 ns, every corner | slow: rx 2.260 / 0.462, tx 2.356 / 0.454, ring 1.770 / 0.211 ns; fast rx 1.013 / 0.221, tx 1.005 / 0.167 ns | slow: rx 2.549 / 0.514, tx 2.312 / 0.565, ring 1.886 / 0.163 ns; fast rx 1.135 / 0.191, tx 1.000 / 0.226 ns | own clock report |
+| port skew | port registers within sign-off's limit of the mean arrival (0.5 ns for `rx_clk` and `tx_clk`, 1.2 ns for `ring_clk`) | 0.212 ns (largest) | 0.203 ns (largest) | signoff-45; signoff-43 |
 | global route | no overflow | 0 | 0 | the global-route stage's log |
-| DRC, LVS, antennas | clean | pass | pass | signoff-42, signoff-43 |
-| stricter antenna deck | ratio up to 220 may stand | 2 gate polygons over 200, largest 200.4 | 8 gate polygons over 200, largest 201.9 | `make antenna-strict` on route-22's and final-19's GDS |
-| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) | signoff-42, signoff-43 |
-| static IR drop | at most 3% per rail | 0.207% | 0.221% | signoff-42, signoff-43 |
-| power | goal at most 57.5 mW (final: 59.0 mW) | 57.677 mW at typical, bench workload (goal open) | 59.735 mW (goal open); not measured at 8.0 ns | signoff-42, signoff-43 |
-| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-42; `FROZEN PASS` of final-19 against route-22 |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | lines 99.8%, branches 98.8%, mutants 30 of 30 and 19 of 20 | lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | signoff-42, signoff-43 |
-| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,873 flops | pass, 8 chains, 8,444 flops | own checks |
-| goals | power, cell area and setup slack as above | 7 of 9 | 7 of 9 | signoff-42, signoff-43 |
+| DRC, LVS, antennas | clean | pass | pass | signoff-45; signoff-43 |
+| stricter antenna deck | ratio up to 220 may stand | 6 gate polygons over 200, largest 200.4 (Metal5) | 8 gate polygons over 200, largest 201.9 | `make antenna-strict` on route-23's and final-19's GDS |
+| crossings | every crossing through a listed scheme | pass (15 of 15) | pass (15 of 15) | signoff-45; signoff-43 |
+| static IR drop | at most 3% per rail | 0.162% | 0.221% | signoff-45; signoff-43 |
+| power | goal at most 57.5 mW (final: 59.0 mW) | 58.160 mW at typical, bench workload (goal open) | 59.735 mW (goal open); not measured at 8.0 ns | signoff-45; signoff-43 |
+| outline | 1.5 : 1 rectangle, locked die area and aspect | die 3.853 mm2, aspect 1.500 | the same: outline, pins, macros and grid identical to the base | signoff-45; `FROZEN PASS` of final-19 against route-22, and of route-23 against release 1.6's base power-grid database built again from dcc9c0e |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | lines 99.8%, branches 98.8%, mutants 30 of 30 and 19 of 20 | lines 99.9%, branches 98.9%, mutants 30 of 30 and 19 of 20 | signoff-45; signoff-43 |
+| scan shift, four-state check | every chain shifts; no control output unknown after reset | pass, 8 chains, 7,880 flops | pass, 8 chains, 8,444 flops | own checks |
+| goals | power, cell area and setup slack as above | 7 of 9 | 7 of 9 | signoff-45; signoff-43 |
 
-### Open items of release 1.6
+### Open items of release 1.7
 
+- The final revision's layout of the mended RTL and its sign-off at 115 and
+  125 MHz, and the frozen-outline comparison of the two revisions' final
+  databases. final-21 keeps one net from the tx CRC to `ds_data[64]_reg`,
+  333 um long in a straight line, routed with 7.2 ns of slew that neither
+  the ECO's nor the fix stage's repair buffers; why the repair leaves it is
+  not yet known (runs/release-1.7.rst).
 - The cell area goals (884,000 um2 and 967,000 um2) and the power goals
   (57.5 mW and 59.0 mW) were set for release 1.2's RTL and layout. The
-  mends of releases 1.3 to 1.6 add about 555 flops, and the final revision
-  closes at 8.0 ns for the 125 MHz bin. route-20 and route-22 take 0.76 mW more
-  than route-19 for the same RTL but the parser's five alignment flops:
-  their placement has 3.4% more wire, and their clock tree and buffers take
-  the difference (runs/release-1.6.rst).
+  mends of releases 1.3 to 1.6 add about 555 flops, release 1.7's lane
+  marks 765 cells at synthesis, and the final revision closes at 8.0 ns for
+  the 125 MHz bin. route-23 takes 58.160 mW, 0.483 mW more than route-22,
+  0.390 mW of it combinational (runs/release-1.7.rst).
 - The reject list's weaknesses (specification, Parser). When a flat region
   is shorter than the false packets tried in it, the last one runs past its
   end and hides the true packets that it covers: `make
   reject-alternate-sweep` loses the first local packet after a 28-lane
   picture of two alternating false values in 8 of 12 alignments, so that
-  target fails and CI runs only the 64-lane alignments (runs/ports-04.rst).
+  target fails and CI runs only the 64-lane alignments (runs/ports-05.rst).
   A false header whose packet ends just before an idle lane is not listed.
-  A true packet found by passing over other lanes (after a header error or
-  a reset) is not aligned, so if it is damaged and followed straight by a
-  header, its value is listed, and a header of that value in the three
-  words after the next good packet counts a header error. After a packet
-  that lost lanes on the link, false headers that keep the sender's rules
-  are aligned and not listed.
+  A picture whose lanes repeat with a period of four lanes or more is not
+  caught by the repeat, so its false packets can be kept and follow each
+  other to the end of the region. A damaged true packet whose CRC lane is a
+  valid header or repeats one of the three lanes before it by chance, or
+  whose CRC lane and next header are both damaged, is listed, and on a link
+  of one stream the lines after it are lost until the list is cleared.
+  After a packet that lost lanes on the link, false headers that keep the
+  sender's rules are aligned and not listed.
 - The 125 MHz bin's power and IR drop are not measured: the locked bench
   keeps `tx_clk` at 8.6937 ns whatever the workload's period, and with
   `rx_clk` at 8.0 ns the upstream outruns tx.
@@ -139,6 +152,7 @@ typical on the bench workload.
 | 1.4 | 58d663d, the final revision's layout at 861df51 | mends of the line-length control under a clock offset and of the reject list rule, both revisions laid out anew; `SIGNOFF OPEN`, not signed off | +0.305 / +0.895 | +0.053 / +0.047 | 57.3 / 59.8 | 917,103 / 1,002,512 | signoff-26 (route-18, release run), signoff-28 and signoff-29 (final-14, working build seeded from the release run) (runs/release-1.4.rst) |
 | 1.5 | da59817 (final revision's unit bench mended in 7682aa7) | the cut of false packets at the local output, both revisions laid out anew by one release run; `SIGNOFF OPEN`, not signed off | +0.217 / +0.878 | +0.046 / +0.025 | 56.9 / 59.1 | 918,765 / 1,007,834 | signoff-30 (route-19), signoff-31 and signoff-32 (final-15), release run (runs/release-1.5.rst) |
 | 1.6 | 37cd0fb (RTL of 95e938e, flow of bd7186c) | the aligned packet's exemption from the reject list, both revisions laid out anew; `SIGNOFF OPEN` (signoff-42 to signoff-44), not signed off | +0.201 / +0.865 | +0.053 / +0.025 | 57.7 / 59.7 | 926,924 / 1,006,210 | signoff-42 (route-22), signoff-43 and signoff-44 (final-19), release run; earlier signoff-33 to signoff-38 (route-20, final-16, final-17) (runs/release-1.6.rst) |
+| 1.7 | 407f1d4 (base); the final revision's layout not finished | the kept rule of the reject list (a failed hunted packet whose CRC lane is neither a header nor a repeat of the three lanes before it); the base laid out anew, `SIGNOFF OPEN` (signoff-45), not signed off | +0.264 / none | +0.034 / none | 58.2 / none | 926,068 / none | signoff-45 (route-23), release run; final-20 stopped in its ECO stage (runs/release-1.7.rst) |
 
 **Release 1.0.** At 733ffc2 `make signoff NUM_THREADS=6` in a clean clone
 gave `SIGNOFF PASS nipissing_rpt` (signoff-12) and `SIGNOFF PASS
@@ -197,7 +211,14 @@ were open. It cut false packets at the local output (runs/release-1.5.rst).
 Its reject list still listed a damaged line whose next line followed
 straight (runs/ports-04.rst); release 1.6 mends that.
 
-**Release 1.6.** See "Current release" above and runs/release-1.6.rst.
+**Release 1.6.** The release run at 37cd0fb gave `SIGNOFF OPEN` for both
+revisions and the 125 MHz bin (signoff-42 to signoff-44), only the listed
+goals, and the bin's power and IR, open. It kept an aligned damaged packet
+off the reject list (runs/release-1.6.rst). A damaged line that the tracker
+found by passing over lanes after a header error was still listed when the
+next line followed straight (runs/ports-05.rst); release 1.7 mends that.
+
+**Release 1.7.** See "Current release" above and runs/release-1.7.rst.
 
 Each release stays buildable from its commit. Release 1.2's base layout,
 release 1.1's rebuilt and changed by the functional ECO, is built by `make
@@ -226,6 +247,7 @@ release 1.3 adds the mends of the defects found at the ports.
 | 4247b70 | Line timing: each writer's drops cross to tx as a level that turns over per drop, and a buffer's wait also counts in the next line period when that buffer dropped a packet in the wait's period or the one before. Parser: a header that fails while hunting enters the reject list unless the lane after its CRC lane is idle; the suspect is gone. | Port cases `line_offset` (a `tx_clk` 345 ppm slow kept losing every second line), `reject_damaged` (three damaged lines listed a one-stream frame's only value) and `reject_alternate` (two alternating false values replaced each other as the suspect without end) |
 | de2a725 | Stream filter: a packet placed while hunting that ends in the word where the next local packet of its stream starts is cut: only its CRC-lane word goes on, with `lv_crc_err`, or none of it when its header is in the lanes left out; the parser gives the filter its lock state. | Port case `reject_alternate_short`: after a flat region of 28 lanes of two alternating false header values, the first true local packet reached `lv_data` after edge `n + 8`, against the requirement's seven cycles (runs/ports-03.rst) |
 | de29068 | Parser: a packet that follows the CRC lane of a good or aligned packet with only idle lanes between is aligned, and an aligned packet whose CRC fails is listed only when the lane after its CRC lane breaks the sender's rules (neither idle, nor another stream's header, nor any header in lane 0 after a CRC lane in lane 3). | Port cases `reject_back_to_back`, `reject_back_to_back3` (lines of one stream sent back to back: a damaged line listed the stream's only value, so the line after the next one or the rest of the frame was lost, with header errors) and `reject_two_streams` (the same on a link of two streams packed straight) (runs/ports-04.rst) |
+| 09949e7 (first form 6307eef) | Parser: a failed packet placed while hunting is also kept, and so not listed when the next lane starts a packet as the sender may, when its CRC lane is neither a valid header nor equal to one of the three lanes before it on the link; the lane decode marks such lanes and the tracker passes the CRC lane's mark. | Port cases `reject_scan_damaged`, `reject_scan_damaged2` and `reject_scan_streams` (a damaged line that the tracker found by passing over lanes after a header error, with the next line straight after it, listed the stream's value, so the line after the next one or the rest of the frame was lost, with header errors); `reject_flat_lane0` (6307eef's first form kept the false packets of the project's flat 24-bit colour in lane 0) (runs/ports-05.rst) |
 | f4f924e, f3dd7f8, 71a2169 | Line timing: `LAT_HI` resets to 800, derived from the buffer depth and the line; a line keeps the slot lengths and the local stream with which it started. | Port cases `line_window` (every second line of each forwarded stream lost for good at the default window) and `settings_at_line` (slots and the underflow exemption changed mid-line) |
 
 Each mend is in both revisions: the final revision's drop (frame signature)
@@ -248,7 +270,9 @@ every release:
   4 base gate polygons at up to 200.8 and 2 final-revision ones at 200.1
   (runs/release-1.5.rst), and on release 1.6's (route-22, final-19) 2 base
   ones at up to 200.4 and 8 final-revision ones at up to 201.9
-  (runs/release-1.6.rst). It is not part of sign-off.
+  (runs/release-1.6.rst), and on release 1.7's base (route-23) 6 at up to
+  200.4, side by side on Metal5 (runs/release-1.7.rst). It is not part
+  of sign-off.
 - Release 1.1's recovery met its goals without its sequential and buffer
   parts: no clock gate on the held ungated flops (a gate needs an RTL
   change), a tie on each SRAM pin, and the chains of `sg13g2_buf_1` not
@@ -329,7 +353,10 @@ same as the release run's. The release run of 1.6 at 37cd0fb, on a new
 machine, had the base's final database after 1 hour 54 minutes and the
 final revision's after 2 hours 15 minutes, signed off the base 2 hours 35
 minutes after its start, and ended after 4 hours 24 minutes; its final
-revision's two sign-off runs side by side took about 2 hours.
+revision's two sign-off runs side by side took about 2 hours. The release
+run of 1.7 at 407f1d4 had the base's final database after 1 hour 54 minutes
+and signed it off in 35 minutes; its final revision stopped in the ECO stage
+after 1 hour 30 minutes, and the run ended after 2 hours 39 minutes.
 
 Since the 125 MHz grade, the final revision's synthesis and layout close at
 `FINAL_PERIOD` (8.0 ns), and its sign-off runs twice on that one layout, side
