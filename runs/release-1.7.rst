@@ -103,13 +103,18 @@ global-route database was byte for byte trial 4's above.
   route the extraction gave -3.865 ns (TNS -4.472 ns), hold +0.071 ns.
 - The net from ``_43322_`` (``sg13g2_o21ai_1`` at (2358, 654) um) to
   ``ds_data[64]_reg`` at (2375, 987) um, 333 um apart, carried 7.16 ns of
-  slew against the limit of 2.51 ns after the route. The repairs of the ECO
-  and of the first fix round did not buffer it (107 ``makeBufferedNet
-  failed`` warnings in the ECO, on the drivers of the tx CRC's cone), and
-  the first fix round ended at -3.625 ns.
-- The run was still in its fix rounds when this record was written; its
-  sign-off was not reached, so the final revision of release 1.7 has no
-  finished layout.
+  slew against the limit of 2.51 ns after the ECO's route. Neither repair
+  buffered it (107 ``makeBufferedNet failed`` warnings in the ECO, on the
+  drivers of the tx CRC's cone); the first fix round resized its driver and
+  ended its repair at -3.625 ns on the estimate.
+- The first fix round's route of the nets it touched took that net again,
+  and the extraction at the start of the second round gave -0.120 ns (TNS
+  -0.159 ns, ``u_backchannel.u_queue.port_data[26]_reg/D``) and hold -0.071
+  ns. The second round's repair ended at +0.159 ns on the estimate.
+- The run was in its fix rounds when this record was written; its fill,
+  views and sign-off were not reached, so the final revision of release 1.7
+  has no finished layout. The build folder keeps its stages, so the run can
+  go on from them at b8aad9a.
 
 
 Figures

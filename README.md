@@ -35,11 +35,12 @@ release with `SIGNOFF PASS`.
 - b8aad9a gives the final revision's first global route 50 congestion
   iterations, so that the repair sees the detours that remove the overflow.
   final-21, laid out at b8aad9a from final-20's clock-tree database in a
-  working build, passed its ECO stage (no overflow) but kept setup at
-  -3.865 ns at 8.0 ns after the ECO's detailed route, on one net from the
-  tx CRC to `ds_data[64]_reg` with 7.2 ns of slew that the repair does not
-  buffer, and -3.625 ns after the first fix round. Its sign-off was not run
-  (runs/release-1.7.rst).
+  working build, passed its ECO stage without overflow at -3.865 ns at 8.0
+  ns, on one net from the tx CRC to `ds_data[64]_reg` with 7.2 ns of slew.
+  The first fix round's route of the nets it touched took that net, and the
+  second round started at -0.120 ns (TNS -0.159 ns, hold -0.071 ns). The
+  run was in its fix rounds when this release's records were written; its
+  fill, views and sign-off were not reached (runs/release-1.7.rst).
 
 A failed packet placed while hunting is kept off the reject list, when the
 lane after its CRC lane starts a packet as the sender may, if it is aligned
@@ -97,10 +98,8 @@ signoff-44), a layout of the RTL before this mend.
 
 - The final revision's layout of the mended RTL and its sign-off at 115 and
   125 MHz, and the frozen-outline comparison of the two revisions' final
-  databases. final-21 keeps one net from the tx CRC to `ds_data[64]_reg`,
-  333 um long in a straight line, routed with 7.2 ns of slew that neither
-  the ECO's nor the fix stage's repair buffers; why the repair leaves it is
-  not yet known (runs/release-1.7.rst).
+  databases. final-21, at b8aad9a, was at -0.120 ns at 8.0 ns after its
+  first fix round and had not finished (runs/release-1.7.rst).
 - The cell area goals (884,000 um2 and 967,000 um2) and the power goals
   (57.5 mW and 59.0 mW) were set for release 1.2's RTL and layout. The
   mends of releases 1.3 to 1.6 add about 555 flops, release 1.7's lane
