@@ -110,8 +110,10 @@ global-route database was byte for byte trial 4's above.
 - The first fix round's route of the nets it touched took that net again,
   and the extraction at the start of the second round gave -0.120 ns (TNS
   -0.159 ns, ``u_backchannel.u_queue.port_data[26]_reg/D``) and hold -0.071
-  ns. The second round's repair ended at +0.159 ns on the estimate.
-- The run was in its fix rounds when this record was written; its fill,
+  ns. The second round's repair ended at +0.159 ns on the estimate, and the
+  extraction at the start of the third round gave 0.000 ns with no violating
+  endpoint and hold +0.026 ns.
+- The run was in its third fix round when this record was written; its fill,
   views and sign-off were not reached, so the final revision of release 1.7
   has no finished layout. The build folder keeps its stages, so the run can
   go on from them at b8aad9a.

@@ -969,10 +969,10 @@ records.
      - release-1.7.rst
    * - final-21
      - b8aad9a, working build seeded from final-20's clock-tree database
-     - final revision: global route without overflow (-1.330 ns at 8.0 ns, one endpoint); ECO passed without overflow, -3.865 ns after its detailed route on one net to ``ds_data[64]_reg`` with 7.2 ns of slew; after the first fix round's route -0.120 ns; not finished, no sign-off
-     - -0.120 (8.0 ns, start of the second fix round)
-     - -0.159
-     - -0.071
+     - final revision: global route without overflow (-1.330 ns at 8.0 ns, one endpoint); ECO passed without overflow, -3.865 ns after its detailed route on one net to ``ds_data[64]_reg`` with 7.2 ns of slew; after the first fix round's route -0.120 ns, after the second 0.000 ns; not finished, no sign-off
+     - 0.000 (8.0 ns, start of the third fix round)
+     - 0
+     - +0.026
      - 0
      - 
      - 

@@ -38,9 +38,11 @@ release with `SIGNOFF PASS`.
   working build, passed its ECO stage without overflow at -3.865 ns at 8.0
   ns, on one net from the tx CRC to `ds_data[64]_reg` with 7.2 ns of slew.
   The first fix round's route of the nets it touched took that net, and the
-  second round started at -0.120 ns (TNS -0.159 ns, hold -0.071 ns). The
-  run was in its fix rounds when this release's records were written; its
-  fill, views and sign-off were not reached (runs/release-1.7.rst).
+  second round started at -0.120 ns (TNS -0.159 ns, hold -0.071 ns) and the
+  third at 0.000 ns with no violating endpoint (hold +0.026 ns), on the
+  flow's own extraction. The run was in its third fix round when this
+  release's records were written; its fill, views and sign-off were not
+  reached (runs/release-1.7.rst).
 
 A failed packet placed while hunting is kept off the reject list, when the
 lane after its CRC lane starts a packet as the sender may, if it is aligned
@@ -98,8 +100,9 @@ signoff-44), a layout of the RTL before this mend.
 
 - The final revision's layout of the mended RTL and its sign-off at 115 and
   125 MHz, and the frozen-outline comparison of the two revisions' final
-  databases. final-21, at b8aad9a, was at -0.120 ns at 8.0 ns after its
-  first fix round and had not finished (runs/release-1.7.rst).
+  databases. final-21, at b8aad9a, met setup at 8.0 ns (0.000 ns, hold
+  +0.026 ns) after its second fix round on the flow's own extraction and
+  had not finished (runs/release-1.7.rst).
 - The cell area goals (884,000 um2 and 967,000 um2) and the power goals
   (57.5 mW and 59.0 mW) were set for release 1.2's RTL and layout. The
   mends of releases 1.3 to 1.6 add about 555 flops, release 1.7's lane
