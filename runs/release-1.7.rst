@@ -111,8 +111,8 @@ global-route database was byte for byte trial 4's above.
   and the extraction at the start of the second round gave -0.120 ns (TNS
   -0.159 ns, ``u_backchannel.u_queue.port_data[26]_reg/D``) and hold -0.071
   ns. The second round's repair ended at +0.159 ns on the estimate, and the
-  extraction at the start of the third round gave 0.000 ns with no violating
-  endpoint and hold +0.026 ns.
+  extraction at the start of the third round gave 0.000 ns with a TNS of 0
+  and hold +0.026 ns.
 - The run was in its third fix round when this record was written; its fill,
   views and sign-off were not reached, so the final revision of release 1.7
   has no finished layout. The build folder keeps its stages, so the run can

@@ -39,7 +39,7 @@ release with `SIGNOFF PASS`.
   ns, on one net from the tx CRC to `ds_data[64]_reg` with 7.2 ns of slew.
   The first fix round's route of the nets it touched took that net, and the
   second round started at -0.120 ns (TNS -0.159 ns, hold -0.071 ns) and the
-  third at 0.000 ns with no violating endpoint (hold +0.026 ns), on the
+  third at 0.000 ns with a TNS of 0 (hold +0.026 ns), on the
   flow's own extraction. The run was in its third fix round when this
   release's records were written; its fill, views and sign-off were not
   reached (runs/release-1.7.rst).
